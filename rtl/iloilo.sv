@@ -16,26 +16,26 @@ module iloilo
   input  logic        smp_valid,
 
   // FEC output
-  output logic        fec_clk,
-  output logic [2:0]  fec_decision,
-  output logic [7:0]  fec_soft,
-  output logic        fec_seg_sync,
-  output logic        fec_field_sync,
-  output logic        fec_valid,
+  output wire         fec_clk,
+  output wire  [2:0]  fec_decision,
+  output wire  [7:0]  fec_soft,
+  output wire         fec_seg_sync,
+  output wire         fec_field_sync,
+  output wire         fec_valid,
 
   // register port
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
+  output wire         spi_miso,
 
   // status
-  output logic        sts_lock,
-  output logic        sts_irq,
+  output wire         sts_lock,
+  output wire         sts_irq,
 
   // scan
   input  logic [3:0]  scan_in,
-  output logic [3:0]  scan_out,
+  output wire  [3:0]  scan_out,
   input  logic        scan_en,
   input  logic        test_mode
 );
