@@ -1,8 +1,10 @@
 // ============================================================================
-// preload_store.sv : placeholder with the unit's ports
+// preload_store.sv : two tap images with header cache and host port
 // ============================================================================
 
-module preload_store (
+module preload_store
+  import iloilo_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sequence_busy,
@@ -32,10 +34,161 @@ module preload_store (
   output logic [63:0] mem_read_data
 );
 
-  assign image_word = '0;
-  assign header_a = '0;
-  assign header_b = '0;
-  assign mem_done = '0;
-  assign mem_read_data = '0;
+  localparam logic [5:0] HEADER_ADDRESS = 6'(IMAGE_HEADER);
+
+  // ==========================================================================
+  // Sequence requests
+  // ==========================================================================
+
+  logic        read_any;
+  logic [5:0]  read_address;
+  logic        save_any;
+  logic [5:0]  save_address;
+  logic [63:0] save_word;
+  logic        header_pending;
+  logic        header_write;
+  logic        port_pending;
+
+  assign read_any     = ff_read_request | fb_read_request;
+  assign read_address = ff_read_request ? ff_read_address : fb_read_address;
+  assign save_any     = ff_save_request | fb_save_request;
+  assign save_address = ff_save_request ? ff_save_address : fb_save_address;
+  assign save_word    = ff_save_request ? ff_save_word : fb_save_word;
+
+  // The header waits for a cycle without a save, since the last window's
+  // words can still be written when header_save arrives.
+  assign header_write = header_pending & ~save_any;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_pending <= 1'b0;
+    end else if (header_save) begin
+      header_pending <= 1'b1;
+    end else if (header_write) begin
+      header_pending <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Images A and B
+  // ==========================================================================
+
+  logic [1:0]  port_issue;
+  logic [63:0] image_data [2];
+  logic [63:0] header_cache [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_image
+    logic        read_here;
+    logic        save_here;
+    logic        header_here;
+    logic        request;
+    logic        write;
+    logic [5:0]  address;
+    logic [63:0] write_data;
+    logic        header_update;
+    logic        header_from_save;
+    logic        header_valid;
+    logic [9:0]  header_lag;
+    logic [39:0] header_starts;
+
+    assign read_here     = read_any & (load_image == 1'(i));
+    assign save_here     = save_any & (save_image == 1'(i));
+    assign header_here   = header_write & (save_image == 1'(i));
+    assign port_issue[i] = port_pending & ~sequence_busy & (mem_select == 1'(i))
+                         & ~read_here & ~save_here & ~header_here;
+
+    // sequence before register port
+    always_comb begin
+      request    = 1'b1;
+      write      = 1'b1;
+      address    = mem_address;
+      write_data = mem_write_data;
+      if (save_here) begin
+        address    = save_address;
+        write_data = save_word;
+      end else if (header_here) begin
+        address    = HEADER_ADDRESS;
+        write_data = header_word;
+      end else if (read_here) begin
+        write      = 1'b0;
+        address    = read_address;
+      end else if (port_issue[i]) begin
+        write      = mem_write;
+      end else begin
+        request    = 1'b0;
+        write      = 1'b0;
+      end
+    end
+
+    sram_64x64 u_image (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .request    (request),
+      .write      (write),
+      .address    (address),
+      .write_data (write_data),
+      .read_data  (image_data[i])
+    );
+
+    // The header cache keeps the defined fields only. It is written a cycle
+    // after the image, from header_word or the host data, which both stay
+    // put, to keep the save requests off its enable.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        header_update    <= 1'b0;
+        header_from_save <= 1'b0;
+      end else begin
+        header_update    <= header_here | (port_issue[i] & mem_write & (mem_address == HEADER_ADDRESS));
+        header_from_save <= header_here;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        header_valid  <= 1'b0;
+        header_lag    <= '0;
+        header_starts <= '0;
+      end else if (header_update) begin
+        header_valid  <= header_from_save ? header_word[63]    : mem_write_data[63];
+        header_lag    <= header_from_save ? header_word[57:48] : mem_write_data[57:48];
+        header_starts <= header_from_save ? header_word[39:0]  : mem_write_data[39:0];
+      end
+    end
+
+    assign header_cache[i] = {header_valid, 5'd0, header_lag, 8'd0, header_starts};
+  end
+
+  assign header_a   = header_cache[0];
+  assign header_b   = header_cache[1];
+  assign image_word = load_image ? image_data[1] : image_data[0];
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  // The register file holds select, address and data until mem_done.
+  logic [2:0] port_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_pending <= 1'b0;
+      port_flight  <= '0;
+      mem_done     <= 1'b0;
+    end else begin
+      if (mem_request) begin
+        port_pending <= 1'b1;
+      end else if (|port_issue) begin
+        port_pending <= 1'b0;
+      end
+      port_flight <= {port_flight[1:0], |port_issue};
+      mem_done    <= port_flight[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_flight[2]) begin
+      mem_read_data <= mem_select ? image_data[1] : image_data[0];
+    end
+  end
 
 endmodule

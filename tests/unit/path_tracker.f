@@ -1,0 +1,7 @@
+// ============================================================================
+// path_tracker.f : sources of the path tracker unit test
+// ============================================================================
+
+rtl/path_tracker_divider.sv
+rtl/path_tracker.sv
+tests/unit/path_tracker_tb.sv
