@@ -1,5 +1,5 @@
 // ============================================================================
-// fec_port.sv : placeholder with the unit's ports
+// fec_port.sv : FEC output registers on the fall of fec_div
 // ============================================================================
 
 module fec_port (
@@ -18,10 +18,20 @@ module fec_port (
   output logic        fec_valid
 );
 
-  assign fec_decision = '0;
-  assign fec_soft = '0;
-  assign fec_seg_sync = '0;
-  assign fec_field_sync = '0;
-  assign fec_valid = '0;
+  always_ff @(negedge fec_div_clk or negedge fec_rst_n) begin
+    if (!fec_rst_n) begin
+      fec_decision   <= 3'd0;
+      fec_soft       <= 8'd0;
+      fec_seg_sync   <= 1'b0;
+      fec_field_sync <= 1'b0;
+      fec_valid      <= 1'b0;
+    end else begin
+      fec_decision   <= decision_code;
+      fec_soft       <= soft_value;
+      fec_seg_sync   <= seg_sync;
+      fec_field_sync <= field_sync;
+      fec_valid      <= symbol_valid & datapath_rst_n;
+    end
+  end
 
 endmodule

@@ -1,8 +1,10 @@
 // ============================================================================
-// sample_port.sv : placeholder with the unit's ports
+// sample_port.sv : sample capture, crossing, alignment and counters
 // ============================================================================
 
-module sample_port (
+module sample_port
+  import iloilo_pkg::*;
+(
   input  logic        smp_clk,
   input  logic        sample_rst_n,
   input  logic [9:0]  smp_data,
@@ -31,21 +33,305 @@ module sample_port (
   output logic        symbol_valid
 );
 
-  assign slot = '0;
-  assign pair_strobe = '0;
-  assign pair_x0 = '0;
-  assign pair_x1 = '0;
-  assign pair_first = '0;
-  assign pair_seg_start = '0;
-  assign pair_field_start = '0;
-  assign pair_last_segment = '0;
-  assign segment_index = '0;
-  assign locked = '0;
-  assign aligned = '0;
-  assign lock_lost = '0;
-  assign field_loaded = '0;
-  assign symbol_seg_sync = '0;
-  assign symbol_field_sync = '0;
-  assign symbol_valid = '0;
+  localparam logic [9:0] LAST_PAIR = 10'(SEGMENT_SYMBOLS - 1);
+
+  // ==========================================================================
+  // Pad capture in smp_clk
+  // ==========================================================================
+
+  logic [9:0] held_data;
+  logic       held_sync;
+  logic       held_valid;
+  logic       held_toggle;
+
+  always_ff @(posedge smp_clk or negedge sample_rst_n) begin
+    if (!sample_rst_n) begin
+      held_sync   <= 1'b0;
+      held_valid  <= 1'b0;
+      held_toggle <= 1'b0;
+    end else begin
+      held_sync   <= smp_sync;
+      held_valid  <= smp_valid;
+      held_toggle <= ~held_toggle;
+    end
+  end
+
+  always_ff @(posedge smp_clk) begin
+    held_data <= smp_data;
+  end
+
+  // ==========================================================================
+  // Crossing into clk
+  // ==========================================================================
+
+  logic       toggle_synced;
+  logic       toggle_seen;
+  logic       toggle_edge;
+  logic       crossing_primed;
+  logic       arrival;
+  logic       captured;
+  logic       capture_sync;
+  logic       capture_valid;
+  logic [9:0] capture_data;
+
+  synchronizer u_toggle_sync (
+    .clk      (clk),
+    .rst_n    (datapath_rst_n),
+    .data_in  (held_toggle),
+    .data_out (toggle_synced)
+  );
+
+  assign toggle_edge = toggle_synced ^ toggle_seen;
+
+  // The first edge after a datapath reset can show a toggle made long
+  // before, whose data may already be changing, so it is dropped.
+  assign arrival = toggle_edge & crossing_primed;
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      toggle_seen     <= 1'b0;
+      crossing_primed <= 1'b0;
+      captured        <= 1'b0;
+      capture_sync    <= 1'b0;
+      capture_valid   <= 1'b0;
+    end else begin
+      toggle_seen     <= toggle_synced;
+      crossing_primed <= crossing_primed | toggle_edge;
+      captured        <= arrival;
+      if (arrival) begin
+        capture_sync  <= held_sync;
+        capture_valid <= held_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival) begin
+      capture_data <= held_data;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  logic [2:0] idle_cycles;
+  logic       watchdog_fire;
+
+  assign watchdog_fire = !arrival && idle_cycles == 3'd6;
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      idle_cycles <= 3'd0;
+    end else if (arrival) begin
+      idle_cycles <= 3'd0;
+    end else if (idle_cycles != 3'd7) begin
+      idle_cycles <= idle_cycles + 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Alignment and lock
+  // ==========================================================================
+
+  logic       aligning;
+  logic       searching;
+  logic       phase;
+  logic       pair_complete;
+  logic [3:0] stream_slot;
+  logic       start;
+  logic       hold;
+  logic       pair_slot;
+  logic       strobe_slot;
+  logic       strobe_now;
+  logic       late;
+  logic       overrun;
+  logic       loss;
+
+  assign searching = !aligning && !aligned;
+  assign start     = captured && capture_valid && capture_sync && searching;
+
+  // The sync sample is captured in a cycle taken as slot 2, so that pair 0
+  // is strobed 10 cycles later. The counter is held until it reaches that
+  // phase, which takes at most 9 cycles, and it never jumps.
+  assign hold = start ? (slot != 4'd2) : (aligning && slot != stream_slot);
+
+  assign pair_slot   = slot == 4'd1 && !hold;
+  assign strobe_slot = (aligning || aligned) && pair_slot;
+  assign strobe_now  = strobe_slot && pair_complete;
+  assign late        = strobe_slot && !pair_complete;
+  assign overrun     = captured && !phase && !searching && pair_complete && !strobe_now;
+  assign loss        = (captured && !capture_valid) || watchdog_fire || late || overrun;
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      aligning      <= 1'b0;
+      aligned       <= 1'b0;
+      phase         <= 1'b0;
+      pair_complete <= 1'b0;
+      stream_slot   <= 4'd0;
+      locked        <= 1'b0;
+      lock_lost     <= 1'b0;
+    end else begin
+      lock_lost <= locked && loss;
+
+      if (start) begin
+        stream_slot <= 4'd3;
+      end else if (stream_slot == 4'(SLOTS - 1)) begin
+        stream_slot <= 4'd0;
+      end else begin
+        stream_slot <= stream_slot + 4'd1;
+      end
+
+      if (loss) begin
+        aligning      <= 1'b0;
+        aligned       <= 1'b0;
+        phase         <= 1'b0;
+        pair_complete <= 1'b0;
+        locked        <= 1'b0;
+      end else begin
+        if (captured) begin
+          locked <= 1'b1;
+        end
+
+        if (start) begin
+          aligning <= 1'b1;
+          phase    <= 1'b1;
+        end else if (captured && !searching) begin
+          phase <= !phase;
+        end
+
+        if (captured && phase && !searching) begin
+          pair_complete <= 1'b1;
+        end else if (strobe_now) begin
+          pair_complete <= 1'b0;
+        end
+
+        if (strobe_now) begin
+          aligning <= 1'b0;
+          aligned  <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot counter
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot <= 4'd0;
+    end else if (!hold) begin
+      slot <= (slot == 4'(SLOTS - 1)) ? 4'd0 : slot + 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Two-entry buffer and pair outputs
+  // ==========================================================================
+
+  logic [9:0] first_entry;
+  logic [9:0] second_entry;
+
+  always_ff @(posedge clk) begin
+    if (captured && !phase) begin
+      first_entry <= capture_data;
+    end
+    if (captured && phase) begin
+      second_entry <= capture_data;
+    end
+    if (strobe_now) begin
+      pair_x0 <= first_entry;
+      pair_x1 <= second_entry;
+    end
+  end
+
+  // ==========================================================================
+  // Segment and field counters
+  // ==========================================================================
+
+  logic [9:0] pair_index;
+  logic [9:0] next_index;
+  logic       segment_wrap;
+  logic       zero_pending;
+  logic       zero_request;
+  logic       loaded_next;
+  logic [8:0] segment_base;
+  logic [9:0] segment_step;
+  logic [8:0] next_segment;
+  logic [9:0] next_segment_step;
+
+  assign segment_wrap = pair_index == LAST_PAIR;
+  assign next_index   = (aligning || segment_wrap) ? 10'd0 : pair_index + 10'd1;
+
+  // field_strobe renumbers the running segment as 0
+  assign zero_request = zero_pending || (field_strobe && aligned);
+  assign loaded_next  = !aligning && (field_loaded || zero_request);
+  assign segment_base = zero_request ? 9'd0 : segment_index;
+  assign segment_step = {1'b0, segment_base} + 10'd1;
+
+  always_comb begin
+    if (aligning) begin
+      next_segment = 9'd0;
+    end else if (!segment_wrap) begin
+      next_segment = segment_base;
+    end else if (segment_step >= {1'b0, field_length}) begin
+      next_segment = 9'd0;
+    end else begin
+      next_segment = segment_step[8:0];
+    end
+  end
+
+  assign next_segment_step = {1'b0, next_segment} + 10'd1;
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      pair_strobe       <= 1'b0;
+      pair_first        <= 1'b0;
+      pair_seg_start    <= 1'b0;
+      pair_field_start  <= 1'b0;
+      pair_last_segment <= 1'b0;
+      pair_index        <= 10'd0;
+      segment_index     <= 9'd0;
+      zero_pending      <= 1'b0;
+      field_loaded      <= 1'b0;
+    end else begin
+      pair_strobe <= strobe_now;
+
+      if (strobe_now) begin
+        pair_first        <= aligning;
+        pair_index        <= next_index;
+        pair_seg_start    <= next_index == 10'd0;
+        segment_index     <= next_segment;
+        pair_field_start  <= loaded_next && next_index == 10'd0 && next_segment == 9'd0;
+        pair_last_segment <= loaded_next && next_segment_step >= {1'b0, field_length};
+        zero_pending      <= 1'b0;
+        field_loaded      <= loaded_next;
+      end else if (field_strobe && aligned) begin
+        zero_pending <= 1'b1;
+        field_loaded <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Symbol flags
+  // ==========================================================================
+
+  // The main tap lies one symbol behind the newest pair, so each decision
+  // carries the flags of the pair before. A slot without a strobe clears
+  // them, which takes fec_valid low after a loss of lock.
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      symbol_valid      <= 1'b0;
+      symbol_seg_sync   <= 1'b0;
+      symbol_field_sync <= 1'b0;
+    end else if (pair_slot) begin
+      symbol_valid      <= strobe_now && !aligning;
+      symbol_seg_sync   <= strobe_now && !aligning && pair_seg_start;
+      symbol_field_sync <= strobe_now && !aligning && pair_field_start;
+    end
+  end
 
 endmodule

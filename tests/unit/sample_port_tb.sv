@@ -1,0 +1,358 @@
+// ============================================================================
+// sample_port_tb.sv : alignment, relock, watchdog and divider of the port
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module sample_port_tb;
+
+  import iloilo_pkg::*;
+
+  localparam real CLK_PERIOD     = 9.292;
+  localparam real SMP_PERIOD     = 5.0 * CLK_PERIOD;
+  localparam int  SEGMENT_SAMPLES = 2 * SEGMENT_SYMBOLS;
+
+  // ==========================================================================
+  // Clocks and stimulus
+  // ==========================================================================
+
+  logic       clk = 1'b0;
+  logic       rst_n = 1'b0;
+  logic       smp_clk_pad = 1'b0;
+  logic [9:0] smp_data = '0;
+  logic       smp_sync = 1'b0;
+  logic       smp_valid = 1'b0;
+  logic       field_strobe = 1'b0;
+  logic [8:0] field_length = 9'd6;
+
+  real        smp_phase;
+  real        input_delay = 7.0;
+  bit         smp_running = 1'b0;
+  int         sample_number = 0;
+  int         invalid_left = 0;
+  logic [9:0] last_sync_data;
+
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+
+  // forwarded sample clock, frequency-locked, phase and edge jitter set per run
+  real jitter;
+
+  initial begin
+    real edge_time;
+    real offset;
+    if (!$value$plusargs("phase=%f", smp_phase)) begin
+      smp_phase = 3.1;
+    end
+    if (!$value$plusargs("jitter=%f", jitter)) begin
+      jitter = 0.0;
+    end
+    #(smp_phase);
+    forever begin
+      offset = jitter * ($urandom_range(0, 1000) / 500.0 - 1.0);
+      #(SMP_PERIOD / 2.0 + offset);
+      if (smp_running) begin
+        smp_clk_pad = 1'b1;
+      end
+      #(SMP_PERIOD / 2.0 - offset);
+      smp_clk_pad = 1'b0;
+    end
+  end
+
+  // one sample a period, sync on the first sample of each segment
+  always @(posedge smp_clk_pad) begin
+    sample_number <= sample_number + 1;
+    smp_data      <= #(input_delay) 10'(sample_number * 7 + 3);
+    smp_sync      <= #(input_delay) (sample_number % SEGMENT_SAMPLES) == 0;
+    smp_valid     <= #(input_delay) (invalid_left == 0);
+    if ((sample_number % SEGMENT_SAMPLES) == 0) begin
+      last_sync_data <= 10'(sample_number * 7 + 3);
+    end
+    if (invalid_left != 0) begin
+      invalid_left <= invalid_left - 1;
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic       smp_clk;
+  logic       spi_clk;
+  logic       fec_div_clk;
+  logic       fec_clk_out;
+  logic       core_rst_n;
+  logic       datapath_rst_n;
+  logic       sample_rst_n;
+  logic       fec_rst_n;
+  logic       spi_rst_n;
+  logic [3:0] slot;
+  logic       pair_strobe;
+  logic [9:0] pair_x0;
+  logic [9:0] pair_x1;
+  logic       pair_first;
+  logic       pair_seg_start;
+  logic       pair_field_start;
+  logic       pair_last_segment;
+  logic [8:0] segment_index;
+  logic       locked;
+  logic       aligned;
+  logic       lock_lost;
+  logic       field_loaded;
+  logic       symbol_seg_sync;
+  logic       symbol_field_sync;
+  logic       symbol_valid;
+
+  clock_reset u_clock_reset (
+    .clk            (clk),
+    .smp_clk_in     (smp_clk_pad),
+    .spi_sclk_in    (1'b0),
+    .rst_n_in       (rst_n),
+    .spi_cs_n       (1'b1),
+    .test_mode      (1'b0),
+    .slot           (slot),
+    .datapath_reset (1'b0),
+    .sample_reset   (1'b0),
+    .smp_clk        (smp_clk),
+    .spi_clk        (spi_clk),
+    .fec_div_clk    (fec_div_clk),
+    .fec_clk_out    (fec_clk_out),
+    .core_rst_n     (core_rst_n),
+    .datapath_rst_n (datapath_rst_n),
+    .sample_rst_n   (sample_rst_n),
+    .fec_rst_n      (fec_rst_n),
+    .spi_rst_n      (spi_rst_n)
+  );
+
+  sample_port u_sample_port (
+    .smp_clk           (smp_clk),
+    .sample_rst_n      (sample_rst_n),
+    .smp_data          (smp_data),
+    .smp_sync          (smp_sync),
+    .smp_valid         (smp_valid),
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .datapath_rst_n    (datapath_rst_n),
+    .field_strobe      (field_strobe),
+    .field_length      (field_length),
+    .slot              (slot),
+    .pair_strobe       (pair_strobe),
+    .pair_x0           (pair_x0),
+    .pair_x1           (pair_x1),
+    .pair_first        (pair_first),
+    .pair_seg_start    (pair_seg_start),
+    .pair_field_start  (pair_field_start),
+    .pair_last_segment (pair_last_segment),
+    .segment_index     (segment_index),
+    .locked            (locked),
+    .aligned           (aligned),
+    .lock_lost         (lock_lost),
+    .field_loaded      (field_loaded),
+    .symbol_seg_sync   (symbol_seg_sync),
+    .symbol_field_sync (symbol_field_sync),
+    .symbol_valid      (symbol_valid)
+  );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  int         failures = 0;
+  int         checks = 0;
+  int         strobes = 0;
+  int         alignments = 0;
+  int         losses = 0;
+  int         held_cycles = 0;
+  int         pairs_in_segment = 0;
+  int         expected_segment = 0;
+  int         shortest_phase = 1000;
+  int         phase_length = 0;
+  logic [3:0] previous_slot = 4'd0;
+  logic       previous_fec = 1'b0;
+  logic [9:0] expected_x0;
+  bit         expect_first = 1'b1;
+  bit         expect_field_zero = 1'b0;
+  bit         previous_seg_start = 1'b0;
+  bit         previous_field_start = 1'b0;
+
+  task automatic check(input bit condition, input string message);
+    checks++;
+    if (!condition) begin
+      failures++;
+      if (failures <= 20) begin
+        $display("FAIL %0t: %s", $time, message);
+      end
+    end
+  endtask
+
+  // slot never jumps and fec_div phases are never shorter than 5 cycles
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      check(slot == previous_slot || slot == ((previous_slot == 4'd9) ? 4'd0 : previous_slot + 4'd1),
+            $sformatf("slot jumped from %0d to %0d", previous_slot, slot));
+      if (slot == previous_slot) begin
+        held_cycles++;
+      end
+      if (fec_clk_out == previous_fec) begin
+        phase_length++;
+      end else begin
+        if (phase_length < shortest_phase && $time > 2000) begin
+          shortest_phase = phase_length;
+        end
+        check(phase_length >= 5 || $time < 2000, $sformatf("fec_div phase of %0d cycles", phase_length));
+        phase_length = 1;
+      end
+      check(!(fec_clk_out && !previous_fec) || slot == 4'd5 || previous_slot == 4'd4,
+            "fec_div rose away from the 4 to 5 slot edge");
+    end
+    previous_slot <= slot;
+    previous_fec  <= fec_clk_out;
+  end
+
+  // pair contents, order and counters
+  always @(posedge clk) begin
+    if (lock_lost) begin
+      losses++;
+      expect_first = 1'b1;
+    end
+    if (pair_strobe) begin
+      strobes++;
+      check(slot == 4'd2, $sformatf("strobe in slot %0d", slot));
+      check(pair_x1 == pair_x0 + 10'd7, "pair samples not consecutive");
+      if (expect_first) begin
+        check(pair_first, "first pair after alignment without pair_first");
+        check(pair_x0 == last_sync_data, "pair 0 is not the sync pair");
+        check(pair_seg_start && segment_index == 9'd0, "pair 0 does not start segment 0");
+        expect_first = 1'b0;
+        alignments++;
+        pairs_in_segment = 0;
+        expected_segment = 0;
+      end else begin
+        check(!pair_first, "pair_first on a later pair");
+        check(pair_x0 == expected_x0, $sformatf("pair x0 %0d, expected %0d", pair_x0, expected_x0));
+        pairs_in_segment++;
+        if (pairs_in_segment == SEGMENT_SYMBOLS) begin
+          pairs_in_segment = 0;
+          expected_segment = expect_field_zero ? 1 : (expected_segment + 1) % int'(field_length);
+          expect_field_zero = 1'b0;
+        end else if (expect_field_zero) begin
+          expected_segment = 0;
+          expect_field_zero = 1'b0;
+        end
+        check(pair_seg_start == (pairs_in_segment == 0), "pair_seg_start misplaced");
+        check(segment_index == 9'(expected_segment),
+              $sformatf("segment %0d, expected %0d", segment_index, expected_segment));
+        check(pair_field_start == (field_loaded && pairs_in_segment == 0 && expected_segment == 0),
+              "pair_field_start misplaced");
+        check(pair_last_segment == (field_loaded && expected_segment == int'(field_length) - 1),
+              "pair_last_segment misplaced");
+      end
+      expected_x0 = pair_x0 + 10'd14;
+    end
+    if (field_strobe) begin
+      expect_field_zero = 1'b1;
+    end
+  end
+
+  // symbol flags follow the pair before, and only while pairs arrive
+  bit last_seg_start = 1'b0;
+  bit last_field_start = 1'b0;
+
+  always @(posedge clk) begin
+    if (pair_strobe) begin
+      check(symbol_valid == !pair_first, "symbol_valid wrong with a strobe");
+      if (!pair_first) begin
+        check(symbol_seg_sync == last_seg_start, "symbol_seg_sync is not the previous pair's");
+        check(symbol_field_sync == last_field_start, "symbol_field_sync is not the previous pair's");
+      end
+      last_seg_start   = pair_seg_start;
+      last_field_start = pair_field_start;
+    end else if (slot == 4'd2 && previous_slot == 4'd1 && datapath_rst_n) begin
+      check(!symbol_valid && !symbol_seg_sync && !symbol_field_sync, "symbol flags set without a strobe");
+    end
+  end
+
+  // arrival slots of first samples, to show the synchronizer spread
+  int arrival_count [10];
+
+  always @(posedge clk) begin
+    if (u_sample_port.captured && u_sample_port.aligned && !u_sample_port.phase) begin
+      arrival_count[slot]++;
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  task automatic wait_pairs(input int count);
+    repeat (count) @(posedge pair_strobe);
+  endtask
+
+  int lost_at;
+  int strobes_before;
+
+  initial begin
+    #(20 * CLK_PERIOD);
+    rst_n = 1'b1;
+    #(3.3 * CLK_PERIOD);
+    // start mid-segment
+    sample_number = 1500;
+    smp_running = 1'b1;
+
+    // first alignment and two segments
+    wait (alignments == 1);
+    check(locked && aligned, "not locked and aligned after the first pair");
+    wait_pairs(2 * SEGMENT_SYMBOLS + 10);
+
+    // field strobe in the middle of a segment
+    @(posedge clk);
+    wait_pairs(100);
+    @(posedge clk);
+    field_strobe <= 1'b1;
+    @(posedge clk);
+    field_strobe <= 1'b0;
+    #1;
+    check(field_loaded, "field_loaded not set by field_strobe");
+    wait_pairs(7 * SEGMENT_SYMBOLS);
+
+    // smp_valid low for three samples, then realignment at the next sync
+    invalid_left = 3;
+    wait (losses == 1);
+    check(!locked && !aligned, "lock not lost on smp_valid low");
+    strobes_before = strobes;
+    #(40 * CLK_PERIOD);
+    check(strobes == strobes_before, "pairs strobed after loss of lock");
+    wait (alignments == 2);
+    check(!field_loaded, "field_loaded kept across an alignment");
+    wait_pairs(50);
+
+    // stopped sample clock, restarted at another phase
+    smp_running = 1'b0;
+    lost_at = losses;
+    #(30 * CLK_PERIOD);
+    check(losses == lost_at + 1, "watchdog did not report a stopped smp_clk");
+    check(!locked, "locked while smp_clk is stopped");
+    #(3.7 * CLK_PERIOD);
+    sample_number = SEGMENT_SAMPLES - 40;
+    smp_running = 1'b1;
+    wait (alignments == 3);
+    wait_pairs(200);
+
+    $display("sample_port_tb phase %0.2f ns: %0d checks, %0d strobes, %0d alignments, %0d losses, %0d held cycles, shortest fec_div phase %0d",
+             smp_phase, checks, strobes, alignments, losses, held_cycles, shortest_phase);
+    $display("first-sample captures by slot: %p", arrival_count);
+    if (failures == 0) begin
+      $display("PASS sample_port_tb");
+    end else begin
+      $error("FAIL sample_port_tb: %0d of %0d checks failed", failures, checks);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(200_000_000);
+    $error("FAIL sample_port_tb: time-out");
+    $finish;
+  end
+
+endmodule
