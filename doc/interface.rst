@@ -6,36 +6,93 @@
 Iloilo-EQ interface
 =====================
 
-1 Register port
+1 Ports
+=======
+
+Every signal port of the die is listed in the table below. Input and output
+delays are given against the port's clock at the pins, and every output pad
+drives 10 pF. The reset behaviour of each port is given in the
+specification, section 3.3.
+
+====================  ===  =====  ============  ===============================  ==========================================
+Port                  Dir  Width  Clock         Timing                           Function
+====================  ===  =====  ============  ===============================  ==========================================
+``clk``               in   1      own           9.292 ns (func), 40 ns (shift)   core clock
+``rst_n``             in   1      none          asynchronous, low for at least   chip reset, active low
+                                                92.9 ns with ``clk`` and
+                                                ``smp_clk`` running
+``smp_clk``           in   1      own           46.46 ns, locked to ``clk`` at   sample clock from the demodulator
+                                                1:5, any phase
+``smp_data``          in   10     ``smp_clk``   rising edge, input delay 2 to    sample, two's complement
+                                                20 ns
+``smp_sync``          in   1      ``smp_clk``   as ``smp_data``                  1 with the first sample of each segment
+                                                                                 sync
+``smp_valid``         in   1      ``smp_clk``   as ``smp_data``                  demodulator locked
+``fec_clk``           out  1      ``fec_div``   92.92 ns, rises with slot 5,     output clock, 10.762 MHz
+                                                low in slots 0 to 4
+``fec_decision``      out  3      ``fec_clk``   change at the ``fec_div`` fall,  decision code q, level 2q - 7
+                                                output delay 40 ns before the
+                                                ``fec_clk`` rise
+``fec_soft``          out  8      ``fec_clk``   as ``fec_decision``              soft value, two's complement
+``fec_seg_sync``      out  1      ``fec_clk``   as ``fec_decision``              first symbol of a segment
+``fec_field_sync``    out  1      ``fec_clk``   as ``fec_decision``              first symbol of a field
+``fec_valid``         out  1      ``fec_clk``   as ``fec_decision``              the other FEC outputs carry a symbol
+``spi_sclk``          in   1      own           100 ns or longer, idle low       SPI clock, runs only in a frame
+``spi_cs_n``          in   1      none          high for at least 100 ns         frame select, active low
+                                                between frames
+``spi_mosi``          in   1      ``spi_sclk``  rising edge, input delay 22 ns   data in, most significant bit first
+``spi_miso``          out  1      ``spi_sclk``  changes at the falling edge,     data out, 0 outside the data bits
+                                                output delay 22 ns
+``sts_lock``          out  1      ``clk``       registered, read asynchronously  STATUS ``locked``
+``sts_irq``           out  1      ``clk``       registered, read asynchronously  interrupt, ``irq_enable`` and any IRQ
+                                                                                 bit set
+``scan_in``           in   4      ``clk``       shift mode, input delay 16 ns    scan chain inputs
+``scan_out``          out  4      ``clk``       shift mode, output delay 16 ns   scan chain outputs
+``scan_en``           in   1      ``clk``       shift mode, input delay 16 ns    scan shift enable
+``test_mode``         in   1      none          static                           test clock and reset control
+====================  ===  =====  ============  ===============================  ==========================================
+
+The FEC outputs change on the falling edge of ``fec_div`` at the start of
+slot 0, half a period before ``fec_clk`` rises, so the receiver samples them
+on the rising edge of ``fec_clk``. Exactly one ``fec_clk`` period carries
+``fec_valid`` = 1 for each output symbol. No phase of ``fec_clk`` is shorter
+than 5 core cycles, also across a realignment or a datapath reset.
+
+2 Register port
 ===============
 
 The register port is an SPI mode 0 target (clock idle low, data sampled on
 the rising edge of ``spi_sclk`` and changed on the falling edge), most
-significant bit first. A frame is 24 bits while ``spi_cs_n`` is 0:
+significant bit first. A frame is 24 bits while ``spi_cs_n`` is 0, laid out as
+shown below.
 
 =======  ================================================================
 Bits     Meaning
 =======  ================================================================
 23       1 write, 0 read
 22:16    register address
-15:0     write data; on ``spi_miso`` the read data register
+15:0     write data on ``spi_mosi``, the read data register on ``spi_miso``
 =======  ================================================================
 
 A frame with fewer or more than 24 bits is ignored. A write takes effect in
 ``clk`` within 8 core cycles of ``spi_cs_n`` rising. A read frame loads the
 read data register with the addressed register within 8 core cycles of
-``spi_cs_n`` rising, and the next frame shifts that value out. ``spi_miso``
-is 0 outside the data bits. After ``rst_n`` ends, frames are ignored until
-``spi_cs_n`` has been seen high for 3 core cycles.
+``spi_cs_n`` rising, and the next frame, of either kind, shifts that value
+out on its bits 15:0. The read data register is 0 after ``rst_n``.
+``spi_miso`` is 0 outside the data bits and while ``spi_cs_n`` is 1. After
+``rst_n`` ends, frames are ignored until ``spi_cs_n`` has been seen high for
+3 core cycles. A register that does not exist reads as 0 and ignores writes.
 
-2 Registers
+3 Registers
 ===========
 
-The registers are listed in the table below. Fields not named read as 0.
+The registers are listed in the table below. Fields not named read as 0, and
+write-only registers read as 0. The register file is reset by ``rst_n``
+only.
 
-=====  ================  ====  ===============================================
+=====  ================  ====  ==================================================
 Addr   Name              Type  Fields (reset value)
-=====  ================  ====  ===============================================
+=====  ================  ====  ==================================================
 0x00   ID                RO    0x1E0A
 0x01   CONTROL           RW    0 lms_ff_enable (1), 1 lms_fb_enable (1),
                                2 tracker_enable (0), 3 datapath_reset (0),
@@ -45,7 +102,7 @@ Addr   Name              Type  Fields (reset value)
                                5 memory busy, 6 field counter loaded
 0x03   IRQ               W1C   0 image_stale, 1 report, 2 lock lost,
                                3 training unfinished, 4 memory refused
-0x04   STEP              RW    3:0 mu_ff (12), 11:8 mu_fb (4)
+0x04   STEP              RW    3:0 mu_ff (6), 11:8 mu_fb (0)
 0x05   FIELD_LENGTH      RW    8:0 segments (313)
 0x06   CAPTURE_LEAD      RW    9:0 pairs (16)
 0x07   SEARCH_THRESHOLD  RW    9:0 (384)
@@ -68,15 +125,100 @@ Addr   Name              Type  Fields (reset value)
 0x1C   MEM_DATA2         RW    bits 47:32
 0x1D   MEM_DATA3         RW    bits 63:48
 0x1E   MEM_COMMAND       WO    0 read, 1 write
-=====  ================  ====  ===============================================
+=====  ================  ====  ==================================================
 
-3 Memory access
+The fields act as follows.
+
+* ``mu_fb`` values above 8 act as 8, and ``field_length`` values below 6 act
+  as 6. ``search_threshold`` is compared unsigned with the search sum, so a
+  value above 511 never finds a field sync.
+* STATUS ``locked`` is 1 while the stream is locked. ``aligned`` is 1 from
+  the first alignment after ``rst_n`` or a datapath reset, because the slot
+  counter then keeps its phase. ``reference path`` is 0 for the earlier path.
+  ``sequence busy`` is 1 from S to S+165 of a save and load sequence.
+  ``report valid`` is 1 once a report has been made since ``rst_n``.
+  ``memory busy`` is 1 while a memory command waits or runs. ``field counter
+  loaded`` is 1 from the first strobe of an alignment.
+* An IRQ bit is set by its event and cleared by writing 1 to it. A write of
+  0 leaves it. ``sts_irq`` is 1 while ``irq_enable`` is 1 and any IRQ bit is
+  set. ``lock lost`` is set by a loss of lock (``smp_valid`` low, the
+  watchdog or ``sample_reset``), not by a relock. ``training unfinished`` is
+  set when a field is discarded after its capture began. ``image_stale`` is
+  set when a request is refused at a swap point. ``memory refused`` is set
+  by a memory command made while ``datapath_reset`` is 1.
+* WEIGHT and the reference path are 0 after a datapath reset. The report
+  registers hold the last report since ``rst_n`` and are 0 before it.
+* A COMMAND write sets one pending request per bit, served at the next swap
+  point as the specification gives in section 9.3. A load command sets the
+  reference path to the image's path.
+
+4 Memory access
 ===============
 
 A memory command reads or writes one word at MEM_ADDRESS of the selected
 memory through MEM_DATA0 to MEM_DATA3, then increments MEM_ADDRESS. The
-delay line and the channel estimate are read-only. A command waits while the
-path tracker's save and load sequence or the training estimator's capture and
-correlation own that memory, and is carried out after them. A command to a
-memory whose logic is in reset is refused and sets the memory refused
-interrupt.
+command takes the address and data when MEM_COMMAND is written. On completion
+MEM_ADDRESS becomes that address plus 1, and a read loads MEM_DATA0 to
+MEM_DATA3. The host waits for STATUS ``memory busy`` = 0 before it writes the
+next MEM register, because a MEM_COMMAND written while the bit is 1 is
+ignored. Each memory's word is laid out as shown below.
+
+==================  ======  =======  ====================================================
+Memory              Words   Access   Word
+==================  ======  =======  ====================================================
+image A, image B    64      RW       specification, section 9.2, address bits 5:0 used
+delay line          512     RO       word (n / 2) mod 512 holds the code of decision n
+                                     of the alignment, an even n in bits 2:0 and an odd
+                                     n in bits 10:8, other bits 0
+channel estimate    512     RO       bits 31:0 r(2m), bits 63:32 r(2m + 1)
+==================  ======  =======  ====================================================
+
+A write to the delay line or the channel estimate changes nothing, and
+MEM_ADDRESS still increments. Words of the delay line not written since the
+last alignment hold older decisions, although the filters count them as 0.
+
+5 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is
+given in this table. "Free" means that either order can occur and the test
+must accept both.
+
+============================================================  ========================================================
+Requests                                                      Outcome
+============================================================  ========================================================
+memory command to an image during a save and load sequence    It waits until the sequence ends (S+165) and then runs.
+                                                              The sequence uses the image as it was at S.
+memory command to an image outside a sequence                 It runs within 8 core cycles.
+read of the delay line while the windows use it               It runs within one symbol, in a slot that the windows
+                                                              leave free. For the word written in that symbol it
+                                                              returns the old or the new pair (free).
+read of the channel estimate during correlation               It waits until the report or the discard of the field,
+                                                              then runs.
+read of the channel estimate at other times                   It runs within 8 core cycles and returns the last
+                                                              correlation, partly overwritten if a field was discarded
+                                                              while correlating.
+memory command while ``memory busy`` is 1                     The new MEM_COMMAND is ignored.
+memory command during ``datapath_reset``                      It is refused. No access is made, MEM_ADDRESS is
+                                                              unchanged and ``memory refused`` is set.
+register write during ``datapath_reset`` or ``sample_reset``  It is kept, because the register file is reset by
+                                                              ``rst_n`` only.
+COMMAND write during ``datapath_reset``                       It is dropped, because the pending requests live in the
+                                                              tracker.
+COMMAND or tracker swap request during a sequence             It stays pending and runs at the first swap point after
+                                                              the sequence ends.
+several requests pending at one swap point                    The lowest COMMAND bit runs, and the others wait for
+                                                              later swap points.
+report and swap point in the same pair window                 Free within the report window of the specification,
+                                                              section 8.2. Outside it the report is used from the next
+                                                              swap point on.
+``datapath_reset`` set during a sequence                      The sequence ends, and taps and starts return to their
+                                                              reset values. A saved image keeps the words written so
+                                                              far, and its old header unless S+4 has passed.
+loss of lock during a sequence                                The sequence continues with the pairs of the next
+                                                              alignment.
+field sync strobe during a capture                            The field counter is reloaded and the capture goes on.
+frame beginning within 3 core cycles after ``rst_n`` ends     It is ignored.
+frame of fewer or more than 24 bits                           It is ignored, and the registers and the read data
+                                                              register are unchanged.
+============================================================  ========================================================

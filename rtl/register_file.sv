@@ -119,8 +119,8 @@ module register_file (
       datapath_reset   <= 1'b0;
       sample_reset     <= 1'b0;
       irq_enable       <= 1'b0;
-      mu_ff            <= 4'd12;
-      mu_fb            <= 4'd4;
+      mu_ff            <= 4'd6;
+      mu_fb            <= 4'd0;
       field_length     <= 9'd313;
       capture_lead     <= 10'd16;
       search_threshold <= 10'd384;

@@ -257,7 +257,7 @@ module register_port_tb;
     reset_values[7'h00] = 16'h1E0A;
     reset_values[7'h01] = 16'h0003;
     reset_values[7'h02] = 16'h0041;
-    reset_values[7'h04] = 16'h040C;
+    reset_values[7'h04] = 16'h0006;
     reset_values[7'h05] = 16'd313;
     reset_values[7'h06] = 16'd16;
     reset_values[7'h07] = 16'd384;

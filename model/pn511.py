@@ -1,0 +1,20 @@
+# ============================================================================
+# pn511.py : field sync PN511 sequence
+# ============================================================================
+
+from formats import PN_LENGTH
+
+
+def pn511_chips(count=PN_LENGTH):
+    register = 0b010000000
+    chips = []
+    for _ in range(count):
+        chips.append((register >> 8) & 1)
+        feedback = ((register >> 8) ^ (register >> 6) ^ (register >> 5)
+                    ^ (register >> 3) ^ (register >> 2) ^ register) & 1
+        register = ((register << 1) | feedback) & 0x1FF
+    return chips
+
+
+def pn511_signs(count=PN_LENGTH):
+    return [1 if chip else -1 for chip in pn511_chips(count)]

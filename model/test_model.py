@@ -1,0 +1,105 @@
+# ============================================================================
+# test_model.py : quick self-test of the reference model
+# ============================================================================
+
+import sys
+
+sys.dont_write_bytecode = True
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from channel import Channel, stimulus_words, through_channel
+from equalizer import Equalizer
+from formats import IMAGE_FB_BASE, IMAGE_HEADER, SEGMENT_PAIRS
+from path_tracker import header_word
+from pn511 import pn511_chips
+from registers import ADDRESS
+
+
+def check_pn511_period(chips):
+    assert len(chips) == 1022
+    assert chips[:511] == chips[511:]
+    assert sum(chips[:511]) == 256
+    for period in range(1, 511):
+        assert chips[:511] != chips[period:period + 511], period
+
+
+def run_stream(symbols, channel, setup=(), valid=None):
+    rng = np.random.default_rng(5)
+    samples = through_channel(rng, symbols, channel)
+    sync = set(range(0, len(samples), 2 * SEGMENT_PAIRS))
+    equalizer = Equalizer()
+    for address, data in setup:
+        equalizer.write(address, data)
+    outputs = equalizer.run(stimulus_words(samples, sync, valid))
+    indices = np.array([output.sample_index // 2 for output in outputs])
+    levels = np.array([2 * output.code - 7 for output in outputs])
+    return levels, symbols[indices], indices
+
+
+def image_setup(words):
+    setup = [(ADDRESS['MEM_SELECT'], 0), (ADDRESS['MEM_ADDRESS'], 0)]
+    for word in words:
+        for part in range(4):
+            setup.append((ADDRESS[f'MEM_DATA{part}'], word >> (16 * part) & 0xFFFF))
+        setup.append((ADDRESS['MEM_COMMAND'], 1))
+    return setup
+
+
+def echo_image(delay, gain_word):
+    words = [0] * 64
+    words[0] = 8192 << 32
+    window_tap = delay - 1
+    words[IMAGE_FB_BASE + window_tap // 4] = (gain_word & 0xFFFF) << (16 * (window_tap % 4))
+    words[IMAGE_HEADER] = header_word(0, (1, 33, 65, 97))
+    return words
+
+
+# feedback LMS stays off: at its smallest step its misadjustment over 128
+# taps is close to half the level spacing
+FF_LMS_ONLY = [(ADDRESS['CONTROL'], 0x0001)]
+
+
+def check_clean_channel(symbols):
+    levels, truth, _ = run_stream(symbols, Channel(), FF_LMS_ONLY)
+    assert len(levels) == len(symbols) - 1
+    assert np.array_equal(levels, truth)
+
+
+# The image is loaded during segment 0, whose end is silent and not valid, so
+# the realignment at segment 1 starts with no echo left to cancel. The last
+# symbol before it is +1 because decision 0 of an alignment, made from a
+# cleared history and the reset taps, is +1. LMS stays off to keep it so.
+def check_echo_image(symbols, gain_word):
+    symbols = symbols.copy()
+    symbols[SEGMENT_PAIRS - 40:SEGMENT_PAIRS - 1] = 0
+    symbols[SEGMENT_PAIRS - 1] = 1
+    valid = np.ones(2 * len(symbols), dtype=int)
+    valid[2 * 600:2 * SEGMENT_PAIRS] = 0
+    setup = [(ADDRESS['CONTROL'], 0)] + image_setup(echo_image(20, gain_word))
+    setup += [(ADDRESS['SWAP_SEGMENT'], 0), (ADDRESS['COMMAND'], 1)]
+    channel = Channel(paths=[(0, 1.0), (20, 1.0)])
+    levels, truth, indices = run_stream(symbols, channel, setup, valid)
+    second = indices >= SEGMENT_PAIRS
+    assert second.sum() == 2 * SEGMENT_PAIRS - 1
+    errors = np.count_nonzero(levels[second] != truth[second])
+    assert errors == 0, errors
+
+
+def main():
+    symbols = np.random.default_rng(1).choice([-7, -5, -3, -1, 1, 3, 5, 7], 3 * SEGMENT_PAIRS)
+    symbols[0:4] = (5, -5, -5, 5)
+    symbols[SEGMENT_PAIRS:SEGMENT_PAIRS + 4] = (5, -5, -5, 5)
+    symbols[2 * SEGMENT_PAIRS:2 * SEGMENT_PAIRS + 4] = (5, -5, -5, 5)
+
+    check_pn511_period(pn511_chips(1022))
+    check_clean_channel(symbols)
+    check_echo_image(symbols, -2048)
+    print('model self-test passed')
+
+
+if __name__ == '__main__':
+    main()
