@@ -1,0 +1,283 @@
+# ============================================================================
+# pdn.tcl : power grid of the chip top on the L-shaped core
+# ============================================================================
+
+# The outline figures are read back from the core's bounding box.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0     [expr {double([$core xMin]) / $dbu}]
+set core_y0     [expr {double([$core yMin]) / $dbu}]
+set core_x1     [expr {double([$core xMax]) / $dbu}]
+set core_y1     [expr {double([$core yMax]) / $dbu}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set notch_x     [expr {$core_x0 + 2 * $core_width / 3}]
+set notch_y     [expr {$core_y0 + 2 * $core_height / 3}]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core ring and straps
+# ----------------------------------------------------------------------------
+
+set ring_width    10.0
+set ring_spacing   5.0
+set ring_offset    6.0
+set strap_width    6.0
+set strap_spacing  5.0
+set strap_pitch   76.8
+set ring_band     [expr {2 * $ring_width + $ring_spacing}]
+set strap_band    [expr {2 * $strap_width + $strap_spacing}]
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width \
+  -spacings $ring_spacing -core_offsets $ring_offset
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# The ring's two inner edges along the notch are drawn as one strap pair
+# each, across the whole core. The regular straps sit half a pitch away
+# from them.
+set inner_x [expr {$notch_x - $core_x0 + $ring_offset}]
+set inner_y [expr {$notch_y - $core_y0 + $ring_offset}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $ring_width -spacing $ring_spacing \
+  -pitch $core_width -offset $inner_x -number_of_straps 1 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $ring_width -spacing $ring_spacing \
+  -pitch $core_height -offset $inner_y -number_of_straps 1 -extend_to_core_ring
+
+foreach {layer inner} [list TopMetal1 $inner_x TopMetal2 $inner_y] {
+  set strap_offset($layer) [expr {fmod($inner + ($ring_band + $strap_pitch - $strap_band) / 2, $strap_pitch)}]
+  add_pdn_stripe -grid core -layer $layer -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $strap_offset($layer) -extend_to_core_ring
+}
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# SRAM and partition grids
+# ----------------------------------------------------------------------------
+
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+set partition_name [expr {[info exists partition] ? $partition : "training"}]
+define_pdn_grid -name partition -macro -cells [list $partition_name] -grid_over_boundary \
+  -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# ----------------------------------------------------------------------------
+# Keep-outs while the grid is drawn
+# ----------------------------------------------------------------------------
+
+# The grid stops at these obstructions, which are removed again afterwards:
+# the notch beyond the ring's inner edges, and a gap in the Metal5 stripes
+# of each SRAM above every signal pad that faces it, for that pad's net.
+set keep_outs {}
+set notch_box [list [expr {$notch_x + $ring_offset + $ring_band + $ring_spacing}] \
+                    [expr {$notch_y + $ring_offset + $ring_band + $ring_spacing}] \
+                    [expr {$core_x1 + $ring_offset + $ring_band + $ring_spacing}] \
+                    [expr {$core_y1 + $ring_offset + $ring_band + $ring_spacing}]]
+foreach layer {TopMetal1 TopMetal2} {
+  lappend keep_outs [list $layer $notch_box]
+}
+
+set crossing_width 10.0
+set crossing_reach 200.0
+set pad_types {PAD_INPUT PAD_OUTPUT PAD_INOUT}
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_1P_* [[$sram getMaster] getName]]} {
+    continue
+  }
+  set box [$sram getBBox]
+  foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getType] ni $pad_types} {
+      continue
+    }
+    set pad_box [$pad getBBox]
+    set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0}]
+    set faces [expr {$pad_x > [$box xMin] && $pad_x < [$box xMax]}]
+    set distance [expr {max([$box yMin] - [$pad_box yMax], [$pad_box yMin] - [$box yMax]) / $dbu}]
+    if {$faces && $distance > 0 && $distance < $crossing_reach} {
+      # The gap moves off any TopMetal1 strap pair, which the stripes must
+      # still reach on both sides.
+      set center [expr {$pad_x / $dbu}]
+      set pair [expr {$core_x0 + $strap_offset(TopMetal1) + floor(($center - $core_x0 - $strap_offset(TopMetal1)) / $strap_pitch) * $strap_pitch}]
+      set reach [expr {($crossing_width + $strap_band) / 2 + $strap_spacing}]
+      set middle [expr {$pair + $strap_band / 2}]
+      if {abs($center - $middle) < $reach} {
+        set center [expr {$center < $middle ? $middle - $reach : $middle + $reach}]
+      } elseif {abs($center - $middle - $strap_pitch) < $reach} {
+        set center [expr {$middle + $strap_pitch - $reach}]
+      }
+      set gap [list [expr {$center - $crossing_width / 2}] [expr {double([$box yMin]) / $dbu}] \
+                    [expr {$center + $crossing_width / 2}] [expr {double([$box yMax]) / $dbu}]]
+      lappend keep_outs [list Metal5 $gap]
+    }
+  }
+}
+
+set obstructions {}
+foreach keep_out $keep_outs {
+  lassign $keep_out layer box
+  lassign $box x0 y0 x1 y1
+  lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+
+pdngen
+
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+
+# ----------------------------------------------------------------------------
+# Supply pad straps
+# ----------------------------------------------------------------------------
+
+# Every core supply pad gets one strap, as wide as the ring, from its pin
+# straight in to the nearest ring wire of its net, with one via onto that
+# wire. The pads facing the notch reach the ring's inner edges across it.
+# A strap slides along its pad until it clears the core straps of the other
+# net, which end on the ring under it.
+foreach via [$block getVias] {
+  set box [$via getBBox]
+  if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
+      && [$box dx] == round($ring_width * $dbu) && [$box dy] == round($ring_width * $dbu)} {
+    set ring_via $via
+  }
+}
+
+proc overlaps {shape x0 y0 x1 y1} {
+  expr {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0}
+}
+
+proc supply_wires {net layer types} {
+  set found {}
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer
+          && [$shape getWireShapeType] in $types} {
+        lappend found $shape
+      }
+    }
+  }
+  return $found
+}
+
+set half_width [expr {round($ring_width * $dbu / 2)}]
+set slide_step [expr {round($strap_spacing * $dbu)}]
+foreach {master net_name other_name} {sg13g2_IOPadVdd VDD VSS sg13g2_IOPadVss VSS VDD} {
+  set net   [$block findNet $net_name]
+  set other [$block findNet $other_name]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne $master} {
+      continue
+    }
+    set pad_box [$pad getBBox]
+    if {[$pad_box yMin] >= round($core_y1 * $dbu)} {
+      set side north
+    } elseif {[$pad_box yMax] <= round($core_y0 * $dbu)} {
+      set side south
+    } elseif {[$pad_box xMin] >= round($core_x1 * $dbu)} {
+      set side east
+    } else {
+      set side west
+    }
+    set strap_layer [expr {$side in {north south} ? "TopMetal1" : "TopMetal2"}]
+    set cross_layer [expr {$side in {north south} ? "TopMetal2" : "TopMetal1"}]
+
+    # depth of the pad's own pin on the strap layer, from its inner edge
+    set height [[$pad getMaster] getHeight]
+    set reach 0
+    foreach mterm [[$pad getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[[$shape getTechLayer] getName] eq $strap_layer && [$shape yMin] > $height / 2} {
+            set reach [expr {max($reach, $height - [$shape yMin])}]
+          }
+        }
+      }
+    }
+
+    set targets   [supply_wires $net $cross_layer {RING STRIPE}]
+    set obstacles [supply_wires $other $strap_layer {RING STRIPE}]
+    set along [expr {$side in {north south} ? ([$pad_box xMin] + [$pad_box xMax]) / 2 : ([$pad_box yMin] + [$pad_box yMax]) / 2}]
+    set slide_limit [expr {[[$pad getMaster] getWidth] / 2 - $half_width}]
+    set strap ""
+    for {set slide 0} {$slide <= $slide_limit && $strap eq ""} {set slide [expr {$slide > 0 ? -$slide : $slide_step - $slide}]} {
+      set center [expr {$along + $slide}]
+      set low    [expr {$center - $half_width}]
+      set high   [expr {$center + $half_width}]
+
+      # nearest wire of the net on the crossing layer, inward from the pad
+      set target ""
+      foreach shape $targets {
+        switch $side {
+          north {set fits [expr {[$shape xMin] <= $low && [$shape xMax] >= $high && [$shape yMax] < [$pad_box yMin]}]
+                 set distance [expr {[$pad_box yMin] - [$shape yMax]}]}
+          south {set fits [expr {[$shape xMin] <= $low && [$shape xMax] >= $high && [$shape yMin] > [$pad_box yMax]}]
+                 set distance [expr {[$shape yMin] - [$pad_box yMax]}]}
+          east  {set fits [expr {[$shape yMin] <= $low && [$shape yMax] >= $high && [$shape xMax] < [$pad_box xMin]}]
+                 set distance [expr {[$pad_box xMin] - [$shape xMax]}]}
+          west  {set fits [expr {[$shape yMin] <= $low && [$shape yMax] >= $high && [$shape xMin] > [$pad_box xMax]}]
+                 set distance [expr {[$shape xMin] - [$pad_box xMax]}]}
+        }
+        if {$fits && ($target eq "" || $distance < $best)} {
+          set target $shape
+          set best $distance
+        }
+      }
+      if {$target eq ""} {
+        continue
+      }
+
+      switch $side {
+        north {set box [list $low [$target yMin] $high [expr {[$pad_box yMin] + $reach}]]}
+        south {set box [list $low [expr {[$pad_box yMax] - $reach}] $high [$target yMax]]}
+        east  {set box [list [$target xMin] $low [expr {[$pad_box xMin] + $reach}] $high]}
+        west  {set box [list [expr {[$pad_box xMax] - $reach}] $low [$target xMax] $high]}
+      }
+      set clear 1
+      foreach shape $obstacles {
+        if {[overlaps $shape {*}$box]} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        set strap $box
+      }
+    }
+    if {$strap eq ""} {
+      error "no clear strap from pad [$pad getName] to the $net_name ring"
+    }
+
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $strap_layer] {*}$strap IOWIRE
+    if {$side in {north south}} {
+      set via_x $center
+      set via_y [expr {([$target yMin] + [$target yMax]) / 2}]
+    } else {
+      set via_x [expr {([$target xMin] + [$target xMax]) / 2}]
+      set via_y $center
+    }
+    odb::dbSBox_create $swire $ring_via $via_x $via_y IOWIRE
+  }
+}
