@@ -1,0 +1,31 @@
+// ============================================================================
+// training_pn.sv : PN511 chip generator
+// ============================================================================
+
+module training_pn (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic restart,
+  input  logic advance,
+  output logic chip
+);
+
+  localparam logic [8:0] SEED = 9'b010000000;
+
+  logic [8:0] state;
+  logic       feedback;
+
+  assign feedback = state[8] ^ state[6] ^ state[5] ^ state[3] ^ state[2] ^ state[0];
+  assign chip     = state[8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEED;
+    end else if (restart) begin
+      state <= SEED;
+    end else if (advance) begin
+      state <= {state[7:0], feedback};
+    end
+  end
+
+endmodule

@@ -1,0 +1,91 @@
+// ============================================================================
+// training_search.sv : pair counter and field sync segment search
+// ============================================================================
+
+module training_search (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       pair_strobe,
+  input  logic       pair_sign,
+  input  logic       pair_seg_start,
+  input  logic       pair_field_start,
+  input  logic [9:0] search_threshold,
+  output logic       pair_valid,
+  output logic [9:0] pair_index,
+  output logic       segment_zero,
+  output logic       field_strobe
+);
+
+  localparam int PN_FIRST = 4;
+  localparam int PN_LAST  = 514;
+
+  // ==========================================================================
+  // Pair position in the segment
+  // ==========================================================================
+
+  // The pair flags and samples are held until the next strobe, so they are
+  // used in the cycle after it together with the pair's index.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid   <= 1'b0;
+      pair_index   <= '0;
+      segment_zero <= 1'b0;
+    end else begin
+      pair_valid <= pair_strobe;
+      if (pair_strobe) begin
+        if (pair_seg_start) begin
+          pair_index   <= '0;
+          segment_zero <= pair_field_start;
+        end else begin
+          pair_index <= pair_index + 10'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // PN511 correlation of the sample signs
+  // ==========================================================================
+
+  logic       in_window;
+  logic       chip;
+  logic       match;
+  logic [8:0] agreements;
+  logic [9:0] total;
+  logic       found;
+
+  assign in_window = pair_valid && pair_index >= 10'(PN_FIRST) && pair_index <= 10'(PN_LAST);
+
+  training_pn u_pn (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .restart (pair_valid && pair_index == '0),
+    .advance (in_window),
+    .chip    (chip)
+  );
+
+  // chip 1 agrees with a sample >= 0
+  assign match = chip ^ pair_sign;
+
+  assign total = (pair_index == 10'(PN_FIRST)) ? {9'd0, match} : {1'b0, agreements} + {9'd0, match};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      agreements <= '0;
+    end else if (in_window) begin
+      agreements <= total[8:0];
+    end
+  end
+
+  // S = 2 * total - 511 is compared without forming S
+  assign found = {total, 1'b0} >= {1'b0, search_threshold} + 11'd511;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      field_strobe <= 1'b0;
+    end else begin
+      field_strobe <= pair_valid && pair_index == 10'(PN_LAST) && found;
+    end
+  end
+
+endmodule
