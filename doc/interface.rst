@@ -124,7 +124,7 @@ Addr   Name              Type  Fields (reset value)
 0x1B   MEM_DATA1         RW    bits 31:16
 0x1C   MEM_DATA2         RW    bits 47:32
 0x1D   MEM_DATA3         RW    bits 63:48
-0x1E   MEM_COMMAND       WO    0 read, 1 write
+0x1E   MEM_COMMAND       WO    0 write (1) or read (0); any write starts
 =====  ================  ====  ==================================================
 
 The fields act as follows.

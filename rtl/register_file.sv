@@ -235,8 +235,8 @@ module register_file (
   );
 
   assign memory_command  = write_strobe && frame_address == ADDRESS_MEM_COMMAND;
-  assign memory_write    = memory_command & frame_data[1];
-  assign memory_read     = memory_command & frame_data[0] & ~frame_data[1];
+  assign memory_write    = memory_command & frame_data[0];
+  assign memory_read     = memory_command & ~frame_data[0];
   assign memory_writable = ~memory_select[1];
 
   // Writes to the read-only memories are dropped without any effect.

@@ -1,5 +1,5 @@
 rtl/iloilo_pkg.sv
-tests/unit/clock_gate_cell.sv
+tb/cell_models.sv
 rtl/clock_gate.sv
 rtl/feedforward.sv
 tests/unit/feedforward_tb.sv

@@ -192,7 +192,7 @@ module preload_store_tb;
     for (int i = 0; i < 4; i++) begin
       frame(1'b1, 7'h1A + 7'(i), word[16*i +: 16]);
     end
-    frame(1'b1, 7'h1E, 16'h0002);
+    frame(1'b1, 7'h1E, 16'h0001);
     wait_memory();
   endtask
 
@@ -200,7 +200,7 @@ module preload_store_tb;
     logic [15:0] data;
     frame(1'b1, 7'h18, {15'd0, select});
     frame(1'b1, 7'h19, {10'd0, address});
-    frame(1'b1, 7'h1E, 16'h0001);
+    frame(1'b1, 7'h1E, 16'h0000);
     wait_memory();
     for (int i = 0; i < 4; i++) begin
       read_register(7'h1A + 7'(i), data);
@@ -284,7 +284,7 @@ module preload_store_tb;
     // a host read waits for the sequence
     frame(1'b1, 7'h18, 16'd0);
     frame(1'b1, 7'h19, 16'd27);
-    frame(1'b1, 7'h1E, 16'h0001);
+    frame(1'b1, 7'h1E, 16'h0000);
     repeat (50) @(posedge clk);
     read_register(7'h02, data);
     check("memory busy during a sequence", data[5], 1'b1);
@@ -300,13 +300,13 @@ module preload_store_tb;
     // read-only memory and refusal in datapath reset
     frame(1'b1, 7'h18, 16'd2);
     frame(1'b1, 7'h19, 16'd5);
-    frame(1'b1, 7'h1E, 16'h0002);
+    frame(1'b1, 7'h1E, 16'h0001);
     read_register(7'h19, data);
     check("delay-line write ignored", {delay_requests, data}, {32'd0, 16'd5});
     @(posedge clk);
     datapath_rst_n <= 1'b0;
     frame(1'b1, 7'h18, 16'd0);
-    frame(1'b1, 7'h1E, 16'h0001);
+    frame(1'b1, 7'h1E, 16'h0000);
     read_register(7'h03, data);
     check("memory refused in reset", data, 16'h0010);
     read_register(7'h02, data);
