@@ -1,0 +1,173 @@
+# ============================================================================
+# iloilo_func.sdc : functional-mode constraints of the chip top
+# ============================================================================
+
+# Every port sits behind a pad, so port budgets count from the clock at its
+# pin and the helper's mean arrival is not used here.
+
+set max_delay_bound 9.0
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Functional operation holds the test clock muxes and reset bypasses on
+# their functional inputs.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan chains never shift in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Core clock and FEC divider
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 9.292 [get_ports clk]
+
+# The divider register is followed by a clock buffer, and the divided clock
+# is defined on that buffer's output because the tree builder fails on a
+# clock defined on a register output.
+set fec_div_pin [get_pins u_clock_reset.u_fec_div_buffer.u_cell/X]
+create_generated_clock -name fec_div -source [get_ports clk] -divide_by 10 $fec_div_pin
+
+# fec_clk is fec_div forwarded through its output pad, and FEC data is
+# timed against it at the pin.
+create_generated_clock -name fec_clk -source $fec_div_pin -divide_by 1 [get_ports fec_clk]
+
+# ----------------------------------------------------------------------------
+# Sample clock
+# ----------------------------------------------------------------------------
+
+create_clock -name smp_clk -period 46.46 [get_ports smp_clk]
+
+# ----------------------------------------------------------------------------
+# SPI clock
+# ----------------------------------------------------------------------------
+
+create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+
+# ----------------------------------------------------------------------------
+# Margins
+# ----------------------------------------------------------------------------
+
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Sample input
+# ----------------------------------------------------------------------------
+
+set sample_inputs [get_ports {smp_data[*] smp_sync smp_valid}]
+set_input_delay -clock smp_clk -max 20.0 $sample_inputs
+set_input_delay -clock smp_clk -min 2.0  $sample_inputs
+
+# ----------------------------------------------------------------------------
+# FEC output
+# ----------------------------------------------------------------------------
+
+# The FEC registers launch on the falling edge of fec_div, half a period
+# before fec_clk rises at its pin, so setup is checked over half a period.
+set fec_outputs [get_ports {fec_decision[*] fec_soft[*] fec_seg_sync fec_field_sync fec_valid}]
+set_output_delay -clock fec_clk -max 40.0 $fec_outputs
+set_output_delay -clock fec_clk -min 0.0  $fec_outputs
+
+# ----------------------------------------------------------------------------
+# SPI target
+# ----------------------------------------------------------------------------
+
+# In mode 0 the host changes spi_mosi and spi_cs_n on the falling edge and
+# samples spi_miso on the rising edge. Paths of spi_cs_n are bounded under
+# the crossings below.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -clock_fall -max 22.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0  $spi_inputs
+
+set_output_delay -clock spi_sclk -max 22.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0  [get_ports spi_miso]
+
+# ----------------------------------------------------------------------------
+# Reset and status
+# ----------------------------------------------------------------------------
+
+# rst_n is asynchronous and released through a synchronizer in each domain,
+# so only its delay to the first stages is bounded.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# The status outputs are read asynchronously by the host, so only their
+# delay from the registers is bounded.
+set status_outputs [get_ports {sts_lock sts_irq}]
+set_max_delay $max_delay_bound -ignore_clock_latency -to $status_outputs
+set_false_path -hold -to $status_outputs
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The scan inputs reach only scan data pins, which select nothing while
+# scan_en is low, so they are held at 0 in functional operation.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# The scan outputs follow the last flop of each chain. Nothing reads them
+# in functional operation, and they are timed against clk with no outside
+# delay so that every output stays constrained.
+set_output_delay -clock clk -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# smp_clk is locked to clk in frequency but not in phase. Samples cross
+# into clk by a toggle synchronizer with a held data register, so only the
+# delay is bounded and hold is not checked.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]
+
+# Held samples are stable for a sample period around the synchronized
+# toggle, so hold into clk is not checked.
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks clk]
+
+# The sample port's reset is released through a synchronizer in smp_clk,
+# so only the delay of the request from clk is bounded.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks smp_clk]
+
+# That request is asynchronous to smp_clk, so hold is not checked.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks smp_clk]
+
+# spi_sclk runs only during a frame and has no phase relation to clk. A
+# completed word crosses by a synchronized toggle with held data, so only
+# the delay is bounded.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
+
+# The word register is held while its toggle is synchronized, so hold into
+# clk is not checked.
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
+
+# spi_cs_n also enters a synchronizer in clk, which ignores the host's
+# 22 ns launch delay. Its paths are therefore bounded from the input pad's
+# core pin, which the timer then takes as their start.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_pins u_pad_spi_cs_n/p2c] -to [get_clocks clk]
+
+# The same start holds for the release of the SPI shift logic's reset. A
+# 9 ns bound from the pad proves its recovery within the 28 ns that the
+# host leaves before the first rising edge of spi_sclk.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_pins u_pad_spi_cs_n/p2c] -to [get_clocks spi_sclk]
+
+# The read data register in clk is loaded between frames and held while the
+# next frame shifts it out, so only the delay is bounded.
+set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks spi_sclk]
+
+# The read data is stable while spi_sclk runs, so hold is not checked.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]

@@ -1,0 +1,37 @@
+# ============================================================================
+# abstract.tcl : partition LEF and Liberty for one corner
+# ============================================================================
+
+# Each corner is written in a session of its own, so that the model holds
+# only that corner's clock-to-output times.
+source flow/common/settings.tcl
+set corner $::env(CORNER)
+
+foreach file [corner_liberty $corner] {
+  read_liberty $file
+}
+read_db $build_dir/5_place.odb
+
+# The model is written without the drivers of the partition's SDC, since
+# the top's own cells drive its pins.
+set source_file [open constraints/${design}_func.sdc]
+set abstract_sdc $build_dir/abstract_func_$corner.sdc
+set target_file [open $abstract_sdc w]
+foreach line [split [read $source_file] "\n"] {
+  if {![string match set_driving_cell* $line]} {
+    puts $target_file $line
+  }
+}
+close $source_file
+close $target_file
+
+read_sdc $abstract_sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
+# Every layer that the partition uses is blocked over its whole outline, so
+# that no wire of the top runs between the partition's own.
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+}
