@@ -1,0 +1,278 @@
+// ============================================================================
+// feedback_window.sv : one feedback window with shadow history and lanes
+// ============================================================================
+
+module feedback_window
+  import iloilo_pkg::*;
+#(
+  parameter  bit                     NEAREST     = 1'b0,
+  parameter  logic [DELAY_WIDTH-1:0] RESET_START = DELAY_WIDTH'(1),
+  localparam int                     HISTORY     = WINDOW_TAPS + LMS_DELAY,
+  localparam int                     ENTRY_WIDTH = DECISION_WIDTH + 1,
+  localparam int                     STEP_WIDTH  = DECISION_WIDTH + 8
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               test_enable,
+  input  logic                               step,
+  input  logic                               clear,
+  input  logic                               shadow_begin,
+  input  logic                               switch_bank,
+  input  logic [DELAY_WIDTH-1:0]             new_start,
+  input  logic [DELAY_WIDTH-1:0]             head_symbol,
+  input  logic [DELAY_WIDTH-1:0]             depth,
+  input  logic                               update_enable,
+  input  logic [4*STEP_WIDTH-1:0]            lms_steps,
+  input  logic [DECISION_WIDTH-1:0]          decision,
+  input  logic                               error_negative,
+  input  logic [WORD_WIDTH-1:0]              image_word,
+  input  logic [2*DECISION_WIDTH-1:0]        read_pair,
+  input  logic                               main_load,
+  input  logic                               fill_load,
+  output logic [DELAY_WIDTH-2:0]             main_word,
+  output logic [DELAY_WIDTH-2:0]             fill_word,
+  output logic                               filling,
+  output logic [DELAY_WIDTH-1:0]             start,
+  output logic signed [WINDOW_SUM_WIDTH-1:0] window_sum,
+  output logic [WORD_WIDTH-1:0]              coefficient_word
+);
+
+  // ==========================================================================
+  // Bank roles
+  // ==========================================================================
+
+  logic active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active  <= 1'b0;
+      filling <= 1'b0;
+    end else if (step) begin
+      if (switch_bank) begin
+        active  <= !active;
+        filling <= 1'b0;
+      end else if (shadow_begin) begin
+        filling <= 1'b1;
+      end
+    end
+  end
+
+  // newest decisions for starts of 4 or less
+  logic [DECISION_WIDTH-1:0] second;
+  logic [DECISION_WIDTH-1:0] third;
+
+  if (NEAREST) begin : g_bypass
+    always_ff @(posedge clk) begin
+      if (step) begin
+        second <= decision;
+        third  <= second;
+      end
+    end
+  end else begin : g_no_bypass
+    assign second = '0;
+    assign third  = '0;
+  end
+
+  // ==========================================================================
+  // History banks
+  // ==========================================================================
+
+  logic [HISTORY*ENTRY_WIDTH-1:0] bank_entries [2];
+  logic [DELAY_WIDTH-1:0]         bank_start   [2];
+  logic [DELAY_WIDTH-2:0]         bank_word    [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic is_active;
+    logic begins;
+    logic restart;
+    logic running;
+
+    assign is_active = (active == 1'(b));
+    assign begins    = shadow_begin && !is_active;
+    assign restart   = clear || begins;
+    assign running   = is_active || filling || begins;
+
+    feedback_history #(
+      .NEAREST     (NEAREST),
+      .RESET_START (RESET_START)
+    ) u_history (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .test_enable   (test_enable),
+      .step          (step && (running || clear)),
+      .restart       (restart),
+      .restart_start (begins ? new_start : bank_start[b]),
+      .head_symbol   (head_symbol),
+      .depth         (depth),
+      .newest        (decision),
+      .second        (second),
+      .third         (third),
+      .load          (is_active ? main_load : fill_load),
+      .read_pair     (read_pair),
+      .entries       (bank_entries[b]),
+      .start         (bank_start[b]),
+      .next_word     (bank_word[b])
+    );
+  end
+
+  logic [HISTORY*ENTRY_WIDTH-1:0] entries;
+
+  assign entries   = active ? bank_entries[1] : bank_entries[0];
+  assign start     = active ? bank_start[1] : bank_start[0];
+  assign main_word = active ? bank_word[1] : bank_word[0];
+  assign fill_word = active ? bank_word[0] : bank_word[1];
+
+  // ==========================================================================
+  // Pass flags
+  // ==========================================================================
+
+  logic pass_update;
+  logic pass_image;
+  logic pass_error_negative;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_update         <= 1'b0;
+      pass_image          <= 1'b0;
+      pass_error_negative <= 1'b0;
+    end else if (step) begin
+      pass_update         <= update_enable;
+      pass_image          <= switch_bank;
+      pass_error_negative <= error_negative;
+    end
+  end
+
+  // Each window counts its own lane slots from the step, so the slot index
+  // does not cross the die. The count stops at the last index.
+  logic [3:0] lane_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_index <= '1;
+    end else if (step) begin
+      lane_index <= '0;
+    end else if (lane_index != '1) begin
+      lane_index <= lane_index + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Coefficient words
+  // ==========================================================================
+
+  logic [WORD_WIDTH-1:0] stored [WINDOW_SLOTS];
+  logic [WORD_WIDTH-1:0] write_word;
+  logic [WINDOW_SLOTS-1:0] word_enable;
+  logic [WINDOW_SLOTS-1:0] word_clock;
+
+  for (genvar k = 0; k < WINDOW_SLOTS; k++) begin : g_word
+    assign word_enable[k] = (lane_index == 4'(k)) && (pass_update || pass_image);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_enable[k]),
+      .test_enable (test_enable),
+      .gated_clk   (word_clock[k])
+    );
+
+    logic [WORD_WIDTH-1:0] word;
+
+    always_ff @(posedge word_clock[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else begin
+        word <= write_word;
+      end
+    end
+
+    assign stored[k] = word;
+  end
+
+  // slot selection
+  logic                  lane_active;
+  logic [WORD_WIDTH-1:0] stored_word;
+
+  assign lane_active = (lane_index < 4'(WINDOW_SLOTS));
+
+  always_comb begin
+    stored_word = '0;
+    for (int k = 0; k < WINDOW_SLOTS; k++) begin
+      if (lane_index == 4'(k)) begin
+        stored_word = stored[k];
+      end
+    end
+  end
+
+  assign coefficient_word = pass_image ? image_word : stored_word;
+
+  // ==========================================================================
+  // Lanes
+  // ==========================================================================
+
+  logic signed [PRODUCT_WIDTH-1:0] magnitude [WINDOW_LANES];
+  logic [WINDOW_LANES-1:0]         negative;
+
+  for (genvar l = 0; l < WINDOW_LANES; l++) begin : g_lane
+    logic [ENTRY_WIDTH-1:0] product_entry;
+    logic [ENTRY_WIDTH-1:0] update_entry;
+
+    always_comb begin
+      product_entry = '0;
+      update_entry  = '0;
+      for (int k = 0; k < WINDOW_SLOTS; k++) begin
+        if (lane_index == 4'(k)) begin
+          product_entry = entries[(WINDOW_LANES*k + l)*ENTRY_WIDTH +: ENTRY_WIDTH];
+          update_entry  = entries[(WINDOW_LANES*k + l + LMS_DELAY)*ENTRY_WIDTH +: ENTRY_WIDTH];
+        end
+      end
+    end
+
+    feedback_lane u_lane (
+      .clk            (clk),
+      .active         (lane_active),
+      .coefficient    (coefficient_word[l*COEF_WIDTH +: COEF_WIDTH]),
+      .product_entry  (product_entry),
+      .update_entry   (update_entry),
+      .steps          (lms_steps),
+      .error_negative (pass_error_negative),
+      .update         (pass_update),
+      .magnitude      (magnitude[l]),
+      .negative       (negative[l]),
+      .updated        (write_word[l*COEF_WIDTH +: COEF_WIDTH])
+    );
+  end
+
+  // ==========================================================================
+  // Window sum
+  // ==========================================================================
+
+  logic product_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_first <= 1'b0;
+    end else begin
+      product_first <= (lane_index == 4'd0);
+    end
+  end
+
+  // Negative products arrive inverted and take their +1 here, so the lanes
+  // need no negation.
+  logic signed [WINDOW_SUM_WIDTH-1:0] slot_sum;
+  logic [2:0]                         negative_count;
+
+  always_comb begin
+    negative_count = '0;
+    slot_sum       = '0;
+    for (int l = 0; l < WINDOW_LANES; l++) begin
+      negative_count = negative_count + 3'(negative[l]);
+      slot_sum       = slot_sum + WINDOW_SUM_WIDTH'($signed(magnitude[l] ^ {PRODUCT_WIDTH{negative[l]}}));
+    end
+    slot_sum = slot_sum + WINDOW_SUM_WIDTH'(negative_count);
+  end
+
+  always_ff @(posedge clk) begin
+    window_sum <= (product_first ? '0 : window_sum) + slot_sum;
+  end
+
+endmodule

@@ -1,0 +1,472 @@
+// ============================================================================
+// feedback_tb.sv : feedback filter against a symbol-level model
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module feedback_tb;
+
+  import iloilo_pkg::*;
+
+  parameter  int RUN      = 3000;
+  parameter  int GAP      = 2200;
+  parameter  int RESTART  = 2230;
+  localparam int HISTORY  = WINDOW_TAPS + LMS_DELAY;
+  localparam int FAR_EDGE = SPAN - WINDOW_TAPS + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic [3:0]  slot = '0;
+  logic        pair_strobe = 1'b0;
+  logic        pair_first = 1'b0;
+  logic        lms_enable = 1'b0;
+  logic [3:0]  mu_fb = '0;
+  logic [23:0] ff_sum = '0;
+  logic        ff_sum_valid = 1'b0;
+  logic [3:0]  shadow_begin = '0;
+  logic [3:0]  window_load = '0;
+  logic [9:0]  new_start = '0;
+  logic [63:0] image_word = '0;
+  logic [3:0]  save_window = '0;
+  logic        mem_request = 1'b0;
+  logic [8:0]  mem_address = '0;
+
+  logic        decision_valid;
+  logic [2:0]  decision_code;
+  logic [7:0]  soft_value;
+  logic        error_sign;
+  logic        image_read_request;
+  logic [5:0]  image_read_address;
+  logic        save_request;
+  logic [5:0]  save_address;
+  logic [63:0] save_word;
+  logic [39:0] window_starts;
+  logic        mem_done;
+  logic [15:0] mem_read_data;
+
+  feedback dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .test_enable        (1'b0),
+    .slot               (slot),
+    .pair_strobe        (pair_strobe),
+    .pair_first         (pair_first),
+    .lms_enable         (lms_enable),
+    .mu_fb              (mu_fb),
+    .ff_sum             (ff_sum),
+    .ff_sum_valid       (ff_sum_valid),
+    .decision_valid     (decision_valid),
+    .decision_code      (decision_code),
+    .soft_value         (soft_value),
+    .error_sign         (error_sign),
+    .shadow_begin       (shadow_begin),
+    .window_load        (window_load),
+    .new_start          (new_start),
+    .image_read_request (image_read_request),
+    .image_read_address (image_read_address),
+    .image_word         (image_word),
+    .save_window        (save_window),
+    .save_request       (save_request),
+    .save_address       (save_address),
+    .save_word          (save_word),
+    .window_starts      (window_starts),
+    .mem_request        (mem_request),
+    .mem_address        (mem_address),
+    .mem_done           (mem_done),
+    .mem_read_data      (mem_read_data)
+  );
+
+  always #5 clk = ~clk;
+
+  // ==========================================================================
+  // Preload image, three cycles from request to word
+  // ==========================================================================
+
+  logic [63:0] image [IMAGE_WORDS];
+  logic [5:0]  image_stage [2];
+  logic [1:0]  image_pending = '0;
+
+  always @(posedge clk) begin
+    image_pending  <= {image_pending[0], image_read_request};
+    image_stage[0] <= image_read_address;
+    image_stage[1] <= image_stage[0];
+    if (image_pending[1]) begin
+      image_word <= image[image_stage[1]];
+    end
+  end
+
+  // ==========================================================================
+  // Channel and events
+  // ==========================================================================
+
+  int passed = 0;
+  int failed = 0;
+  int saves_checked = 0;
+  int port_checked = 0;
+  int feedback_active = 0;
+
+  task automatic check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 20) begin
+        $display("FAIL %s", what);
+      end
+    end
+  endtask
+
+  int transmitted [RUN + 64];
+  int echo_delay [4] = '{1, 45, 260, 700};
+  int echo_gain  [4] = '{400, -700, 300, 250};
+
+  function automatic int channel(input int symbol);
+    int value;
+    value = 2048 * transmitted[symbol + 32];
+    for (int e = 0; e < 4; e++) begin
+      if (symbol - echo_delay[e] >= -32) begin
+        value += echo_gain[e] * transmitted[symbol - echo_delay[e] + 32];
+      end
+    end
+    return value;
+  endfunction
+
+  // events by symbol of the run: shadow begin, load, save
+  int begin_start [RUN][WINDOWS];
+  bit load_at     [RUN][WINDOWS];
+  bit save_at     [RUN][WINDOWS];
+  int lms_mu      [RUN];
+
+  task automatic fill_image(input int w, input int start, input int spread);
+    for (int k = 0; k < WINDOW_SLOTS; k++) begin
+      for (int l = 0; l < WINDOW_LANES; l++) begin
+        int tap;
+        int value;
+        tap   = WINDOW_LANES * k + l;
+        value = $urandom_range(2 * spread) - spread;
+        for (int e = 0; e < 4; e++) begin
+          if (start + tap == echo_delay[e]) begin
+            value = -echo_gain[e];
+          end
+        end
+        image[IMAGE_FB_BASE + WINDOW_SLOTS * w + k][16*l +: 16] = 16'(value);
+      end
+    end
+  endtask
+
+  task automatic sequence_at(input int first, input int starts [WINDOWS], input int spacing);
+    for (int w = 0; w < WINDOWS; w++) begin
+      int begins;
+      begins = first + spacing * w;
+      begin_start[begins][w] = starts[w];
+      load_at[begins + HISTORY - 1][w] = 1'b1;
+      save_at[begins - 5][w] = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Symbol model
+  // ==========================================================================
+
+  int level [RUN];
+  bit negative [RUN];
+  int made = 0;
+  int coef_now  [WINDOWS][WINDOW_TAPS];
+  int coef_next [WINDOWS][WINDOW_TAPS];
+  int start_now [WINDOWS];
+  int start_next [WINDOWS];
+  int shadow_start [WINDOWS];
+  bit switch_pending [WINDOWS];
+  int expect_y [$];
+  int expect_code [$];
+  int expect_soft [$];
+  bit expect_negative [$];
+  logic [63:0] expect_save_word [$];
+  int expect_save_address [$];
+
+  function automatic int saturate(input int value, input int bits);
+    int high;
+    high = (1 << (bits - 1)) - 1;
+    if (value > high) begin
+      return high;
+    end else if (value < -high - 1) begin
+      return -high - 1;
+    end
+    return value;
+  endfunction
+
+  task automatic model_symbol(input int n, input int run, input bit enable, input int mu);
+    int y;
+    int q;
+    int e;
+    int next [WINDOWS][WINDOW_TAPS];
+
+    // y(n), decision and error
+    y = channel(run);
+    for (int w = 0; w < WINDOWS; w++) begin
+      for (int j = 0; j < WINDOW_TAPS; j++) begin
+        if (n - start_now[w] - j >= 0) begin
+          y += coef_now[w][j] * level[n - start_now[w] - j];
+        end
+      end
+    end
+    q = (y >>> 12) + 4;
+    q = (q < 0) ? 0 : (q > 7) ? 7 : q;
+    e = y - 2048 * (2 * q - 7);
+    level[n]    = 2 * q - 7;
+    negative[n] = (e < 0);
+    made        = n + 1;
+    expect_y.push_back(y);
+    expect_code.push_back(q);
+    expect_soft.push_back(saturate(y >>> 8, 8));
+    expect_negative.push_back(e < 0);
+
+    // the lane pass after this strobe
+    for (int w = 0; w < WINDOWS; w++) begin
+      if (switch_pending[w]) begin
+        start_next[w] = shadow_start[w];
+        for (int j = 0; j < WINDOW_TAPS; j++) begin
+          coef_next[w][j] = int'($signed(image[IMAGE_FB_BASE + WINDOW_SLOTS * w + j / WINDOW_LANES][16 * (j % WINDOW_LANES) +: 16]));
+        end
+      end
+      if (save_at[run][w]) begin
+        for (int k = 0; k < WINDOW_SLOTS; k++) begin
+          logic [63:0] word;
+          for (int l = 0; l < WINDOW_LANES; l++) begin
+            word[16*l +: 16] = 16'(coef_next[w][WINDOW_LANES * k + l]);
+          end
+          expect_save_word.push_back(word);
+          expect_save_address.push_back(IMAGE_FB_BASE + WINDOW_SLOTS * w + k);
+        end
+      end
+      for (int j = 0; j < WINDOW_TAPS; j++) begin
+        int index;
+        next[w][j] = coef_next[w][j];
+        index      = n - 1 - start_next[w] - j;
+        if (enable && n >= LMS_DELAY && index >= 0) begin
+          int step;
+          step       = level[index] << mu;
+          next[w][j] = saturate(coef_next[w][j] - (negative[n - 1] ? -step : step), 16);
+        end
+      end
+      coef_now[w]       = coef_next[w];
+      coef_next[w]      = next[w];
+      start_now[w]      = start_next[w];
+      switch_pending[w] = load_at[run][w];
+      if (begin_start[run][w] != 0) begin
+        shadow_start[w] = begin_start[run][w];
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  int period = 0;
+  int mu_model = 0;
+  int run = -1;
+  int symbol = -1;
+  bit strobed = 1'b0;
+  bit checking_port = 1'b0;
+  int port_wait = 0;
+  int port_expect = -1;
+  int port_even = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      slot <= (slot == 4'd9) ? 4'd0 : slot + 1'b1;
+    end
+  end
+
+  function automatic bit aligned_period(input int p);
+    return (p >= 6 && p < 6 + GAP) || (p >= 6 + RESTART && p < 6 + RUN);
+  endfunction
+
+  always @(negedge clk) begin
+    pair_strobe  = 1'b0;
+    pair_first   = 1'b0;
+    ff_sum_valid = 1'b0;
+    shadow_begin = '0;
+    window_load  = '0;
+    save_window  = '0;
+    mem_request  = 1'b0;
+
+    if (rst_n && slot == 4'd2) begin
+      strobed = aligned_period(period);
+      if (strobed) begin
+        run++;
+        symbol = (period == 6 || period == 6 + RESTART) ? 0 : symbol + 1;
+        if (symbol == 0) begin
+          made = 0;
+        end
+        pair_strobe = 1'b1;
+        pair_first  = (symbol == 0);
+        for (int w = 0; w < WINDOWS; w++) begin
+          if (run + 2 < RUN && begin_start[run + 2][w] != 0) begin
+            fill_image(w, begin_start[run + 2][w], (run > 790 && run < 900) ? 30000 : 200);
+          end
+        end
+        lms_enable  = (lms_mu[run] >= 0);
+        mu_fb       = 4'(lms_mu[run] < 0 ? 0 : lms_mu[run]);
+        mu_model    = (mu_fb > 8) ? 8 : mu_fb;
+        for (int w = 0; w < WINDOWS; w++) begin
+          if (begin_start[run][w] != 0) begin
+            shadow_begin[w] = 1'b1;
+            new_start       = 10'(begin_start[run][w]);
+          end
+          window_load[w] = load_at[run][w];
+          save_window[w] = save_at[run][w];
+        end
+        model_symbol(symbol, run, lms_enable, mu_model);
+      end
+    end
+
+    if (rst_n && slot == 4'd7 && strobed) begin
+      ff_sum       = 24'(channel(run));
+      ff_sum_valid = 1'b1;
+    end
+
+    if (rst_n && slot == 4'd8 && strobed) begin
+      if (expect_y[0] != channel(run)) begin
+        feedback_active++;
+      end
+      check(dut.u_slicer.y == 27'(expect_y[0]), $sformatf("y(%0d) %0d, expected %0d", symbol, $signed(dut.u_slicer.y), expect_y[0]));
+      void'(expect_y.pop_front());
+    end
+
+    if (rst_n && slot == 4'd9) begin
+      check(decision_valid == strobed, $sformatf("decision_valid %b in run %0d", decision_valid, run));
+      if (strobed) begin
+        check(decision_code == 3'(expect_code[0]) && soft_value == 8'(expect_soft[0]) && error_sign == expect_negative[0],
+              $sformatf("decision %0d: %0d %0d %b, expected %0d %0d %b", symbol, decision_code, $signed(soft_value),
+                        error_sign, expect_code[0], expect_soft[0], expect_negative[0]));
+        void'(expect_code.pop_front());
+        void'(expect_soft.pop_front());
+        void'(expect_negative.pop_front());
+      end
+    end
+
+    if (rst_n && slot == 4'd5 && strobed) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        check(window_starts[10*w +: 10] == 10'(start_now[w]),
+              $sformatf("start of window %0d in run %0d: %0d, expected %0d", w, run, window_starts[10*w +: 10], start_now[w]));
+      end
+    end
+
+    // register port reads of the delay line
+    if (rst_n && !checking_port && run > 40 && $urandom_range(40) == 0) begin
+      int address;
+      int even;
+      address     = $urandom_range(511);
+      mem_request = 1'b1;
+      mem_address = 9'(address);
+      even        = made - 3;
+      even        = even - ((even - 2 * address) % 1024 + 1024) % 1024;
+      port_expect = -1;
+      port_even   = even;
+      // the newest pairs may be written while the read waits for its slot
+      if (even >= 0 && even + 1 < made - 6 && even + 1025 > made + 3) begin
+        port_expect = {1'b1, 4'b0, 3'((level[even + 1] + 7) / 2), 1'b1, 4'b0, 3'((level[even] + 7) / 2)};
+      end
+      checking_port = 1'b1;
+      port_wait     = 0;
+    end else if (checking_port) begin
+      port_wait++;
+      if (mem_done) begin
+        if (port_expect >= 0) begin
+          port_checked++;
+          check(mem_read_data == 16'(port_expect),
+                $sformatf("delay line word %0d: %h, expected %h (symbol %0d, pair from %0d)", mem_address, mem_read_data, 16'(port_expect), symbol, port_even));
+        end
+        check(port_wait <= 2 * SLOTS, $sformatf("register port read took %0d cycles", port_wait));
+        checking_port = 1'b0;
+      end else if (port_wait > 20 * SLOTS) begin
+        check(1'b0, "register port read never answered");
+        checking_port = 1'b0;
+      end
+    end
+
+    if (rst_n && slot == 4'd9) begin
+      period++;
+    end
+  end
+
+  // saved words
+  always @(negedge clk) begin
+    if (save_request) begin
+      saves_checked++;
+      check(expect_save_word.size() > 0 && save_word == expect_save_word[0] && save_address == 6'(expect_save_address[0]),
+            $sformatf("save word %0d: %h, expected %h", save_address, save_word,
+                      expect_save_word.size() > 0 ? expect_save_word[0] : 64'h0));
+      if (expect_save_word.size() > 0) begin
+        void'(expect_save_word.pop_front());
+        void'(expect_save_address.pop_front());
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Scenario
+  // ==========================================================================
+
+  initial begin
+    int starts [WINDOWS];
+
+    for (int i = 0; i < RUN + 64; i++) begin
+      transmitted[i] = 2 * int'($urandom_range(7)) - 7;
+    end
+    for (int i = 0; i < RUN; i++) begin
+      lms_mu[i] = (i < 150) ? -1 : (i < 900) ? 4 : (i < 1000) ? 15 : (i < 1100) ? -1 : 0;
+      for (int w = 0; w < WINDOWS; w++) begin
+        begin_start[i][w] = 0;
+        load_at[i][w]     = 1'b0;
+        save_at[i][w]     = 1'b0;
+      end
+    end
+    for (int w = 0; w < WINDOWS; w++) begin
+      start_now[w]      = 1 + w * WINDOW_TAPS;
+      start_next[w]     = 1 + w * WINDOW_TAPS;
+      shadow_start[w]   = start_now[w];
+      switch_pending[w] = 1'b0;
+      for (int j = 0; j < WINDOW_TAPS; j++) begin
+        coef_now[w][j]  = 0;
+        coef_next[w][j] = 0;
+      end
+    end
+
+    // window placements
+    starts = '{1, 40, 250, 690};
+    sequence_at(50, starts, 40);
+    starts = '{3, 200, 500, FAR_EDGE};
+    sequence_at(400, starts, 40);
+    starts = '{4, 37, 71, 333};
+    sequence_at(800, starts, 1);
+    starts = '{2, 45, 259, 700};
+    sequence_at(1150, starts, 3);
+    starts = '{5, 43, 120, 601};
+    sequence_at(1500, starts, 40);
+    starts = '{1, 33, 65, 97};
+    sequence_at(RESTART + 60, starts, 40);
+
+    $display("scenario set");
+    #1 rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    rst_n = 1'b1;
+    wait (period == 6 + RUN);
+    repeat (30) @(posedge clk);
+    check(expect_save_word.size() == 0, "saved words missing");
+    $display("feedback active in %0d symbols, %0d saved words, %0d delay-line words read back",
+             feedback_active, saves_checked, port_checked);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) begin
+      $error("feedback unit test failed");
+    end
+    $finish;
+  end
+
+endmodule
