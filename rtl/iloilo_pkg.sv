@@ -5,7 +5,7 @@
 package iloilo_pkg;
 
   // sizing
-  localparam int FEEDBACK_TAPS     = 128;
+  localparam int FEEDBACK_TAPS     = 96;
   localparam int WINDOWS           = 4;
   localparam int WINDOW_TAPS       = FEEDBACK_TAPS / WINDOWS;
   localparam int WINDOW_LANES      = 4;
