@@ -76,3 +76,10 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is one of the partition's scan ports fixed by the plan; the partition has no test-mode logic of its own, its resets being bypassed at the top"
+
+# The search sum adds 511 terms of +1 or -1, so it is always odd and a
+# threshold t and t with bit 0 set give the same outcome.
+[[allow]]
+what = "unread_input"
+names = ["search_threshold[0]"]
+reason = "the field sync search sum is odd, so bit 0 of the threshold cannot change the comparison and synthesis removes it"
