@@ -92,6 +92,7 @@ module feedforward
   // ==========================================================================
 
   logic signed [SAMPLE_WIDTH-1:0] history [FF_HISTORY];
+  logic signed [SAMPLE_WIDTH-1:0] update_tail [FF_LANES];
   logic                           flush;
 
   // Entry 0 holds the newest sample x(2n+1) from the strobe of pair n on.
@@ -101,6 +102,16 @@ module feedforward
       history[1] <= pair_x0;
       for (int i = 2; i < FF_HISTORY; i++) begin
         history[i] <= pair_first ? '0 : history[i - 2];
+      end
+    end
+  end
+
+  // Word 0 is updated after the strobe, which may have cleared the history
+  // for a new alignment, so its update samples are kept from slot 2.
+  always_ff @(posedge clk) begin
+    if (slot == 4'd2 && !slot_repeated) begin
+      for (int lane = 0; lane < FF_LANES; lane++) begin
+        update_tail[lane] <= history[lane + 2 * LMS_DELAY];
       end
     end
   end
@@ -117,6 +128,8 @@ module feedforward
   logic       pair_received;
   logic       sign_latest;
   logic       sign_older;
+  logic       strobe_enable;
+  logic [3:0] strobe_shift;
   logic       update_sign;
   logic [3:0] update_shift;
   logic       update_active;
@@ -128,13 +141,16 @@ module feedforward
 
   // The window that starts after slot 5 of symbol n applies the update of
   // symbol n with g(n-2), so it needs pairs n-3 to n of this alignment. The
-  // step and the enable are taken once, so that a register write never
-  // splits a symbol.
+  // enable and the step are taken with the strobe of symbol n, so that a
+  // register write never splits a symbol and a lock lost after the strobe
+  // still lets its update through.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pairs_seen    <= 3'd0;
       sign_latest   <= 1'b0;
       sign_older    <= 1'b0;
+      strobe_enable <= 1'b0;
+      strobe_shift  <= 4'd0;
       update_sign   <= 1'b0;
       update_shift  <= 4'd0;
       update_active <= 1'b0;
@@ -143,6 +159,8 @@ module feedforward
       save_active   <= 1'b0;
     end else begin
       if (pair_strobe) begin
+        strobe_enable <= lms_enable;
+        strobe_shift  <= mu_ff;
         if (pair_first) begin
           pairs_seen <= 3'd1;
         end else if (pairs_seen != 3'd4) begin
@@ -159,8 +177,8 @@ module feedforward
 
       if (window_start) begin
         update_sign   <= sign_older;
-        update_shift  <= mu_ff;
-        update_active <= lms_enable && pairs_seen == 3'd4;
+        update_shift  <= strobe_shift;
+        update_active <= strobe_enable && pairs_seen == 3'd4;
         load_active   <= image_read_request;
         save_active   <= save_pending;
         save_pending  <= 1'b0;
@@ -218,7 +236,7 @@ module feedforward
 
     // Word 0 is read after the strobe has shifted the history by one pair.
     assign mac_choice[0]    = history[lane];
-    assign update_choice[0] = pair_received ? history[lane + 6] : history[lane + 4];
+    assign update_choice[0] = update_tail[lane];
 
     for (genvar word = 1; word < FF_SLOTS; word++) begin : g_word
       assign mac_choice[word]    = history[FF_LANES * word + lane - 2];

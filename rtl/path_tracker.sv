@@ -41,34 +41,45 @@ module path_tracker (
 );
 
   // symbols after S, with T_w = S + 6 + 40 (w + 1)
+  // The feedback filter saves and loads a window one symbol after the
+  // pulse, because its lane pass for the next symbol starts before an image
+  // word can arrive. Its save and load pulses therefore come at S + 1 + w
+  // (words of S + 2 + w) and at T_w - 2.
   localparam int WINDOW_SPACING = 40;
   localparam int SAVE_FIRST     = 1;
+  localparam int HEADER_STEP    = 4;
   localparam int LOAD_FF        = 5;
   localparam int SHADOW_FIRST   = 6 + WINDOW_SPACING - 34;
-  localparam int LOAD_FIRST     = 6 + WINDOW_SPACING - 1;
-  localparam int SEQUENCE_END   = 6 + 4 * WINDOW_SPACING + 1;
+  localparam int LOAD_FIRST     = 6 + WINDOW_SPACING - 2;
+  localparam int SEQUENCE_LAST  = 5 + 4 * WINDOW_SPACING;
 
   // ==========================================================================
   // Path reports and weight
   // ==========================================================================
 
   logic        report_taken;
+  logic        report_seen;
   logic [9:0]  early_lag;
   logic [9:0]  late_lag;
   logic        share_done;
   logic [7:0]  share;
   logic [8:0]  weight_difference;
-  logic        evaluate;
+  logic [7:0]  weight_next;
+  logic        weight_request;
 
-  assign report_taken = report_strobe & ~report_unfinished & tracker_enable & locked;
+  // The weight follows every report. Only the swap request needs
+  // tracker_enable.
+  assign report_taken = report_strobe & ~report_unfinished & locked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_lag <= '0;
-      late_lag  <= '0;
+      report_seen <= 1'b0;
+      early_lag   <= '0;
+      late_lag    <= '0;
     end else if (report_taken) begin
-      early_lag <= report[51:42];
-      late_lag  <= report[25:16];
+      report_seen <= 1'b1;
+      early_lag   <= report[51:42];
+      late_lag    <= report[25:16];
     end
   end
 
@@ -83,92 +94,83 @@ module path_tracker (
   );
 
   assign weight_difference = {1'b0, share} - {1'b0, weight};
+  assign weight_next       = weight + 8'($signed(weight_difference) >>> weight_rate);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight   <= '0;
-      evaluate <= 1'b0;
+      weight <= '0;
+    end else if (share_done) begin
+      weight <= weight_next;
+    end
+  end
+
+  assign weight_request = share_done & tracker_enable
+                        & (reference_path ? (weight_next <= threshold_low) : (weight_next >= threshold_high));
+
+  // ==========================================================================
+  // Pending requests
+  // ==========================================================================
+
+  logic [2:0] pending;
+  logic [2:0] served;
+  logic       swap_point;
+  logic       serve;
+
+  assign swap_point = pair_strobe & pair_seg_start & (segment_index == swap_segment) & ~sequence_busy;
+  assign serve      = swap_point & (|pending);
+
+  // lowest bit first: load A, load B, swap
+  always_comb begin
+    served = 3'b000;
+    if (pending[0]) begin
+      served = 3'b001;
+    end else if (pending[1]) begin
+      served = 3'b010;
+    end else if (pending[2]) begin
+      served = 3'b100;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 3'b000;
     end else begin
-      evaluate <= share_done;
-      if (share_done) begin
-        weight <= weight + 8'($signed(weight_difference) >>> weight_rate);
-      end
+      pending <= (serve ? pending & ~served : pending)
+               | {command_swap | weight_request, command_load_b, command_load_a};
     end
   end
 
   // ==========================================================================
-  // Swap and load requests
+  // Image check at the swap point
   // ==========================================================================
 
-  logic        pending;
-  logic        pending_target;
-  logic        pending_load;
-  logic        automatic_swap;
-  logic        request;
-  logic        request_target;
-  logic        request_load;
-  logic        request_automatic;
+  logic        target;
   logic        target_valid;
-  logic [9:0]  automatic_header_lag;
-  logic [9:0]  automatic_lag;
+  logic [9:0]  target_lag;
+  logic [9:0]  reported_lag;
   logic [10:0] lag_difference;
   logic [9:0]  lag_distance;
-  logic        lag_accepted;
-  logic        header_accepted;
+  logic        target_usable;
   logic        start;
+  logic        refuse;
 
-  assign automatic_swap = evaluate & ~sequence_busy & ~pending
-                        & (reference_path ? (weight <= threshold_low) : (weight >= threshold_high));
+  // A swap leaves the current reference, and a load names its image.
+  assign target         = served[2] ? ~reference_path : served[1];
+  assign target_valid   = target ? header_b[63] : header_a[63];
+  assign target_lag     = target ? header_b[57:48] : header_a[57:48];
+  assign reported_lag   = target ? late_lag : early_lag;
+  assign lag_difference = {1'b0, target_lag} - {1'b0, reported_lag};
+  assign lag_distance   = lag_difference[10] ? 10'(-lag_difference) : lag_difference[9:0];
+  assign target_usable  = target_valid & (~report_seen | (lag_distance <= lag_tolerance));
 
-  // lowest command bit first, then the weight
-  always_comb begin
-    request           = 1'b1;
-    request_target    = ~load_image;
-    request_load      = 1'b0;
-    request_automatic = 1'b0;
-    if (command_load_a) begin
-      request_target = 1'b0;
-      request_load   = 1'b1;
-    end else if (command_load_b) begin
-      request_target = 1'b1;
-      request_load   = 1'b1;
-    end else if (command_swap) begin
-      request_target = ~load_image;
-    end else if (automatic_swap) begin
-      request_target    = ~reference_path;
-      request_automatic = 1'b1;
-    end else begin
-      request = 1'b0;
-    end
-  end
-
-  // An automatic swap always leaves the current reference, so its lag check
-  // is made on that image alone, in parallel with the request.
-  assign automatic_header_lag = reference_path ? header_a[57:48] : header_b[57:48];
-  assign automatic_lag        = reference_path ? early_lag : late_lag;
-  assign lag_difference       = {1'b0, automatic_header_lag} - {1'b0, automatic_lag};
-  assign lag_distance         = lag_difference[10] ? 10'(-lag_difference) : lag_difference[9:0];
-  assign lag_accepted         = lag_distance <= lag_tolerance;
-
-  // commands need only the valid bit
-  assign target_valid    = request_target ? header_b[63] : header_a[63];
-  assign header_accepted = target_valid & (~request_automatic | lag_accepted);
+  assign start  = serve & target_usable;
+  assign refuse = serve & ~target_usable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending        <= 1'b0;
-      pending_target <= 1'b0;
-      pending_load   <= 1'b0;
-      image_stale    <= 1'b0;
+      image_stale <= 1'b0;
     end else begin
-      image_stale <= request & ~header_accepted;
-      if (request && header_accepted) begin
-        pending        <= 1'b1;
-        pending_target <= request_target;
-        pending_load   <= request_load;
-      end else if (start) begin
-        pending        <= 1'b0;
-      end
+      image_stale <= refuse;
     end
   end
 
@@ -176,16 +178,16 @@ module path_tracker (
   // Save and load sequence
   // ==========================================================================
 
-  logic       step;
-  logic [7:0] symbol;
-  logic       skip_save;
-  logic [1:0] shadow_window;
-  logic [9:0] saved_lag;
+  logic        step;
+  logic [7:0]  symbol;
+  logic        skip_save;
+  logic [1:0]  shadow_window;
+  logic [9:0]  saved_lag;
   logic [63:0] load_header;
 
-  assign start = pending & ~sequence_busy & pair_strobe & pair_seg_start & (segment_index == swap_segment);
-  assign step  = sequence_busy & pair_strobe;
+  assign step = sequence_busy & pair_strobe;
 
+  // The reference path changes at S, as STATUS shows during the sequence.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_busy  <= 1'b0;
@@ -198,23 +200,27 @@ module path_tracker (
     end else if (start) begin
       sequence_busy  <= 1'b1;
       symbol         <= 8'd1;
-      skip_save      <= pending_load;
-      load_image     <= pending_target;
+      skip_save      <= ~served[2];
+      load_image     <= target;
       save_image     <= reference_path;
-      saved_lag      <= reference_path ? late_lag : early_lag;
+      reference_path <= target;
+      if (!report_seen) begin
+        saved_lag <= reference_path ? header_b[57:48] : header_a[57:48];
+      end else begin
+        saved_lag <= reference_path ? late_lag : early_lag;
+      end
     end else if (step) begin
       symbol <= symbol + 8'd1;
-      if (symbol == 8'(SEQUENCE_END)) begin
-        sequence_busy  <= 1'b0;
-        reference_path <= load_image;
+      if (symbol == 8'(SEQUENCE_LAST)) begin
+        sequence_busy <= 1'b0;
       end
     end
   end
 
   // pulses with pair_strobe of symbol S + symbol
-  assign ff_save     = start & ~pending_load;
+  assign ff_save     = start & served[2];
   assign ff_load     = step & (symbol == 8'(LOAD_FF));
-  assign header_save = step & ~skip_save & (symbol == 8'(LOAD_FF));
+  assign header_save = step & ~skip_save & (symbol == 8'(HEADER_STEP));
 
   for (genvar w = 0; w < 4; w++) begin : g_window
     assign fb_save_window[w]  = step & ~skip_save & (symbol == 8'(SAVE_FIRST + w));
@@ -235,7 +241,8 @@ module path_tracker (
   assign load_header  = load_image ? header_b : header_a;
   assign fb_new_start = load_header[10 * shadow_window +: 10];
 
-  // Window starts stay the old ones until T_0, after the header is written.
+  // Window starts stay the old ones until T_0, long after the header is
+  // written.
   assign header_word = {1'b1, 5'd0, saved_lag, 8'd0, window_starts};
 
 endmodule

@@ -70,6 +70,26 @@ module preload_store
   end
 
   // ==========================================================================
+  // Header reload
+  // ==========================================================================
+
+  // The images keep their contents through a datapath reset but the header
+  // caches do not, so both headers are read back from the images in the
+  // first cycle after every reset.
+  logic       reload_request;
+  logic [2:0] reload_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reload_request <= 1'b1;
+      reload_flight  <= '0;
+    end else begin
+      reload_request <= 1'b0;
+      reload_flight  <= {reload_flight[1:0], reload_request};
+    end
+  end
+
+  // ==========================================================================
   // Images A and B
   // ==========================================================================
 
@@ -95,7 +115,7 @@ module preload_store
     assign save_here     = save_any & (save_image == 1'(i));
     assign header_here   = header_write & (save_image == 1'(i));
     assign port_issue[i] = port_pending & ~sequence_busy & (mem_select == 1'(i))
-                         & ~read_here & ~save_here & ~header_here;
+                         & ~read_here & ~save_here & ~header_here & ~reload_request;
 
     // sequence before register port
     always_comb begin
@@ -103,7 +123,10 @@ module preload_store
       write      = 1'b1;
       address    = mem_address;
       write_data = mem_write_data;
-      if (save_here) begin
+      if (reload_request) begin
+        write      = 1'b0;
+        address    = HEADER_ADDRESS;
+      end else if (save_here) begin
         address    = save_address;
         write_data = save_word;
       end else if (header_here) begin
@@ -148,6 +171,10 @@ module preload_store
         header_valid  <= 1'b0;
         header_lag    <= '0;
         header_starts <= '0;
+      end else if (reload_flight[2]) begin
+        header_valid  <= image_data[i][63];
+        header_lag    <= image_data[i][57:48];
+        header_starts <= image_data[i][39:0];
       end else if (header_update) begin
         header_valid  <= header_from_save ? header_word[63]    : mem_write_data[63];
         header_lag    <= header_from_save ? header_word[57:48] : mem_write_data[57:48];

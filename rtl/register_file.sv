@@ -108,28 +108,34 @@ module register_file (
   // Configuration registers
   // ==========================================================================
 
-  logic irq_enable;
-  logic memory_busy;
+  logic       irq_enable;
+  logic       memory_busy;
+  logic [3:0] mu_fb_field;
+  logic [8:0] field_length_field;
+
+  // The fields read back as written, and act within their ranges.
+  assign mu_fb        = (mu_fb_field > 4'd8) ? 4'd8 : mu_fb_field;
+  assign field_length = (field_length_field < 9'd6) ? 9'd6 : field_length_field;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      lms_ff_enable    <= 1'b1;
-      lms_fb_enable    <= 1'b1;
-      tracker_enable   <= 1'b0;
-      datapath_reset   <= 1'b0;
-      sample_reset     <= 1'b0;
-      irq_enable       <= 1'b0;
-      mu_ff            <= 4'd6;
-      mu_fb            <= 4'd0;
-      field_length     <= 9'd313;
-      capture_lead     <= 10'd16;
-      search_threshold <= 10'd384;
-      min_separation   <= 10'd8;
-      weight_rate      <= 3'd2;
-      threshold_low    <= 8'd96;
-      threshold_high   <= 8'd160;
-      lag_tolerance    <= 10'd4;
-      swap_segment     <= 9'd6;
+      lms_ff_enable      <= 1'b1;
+      lms_fb_enable      <= 1'b1;
+      tracker_enable     <= 1'b0;
+      datapath_reset     <= 1'b0;
+      sample_reset       <= 1'b0;
+      irq_enable         <= 1'b0;
+      mu_ff              <= 4'd6;
+      mu_fb_field        <= 4'd0;
+      field_length_field <= 9'd313;
+      capture_lead       <= 10'd16;
+      search_threshold   <= 10'd384;
+      min_separation     <= 10'd8;
+      weight_rate        <= 3'd2;
+      threshold_low      <= 8'd96;
+      threshold_high     <= 8'd160;
+      lag_tolerance      <= 10'd4;
+      swap_segment       <= 9'd6;
     end else if (write_strobe) begin
       case (frame_address)
         ADDRESS_CONTROL: begin
@@ -142,9 +148,9 @@ module register_file (
         end
         ADDRESS_STEP: begin
           mu_ff <= frame_data[3:0];
-          mu_fb <= frame_data[11:8];
+          mu_fb_field <= frame_data[11:8];
         end
-        ADDRESS_FIELD_LENGTH:     field_length     <= frame_data[8:0];
+        ADDRESS_FIELD_LENGTH:     field_length_field <= frame_data[8:0];
         ADDRESS_CAPTURE_LEAD:     capture_lead     <= frame_data[9:0];
         ADDRESS_SEARCH_THRESHOLD: search_threshold <= frame_data[9:0];
         ADDRESS_MIN_SEPARATION:   min_separation   <= frame_data[9:0];
@@ -218,6 +224,7 @@ module register_file (
   logic       memory_write;
   logic       memory_writable;
   logic       memory_start;
+  logic       memory_skip;
   logic       memory_refused;
   logic       memory_done;
   logic       memory_abort;
@@ -234,14 +241,16 @@ module register_file (
     .data_out (datapath_ready)
   );
 
-  assign memory_command  = write_strobe && frame_address == ADDRESS_MEM_COMMAND;
+  assign memory_command  = write_strobe && frame_address == ADDRESS_MEM_COMMAND && !memory_busy;
   assign memory_write    = memory_command & frame_data[0];
   assign memory_read     = memory_command & ~frame_data[0];
   assign memory_writable = ~memory_select[1];
 
-  // Writes to the read-only memories are dropped without any effect.
-  assign memory_start   = (memory_read | (memory_write & memory_writable)) & ~memory_busy & datapath_ready;
-  assign memory_refused = (memory_read | (memory_write & memory_writable)) & (memory_busy | ~datapath_ready);
+  // A write to a read-only memory makes no access but still moves the
+  // address on. A command while busy is ignored without an interrupt.
+  assign memory_start   = (memory_read | (memory_write & memory_writable)) & datapath_ready;
+  assign memory_skip    = memory_write & ~memory_writable & datapath_ready;
+  assign memory_refused = memory_command & ~datapath_ready;
 
   always_comb begin
     case (memory_select)
@@ -308,7 +317,7 @@ module register_file (
     if (!core_rst_n) begin
       memory_select  <= '0;
       memory_address <= '0;
-    end else if (memory_busy && memory_done) begin
+    end else if ((memory_busy && memory_done) || memory_skip) begin
       memory_address <= memory_address + 9'd1;
     end else if (config_write && frame_address == ADDRESS_MEM_SELECT) begin
       memory_select  <= frame_data[1:0];
@@ -377,8 +386,8 @@ module register_file (
       ADDRESS_STATUS:           read_value = {9'd0, field_loaded, memory_busy, report_valid,
                                               sequence_busy, reference_path, aligned, locked};
       ADDRESS_IRQ:              read_value = {11'd0, irq_status};
-      ADDRESS_STEP:             read_value = {4'd0, mu_fb, 4'd0, mu_ff};
-      ADDRESS_FIELD_LENGTH:     read_value = {7'd0, field_length};
+      ADDRESS_STEP:             read_value = {4'd0, mu_fb_field, 4'd0, mu_ff};
+      ADDRESS_FIELD_LENGTH:     read_value = {7'd0, field_length_field};
       ADDRESS_CAPTURE_LEAD:     read_value = {6'd0, capture_lead};
       ADDRESS_SEARCH_THRESHOLD: read_value = {6'd0, search_threshold};
       ADDRESS_MIN_SEPARATION:   read_value = {6'd0, min_separation};

@@ -64,15 +64,11 @@ module sample_port
   // Crossing into clk
   // ==========================================================================
 
-  logic       toggle_synced;
-  logic       toggle_seen;
-  logic       toggle_edge;
-  logic       crossing_primed;
-  logic       arrival;
-  logic       captured;
-  logic       capture_sync;
-  logic       capture_valid;
-  logic [9:0] capture_data;
+  logic toggle_synced;
+  logic toggle_seen;
+  logic toggle_edge;
+  logic crossing_primed;
+  logic arrival;
 
   synchronizer u_toggle_sync (
     .clk      (clk),
@@ -84,30 +80,18 @@ module sample_port
   assign toggle_edge = toggle_synced ^ toggle_seen;
 
   // The first edge after a datapath reset can show a toggle made long
-  // before, whose data may already be changing, so it is dropped.
+  // before, whose data may already be changing, so it is dropped. The held
+  // sample stays put for two more cycles after its edge is seen, so it is
+  // taken straight into the pair buffer without a capture stage.
   assign arrival = toggle_edge & crossing_primed;
 
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       toggle_seen     <= 1'b0;
       crossing_primed <= 1'b0;
-      captured        <= 1'b0;
-      capture_sync    <= 1'b0;
-      capture_valid   <= 1'b0;
     end else begin
       toggle_seen     <= toggle_synced;
       crossing_primed <= crossing_primed | toggle_edge;
-      captured        <= arrival;
-      if (arrival) begin
-        capture_sync  <= held_sync;
-        capture_valid <= held_valid;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (arrival) begin
-      capture_data <= held_data;
     end
   end
 
@@ -135,80 +119,127 @@ module sample_port
   // ==========================================================================
 
   logic       aligning;
+  logic       running;
   logic       searching;
   logic       phase;
   logic       pair_complete;
-  logic [3:0] stream_slot;
+  logic [3:0] slot_offset;
+  logic [2:0] phase_offset;
+  logic [2:0] search_hold;
+  logic       sync_arrival;
+  logic       sync_expected;
+  logic       sync_reachable;
   logic       start;
+  logic [2:0] start_hold;
+  logic [2:0] hold_count;
   logic       hold;
+  logic       second_arrival;
   logic       pair_slot;
   logic       strobe_slot;
   logic       strobe_now;
   logic       late;
   logic       overrun;
   logic       loss;
+  logic [9:0] pair_index;
 
-  assign searching = !aligning && !aligned;
-  assign start     = captured && capture_valid && capture_sync && searching;
+  assign searching = !aligning && !running;
 
-  // The sync sample is captured in a cycle taken as slot 2, so that pair 0
-  // is strobed 10 cycles later. The counter is held until it reaches that
-  // phase, which takes at most 9 cycles, and it never jumps.
-  assign hold = start ? (slot != 4'd2) : (aligning && slot != stream_slot);
+  // Cycles of hold that bring the current slot to 5, the slot in which the
+  // first sample of a pair is taken. Its second sample then arrives in
+  // slot 0, or in slot 1 when the crossing resolves a cycle late, and the
+  // pair is strobed from slot 1.
+  assign slot_offset  = (slot >= 4'd5) ? slot - 4'd5 : slot + 4'd5;
+  assign phase_offset = (slot_offset >= 4'd5) ? 3'(slot_offset - 4'd5) : 3'(slot_offset);
 
-  assign pair_slot   = slot == 4'd1 && !hold;
-  assign strobe_slot = (aligning || aligned) && pair_slot;
-  assign strobe_now  = strobe_slot && pair_complete;
-  assign late        = strobe_slot && !pair_complete;
-  assign overrun     = captured && !phase && !searching && pair_complete && !strobe_now;
-  assign loss        = (captured && !capture_valid) || watchdog_fire || late || overrun;
+  // While searching, every sample holds the counter until samples fall
+  // within one cycle of slot 0 or 5, so that a later sync needs at most 6
+  // cycles. A sample one cycle off that phase is left alone, so a crossing
+  // that resolves either way does not hold the counter again.
+  assign search_hold = (phase_offset == 3'd2 || phase_offset == 3'd3) ? phase_offset : 3'd0;
+
+  // A sync on the first sample of pair 0 of a segment continues the
+  // alignment, and any other sync starts a new one. An offset of 9 is a
+  // sample one cycle early and needs no hold. Offsets of 7 and 8 cannot be
+  // held in time for the strobe of pair 0, so that sync is not used. They
+  // occur only when the sync is the first sample after the clock starts.
+  assign sync_arrival   = arrival && held_valid && held_sync;
+  assign sync_expected  = running && !phase && pair_index == LAST_PAIR;
+  assign sync_reachable = slot_offset <= 4'd6 || slot_offset == 4'd9;
+  assign start          = sync_arrival && !sync_expected && sync_reachable;
+  assign start_hold     = (slot_offset == 4'd9) ? 3'd0 : 3'(slot_offset);
+
+  always_comb begin
+    if (start) begin
+      hold = start_hold != 3'd0;
+    end else if (arrival && searching) begin
+      hold = search_hold != 3'd0;
+    end else begin
+      hold = hold_count != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      hold_count <= 3'd0;
+    end else if (start) begin
+      hold_count <= (start_hold == 3'd0) ? 3'd0 : start_hold - 3'd1;
+    end else if (arrival && searching) begin
+      hold_count <= (search_hold == 3'd0) ? 3'd0 : search_hold - 3'd1;
+    end else if (hold_count != 3'd0) begin
+      hold_count <= hold_count - 3'd1;
+    end
+  end
+
+  assign second_arrival = arrival && phase && !start;
+  assign pair_slot      = slot == 4'd1 && !hold;
+  assign strobe_slot    = (aligning || running) && pair_slot;
+  assign strobe_now     = strobe_slot && (pair_complete || second_arrival);
+  assign late           = strobe_slot && !pair_complete && !second_arrival && !start;
+  assign overrun        = arrival && !phase && !searching && pair_complete && !strobe_now;
+  assign loss           = (arrival && !held_valid) || watchdog_fire || late || overrun;
 
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       aligning      <= 1'b0;
+      running       <= 1'b0;
       aligned       <= 1'b0;
       phase         <= 1'b0;
       pair_complete <= 1'b0;
-      stream_slot   <= 4'd0;
       locked        <= 1'b0;
       lock_lost     <= 1'b0;
     end else begin
       lock_lost <= locked && loss;
 
-      if (start) begin
-        stream_slot <= 4'd3;
-      end else if (stream_slot == 4'(SLOTS - 1)) begin
-        stream_slot <= 4'd0;
-      end else begin
-        stream_slot <= stream_slot + 4'd1;
-      end
-
       if (loss) begin
         aligning      <= 1'b0;
-        aligned       <= 1'b0;
+        running       <= 1'b0;
         phase         <= 1'b0;
         pair_complete <= 1'b0;
         locked        <= 1'b0;
       end else begin
-        if (captured) begin
+        if (arrival) begin
           locked <= 1'b1;
         end
 
+        // a relock drops the half pair and restarts with the sync sample
         if (start) begin
-          aligning <= 1'b1;
-          phase    <= 1'b1;
-        end else if (captured && !searching) begin
+          phase <= 1'b1;
+        end else if (arrival && !searching) begin
           phase <= !phase;
         end
 
-        if (captured && phase && !searching) begin
+        if (second_arrival && !strobe_now) begin
           pair_complete <= 1'b1;
         end else if (strobe_now) begin
           pair_complete <= 1'b0;
         end
 
-        if (strobe_now) begin
+        if (start) begin
+          aligning <= 1'b1;
+          running  <= 1'b0;
+        end else if (strobe_now && aligning) begin
           aligning <= 1'b0;
+          running  <= 1'b1;
           aligned  <= 1'b1;
         end
       end
@@ -235,15 +266,15 @@ module sample_port
   logic [9:0] second_entry;
 
   always_ff @(posedge clk) begin
-    if (captured && !phase) begin
-      first_entry <= capture_data;
+    if (arrival && (start || !phase)) begin
+      first_entry <= held_data;
     end
-    if (captured && phase) begin
-      second_entry <= capture_data;
+    if (second_arrival) begin
+      second_entry <= held_data;
     end
     if (strobe_now) begin
       pair_x0 <= first_entry;
-      pair_x1 <= second_entry;
+      pair_x1 <= pair_complete ? second_entry : held_data;
     end
   end
 
@@ -251,7 +282,6 @@ module sample_port
   // Segment and field counters
   // ==========================================================================
 
-  logic [9:0] pair_index;
   logic [9:0] next_index;
   logic       segment_wrap;
   logic       zero_pending;
@@ -266,7 +296,7 @@ module sample_port
   assign next_index   = (aligning || segment_wrap) ? 10'd0 : pair_index + 10'd1;
 
   // field_strobe renumbers the running segment as 0
-  assign zero_request = zero_pending || (field_strobe && aligned);
+  assign zero_request = zero_pending || (field_strobe && running);
   assign loaded_next  = !aligning && (field_loaded || zero_request);
   assign segment_base = zero_request ? 9'd0 : segment_index;
   assign segment_step = {1'b0, segment_base} + 10'd1;
@@ -308,7 +338,7 @@ module sample_port
         pair_last_segment <= loaded_next && next_segment_step >= {1'b0, field_length};
         zero_pending      <= 1'b0;
         field_loaded      <= loaded_next;
-      end else if (field_strobe && aligned) begin
+      end else if (field_strobe && running) begin
         zero_pending <= 1'b1;
         field_loaded <= 1'b1;
       end

@@ -42,6 +42,8 @@ module training (
   logic       pair_valid;
   logic [9:0] pair_index;
   logic       segment_zero;
+  logic       realigned;
+  logic       stream_kept;
 
   training_search u_search (
     .clk              (clk),
@@ -54,8 +56,12 @@ module training (
     .pair_valid       (pair_valid),
     .pair_index       (pair_index),
     .segment_zero     (segment_zero),
+    .realigned        (realigned),
     .field_strobe     (field_strobe)
   );
+
+  // a loss of lock or a new alignment discards the field
+  assign stream_kept = locked && !realigned;
 
   // ==========================================================================
   // Capture
@@ -79,7 +85,7 @@ module training (
     .pair_last_segment (pair_last_segment),
     .pair_x0           (pair_x0),
     .pair_x1           (pair_x1),
-    .locked            (locked),
+    .locked            (stream_kept),
     .capture_lead      (capture_lead),
     .start             (capture_start),
     .capturing         (capturing),
@@ -109,8 +115,8 @@ module training (
   // verilator lint_on UNUSEDSIGNAL
 
   // A new capture overwrites the samples, so it drops a correlation still
-  // running, as does a loss of lock.
-  assign correlator_drop = correlator_running && (capture_start || !locked);
+  // running, as does a loss of lock or a new alignment.
+  assign correlator_drop = correlator_running && (capture_start || !stream_kept);
 
   training_correlator u_correlator (
     .clk           (clk),

@@ -13,25 +13,30 @@ module training_search (
   output logic       pair_valid,
   output logic [9:0] pair_index,
   output logic       segment_zero,
+  output logic       realigned,
   output logic       field_strobe
 );
 
   localparam int PN_FIRST = 4;
   localparam int PN_LAST  = 514;
+  localparam int LAST     = 831;
 
   // ==========================================================================
   // Pair position in the segment
   // ==========================================================================
 
   // The pair flags and samples are held until the next strobe, so they are
-  // used in the cycle after it together with the pair's index.
+  // used in the cycle after it together with the pair's index. A segment
+  // start anywhere but after pair 831 marks a new alignment.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid   <= 1'b0;
       pair_index   <= '0;
       segment_zero <= 1'b0;
+      realigned    <= 1'b0;
     end else begin
       pair_valid <= pair_strobe;
+      realigned  <= pair_strobe && pair_seg_start && pair_index != 10'(LAST);
       if (pair_strobe) begin
         if (pair_seg_start) begin
           pair_index   <= '0;

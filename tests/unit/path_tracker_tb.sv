@@ -197,17 +197,17 @@ module path_tracker_tb;
   endtask
 
   task automatic check_sequence(input string name, input int s, input logic with_save);
-    // counted in strobes seen while busy, from just after S to the strobe after T_3
+    // counted in strobes seen while busy, from just after S to T_3 - 1
     check({name, " busy from S"}, busy_first, s + 1);
-    check({name, " busy to T_3"}, busy_last, s + 167);
+    check({name, " busy to T_3"}, busy_last, s + 165);
     check({name, " ff_load"}, ff_load_at, s + 5);
     for (int w = 0; w < 4; w++) begin
       check($sformatf("%s shadow %0d", name, w), shadow_at[w], s + 6 + 40 * (w + 1) - 34);
-      check($sformatf("%s load %0d", name, w), window_load_at[w], s + 6 + 40 * (w + 1) - 1);
+      check($sformatf("%s load %0d", name, w), window_load_at[w], s + 6 + 40 * (w + 1) - 2);
       check($sformatf("%s save %0d", name, w), save_window_at[w], with_save ? s + 1 + w : -1);
     end
     check({name, " ff_save"}, ff_save_at, with_save ? s : -1);
-    check({name, " header_save"}, header_save_at, with_save ? s + 5 : -1);
+    check({name, " header_save"}, header_save_at, with_save ? s + 4 : -1);
     check({name, " pulses only with pair_strobe"}, stray_pulses, 0);
   endtask
 
@@ -259,10 +259,10 @@ module path_tracker_tb;
     rst_n <= 1'b1;
     clear_log();
 
-    // load on a stale header
+    // load on a stale header, refused at the swap point
     header_a = header(1'b0, 0, 40'd0);
     command(0);
-    repeat (4) @(posedge clk);
+    repeat (FIELD_SEGMENTS * SEGMENT_PAIRS * 10) @(posedge clk);
     check("stale load refused", stale_pulses, 1);
     check("no sequence after a refusal", sequence_busy, 1'b0);
     repeat (3 * SEGMENT_PAIRS * 10) @(posedge clk);
@@ -317,11 +317,11 @@ module path_tracker_tb;
     send_report(40, 5000, 304, 100);
     send_report(40, 5000, 304, 100);
     check("weight below threshold_low", weight <= threshold_low, 1'b1);
-    check("lag mismatch refused", stale_pulses >= 1, 1'b1);
     repeat (FIELD_SEGMENTS * SEGMENT_PAIRS * 10) @(posedge clk);
+    check("lag mismatch refused", stale_pulses >= 1, 1'b1);
     check("no sequence after the lag refusal", busy_first, -1);
 
-    // unfinished fields and a disabled tracker leave the weight alone
+    // an unfinished field leaves the weight alone
     s = weight;
     @(posedge clk);
     report_strobe <= 1'b1;

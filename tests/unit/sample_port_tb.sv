@@ -30,6 +30,7 @@ module sample_port_tb;
   bit         smp_running = 1'b0;
   int         sample_number = 0;
   int         invalid_left = 0;
+  int         repeat_left = 0;
   logic [9:0] last_sync_data;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
@@ -58,9 +59,13 @@ module sample_port_tb;
     end
   end
 
-  // one sample a period, sync on the first sample of each segment
+  // one sample a period, sync on the first sample of each segment, and a
+  // repeated sample when asked for
   always @(posedge smp_clk_pad) begin
-    sample_number <= sample_number + 1;
+    sample_number <= sample_number + ((repeat_left != 0) ? 0 : 1);
+    if (repeat_left != 0) begin
+      repeat_left <= repeat_left - 1;
+    end
     smp_data      <= #(input_delay) 10'(sample_number * 7 + 3);
     smp_sync      <= #(input_delay) (sample_number % SEGMENT_SAMPLES) == 0;
     smp_valid     <= #(input_delay) (invalid_left == 0);
@@ -170,6 +175,7 @@ module sample_port_tb;
   logic       previous_fec = 1'b0;
   logic [9:0] expected_x0;
   bit         expect_first = 1'b1;
+  bit         expect_relock = 1'b0;
   bit         expect_field_zero = 1'b0;
   bit         previous_seg_start = 1'b0;
   bit         previous_field_start = 1'b0;
@@ -218,17 +224,18 @@ module sample_port_tb;
       strobes++;
       check(slot == 4'd2, $sformatf("strobe in slot %0d", slot));
       check(pair_x1 == pair_x0 + 10'd7, "pair samples not consecutive");
-      if (expect_first) begin
+      if (expect_first || (expect_relock && pair_first)) begin
         check(pair_first, "first pair after alignment without pair_first");
         check(pair_x0 == last_sync_data, "pair 0 is not the sync pair");
         check(pair_seg_start && segment_index == 9'd0, "pair 0 does not start segment 0");
-        expect_first = 1'b0;
+        expect_first  = 1'b0;
+        expect_relock = 1'b0;
         alignments++;
         pairs_in_segment = 0;
         expected_segment = 0;
       end else begin
         check(!pair_first, "pair_first on a later pair");
-        check(pair_x0 == expected_x0, $sformatf("pair x0 %0d, expected %0d", pair_x0, expected_x0));
+        check(pair_x0 == expected_x0 || expect_relock, $sformatf("pair x0 %0d, expected %0d", pair_x0, expected_x0));
         pairs_in_segment++;
         if (pairs_in_segment == SEGMENT_SYMBOLS) begin
           pairs_in_segment = 0;
@@ -275,7 +282,7 @@ module sample_port_tb;
   int arrival_count [10];
 
   always @(posedge clk) begin
-    if (u_sample_port.captured && u_sample_port.aligned && !u_sample_port.phase) begin
+    if (u_sample_port.arrival && u_sample_port.running && !u_sample_port.phase) begin
       arrival_count[slot]++;
     end
   end
@@ -318,7 +325,8 @@ module sample_port_tb;
     // smp_valid low for three samples, then realignment at the next sync
     invalid_left = 3;
     wait (losses == 1);
-    check(!locked && !aligned, "lock not lost on smp_valid low");
+    check(!locked, "lock not lost on smp_valid low");
+    check(aligned, "aligned cleared by a loss of lock");
     strobes_before = strobes;
     #(40 * CLK_PERIOD);
     check(strobes == strobes_before, "pairs strobed after loss of lock");
@@ -336,6 +344,15 @@ module sample_port_tb;
     sample_number = SEGMENT_SAMPLES - 40;
     smp_running = 1'b1;
     wait (alignments == 3);
+    wait_pairs(200);
+
+    // a repeated sample puts the next sync on a second sample, a relock
+    lost_at       = losses;
+    expect_relock = 1'b1;
+    repeat_left   = 1;
+    wait (alignments == 4);
+    check(losses == lost_at, "relock taken as a loss of lock");
+    check(locked, "not locked after a relock");
     wait_pairs(200);
 
     $display("sample_port_tb phase %0.2f ns: %0d checks, %0d strobes, %0d alignments, %0d losses, %0d held cycles, shortest fec_div phase %0d",
