@@ -14,7 +14,8 @@ module clock_reset (
   input  logic        sample_reset,
   output logic        smp_clk,
   output logic        spi_clk,
-  output logic        fec_div_clk,
+  output logic        spi_miso_clk,
+  output logic        fec_capture_clk,
   output logic        fec_clk_out,
   output logic        core_rst_n,
   output logic        datapath_rst_n,
@@ -41,6 +42,20 @@ module clock_reset (
     .clk_out        (spi_clk)
   );
 
+  // MISO changes on the fall of spi_sclk. Its registers take the inverted
+  // clock, so that in shift mode they capture on the rising edge of clk
+  // like every other register and scan_en has a whole period to reach them.
+  logic spi_sclk_inverted;
+
+  assign spi_sclk_inverted = ~spi_sclk_in;
+
+  clock_mux u_spi_miso_clk_mux (
+    .functional_clk (spi_sclk_inverted),
+    .test_clk       (clk),
+    .select_test    (test_mode),
+    .clk_out        (spi_miso_clk)
+  );
+
   // ==========================================================================
   // FEC clock divider
   // ==========================================================================
@@ -64,13 +79,18 @@ module clock_reset (
     .clk_out (fec_clk_out)
   );
 
-  clock_mux u_fec_div_mux (
-    .functional_clk (fec_clk_out),
+  // The FEC registers capture on the fall of fec_div, through an inverted
+  // copy, so that in shift mode they too capture on the rising edge of clk.
+  logic fec_div_inverted;
+
+  assign fec_div_inverted = ~fec_clk_out;
+
+  clock_mux u_fec_capture_mux (
+    .functional_clk (fec_div_inverted),
     .test_clk       (clk),
     .select_test    (test_mode),
-    .clk_out        (fec_div_clk)
+    .clk_out        (fec_capture_clk)
   );
-
   // ==========================================================================
   // Reset synchronizers
   // ==========================================================================
@@ -104,10 +124,10 @@ module clock_reset (
     .rst_out_n (sample_rst_n)
   );
 
-  // Released on the rising edge of fec_div, half a period ahead of the
-  // falling edge that clocks the FEC output registers.
+  // Released on the fall of fec_div, a whole period ahead of the next
+  // capture by the FEC output registers.
   reset_synchronizer u_fec_reset (
-    .clk       (fec_div_clk),
+    .clk       (fec_capture_clk),
     .rst_in_n  (rst_n_in),
     .test_mode (test_mode),
     .rst_out_n (fec_rst_n)

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fec_port (
-  input  logic        fec_div_clk,
+  input  logic        fec_capture_clk,
   input  logic        fec_rst_n,
   input  logic        datapath_rst_n,
   input  logic [2:0]  decision_code,
@@ -18,7 +18,7 @@ module fec_port (
   output logic        fec_valid
 );
 
-  always_ff @(negedge fec_div_clk or negedge fec_rst_n) begin
+  always_ff @(posedge fec_capture_clk or negedge fec_rst_n) begin
     if (!fec_rst_n) begin
       fec_decision   <= 3'd0;
       fec_soft       <= 8'd0;

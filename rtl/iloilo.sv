@@ -131,7 +131,8 @@ module iloilo
 
   logic        smp_clk_tree;
   logic        spi_clk_tree;
-  logic        fec_div_clk;
+  logic        spi_miso_clk;
+  logic        fec_capture_clk;
   logic        core_rst_n;
   logic        datapath_rst_n;
   logic        sample_rst_n;
@@ -142,24 +143,25 @@ module iloilo
   logic        sample_reset;
 
   clock_reset u_clock_reset (
-    .clk            (clk_core),
-    .smp_clk_in     (smp_clk_core),
-    .spi_sclk_in    (spi_sclk_core),
-    .rst_n_in       (rst_n_core),
-    .spi_cs_n       (spi_cs_n_core),
-    .test_mode      (test_mode_core),
-    .slot           (slot),
-    .datapath_reset (datapath_reset),
-    .sample_reset   (sample_reset),
-    .smp_clk        (smp_clk_tree),
-    .spi_clk        (spi_clk_tree),
-    .fec_div_clk    (fec_div_clk),
-    .fec_clk_out    (fec_clk_core),
-    .core_rst_n     (core_rst_n),
-    .datapath_rst_n (datapath_rst_n),
-    .sample_rst_n   (sample_rst_n),
-    .fec_rst_n      (fec_rst_n),
-    .spi_rst_n      (spi_rst_n)
+    .clk             (clk_core),
+    .smp_clk_in      (smp_clk_core),
+    .spi_sclk_in     (spi_sclk_core),
+    .rst_n_in        (rst_n_core),
+    .spi_cs_n        (spi_cs_n_core),
+    .test_mode       (test_mode_core),
+    .slot            (slot),
+    .datapath_reset  (datapath_reset),
+    .sample_reset    (sample_reset),
+    .smp_clk         (smp_clk_tree),
+    .spi_clk         (spi_clk_tree),
+    .spi_miso_clk    (spi_miso_clk),
+    .fec_capture_clk (fec_capture_clk),
+    .fec_clk_out     (fec_clk_core),
+    .core_rst_n      (core_rst_n),
+    .datapath_rst_n  (datapath_rst_n),
+    .sample_rst_n    (sample_rst_n),
+    .fec_rst_n       (fec_rst_n),
+    .spi_rst_n       (spi_rst_n)
   );
 
   // ==========================================================================
@@ -468,6 +470,7 @@ module iloilo
 
   spi_target u_spi_target (
     .spi_clk       (spi_clk_tree),
+    .spi_miso_clk  (spi_miso_clk),
     .spi_rst_n     (spi_rst_n),
     .spi_mosi      (spi_mosi_core),
     .spi_miso      (spi_miso_core),
@@ -543,19 +546,19 @@ module iloilo
   // ==========================================================================
 
   fec_port u_fec_port (
-    .fec_div_clk    (fec_div_clk),
-    .fec_rst_n      (fec_rst_n),
-    .datapath_rst_n (datapath_rst_n),
-    .decision_code  (decision_code),
-    .soft_value     (soft_value),
-    .symbol_valid   (symbol_valid),
-    .seg_sync       (symbol_seg_sync),
-    .field_sync     (symbol_field_sync),
-    .fec_decision   (fec_decision_core),
-    .fec_soft       (fec_soft_core),
-    .fec_seg_sync   (fec_seg_sync_core),
-    .fec_field_sync (fec_field_sync_core),
-    .fec_valid      (fec_valid_core)
+    .fec_capture_clk (fec_capture_clk),
+    .fec_rst_n       (fec_rst_n),
+    .datapath_rst_n  (datapath_rst_n),
+    .decision_code   (decision_code),
+    .soft_value      (soft_value),
+    .symbol_valid    (symbol_valid),
+    .seg_sync        (symbol_seg_sync),
+    .field_sync      (symbol_field_sync),
+    .fec_decision    (fec_decision_core),
+    .fec_soft        (fec_soft_core),
+    .fec_seg_sync    (fec_seg_sync_core),
+    .fec_field_sync  (fec_field_sync_core),
+    .fec_valid       (fec_valid_core)
   );
 
   status_port u_status_port (

@@ -4,6 +4,7 @@
 
 module spi_target (
   input  logic        spi_clk,
+  input  logic        spi_miso_clk,
   input  logic        spi_rst_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -69,9 +70,10 @@ module spi_target (
     end
   end
 
-  // Read data goes out on falling edges. read_data has been still since the
-  // frame before ended, so it is loaded here without a synchronizer.
-  always_ff @(negedge spi_clk or negedge spi_rst_n) begin
+  // Read data goes out on falling edges of spi_sclk (rising edges of
+  // spi_miso_clk). read_data has been still since the frame before ended,
+  // so it is loaded here without a synchronizer.
+  always_ff @(posedge spi_miso_clk or negedge spi_rst_n) begin
     if (!spi_rst_n) begin
       spi_miso  <= 1'b0;
       shift_out <= '0;

@@ -107,6 +107,7 @@ module register_port_tb;
 
   spi_target u_spi_target (
     .spi_clk       (spi_sclk),
+    .spi_miso_clk  (~spi_sclk),
     .spi_rst_n     (spi_rst_n),
     .spi_mosi      (spi_mosi),
     .spi_miso      (spi_miso),

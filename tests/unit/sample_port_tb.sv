@@ -83,7 +83,8 @@ module sample_port_tb;
 
   logic       smp_clk;
   logic       spi_clk;
-  logic       fec_div_clk;
+  logic       spi_miso_clk;
+  logic       fec_capture_clk;
   logic       fec_clk_out;
   logic       core_rst_n;
   logic       datapath_rst_n;
@@ -119,7 +120,8 @@ module sample_port_tb;
     .sample_reset   (1'b0),
     .smp_clk        (smp_clk),
     .spi_clk        (spi_clk),
-    .fec_div_clk    (fec_div_clk),
+    .spi_miso_clk   (spi_miso_clk),
+    .fec_capture_clk (fec_capture_clk),
     .fec_clk_out    (fec_clk_out),
     .core_rst_n     (core_rst_n),
     .datapath_rst_n (datapath_rst_n),
