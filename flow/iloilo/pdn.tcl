@@ -139,7 +139,12 @@ foreach keep_out $keep_outs {
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
 
+# pdngen checks each net before the pad straps below exist, when the whole
+# core grid still stands apart from the pad ring, so its warning about that
+# part is held back. The stage checks every supply net once the straps are in.
+suppress_message PSM 9098
 pdngen
+unsuppress_message PSM 9098
 
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
@@ -149,11 +154,17 @@ foreach obstruction $obstructions {
 # Supply pad straps
 # ----------------------------------------------------------------------------
 
-# Every core supply pad gets one strap, as wide as the ring, from its pin
-# straight in to the nearest ring wire of its net, with one via onto that
-# wire. The pads facing the notch reach the ring's inner edges across it.
-# A strap slides along its pad until it clears the core straps of the other
-# net, which end on the ring under it.
+# Every core supply pad gets one strap, as wide as the ring, from the nearest
+# ring wire of its net straight out to the pad, with one via onto that wire.
+# Straps run on TopMetal1 to the north and south pads and on TopMetal2 to the
+# east and west pads. The pads facing the notch reach the ring's inner edges
+# across it. A strap slides along its pad until it clears the core straps of
+# the other net, which end on the ring under it.
+#
+# A pad's supply buses lie one behind the other, and a strap may only enter
+# the pad on a layer where the first bus that it meets is its own: TopMetal2
+# for the VDD pad and TopMetal1 for the VSS pad. Where that is not the
+# strap's layer, a second via just outside the pad changes the layer.
 foreach via [$block getVias] {
   set box [$via getBBox]
   if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"
@@ -179,8 +190,83 @@ proc supply_wires {net layer types} {
   return $found
 }
 
+# Positions around a pad are given as depth, measured from the pad's core
+# edge towards the die edge (negative towards the core), and as a range
+# along the pad row.
+proc depth_range {pad_box side shape} {
+  switch $side {
+    north {list [expr {[$shape yMin] - [$pad_box yMin]}] [expr {[$shape yMax] - [$pad_box yMin]}] [$shape xMin] [$shape xMax]}
+    south {list [expr {[$pad_box yMax] - [$shape yMax]}] [expr {[$pad_box yMax] - [$shape yMin]}] [$shape xMin] [$shape xMax]}
+    east  {list [expr {[$shape xMin] - [$pad_box xMin]}] [expr {[$shape xMax] - [$pad_box xMin]}] [$shape yMin] [$shape yMax]}
+    west  {list [expr {[$pad_box xMax] - [$shape xMax]}] [expr {[$pad_box xMax] - [$shape xMin]}] [$shape yMin] [$shape yMax]}
+  }
+}
+
+proc depth_box {pad_box side near far low high} {
+  switch $side {
+    north {list $low [expr {[$pad_box yMin] + $near}] $high [expr {[$pad_box yMin] + $far}]}
+    south {list $low [expr {[$pad_box yMax] - $far}] $high [expr {[$pad_box yMax] - $near}]}
+    east  {list [expr {[$pad_box xMin] + $near}] $low [expr {[$pad_box xMin] + $far}] $high}
+    west  {list [expr {[$pad_box xMax] - $far}] $low [expr {[$pad_box xMax] - $near}] $high}
+  }
+}
+
+# supply pin shapes of a pad on one layer: net, depth range, row range
+proc pad_buses {pad side layer} {
+  set pad_box   [$pad getBBox]
+  set transform [$pad getTransform]
+  set buses {}
+  foreach iterm [$pad getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set rect [odb::Rect]
+        $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        $transform apply $rect
+        lappend buses [list [[$iterm getNet] getName] {*}[depth_range $pad_box $side $rect]]
+      }
+    }
+  }
+  return [lsort -integer -index 1 $buses]
+}
+
+proc pad_side {pad} {
+  global core_x0 core_y0 core_x1 core_y1 dbu
+  set pad_box [$pad getBBox]
+  if {[$pad_box yMin] >= round($core_y1 * $dbu)} {
+    return north
+  } elseif {[$pad_box yMax] <= round($core_y0 * $dbu)} {
+    return south
+  } elseif {[$pad_box xMin] >= round($core_x1 * $dbu)} {
+    return east
+  }
+  return west
+}
+
+# Each supply pad carries one piece of its net's block pin, which is where
+# the die is fed from outside.
+proc supply_pin {net layer box} {
+  set bterm [[$net getBlock] findBTerm [$net getName]]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net [$net getName]]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+  $bpin setPlacementStatus FIRM
+}
+
 set half_width [expr {round($ring_width * $dbu / 2)}]
 set slide_step [expr {round($strap_spacing * $dbu)}]
+set via_far    [expr {-round($ring_spacing * $dbu)}]
+set via_near   [expr {$via_far - 2 * $half_width}]
 foreach {master net_name other_name} {sg13g2_IOPadVdd VDD VSS sg13g2_IOPadVss VSS VDD} {
   set net   [$block findNet $net_name]
   set other [$block findNet $other_name]
@@ -190,94 +276,103 @@ foreach {master net_name other_name} {sg13g2_IOPadVdd VDD VSS sg13g2_IOPadVss VS
       continue
     }
     set pad_box [$pad getBBox]
-    if {[$pad_box yMin] >= round($core_y1 * $dbu)} {
-      set side north
-    } elseif {[$pad_box yMax] <= round($core_y0 * $dbu)} {
-      set side south
-    } elseif {[$pad_box xMin] >= round($core_x1 * $dbu)} {
-      set side east
-    } else {
-      set side west
-    }
+    set side [pad_side $pad]
     set strap_layer [expr {$side in {north south} ? "TopMetal1" : "TopMetal2"}]
     set cross_layer [expr {$side in {north south} ? "TopMetal2" : "TopMetal1"}]
 
-    # depth of the pad's own pin on the strap layer, from its inner edge
-    set height [[$pad getMaster] getHeight]
-    set reach 0
-    foreach mterm [[$pad getMaster] getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        continue
+    # first bus on the core side of the pad that is the pad's own
+    set entry_layer ""
+    foreach layer [list $strap_layer $cross_layer] {
+      set bus [lindex [pad_buses $pad $side $layer] 0]
+      if {$entry_layer eq "" && [lindex $bus 0] eq $net_name} {
+        set entry_layer $layer
+        lassign $bus - bus_near bus_far bus_low bus_high
       }
-      foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[[$shape getTechLayer] getName] eq $strap_layer && [$shape yMin] > $height / 2} {
-            set reach [expr {max($reach, $height - [$shape yMin])}]
-          }
-        }
-      }
+    }
+    if {$entry_layer eq ""} {
+      error "pad [$pad getName] has no $net_name bus on its core side"
     }
 
     set targets   [supply_wires $net $cross_layer {RING STRIPE}]
-    set obstacles [supply_wires $other $strap_layer {RING STRIPE}]
+    set obstacles(TopMetal1) [supply_wires $other TopMetal1 {RING STRIPE}]
+    set obstacles(TopMetal2) [supply_wires $other TopMetal2 {RING STRIPE}]
     set along [expr {$side in {north south} ? ([$pad_box xMin] + [$pad_box xMax]) / 2 : ([$pad_box yMin] + [$pad_box yMax]) / 2}]
     set slide_limit [expr {[[$pad getMaster] getWidth] / 2 - $half_width}]
-    set strap ""
-    for {set slide 0} {$slide <= $slide_limit && $strap eq ""} {set slide [expr {$slide > 0 ? -$slide : $slide_step - $slide}]} {
+    set pieces {}
+    for {set slide 0} {$slide <= $slide_limit && $pieces eq ""} {set slide [expr {$slide > 0 ? -$slide : $slide_step - $slide}]} {
       set center [expr {$along + $slide}]
       set low    [expr {$center - $half_width}]
       set high   [expr {$center + $half_width}]
+      if {$low < $bus_low || $high > $bus_high} {
+        continue
+      }
 
       # nearest wire of the net on the crossing layer, inward from the pad
       set target ""
       foreach shape $targets {
-        switch $side {
-          north {set fits [expr {[$shape xMin] <= $low && [$shape xMax] >= $high && [$shape yMax] < [$pad_box yMin]}]
-                 set distance [expr {[$pad_box yMin] - [$shape yMax]}]}
-          south {set fits [expr {[$shape xMin] <= $low && [$shape xMax] >= $high && [$shape yMin] > [$pad_box yMax]}]
-                 set distance [expr {[$shape yMin] - [$pad_box yMax]}]}
-          east  {set fits [expr {[$shape yMin] <= $low && [$shape yMax] >= $high && [$shape xMax] < [$pad_box xMin]}]
-                 set distance [expr {[$pad_box xMin] - [$shape xMax]}]}
-          west  {set fits [expr {[$shape yMin] <= $low && [$shape yMax] >= $high && [$shape xMin] > [$pad_box xMax]}]
-                 set distance [expr {[$shape xMin] - [$pad_box xMax]}]}
-        }
-        if {$fits && ($target eq "" || $distance < $best)} {
+        lassign [depth_range $pad_box $side $shape] near far shape_low shape_high
+        if {$far < $via_near && $shape_low <= $low && $shape_high >= $high && ($target eq "" || $far > $target_far)} {
           set target $shape
-          set best $distance
+          set target_near $near
+          set target_far $far
         }
       }
       if {$target eq ""} {
         continue
       }
 
-      switch $side {
-        north {set box [list $low [$target yMin] $high [expr {[$pad_box yMin] + $reach}]]}
-        south {set box [list $low [expr {[$pad_box yMax] - $reach}] $high [$target yMax]]}
-        east  {set box [list [$target xMin] $low [expr {[$pad_box xMin] + $reach}] $high]}
-        west  {set box [list [expr {[$pad_box xMax] - $reach}] $low [$target xMax] $high]}
+      if {$entry_layer eq $strap_layer} {
+        set candidate [list $strap_layer [depth_box $pad_box $side $target_near $bus_far $low $high]]
+      } else {
+        set candidate [list $strap_layer [depth_box $pad_box $side $target_near $via_far $low $high] \
+                            $entry_layer [depth_box $pad_box $side $via_near $bus_far $low $high]]
       }
       set clear 1
-      foreach shape $obstacles {
-        if {[overlaps $shape {*}$box]} {
-          set clear 0
+      foreach {layer box} $candidate {
+        foreach shape $obstacles($layer) {
+          if {[overlaps $shape {*}$box]} {
+            set clear 0
+          }
         }
       }
       if {$clear} {
-        set strap $box
+        set pieces $candidate
       }
     }
-    if {$strap eq ""} {
+    if {$pieces eq ""} {
       error "no clear strap from pad [$pad getName] to the $net_name ring"
     }
 
-    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $strap_layer] {*}$strap IOWIRE
-    if {$side in {north south}} {
-      set via_x $center
-      set via_y [expr {([$target yMin] + [$target yMax]) / 2}]
-    } else {
-      set via_x [expr {([$target xMin] + [$target xMax]) / 2}]
-      set via_y $center
+    foreach {layer box} $pieces {
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$box IOWIRE
     }
-    odb::dbSBox_create $swire $ring_via $via_x $via_y IOWIRE
+    set via_depths [expr {($target_near + $target_far) / 2}]
+    if {$entry_layer ne $strap_layer} {
+      lappend via_depths [expr {($via_near + $via_far) / 2}]
+    }
+    foreach depth $via_depths {
+      lassign [depth_box $pad_box $side $depth $depth $center $center] via_x via_y
+      odb::dbSBox_create $swire $ring_via $via_x $via_y IOWIRE
+    }
+    supply_pin $net $entry_layer [depth_box $pad_box $side $bus_near $bus_far $low $high]
+  }
+}
+
+# The I/O supplies run in the pad ring alone. Their pins stand on the
+# TopMetal2 port at the outer edge of each of their pads.
+foreach {master net_name} {sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS} {
+  set net [$block findNet $net_name]
+  foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne $master} {
+      continue
+    }
+    set pad_box [$pad getBBox]
+    set side [pad_side $pad]
+    set bus [lindex [pad_buses $pad $side TopMetal2] end]
+    lassign $bus bus_net bus_near bus_far bus_low bus_high
+    if {$bus_net ne $net_name} {
+      error "pad [$pad getName] has no $net_name port at its outer edge"
+    }
+    supply_pin $net TopMetal2 [depth_box $pad_box $side $bus_near $bus_far $bus_low $bus_high]
   }
 }
