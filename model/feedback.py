@@ -5,7 +5,8 @@
 import numpy as np
 
 from formats import (FB_ACCUMULATOR_WIDTH, FB_FRACTION_BITS, LMS_DELAY, RESET_STARTS,
-                     SPAN, START_MAX, WINDOW_SUM_WIDTH, WINDOW_TAPS, WINDOWS, fits)
+                     SPAN, START_MAX, WINDOW_SLOTS, WINDOW_SUM_WIDTH, WINDOW_TAPS, WINDOWS,
+                     fits)
 from feedforward import taps_to_words, words_to_taps
 
 ACCUMULATOR_MAX = (1 << (FB_ACCUMULATOR_WIDTH - 1)) - 1
@@ -61,6 +62,7 @@ class Feedback:
 
     def load_window(self, window, start, words):
         assert 1 <= start <= START_MAX
+        assert len(words) == WINDOW_SLOTS
         self.starts[window] = start
         self.accumulators[window] = words_to_taps(words).astype(np.int64) << FB_FRACTION_BITS
 

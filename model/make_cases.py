@@ -306,7 +306,7 @@ def swap():
     lead = 16
     early_lag = 2 * lead + 1
     late_lag = early_lag + 2 * 40
-    image_a = image_words(lag=early_lag + 4, starts=(1, 33, 180, 400), ff_taps={2: 8192},
+    image_a = image_words(lag=early_lag + 4, starts=(1, 33, 190, 400), ff_taps={2: 8192},
                           fb_taps=echo_taps(channel))
     image_b = image_words(lag=late_lag, starts=(8, 40, 200, 700), ff_taps={2: 8192},
                           fb_taps=echo_taps(channel))
@@ -325,7 +325,7 @@ def swap():
         description=f"""\
 Swap by COMMAND and back, with images whose window starts differ. Channel:
 main path, echoes at 40 symbols (gain 0.6) and 210 symbols (0.3), noise
-1.5 LSB, field length 6, SWAP_SEGMENT 1. Image A has the starts 1, 33, 180,
+1.5 LSB, field length 6, SWAP_SEGMENT 1. Image A has the starts 1, 33, 190,
 400 and lag {early_lag + 4}, image B the starts 8, 40, 200, 700 and lag {late_lag}. Both
 cancel both echoes. A COMMAND in the setup loads image A at pair 832. A
 COMMAND swap at sample {first} runs at pair 5824 (saving the taps into
@@ -359,7 +359,7 @@ def swap_notes(equalizer):
 def span_ends():
     channel = Channel(paths=[(0, 1.0), (1, 0.3), (1024, 0.5)], noise=1.5)
     stream = Stream(15, channel, field_length=6, first_segment=2, segments=6, quiet_start=True)
-    image = image_words(lag=0, starts=(1, 300, 600, 993), ff_taps={2: 8192},
+    image = image_words(lag=0, starts=(1, 300, 600, 1001), ff_taps={2: 8192},
                         fb_taps=echo_taps(channel))
     setup = [
         write('CONTROL', CONTROL_FF_LMS),
@@ -374,7 +374,7 @@ def span_ends():
 Both ends of the feedback span. Channel: main path, echoes at 1 symbol
 (gain 0.3) and 1024 symbols (0.5), noise 1.5 LSB, field length 6. The signal
 starts with the first segment sync, so nothing from before the alignment is
-echoed. Image A has the starts 1, 300, 600 and 993, so the delay-1 tap
+echoed. Image A has the starts 1, 300, 600 and 1001, so the delay-1 tap
 (b_1 = -614) and the last tap of window 3 (delay 1024, -1024) carry the
 echoes. It is loaded by a COMMAND in the setup at the first symbol of the
 alignment. Feedforward LMS on (mu_ff 6), feedback LMS off.""",

@@ -2,7 +2,7 @@
 # path_tracker.py : main-path weight, swap, save and reload
 # ============================================================================
 
-from formats import IMAGE_FB_BASE, IMAGE_HEADER, WINDOWS
+from formats import IMAGE_FB_BASE, IMAGE_HEADER, WINDOW_SLOTS, WINDOWS
 from registers import IRQ_IMAGE_STALE
 
 COMMAND_LOAD_A = 0
@@ -107,10 +107,10 @@ class PathTracker:
         image = self.registers.images[self.sequence['saved']]
         if step == 0:
             image[0:IMAGE_FB_BASE] = feedforward.words()
-        elif 1 <= step < SAVE_STEPS:
-            window = step - 1
-            base = IMAGE_FB_BASE + 8 * window
-            image[base:base + 8] = feedback.words(window)
+        elif 2 <= step < SAVE_STEPS + 1:
+            window = step - 2
+            base = IMAGE_FB_BASE + WINDOW_SLOTS * window
+            image[base:base + WINDOW_SLOTS] = feedback.words(window)
         if step == SAVE_STEPS - 1:
             _, old_lag, _ = header_fields(image[IMAGE_HEADER])
             lag = old_lag
@@ -129,7 +129,7 @@ class PathTracker:
             feedforward.load_words(image[0:IMAGE_FB_BASE])
         for window in range(WINDOWS):
             if step == window_load_step(window):
-                base = IMAGE_FB_BASE + 8 * window
-                feedback.load_window(window, starts[window], image[base:base + 8])
+                base = IMAGE_FB_BASE + WINDOW_SLOTS * window
+                feedback.load_window(window, starts[window], image[base:base + WINDOW_SLOTS])
         if step == LAST_STEP:
             self.sequence = None

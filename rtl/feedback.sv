@@ -102,8 +102,9 @@ module feedback
       if (strobe_slot) begin
         clear         <= pair_strobe && pair_first;
         first_symbol  <= pair_strobe && pair_first;
-        // the first update is made in the pass after pair 2
-        update_enable <= pair_strobe && lms_enable && (depth_next > DELAY_WIDTH'(LMS_DELAY));
+        // Symbols 0 to LMS_DELAY of an alignment need no gate of their own,
+        // because every decision that their updates would take is invalid.
+        update_enable <= pair_strobe && lms_enable;
         begin_now     <= pair_strobe ? shadow_begin : '0;
         switch_now    <= pair_strobe ? load_pending : '0;
         load_pending  <= pair_strobe ? lowest(window_load) : '0;
@@ -120,21 +121,27 @@ module feedback
 
   // Lane slots count from the step and stop at the last index, so a held
   // slot counter can never repeat a coefficient write. The windows keep
-  // copies of this count.
+  // copies of this count. The updated coefficients of a slot sit in the
+  // lanes' product stage one cycle later.
   logic [3:0] lane_index;
-  logic       lane_active;
+  logic [3:0] stage_index;
+  logic       stage_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_index <= '1;
-    end else if (step) begin
-      lane_index <= '0;
-    end else if (lane_index != '1) begin
-      lane_index <= lane_index + 1'b1;
+      lane_index  <= '1;
+      stage_index <= '1;
+    end else begin
+      stage_index <= lane_index;
+      if (step) begin
+        lane_index <= '0;
+      end else if (lane_index != '1) begin
+        lane_index <= lane_index + 1'b1;
+      end
     end
   end
 
-  assign lane_active = (lane_index < 4'(WINDOW_SLOTS));
+  assign stage_active = (stage_index < 4'(WINDOW_SLOTS));
 
   // LMS steps |a| << mu for |a| = 1, 3, 5 and 7, with mu_fb above 8 taken as 8
   localparam int STEP_WIDTH = DECISION_WIDTH + 8;
@@ -166,10 +173,20 @@ module feedback
 
   logic [DECISION_WIDTH-1:0] broadcast_code;
   logic                      broadcast_error;
+  logic                      update_error;
 
   always_ff @(posedge clk) begin
     broadcast_code  <= decision_code;
     broadcast_error <= error_sign;
+  end
+
+  // The pass after strobe n makes the update of symbol n, with g(n-2).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_error <= 1'b0;
+    end else if (step) begin
+      update_error <= broadcast_error;
+    end
   end
 
   // ==========================================================================
@@ -261,7 +278,7 @@ module feedback
       .update_enable    (update_enable),
       .lms_steps        (lms_steps),
       .decision         (broadcast_code),
-      .error_negative   (broadcast_error),
+      .error_negative   (update_error),
       .image_word       (image_station),
       .read_pair        (read_station),
       .main_load        (main_load[w]),
@@ -297,7 +314,7 @@ module feedback
     .window_sums           (sum_station),
     .ff_sum                (ff_sum),
     .ff_sum_valid          (ff_sum_valid),
-    .delay_one_capture     (lane_index == 4'd0),
+    .delay_one_capture     (stage_index == 4'd0),
     .delay_one_coefficient (window_word[0][COEF_WIDTH-1:0]),
     .delay_one_enable      (start[0] < DELAY_WIDTH'(2)),
     .decision_valid        (decision_valid),
@@ -325,8 +342,8 @@ module feedback
       save_request <= 1'b0;
       save_address <= '0;
     end else begin
-      save_request <= (|save_pass) && lane_active;
-      save_address <= 6'(IMAGE_FB_BASE) + 6'(WINDOW_SLOTS) * 6'(encode(save_pass)) + 6'(lane_index);
+      save_request <= (|save_pass) && stage_active;
+      save_address <= 6'(IMAGE_FB_BASE) + 6'(WINDOW_SLOTS) * 6'(encode(save_pass)) + 6'(stage_index);
     end
   end
 

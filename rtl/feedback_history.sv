@@ -7,7 +7,7 @@ module feedback_history
 #(
   parameter  bit                     NEAREST      = 1'b0,
   parameter  logic [DELAY_WIDTH-1:0] RESET_START  = DELAY_WIDTH'(1),
-  localparam int                     HISTORY      = WINDOW_TAPS + LMS_DELAY,
+  localparam int                     HISTORY      = WINDOW_TAPS + LMS_DELAY + 1,
   localparam int                     ENTRY_WIDTH  = DECISION_WIDTH + 1,
   localparam int                     HISTORY_BITS = HISTORY * ENTRY_WIDTH
 ) (

@@ -1,23 +1,26 @@
 // ============================================================================
-// feedback_lane.sv : one coefficient column, product and LMS update
+// feedback_lane.sv : one coefficient column, LMS update and product
 // ============================================================================
 
 module feedback_lane
   import iloilo_pkg::*;
 #(
-  localparam int STEP_WIDTH = DECISION_WIDTH + 8
+  parameter  int FRACTION_WIDTH    = 6,
+  localparam int ACCUMULATOR_WIDTH = COEF_WIDTH + FRACTION_WIDTH,
+  localparam int STEP_WIDTH        = DECISION_WIDTH + 8
 ) (
-  input  logic                            clk,
-  input  logic                            active,
-  input  logic signed [COEF_WIDTH-1:0]    coefficient,
-  input  logic [DECISION_WIDTH:0]         product_entry,
-  input  logic [DECISION_WIDTH:0]         update_entry,
-  input  logic [4*STEP_WIDTH-1:0]         steps,
-  input  logic                            error_negative,
-  input  logic                            update,
-  output logic signed [PRODUCT_WIDTH-1:0] magnitude,
-  output logic                            negative,
-  output logic signed [COEF_WIDTH-1:0]    updated
+  input  logic                                clk,
+  input  logic                                active,
+  input  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator,
+  input  logic [DECISION_WIDTH:0]             product_entry,
+  input  logic [DECISION_WIDTH:0]             update_entry,
+  input  logic [4*STEP_WIDTH-1:0]             steps,
+  input  logic                                error_negative,
+  input  logic                                update,
+  output logic signed [ACCUMULATOR_WIDTH-1:0] updated,
+  output logic signed [COEF_WIDTH-1:0]        coefficient,
+  output logic signed [PRODUCT_WIDTH-1:0]     magnitude,
+  output logic                                negative
 );
 
   // level 2q - 7 as a sign and an odd magnitude 1, 3, 5 or 7
@@ -25,13 +28,51 @@ module feedback_lane
     odd_index = code[2] ? code[1:0] : ~code[1:0];
   endfunction
 
+  // ==========================================================================
+  // Sign-error update
+  // ==========================================================================
+
+  // B - g a 2^mu on the whole accumulator, saturated
+  logic [STEP_WIDTH-1:0]             step;
+  logic                              lower;
+  logic signed [ACCUMULATOR_WIDTH:0] widened;
+  logic signed [ACCUMULATOR_WIDTH:0] moved;
+
+  assign step    = steps[odd_index(update_entry[DECISION_WIDTH-1:0])*STEP_WIDTH +: STEP_WIDTH];
+  assign lower   = update_entry[DECISION_WIDTH-1] ^ error_negative;
+  assign widened = (ACCUMULATOR_WIDTH+1)'(accumulator);
+  assign moved   = lower ? widened - (ACCUMULATOR_WIDTH+1)'(step) : widened + (ACCUMULATOR_WIDTH+1)'(step);
+
+  always_comb begin
+    updated = accumulator;
+    if (update && update_entry[DECISION_WIDTH]) begin
+      if (moved[ACCUMULATOR_WIDTH] == moved[ACCUMULATOR_WIDTH-1]) begin
+        updated = moved[ACCUMULATOR_WIDTH-1:0];
+      end else begin
+        updated = {moved[ACCUMULATOR_WIDTH], {(ACCUMULATOR_WIDTH-1){!moved[ACCUMULATOR_WIDTH]}}};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Product stage
+  // ==========================================================================
+
+  // The product is taken from the updated coefficient in the next cycle,
+  // so that the update adder and the product never share a cycle.
+  logic [DECISION_WIDTH:0] entry;
+
+  always_ff @(posedge clk) begin
+    coefficient <= updated[ACCUMULATOR_WIDTH-1:FRACTION_WIDTH];
+    entry       <= active ? product_entry : '0;
+  end
+
   // |a| b as one shift and one add, the sign is added in the window sum
   logic [1:0]                      product_index;
   logic signed [PRODUCT_WIDTH-1:0] base;
   logic signed [PRODUCT_WIDTH-1:0] shifted;
-  logic signed [PRODUCT_WIDTH-1:0] product_sum;
 
-  assign product_index = odd_index(product_entry[DECISION_WIDTH-1:0]);
+  assign product_index = odd_index(entry[DECISION_WIDTH-1:0]);
   assign base          = PRODUCT_WIDTH'(coefficient);
 
   always_comb begin
@@ -43,38 +84,16 @@ module feedback_lane
     endcase
   end
 
-  assign product_sum = (product_index == 2'd3) ? shifted - base : shifted + base;
-
-  always_ff @(posedge clk) begin
-    if (active && product_entry[DECISION_WIDTH]) begin
-      magnitude <= product_sum;
-      negative  <= !product_entry[DECISION_WIDTH-1];
-    end else begin
-      magnitude <= '0;
-      negative  <= 1'b0;
-    end
-  end
-
-  // sign-error update b - g a 2^mu, saturated
-  logic [STEP_WIDTH-1:0]       step;
-  logic                        lower;
-  logic signed [COEF_WIDTH:0]  widened;
-  logic signed [COEF_WIDTH:0]  moved;
-
-  assign step    = steps[odd_index(update_entry[DECISION_WIDTH-1:0])*STEP_WIDTH +: STEP_WIDTH];
-  assign lower   = update_entry[DECISION_WIDTH-1] ^ error_negative;
-  assign widened = (COEF_WIDTH+1)'(coefficient);
-  assign moved   = lower ? widened - (COEF_WIDTH+1)'(step) : widened + (COEF_WIDTH+1)'(step);
-
   always_comb begin
-    updated = coefficient;
-    if (update && update_entry[DECISION_WIDTH]) begin
-      if (moved[COEF_WIDTH] == moved[COEF_WIDTH-1]) begin
-        updated = moved[COEF_WIDTH-1:0];
-      end else begin
-        updated = {moved[COEF_WIDTH], {(COEF_WIDTH-1){!moved[COEF_WIDTH]}}};
-      end
+    if (!entry[DECISION_WIDTH]) begin
+      magnitude = '0;
+    end else if (product_index == 2'd3) begin
+      magnitude = shifted - base;
+    end else begin
+      magnitude = shifted + base;
     end
   end
+
+  assign negative = entry[DECISION_WIDTH] && !entry[DECISION_WIDTH-1];
 
 endmodule

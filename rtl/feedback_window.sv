@@ -5,11 +5,14 @@
 module feedback_window
   import iloilo_pkg::*;
 #(
-  parameter  bit                     NEAREST     = 1'b0,
-  parameter  logic [DELAY_WIDTH-1:0] RESET_START = DELAY_WIDTH'(1),
-  localparam int                     HISTORY     = WINDOW_TAPS + LMS_DELAY,
-  localparam int                     ENTRY_WIDTH = DECISION_WIDTH + 1,
-  localparam int                     STEP_WIDTH  = DECISION_WIDTH + 8
+  parameter  bit                     NEAREST           = 1'b0,
+  parameter  logic [DELAY_WIDTH-1:0] RESET_START       = DELAY_WIDTH'(1),
+  localparam int                     HISTORY           = WINDOW_TAPS + LMS_DELAY + 1,
+  localparam int                     ENTRY_WIDTH       = DECISION_WIDTH + 1,
+  localparam int                     STEP_WIDTH        = DECISION_WIDTH + 8,
+  localparam int                     FRACTION_WIDTH    = 6,
+  localparam int                     ACCUMULATOR_WIDTH = COEF_WIDTH + FRACTION_WIDTH,
+  localparam int                     ACCUMULATOR_WORD  = WINDOW_LANES * ACCUMULATOR_WIDTH
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -160,10 +163,11 @@ module feedback_window
   // Coefficient words
   // ==========================================================================
 
-  logic [WORD_WIDTH-1:0] stored [WINDOW_SLOTS];
-  logic [WORD_WIDTH-1:0] write_word;
-  logic [WINDOW_SLOTS-1:0] word_enable;
-  logic [WINDOW_SLOTS-1:0] word_clock;
+  // four 22-bit accumulators a word, fraction bits under the word's gate
+  logic [ACCUMULATOR_WORD-1:0] stored [WINDOW_SLOTS];
+  logic [ACCUMULATOR_WORD-1:0] write_word;
+  logic [WINDOW_SLOTS-1:0]     word_enable;
+  logic [WINDOW_SLOTS-1:0]     word_clock;
 
   for (genvar k = 0; k < WINDOW_SLOTS; k++) begin : g_word
     assign word_enable[k] = (lane_index == 4'(k)) && (pass_update || pass_image);
@@ -175,7 +179,7 @@ module feedback_window
       .gated_clk   (word_clock[k])
     );
 
-    logic [WORD_WIDTH-1:0] word;
+    logic [ACCUMULATOR_WORD-1:0] word;
 
     always_ff @(posedge word_clock[k] or negedge rst_n) begin
       if (!rst_n) begin
@@ -189,8 +193,9 @@ module feedback_window
   end
 
   // slot selection
-  logic                  lane_active;
-  logic [WORD_WIDTH-1:0] stored_word;
+  logic                        lane_active;
+  logic [ACCUMULATOR_WORD-1:0] stored_word;
+  logic [ACCUMULATOR_WORD-1:0] accumulator_word;
 
   assign lane_active = (lane_index < 4'(WINDOW_SLOTS));
 
@@ -203,7 +208,13 @@ module feedback_window
     end
   end
 
-  assign coefficient_word = pass_image ? image_word : stored_word;
+  // A loaded tap enters with its fraction bits cleared, and it replaces the
+  // update of that pass.
+  for (genvar l = 0; l < WINDOW_LANES; l++) begin : g_column
+    assign accumulator_word[l*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH] =
+      pass_image ? {image_word[l*COEF_WIDTH +: COEF_WIDTH], FRACTION_WIDTH'(0)}
+                 : stored_word[l*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH];
+  end
 
   // ==========================================================================
   // Lanes
@@ -222,23 +233,26 @@ module feedback_window
       for (int k = 0; k < WINDOW_SLOTS; k++) begin
         if (lane_index == 4'(k)) begin
           product_entry = entries[(WINDOW_LANES*k + l)*ENTRY_WIDTH +: ENTRY_WIDTH];
-          update_entry  = entries[(WINDOW_LANES*k + l + LMS_DELAY)*ENTRY_WIDTH +: ENTRY_WIDTH];
+          update_entry  = entries[(WINDOW_LANES*k + l + LMS_DELAY + 1)*ENTRY_WIDTH +: ENTRY_WIDTH];
         end
       end
     end
 
-    feedback_lane u_lane (
+    feedback_lane #(
+      .FRACTION_WIDTH (FRACTION_WIDTH)
+    ) u_lane (
       .clk            (clk),
       .active         (lane_active),
-      .coefficient    (coefficient_word[l*COEF_WIDTH +: COEF_WIDTH]),
+      .accumulator    (accumulator_word[l*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH]),
       .product_entry  (product_entry),
       .update_entry   (update_entry),
       .steps          (lms_steps),
       .error_negative (pass_error_negative),
-      .update         (pass_update),
+      .update         (pass_update && !pass_image),
+      .updated        (write_word[l*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH]),
+      .coefficient    (coefficient_word[l*COEF_WIDTH +: COEF_WIDTH]),
       .magnitude      (magnitude[l]),
-      .negative       (negative[l]),
-      .updated        (write_word[l*COEF_WIDTH +: COEF_WIDTH])
+      .negative       (negative[l])
     );
   end
 

@@ -13,6 +13,7 @@ module feedback_tb;
   parameter  int RESTART  = 2230;
   localparam int HISTORY  = WINDOW_TAPS + LMS_DELAY;
   localparam int FAR_EDGE = SPAN - WINDOW_TAPS + 1;
+  localparam int FRACTION = 6;
 
   // ==========================================================================
   // Device under test
@@ -106,6 +107,7 @@ module feedback_tb;
   int passed = 0;
   int failed = 0;
   int saves_checked = 0;
+  int saturated = 0;
   int port_checked = 0;
   int feedback_active = 0;
 
@@ -141,13 +143,17 @@ module feedback_tb;
   bit save_at     [RUN][WINDOWS];
   int lms_mu      [RUN];
 
-  task automatic fill_image(input int w, input int start, input int spread);
+  task automatic fill_image(input int w, input int start, input int spread, input bit at_limits);
     for (int k = 0; k < WINDOW_SLOTS; k++) begin
       for (int l = 0; l < WINDOW_LANES; l++) begin
         int tap;
         int value;
         tap   = WINDOW_LANES * k + l;
         value = $urandom_range(2 * spread) - spread;
+        // taps next to both limits, so that updates saturate
+        if (at_limits) begin
+          value = $urandom_range(1) ? 32767 - $urandom_range(40) : $urandom_range(40) - 32768;
+        end
         for (int e = 0; e < 4; e++) begin
           if (start + tap == echo_delay[e]) begin
             value = -echo_gain[e];
@@ -175,10 +181,8 @@ module feedback_tb;
   int level [RUN];
   bit negative [RUN];
   int made = 0;
-  int coef_now  [WINDOWS][WINDOW_TAPS];
-  int coef_next [WINDOWS][WINDOW_TAPS];
+  int accumulator [WINDOWS][WINDOW_TAPS];
   int start_now [WINDOWS];
-  int start_next [WINDOWS];
   int shadow_start [WINDOWS];
   bit switch_pending [WINDOWS];
   int expect_y [$];
@@ -203,14 +207,13 @@ module feedback_tb;
     int y;
     int q;
     int e;
-    int next [WINDOWS][WINDOW_TAPS];
 
     // y(n), decision and error
     y = channel(run);
     for (int w = 0; w < WINDOWS; w++) begin
       for (int j = 0; j < WINDOW_TAPS; j++) begin
         if (n - start_now[w] - j >= 0) begin
-          y += coef_now[w][j] * level[n - start_now[w] - j];
+          y += (accumulator[w][j] >>> FRACTION) * level[n - start_now[w] - j];
         end
       end
     end
@@ -225,37 +228,39 @@ module feedback_tb;
     expect_soft.push_back(saturate(y >>> 8, 8));
     expect_negative.push_back(e < 0);
 
-    // the lane pass after this strobe
+    // the lane pass after this strobe: update of symbol n, or a load
     for (int w = 0; w < WINDOWS; w++) begin
       if (switch_pending[w]) begin
-        start_next[w] = shadow_start[w];
+        start_now[w] = shadow_start[w];
         for (int j = 0; j < WINDOW_TAPS; j++) begin
-          coef_next[w][j] = int'($signed(image[IMAGE_FB_BASE + WINDOW_SLOTS * w + j / WINDOW_LANES][16 * (j % WINDOW_LANES) +: 16]));
+          accumulator[w][j] = int'($signed(image[IMAGE_FB_BASE + WINDOW_SLOTS * w + j / WINDOW_LANES][16 * (j % WINDOW_LANES) +: 16])) <<< FRACTION;
+        end
+      end else begin
+        for (int j = 0; j < WINDOW_TAPS; j++) begin
+          int index;
+          index = n - LMS_DELAY - start_now[w] - j;
+          if (enable && n > LMS_DELAY && index >= 0) begin
+            int step;
+            int moved;
+            step              = level[index] <<< mu;
+            moved             = accumulator[w][j] - (negative[n - LMS_DELAY] ? -step : step);
+            accumulator[w][j] = saturate(moved, 16 + FRACTION);
+            if (accumulator[w][j] != moved) begin
+              saturated++;
+            end
+          end
         end
       end
       if (save_at[run][w]) begin
         for (int k = 0; k < WINDOW_SLOTS; k++) begin
           logic [63:0] word;
           for (int l = 0; l < WINDOW_LANES; l++) begin
-            word[16*l +: 16] = 16'(coef_next[w][WINDOW_LANES * k + l]);
+            word[16*l +: 16] = 16'(accumulator[w][WINDOW_LANES * k + l] >>> FRACTION);
           end
           expect_save_word.push_back(word);
           expect_save_address.push_back(IMAGE_FB_BASE + WINDOW_SLOTS * w + k);
         end
       end
-      for (int j = 0; j < WINDOW_TAPS; j++) begin
-        int index;
-        next[w][j] = coef_next[w][j];
-        index      = n - 1 - start_next[w] - j;
-        if (enable && n >= LMS_DELAY && index >= 0) begin
-          int step;
-          step       = level[index] << mu;
-          next[w][j] = saturate(coef_next[w][j] - (negative[n - 1] ? -step : step), 16);
-        end
-      end
-      coef_now[w]       = coef_next[w];
-      coef_next[w]      = next[w];
-      start_now[w]      = start_next[w];
       switch_pending[w] = load_at[run][w];
       if (begin_start[run][w] != 0) begin
         shadow_start[w] = begin_start[run][w];
@@ -308,7 +313,7 @@ module feedback_tb;
         pair_first  = (symbol == 0);
         for (int w = 0; w < WINDOWS; w++) begin
           if (run + 2 < RUN && begin_start[run + 2][w] != 0) begin
-            fill_image(w, begin_start[run + 2][w], (run > 790 && run < 900) ? 30000 : 200);
+            fill_image(w, begin_start[run + 2][w], 200, run > 790 && run < 900);
           end
         end
         lms_enable  = (lms_mu[run] >= 0);
@@ -430,12 +435,10 @@ module feedback_tb;
     end
     for (int w = 0; w < WINDOWS; w++) begin
       start_now[w]      = 1 + w * WINDOW_TAPS;
-      start_next[w]     = 1 + w * WINDOW_TAPS;
       shadow_start[w]   = start_now[w];
       switch_pending[w] = 1'b0;
       for (int j = 0; j < WINDOW_TAPS; j++) begin
-        coef_now[w][j]  = 0;
-        coef_next[w][j] = 0;
+        accumulator[w][j] = 0;
       end
     end
 
@@ -460,8 +463,9 @@ module feedback_tb;
     wait (period == 6 + RUN);
     repeat (30) @(posedge clk);
     check(expect_save_word.size() == 0, "saved words missing");
-    $display("feedback active in %0d symbols, %0d saved words, %0d delay-line words read back",
-             feedback_active, saves_checked, port_checked);
+    check(saturated > 0, "no update reached the accumulator limits");
+    $display("feedback active in %0d symbols, %0d saved words, %0d delay-line words read back, %0d saturated updates",
+             feedback_active, saves_checked, port_checked, saturated);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("feedback unit test failed");
