@@ -38,8 +38,10 @@ Port                  Dir  Width  Clock         Timing                          
 ``fec_field_sync``    out  1      ``fec_clk``   as ``fec_decision``              first symbol of a field
 ``fec_valid``         out  1      ``fec_clk``   as ``fec_decision``              the other FEC outputs carry a symbol
 ``spi_sclk``          in   1      own           100 ns or longer, idle low       SPI clock, runs only in a frame
-``spi_cs_n``          in   1      none          high for at least 100 ns         frame select, active low
-                                                between frames
+``spi_cs_n``          in   1      none          high for at least 28 ns          frame select, active low
+                                                between frames, falls 28 ns or
+                                                more before the first
+                                                ``spi_sclk`` rise
 ``spi_mosi``          in   1      ``spi_sclk``  rising edge, input delay 22 ns   data in, most significant bit first
 ``spi_miso``          out  1      ``spi_sclk``  changes at the falling edge,     data out, 0 outside the data bits
                                                 output delay 22 ns
@@ -74,14 +76,23 @@ Bits     Meaning
 15:0     write data on ``spi_mosi``, the read data register on ``spi_miso``
 =======  ================================================================
 
-A frame with fewer or more than 24 bits is ignored. A write takes effect in
-``clk`` within 8 core cycles of ``spi_cs_n`` rising. A read frame loads the
-read data register with the addressed register within 8 core cycles of
-``spi_cs_n`` rising, and the next frame, of either kind, shifts that value
-out on its bits 15:0. The read data register is 0 after ``rst_n``.
-``spi_miso`` is 0 outside the data bits and while ``spi_cs_n`` is 1. After
-``rst_n`` ends, frames are ignored until ``spi_cs_n`` has been seen high for
-3 core cycles. A register that does not exist reads as 0 and ignores writes.
+The target counts the rising edges of a frame up to 25 and holds the word
+made at the 24th. The word is taken in ``clk`` only after ``spi_cs_n`` rises,
+4 to 5 core cycles after the rise, so a frame of fewer or more than 24 bits is
+ignored. A write takes effect at the end of that cycle. A read frame loads
+the read data register with the addressed register one cycle later, and a
+write frame leaves it. The next frame, of either kind, shifts the read data
+register out on its bits 15:0: bit 15 is driven at the falling edge after
+the 8th rising edge, and each further bit at the following falling edges.
+``spi_miso`` is 0 outside the data bits and while ``spi_cs_n`` is 1. The read
+data register is 0 after ``rst_n``. A register that does not exist reads as 0
+and ignores writes.
+
+The held word and its handshake into ``clk`` are reset by ``rst_n`` only, not
+by ``spi_cs_n``. After ``rst_n`` rises, the host must wait 10 core cycles
+(93 ns) before it starts the first frame, as the specification gives in
+section 3.3. ``spi_cs_n`` must then stay high for at least 28 ns (3 core
+cycles) between frames.
 
 3 Registers
 ===========
@@ -118,62 +129,81 @@ Addr   Name              Type  Fields (reset value)
 0x11   LATE_MAGNITUDE    RO    15:0
 0x12   COMMAND           WO    0 load image A, 1 load image B, 2 swap
 0x18   MEM_SELECT        RW    1:0 0 image A, 1 image B, 2 delay line,
-                               3 channel estimate
-0x19   MEM_ADDRESS       RW    8:0 word address, +1 after each access
-0x1A   MEM_DATA0         RW    bits 15:0 of the word
-0x1B   MEM_DATA1         RW    bits 31:16
-0x1C   MEM_DATA2         RW    bits 47:32
-0x1D   MEM_DATA3         RW    bits 63:48
+                               3 channel estimate (0)
+0x19   MEM_ADDRESS       RW    8:0 word address, +1 after each access (0)
+0x1A   MEM_DATA0         RW    bits 15:0 of the word (0)
+0x1B   MEM_DATA1         RW    bits 31:16 (0)
+0x1C   MEM_DATA2         RW    bits 47:32 (0)
+0x1D   MEM_DATA3         RW    bits 63:48 (0)
 0x1E   MEM_COMMAND       WO    0 write (1) or read (0); any write starts
 =====  ================  ====  ==================================================
 
 The fields act as follows.
 
 * ``mu_fb`` values above 8 act as 8, and ``field_length`` values below 6 act
-  as 6. ``search_threshold`` is compared unsigned with the search sum, so a
-  value above 511 never finds a field sync.
-* STATUS ``locked`` is 1 while the stream is locked. ``aligned`` is 1 from
-  the first alignment after ``rst_n`` or a datapath reset, because the slot
-  counter then keeps its phase. ``reference path`` is 0 for the earlier path.
-  ``sequence busy`` is 1 from S to S+165 of a save and load sequence.
-  ``report valid`` is 1 once a report has been made since ``rst_n``.
-  ``memory busy`` is 1 while a memory command waits or runs. ``field counter
-  loaded`` is 1 from the first strobe of an alignment.
+  as 6. Both read back as written. ``search_threshold`` is compared unsigned
+  with the search sum, so a value above 511 never finds a field sync, and
+  its bit 0 never changes the outcome.
+* The CONTROL reset bits are levels. A reset lasts from the write that sets
+  its bit to the write that clears it.
+* STATUS ``locked`` is 1 while the stream is locked, which can be before the
+  port has aligned. ``aligned`` is set at the first alignment and stays 1
+  until ``rst_n`` or a datapath reset, because the slot counter then keeps
+  its phase. ``reference path`` is 0 for the earlier path and changes at the
+  swap point S. ``sequence busy`` is 1 from the cycle after the strobe of S
+  to the strobe of S+165 of a save and load sequence. ``report valid`` is 1
+  once a report has been taken since ``rst_n``. ``memory busy`` is 1 from a
+  memory command until its access ends. ``field counter loaded`` is set by a
+  field sync strobe and cleared at pair 0 of an alignment and by a datapath
+  reset.
 * An IRQ bit is set by its event and cleared by writing 1 to it. A write of
-  0 leaves it. ``sts_irq`` is 1 while ``irq_enable`` is 1 and any IRQ bit is
-  set. ``lock lost`` is set by a loss of lock (``smp_valid`` low, the
-  watchdog or ``sample_reset``), not by a relock. ``training unfinished`` is
-  set when a field is discarded after its capture began. ``image_stale`` is
-  set when a request is refused at a swap point. ``memory refused`` is set
-  by a memory command made while ``datapath_reset`` is 1.
-* WEIGHT and the reference path are 0 after a datapath reset. The report
-  registers hold the last report since ``rst_n`` and are 0 before it.
-* A COMMAND write sets one pending request per bit, served at the next swap
-  point as the specification gives in section 9.3. A load command sets the
-  reference path to the image's path.
+  0 leaves it, and an event in the cycle of its clear keeps the bit set.
+  ``sts_irq`` is 1 while ``irq_enable`` is 1 and any IRQ bit is set, one
+  cycle later than the register.
+* The IRQ events are these. ``image_stale`` is set when a request is refused
+  at a swap point. ``report`` is set when a report is taken.
+  ``lock lost`` is set by a loss of lock (specification, section 7.5), not by
+  a relock. ``training unfinished`` is set when a field is dropped after its
+  capture began. ``memory refused`` is set by a memory command made while
+  ``datapath_reset`` is 1, and by an access that a datapath reset cuts off.
+* A report is taken when the estimator reports a finished field. It loads
+  the four report registers and sets ``report valid``. The report registers
+  hold the last report since ``rst_n`` and are 0 before it. WEIGHT and the
+  reference path are 0 after a datapath reset.
+* Each data bit of a COMMAND write gives its own one-cycle request, which
+  sets one pending request, served at the next swap point as the
+  specification gives in section 9.3. A load command sets the reference path
+  to the image's path.
 
 4 Memory access
 ===============
 
 A memory command reads or writes one word at MEM_ADDRESS of the selected
-memory through MEM_DATA0 to MEM_DATA3, then increments MEM_ADDRESS. The
-command takes the address and data when MEM_COMMAND is written. On completion
-MEM_ADDRESS becomes that address plus 1, and a read loads MEM_DATA0 to
-MEM_DATA3. The host waits for STATUS ``memory busy`` = 0 before it writes the
-next MEM register, because a MEM_COMMAND written while the bit is 1 is
-ignored. Each memory's word is laid out as shown below.
+memory through MEM_DATA0 to MEM_DATA3, then increments MEM_ADDRESS. Any write
+to MEM_COMMAND starts a command, whose bit 0 selects a write (1) or a read
+(0). The command takes the select, address and data held in the MEM
+registers, which ignore host writes until its access ends. On completion
+MEM_ADDRESS becomes that address plus 1, wrapping at 512, and a read loads
+MEM_DATA0 to MEM_DATA3. The host waits for STATUS ``memory busy`` = 0 before
+it writes the next MEM register, because a MEM_COMMAND written while the bit
+is 1 is ignored without an interrupt. Each memory's word is laid out as shown
+below.
 
 ==================  ======  =======  ====================================================
 Memory              Words   Access   Word
 ==================  ======  =======  ====================================================
-image A, image B    64      RW       specification, section 9.2, address bits 5:0 used
-delay line          512     RO       word (n / 2) mod 512 holds the code of decision n
-                                     of the alignment, an even n in bits 2:0 and an odd
-                                     n in bits 10:8, other bits 0
-channel estimate    512     RO       bits 31:0 r(2m), bits 63:32 r(2m + 1)
+image A, image B    64      RW       specification, section 9.2, MEM_ADDRESS bits 5:0
+                                     used
+delay line          512     RO       MEM_DATA0 only, MEM_DATA1 to MEM_DATA3 cleared;
+                                     word (n mod 1024) >> 1 holds decision n of the
+                                     alignment, an even n in bits 7:0 and an odd n in
+                                     bits 15:8, each byte 1 (valid), four 0 bits and
+                                     the 3-bit code
+channel estimate    512     RO       bits 31:0 r(2m), bits 63:32 r(2m + 1), each a 19-bit
+                                     sum sign-extended to 32 bits
 ==================  ======  =======  ====================================================
 
-A write to the delay line or the channel estimate changes nothing, and
+A write to the delay line or the channel estimate makes no access, and
 MEM_ADDRESS still increments. Words of the delay line not written since the
 last alignment hold older decisions, although the filters count them as 0.
 
@@ -193,14 +223,16 @@ memory command to an image outside a sequence                 It runs within 8 c
 read of the delay line while the windows use it               It runs within one symbol, in a slot that the windows
                                                               leave free. For the word written in that symbol it
                                                               returns the old or the new pair (free).
-read of the channel estimate during correlation               It waits until the report or the discard of the field,
-                                                              then runs.
+read of the channel estimate while the estimator captures,    It waits until the report or the drop of the field,
+correlates or searches                                        then runs.
 read of the channel estimate at other times                   It runs within 8 core cycles and returns the last
-                                                              correlation, partly overwritten if a field was discarded
+                                                              correlation, partly overwritten if a field was dropped
                                                               while correlating.
-memory command while ``memory busy`` is 1                     The new MEM_COMMAND is ignored.
+memory command while ``memory busy`` is 1                     The new MEM_COMMAND is ignored, without an interrupt.
 memory command during ``datapath_reset``                      It is refused. No access is made, MEM_ADDRESS is
                                                               unchanged and ``memory refused`` is set.
+``datapath_reset`` set while an access waits or runs          The access is abandoned: ``memory busy`` clears,
+                                                              MEM_ADDRESS is unchanged and ``memory refused`` is set.
 register write during ``datapath_reset`` or ``sample_reset``  It is kept, because the register file is reset by
                                                               ``rst_n`` only.
 COMMAND write during ``datapath_reset``                       It is dropped, because the pending requests live in the
@@ -218,7 +250,11 @@ report and swap point in the same pair window                 Free within the re
 loss of lock during a sequence                                The sequence continues with the pairs of the next
                                                               alignment.
 field sync strobe during a capture                            The field counter is reloaded and the capture goes on.
-frame beginning within 3 core cycles after ``rst_n`` ends     It is ignored.
+IRQ event in the cycle of a write of 1 to its bit             The bit stays set.
+frame beginning in the first core cycle after ``rst_n``       It is ignored.
+rises
+frame beginning 2 to 9 core cycles after ``rst_n`` rises      It is ignored or accepted (free).
+frame beginning 10 or more core cycles after ``rst_n`` rises  It is accepted.
 frame of fewer or more than 24 bits                           It is ignored, and the registers and the read data
                                                               register are unchanged.
 ============================================================  ========================================================

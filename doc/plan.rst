@@ -18,12 +18,13 @@ sync flags for every symbol. The core clock ``clk`` runs at 107.62 MHz, so a
 symbol takes exactly 10 core cycles, called slots 0 to 9.
 
 The equalizer has a 32-tap feedforward filter at half-symbol spacing and a
-feedback filter of 128 taps in four windows that can be placed anywhere in a
-span of 1024 symbols (95 us). A training estimator correlates each field
-sync with PN511 and reports the two strongest paths. A path tracker weighs the
-two paths and, when the later one takes over, swaps the taps to a second
-preload image window by window, without stalling the decision loop. The
-registers sit behind an SPI target.
+feedback filter of ``FEEDBACK_TAPS`` = 96 taps in four windows of 24, which
+can be placed anywhere in a span of 1024 symbols (95 us). The tap count was
+set from the first synthesis (section 16). A training estimator correlates
+each field sync with PN511 and reports the two strongest paths. A path
+tracker weighs the two paths and, when the later one takes over, swaps the
+taps to a second preload image window by window, without stalling the
+decision loop. The registers sit behind an SPI target.
 
 The die is built in IHP SG13G2 with a 64-pad ring around an L-shaped core. It
 has two levels: the chip top ``iloilo``, which holds the pad ring and every
@@ -53,14 +54,24 @@ SDC clock      Source                                     Period                
 
 ``smp_clk`` is frequency-locked to ``clk`` at exactly 1:5 but has an unknown
 phase, so it is treated as asynchronous. ``spi_sclk`` is asynchronous and runs
-only during a frame. ``fec_div`` is high in slots 5 to 9 and low in slots 0 to
-4, and it is made by the slot counter itself, so the output phase is fixed to
-the symbol schedule.
+only during a frame.
+
+The divider register that makes ``fec_div`` is loaded in each cycle with
+whether the slot counter stood at 4 to 8 in the cycle before. ``fec_div`` is
+therefore high in slots 5 to 9 and low in slots 0 to 4, and the output phase
+is fixed to the symbol schedule. A held slot only lengthens the phase in
+which it falls, so no phase of ``fec_div`` is shorter than 5 core cycles.
+
+The FEC output registers and the SPI MISO registers act on falling edges.
+They capture on the rising edges of inverted clocks (``fec_capture_clk``,
+the inverse of ``fec_div``, and ``spi_miso_clk``, the inverse of
+``spi_sclk``), each made by a test clock mux whose test input is ``clk``.
 
 There are two modes. In ``func`` the clocks above run. In ``shift``,
 ``test_mode`` is 1 and the test clock muxes put every register on ``clk`` at
-25 MHz, so the shift constraints create only ``clk``. Clock gates take
-``scan_en`` on their test enable.
+25 MHz, so the shift constraints create only ``clk`` and every register,
+including those of the inverted clocks, captures on its rising edge. Clock
+gates take ``scan_en`` on their test enable.
 
 3 Resets
 ========
@@ -84,21 +95,22 @@ CONTROL ``datapath_reset``    the ``clk`` datapath: sample port          registe
                               path tracker, preload store
 CONTROL ``sample_reset``      the ``smp_clk`` side of the sample port    everything in ``clk``
                               (capture registers, crossing toggle)
-``spi_cs_n`` high             the SPI shift register and bit counter     word-complete toggle and its data
-                                                                         register, register file
+``spi_cs_n`` high             the SPI shift register, bit counter and    held word, its toggle and its
+                              MISO register                              long-frame flag, register file
 ============================  =========================================  ==================================
 
 A reset bit of CONTROL stays set until the host clears it with a second
 write. The register file, the IRQ bits and ``irq_enable`` are reset by
 ``rst_n`` only, so a write made while ``datapath_reset`` or ``sample_reset``
-is set is kept. In ``test_mode`` the pad ``rst_n`` drives every reset pin
-directly.
+is set is kept. In ``test_mode`` the CONTROL reset bits are masked, because
+they sit in the scan chains, and ``rst_n`` alone drives every reset pin.
 
 The slot counter and the ``fec_div`` divider are reset by ``rst_n`` alone, so
 a datapath reset never shortens a phase of ``fec_clk``. The FEC output
-registers stay on ``rst_n`` as well, and ``fec_valid`` falls through its
-normal register at the first ``fec_div`` fall of the datapath reset, because
-the datapath presents no valid symbol while it is in reset.
+registers stay on ``rst_n`` as well. Their reset synchronizer runs on
+``fec_capture_clk``, so it is released on a fall of ``fec_div``, a whole
+period ahead of the next capture. During a datapath reset ``fec_valid`` is
+captured as 0 at every ``fec_div`` fall.
 
 3.2 Minimum lengths
 -------------------
@@ -121,9 +133,10 @@ that follows.
   (4 cycles), so that the core side sees the loss of lock, and must give its
   release synchronizer two ``smp_clk`` edges. Three ``smp_clk`` periods,
   139.4 ns (15 core cycles), cover both. Two SPI frames again meet it.
-* ``spi_cs_n`` high must let the word-complete toggle cross into ``clk`` and
-  the frame take effect there, which is done within 8 core cycles (74.3 ns).
-  The minimum is one ``spi_sclk`` period, 100 ns.
+* ``spi_cs_n`` high clears the shift logic asynchronously. The frame's end
+  is seen in ``clk`` through a two-flop synchronizer and taken in the cycle
+  after, so ``spi_cs_n`` must stay high for 3 core cycles (27.9 ns, taken as
+  28 ns) between frames.
 
 ==========================  ===============================  ==============================
 Reset                       Minimum length                   Clocks that must run
@@ -131,7 +144,7 @@ Reset                       Minimum length                   Clocks that must ru
 ``rst_n`` low               92.9 ns (10 core cycles)         ``clk``, ``smp_clk``
 ``datapath_reset`` set      12 core cycles                   ``clk``
 ``sample_reset`` set        139.4 ns (15 core cycles)        ``clk``, ``smp_clk``
-``spi_cs_n`` high           100 ns                           ``clk``
+``spi_cs_n`` high           28 ns (3 core cycles)            ``clk``
 ==========================  ===============================  ==============================
 
 3.3 Ports during reset
@@ -153,16 +166,18 @@ SPI             ignored, ``spi_miso`` 0          frames accepted, memory command
 Status          ``sts_lock`` 0, ``sts_irq`` 0    ``sts_lock`` 0, ``sts_irq`` kept  ``sts_lock`` 0
 ==============  ===============================  ================================  ================================
 
-While ``fec_valid`` is 0 the other FEC outputs carry no meaning. After
-``rst_n`` ends, the SPI target ignores every frame until it has seen
-``spi_cs_n`` high for 3 core cycles, so a frame that begins within 3 core
-cycles of the release is ignored.
+While ``fec_valid`` is 0 the other FEC outputs carry no meaning.
 
 The SPI shift logic is the exception to the synchronizers, because
-``spi_sclk`` has no edge before the first bit of a frame. It is held in reset
-while ``spi_cs_n`` is high and released directly by the fall of ``spi_cs_n``,
-and that release is timed as recovery against the first ``spi_sclk`` rise
-(28 ns).
+``spi_sclk`` has no edge before the first bit of a frame. Its reset is
+``armed`` and not ``spi_cs_n``, so it is released directly by the fall of
+``spi_cs_n``, and that release is timed as recovery against the first
+``spi_sclk`` rise (28 ns). ``armed`` is cleared by ``rst_n`` and set once
+``spi_cs_n``, through a two-flop synchronizer in ``clk``, has been seen high
+in 3 consecutive cycles after the core reset synchronizer has released.
+Counting the 2 cycles of that release, a frame that begins 10 core cycles
+(93 ns) or more after ``rst_n`` rises is accepted, and one that begins in
+the first core cycle after it is ignored.
 
 4 Ports and pads
 ================
@@ -199,7 +214,8 @@ sides are spaced over the remaining two thirds. Supply pads are also placed
 where a side faces ``training``, so that few signal pads face the partition.
 Core supply pads stay off the sites next to the corners. The pads of each
 side are listed below in order, from south to north on the west and east
-sides and from west to east on the north and south sides.
+sides and from west to east on the north and south sides. Their positions
+are given in the integration notes.
 
 The west side holds the sample input.
 
@@ -252,34 +268,33 @@ macro pin limits with that reason.
 5 Units and memories
 ====================
 
-The units are listed in this table. Cell counts are planning estimates that
-the first synthesis replaces.
+The units are listed in this table. Their cell counts are given in
+section 16.
 
-==================  ==========================  ========  =============================================  ======
-Unit                Module                      Level     Function                                       Cells
-==================  ==========================  ========  =============================================  ======
-Sample port         ``sample_port``             iloilo    capture in ``smp_clk``, crossing into          700
+==================  ==========================  ========  =============================================
+Unit                Module                      Level     Function
+==================  ==========================  ========  =============================================
+Sample port         ``sample_port``             iloilo    capture in ``smp_clk``, crossing into
                                                           ``clk``, slot alignment, watchdog, segment
                                                           and field counters
-Training estimator  ``training``                training  field sync search, capture, 16-lane PN511      5,000
+Training estimator  ``training``                training  field sync search, capture, 16-lane PN511
                                                           correlator, two-path search
-Feedforward filter  ``feedforward``             iloilo    32 taps at T/2, 4 multiply-accumulate lanes,   5,300
+Feedforward filter  ``feedforward``             iloilo    32 taps at T/2, 4 multiply-accumulate lanes,
                                                           sign-error LMS
-Feedback filter     ``feedback``, ``slicer``    iloilo    4 windows with shadow decisions, 16 lanes,     14,200
+Feedback filter     ``feedback``, ``slicer``    iloilo    4 windows with shadow decisions, 16 lanes,
                                                           sign-error LMS, delay line, slicer
-Preload store       ``preload_store``           iloilo    two tap images, arbitration between tracker    400
+Preload store       ``preload_store``           iloilo    two tap images, arbitration between tracker
                                                           and register port
-Path tracker        ``path_tracker``            iloilo    main-path weight, swap, save and reload        2,700
-Register port       ``spi_target``,             iloilo    SPI mode 0 target, registers, memory access    2,200
+Path tracker        ``path_tracker``            iloilo    main-path weight, swap, save and reload
+Register port       ``spi_target``,             iloilo    SPI mode 0 target, registers, memory access
                     ``register_file``
-Clocks, FEC port    ``clock_reset``,            iloilo    divider, forwarded clock, reset                500
+Clocks, FEC port    ``clock_reset``,            iloilo    divider, forwarded clock, reset
                     ``fec_port``                          synchronizers, test clock muxes, output
                                                           registers
-==================  ==========================  ========  =============================================  ======
+==================  ==========================  ========  =============================================
 
-The top's own logic is planned at 26,000 cells and the partition at 5,000,
-31,000 in all at 128 feedback taps. SRAMs, clock gates, synchronizers and
-clock muxes are instantiated only through the wrapper modules in ``rtl/``.
+SRAMs, clock gates, synchronizers and clock muxes are instantiated only
+through the wrapper modules in ``rtl/``.
 
 The six SRAMs are the kit's single-port macros shown below.
 
@@ -318,15 +333,15 @@ FB coefficient b_j  16     signed, y units per decision level
 FB accumulator B_j  22     b_j followed by 6 fraction bits, b_j = B_j >> 6
 decision code       3      code q gives the level a = 2q - 7 (-7 to +7, odd)
 FF sum F(n)         24     (sum of c_k x) >> 7
-window sum W_w(n)   24     sum of b_j a, 19 + log2(taps per window) bits
+window sum W_w(n)   24     sum of b_j a over the window's 24 taps
 equalizer out y(n)  27     F(n) + P(n) + b_1 a(n-1)
 soft value          8      sat(y >> 8, 8)
 ==================  =====  ==================================================
 
 In y units the level a sits at a * 2048. A gain of 1.0 on a sample of
 a * 32 therefore gives the level exactly. A window's sum is
-19 + ceil(log2(``FEEDBACK_TAPS``/4)) bits wide, 24 at 128 taps and 25 at
-160, so no sum wraps (40 x 32,768 x 7 = 9,175,040 needs 25 bits).
+19 + ceil(log2(``FEEDBACK_TAPS``/4)) bits wide, 24 at 96 and 128 taps and 25
+at 160, so no sum wraps (40 x 32,768 x 7 = 9,175,040 needs 25 bits).
 
 7 Symbol-level behaviour
 ========================
@@ -350,20 +365,28 @@ with the sync flags of pair n - 1, which are delayed by the same symbol.
 
 ``F(n) = (sum over k = 0..31 of c_k(n) * x(2n + 1 - k)) >> 7``, with tap 0 on
 the newest sample. The reset image sets c_2 = 8192 and every other tap to 0.
+Samples from before pair 0 of an alignment count as 0, so
+``F(0) = (c_0 x(1) + c_1 x(0)) >> 7``.
 
 7.3 Feedback filter and slicer
 ------------------------------
 
-Window w (0 to 3) holds ``WINDOW_TAPS`` = 32 taps b_{w,j} at the delays
-``s_w + j``, where s_w is its start delay (1 to 993). Windows are in increasing
-order without overlap: ``s_{w+1} >= s_w + 32``. The reset starts are 1, 33, 65
-and 97, and every reset coefficient is 0. The host must write starts that
-meet this rule into an image. The tracker does not check them.
+Window w (0 to 3) holds ``WINDOW_TAPS`` = 24 taps b_{w,j} at the delays
+``s_w + j``, where s_w is its start delay. Windows are in increasing order
+without overlap, ``s_{w+1} >= s_w + 24``, and the last tap lies within the
+span, ``s_3 <= 1001``. The reset starts are 1, 25, 49 and 73, and every reset
+coefficient is 0. The host must write starts that meet these rules into an
+image. The tracker does not check them.
+
+The RTL takes any start of window 0 from 0 to 1023, and a start of 0 acts as
+1. Only window 0 has bypass registers for the three newest decisions, which
+are not yet in the delay line, so windows 1 to 3 need a start of 5 or more.
 
 ``P(n)`` is the sum of ``b_{w,j}(n) * a(n - s_w - j)`` over every tap whose
 delay ``s_w + j`` is 2 or more. The tap at delay 1 (window 0, j = 0, only when
 s_0 = 1) is added at the slicer: ``y(n) = F(n) + P(n) + b_1 * a(n - 1)``.
-A decision that was not produced since the last alignment counts as 0.
+A decision that was not produced since the last alignment counts as 0, so in
+the first symbol of an alignment ``P`` and the delay-1 product are 0.
 
 The slicer gives ``q(n) = clamp(floor(y / 4096) + 4, 0, 7)``, the level
 ``a(n) = 2 q(n) - 7``, the error ``e(n) = y(n) - 2048 a(n)`` and its sign
@@ -382,71 +405,104 @@ coefficients used for symbol n are the ones after the update of symbol n - 1:
 mu_ff (0 to 15) and mu_fb (0 to 8) are register fields. An update is skipped
 (the coefficient kept) while the filter's LMS enable bit is 0, while the
 stream is not locked, and for the first D + 1 symbols after an alignment
-(n = 0, 1 and 2). Decisions counted as 0 give an update of 0. The feedforward
-filter keeps the newest 32 + 2D = 36 samples, and each window keeps the D
-extra decisions beyond its last tap. The enable bits are sampled with the
-pair strobe of symbol n, and a symbol that has a strobe is locked, so its
-update is made even if the lock is lost before the update is written.
+(n = 0, 1 and 2). The feedforward update of symbol n also needs pairs n - 3
+to n of the alignment to have been strobed. Decisions counted as 0 give an
+update of 0. The feedforward filter keeps the newest 32 + 2D = 36 samples,
+and each window keeps the D + 1 decisions beyond its last tap that the update
+reads. The enable bits and both step sizes are sampled with the pair strobe
+of symbol n and govern the update of symbol n, and a symbol that has a strobe
+is locked, so its update is made even if the lock is lost before the update
+is written.
 
 Because samples have 10 bits, mu_ff of 9 or more gives feedforward steps of
 0 and -1 only, and mu_ff = 6 gives steps of -8 to 7. Each feedback
 coefficient is held as a 22-bit accumulator B, whose upper 16 bits are the
-coefficient b used in the products. Without the 6 fraction bits the smallest
-feedback step is one y unit per level on each of 128 taps, and in the
-reference model the decisions on the workload channel were then 74% to 90%
-wrong at every mu_fb, even from a correct image. With them the same channel
-settles with no decision error at mu_fb = 0 to 2. Loading an image sets B to
-the image's b with zero fraction bits, and saving writes b.
+coefficient b used in the products. Loading an image sets B to the image's b
+with zero fraction bits, and saving writes b. The 6 fraction bits were set
+by run 002: on the workload case, from output symbol 3000 to the end, the
+model made 5,665 decision errors without fraction bits and 16 with 6, at
+mu_fb = 0 and at mu_fb = 2 alike.
 
 7.5 Alignment, lock and watchdog
 --------------------------------
 
-The stream is locked while ``smp_valid`` is 1 and the watchdog has not fired.
-The watchdog fires when no sample reaches the core for 7 core cycles, so a
-stopped ``smp_clk`` is seen within two missing samples. On loss of lock,
+The slot counter is aligned so that the first sample of a pair is taken in
+slot 5 and the second in slot 0. A second sample is accepted in slots 9 to 1,
+which covers the one-cycle uncertainty of the crossing, and the pair is
+strobed from slot 1 (``pair_strobe`` in slot 2). The first toggle that the
+crossing sees after a datapath reset is dropped, because its data may be
+changing.
+
+Alignment only holds the slot counter, so a phase of ``fec_div`` is
+lengthened and never shortened. While the port searches, a sample that falls
+2 or 3 cycles off slot 0 or 5 holds the counter for that many cycles, and a
+sample within one cycle of them holds it not at all. A sync sample holds the
+counter for (slot - 5) mod 10 cycles, at most 6, and a sync at an offset of
+9 is one cycle early and needs no hold. A sync at an offset of 7 or 8 cannot
+reach slot 5 in time and is not used. It can only be the first sample after
+``smp_clk`` starts. The pair of a used sync is pair 0 of a new alignment.
+
+While the stream runs, a sync is expected when no half pair waits and the
+last strobed pair was pair 831. Every other sync with ``smp_valid`` = 1
+starts a new alignment at that sample (a relock, for example one sample
+later), and a half pair that was waiting is dropped. The last complete pair
+before it is processed normally. A relock has the effect of an alignment
+below, and ``fec_valid`` is 0 for its pair 0, but it does not raise the lock
+lost interrupt.
+
+The stream is locked from the arrival of a sample with ``smp_valid`` = 1
+until one of the following, which lose lock:
+
+* a sample arrives with ``smp_valid`` = 0,
+* no sample arrives for 7 core cycles (the watchdog, so a stopped
+  ``smp_clk`` is seen within two missing samples),
+* a pair is not complete at its strobe slot,
+* the first sample of the next pair arrives before the strobe.
+
+``locked`` can be 1 while the port is not aligned. A loss of lock gives a
+one-cycle ``lock_lost`` pulse when the stream was locked. On loss of lock,
 ``fec_valid`` falls, LMS and the tracker freeze, the running training field
 is discarded, and the port waits for the next pair marked by ``smp_sync``
-with ``smp_valid`` = 1. That pair is pair 0 of the new alignment. A half pair
-that was waiting for its second sample is dropped.
-
-While the stream is locked, a sample with ``smp_sync`` = 1 that is not the
-first sample of pair 0 of a segment starts a new alignment at that sample
-(a relock, for example one sample later). The last complete pair before it
-is processed normally. A relock has the effect of an alignment below, but it
-does not raise the lock lost interrupt.
+with ``smp_valid`` = 1, which is pair 0 of the new alignment. A half pair
+that was waiting is dropped.
 
 On alignment the sample history, the window decision histories and the delay
 line's contents count as 0, the segment counter restarts unloaded, and the
 running training field is discarded. Coefficients, window starts, the
 tracker's weight, reference path and pending requests are kept. A save and
 load sequence that was running continues with the pairs of the new alignment.
-``fec_valid`` is 1 for the decisions of pairs 1 and later of an alignment,
-once for each pair.
 
-Realignment only holds the slot counter for the cycles it needs, so a phase
-of ``fec_div`` is lengthened and never shortened. The slot counter and the
-divider are reset by ``rst_n`` alone.
+The symbol flags (``symbol_valid``, ``symbol_seg_sync``,
+``symbol_field_sync``) are registered at every slot 1 edge that is not held,
+from the pair strobed at that edge, and are cleared when no pair was strobed.
+``fec_valid`` is therefore 1 once for each pair from pair 1 of an alignment
+on, and falls at the first output after a missing pair. The decision of the
+last strobed pair still leaves with ``fec_valid`` = 1.
 
 7.6 Segment and field counters
 ------------------------------
 
 The sample port numbers pairs within the segment (0 to 831, from the pair
 marked by ``smp_sync``) and segments within the field, modulo the register
-``field_length`` (6 to 313 in service, values below 6 act as 6). A strobe
-from ``training``, given while the field sync segment is still running, sets
-that segment's number to 0. The segment number starts at 0 with the first
-segment of an alignment, so ``swap_segment`` counts from there until the
-first strobe. When the strobe arrives, the running segment becomes segment 0.
-``pair_field_start`` marks pair 0 of segment 0 and ``pair_last_segment``
-every pair of segment ``field_length - 1``, both only once the counter has
-been loaded. ``fec_seg_sync`` is 1 with the decision of the first symbol of
-every segment, ``fec_field_sync`` with the first symbol of segment 0 once the
-field counter has been loaded.
+``field_length`` (6 to 313 in service, values below 6 act as 6). A segment
+number wraps to 0 when the number plus 1 reaches ``field_length``. The
+segment number starts at 0 with the first segment of an alignment, so
+``swap_segment`` counts from there until the first strobe.
 
-At symbol level the strobe follows the search sum of pair 514 and takes
-effect before pair 515 of the same segment. The field sync segment in which
-the counter is first loaded therefore carries no ``fec_field_sync``, and the
-flag appears from the next field on.
+The field sync strobe from ``training`` is taken only while the port is
+aligned. The running segment, the one holding the last strobed pair, is
+renumbered as segment 0 from the next pair strobe. The strobe also sets
+``field_loaded``, which is cleared at pair 0 of an alignment and by a
+datapath reset. ``pair_field_start`` marks pair 0 of segment 0 and
+``pair_last_segment`` every pair of segment ``field_length - 1``, both only
+once the counter has been loaded. ``fec_seg_sync`` is 1 with the decision of
+the first symbol of every segment, ``fec_field_sync`` with the first symbol
+of segment 0 once the field counter has been loaded.
+
+The strobe comes in slot 4 of symbol 514, after the search sum of pair 514,
+and takes effect from pair 515 of the same segment. The field sync segment in
+which the counter is first loaded therefore carries no ``fec_field_sync``,
+and the flag appears from the next field on.
 
 8 Training estimator
 ====================
@@ -460,45 +516,69 @@ Chip 1 is the level +5, chip 0 is -5. The field sync segment carries chips
 0 to 510 in the symbols 4 to 514 of the segment.
 
 For every segment the estimator forms ``S = sum over i of p(i) * sgn(x(2(4+i)))``,
-with p(i) = +1 or -1 and ``sgn(x) = +1`` for x >= 0. When S reaches the
-register ``search_threshold`` the segment is the field sync segment and the
-strobe is sent. The search runs in every segment, also once the counter is
-loaded, so a later strobe reloads it.
+with p(i) = +1 or -1 and ``sgn(x) = +1`` for x >= 0. The segment is the field
+sync segment, and the strobe is sent, when S is at least the register
+``search_threshold``, taken as unsigned. S is odd, so bit 0 of the threshold
+never changes the outcome, and a threshold above 511 never finds a field
+sync. The search runs in every segment, also once the counter is loaded, so
+a later strobe reloads it.
 
 8.2 Capture and correlation
 ---------------------------
 
 Once the field counter is loaded, the estimator captures 1024 pairs (2048
-samples), starting ``capture_lead`` pairs before symbol 4 of segment 0. For a
-lead above 4 the capture therefore starts in segment ``field_length - 1`` of
-the previous field, and a lead above 836 acts as 836. Capture A holds samples
-0 to 1023, capture B samples 1024 to 2047, two samples a word (bits 9:0 the
-even sample, bits 25:16 the odd one). It then forms, on 16 lanes,
-``r(L) = sum over i = 0..510 of p(i) * x(L + 2i)`` for L = 0 to 1023, and
-writes r(L) as a 32-bit word into the channel estimate, lags 2m and 2m+1 in
-word m (bits 31:0 and 63:32). The PN511 of the first path starts at lag
-2 ``capture_lead``, so a lead above 511 leaves it outside the lags.
+samples) in every field, starting ``capture_lead`` pairs before symbol 4 of
+segment 0. A lead of 0 to 4 starts at pair 4 - ``capture_lead`` of segment 0.
+A lead of 5 to 836 starts at pair 836 - ``capture_lead`` of segment
+``field_length - 1`` of the previous field, and a lead above 836 acts as 836.
+Capture A holds pairs 0 to 511 and capture B pairs 512 to 1023, one pair a
+word: the even sample in bits 9:0, the odd one in bits 25:16, neither
+sign-extended, and the other bits 0.
 
-The correlation takes 64 passes of 511 chips, and the report is made between
-3,270 and 3,400 pairs (32,700 to 34,000 core cycles) after the last captured
-pair. The model makes it at 3,400 pairs, and a test case must not place a
-swap point or the next capture in that window.
+The estimator then forms, on 16 lanes,
+``r(L) = sum over i = 0..510 of p(i) * x(L + 2i)`` for L = 0 to 1023, and
+writes r(L) as a 19-bit sum sign-extended to 32 bits into the channel
+estimate, lags 2m and 2m+1 in word m (bits 31:0 and 63:32). The PN511 of the
+first path starts at lag 2 ``capture_lead``, so a lead above 511 leaves it
+outside the lags.
+
+The capture takes 10,240 core cycles, the correlation 33,152 (64 passes of
+518) and the two-path search about 2,060, so the report strobe comes 45,453
+core cycles after the capture starts, 3,522 pairs after the last captured
+pair. The model makes the report at 3,400 pairs, so a test case must not
+place a swap point or the next capture between 3,270 and 3,530 pairs after
+the last captured pair.
 
 8.3 Two-path search and report
 ------------------------------
 
 Path A is the lag of the largest ``|r(L)|``, path B the lag of the largest ``|r(L)|``
-with ``|L - A| >= min_separation``, the lowest lag winning a tie. The report
-gives the earlier path first: lag (10 bits) and magnitude ``|r| >> 2`` (16
-bits) of each, 52 bits in all, with a strobe (bits 9:0 early lag, 25:10 early
-magnitude, 35:26 late lag, 51:36 late magnitude). A field in which the stream
-lost lock or realigned, or whose correlation had not ended by the next
-capture, is flagged as unfinished and not reported.
+with ``|L - A| >= min_separation``, the lowest lag winning a tie. Both passes
+compare the full 18-bit magnitude. If no lag qualifies for path B, the
+report gives path A twice. The report gives the earlier path first: lag (10
+bits) and magnitude ``|r| >> 2`` (16 bits) of each, 52 bits in all, with a
+strobe. The bit layout is given in this table.
 
-With ``field_length`` 6 the report comes before pair 4,427 - ``capture_lead``
-of the field and the next capture starts at pair 4,996 - ``capture_lead``, so
-every lead leaves 569 pairs of margin. This is why a field has at least 6
-segments.
+=======  =====================
+Bits     Field
+=======  =====================
+51:42    early lag
+41:26    early magnitude
+25:16    late lag
+15:0     late magnitude
+=======  =====================
+
+The report is 0 after reset and is held until the next report strobe. A field
+is dropped, with one ``report_unfinished`` pulse and no report, when the
+stream is not locked in any cycle of its capture or correlation, when the
+port realigns (a segment starts after any pair other than pair 831), or when
+a new capture starts during its correlation. A loss of lock during the
+two-path search does not drop the field.
+
+With ``field_length`` 6 a field holds 49,920 core cycles. The report comes
+before pair 4,550 - ``capture_lead`` of the field and the next capture starts
+at pair 4,996 - ``capture_lead``, so every lead leaves 446 pairs of margin.
+This is why a field has at least 6 segments.
 
 9 Path tracker and preload images
 =================================
@@ -507,12 +587,15 @@ segments.
 ----------------------------
 
 The tracker keeps the main-path weight w (8 bits, reset 0) and the reference
-path (0 for the earlier path, reset 0). On each report it computes
-``share = min(255, floor(256 * m_late / (m_early + m_late)))`` (0 when both
-are 0) and ``w = w + ((share - w) >> weight_rate)``. The weight follows every
-report. While ``tracker_enable`` is 1, with reference 0 and
-``w >= threshold_high`` it requests a swap to 1, and with reference 1 and
-``w <= threshold_low`` a swap to 0.
+path (0 for the earlier path, reset 0). It takes every report that comes
+while the stream is locked and that is not flagged unfinished. On each report
+it computes ``share = min(255, floor(256 * m_late / (m_early + m_late)))``
+(0 when both are 0) and ``w = w + ((share - w) >> weight_rate)``. The new
+weight is registered 11 core cycles after the report strobe. While
+``tracker_enable`` is 1, the tracker requests a swap when the reference is 0
+and ``w >= threshold_high``, or when the reference is 1 and
+``w <= threshold_low``. ``tracker_enable`` gates only these requests, not the
+weight.
 
 A swap never changes the symbol numbering, which stays on the earlier path.
 It changes taps and window starts only.
@@ -524,53 +607,64 @@ Image A belongs to path 0 and image B to path 1. Each image has a header word
 (word 63): bit 63 valid, bits 57:48 the path lag the image was built for, and
 bits 39:0 the four window starts (window w in bits 10w+9:10w). Words 0 to 7
 hold the feedforward taps (word k holds c_{4k} to c_{4k+3}, c_{4k} in bits
-15:0). Words 8 + 8w + k hold window w's taps 4k to 4k + 3. Words 40 to 62 are
-not used by the die. The host writes the images over the register port.
+15:0). Words 8 + 6w + k (k = 0 to 5) hold window w's taps 4k to 4k + 3, in
+general words 8 + ``WINDOW_SLOTS`` w + k with ``WINDOW_SLOTS`` =
+``FEEDBACK_TAPS``/16. Words 32 to 62 are not used by the die. The host writes
+the images over the register port.
+
+The preload store keeps a copy of each header's defined fields. Both copies
+are read back from the images in the first cycle after every reset, so an
+image keeps its header through a datapath reset.
 
 9.3 Commands and checks
 -----------------------
 
-A COMMAND write sets a pending request for each bit written (load image A,
-load image B, swap), and a tracker request sets the swap request. A request
-is served at the next swap point, the first symbol S of segment
-``swap_segment``, at which no sequence is running. When several are pending,
-the lowest bit is served and the others wait for a later swap point.
+The tracker holds three pending request bits: load image A, load image B and
+swap. A COMMAND write sets one pending bit for each data bit that is 1, and a
+tracker request sets the swap bit. A request is served at the next swap point, the
+strobe of the first pair S of segment ``swap_segment``, at which no sequence
+is running. When several are pending, the lowest bit is served and the
+others wait for a later swap point.
 
 At S the tracker checks the image that will be loaded: the image of the other
 path for a swap, the named image for a load command. The sequence is not made,
 and the ``image_stale`` bit of IRQ is set, when the image's valid bit is 0, or
-when a report has been made since the last ``rst_n`` or datapath reset and the
-header lag differs from the reported lag of that image's path by more than
-``lag_tolerance``. A refused request is dropped. A load command sets the
-reference path to the image's path.
+when a report has been taken since the last ``rst_n`` or datapath reset and
+the header lag differs from the reported lag of that image's path by more
+than ``lag_tolerance``. A refused request is dropped. A served request sets
+the reference path to the loaded image's path at S.
 
 9.4 Save and load sequence
 --------------------------
 
 A swap or a load command starts at symbol S. The sequence is given in the
-table below.
+table below, with T_w = S + 6 + 40 (w + 1) = S + 46 + 40w.
 
 ==================  =========================================================
-Symbols             Action
+Symbol of pulse     Action
 ==================  =========================================================
-S to S+4            save: symbol S+i writes group i of the current image
-                    (group 0 the feedforward words, group 1+w window w) with
-                    the values read in that symbol (a load command skips it)
-S+4                 header of the saved image written: valid, the last
+S                   the reference path changes and ``sequence busy`` rises;
+                    a swap saves the feedforward words used in symbol S
+S + 1 + w           a swap saves window w's words, those used in symbol
+                    S + 2 + w
+S + 4               a swap writes the saved image's header: valid, the last
                     reported lag of its path (the old header lag when there
                     is no report), the window starts in use
-S+5                 feedforward words replaced; symbol S+6 uses the new taps
-T_w - 34 to T_w-1   window w's shadow history fills from its new start
-T_w = S+6+40(w+1)   window w uses its new start and coefficients from T_w on
+S + 5               the feedforward words are loaded; symbol S + 6 uses them
+T_w - 34            window w's shadow history starts to fill from its new
+                    start
+T_w - 2             window w is loaded; from symbol T_w it uses its new start,
+                    the shadow history and the image's coefficients
+S + 165             last symbol of the sequence (T_3 - 1)
 ==================  =========================================================
 
-The values read in symbol S+i are the coefficients used for that symbol,
-before its LMS update. A loaded coefficient replaces the result of the update
-of the symbol before it takes effect, and the update of the following symbol
-works on the loaded value. The sequence is busy from S to T_3 - 1 = S+165. A
-swap requested during this sequence waits for it to end. During the sequence
-the windows that have moved and those that have not may overlap, and each
-tap is summed at its own delay.
+The values saved are the coefficients used in the named symbol, before its
+LMS update. A loaded coefficient replaces the result of the update of the
+symbol before it takes effect, and the update of the following symbol works
+on the loaded value. ``sequence busy`` is 1 from the cycle after the strobe
+of S to the strobe of S + 165. A request made during the sequence waits for
+it to end. During the sequence the windows that have moved and those that
+have not may overlap, and each tap is summed at its own delay.
 
 10 Schedule and latencies
 =========================
@@ -591,45 +685,62 @@ Signal                   Timing
 ``pair_strobe``          one cycle in slot 2 for each pair n of an aligned, locked
                          stream; ``pair_x0``, ``pair_x1`` and the pair flags are valid
                          with it and held until the next strobe
-``pair_first``           with the strobe of pair 0 of an alignment
+``pair_first``           with the strobe of pair 0 of an alignment; it clears the
+                         feedforward history and the partial sum of its symbol
 ``ff_sum``               F(n), registered at the end of slot 6 (``ff_sum_valid`` high
-                         in slot 7)
+                         in slot 7); word k of the taps is read in slot
+                         (13 - k) mod 10
 y(n)                     registered at the end of slot 7 (cycle 9)
-``decision_valid``       high in slot 9; ``decision_code``, ``soft_value`` and
-                         ``error_sign`` of symbol n are registered at the end of
-                         slot 8 (cycle 10) and held for the symbol
+``decision_valid``       one cycle in slot 9, only for strobed symbols;
+                         ``decision_code``, ``soft_value`` and ``error_sign`` of
+                         symbol n are registered at the end of slot 8 (cycle 10)
+                         and held for the symbol
+``error_sign``           1 when e(n) < 0 (g = -1)
 ``symbol_*``             flags and validity for the decision of pair n, registered
-                         with the strobe of pair n and held for the symbol
+                         at the slot 1 edge that strobes pair n and held for the
+                         symbol
+``field_strobe``         slot 4 of symbol 514 of the field sync segment
 ``fec_div``              high in slots 5 to 9, low in slots 0 to 4; the FEC output
-                         registers capture on its falling edge, which begins slot 0
+                         registers capture at its fall, which begins slot 0
 =======================  =============================================================
 
 The path tracker drives the save and load sequence with pulses that come
-together with ``pair_strobe`` of pair n and refer to symbol n:
+together with ``pair_strobe`` of pair n. At most one bit of
+``fb_window_load`` and one of ``fb_save_window`` is 1 at a strobe, and the
+filter takes the lowest window if there are more. A window load is dropped
+if the next strobe does not come.
 
 =========================  ===========================================================
-Pulse                      Meaning
+Pulse at pair n            Meaning
 =========================  ===========================================================
-``ff_save``                write the feedforward words used in symbol n (words 0-7)
-``fb_save_window[w]``      write window w's words used in symbol n (words 8+8w ...)
-``ff_load``                the feedforward filter uses the image's taps from n + 1
+``ff_save``                write the feedforward words c(n) (words 0 to 7)
+``fb_save_window[w]``      write window w's words used in symbol n + 1
+                           (words 8 + 6w to 13 + 6w)
+``ff_load``                image words 0 to 7 replace c(n + 1), and symbol n makes
+                           no feedforward update
 ``fb_shadow_begin[w]``     window w's shadow history fills from ``fb_new_start``
                            from symbol n on (n = T_w - 34)
 ``fb_window_load[w]``      window w uses the new start, its shadow history and the
-                           image's taps from symbol n + 1 (n = T_w - 1)
+                           image's taps from symbol n + 2 (n = T_w - 2)
 ``header_save``            write ``header_word`` to word 63 of the saved image
 =========================  ===========================================================
+
+The shadow history is complete when the load pulse comes at least
+``WINDOW_TAPS`` + 1 = 25 symbols after the begin pulse. The tracker leaves 32.
 
 A unit reads an image word with ``image_read_request`` and
 ``image_read_address`` (0 to 63). The preload store returns it on
 ``image_word`` three cycles later, from the image that ``load_image`` selects.
 A unit writes a saved word with ``save_request``, ``save_address`` and
 ``save_word``. The feedforward filter and the feedback filter never request
-in the same symbol.
+in the same symbol. Each image serves, in this order of priority: the header
+read after a reset, a save, a header write (in the first cycle without a
+save), a sequence read, and the register port, which is served only while
+no sequence runs.
 
 A memory port of the register port (``*_mem_request``, one cycle) is answered
 by ``*_mem_done`` (one cycle) with the read data held until the next request.
-The target carries a request out when its memory is free.
+The answer comes 4 cycles after the access is issued to the memory.
 
 10.2 Decision loop
 ------------------
@@ -652,26 +763,28 @@ Cycle  Edge    Step
 =====  ======  ==============================================================
 
 The lane path for ``P(n)`` starts from d(n-2) and has 18 cycles available.
+At 96 taps each window's 4 lanes take ``WINDOW_SLOTS`` = 6 slots.
 
 ==============================================  =========
 Step                                            Cycles
 ==============================================  =========
 decision broadcast with one station             2
 window shift                                    1
-lane slots                                      6 to 10
+lane slots                                      6
 window sums                                     1
 station to the slicer                           1
 final sum                                       1
-total, against 18 available                     12 to 16
+total, against 18 available                     12
 ==============================================  =========
 
 10.3 Input to output
 --------------------
 
 A symbol's last input sample must leave the pads as its decision within 24
-core cycles. The path is counted from the ``smp_clk`` edge that presents the
+core cycles. The path is counted from the ``smp_clk`` edge that captures the
 second sample of the symbol's pair to the ``clk`` edge at which the FEC
-outputs carrying its decision change.
+outputs carrying its decision change. The testbench takes the pair of a
+segment sync and the output with ``fec_seg_sync`` = 1.
 
 ==========================================================  ========
 Step                                                        Cycles
@@ -683,13 +796,39 @@ FEC output register at the ``fec_div`` fall                 1
 total, against 24                                           21 to 22
 ==========================================================  ========
 
-The slot counter is aligned to the sample pair that ``smp_sync`` marks, and
-then runs freely, because the clocks are locked. A two-entry buffer after the
-crossing absorbs the one-cycle uncertainty of the synchronizer. FEC outputs
-change on the falling edge of ``fec_div``, half a period before ``fec_clk``
-rises at the pins, so the 40 ns output delay leaves about 6 ns and hold has
-half a period. Every station added later comes out of the spare cycles shown
-above: 2 in the input-to-output path and 2 to 6 in the lane path.
+The workload run measures 22 cycles. FEC outputs change on the falling edge
+of ``fec_div``, half a period before ``fec_clk`` rises at the pins, so the
+40 ns output delay leaves about 6 ns and hold has half a period. Every
+station added later comes out of the spare cycles shown above: 2 in the
+input-to-output path and 6 in the lane path.
+
+10.4 Delay line
+---------------
+
+The delay line holds decision n of the alignment (counted from the pair that
+``pair_first`` marks, modulo 1024) in word (n mod 1024) >> 1, bits 7:0 for an
+even n and bits 15:8 for an odd one. Each byte is written as 1 (valid), four
+0 bits and the 3-bit code. A pair is written in slot 0 of the symbol after
+its odd decision. Contents written before the alignment count as 0, through a
+saturating count of the decisions made since it.
+
+Each window reads one word every second symbol into a holding register,
+which lets the read fall in either of two symbols. The accesses of a symbol
+are given in this table.
+
+==========  ===============================================================
+Slot        Access
+==========  ===============================================================
+0           write of the last decision pair, in the symbol after its odd
+            decision
+4           read for window 0 in even symbols, window 2 in odd ones
+5           read for window 1 in even symbols, window 3 in odd ones
+6 + w       read for window w while its shadow history fills
+other       register port read
+==========  ===============================================================
+
+This gives at most 3 accesses a symbol in ordinary operation and 4 while a
+shadow fills. A register port read is answered 4 cycles after it is served.
 
 11 Floorplan
 ============
@@ -701,32 +840,36 @@ The core is an L in a square bounding box of side B, with the north-east
 square of side B/3 empty: no rows, grid or cells, kept for the next
 revision's ADC and AGC block. The L's area is 8/9 B^2. Cells and SRAMs of
 both levels fill 52% of the L's area, channels included, as measured by the
-project's own script. B is set at the first synthesis from the measured cell
-area and fixed at RTL freeze.
+project's own floorplan check.
 
-The planning derivation is given below. The SRAM areas are exact, and the
-cell area uses a planning average of 23.5 um^2 per cell (a quarter of the
-cells flip-flops of 52.6 um^2, the rest averaging 13.8 um^2).
+B is derived in this table from the synthesized cells of both levels after
+the scan swap and the six SRAMs.
 
 =============================================  ====================
-Quantity                                       Planning value
+Quantity                                       Value
 =============================================  ====================
-SRAM area (6 macros)                           0.456 mm^2
-cell area, 31,000 x 23.5 um^2                  0.729 mm^2
-content                                        1.185 mm^2
-L area at 52%                                  2.278 mm^2
-B = sqrt(9/8 x L area)                         1,600 um
-empty square B/3                               533 um
-die side, B + 2 x (60 + 180 + 140 um)          2,360 um
-pad pitch, (2,360 - 2 x (140 + 180) um) / 16   107.5 um
+SRAM area (6 macros)                           455,832 um^2
+cell area                                      815,968 um^2
+content                                        1,271,800 um^2
+L area at 52%                                  2,445,769 um^2
+B = sqrt(9/8 x L area)                         1,659 um, set to 1,670 um
+core, on the site and row grid                 1,670.40 x 1,666.98 um
+L area of that core                            2,475,132 um^2
 =============================================  ====================
 
-The die side adds to B a clearance of 60 um between core and pads, the pad
-depth of 180 um and an edge margin of 140 um on each side. The preload images
-need 2 x 784.48 = 1,569 um end to end, and with their halo of 15 um at each
-end 1,599 um, which fits B = 1,600 um with 1 um to spare. If the outline set
-at freeze is narrower than that, image B goes upright on the west edge below
-``training``, with its pins facing east.
+Each side of the core is a whole number of thirds on the site grid (0.48 um)
+and the row grid (3.78 um), so the notch corner falls on a site and a row.
+The core's lower-left corner is at (380.16, 381.78) um, and the notch spans
+(1493.76, 1493.10) to (2050.56, 2048.76) um, 556.80 x 555.66 um. Around the
+core lie a clearance of 60 um to the pads, the pads' depth of 180 um and an
+edge margin of 140 um (70 um for the bond pads and 70 um for the seal ring),
+so the die measures 2,431 x 2,429 um.
+
+The preload images need 2 x 784.48 = 1,569 um end to end, and with 15 um
+from each core edge 1,599 um, which fits the core's 1,670.40 um with 71 um to
+spare. Image B therefore stays on the south edge. It would go upright on the
+west edge below ``training``, with its pins facing east, only in an outline
+too narrow for both.
 
 11.2 Regions
 ------------
@@ -737,7 +880,7 @@ the FEC pads on the east, as shown below.
 ========================  ============================================  ================================================
 Region                    Contents                                      Reason
 ========================  ============================================  ================================================
-north-west corner         ``training``, about 860 x 620 um, set back    fed from the west pads, reports once a field;
+north-west corner         ``training``, 862.08 x 623.70 um, set back    fed from the west pads, reports once a field;
                           60 um from the north and west edges           the channels carry the nets of the pads that
                                                                         face it
 west, below ``training``  sample port at the edge, feedforward filter   next to the sample pads
@@ -745,29 +888,42 @@ north strip               SPI target and register file, between         next to 
                           ``training`` and the notch
 centre and south          feedback windows 1 to 3 with their lanes,     between the images and the slicer
                           path tracker, preload store logic
-south edge                preload images A and B end to end, pins       their bus rises straight into the windows; the
-                          facing north                                  south pads' nets cross them on Metal5 over 64 um
+south edge                preload images A and B end to end, centred,   their bus rises straight into the windows; the
+                          pins facing north (MX)                        south pads' nets cross them on Metal5 over 64 um
 east, below the notch     slicer, window 0 and its lanes, delay line    the decision loop closes here
-                          against the notch's south edge, pins facing
-                          south
+                          centred under the notch, pins facing south
+                          (R0)
 south-east                FEC port and divider                          next to the FEC pads
 ========================  ============================================  ================================================
 
-Inside ``training``, the 512x64 lies along the north edge with its pins down,
-the two 512x32 lie side by side along the south edge (833 um of the 860 um)
-flipped so their pins face up, and the logic fills the band of 237 um between
-them. SRAMs sit against a core edge or the notch wherever possible, so that
-no bus has to cross them on Metal5. Every SRAM's pins face the logic it
-serves, never another macro's back.
+Macros stand 15 um (twice their 7.5 um halo) off the core edges and the
+notch. Inside ``training``, the 512x64 lies along the north edge with its
+pins down, the two 512x32 lie side by side along the south edge (833 um of
+the 862 um) flipped so their pins face up, and the logic fills the band
+between them. SRAMs sit against a core edge or the notch wherever possible,
+so that no bus has to cross them on Metal5. Every SRAM's pins face the logic
+it serves, never another macro's back.
 
 12 Power grid
 =============
 
 Signals use Metal1 to Metal5. The grid uses TopMetal1 and TopMetal2, with
 Metal1 rails in the rows and Metal5 stripes across each SRAM's Metal4 supply
-pins. A core ring follows the L, and every supply pad has its own strap into
-the ring. The partition has its supply pins on TopMetal1, and the top joins
-them from TopMetal2.
+pins. The grid's figures are given in this table.
+
+==============================  ====================================================
+Element                         Figure
+==============================  ====================================================
+core ring                       follows the L on TopMetal1 and TopMetal2, 10 um wide,
+                                5 um spacing, 6 um from the core
+straps of the top               6 um wide at a 76.8 um pitch, on both top layers
+supply pad straps               one 10 um strap from each core supply pad to the ring
+stripes over SRAMs              Metal5, 2 um wide at a 16 um pitch
+straps of ``training``          TopMetal1, 4 um wide at a 50.4 um pitch
+==============================  ====================================================
+
+The partition has its supply pins on TopMetal1, and the top joins them from
+TopMetal2.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 because their drops add. The budget is given in this table.
@@ -791,7 +947,8 @@ root at the centre of the bounding box, which lies inside the L, with leaf
 clusters of 8 sinks at most. The coefficient registers are clock-gated one
 64-bit word (four coefficients) per gate, because each word is written once a
 symbol. ``smp_clk`` drives only the capture registers beside the west pads.
-``fec_div`` drives only the FEC output registers beside the east pads.
+``fec_div`` drives the ``fec_clk`` pad and, through ``fec_capture_clk``, the
+FEC output registers beside the east pads.
 
 14 Scan
 =======
@@ -819,8 +976,7 @@ Preload save                  64                   lane read muxes       preload
 Delay-line read               16                   delay line            window heads                1
 Decision and error broadcast  5                    slicer                windows 1 to 3,             1
                                                                          feedforward lanes
-Window sums                   4 x 24 (4 x 25 at    windows               slicer                      1
-                              160 taps)
+Window sums                   4 x 24               windows               slicer                      1
 Sync flags with each symbol   2                    sample port           ``fec_port``                1
 Field sync strobe             1                    ``training``          sample port                 0
 Feedforward sum               24                   feedforward filter    slicer                      1
@@ -832,12 +988,37 @@ Path reports                  52                   ``training``          path tr
 16 Sizing
 =========
 
-``FEEDBACK_TAPS`` is the sizing parameter, 128 as planned and a multiple of
-16 from 96 to 160. The lane count stays at 16, so the slot count per symbol
-(6 to 10) follows the taps and the throughput is unchanged. Each tap adds
-about 50 cells. The first synthesis counts the cells of both levels, and the
-parameter is then set to come nearest 31,000 synthesized cells in all.
+``FEEDBACK_TAPS`` is the sizing parameter, a multiple of 16 from 96 to 160.
+The lane count stays at 16, so the slot count per symbol (6 to 10) follows
+the taps and the throughput is unchanged. The rule was to set it to the
+value that comes nearest 31,000 synthesized cells in all, and run 001 set it
+to 96.
 
-At the planning estimate the step of 16 taps moves the count by about 800
-cells (2.6%) and B by about 1.3% (21 um), so the rule leaves the outline
-within 11 um of its derivation in section 11.
+Run 001 counted the cells of both levels at the slow corner. Its counts are
+given in this table against the planning estimates, which were made at 128
+taps. Logic cells leave out buffers and tie cells, as the sign-off size figure
+does.
+
+=========================  ========  =========  =========  ======================
+Unit                       Plan      128 taps   96 taps    96 taps, logic cells
+=========================  ========  =========  =========  ======================
+feedback with slicer       14,200    19,144     17,957
+feedforward                5,300     8,511      8,574
+preload store              400       1,707      1,708
+path tracker               2,700     717        718
+register port              2,200     1,531      1,510
+sample port                700       522        521
+clocks, FEC port, status   500       56         54
+top glue                   (none)    534        564
+``iloilo``                 26,000    32,722     31,606     26,847
+``training``               5,000     4,936      4,919      4,018
+both levels                31,000    37,658     36,525     30,865
+=========================  ========  =========  =========  ======================
+
+Even at 96 taps the design lies above 31,000 in all cells (36,525), and it
+comes to 30,865 logic cells. Each tap adds about 55 cells, close to the
+planned 50, while the feedback filter's 16 lanes (about 5,600 cells) and
+history banks (about 2,800) are fixed cost. The feedforward filter's four
+exact 16 x 10 multipliers and its 36-sample history explain its excess. The
+6 fraction bits of the feedback accumulators add about 6 flops per tap (576
+at 96 taps), which these counts do not hold.
