@@ -387,7 +387,7 @@ alignment. Feedforward LMS on (mu_ff 6), feedback LMS off.""",
 def short_fields():
     channel = Channel(paths=[(0, 1.0), (6, 0.3)], noise=1.5)
     stream = Stream(16, channel, field_length=6, first_segment=0, segments=13, lead_samples=40)
-    lead = 400
+    lead = 500
     main_lag = 2 * lead + 1
     image = image_words(lag=main_lag - 5, starts=(1, 33, 65, 97), ff_taps={2: 8192},
                         fb_taps=echo_taps(channel))

@@ -15,8 +15,8 @@ PN_LAST_SYMBOL = PN_FIRST_SYMBOL + PN_LENGTH - 1
 # The model delivers at the upper bound and refuses a case in which a swap
 # point or the next capture falls between the two.
 CAPTURE_LEAD_MAX = SEGMENT_PAIRS + PN_FIRST_SYMBOL
-REPORT_PAIRS_MIN = 3270
-REPORT_PAIRS_MAX = 3400
+REPORT_PAIRS_MIN = 3450
+REPORT_PAIRS_MAX = 3600
 
 
 class AmbiguousTiming(Exception):
