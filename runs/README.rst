@@ -16,4 +16,5 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============
 001    first synthesis, tap count   synthesis    n/a       n/a       n/a       n/a       n/a    n/a
 002    feedback LMS step            model        n/a       n/a       n/a       n/a       n/a    n/a
+003    input-to-output latency      bench        n/a       n/a       n/a       n/a       n/a    n/a
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============
