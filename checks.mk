@@ -1,0 +1,123 @@
+# ============================================================================
+# checks.mk : the project's own checks of the finished die
+# ============================================================================
+
+B           ?= build
+CHECKS      := $(B)/checks
+TOP_FINAL   := $(B)/iloilo/8_final
+PART_FINAL  := $(B)/training/8_final
+
+# Sign-off output folders, as the signoff targets name them
+SIGNOFF_TOP  ?= $(B)/signoff-iloilo
+SIGNOFF_PART ?= $(B)/signoff-training
+
+CHECK_TARGETS := flat-timing scan-shift ir-total dc-current final-floorplan pad-list
+
+.PHONY: checks $(CHECK_TARGETS) checks-cases
+
+# Every check runs even when an earlier one fails, and the target fails
+# when any of them did.
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; \
+	echo "checks: all passed"
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at the fast one, each in its own session.
+flat-timing:
+	@mkdir -p $(CHECKS)/logs
+	@status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner REPORT_DIR=$(CHECKS) $(PNR) -exit scripts/flat_timing.tcl \
+	    > $(CHECKS)/logs/flat_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/flat_$$corner.log \
+	    || { echo "FAIL flat timing $$corner: no result, see $(CHECKS)/logs/flat_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+SCAN_REPORT ?= $(B)/iloilo/reports/scan_chains.rpt
+SCAN_FILES   = $(PART_FINAL).v $(TOP_FINAL).v tests/scan/scan_shift_tb.sv
+
+# The simulator starts a thread for every core unless told otherwise, so the
+# run is held to THREADS cores of the shared host.
+SCAN_CORES  = taskset -c 0-$(shell echo $$(($(THREADS) - 1)))
+
+scan-shift:
+	@mkdir -p $(CHECKS)/logs
+	@lengths=$$(scripts/scan_lengths.sh $(SCAN_REPORT)) || { echo "$$lengths"; exit 1; }; \
+	test -f $(TOP_FINAL).v -a -f $(PART_FINAL).v || { echo "FAIL scan shift: a final netlist is missing"; exit 1; }; \
+	$(SCAN_CORES) $(call sim_run,scan_shift_tb,$(KIT_MODELS),$(SCAN_FILES)) $$lengths \
+	  > $(CHECKS)/logs/scan_shift.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/scan_shift.log; \
+	test $$status -eq 0 -a $$(grep -c '^PASS chain' $(CHECKS)/logs/scan_shift.log) -eq 4 \
+	  || { echo "FAIL scan shift: see $(CHECKS)/logs/scan_shift.log"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# IR drop of both levels
+# ----------------------------------------------------------------------------
+
+ir-total:
+	@python3 scripts/ir_total.py --top $(SIGNOFF_TOP) --partition $(SIGNOFF_PART)
+
+# ----------------------------------------------------------------------------
+# Pad and strap DC current
+# ----------------------------------------------------------------------------
+
+# Sign-off's own segment currents are taken when they exist. Before that the
+# router solves the grid with the power of sign-off's workload run.
+dc-current:
+	@mkdir -p $(CHECKS)/dc $(CHECKS)/logs
+	@if [ -f $(SIGNOFF_TOP)/ir/VDD.current.csv ]; then \
+	  currents=$(SIGNOFF_TOP)/ir; source="sign-off segment currents"; table=""; \
+	elif [ -f $(SIGNOFF_TOP)/power/instances.tsv ]; then \
+	  currents=$(CHECKS)/dc; source="the router's grid analysis"; table=$(SIGNOFF_TOP)/power/instances.tsv; \
+	else \
+	  echo "FAIL dc_current: no workload power yet ($(SIGNOFF_TOP)/ir or power missing); run make signoff first"; \
+	  exit 1; \
+	fi; \
+	OUT_DIR=$(CHECKS)/dc DATABASE=$(TOP_FINAL).odb $${table:+POWER_TABLE=$$table} \
+	  $(PNR) -exit scripts/dc_current.tcl > $(CHECKS)/logs/dc_current.log 2>&1 \
+	  || { grep '^FAIL' $(CHECKS)/logs/dc_current.log || echo "FAIL dc_current: see $(CHECKS)/logs/dc_current.log"; exit 1; }; \
+	python3 scripts/dc_current.py --straps $(CHECKS)/dc/straps.tsv --currents $$currents --source "$$source"
+
+# ----------------------------------------------------------------------------
+# Floorplan and pad list on the final layout
+# ----------------------------------------------------------------------------
+
+final-floorplan:
+	@scripts/check_floorplan.sh --top $(TOP_FINAL).def --partition $(PART_FINAL).def \
+	  > $(CHECKS)/logs/floorplan.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) |^floorplan:' $(CHECKS)/logs/floorplan.log; \
+	exit $$status
+
+# The pad list in the documents must match the final layout, apart from its
+# first line, which names the DEF that it was written from.
+pad-list:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/pad_list.py $(TOP_FINAL).def --out $(CHECKS)/pads.rst
+	@if diff <(tail -n +2 $(CHECKS)/pads.rst) <(tail -n +2 doc/pads.rst) > $(CHECKS)/pads.diff; then \
+	  echo "PASS pad list: doc/pads.rst matches the final layout"; \
+	else \
+	  echo "FAIL pad list: doc/pads.rst differs from the final layout, see $(CHECKS)/pads.diff"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each check is run once on a bad input and must fail on it.
+checks-cases:
+	@PNR="$(PNR)" SIM_RUN='$(SCAN_CORES) $(call sim_run,scan_shift_tb,$(KIT_MODELS),$(SCAN_FILES))' \
+	  BUILD=$(B) tests/cases/checks/run.sh

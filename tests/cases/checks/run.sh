@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : bad inputs that each sign-off script must fail on
+# ============================================================================
+set -u
+
+cd "$(dirname "$0")/../../.."
+build=${BUILD:-build}
+cases=tests/cases/checks
+work=$build/checks/cases
+mkdir -p "$work"
+
+# Each case passes when its check exits non-zero and prints a FAIL line.
+passed=0
+failed=0
+expect_failure() {
+  local name=$1 log=$work/$1.log
+  shift
+  "$@" > "$log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -m1 '^FAIL' "$log")
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    echo "PASS $name: $line"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the check did not fail (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Flat timing: the partition's SPEF cut after its first 1000 nets
+# ----------------------------------------------------------------------------
+
+mkdir -p "$work/partition_cut"
+cp "$build/training/8_final.v" "$work/partition_cut/8_final.v"
+awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' "$build/training/8_final.spef" \
+  > "$work/partition_cut/8_final.spef"
+for corner in slow fast; do
+  expect_failure "flat_timing_${corner}_partition_cut" \
+    env CORNER=$corner PARTITION_DIR="$work/partition_cut" REPORT_DIR="$work" \
+    $PNR -exit scripts/flat_timing.tcl
+done
+
+# ----------------------------------------------------------------------------
+# Scan shift: a chain one flop longer than the netlist's
+# ----------------------------------------------------------------------------
+
+awk '$1 == "chain" && $2 == 2 { $3 = $3 + 1 } { print }' "$build/iloilo/reports/scan_chains.rpt" \
+  > "$work/scan_chain2_long.rpt"
+lengths=$(scripts/scan_lengths.sh "$work/scan_chain2_long.rpt")
+expect_failure scan_shift_chain2_long $SIM_RUN $lengths
+
+# ----------------------------------------------------------------------------
+# IR drop: levels that add to more than 3% on VDD
+# ----------------------------------------------------------------------------
+
+expect_failure ir_total_over python3 scripts/ir_total.py \
+  --top $cases/ir_over/iloilo --partition $cases/ir_over/training
+
+expect_failure ir_total_no_report python3 scripts/ir_total.py \
+  --top "$work/no_report" --partition $cases/ir_over/training
+
+# ----------------------------------------------------------------------------
+# DC current: 180 mA in a 10 um TopMetal1 strap
+# ----------------------------------------------------------------------------
+
+expect_failure dc_current_over python3 scripts/dc_current.py \
+  --straps $cases/dc_over/straps.tsv --currents $cases/dc_over
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
