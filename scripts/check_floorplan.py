@@ -237,7 +237,9 @@ def check_pads(top, outline):
         if net is None:
             continue
         for iterm in net.getITerms():
-            if iterm.getInst().getMaster().getType().startswith("PAD"):
+            # I/O fillers and corners share the supply nets but are no pads
+            master = iterm.getInst().getMaster()
+            if master.getName().startswith("sg13g2_IOPad") and master.getName() not in SUPPLY_MASTERS:
                 port_pads[iterm.getInst().getName()] = bterm.getName()
 
     pads = {"west": [], "north": [], "east": [], "south": []}
