@@ -73,7 +73,8 @@
       "+test=collisions",
       "+test=lock_loss",
       "+test=short_fields",
-      "+test=two_path"
+      "+test=two_path",
+      "+test=limits"
     ]
   },
   "spec": "doc/plan.rst",

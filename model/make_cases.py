@@ -293,11 +293,19 @@ the alignment. smp_valid is low for 300 samples from sample {drop}
 smp_clk stops for 37 sample periods before sample {stop} (segment 5, pair 500,
 second sample of the pair) and restarts 2 core cycles later in phase. The
 watchdog drops lock, the half pair is discarded, and the port realigns at the
-next segment sync. Feedforward LMS on (mu_ff 6), feedback LMS off.""",
+next segment sync. Both losses cut a segment inside its PN511 window, and the
+field sync segment 6 that follows must still be found and load the field
+counter. Feedforward LMS on (mu_ff 6), feedback LMS off.""",
         stream=stream,
         setup=setup,
         converged_symbol=1500,
+        notes=field_counter_notes,
     )
+
+
+def field_counter_notes(equalizer):
+    loaded = int(equalizer.sample_port.field_loaded)
+    return [f'STATUS bit 6 (field counter loaded) after the stream: {loaded}.']
 
 
 def swap():
@@ -471,6 +479,41 @@ pair 10816, after checking its lag against the report. Feedforward LMS on
     )
 
 
+def limits():
+    channel = Channel(paths=[(0, 0.15), (30, 0.2)], noise=1.0)
+    stream = Stream(22, channel, field_length=6, first_segment=0, segments=19, lead_samples=8)
+    lead = 2
+    full_scale = {delay: 32767 if delay % 2 == 0 else -32768 for delay in range(2, 10)}
+    image = image_words(lag=0, starts=(1, 40, 120, 300), ff_taps={2: 8192}, fb_taps=full_scale)
+    setup = [
+        write('CONTROL', CONTROL_FB_LMS),
+        write('STEP', 0x0806),
+        write('FIELD_LENGTH', 6),
+        write('CAPTURE_LEAD', lead),
+        write('SEARCH_THRESHOLD', 96),
+        write('SWAP_SEGMENT', 0),
+        write('WEIGHT_RATE', 0),
+    ] + image_writes({0: image}) + [write('COMMAND', 1 << 0)]
+    return Case(
+        name='limits',
+        description=f"""\
+Arithmetic limits. Channel: a weak main path (gain 0.15) and a stronger one
+30 symbols later (0.2), noise 1 LSB, FIELD_LENGTH 6, CAPTURE_LEAD {lead}, so
+each capture starts in segment 0 itself, SEARCH_THRESHOLD 96, WEIGHT_RATE 0.
+Two fields are captured and reported. Path A of each search is the later
+path, so path B lies below it, and the small magnitudes make the weight
+depend on every low bit of their sum. Image A, loaded by a COMMAND in the
+setup at the first symbol of the alignment, holds the reset feedforward taps
+and full-scale feedback taps at delays 2 to 9 (+32767 at even delays, -32768
+at odd ones). Feedback LMS runs at mu_fb 8, so the accumulators are driven
+against both limits and saturate. Feedforward LMS off.""",
+        stream=stream,
+        setup=setup,
+        converged_symbol=0,
+        notes=report_notes,
+    )
+
+
 def report_notes(equalizer):
     report = equalizer.tracker.report
     lines = ['Register values after the stream (read over SPI):', '']
@@ -498,6 +541,7 @@ BUILDERS = {
     'span_ends': span_ends,
     'short_fields': short_fields,
     'two_path': two_path,
+    'limits': limits,
 }
 
 
