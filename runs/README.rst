@@ -17,4 +17,8 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 001    first synthesis, tap count   synthesis    n/a       n/a       n/a       n/a       n/a    n/a
 002    feedback LMS step            model        n/a       n/a       n/a       n/a       n/a    n/a
 003    input-to-output latency      bench        n/a       n/a       n/a       n/a       n/a    n/a
+004    training, 128 taps           placement    +1.612    0         -0.290    0         n/a    n/a
+004    iloilo, 128 taps             placement    +0.846    0         -0.257    0         n/a    n/a
+004    training, 96 taps            placement    +1.773    0         -0.290    0         n/a    112,848
+004    iloilo, 96 taps              placement    +0.461    0         -0.169    0         n/a    713,816
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============
