@@ -150,9 +150,12 @@ design:
 	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --only lock,design --out $(B)/signoff-$$level-design || exit 1; \
 	done
 
+# The bench, its mutants and coverage run alone in CI, on eight threads.
+BENCH_THREADS := 8
+
 bench:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --only lock,design,bench --out $(B)/signoff-$$level-bench || exit 1; \
+	  $(SIGNOFF) run -j $(BENCH_THREADS) signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff-$$level-bench || exit 1; \
 	done
 
 early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
@@ -162,3 +165,5 @@ early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 
 floorplan-check: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(ABSTRACT)
 	scripts/check_floorplan.sh
+
+include checks.mk
