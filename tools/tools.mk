@@ -31,6 +31,10 @@ equiv_run   = tools/equiv.sh $(1)
 # four-state simulation without cell delays: $(call sim_run,TOP,MODELS,FILES)
 sim_run     = $(SIM) --top $(1) -nospecify $(addprefix -v ,$(2)) $(3)
 
+# Layout settings that only laypnr has, which the stage scripts from the
+# clock tree on source where this variable names them.
+export PNR_SETTINGS := tools/pnr_settings.tcl
+
 # ----------------------------------------------------------------------------
 # Messages
 # ----------------------------------------------------------------------------
