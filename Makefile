@@ -23,7 +23,8 @@ ABSTRACT  := $(B)/$(PARTITION)/$(PARTITION).lef $(addprefix $(B)/$(PARTITION)/$(
 VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
-.PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE
+.PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
+        cts route final gds signoff-training signoff
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -91,15 +92,17 @@ place: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.odb)
 # Partition abstract
 # ----------------------------------------------------------------------------
 
-$(B)/$(PARTITION)/abstract.sha: $(B)/$(PARTITION)/5_place.odb flow/scripts/abstract.tcl $(COMMON) \
-    constraints/$(PARTITION)_func.sdc FORCE
+# The top is built on the routed partition's views, whose arcs hold the
+# partition's own clock tree and extracted wires.
+$(B)/$(PARTITION)/abstract.sha: $(B)/$(PARTITION)/8_final.odb $(B)/$(PARTITION)/8_final.spef \
+    flow/scripts/views.tcl $(COMMON) constraints/$(PARTITION)_func.sdc FORCE
 	@$(stamp)
 
 $(B)/$(PARTITION)/$(PARTITION).lef $(B)/$(PARTITION)/$(PARTITION)_slow.lib &: $(B)/$(PARTITION)/abstract.sha
-	DESIGN=$(PARTITION) CORNER=slow $(call pnr_run,$(@D)/logs/abstract_slow.log,flow/scripts/abstract.tcl)
+	DESIGN=$(PARTITION) CORNER=slow $(call pnr_run,$(@D)/logs/views_slow.log,flow/scripts/views.tcl)
 
 $(B)/$(PARTITION)/$(PARTITION)_%.lib: $(B)/$(PARTITION)/abstract.sha
-	DESIGN=$(PARTITION) CORNER=$* $(call pnr_run,$(@D)/logs/abstract_$*.log,flow/scripts/abstract.tcl)
+	DESIGN=$(PARTITION) CORNER=$* $(call pnr_run,$(@D)/logs/views_$*.log,flow/scripts/views.tcl)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -165,5 +168,92 @@ early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 
 floorplan-check: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(ABSTRACT)
 	scripts/check_floorplan.sh
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final views
+# ----------------------------------------------------------------------------
+
+$(B)/%/6_cts.sha: $(B)/%/5_place.odb flow/scripts/cts.tcl flow/scripts/shift_hold.tcl \
+    constraints/%_shift.sdc $(PNR_SETTINGS) FORCE
+	@$(stamp) $(SETTINGS)
+
+$(B)/%/7_route.sha: $(B)/%/6_cts.odb flow/scripts/route.tcl $(PNR_SETTINGS) FORCE
+	@$(stamp) $(SETTINGS)
+
+$(B)/%/8_final.sha: $(B)/%/7_route.odb flow/scripts/finish.tcl FORCE
+	@$(stamp) $(SETTINGS)
+
+$(B)/%/6_cts.odb: $(B)/%/6_cts.sha
+	DESIGN=$* $(call pnr_run,$(B)/$*/logs/6_cts.log,flow/scripts/cts.tcl)
+	DESIGN=$* MODE=shift $(call pnr_run,$(B)/$*/logs/6_cts_shift.log,flow/scripts/shift_hold.tcl)
+	@cat $(B)/$*/reports/6_cts.rpt $(B)/$*/reports/6_cts_shift.rpt
+
+$(B)/%/7_route.odb: $(B)/%/7_route.sha
+	DESIGN=$* $(call pnr_run,$(B)/$*/logs/7_route.log,flow/scripts/route.tcl)
+	@cat $(B)/$*/reports/7_route.rpt
+
+$(B)/%/8_final.odb $(B)/%/8_final.def $(B)/%/8_final.v $(B)/%/8_final.spef: $(B)/%/8_final.sha
+	DESIGN=$* $(call pnr_run,$(B)/$*/logs/8_final.log,flow/scripts/finish.tcl)
+	@cat $(B)/$*/reports/8_final.rpt
+
+cts:   $(foreach level,$(LEVELS),$(B)/$(level)/6_cts.odb)
+route: $(foreach level,$(LEVELS),$(B)/$(level)/7_route.odb)
+final: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.odb)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_VIEWS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_NAMES   := 512x16 512x32 512x64 64x64
+SRAM_LEFS    := $(foreach size,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+SRAM_GDS     := $(foreach size,$(SRAM_NAMES),$(KIT_VIEWS)/sg13g2_sram/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+CELL_GDS     := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)
+PAD_LEFS     := $(KIT_VIEWS)/sg13g2_io/lef/sg13g2_io.lef
+PAD_GDS      := $(KIT_VIEWS)/sg13g2_io/gds/sg13g2_io.gds
+
+# stream of one level: $(call stream,DEF,GDS,LEFS,CELL_GDS)
+stream = $(PYTHON_EXE) scripts/gds_stream.py --def $(1) --out $(2) --map $(PLATFORM_DIR)/sg13g2.map \
+           $(addprefix --lef ,$(3)) $(addprefix --gds ,$(4))
+
+$(B)/$(PARTITION)/8_final.gds: $(B)/$(PARTITION)/8_final.def scripts/gds_stream.py
+	$(call stream,$<,$@,$(CELL_LEFS),$(CELL_GDS)) > $(@D)/logs/8_gds.log 2>&1 || { cat $(@D)/logs/8_gds.log; exit 1; }
+	@cat $(@D)/logs/8_gds.log
+
+# The chip's stream takes the pads' and the partition's layouts, and then
+# gets its seal ring and density fill in its own top cell.
+$(B)/iloilo/8_stream.gds: $(B)/iloilo/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) scripts/gds_stream.py
+	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
+	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
+	@cat $(@D)/logs/8_stream.log
+
+# The kit's seal ring spans the die. Its PCell takes the die's height as
+# its width and the width as its height, so the two go in crosswise.
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(B)/iloilo/8_sealed.gds: $(B)/iloilo/8_stream.gds $(B)/iloilo/8_final.def
+	read -r width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(B)/iloilo/8_final.def); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
+	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
+
+$(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds scripts/gds_fill.py
+	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
+	@cat $(@D)/logs/8_fill.log
+
+gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed levels
+# ----------------------------------------------------------------------------
+
+# The partition is judged whole before the top, which reads its report.
+signoff-training: $(B)/$(PARTITION)/8_final.def $(B)/$(PARTITION)/8_final.gds
+	$(SIGNOFF) run -j $(THREADS) signoff/$(PARTITION).toml --out $(B)/signoff-$(PARTITION)
+
+signoff: signoff-training $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds $(VIEWS)
+	$(SIGNOFF) run -j $(THREADS) signoff/iloilo.toml --out $(B)/signoff-iloilo
 
 include checks.mk

@@ -1,0 +1,122 @@
+# ============================================================================
+# cts.tcl : clock trees, timing repair and legalisation
+# ============================================================================
+
+set checkpoint build/$::env(DESIGN)/5_place.odb
+source flow/common/load.tcl
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# The partition's ports have no pads, so each gets a buffer between it and
+# its logic. buffer_ports leaves out the inputs held by case analysis in
+# the functional constraints, and those that switch in shift mode get
+# theirs from insert_buffer. Repair would remove these as idle in the
+# functional mode, so they are kept by dont_touch.
+if {$design eq $partition} {
+  buffer_ports -inputs -outputs -buffer_cell $port_buffer
+  foreach port $shift_inputs {
+    set net [[$block findBTerm $port] getNet]
+    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Root
+# ----------------------------------------------------------------------------
+
+# The top's clock enters at the south pad. A buffer at the centre of the
+# core's bounding box takes every load of the pad's core net, so the tree
+# grows from the middle of the L and the pad's wire becomes its trunk.
+if {$clock_root_buffer ne ""} {
+  set core [$block getCoreArea]
+  set centre [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] \
+                   [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
+  set clock_net [[[$block findInst $clock_pad] findITerm p2c] getNet]
+  set root [insert_buffer -buffer_cell $clock_root_buffer -net [$clock_net getName] \
+    -location $centre -buffer_name clock_root -net_name clock_root_net]
+  set_dont_touch $root
+  puts "cts: root [get_full_name $root] at $centre"
+}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
+  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+
+# A clock of a few registers can be left without a cell of its own, which
+# sign-off reads as a missing tree. Each net that still feeds register clock
+# pins straight from a port, pad, mux or gate gets one buffer.
+set bare_nets {}
+foreach pin [all_registers -clock_pins] {
+  set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+  if {$net in $bare_nets} continue
+  set driver [[$block findNet $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    lappend bare_nets $net
+  } elseif {![string match {sg13g2_[bi][un][fv]*} [[[$driver getInst] getMaster] getName]]} {
+    lappend bare_nets $net
+  }
+}
+foreach net $bare_nets {
+  set buffer [insert_buffer -buffer_cell $small_clock_buffer -net $net -buffer_name clock_leaf]
+  puts "cts: buffer [get_full_name $buffer] on $net"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/6_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set summary [open $build_dir/reports/6_cts.rpt w]
+puts $summary [format "setup_wns_slow_ns      %8.3f" [sta::worst_slack -max -corner slow]]
+puts $summary [format "setup_tns_slow_ns      %8.3f" [sta::total_negative_slack -max -corner slow]]
+puts $summary [format "hold_wns_fast_ns       %8.3f" [sta::worst_slack -min -corner fast]]
+puts $summary [format "hold_tns_fast_ns       %8.3f" [sta::total_negative_slack -min -corner fast]]
+puts $summary [format "hold_wns_slow_ns       %8.3f" [sta::worst_slack -min -corner slow]]
+puts $summary [format "instances              %8d" [llength [$block getInsts]]]
+close $summary
+
+report_clock_skew > $build_dir/reports/6_cts_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $build_dir/reports/6_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $build_dir/reports/6_cts_hold.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/reports/6_cts_electrical.rpt

@@ -1,0 +1,37 @@
+# ============================================================================
+# shift_hold.tcl : hold repair in scan shift after the tree
+# ============================================================================
+
+# In shift mode the test clock muxes put every register on clk, so the
+# sample, SPI and FEC registers and the ports see other clock paths than
+# in functional mode. Their hold is repaired here against the shift
+# constraints, in a session of its own, once the functional repair is done.
+set ::clock_tree_built 1
+set checkpoint build/$::env(DESIGN)/6_cts.odb
+source flow/common/load.tcl
+set_propagated_clock [all_clocks]
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+
+estimate_parasitics -placement
+set shift_hold_before [sta::worst_slack -min -corner slow]
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+write_db $build_dir/6_cts.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+set summary [open $build_dir/reports/6_cts_shift.rpt w]
+puts $summary [format "shift_hold_wns_slow_before_ns %8.3f" $shift_hold_before]
+puts $summary [format "shift_hold_wns_slow_ns        %8.3f" [sta::worst_slack -min -corner slow]]
+puts $summary [format "shift_hold_wns_fast_ns        %8.3f" [sta::worst_slack -min -corner fast]]
+puts $summary [format "shift_setup_wns_slow_ns       %8.3f" [sta::worst_slack -max -corner slow]]
+close $summary

@@ -1,0 +1,177 @@
+# ============================================================================
+# gds_fill.py : tiled density fill of the chip inside its seal ring
+# ============================================================================
+
+import argparse
+import time
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.top_cell()
+dbu = layout.dbu
+started = time.time()
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer(number, datatype):
+    return layout.layer(number, datatype)
+
+
+def flat(number, datatype):
+    index = layout.find_layer(number, datatype)
+    if index is None:
+        return db.Region()
+    return db.Region(top.begin_shapes_rec(index))
+
+
+def note(text):
+    print(f"gds_fill: {time.time() - started:6.1f} s  {text}", flush=True)
+
+
+# ----------------------------------------------------------------------------
+# Fill boundary and keep-outs
+# ----------------------------------------------------------------------------
+
+# Fill stays 5 um inside the seal ring's inner edge.
+seal = flat(39, 0).merged()
+boundary = seal.holes().sized(-um(5.0))
+
+# Device-layer fill never lies over a cell, and every cell outline is kept
+# 1.2 um clear, which covers the spacing rules to the cells' own wells,
+# diffusion and poly. Metal fill keeps off the outlines of the pads, the
+# SRAMs and the partition, whose abstract blocks its layers over its whole
+# outline, and otherwise only spaces itself from the drawn metal.
+# The outlines stay unmerged, as boxes, so that tests against them stay
+# quick; a merged outline of the rows is one polygon of the whole core.
+cell_outlines = db.Region()
+block_outlines = db.Region()
+cell_outlines.merged_semantics = False
+block_outlines.merged_semantics = False
+block_classes = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "RM_IHPSG13_", "training")
+for inst in top.each_inst():
+    name = layout.cell(inst.cell_index).name
+    if name.startswith("VIA_") or name == "sealring":
+        continue
+    cell_outlines.insert(inst.bbox())
+    if name.startswith(block_classes):
+        block_outlines.insert(inst.bbox())
+note(f"{cell_outlines.count()} cell outlines, {block_outlines.count()} block outlines")
+
+
+def grid(area, width, height, pitch_x, pitch_y, offset_x=0.0, offset_y=0.0):
+    """Boxes of one size on a pitch that lie wholly inside the area."""
+    box = area.bbox()
+    if box.empty():
+        return db.Region()
+    tiles = db.Region()
+    x0 = (box.left // um(pitch_x)) * um(pitch_x) + um(offset_x)
+    y0 = (box.bottom // um(pitch_y)) * um(pitch_y) + um(offset_y)
+    y = y0
+    while y < box.top:
+        x = x0
+        while x < box.right:
+            tiles.insert(db.Box(x, y, x + um(width), y + um(height)))
+            x += um(pitch_x)
+        y += um(pitch_y)
+    return tiles.inside(area)
+
+
+def place(region, number, datatype):
+    top.shapes(layer(number, datatype)).insert(region)
+
+
+# ----------------------------------------------------------------------------
+# Activ and GatPoly
+# ----------------------------------------------------------------------------
+
+# One pattern carries both: an Activ box of 5.0 x 4.0 um and a GatPoly box
+# of 2.6 x 4.0 um, 1.1 um apart, on a pitch of 9.8 x 5.0 um. That is 41%
+# Activ and 21% GatPoly where nothing else stands.
+device_area = boundary - cell_outlines.sized(um(1.2))
+activ = grid(device_area, 5.0, 4.0, 9.8, 5.0)
+gatpoly = grid(device_area, 2.6, 4.0, 9.8, 5.0, offset_x=6.1)
+place(activ, 1, 22)
+place(gatpoly, 5, 22)
+note(f"Activ {activ.count()} boxes, GatPoly {gatpoly.count()} boxes")
+
+# ----------------------------------------------------------------------------
+# Metal and top metal
+# ----------------------------------------------------------------------------
+
+# A square is kept only outside the block outlines and where, grown by its
+# spacing, it touches no metal and no square placed before it. The metal is read from
+# the top cell's wiring and the cells that are no blocks, since the blocks'
+# insides are kept out whole. On Metal1 the standard cells are kept out by
+# their outlines, which spares reading their dense Metal1.
+via_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.startswith("VIA_")]
+small_cells = [
+    cell.cell_index() for cell in layout.each_cell()
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith(block_classes + ("sealring",))
+]
+
+
+def loose(region):
+    region.merged_semantics = False
+    return region
+
+
+def wiring(number, cells):
+    shapes = loose(db.Region())
+    for datatype in (0, 2):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes_iterator = top.begin_shapes_rec(index)
+        shapes_iterator.unselect_all_cells()
+        shapes_iterator.select_cells([top.cell_index()] + cells)
+        shapes = loose(shapes + db.Region(shapes_iterator))
+    return shapes
+
+
+def clear(squares, obstacles, margin):
+    grown = loose(squares.sized(um(margin)))
+    kept = loose(grown.not_interacting(obstacles))
+    return loose(kept.sized(-um(margin)))
+
+
+def fill_metal(number, tiers, spacing, fill_spacing):
+    if number == 8:
+        metal = wiring(number, via_cells)
+        blocks = cell_outlines
+    else:
+        metal = wiring(number, small_cells)
+        blocks = block_outlines
+    area = boundary - blocks.sized(um(spacing))
+    placed = loose(db.Region())
+    for size, pitch in tiers:
+        squares = loose(grid(area, size, size, pitch, pitch))
+        squares = clear(squares, metal, spacing)
+        squares = clear(squares, placed, fill_spacing)
+        placed = loose(placed + squares)
+    place(placed, number, 22)
+    note(f"layer {number}: {placed.count()} squares")
+
+
+# Metal1 to Metal5 keep 0.42 um from drawn metal; top metal keeps 3 um and
+# stays under its 10 um width limit.
+for number in (8, 10, 30, 50, 67):
+    fill_metal(number, ((4.0, 4.6), (2.0, 2.6)), 0.43, 0.6)
+for number in (126, 134):
+    fill_metal(number, ((8.0, 11.0),), 3.05, 3.0)
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+
+layout.write(args.out)
+note(f"written {args.out}")
