@@ -21,4 +21,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 004    iloilo, 128 taps             placement    +0.846    0         -0.257    0         n/a    n/a
 004    training, 96 taps            placement    +1.773    0         -0.290    0         n/a    112,848
 004    iloilo, 96 taps              placement    +0.461    0         -0.169    0         n/a    713,816
+005    training, first route        GDS          +1.857    0         +0.090    0         0      121,106
+005    iloilo, first route          GDS          -0.808    -3.08     +0.088    0         70     n/a
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============
