@@ -132,7 +132,7 @@ reason = "the read data register is loaded within 8 core cycles after a frame en
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, "u_pad_scan_en/p2c" = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after a first placement"

@@ -40,6 +40,13 @@ set clock_pad            u_pad_clk
 set clock_root_buffer    sg13g2_buf_16
 set small_clock_buffer   sg13g2_buf_4
 
+# The FEC divider register is delayed to the other registers' mean arrival
+# at the slow corner, less the gap. The gap is well inside the shift port
+# skew limit of 1.2 ns, and one delay cell adds about 0.6 ns.
+set balanced_clock_pins  {u_clock_reset.fec_div*/CLK}
+set balance_delay_cell   sg13g2_dlygate4sd3_1
+set balance_gap          0.45
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

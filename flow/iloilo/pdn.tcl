@@ -263,6 +263,56 @@ proc supply_pin {net layer box} {
   $bpin setPlacementStatus FIRM
 }
 
+# A strap that overlaps a core strap of its own net lands on the same ring
+# wire, and a second via array there puts cuts across those of pdngen's via
+# (cut short and cut spacing on TopVia2). The vias already inside the
+# crossing are removed, and one array on the template's cut pitch and
+# enclosure is cut over their area and the strap's together.
+proc crossing_via {net swire template box} {
+  lassign $box x0 y0 x1 y1
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL"
+          || [[[$shape getBlockVia] getBottomLayer] getName] ne "TopMetal1"
+          || ![overlaps $shape $x0 $y0 $x1 $y1]} {
+        continue
+      }
+      set x0 [expr {min($x0, [$shape xMin])}]
+      set y0 [expr {min($y0, [$shape yMin])}]
+      set x1 [expr {max($x1, [$shape xMax])}]
+      set y1 [expr {max($y1, [$shape yMax])}]
+      odb::dbSBox_destroy $shape
+    }
+  }
+
+  set params    [$template getViaParams]
+  set cut_x     [$params getXCutSize]
+  set cut_y     [$params getYCutSize]
+  set space_x   [$params getXCutSpacing]
+  set space_y   [$params getYCutSpacing]
+  set columns   [$params getNumCutCols]
+  set rows      [$params getNumCutRows]
+  set enclose_x [expr {([[$template getBBox] dx] - $columns * $cut_x - ($columns - 1) * $space_x) / 2}]
+  set enclose_y [expr {([[$template getBBox] dy] - $rows * $cut_y - ($rows - 1) * $space_y) / 2}]
+  set columns   [expr {($x1 - $x0 - 2 * $enclose_x + $space_x) / ($cut_x + $space_x)}]
+  set rows      [expr {($y1 - $y0 - 2 * $enclose_y + $space_y) / ($cut_y + $space_y)}]
+
+  set block [$net getBlock]
+  set name  pad_strap_via_${rows}_${columns}
+  set via   [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    $via setViaParams $params
+  }
+
+  # The centre is snapped to the 5 nm grid, which every cut edge then keeps.
+  set grid 5
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / (2 * $grid) * $grid}] \
+    [expr {($y0 + $y1) / (2 * $grid) * $grid}] IOWIRE
+}
+
 set half_width [expr {round($ring_width * $dbu / 2)}]
 set slide_step [expr {round($strap_spacing * $dbu)}]
 set via_far    [expr {-round($ring_spacing * $dbu)}]
@@ -346,11 +396,9 @@ foreach {master net_name other_name} {sg13g2_IOPadVdd VDD VSS sg13g2_IOPadVss VS
     foreach {layer box} $pieces {
       odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] {*}$box IOWIRE
     }
-    set via_depths [expr {($target_near + $target_far) / 2}]
+    crossing_via $net $swire $ring_via [depth_box $pad_box $side $target_near $target_far $low $high]
     if {$entry_layer ne $strap_layer} {
-      lappend via_depths [expr {($via_near + $via_far) / 2}]
-    }
-    foreach depth $via_depths {
+      set depth [expr {($via_near + $via_far) / 2}]
       lassign [depth_box $pad_box $side $depth $depth $center $center] via_x via_y
       odb::dbSBox_create $swire $ring_via $via_x $via_y IOWIRE
     }

@@ -84,6 +84,43 @@ read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
+# Early registers
+# ----------------------------------------------------------------------------
+
+# A register that drives a divided clock is clocked near the root, because
+# the tree builder balances the divided clock's own leaves instead. In shift
+# it is a scan register like the rest and must meet the port skew limit, so
+# delay cells go on its clock pin, one at a time, until its arrival is
+# within balance_gap of the mean.
+if {[info exists balanced_clock_pins]} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set pins [get_pins $balanced_clock_pins]
+  if {[llength $pins] == 0} {
+    error "no pin matches $balanced_clock_pins"
+  }
+  foreach pin $pins {
+    set before [get_property $pin arrival_max_rise]
+    set count 0
+    while {$mean_arrival - [get_property $pin arrival_max_rise] > $balance_gap} {
+      set_dont_touch [insert_buffer -buffer_cell $balance_delay_cell -load_pins $pin \
+        -buffer_name clock_balance -net_name clock_balance_net]
+      estimate_parasitics -placement
+      incr count
+    }
+    puts [format "cts: %s from %.3f to %.3f ns with %d delay cells, mean %.3f ns" [get_full_name $pin] \
+      $before [get_property $pin arrival_max_rise] $count $mean_arrival]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
