@@ -23,4 +23,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 004    iloilo, 96 taps              placement    +0.461    0         -0.169    0         n/a    713,816
 005    training, first route        GDS          +1.857    0         +0.090    0         0      121,106
 005    iloilo, first route          GDS          -0.808    -3.08     +0.088    0         70     n/a
+006    training, sign-off           SIGNOFF PASS +1.860    0         +0.082    0         0      121,106
+006    iloilo, closure              GDS          +1.272    0         +0.064    0         0      n/a
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============

@@ -11,9 +11,12 @@ clock. It is built in IHP SG13G2 with six SRAMs in an L-shaped core inside a
 
 ![Routed top, Metal2, Metal3 and the two top metals](doc/layout.png)
 
-The design is not signed off. Both levels have been routed and streamed to
-GDS once, the partition has had a first sign-off run, and every open item
-stands in `signoff/pending`.
+The design is not signed off. The partition `training` gives SIGNOFF PASS.
+The top has been routed and streamed to GDS with its pads, seal ring and
+fill; its sign-off is open on two items that stand in `signoff/pending` as
+faults of the sign-off command (a crossing bound that starts at the pad's
+core pin, and the pads' own bond pins on TopMetal2), and its DRC and LVS
+have not yet been seen to finish.
 
 ## Targets
 
@@ -26,16 +29,16 @@ measured so far, with the run that gave it (records in `runs/`).
 | Decision loop | exactly 10 cycles | 10 | bench, workload run (003) |
 | Input to output | 24 cycles or less | 22 | bench, workload run (003) |
 | Cells, both levels | 31,000 planned | 30,865 logic cells at 96 taps before the LMS fraction bits | 001 |
-| Setup at 1.08 V, 125 C, top | 0 ns or better | -0.808 ns after routing, on the four scan outputs only | 005 |
-| Setup at 1.08 V, 125 C, partition | 0 ns or better | +1.860 ns, sign-off | 005 |
+| Setup at 1.08 V, 125 C, top | 0 ns or better | +1.272 ns, sign-off | 006 |
+| Setup at 1.08 V, 125 C, partition | 0 ns or better | +1.860 ns, SIGNOFF PASS | 006 |
 | Hold at 1.32 V, -40 C, partition | 0 ns or better | +0.082 ns, sign-off | 005 |
-| Hold at 1.32 V, -40 C, top | 0 ns or better | +0.088 ns after routing | 005 |
-| Utilization on the L | 52% | 54.2% after routing | 005 |
-| Router markers, top / partition | 0 | 70 / 0 | 005 |
-| DRC and LVS, partition | kit decks, no marker | pass | 005 |
-| DRC and LVS, top | kit decks, no marker | not run | |
+| Hold at 1.32 V, -40 C, top | 0 ns or better | +0.064 ns, sign-off | 006 |
+| Utilization on the L | 52% | 51.9% after routing | 006 |
+| Router markers, top / partition | 0 | 0 / 0 | 006 |
+| DRC and LVS, partition | kit decks, no marker | pass | 006 |
+| DRC and LVS, top | kit decks, no marker | not yet finished | |
 | Static IR drop, partition | 1% | 0.033% at 7.8 mW, sign-off | 005 |
-| Static IR drop, top | 2% | not yet measured with the workload's power | |
+| Static IR drop, top | 2% | 0.72% on VDD, sign-off | 006 |
 | Mutants caught, top / partition | 85% of 30 | 27 / 29 of 30 | bench |
 | Line and branch coverage | 90% | passes at both levels | bench |
 
