@@ -48,5 +48,7 @@ corners, coverage, placement, exceptions, clocks, sdc, grid, power,
 gatesim, macros, ir and mutants. ``constrained`` and ``routing`` are open
 on the two tool rows of ``signoff/pending``. ``rtl`` and ``equiv`` could
 not run, because the scan-enable hold named the pad's output pin; the hold
-now names the input port and those two checks were started again. DRC and
-LVS of the top were still running when this record was written.
+now names the input port, and a rerun of those two checks
+(``build/signoff-iloilo-equiv``) passed both, 207 of 20,779 compare points
+resting on 20,000 random cycles. DRC and LVS of the top were still running
+when this record was written.
