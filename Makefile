@@ -24,7 +24,7 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds signoff-training signoff
+        cts route final gds handoff signoff-training signoff-iloilo signoff
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -69,7 +69,7 @@ $(B)/%/5_place.sha: $(B)/%/4_scan.odb flow/scripts/place.tcl FORCE
 
 # The top reads the partition's abstract, and its chain length from the
 # report that comes with the partition's scan checkpoint.
-$(B)/iloilo/2_floorplan.sha: $(ABSTRACT)
+$(B)/iloilo/2_floorplan.sha: $(ABSTRACT) $(DESIGN_SCRIPTS)/iloilo/pads.tcl
 $(B)/iloilo/4_scan.sha: $(B)/$(PARTITION)/4_scan.odb
 
 $(B)/%/2_floorplan.odb: $(B)/%/2_floorplan.sha
@@ -89,20 +89,27 @@ $(B)/%/5_place.odb $(B)/%/5_place.def: $(B)/%/5_place.sha
 place: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.odb)
 
 # ----------------------------------------------------------------------------
-# Partition abstract
+# Timing views and abstracts
 # ----------------------------------------------------------------------------
 
-# The top is built on the routed partition's views, whose arcs hold the
-# partition's own clock tree and extracted wires.
-$(B)/$(PARTITION)/abstract.sha: $(B)/$(PARTITION)/8_final.odb $(B)/$(PARTITION)/8_final.spef \
-    flow/scripts/views.tcl $(COMMON) constraints/$(PARTITION)_func.sdc FORCE
-	@$(stamp)
+# Each corner's Liberty is written in a session of its own. The top is built
+# on the routed partition's views, whose arcs hold the partition's own clock
+# tree and extracted wires.
+define views_rules
+$(B)/$(1)/views.sha: $(B)/$(1)/8_final.odb $(B)/$(1)/8_final.spef flow/scripts/views.tcl $(COMMON) \
+    constraints/$(1)_func.sdc FORCE
+	@$$(stamp)
 
-$(B)/$(PARTITION)/$(PARTITION).lef $(B)/$(PARTITION)/$(PARTITION)_slow.lib &: $(B)/$(PARTITION)/abstract.sha
-	DESIGN=$(PARTITION) CORNER=slow $(call pnr_run,$(@D)/logs/views_slow.log,flow/scripts/views.tcl)
+$(B)/$(1)/$(1).lef $(B)/$(1)/$(1)_slow.lib &: $(B)/$(1)/views.sha
+	DESIGN=$(1) CORNER=slow $$(call pnr_run,$(B)/$(1)/logs/views_slow.log,flow/scripts/views.tcl)
 
-$(B)/$(PARTITION)/$(PARTITION)_%.lib: $(B)/$(PARTITION)/abstract.sha
-	DESIGN=$(PARTITION) CORNER=$* $(call pnr_run,$(@D)/logs/views_$*.log,flow/scripts/views.tcl)
+$(B)/$(1)/$(1)_%.lib: $(B)/$(1)/views.sha
+	DESIGN=$(1) CORNER=$$* $$(call pnr_run,$(B)/$(1)/logs/views_$$*.log,flow/scripts/views.tcl)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+$(B)/iloilo/views.sha: $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -246,14 +253,61 @@ $(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds scripts/gds_fill.py
 gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level. The
+# text views lose the tool's stamp on their first line, so that the
+# committed copies under views/ can be held to a rebuild.
+HANDOFF       := $(B)/handoff
+HANDOFF_TEXT   = $(B)/$(1)/$(1).lef $(addprefix $(B)/$(1)/$(1)_,slow.lib typ.lib fast.lib) \
+                 $(B)/$(1)/8_final.v $(B)/$(1)/8_final.spef
+
+define handoff_rules
+handoff-$(1): $(B)/$(1)/8_final.gds $(call HANDOFF_TEXT,$(1))
+	@mkdir -p $(HANDOFF)/$(1)
+	@for view in $(call HANDOFF_TEXT,$(1)); do \
+	  name=$$$$(basename $$$$view | sed 's/^8_final/$(1)/'); \
+	  sed '1{/generated-by:/d}' $$$$view > $(HANDOFF)/$(1)/$$$$name; \
+	done
+	@cp $(B)/$(1)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	@ls $(HANDOFF)/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# ----------------------------------------------------------------------------
 # Sign-off of the routed levels
 # ----------------------------------------------------------------------------
 
 # The partition is judged whole before the top, which reads its report.
-signoff-training: $(B)/$(PARTITION)/8_final.def $(B)/$(PARTITION)/8_final.gds
-	$(SIGNOFF) run -j $(THREADS) signoff/$(PARTITION).toml --out $(B)/signoff-$(PARTITION)
+# The checks run on eight threads, as the bench does in CI.
+# Every step runs even when an earlier one fails, and the target fails when
+# any of them did.
+SIGNOFF_THREADS := 8
 
-signoff: signoff-training $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds $(VIEWS)
-	$(SIGNOFF) run -j $(THREADS) signoff/iloilo.toml --out $(B)/signoff-iloilo
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures. A level passes only on SIGNOFF PASS. OPEN, with every miss on the pending
+# list, still fails here, since the level is not signed off.
+signoff_run = $(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(B)/signoff-$(1) \
+                2>&1 | tee $(B)/signoff-$(1).log; \
+              tail -1 $(B)/signoff-$(1).log | grep -q '^SIGNOFF PASS'
+
+signoff-training: $(B)/$(PARTITION)/8_final.def handoff-$(PARTITION)
+	@$(call signoff_run,$(PARTITION))
+
+signoff-iloilo: $(B)/iloilo/8_final.def handoff-iloilo
+	@$(call signoff_run,iloilo)
+
+signoff:
+	@failed=""; \
+	for step in signoff-training signoff-iloilo xprop checks; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all steps passed"
 
 include checks.mk

@@ -128,4 +128,24 @@ if {[llength $bond_masters] > 0} {
 # ports sit on the pads' bond pins
 place_io_terminals */pad
 
+# The pad pin is drawn on Metal2 to TopMetal2 over the same rectangle.
+# Signal ports are moved to its Metal5 layer, the top signal layer, and
+# supply ports stay on TopMetal2 with the grid.
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+
 remove_io_rows

@@ -10,6 +10,9 @@ set corner $::env(CORNER)
 foreach file [corner_liberty $corner] {
   read_liberty $file
 }
+if {$design ne $partition} {
+  read_liberty $partition_dir/${partition}_$corner.lib
+}
 read_db $build_dir/8_final.odb
 
 # The model is written without the drivers of the partition's SDC, since
