@@ -62,6 +62,7 @@ name = "training"
 lef = "build/training/training.lef"
 gds = "build/training/$stage.gds"
 lib = { slow = "build/training/training_slow.lib", typical = "build/training/training_typ.lib", fast = "build/training/training_fast.lib" }
+report = "build/signoff-training/report.json"
 
 # Port budgets that the specification leaves free: the tester's timing in
 # shift mode, and the unread scan outputs in functional mode

@@ -83,3 +83,11 @@ reason = "test_mode is one of the partition's scan ports fixed by the plan; the 
 what = "unread_input"
 names = ["search_threshold[0]"]
 reason = "the field sync search sum is odd, so bit 0 of the threshold cannot change the comparison and synthesis removes it"
+
+# Committed hand-off views, held to the ones that this build writes
+[[rebuilt]]
+committed = "views/training.lef"
+built = "build/handoff/training/training.lef"
+[[rebuilt]]
+committed = "views/training_*.lib"
+built = "build/handoff/training/training_*.lib"
