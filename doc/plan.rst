@@ -925,6 +925,14 @@ straps of ``training``          TopMetal1, 4 um wide at a 50.4 um pitch
 The partition has its supply pins on TopMetal1, and the top joins them from
 TopMetal2.
 
+Each core supply pad has one strap, as wide as the ring, from the nearest
+ring wire of its net out to the pad. A pad's supply buses lie one behind the
+other, so a strap enters the pad on the layer whose first bus is its own
+(TopMetal2 for VDD, TopMetal1 for VSS), with a layer change just outside the
+pad where needed. Where a pad strap overlaps a core strap of its own net, the
+two share one via array cut with the ring via's rules, because two arrays
+cut side by side break the TopVia2 spacing.
+
 The static IR drop limit of 3% per rail is shared out between the levels,
 because their drops add. The budget is given in this table.
 
@@ -949,6 +957,12 @@ clusters of 8 sinks at most. The coefficient registers are clock-gated one
 symbol. ``smp_clk`` drives only the capture registers beside the west pads.
 ``fec_div`` drives the ``fec_clk`` pad and, through ``fec_capture_clk``, the
 FEC output registers beside the east pads.
+
+The register that makes ``fec_div`` is clocked near the root, because the
+tree builder balances the divided clock's own leaves and not its source. In
+shift mode it is a scan register like the rest and must meet the port skew
+limit, so after the tree, delay cells are added on its clock pin, one at a
+time, until its arrival lies within 0.45 ns of the mean register arrival.
 
 14 Scan
 =======
