@@ -11,7 +11,7 @@ PART_FINAL  := $(B)/training/8_final
 SIGNOFF_TOP  ?= $(B)/signoff-iloilo
 SIGNOFF_PART ?= $(B)/signoff-training
 
-CHECK_TARGETS := flat-timing scan-shift ir-total dc-current final-floorplan pad-list
+CHECK_TARGETS := flat-timing scan-shift ir-total dc-current final-floorplan pad-list bus-plan
 
 .PHONY: checks $(CHECK_TARGETS) checks-cases
 
@@ -112,6 +112,21 @@ pad-list:
 	else \
 	  echo "FAIL pad list: doc/pads.rst differs from the final layout, see $(CHECKS)/pads.diff"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Bus plan
+# ----------------------------------------------------------------------------
+
+BUS_PLAN := $(CHECKS)/bus_plan
+
+bus-plan:
+	@mkdir -p $(BUS_PLAN) $(CHECKS)/logs
+	@DATABASE=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef PARTITION_LIB=$(B)/training/training_slow.lib \
+	  OUT_DIR=$(BUS_PLAN) $(PNR) -exit scripts/bus_plan.tcl > $(CHECKS)/logs/bus_plan.log 2>&1; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/bus_plan.log \
+	  || { echo "FAIL bus plan: no result, see $(CHECKS)/logs/bus_plan.log"; status=1; }; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Bad inputs

@@ -53,6 +53,16 @@ lengths=$(scripts/scan_lengths.sh "$work/scan_chain2_long.rpt")
 expect_failure scan_shift_chain2_long $SIM_RUN $lengths
 
 # ----------------------------------------------------------------------------
+# Bus plan: the top's placed database, which has no wires
+# ----------------------------------------------------------------------------
+
+mkdir -p "$work/bus_plan_unrouted"
+cp "$build/iloilo/5_place.odb" "$work/bus_plan_unrouted/5_place.odb"
+expect_failure bus_plan_unrouted \
+  env DATABASE="$work/bus_plan_unrouted/5_place.odb" OUT_DIR="$work/bus_plan_unrouted" \
+  $PNR -exit scripts/bus_plan.tcl
+
+# ----------------------------------------------------------------------------
 # IR drop: levels that add to more than 3% on VDD
 # ----------------------------------------------------------------------------
 
