@@ -21,38 +21,31 @@ die in its package and to drive it.
 2 Hand-off views
 ================
 
-Every view is built by the Makefile into the build folder of its level
-(``build/iloilo/`` for the die, ``build/training/`` for the partition). The
-views are listed in this table. The corners are slow (1.08 V, 125 C), fast
-(1.32 V, -40 C) and typical (1.20 V, 25 C).
+``make handoff`` builds the views of both levels and collects them in
+``build/handoff/iloilo/`` and ``build/handoff/training/``. The text views lose
+the tool's stamp on their first line there. The views of each level are
+listed in this table. The corners are slow (1.08 V, 125 C), fast (1.32 V,
+-40 C) and typical (1.20 V, 25 C).
 
-=================================  ===========================================  ==============  ===============================
-View                               File                                         Target          Note
-=================================  ===========================================  ==============  ===============================
-die GDS, sealed and filled         ``build/iloilo/8_final.gds``                 ``make gds``    its seal ring and fill scripts
-                                                                                                are not in the repository yet
-die layout                         ``build/iloilo/8_final.def``                 ``make final``
-die netlist                        ``build/iloilo/8_final.v``                   ``make final``  physical cells removed
-die parasitics                     ``build/iloilo/8_final.spef``                ``make final``
-partition GDS                      ``build/training/8_final.gds``               ``make gds``
-partition abstract                 ``build/training/training.lef``              ``make early``  written from the routed
-                                                                                                partition
-partition timing models            ``build/training/training_slow.lib``,        ``make early``  one per corner
-                                   ``training_fast.lib``, ``training_typ.lib``
-partition netlist and parasitics   ``build/training/8_final.v``,                ``make final``
-                                   ``8_final.spef``
-constraints                        ``constraints/iloilo_func.sdc``,             none            sources, one per level and
-                                   ``iloilo_shift.sdc``,                                        mode
-                                   ``training_func.sdc``,
-                                   ``training_shift.sdc``
-pad list                           ``doc/pads.rst``                             none            written by
-                                                                                                ``scripts/pad_list.py``
-=================================  ===========================================  ==============  ===============================
+===========================  =========================================  ===============================================
+View                         File in the level's folder                 Note
+===========================  =========================================  ===============================================
+GDS                          ``LEVEL.gds``                              the die's with pads, partition, seal ring and
+                                                                        fill
+abstract                     ``LEVEL.lef``                              blocks every layer used over the whole outline
+timing models                ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,     one corner to a session; built clock tree and
+                             ``LEVEL_fast.lib``                         extracted wires
+netlist                      ``LEVEL.v``                                physical cells removed
+parasitics                   ``LEVEL.spef``                             extracted from the final layout
+constraints                  ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``    copies of ``constraints/``
+===========================  =========================================  ===============================================
 
-The die itself has no abstract or timing model, because nothing is placed
-around it but the package. The partition's timing models carry its built
-clock tree and extracted wires, and its abstract blocks every layer that it
-uses over its whole outline.
+The partition's LEF and timing models are also committed under ``views/``,
+and sign-off holds them to each rebuild. The die's abstract and timing
+models describe the bare die at its pads, since nothing is placed around it
+but the package. The pad list with positions is ``doc/pads.rst``, written by
+``scripts/pad_list.py`` from the final layout. The signal ports lie on the
+pads' Metal5 pin, under the bond pad, and the supply ports on TopMetal2.
 
 3 Supplies and pads
 ===================

@@ -32,6 +32,11 @@ unit but one, and the hardened partition ``training``, which holds the
 training estimator and its three SRAMs. The partition runs once a field and
 has no path in the decision loop, so its boundary carries no tight budget.
 
+The RTL is frozen at commit 85c712a, which set the feedback filter to 96 taps
+with 6 fraction bits. The outline of section 11.1 is derived from that RTL.
+Any later change to ``rtl/`` carries its reason, from a report, a review or
+a failing test, in its commit message.
+
 2 Clocks and modes
 ==================
 
@@ -859,11 +864,28 @@ L area of that core                            2,475,132 um^2
 
 Each side of the core is a whole number of thirds on the site grid (0.48 um)
 and the row grid (3.78 um), so the notch corner falls on a site and a row.
-The core's lower-left corner is at (380.16, 381.78) um, and the notch spans
-(1493.76, 1493.10) to (2050.56, 2048.76) um, 556.80 x 555.66 um. Around the
-core lie a clearance of 60 um to the pads, the pads' depth of 180 um and an
-edge margin of 140 um (70 um for the bond pads and 70 um for the seal ring),
-so the die measures 2,431 x 2,429 um.
+Around the core lie a clearance of 60 um to the pads, the pads' depth of
+180 um and an edge margin of 140 um (70 um for the bond pads and 70 um for
+the seal ring). The resulting outline is given in this table, in um with the
+die's lower-left corner at the origin.
+
+=============================================  ==========================================
+Item                                           Value
+=============================================  ==========================================
+core bounding box                              (380.16, 381.78) to (2050.56, 2048.76),
+                                               1,670.40 x 1,666.98
+notch (no rows, cells or grid)                 (1493.76, 1493.10) to (2050.56, 2048.76),
+                                               556.80 x 555.66
+L area                                         2,475,132 um^2
+pad ring                                       180 deep, its inner edge 60 outside the
+                                               core on every side, 16 pad sites a side
+bond pads and seal ring                        70 and 70 outside the pad ring
+die                                            2,431 x 2,429, 5,904,899 um^2
+=============================================  ==========================================
+
+The placed design of run 007 fills 51.8% of the L (1,282,802 um^2 of cells
+and SRAMs of both levels). After the clock trees, hold repair and antenna
+diodes, the routed design fills 54.1% (1,339,452 um^2).
 
 The preload images need 2 x 784.48 = 1,569 um end to end, and with 15 um
 from each core edge 1,599 um, which fits the core's 1,670.40 um with 71 um to
@@ -977,8 +999,10 @@ after placement. Shift runs at 25 MHz on ``clk`` with the constraints of the
 =============
 
 The buses expected to run over 600 um are listed below, with the stations
-planned at first. The bus plan reports their measured length, layers,
-stations and slack.
+planned at first. Windows 1 to 3 read their decisions from the delay line, so
+only window 0 takes the broadcast decision code. The bus plan gives every bus
+of the routed top over 600 um with its measured length, layers, stations and
+slack, and compares the stations with this table.
 
 ============================  ===================  ====================  ==========================  ====================
 Bus                           Width                From                  To                          Stations
@@ -988,8 +1012,9 @@ Preload reload                64                   preload images        coeffic
                                                                          feedforward filter
 Preload save                  64                   lane read muxes       preload images              1
 Delay-line read               16                   delay line            window heads                1
-Decision and error broadcast  5                    slicer                windows 1 to 3,             1
-                                                                         feedforward lanes
+Decision and error broadcast  5                    slicer                window 0 (decisions),       1
+                                                                         every window and the
+                                                                         feedforward lanes (error)
 Window sums                   4 x 24               windows               slicer                      1
 Sync flags with each symbol   2                    sample port           ``fec_port``                1
 Field sync strobe             1                    ``training``          sample port                 0
