@@ -173,5 +173,8 @@ for number in (126, 134):
 # Output
 # ----------------------------------------------------------------------------
 
-layout.write(args.out)
+# No time stamps, so that the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 note(f"written {args.out}")

@@ -111,5 +111,8 @@ if missing:
 # Output
 # ----------------------------------------------------------------------------
 
-layout.write(args.out)
+# No time stamps, so that the same layout always gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"gds_stream: {top.name} with {len(list(top.each_child_cell()))} cell types to {args.out}")
