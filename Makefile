@@ -79,14 +79,24 @@ $(B)/%/2_floorplan.odb: $(B)/%/2_floorplan.sha
 $(B)/%/3_pdn.odb: $(B)/%/3_pdn.sha
 	DESIGN=$* $(call pnr_run,$(B)/$*/logs/3_pdn.log,flow/scripts/pdn.tcl)
 
-$(B)/%/4_scan.odb $(B)/%/4_scan.v: $(B)/%/4_scan.sha
+$(B)/%/4_scan.odb: $(B)/%/4_scan.sha
 	DESIGN=$* $(call pnr_run,$(B)/$*/logs/4_scan.log,flow/scripts/scan.tcl)
 
-$(B)/%/5_place.odb $(B)/%/5_place.def: $(B)/%/5_place.sha
+$(B)/%/5_place.odb: $(B)/%/5_place.sha
 	DESIGN=$* $(call pnr_run,$(B)/$*/logs/5_place.log,flow/scripts/place.tcl)
 	@cat $(B)/$*/reports/5_place.rpt
 
 place: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.odb)
+
+# A stage writes its database first and its other files after it. They
+# hang on the database with an empty recipe, because make 4.4 remakes a
+# pattern rule with several targets "due to unknown reasons" when it meets
+# the second target of an up-to-date stage.
+$(B)/%/4_scan.v: $(B)/%/4_scan.odb ;
+$(B)/%/5_place.def: $(B)/%/5_place.odb ;
+$(B)/%/8_final.def: $(B)/%/8_final.odb ;
+$(B)/%/8_final.v: $(B)/%/8_final.odb ;
+$(B)/%/8_final.spef: $(B)/%/8_final.odb ;
 
 # ----------------------------------------------------------------------------
 # Timing views and abstracts
@@ -199,7 +209,7 @@ $(B)/%/7_route.odb: $(B)/%/7_route.sha
 	DESIGN=$* $(call pnr_run,$(B)/$*/logs/7_route.log,flow/scripts/route.tcl)
 	@cat $(B)/$*/reports/7_route.rpt
 
-$(B)/%/8_final.odb $(B)/%/8_final.def $(B)/%/8_final.v $(B)/%/8_final.spef: $(B)/%/8_final.sha
+$(B)/%/8_final.odb: $(B)/%/8_final.sha
 	DESIGN=$* $(call pnr_run,$(B)/$*/logs/8_final.log,flow/scripts/finish.tcl)
 	@cat $(B)/$*/reports/8_final.rpt
 
