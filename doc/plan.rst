@@ -887,9 +887,10 @@ The placed design of run 007 fills 51.8% of the L (1,282,802 um^2 of cells
 and SRAMs of both levels). After the clock trees, hold repair and antenna
 diodes, the routed design fills 54.1% (1,339,452 um^2).
 
-The preload images need 2 x 784.48 = 1,569 um end to end, and with 15 um
-from each core edge 1,599 um, which fits the core's 1,670.40 um with 71 um to
-spare. Image B therefore stays on the south edge. It would go upright on the
+The preload images need 2 x 784.48 = 1,569 um side by side. With 15 um
+from each core edge and 15 um between them, because two SRAMs closer than
+3.2 um break the well rules between their buried layers, they take
+1,614 um, which fits the core's 1,670.40 um with 56 um to spare. Image B therefore stays on the south edge. It would go upright on the
 west edge below ``training``, with its pins facing east, only in an outline
 too narrow for both.
 
@@ -910,8 +911,8 @@ north strip               SPI target and register file, between         next to 
                           ``training`` and the notch
 centre and south          feedback windows 1 to 3 with their lanes,     between the images and the slicer
                           path tracker, preload store logic
-south edge                preload images A and B end to end, centred,   their bus rises straight into the windows; the
-                          pins facing north (MX)                        south pads' nets cross them on Metal5 over 64 um
+south edge                preload images A and B side by side, 15 um    their bus rises straight into the windows; the
+                          apart and centred, pins facing north (MX)     south pads' nets cross them on Metal5 over 64 um
 east, below the notch     slicer, window 0 and its lanes, delay line    the decision loop closes here
                           centred under the notch, pins facing south
                           (R0)

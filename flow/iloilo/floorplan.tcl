@@ -149,18 +149,20 @@ foreach inst [find_instances RM_IHPSG13_1P_512x16*] {
   place_block $inst $x [expr {$notch_y - $edge_clearance - [height_of $inst]}] R0
 }
 
-# Preload images end to end along the south edge, pins facing north. Where
+# Preload images side by side along the south edge, pins facing north. They
+# stand twice their halo apart, because two SRAMs closer than 3.2 um break
+# the well rules between their buried layers (NBL.c, NBL.d, NW.b1). Where
 # the core is too narrow for both, image B stands on the west edge below the
 # partition with its pins facing east.
 set images [find_instances RM_IHPSG13_1P_64x64*]
 if {[llength $images] > 0} {
   set image_length [width_of [lindex $images 0]]
   set image_depth  [height_of [lindex $images 0]]
-  if {2 * $image_length + 2 * $edge_clearance <= $core_width} {
-    set x [expr {$core_x0 + ($core_width - 2 * $image_length) / 2}]
+  if {2 * $image_length + 3 * $edge_clearance <= $core_width} {
+    set x [expr {$core_x0 + ($core_width - 2 * $image_length - $edge_clearance) / 2}]
     foreach inst $images {
       place_block $inst $x [expr {$core_y0 + $edge_clearance}] MX
-      set x [expr {double([[$inst getBBox] xMax]) / $dbu}]
+      set x [expr {double([[$inst getBBox] xMax]) / $dbu + $edge_clearance}]
     }
   } else {
     set x [expr {$core_x0 + ($core_width - $image_length) / 2}]
