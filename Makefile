@@ -235,9 +235,17 @@ PAD_GDS      := $(KIT_VIEWS)/sg13g2_io/gds/sg13g2_io.gds
 stream = $(PYTHON_EXE) scripts/gds_stream.py --def $(1) --out $(2) --map $(PLATFORM_DIR)/sg13g2.map \
            $(addprefix --lef ,$(3)) $(addprefix --gds ,$(4))
 
-$(B)/$(PARTITION)/8_final.gds: $(B)/$(PARTITION)/8_final.def scripts/gds_stream.py
+$(B)/$(PARTITION)/8_stream.gds: $(B)/$(PARTITION)/8_final.def scripts/gds_stream.py
 	$(call stream,$<,$@,$(CELL_LEFS),$(CELL_GDS)) > $(@D)/logs/8_gds.log 2>&1 || { cat $(@D)/logs/8_gds.log; exit 1; }
 	@cat $(@D)/logs/8_gds.log
+
+# The partition carries its own metal fill, because the top's fill keeps
+# off its whole outline.
+$(B)/$(PARTITION)/8_final.gds: $(B)/$(PARTITION)/8_stream.gds $(B)/$(PARTITION)/8_final.def scripts/gds_fill.py
+	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ \
+	  --die $$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(@D)/8_final.def) \
+	  > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
+	@cat $(@D)/logs/8_fill.log
 
 # The chip's stream takes the pads' and the partition's layouts, and then
 # gets its seal ring and density fill in its own top cell.

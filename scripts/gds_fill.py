@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import multiprocessing
 import time
 
 import klayout.db as db
@@ -10,6 +11,8 @@ import klayout.db as db
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--die", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                    help="outline in um of a level without seal ring")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -42,9 +45,17 @@ def note(text):
 # Fill boundary and keep-outs
 # ----------------------------------------------------------------------------
 
-# Fill stays 5 um inside the seal ring's inner edge.
-seal = flat(39, 0).merged()
-boundary = seal.holes().sized(-um(5.0))
+# Fill stays 5 um inside the seal ring's inner edge. A partition has no seal
+# ring, and its fill stays 2 um inside its outline, clear of the top's wires
+# that end on its pins.
+if args.die:
+    x0, y0, x1, y1 = args.die
+    boundary = db.Region(db.Box(um(x0), um(y0), um(x1), um(y1))).sized(-um(2.0))
+else:
+    seal = flat(39, 0).merged()
+    boundary = seal.holes().sized(-um(5.0))
+if boundary.is_empty():
+    raise SystemExit("gds_fill: no fill boundary (no seal ring and no --die)")
 
 # Device-layer fill never lies over a cell, and every cell outline is kept
 # 1.2 um clear, which covers the spacing rules to the cells' own wells,
@@ -144,7 +155,8 @@ def clear(squares, obstacles, margin):
     return loose(kept.sized(-um(margin)))
 
 
-def fill_metal(number, tiers, spacing, fill_spacing):
+def fill_metal(job):
+    number, tiers, spacing, fill_spacing = job
     if number == 8:
         metal = wiring(number, via_cells)
         blocks = cell_outlines
@@ -153,21 +165,37 @@ def fill_metal(number, tiers, spacing, fill_spacing):
         blocks = block_outlines
     area = boundary - blocks.sized(um(spacing))
     placed = loose(db.Region())
-    for size, pitch in tiers:
-        squares = loose(grid(area, size, size, pitch, pitch))
+    for size, pitch, offset in tiers:
+        squares = loose(grid(area, size, size, pitch, pitch, offset, offset))
         squares = clear(squares, metal, spacing)
         squares = clear(squares, placed, fill_spacing)
         placed = loose(placed + squares)
-    place(placed, number, 22)
-    note(f"layer {number}: {placed.count()} squares")
+    boxes = [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in placed.each())]
+    return number, boxes
 
 
-# Metal1 to Metal5 keep 0.42 um from drawn metal; top metal keeps 3 um and
-# stays under its 10 um width limit.
-for number in (8, 10, 30, 50, 67):
-    fill_metal(number, ((4.0, 4.6), (2.0, 2.6)), 0.43, 0.6)
-for number in (126, 134):
-    fill_metal(number, ((8.0, 11.0),), 3.05, 3.0)
+# Metal1 to Metal5 keep 0.43 um from drawn metal; top metal keeps 3 um and
+# stays under its 10 um width limit. Each tier is a size, a pitch and an
+# offset, in um. On Metal2 to Metal5 the large squares fill open areas to
+# 72%, below the 75% that any 800 um window may hold, and the small ones,
+# on two offset grids and 0.5 um apart, go between the wires of the routed
+# logic, which needs them to reach 25%.
+small_tiers = ((4.0, 4.7, 0.0), (2.0, 2.5, 0.0), (1.0, 1.5, 0.0), (1.0, 1.5, 0.75), (0.6, 1.1, 0.3))
+jobs = [(8, ((4.0, 4.6, 0.0), (2.0, 2.6, 0.0)), 0.43, 0.6)]
+jobs += [(number, small_tiers, 0.43, 0.5) for number in (10, 30, 50, 67)]
+
+# A partition leaves its top metals to the top, whose grid crosses it on
+# TopMetal2.
+if not args.die:
+    jobs += [(number, ((8.0, 11.0, 0.0),), 3.05, 3.0) for number in (126, 134)]
+
+# The layers are independent, so each is filled in a process of its own.
+with multiprocessing.get_context("fork").Pool(len(jobs)) as pool:
+    for number, boxes in pool.imap(fill_metal, jobs):
+        shapes = top.shapes(layer(number, 22))
+        for box in boxes:
+            shapes.insert(db.Box(*box))
+        note(f"layer {number}: {len(boxes)} squares")
 
 # ----------------------------------------------------------------------------
 # Output
