@@ -10,6 +10,12 @@ synth = "build/iloilo/1_synth.v"
 def = "build/iloilo/$stage.def"
 gds = "build/iloilo/$stage.gds"
 
+# The kit's extra rules run on one core each and took 90 of the 92 minutes of
+# the top's DRC in run 007, where they found nothing. They are left out as at
+# a release, which leaves them out for any design of over 10,000 cells.
+[decks]
+extra_rules = false
+
 # Kit views with the pads added
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
