@@ -25,4 +25,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 005    iloilo, first route          GDS          -0.808    -3.08     +0.088    0         70     n/a
 006    training, sign-off           SIGNOFF PASS +1.860    0         +0.082    0         0      121,106
 006    iloilo, closure              GDS          +1.272    0         +0.064    0         0      n/a
+007    training, clean checkout     SIGNOFF PASS +1.860    0         +0.082    0         0      121,106
+007    iloilo, clean checkout       FAIL (drc)   +1.272    0         +0.064    0         22     762,516
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============
