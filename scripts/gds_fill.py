@@ -177,12 +177,12 @@ def fill_metal(job):
 # Metal1 to Metal5 keep 0.43 um from drawn metal; top metal keeps 3 um and
 # stays under its 10 um width limit. Each tier is a size, a pitch and an
 # offset, in um. On Metal2 to Metal5 the large squares fill open areas to
-# 72%, below the 75% that any 800 um window may hold, and the small ones,
-# on two offset grids and 0.5 um apart, go between the wires of the routed
-# logic, which needs them to reach 25%.
-small_tiers = ((4.0, 4.7, 0.0), (2.0, 2.5, 0.0), (1.0, 1.5, 0.0), (1.0, 1.5, 0.75), (0.6, 1.1, 0.3))
+# 72%, below the 75% that any 800 um window may hold, and 1 um squares, the
+# smallest filler allowed, go between the wires of the routed logic on
+# three offset grids, 0.45 um apart, which that logic needs to reach 25%.
+small_tiers = ((4.0, 4.7, 0.0), (2.0, 2.45, 0.0), (1.0, 1.45, 0.0), (1.0, 1.45, 0.72), (1.0, 1.45, 0.36))
 jobs = [(8, ((4.0, 4.6, 0.0), (2.0, 2.6, 0.0)), 0.43, 0.6)]
-jobs += [(number, small_tiers, 0.43, 0.5) for number in (10, 30, 50, 67)]
+jobs += [(number, small_tiers, 0.43, 0.45) for number in (10, 30, 50, 67)]
 
 # A partition leaves its top metals to the top, whose grid crosses it on
 # TopMetal2.
