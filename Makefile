@@ -24,7 +24,7 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds handoff signoff-training signoff-iloilo signoff
+        cts route final gds picture handoff signoff-training signoff-iloilo signoff
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -269,6 +269,11 @@ $(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds scripts/gds_fill.py
 	@cat $(@D)/logs/8_fill.log
 
 gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
+
+# The picture in the README, from the die's GDS
+picture: $(B)/iloilo/8_final.gds
+	@mkdir -p $(B)/pictures
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $< $(B)/pictures/iloilo.png 800
 
 # ----------------------------------------------------------------------------
 # Hand-off views
