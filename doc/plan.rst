@@ -883,9 +883,9 @@ bond pads and seal ring                        70 and 70 outside the pad ring
 die                                            2,431 x 2,429, 5,904,899 um^2
 =============================================  ==========================================
 
-The placed design of run 007 fills 51.8% of the L (1,282,802 um^2 of cells
+The placed design of run 008 fills 51.9% of the L (1,283,457 um^2 of cells
 and SRAMs of both levels). After the clock trees, hold repair and antenna
-diodes, the routed design fills 54.1% (1,339,452 um^2).
+diodes, the routed design fills 54.0% (1,337,086 um^2).
 
 The preload images need 2 x 784.48 = 1,569 um side by side. With 15 um
 from each core edge and 15 um between them, because two SRAMs closer than

@@ -27,4 +27,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 006    iloilo, closure              GDS          +1.272    0         +0.064    0         0      n/a
 007    training, clean checkout     SIGNOFF PASS +1.860    0         +0.082    0         0      121,106
 007    iloilo, clean checkout       FAIL (drc)   +1.272    0         +0.064    0         22     762,516
+008    training, clean checkout     SIGNOFF PASS +1.860    0         +0.082    0         0      121,106
+008    iloilo, clean checkout       OPEN         +1.493    0         +0.031    0         0      760,150
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============
