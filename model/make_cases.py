@@ -27,6 +27,13 @@ CONTROL_FF_LMS = 0x0001
 CONTROL_FB_LMS = 0x0002
 CONTROL_TRACKER = 0x0004
 
+# A timed write is started by the bench a fixed time after the pads show a
+# valid output symbol, so that it takes effect in slot 3 of a later symbol.
+# Output symbol j is the decision of pair j + 1, and the write lands after
+# the strobe of pair j + TIMED_WRITE_PAIRS - 1, so it governs pair
+# j + TIMED_WRITE_PAIRS on. The bench's timing gives the figure.
+TIMED_WRITE_PAIRS = 30
+
 
 # ============================================================================
 # Streams
@@ -146,6 +153,7 @@ class Case:
     stream: Stream
     setup: list
     actions: list = field(default_factory=list)
+    timed: list = field(default_factory=list)
     converged_symbol: int = 0
     notes: object = None
 
@@ -164,14 +172,24 @@ def build(case):
     actions = [(index, address, data) for index, (address, data) in case.actions]
     for _, address, _ in actions:
         assert address == ADDRESS['COMMAND']
+
+    # timed writes, by the pair that they first govern
+    first_sync = case.stream.sync.index(1)
+    timed_lines = []
+    for pair, (address, data) in case.timed:
+        actions.append((first_sync + 2 * pair, address, data))
+        timed_lines.append((pair - TIMED_WRITE_PAIRS, address, data))
     outputs = equalizer.run(stimulus, actions)
+    for symbol, _, _ in timed_lines:
+        assert outputs[symbol].pair == symbol + 1, symbol
 
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
     hex_file(folder / 'stimulus.hex', 4, stimulus, 'ffff')
     hex_file(folder / 'setup.hex', 6, [1 << 23 | a << 16 | d for a, d in case.setup], 'ffffff')
+    lines = [(i, 1, a, d) for i, (a, d) in case.actions] + [(j, 0, a, d) for j, a, d in timed_lines]
     hex_file(folder / 'actions.hex', 14,
-             [i << 24 | 1 << 23 | a << 16 | d for i, (a, d) in case.actions], 'ffffffffffffff')
+             [i << 24 | kind << 23 | a << 16 | d for i, kind, a, d in lines], 'ffffffffffffff')
     hex_file(folder / 'expected.hex', 4, [output.word() for output in outputs], 'ffff')
 
     # symbol errors against the transmitted symbols
@@ -514,6 +532,38 @@ against both limits and saturate. Feedforward LMS off.""",
     )
 
 
+def step_timing():
+    channel = Channel(paths=[(0, 1.0), (2, 0.1)], noise=1.5)
+    stream = Stream(18, channel, field_length=6, first_segment=1, segments=2, lead_samples=20)
+    setup = [
+        write('CONTROL', CONTROL_FF_LMS),
+        write('STEP', 0x0009),
+        write('FIELD_LENGTH', 6),
+    ]
+    timed = [
+        (400, write('STEP', 0x0004)),
+        (500, write('STEP', 0x0009)),
+        (600, write('CONTROL', 0x0000)),
+        (700, write('CONTROL', CONTROL_FF_LMS)),
+    ]
+    return Case(
+        name='step_timing',
+        description=f"""\
+Register writes that meet a symbol's pair strobe. Channel: main path and an
+echo at 2 symbols (gain 0.1), noise 1.5 LSB, field length 6, the stream
+starting at segment 1, so no field sync is found. Feedforward LMS on at
+mu_ff 9, feedback LMS off. Four writes are timed to take effect in slot 3 of
+the symbol before the pair they govern, one cycle after that symbol's strobe:
+STEP mu_ff 4 from pair 400, mu_ff 9 from pair 500, CONTROL with LMS off from
+pair 600 and on again from pair 700. Each write must leave the update of the
+symbol that it follows at the old setting.""",
+        stream=stream,
+        setup=setup,
+        timed=timed,
+        converged_symbol=0,
+    )
+
+
 def report_notes(equalizer):
     report = equalizer.tracker.report
     lines = ['Register values after the stream (read over SPI):', '']
@@ -542,6 +592,7 @@ BUILDERS = {
     'short_fields': short_fields,
     'two_path': two_path,
     'limits': limits,
+    'step_timing': step_timing,
 }
 
 
