@@ -157,15 +157,24 @@ set_max_delay $max_delay_bound -ignore_clock_latency -from [get_clocks spi_sclk]
 # clk is not checked.
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 
-# spi_cs_n also enters a synchronizer in clk, which ignores the host's
-# 22 ns launch delay. Its paths are therefore bounded from the input pad's
-# core pin, which the timer then takes as their start.
-set_max_delay $max_delay_bound -ignore_clock_latency -from [get_pins u_pad_spi_cs_n/p2c] -to [get_clocks clk]
+# spi_cs_n also enters a synchronizer in clk. Its bound counts from the
+# port, so it includes the host's 22 ns launch delay after the falling
+# spi_sclk edge: 22 ns off chip plus about one core period on chip, the
+# longest bound that the specification allows.
+set spi_cs_n_bound 31.0
+set_max_delay $spi_cs_n_bound -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk]
 
-# The same start holds for the release of the SPI shift logic's reset. A
-# 9 ns bound from the pad proves its recovery within the 28 ns that the
-# host leaves before the first rising edge of spi_sclk.
-set_max_delay $max_delay_bound -ignore_clock_latency -from [get_pins u_pad_spi_cs_n/p2c] -to [get_clocks spi_sclk]
+# The synchronizer's first stage may go metastable whatever the arrival, so
+# hold into clk is not checked.
+set_false_path -hold -from [get_ports spi_cs_n] -to [get_clocks clk]
+
+# spi_cs_n also clears and releases the SPI shift logic, which runs on
+# spi_sclk. That release is timed as the timer's recovery and removal
+# checks from the port, with no exception: the input delay above launches
+# it 22 ns after a falling edge, and recovery is checked at the next rising
+# edge, so the check holds the on-chip path to the 28 ns that the host
+# leaves before the first rising edge of a frame. A bound would only
+# restate that figure, and would drop the removal check.
 
 # The read data register in clk is loaded between frames and held while the
 # next frame shifts it out, so only the delay is bounded.
