@@ -55,7 +55,7 @@ $(B)/%/1_synth.v: $(B)/%/1_synth.sha
 # Each stage's stamp covers its checkpoint, its scripts and the shared
 # settings, configuration and constraints of its level.
 $(B)/%/2_floorplan.sha: $(B)/%/1_synth.v flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl \
-    flow/scripts/scan_common.tcl $(DESIGN_SCRIPTS)/%/floorplan.tcl FORCE
+    flow/scripts/sram_regions.tcl flow/scripts/scan_common.tcl $(DESIGN_SCRIPTS)/%/floorplan.tcl FORCE
 	@$(stamp) $(SETTINGS)
 
 $(B)/%/3_pdn.sha: $(B)/%/2_floorplan.odb flow/scripts/pdn.tcl $(DESIGN_SCRIPTS)/%/pdn.tcl FORCE

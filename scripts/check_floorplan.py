@@ -17,6 +17,7 @@ UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 3.0
 PARTITION_SETBACK = 60.0
 MACRO_REACH = 40.0
+REGISTER_REACH = 60.0
 RING_BAND = 40.0
 SCAN_CHAINS = 4
 SCAN_BALANCE = 0.02
@@ -390,6 +391,90 @@ def check_partition_srams(partition):
 
 
 # ----------------------------------------------------------------------------
+# SRAM port registers
+# ----------------------------------------------------------------------------
+
+def is_register(inst):
+    return re.match(r"sg13g2_s?dfrbp", inst.getMaster().getName()) is not None
+
+
+def is_through(inst):
+    return re.match(r"sg13g2_(buf|inv)_", inst.getMaster().getName()) is not None
+
+
+def register_drivers(net, depth=0):
+    # Registers that drive a net, through buffers and inverters.
+    driver = None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            driver = iterm.getInst()
+    if driver is None or depth > 8:
+        return set()
+    if is_register(driver):
+        return {driver}
+    found = set()
+    if is_through(driver):
+        for iterm in driver.getITerms():
+            if iterm.isInputSignal() and iterm.getNet() is not None:
+                found |= register_drivers(iterm.getNet(), depth + 1)
+    return found
+
+
+def register_loads(net, depth=0):
+    # Registers whose data pin a net reaches, through buffers and inverters.
+    found = set()
+    if depth > 8:
+        return found
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_register(inst) and iterm.getMTerm().getName() == "D":
+            found.add(inst)
+        elif is_through(inst):
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    found |= register_loads(output.getNet(), depth + 1)
+    return found
+
+
+def gap(block, first, second):
+    # Manhattan distance between two boxes, 0 where they touch.
+    dx = max(0, first[0] - second[2], second[0] - first[2])
+    dy = max(0, first[1] - second[3], second[1] - first[3])
+    return microns(block, dx + dy)
+
+
+def check_sram_registers(level, block):
+    macros = [inst for inst in block.getInsts()
+              if inst.getMaster().getType() == "BLOCK" and inst.getMaster().getName().startswith("RM_IHPSG13")]
+    notes = []
+    passed = bool(macros)
+    for macro in sorted(macros, key=lambda inst: inst.getName()):
+        registers = set()
+        for iterm in macro.getITerms():
+            net = iterm.getNet()
+            if net is None or iterm.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() == "A_CLK":
+                continue
+            if iterm.isInputSignal():
+                registers |= register_drivers(net)
+            elif iterm.isOutputSignal():
+                registers |= register_loads(net)
+        if not registers:
+            passed = False
+            notes.append("%s no port registers found" % macro.getName())
+            continue
+        box = box_of(macro.getBBox())
+        distances = sorted((gap(block, box_of(inst.getBBox()), box), inst.getName()) for inst in registers)
+        worst, name = distances[-1]
+        fits = worst <= REGISTER_REACH
+        passed = passed and fits
+        notes.append("%s %d registers within %.1f um%s" % (macro.getName(), len(registers), worst,
+                                                             "" if fits else " (%s)" % name))
+    report("sram registers", passed, "%s: %s; bound %.0f um" % (level, "; ".join(notes) if notes else "no SRAM", REGISTER_REACH))
+
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -545,7 +630,9 @@ def main():
             check_setback(top, outline, arguments.partition_name)
             check_pads(top, outline)
             check_top_srams(top, outline, arguments.partition_name)
+            check_sram_registers("top", top)
         check_partition_srams(partition)
+        check_sram_registers("partition", partition)
         check_scan(top, partition, arguments.partition_name)
     except InputError as error:
         report("input", False, str(error))

@@ -18,4 +18,10 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 source flow/scripts/scan_swap.tcl
 
+# ----------------------------------------------------------------------------
+# SRAM port registers
+# ----------------------------------------------------------------------------
+
+source flow/scripts/sram_regions.tcl
+
 write_db $build_dir/2_floorplan.odb
