@@ -11,7 +11,7 @@ PART_FINAL  := $(B)/training/8_final
 SIGNOFF_TOP  ?= $(B)/signoff-iloilo
 SIGNOFF_PART ?= $(B)/signoff-training
 
-CHECK_TARGETS := flat-timing scan-shift ir-total dc-current final-floorplan pad-list bus-plan
+CHECK_TARGETS := flat-timing clock-tree scan-shift ir-total dc-current final-floorplan pad-list bus-plan
 
 .PHONY: checks $(CHECK_TARGETS) checks-cases
 
@@ -38,6 +38,23 @@ flat-timing:
 	    > $(CHECKS)/logs/flat_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/flat_$$corner.log \
 	    || { echo "FAIL flat timing $$corner: no result, see $(CHECKS)/logs/flat_$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Latency, skew and depth of the top's tree on its own SPEF, at the slow
+# corner against the 4 ns target and at the fast one for the record.
+clock-tree:
+	@mkdir -p $(CHECKS)/logs
+	@status=0; \
+	for corner in slow fast; do \
+	  DESIGN=iloilo CLOCK_STAGE=8_final CLOCK_CORNER=$$corner $(PNR) -exit scripts/clock_tree.tcl \
+	    > $(CHECKS)/logs/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) clock' $(CHECKS)/logs/clock_tree_$$corner.log \
+	    || { echo "FAIL clock tree $$corner: no result, see $(CHECKS)/logs/clock_tree_$$corner.log"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -32,30 +32,36 @@ set repair_cap_margin   10
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 holds on clock nets too, and bounds the leaf
-# clusters. The root buffer stands at the centre of the core's bounding box.
+# clusters. The tree grows from the clock pad with no root buffer and no
+# bound on the distance between its cells: with a root at the core's centre
+# and cells at most 160 um apart it was 24 cells deep and 1.1 ns later at
+# the placement estimate (run 009).
 set cts_cluster_size     8
-set cts_buffer_distance  160
+set cts_buffer_distance  {}
 set cts_max_skew         0.15
 set clock_pad            u_pad_clk
-set clock_root_buffer    sg13g2_buf_16
 set small_clock_buffer   sg13g2_buf_4
 
-# The FEC divider register is delayed to the other registers' mean arrival
-# at the slow corner, less the gap. The gap is well inside the shift port
-# skew limit of 1.2 ns, and one delay cell adds about 0.6 ns.
+# The FEC divider register is delayed towards the other registers' mean
+# arrival at the slow corner, and stops short of it by up to the gap, since
+# every ns it stands later adds to the divided clock's latency. The gap
+# keeps 0.3 ns inside the shift port skew limit of 1.2 ns, and one delay
+# cell adds about 0.25 ns.
 set balanced_clock_pins  {u_clock_reset.fec_div*/CLK}
-set balance_delay_cell   sg13g2_dlygate4sd3_1
-set balance_gap          0.45
+set balance_delay_cell   sg13g2_dlygate4sd1_1
+set balance_gap          0.9
+set divider_data_buffer  sg13g2_buf_1
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
 # Setup reads worse on global routes than on the placement estimate, so the
-# tree's repair leaves a margin for it. Hold into the SRAMs needs 0.1 ns at
-# the fast corner.
+# tree's repair leaves a margin for it. Hold is repaired to 0.15 ns at the
+# fast corner: at 0.1 ns the flow's own timer read +0.083 ns after routing
+# and sign-off +0.031 ns (run 008), most of it on the SRAMs' inputs.
 set setup_margin  0.3
-set hold_margin   0.1
+set hold_margin   0.15
 
 # ----------------------------------------------------------------------------
 # Routing

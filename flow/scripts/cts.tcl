@@ -29,30 +29,15 @@ if {$design eq $partition} {
 }
 
 # ----------------------------------------------------------------------------
-# Root
-# ----------------------------------------------------------------------------
-
-# The top's clock enters at the south pad. A buffer at the centre of the
-# core's bounding box takes every load of the pad's core net, so the tree
-# grows from the middle of the L and the pad's wire becomes its trunk.
-if {$clock_root_buffer ne ""} {
-  set core [$block getCoreArea]
-  set centre [list [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}] \
-                   [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]]
-  set clock_net [[[$block findInst $clock_pad] findITerm p2c] getNet]
-  set root [insert_buffer -buffer_cell $clock_root_buffer -net [$clock_net getName] \
-    -location $centre -buffer_name clock_root -net_name clock_root_net]
-  set_dont_touch $root
-  puts "cts: root [get_full_name $root] at $centre"
-}
-
-# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
+set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew]
+if {$cts_buffer_distance ne ""} {
+  lappend tree_options -distance_between_buffers $cts_buffer_distance
+}
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size \
-  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+clock_tree_synthesis {*}$tree_options
 
 # A clock of a few registers can be left without a cell of its own, which
 # sign-off reads as a missing tree. Each net that still feeds register clock
@@ -72,6 +57,22 @@ foreach net $bare_nets {
   set buffer [insert_buffer -buffer_cell $small_clock_buffer -net $net -buffer_name clock_leaf]
   puts "cts: buffer [get_full_name $buffer] on $net"
 }
+
+# ----------------------------------------------------------------------------
+# Tree kept
+# ----------------------------------------------------------------------------
+
+# Hold repair otherwise resizes tree cells into delay cells: once it put
+# 0.9 ns on the root of the divided clock, which all of its registers then
+# carried. Hold is mended on the data paths instead.
+set tree_cells 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] || [string match clock_leaf* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr tree_cells
+  }
+}
+puts "cts: $tree_cells tree cells kept"
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
@@ -94,8 +95,12 @@ set_propagated_clock [all_clocks]
 # within balance_gap of the mean.
 if {[info exists balanced_clock_pins]} {
   estimate_parasitics -placement
+  # registers of the core clock alone: the SPI registers' arrivals count
+  # from spi_sclk edges and would raise the mean by about 0.4 ns
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} continue
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne ""} {
       lappend arrivals $arrival
@@ -117,6 +122,43 @@ if {[info exists balanced_clock_pins]} {
     }
     puts [format "cts: %s from %.3f to %.3f ns with %d delay cells, mean %.3f ns" [get_full_name $pin] \
       $before [get_property $pin arrival_max_rise] $count $mean_arrival]
+  }
+
+  # The divider register also continues a scan chain, and the tree builder
+  # hangs that data pin on the divided clock's nets, where hold repair then
+  # padded the clock itself (0.5 ns). Data loads get a buffer of their own
+  # and the divided clock's nets up to its defining cell are kept.
+  foreach pin $pins {
+    set register [[sta::sta_to_db_pin $pin] getInst]
+    set frontier [list [[$register findITerm Q] getNet]]
+    set clock_nets {}
+    set data_pins {}
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      lappend clock_nets $net
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match clkbuf_* [$load getName]]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend frontier [$output getNet]
+            }
+          }
+        } elseif {![string match {sg13g2_buf_*} $master] && ![string match {sg13g2_inv_*} $master]} {
+          lappend data_pins [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    }
+    if {[llength $data_pins]} {
+      insert_buffer -buffer_cell $divider_data_buffer -load_pins $data_pins -buffer_name divider_data
+    }
+    foreach net $clock_nets {
+      $net setDoNotTouch 1
+    }
+    puts "cts: [llength $data_pins] data pins split off [llength $clock_nets] divided clock nets"
   }
 }
 

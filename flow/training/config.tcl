@@ -37,11 +37,11 @@ set shift_inputs  {scan_in scan_en}
 # ----------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 holds on clock nets too, and bounds the leaf
-# clusters. The partition's tree grows from its clk pin.
+# clusters. The partition's tree grows from its clk pin, with no bound on
+# the distance between its cells.
 set cts_cluster_size     8
-set cts_buffer_distance  160
+set cts_buffer_distance  {}
 set cts_max_skew         0.15
-set clock_root_buffer    {}
 set small_clock_buffer   sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
