@@ -63,6 +63,23 @@ expect_failure bus_plan_unrouted \
   $PNR -exit scripts/bus_plan.tcl
 
 # ----------------------------------------------------------------------------
+# Clock tree: 2 ns of delay cells after the clock pad
+# ----------------------------------------------------------------------------
+
+BAD_LAYOUT=late_clock WORK_DIR="$work" $PNR -exit $cases/bad_layouts.tcl > "$work/late_clock.log" 2>&1
+expect_failure clock_tree_late \
+  env DESIGN=iloilo CLOCK_STAGE=late CLOCK_CORNER=slow CLOCK_CHECKPOINT="$work/late_clock.odb" \
+  $PNR -exit scripts/clock_tree.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan: a read register of image B 500 um off its macro
+# ----------------------------------------------------------------------------
+
+BAD_LAYOUT=stray_register WORK_DIR="$work" $PNR -exit $cases/bad_layouts.tcl > "$work/stray_register.log" 2>&1
+expect_failure floorplan_stray_register \
+  scripts/check_floorplan.sh --top "$work/stray_register.def"
+
+# ----------------------------------------------------------------------------
 # IR drop: levels that add to more than 3% on VDD
 # ----------------------------------------------------------------------------
 
