@@ -24,7 +24,7 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds picture handoff signoff-training signoff-iloilo signoff
+        cts route final gds picture handoff signoff-training signoff-iloilo signoff release
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -332,5 +332,10 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: all steps passed"
+
+# The same under the sign-off command's release bars, where nothing may be
+# open at either level.
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
 
 include checks.mk

@@ -62,7 +62,8 @@ R8    At 4 segments a field (33,280 cycles) the next    moderate  Field length a
       still reads them.
 R9    At 160 taps a window sum reaches 40 x 32,768 x 7  moderate  Window sum width 19 + ceil(log2(taps/4)), 25      assertion in ``model/feedback.py``
       = 9,175,040, beyond 2^23 - 1.                               bits at 160 taps.                                 on every window sum of every case;
-                                                                                                                    160 taps itself is open
+                                                                                                                    160 taps is not built, so its
+                                                                                                                    25-bit sums are not tested
 R10   With an error delay of D symbols, tap 31's        moderate  The feedforward filter keeps 32 + 2D = 36         workload,
       update needs x(2n-31-2D), already shifted out.              samples.                                          ``tests/unit/feedforward_tb.sv``
 R11   Window starts 10, 40, 100 and 300 all need a      moderate  A holding register per window lets each read      span_ends, swap, collisions,
