@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 if {$stage eq "8_final"} {
-  set spef build/$design/$stage.spef
+  set spef [file rootname $checkpoint].spef
   if {![file exists $spef]} {
     error "clock_tree: $spef not found"
   }
