@@ -399,7 +399,7 @@ def is_register(inst):
 
 
 def is_through(inst):
-    return re.match(r"sg13g2_(buf|inv)_", inst.getMaster().getName()) is not None
+    return re.match(r"sg13g2_(buf|inv|dlygate4sd[123])_", inst.getMaster().getName()) is not None
 
 
 def register_drivers(net, depth=0):
