@@ -29,4 +29,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 007    iloilo, clean checkout       FAIL (drc)   +1.272    0         +0.064    0         22     762,516
 008    training, clean checkout     SIGNOFF PASS +1.860    0         +0.082    0         0      121,106
 008    iloilo, clean checkout       OPEN         +1.493    0         +0.031    0         0      760,150
+009    training, clean checkout     SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
+009    iloilo, clean checkout       SIGNOFF PASS +1.327    0         +0.098    0         0      757,971
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============

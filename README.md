@@ -22,13 +22,12 @@ notch of 556.80 x 555.66 um left empty, and the 64 pads stand 60 um outside
 the core on every side. The outline is derived in `doc/plan.rst`, section
 11.1.
 
-The design is not yet signed off. In run 008, `make signoff` from a clean
-checkout of commit ff39b4b, the partition `training` gives `SIGNOFF PASS`
-and the top gives `SIGNOFF OPEN`, with 29 checks passed and one item open,
-the crossing of `spi_cs_n` into its `clk` synchronizer. The specification's
-bound on any crossing was then 9 ns, which cannot hold an input that its own
-port budget places up to 22 ns after the `spi_sclk` edge. The bound is now
-31 ns, and the constraints bound that crossing from the port.
+Both levels are signed off. In run 009, `make signoff` from a clean
+checkout of commit 7f662c9, the partition `training` and the top `iloilo`
+each give `SIGNOFF PASS`, with `signoff/pending` empty, and the four-state
+check and every check of `checks.mk` pass. Run 008 had left the top open on
+the crossing of `spi_cs_n` into `clk`, under a bound on crossings of 9 ns
+that the specification has since corrected to 31 ns (`runs/009-signoff-pass.rst`).
 
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
@@ -41,25 +40,27 @@ the run was made from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 10 cycles a symbol | 10, workload run of the bench | 008 | ff39b4b |
-| Decision loop | exactly 10 cycles | 10 | 008 | ff39b4b |
-| Input to output | 24 cycles or less | 22 | 008 | ff39b4b |
-| Cells, both levels | 31,000 planned | 36,591 logic cells (31,958 top, 4,633 partition), 38,236 synthesized | 008 | ff39b4b |
-| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.493 / +13.906 ns, partition +1.860 / +17.086 ns | 008 | ff39b4b |
-| Hold at 1.32 V, -40 C | 0 ns or better | top +0.031 ns, partition +0.082 ns | 008 | ff39b4b |
-| Flat timing across both levels | 0 ns or better | setup +1.473 ns, hold +0.086 ns | 008 | ff39b4b |
-| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical) | 008 | ff39b4b |
-| Utilization on the L | 52% | 51.9% placed, 54.0% routed | 008 | ff39b4b |
-| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer | 008 | ff39b4b |
-| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 008 | ff39b4b |
-| Pad and strap DC current | technology LEF limits | worst 15.0 mA of 160 mA (VDD pad strap) | 008 | ff39b4b |
-| Static IR drop per rail, both levels | 3% | VDD 0.80%, VSS 0.81% | 008 | ff39b4b |
-| Static IR drop, top / partition share | 2% / 1% | 0.81% / 0.033% | 008 | ff39b4b |
-| Power at the workload | none given | 47.7 mW top with pads, 7.8 mW partition | 008 | ff39b4b |
-| DRC and LVS, both levels | kit decks, no marker | pass (top without the extra rules, which found nothing in run 007) | 008 | ff39b4b |
-| Line / branch coverage | 90% | top 98.7% / 97.5%, partition 99.2% / 99.0% | 008 | ff39b4b |
-| Mutants caught, all / control | 85% / 70% | top 90% / 90%, partition 96.7% / 90% | 008 | ff39b4b |
-| Verdict | SIGNOFF PASS | partition PASS, top OPEN (spi_cs_n crossing, under a 9 ns bound since corrected) | 008 | ff39b4b |
+| Throughput | 10 cycles a symbol | 10, workload run of the bench | 009 | 7f662c9 |
+| Decision loop | exactly 10 cycles | 10 | 009 | 7f662c9 |
+| Input to output | 24 cycles or less | 22 | 009 | 7f662c9 |
+| Cells, both levels | 31,000 planned | 38,281 synthesized (33,362 top, 4,919 partition) | 009 | 7f662c9 |
+| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.327 / +14.563 ns, partition +1.970 / +15.195 ns | 009 | 7f662c9 |
+| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.106 / +0.119 ns (worst +0.098, shift at 1.08 V), partition +0.094 ns | 009 | 7f662c9 |
+| Flat timing across both levels | 0 ns or better | setup +1.372 ns, hold +0.088 ns | 009 | 7f662c9 |
+| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) | 009 | 7f662c9 |
+| Utilization on the L | 52% | 51.8% placed, 54.0% routed | 009 | 7f662c9 |
+| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer | 009 | 7f662c9 |
+| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 009 | 7f662c9 |
+| Pad and strap DC current | technology LEF limits | worst 15.07 mA of 160 mA (VDD pad strap) | 009 | 7f662c9 |
+| Static IR drop per rail, both levels | 3% | VDD 0.805%, VSS 0.815% | 009 | 7f662c9 |
+| Static IR drop, top / partition share | 2% / 1% | 0.815% / 0.026% | 009 | 7f662c9 |
+| Power at the workload | none given | 46.9 mW top with pads, 8.6 mW partition | 009 | 7f662c9 |
+| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules) | 009 | 7f662c9 |
+| Line / branch coverage | 90% | top 99.3% / 98.6%, partition 99.2% / 99.0% | 009 | 7f662c9 |
+| Mutants caught, all / control | 85% / 70% | top 90% / 100%, partition 96.7% / 90% | 009 | 7f662c9 |
+| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.70 ns max (mean 2.62), fec_div 3.58 ns | 009 | 7f662c9 |
+| SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 009 | 7f662c9 |
+| Verdict | SIGNOFF PASS | partition PASS, top PASS | 009 | 7f662c9 |
 
 ## Layout of the repository
 
