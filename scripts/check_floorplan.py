@@ -195,6 +195,27 @@ def check_utilization(top, partition, outline, partition_name):
            % (value, area / dbu2, l_area / dbu2, UTILIZATION, UTILIZATION_TOLERANCE))
 
 
+def wire_crosses(wire, box):
+    # Whether a segment of a routed wire touches a box.
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    previous = None
+    operation = decoder.next()
+    while operation != odb.dbWireDecoder.END_DECODE:
+        if operation in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                         odb.dbWireDecoder.VWIRE):
+            previous = None
+        elif operation in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+            start = previous if previous is not None else (x, y)
+            segment = (min(start[0], x), min(start[1], y), max(start[0], x) + 1, max(start[1], y) + 1)
+            if overlap(segment, box):
+                return True
+            previous = (x, y)
+        operation = decoder.next()
+    return False
+
+
 def check_notch(top, outline):
     # The core ring follows the L, so its inner edges run inside the notch
     # square along its west and south sides. Supply pad straps cross it.
@@ -209,10 +230,19 @@ def check_notch(top, outline):
             for shape in wire.getWires():
                 if shape.getWireShapeType() != "IOWIRE" and overlap(box_of(shape), keep_out):
                     grid += 1
+    # routed signal wires, on a layout that has them
+    wired = []
+    for net in top.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        if wire_crosses(wire, notch):
+            wired.append(net.getName())
     side = microns(top, notch[2] - notch[0])
-    report("notch", rows == 0 and not cells and grid == 0,
-           "%.1f um square: %d rows, %d cells%s, %d grid shapes"
-           % (side, rows, len(cells), " (%s)" % cells[0] if cells else "", grid))
+    report("notch", rows == 0 and not cells and grid == 0 and not wired,
+           "%.1f um square: %d rows, %d cells%s, %d grid shapes, %d signal nets routed in it%s"
+           % (side, rows, len(cells), " (%s)" % cells[0] if cells else "", grid,
+              len(wired), " (%s)" % wired[0] if wired else ""))
 
 
 def check_setback(top, outline, partition_name):

@@ -118,6 +118,15 @@ odb::dbBlockage_create $block \
   [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
 
+# The router is kept out too: without obstructions it ran a scan link 530 um
+# across the notch and a window net along its corner (run 009). The grid's
+# ring and the supply pads' straps there are on the top metals.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+}
+
 # ----------------------------------------------------------------------------
 # Pad ring
 # ----------------------------------------------------------------------------
