@@ -35,10 +35,11 @@ set repair_cap_margin   10
 # clusters. The tree grows from the clock pad with no root buffer and no
 # bound on the distance between its cells: with a root at the core's centre
 # and cells at most 160 um apart it was 24 cells deep and 1.1 ns later at
-# the placement estimate (run 009).
+# the placement estimate (run 009). A skew bound of 0.3 ns, against 0.15,
+# took 0.19 ns off the mean latency at the same estimate (run 010).
 set cts_cluster_size     8
 set cts_buffer_distance  {}
-set cts_max_skew         0.15
+set cts_max_skew         0.3
 set clock_pad            u_pad_clk
 set small_clock_buffer   sg13g2_buf_4
 
