@@ -16,39 +16,178 @@ and gives one decision, one soft value and the sync flags per symbol to an FEC
 decoder on the east and south sides, at 107.62 MHz. The behaviour at the
 ports and the registers is given in the interface specification, and the
 design in the specification. These notes give what is needed to place the
-die in its package and to drive it.
+die in its package, to drive it and to test it.
+
+The die has two levels, the chip top ``iloilo`` and the hardened partition
+``training`` (862.08 x 623.70 um), which is placed inside the top and is
+delivered as part of its GDS. The figures in these notes come from run 009,
+a ``make signoff`` from a clean checkout of commit 7f662c9.
 
 2 Hand-off views
 ================
 
+2.1 Views
+---------
+
 ``make handoff`` builds the views of both levels and collects them in
 ``build/handoff/iloilo/`` and ``build/handoff/training/``. The text views lose
-the tool's stamp on their first line there. The views of each level are
-listed in this table. The corners are slow (1.08 V, 125 C), fast (1.32 V,
--40 C) and typical (1.20 V, 25 C).
+the tool's stamp on their first line there. The views of each level, and the
+step that makes each one, are listed in this table.
 
-===========================  =========================================  ===============================================
-View                         File in the level's folder                 Note
-===========================  =========================================  ===============================================
-GDS                          ``LEVEL.gds``                              the die's with pads, partition, seal ring and
-                                                                        fill
-abstract                     ``LEVEL.lef``                              blocks every layer used over the whole outline
-timing models                ``LEVEL_slow.lib``, ``LEVEL_typ.lib``,     one corner to a session; built clock tree and
-                             ``LEVEL_fast.lib``                         extracted wires
-netlist                      ``LEVEL.v``                                physical cells removed
-parasitics                   ``LEVEL.spef``                             extracted from the final layout
-constraints                  ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``    copies of ``constraints/``
-===========================  =========================================  ===============================================
+===========  ==========================================  =========================================  ====================
+View         File in the level's folder                  Made by                                    Corner
+===========  ==========================================  =========================================  ====================
+GDS          ``LEVEL.gds``                               ``make gds``, with ``scripts/              none
+                                                         gds_stream.py`` from the final DEF, the
+                                                         kit's ``sealring.py`` (top only) and
+                                                         ``scripts/gds_fill.py``
+abstract     ``LEVEL.lef``                               ``flow/scripts/views.tcl`` in its slow     none
+                                                         session
+Liberty      ``LEVEL_slow.lib``                          ``flow/scripts/views.tcl``, one session    1.08 V, 125 C
+             ``LEVEL_typ.lib``                           to a corner                                1.20 V, 25 C
+             ``LEVEL_fast.lib``                                                                     1.32 V, -40 C
+                                                                                                    (SRAMs -55 C)
+netlist      ``LEVEL.v``                                 ``flow/scripts/finish.tcl``, physical      none
+                                                         cells removed
+parasitics   ``LEVEL.spef``                              ``flow/scripts/finish.tcl``, extracted     nominal RC
+                                                         from the final layout
+constraints  ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     copied from ``constraints/``               all
+===========  ==========================================  =========================================  ====================
 
-The partition's LEF and timing models are also committed under ``views/``,
-and sign-off holds them to each rebuild. The die's abstract and timing
-models describe the bare die at its pads, since nothing is placed around it
-but the package. The pad list with positions is ``doc/pads.rst``, written by
-``scripts/pad_list.py`` from the final layout. The signal ports lie on the
-pads' Metal5 pin, under the bond pad, and the supply ports on TopMetal2.
+The die's GDS holds the pads, the partition with its own metal fill, the seal
+ring and the top's density fill. Each Liberty view carries the built clock
+tree and the extracted wires of its level, with nominal RC at every corner.
+The partition's LEF and Liberty views are also committed under ``views/``.
 
-3 Supplies and pads
-===================
+The die's LEF and Liberty views describe the bare die at its pads, because
+nothing is placed around it but the package. Its LEF blocks every layer over
+the whole die, apart from Metal5 in the outer 140 um. Each signal port is a
+Metal5 pin at the outer edge of its pad, where the bond pad joins it. The
+ports of VDD, IOVDD and IOVSS lie on TopMetal2 and those of VSS on
+TopMetal1. The pad list with positions is given in section 8.
+
+2.2 Checks on the views
+-----------------------
+
+Every view was judged in run 009 by the sign-off command or by one of the
+project's own checks (``make checks``). What checked each view, and what was
+left unchecked, is given in this table.
+
+=================  =============================================  =============================================
+View               Checked by                                     Not checked
+=================  =============================================  =============================================
+GDS, both levels   sign-off DRC and LVS with the kit's decks,     the insides of the SRAMs, pad supply
+                   and that the GDS is the database's             cells, corner and filler cells (black boxes
+                                                                  in DRC and LVS), the kit's extra DRC rules
+                                                                  at the top, and density inside
+                                                                  ``training``
+LEF, ``training``  the top's flow, DRC and LVS of the merged      nothing left out
+                   GDS, the sign-off macro check (LEF, Liberty
+                   and netlist agree on pins) and the rebuild
+                   check against ``views/``
+LEF, ``iloilo``    nothing, since no level above reads it         the whole view
+Liberty,           the top's sign-off timing, which reads it,     the partition's wire delays at maximum and
+``training``       flat timing of both netlists with their        minimum RC, since its arcs carry the
+                   SPEF (section 2.3), and the rebuild check,     nominal extraction
+                   which holds ``views/`` to it within 1%
+Liberty,           nothing, since no level above reads it         the whole view
+``iloilo``
+netlist            sign-off equivalence with the synthesized      paths with ``scan_en`` = 1 and the scan
+                   netlist and with the RTL, the bench on the     outputs, which only the scan shift check
+                   final netlist, LVS, and the scan shift check   covers, and 209 of the top's 20,779
+                                                                  compare points against the RTL, which rest
+                                                                  on 20,000 random cycles, not on a proof
+SPEF               sign-off parasitics check, and every timing    an independent extraction (sign-off takes
+                   figure of the levels                           maximum and minimum RC as the nominal
+                                                                  capacitance times 1.12 and 0.88)
+SDC                sign-off SDC, constrained, crossings and       the two crossings that sign-off accepts on
+                   exceptions checks against the                  their written reason (``rst_n`` into the SPI
+                   specification's limits                         logic, and the read data register)
+=================  =============================================  =============================================
+
+2.3 Figures of run 009
+----------------------
+
+Run 009 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
+every check of ``checks.mk`` passed. The main figures of the delivered views
+are given in this table. Setup is taken at the slow corner with maximum RC,
+hold at the fast corner with minimum RC unless noted, both with 5% derate.
+
+===========================================  =========================  =========================
+Figure                                       ``iloilo``                 ``training``
+===========================================  =========================  =========================
+setup slack, func / shift                    +1.327 / +14.563 ns        +1.970 / +15.195 ns
+hold slack, func / shift                     +0.106 / +0.119 ns         +0.094 / +0.094 ns
+worst hold slack of any corner and mode      +0.098 ns (shift, slow)    +0.094 ns (fast)
+power at the workload, typical corner        46.86 mW, die with pads    8.56 mW
+static IR drop of the level, VDD / VSS       0.805% / 0.815%            0.026% / 0.026%
+===========================================  =========================  =========================
+
+The figures that span both levels are given in the next table.
+
+===========================================  ==============================================
+Figure                                       Run 009
+===========================================  ==============================================
+flat timing of both netlists, setup / hold   +1.372 ns / +0.088 ns
+static IR drop of both levels, VDD / VSS     0.805% / 0.815%, within the 3% limit
+worst pad or strap DC current                15.07 mA of 160 mA (strap of
+                                             ``g_pad_vdd[4]``, TopMetal2, 10 um)
+===========================================  ==============================================
+
+The power and IR drop figures are estimates. Power is computed at the
+typical corner only, on a workload run without cell delays. The SRAMs' share
+comes from the kit's Liberty, and the die's figure counts ``training`` with
+the 8.56 mW of its own run. The static drop of each level is solved with
+ideal supplies at its own pins, without the pads' own current, and the drops
+of the two levels are added per rail. The kit's fast SRAM views are
+characterised at -55 C, not at the -40 C of the other cells, so the hold
+slack into and out of the SRAMs rests on that model. The bench and the gate
+level runs use the kit's behavioural SRAM model, without timing.
+
+``make release`` runs ``make signoff`` under the sign-off command's release
+bars, where nothing may be open at either level. A view is ready for
+hand-off only after a release run that passes.
+
+3 Outline, layers and supplies
+==============================
+
+3.1 Outline and layers
+----------------------
+
+The core is an L in a bounding box of 1,670.40 x 1,666.98 um, running from
+(380.16, 381.78) to (2050.56, 2048.76) um with the die's lower-left corner at
+the origin. Its north-east square of 556.80 x 555.66 um (the notch) is kept
+for the next block, an ADC and AGC. The notch holds no rows, cells or
+supply straps. The core ring's inner edges run along its west and south
+sides inside it, and the straps of the supply pads that face it cross it.
+The pad sites facing the notch carry only supplies (section 3.2), so that no
+signal pad needs a route across it.
+
+The notch carries the die's density fill on every layer from Activ to
+TopMetal2, which the next revision must remove with the block. Routing
+obstructions on Metal1 to Metal5 cover the notch, and the floorplan check
+fails on any routed signal segment inside it. Run 009, made before the
+obstructions, had routed two signal nets across the notch: the chain 3 scan
+link from ``training`` to ``u_fec_port.fec_seg_sync`` (530 um on Metal3) and
+a net of window 0 along its south-west corner.
+
+Signals may use Metal1 to Metal5 and the supply grid TopMetal1 and
+TopMetal2. The layers of the top are used as given in this table.
+
+===========================  ==========================================================
+Layers                       Use
+===========================  ==========================================================
+Metal1                       rails of the rows and wiring inside the cells
+Metal2 to Metal5             signals of both levels, and Metal5 stripes over the SRAMs'
+                             Metal4 supply pins
+TopMetal1, TopMetal2         core ring, straps and pad straps, no signal
+===========================  ==========================================================
+
+The partition uses the same layers and has its supply pins on TopMetal1,
+where the top's grid joins them from TopMetal2.
+
+3.2 Supplies and pads
+---------------------
 
 The core runs on VDD (1.20 V) and the pad ring on IOVDD (3.3 V). The supply
 pads are spread over the sides as shown in this table.
@@ -77,17 +216,19 @@ sg13g2_IOPadIn.
 The clocks are defined in the constraints as given in this table.
 
 =============  =====================================================  ===========
-Clock          Definition                                             Period
+Clock          Source                                                 Period
 =============  =====================================================  ===========
-``clk``        port ``clk``                                           9.292 ns
+``clk``        pad ``clk``, south side                                9.292 ns
                                                                       (func),
                                                                       40 ns
                                                                       (shift)
-``smp_clk``    port ``smp_clk``, asynchronous to ``clk`` in phase     46.46 ns
-``fec_div``    divided by 10 from ``clk`` at the divider's clock      92.92 ns
-               buffer
+``smp_clk``    pad ``smp_clk``, west side, forwarded by the           46.46 ns
+               demodulator, asynchronous to ``clk`` in phase
+``fec_div``    divided by 10 from ``clk``, defined at the divider's   92.92 ns
+               clock buffer
 ``fec_clk``    port ``fec_clk``, ``fec_div`` through its output pad   92.92 ns
-``spi_sclk``   port ``spi_sclk``                                      100 ns
+``spi_sclk``   pad ``spi_sclk``, north side, from the host            100 ns or
+                                                                      more
 =============  =====================================================  ===========
 
 Every clock has a setup uncertainty of 0.3 ns and a hold uncertainty of
@@ -105,15 +246,17 @@ Ports                               Mode   Timing
 ``fec_field_sync``, ``fec_valid``
 ``spi_mosi``, ``spi_cs_n``          func   ``spi_sclk`` falling, input delay 0 to 22 ns
 ``spi_miso``                        func   ``spi_sclk`` rising, output delay 0 to 22 ns
-``spi_cs_n`` to ``clk`` and to the  func   9.0 ns from the input pad's core pin, which
-SPI frame reset                            proves recovery within the 28 ns before the
-                                           first ``spi_sclk`` rise
+``spi_cs_n`` to ``clk``             func   31 ns from the port, which includes the 22 ns
+                                           input delay, no hold check
+``spi_cs_n`` to the SPI shift       func   recovery and removal against ``spi_sclk``,
+logic reset                                from the port with its 22 ns input delay
 ``rst_n``                           func   asynchronous, 9.0 ns to the first stages, no
                                            hold check
 ``sts_lock``, ``sts_irq``           func   asynchronous, 9.0 ns from the registers, no
                                            hold check
+``scan_out``                        func   unread, 9.0 ns from the registers, no hold
+                                           check
 ``scan_in``, ``scan_en``            func   held at 0
-``scan_out``                        func   ``clk``, no outside delay
 ``scan_in``, ``scan_en`` and the    shift  ``clk`` rising, input delay 1 to 16 ns
 functional inputs
 ``scan_out``                        shift  ``clk`` rising, output delay 0 to 16 ns
@@ -123,21 +266,29 @@ functional outputs                  shift  ``clk`` rising, output delay 0 to 8 n
 ==================================  =====  ================================================
 
 The crossings between ``clk`` and ``smp_clk`` and between ``clk`` and
-``spi_sclk`` are bounded to 9.0 ns without a hold check, because each crosses
-by a synchronized toggle with held data.
+``spi_sclk`` are bounded to 9.0 ns, one core period, without a hold check,
+because each crosses by a synchronized toggle with held data. ``spi_cs_n``
+also enters a two-flop synchronizer in ``clk``. That path is bounded to
+31 ns from the port, the 22 ns port budget plus one core period on chip,
+which is the longest bound that the specification allows on a crossing.
+The release of the SPI shift logic by the fall of ``spi_cs_n`` carries no
+exception. Recovery is checked at the first ``spi_sclk`` rise, so the
+on-chip path must fit in the 28 ns that the host leaves before it.
 
 5 Reset sequence
 ================
 
 The host must bring the die up as follows.
 
-1. Run ``clk`` and ``smp_clk`` and hold ``spi_cs_n`` high.
-2. Hold ``rst_n`` low for at least 92.9 ns (10 core cycles).
-3. Release ``rst_n`` and keep ``spi_cs_n`` high for at least 10 core cycles
+1. Hold ``test_mode`` and ``scan_en`` at 0.
+2. Run ``clk`` and ``smp_clk`` and hold ``spi_cs_n`` high.
+3. Hold ``rst_n`` low for at least 92.9 ns (10 core cycles).
+4. Release ``rst_n`` and keep ``spi_cs_n`` high for at least 10 core cycles
    (93 ns) before the first frame. A frame that begins earlier can be
    ignored.
-4. Write the images and registers. Between frames ``spi_cs_n`` must stay
-   high for at least 28 ns.
+5. Write the images and registers. Between frames ``spi_cs_n`` must stay
+   high for at least 28 ns, and it must fall at least 28 ns before the first
+   ``spi_sclk`` rise of a frame.
 
 Every register then holds its reset value, and the stream aligns at the
 first pair marked by ``smp_sync`` with ``smp_valid`` = 1. ``fec_valid`` rises
@@ -145,7 +296,36 @@ from the decision of pair 1 of the alignment. A datapath or sample reset is
 set and cleared by two CONTROL writes, which always last longer than the 12
 core cycles and 139.4 ns that they need.
 
-6 Partition budgets
+6 Scan
+======
+
+The die has four scan chains, which shift on ``clk`` at 25 MHz with the
+constraints of the ``shift`` mode. ``test_mode`` = 1 puts every register on
+``clk`` through the test clock muxes and gives every reset pin to ``rst_n``,
+which is held at 1. ``scan_en`` = 1 selects the shift path of every scan
+flop and enables every clock gate. The chains of run 009 are given in this
+table, from the scan report of the top (``build/iloilo/reports/
+scan_chains.rpt``).
+
+=====  ===============  ================  ======  =========================================
+Chain  Input            Output            Length  Content
+=====  ===============  ================  ======  =========================================
+0      ``scan_in[0]``   ``scan_out[0]``   1,941   top registers
+1      ``scan_in[1]``   ``scan_out[1]``   1,941   top registers
+2      ``scan_in[2]``   ``scan_out[2]``   1,941   top registers
+3      ``scan_in[3]``   ``scan_out[3]``   1,942   1,084 registers of ``training``, then
+                                                  858 top registers
+=====  ===============  ================  ======  =========================================
+
+The scan pads are on the south side, with ``scan_en``, ``test_mode`` and
+``scan_in[3:0]`` west of ``clk`` and ``scan_out[3:0]`` east of it. A load or
+unload takes 1,942 shift cycles (77.7 us at 25 MHz). In run 009 the scan
+shift check passed a pattern through every chain of the final netlists of
+both levels and got it back after exactly the chain's length. No capture
+pattern has been generated for the die, and sign-off's equivalence checks
+hold ``scan_en`` at 0.
+
+7 Partition budgets
 ===================
 
 The partition ``training`` is timed at its boundary as a register-to-register
@@ -172,7 +352,7 @@ every output                        shift  output delay 0.0 to 3.0 ns
 Inputs are driven by sg13g2_buf_4 and outputs load 0.05 pF. The partition's
 share of the IR drop is 1% (12 mV).
 
-7 Pad list
+8 Pad list
 ==========
 
 .. include:: pads.rst

@@ -61,6 +61,13 @@ SDC clock      Source                                     Period                
 phase, so it is treated as asynchronous. ``spi_sclk`` is asynchronous and runs
 only during a frame.
 
+Every crossing and every asynchronous input or output is bounded by
+``set_max_delay`` to one core period on chip (9.0 ns), without a hold check.
+``spi_cs_n`` is the exception. It is timed against ``spi_sclk`` with its
+22 ns port budget and also reaches a two-flop synchronizer in ``clk``, so its
+bound into ``clk`` counts from the port and is 22 + 9 = 31 ns. That is the
+specification's longest bound on a crossing.
+
 The divider register that makes ``fec_div`` is loaded in each cycle with
 whether the slot counter stood at 4 to 8 in the cycle before. ``fec_div`` is
 therefore high in slots 5 to 9 and low in slots 0 to 4, and the output phase
@@ -174,10 +181,12 @@ Status          ``sts_lock`` 0, ``sts_irq`` 0    ``sts_lock`` 0, ``sts_irq`` kep
 While ``fec_valid`` is 0 the other FEC outputs carry no meaning.
 
 The SPI shift logic is the exception to the synchronizers, because
-``spi_sclk`` has no edge before the first bit of a frame. Its reset is
-``armed`` and not ``spi_cs_n``, so it is released directly by the fall of
-``spi_cs_n``, and that release is timed as recovery against the first
-``spi_sclk`` rise (28 ns). ``armed`` is cleared by ``rst_n`` and set once
+``spi_sclk`` has no edge before the first bit of a frame. Its reset pin takes
+``armed`` and the inverse of ``spi_cs_n``, so once the port is armed the
+shift logic is released directly by the fall of ``spi_cs_n``. That release
+is timed by the recovery and removal checks of the timer from the port, with
+its 22 ns input delay, so the on-chip path must fit in the 28 ns before the
+first ``spi_sclk`` rise. ``armed`` is cleared by ``rst_n`` and set once
 ``spi_cs_n``, through a two-flop synchronizer in ``clk``, has been seen high
 in 3 consecutive cycles after the core reset synchronizer has released.
 Counting the 2 cycles of that release, a frame that begins 10 core cycles
@@ -424,7 +433,7 @@ Because samples have 10 bits, mu_ff of 9 or more gives feedforward steps of
 coefficient is held as a 22-bit accumulator B, whose upper 16 bits are the
 coefficient b used in the products. Loading an image sets B to the image's b
 with zero fraction bits, and saving writes b. The 6 fraction bits were set
-by run 002: on the workload case, from output symbol 3000 to the end, the
+by run 002. On the workload case, from output symbol 3000 to the end, the
 model made 5,665 decision errors without fraction bits and 16 with 6, at
 mu_fb = 0 and at mu_fb = 2 alike.
 
@@ -648,18 +657,18 @@ table below, with T_w = S + 6 + 40 (w + 1) = S + 46 + 40w.
 ==================  =========================================================
 Symbol of pulse     Action
 ==================  =========================================================
-S                   the reference path changes and ``sequence busy`` rises;
-                    a swap saves the feedforward words used in symbol S
+S                   the reference path changes and ``sequence busy`` rises,
+                    and a swap saves the feedforward words used in symbol S
 S + 1 + w           a swap saves window w's words, those used in symbol
                     S + 2 + w
 S + 4               a swap writes the saved image's header: valid, the last
                     reported lag of its path (the old header lag when there
                     is no report), the window starts in use
-S + 5               the feedforward words are loaded; symbol S + 6 uses them
+S + 5               the feedforward words are loaded, and symbol S + 6 uses them
 T_w - 34            window w's shadow history starts to fill from its new
                     start
-T_w - 2             window w is loaded; from symbol T_w it uses its new start,
-                    the shadow history and the image's coefficients
+T_w - 2             window w is loaded, and from symbol T_w it uses its new
+                    start, the shadow history and the image's coefficients
 S + 165             last symbol of the sequence (T_3 - 1)
 ==================  =========================================================
 
@@ -685,18 +694,18 @@ decision n - 1, which is the edge at the end of slot 8.
 =======================  =============================================================
 Signal                   Timing
 =======================  =============================================================
-``slot``                 0 to 9, reset by ``rst_n`` alone; held, never skipped, when
-                         the port realigns
+``slot``                 0 to 9, reset by ``rst_n`` alone, and held, never skipped,
+                         when the port realigns
 ``pair_strobe``          one cycle in slot 2 for each pair n of an aligned, locked
-                         stream; ``pair_x0``, ``pair_x1`` and the pair flags are valid
-                         with it and held until the next strobe
-``pair_first``           with the strobe of pair 0 of an alignment; it clears the
+                         stream, with ``pair_x0``, ``pair_x1`` and the pair flags
+                         valid from it until the next strobe
+``pair_first``           with the strobe of pair 0 of an alignment, and clears the
                          feedforward history and the partial sum of its symbol
 ``ff_sum``               F(n), registered at the end of slot 6 (``ff_sum_valid`` high
                          in slot 7); word k of the taps is read in slot
                          (13 - k) mod 10
 y(n)                     registered at the end of slot 7 (cycle 9)
-``decision_valid``       one cycle in slot 9, only for strobed symbols;
+``decision_valid``       one cycle in slot 9, only for strobed symbols, while
                          ``decision_code``, ``soft_value`` and ``error_sign`` of
                          symbol n are registered at the end of slot 8 (cycle 10)
                          and held for the symbol
@@ -705,8 +714,8 @@ y(n)                     registered at the end of slot 7 (cycle 9)
                          at the slot 1 edge that strobes pair n and held for the
                          symbol
 ``field_strobe``         slot 4 of symbol 514 of the field sync segment
-``fec_div``              high in slots 5 to 9, low in slots 0 to 4; the FEC output
-                         registers capture at its fall, which begins slot 0
+``fec_div``              high in slots 5 to 9 and low in slots 0 to 4, with the FEC
+                         output registers capturing at its fall, which begins slot 0
 =======================  =============================================================
 
 The path tracker drives the save and load sequence with pulses that come
@@ -841,9 +850,9 @@ shadow fills. A register port read is answered 4 cycles after it is served.
 11.1 Outline
 ------------
 
-The core is an L in a square bounding box of side B, with the north-east
-square of side B/3 empty: no rows, grid or cells, kept for the next
-revision's ADC and AGC block. The L's area is 8/9 B^2. Cells and SRAMs of
+The core is an L in a square bounding box of side B. The north-east square
+of side B/3 (the notch) holds no rows, grid or cells, and is kept for the
+next revision's ADC and AGC block. The L's area is 8/9 B^2. Cells and SRAMs of
 both levels fill 52% of the L's area, channels included, as measured by the
 project's own floorplan check.
 
@@ -883,16 +892,17 @@ bond pads and seal ring                        70 and 70 outside the pad ring
 die                                            2,431 x 2,429, 5,904,899 um^2
 =============================================  ==========================================
 
-The placed design of run 008 fills 51.9% of the L (1,283,457 um^2 of cells
-and SRAMs of both levels). After the clock trees, hold repair and antenna
-diodes, the routed design fills 54.0% (1,337,086 um^2).
+In run 009 the placed design fills 51.7% of the L (1,280,850 um^2 of
+cells and SRAMs of both levels). After the clock trees, hold repair and
+antenna diodes, the routed design fills 54.0% (1,336,035 um^2).
 
-The preload images need 2 x 784.48 = 1,569 um side by side. With 15 um
-from each core edge and 15 um between them, because two SRAMs closer than
-3.2 um break the well rules between their buried layers, they take
-1,614 um, which fits the core's 1,670.40 um with 56 um to spare. Image B therefore stays on the south edge. It would go upright on the
-west edge below ``training``, with its pins facing east, only in an outline
-too narrow for both.
+The preload images need 2 x 784.48 = 1,569 um side by side. With 15 um from
+each core edge and 15 um between them, they take 1,614 um, which fits the
+core's 1,670.40 um with 56 um to spare. The 15 um gap is kept because two
+SRAMs closer than 3.2 um break the well rules between their buried layers.
+Both images therefore stand on the south edge. Image B would go upright on
+the west edge below ``training``, with its pins facing east, only in an
+outline too narrow for both.
 
 11.2 Regions
 ------------
@@ -903,15 +913,15 @@ the FEC pads on the east, as shown below.
 ========================  ============================================  ================================================
 Region                    Contents                                      Reason
 ========================  ============================================  ================================================
-north-west corner         ``training``, 862.08 x 623.70 um, set back    fed from the west pads, reports once a field;
-                          60 um from the north and west edges           the channels carry the nets of the pads that
+north-west corner         ``training``, 862.08 x 623.70 um, set back    fed from the west pads and reports once a field,
+                          60 um from the north and west edges           and the channels carry the nets of the pads that
                                                                         face it
 west, below ``training``  sample port at the edge, feedforward filter   next to the sample pads
 north strip               SPI target and register file, between         next to the north pads
                           ``training`` and the notch
 centre and south          feedback windows 1 to 3 with their lanes,     between the images and the slicer
                           path tracker, preload store logic
-south edge                preload images A and B side by side, 15 um    their bus rises straight into the windows; the
+south edge                preload images A and B side by side, 15 um    their bus rises straight into the windows, and the
                           apart and centred, pins facing north (MX)     south pads' nets cross them on Metal5 over 64 um
 east, below the notch     slicer, window 0 and its lanes, delay line    the decision loop closes here
                           centred under the notch, pins facing south
@@ -926,6 +936,35 @@ the 862 um) flipped so their pins face up, and the logic fills the band
 between them. SRAMs sit against a core edge or the notch wherever possible,
 so that no bus has to cross them on Metal5. Every SRAM's pins face the logic
 it serves, never another macro's back.
+
+11.3 SRAM port registers
+------------------------
+
+Every SRAM input comes from a register and every read is registered with no
+logic in between (section 5). These registers are found from the macro's
+pins, through buffers and inverters only, and fenced in an exclusive region
+along the macro's pin edge, just beyond its halo (``flow/scripts/
+sram_regions.tcl``). Without the fence the placer drew the registers of
+image B up to 1,300 um towards the logic at their far ends. A strip spans the
+macro's width and is deep enough to hold its registers at 50% fill, with at
+least 4 rows (15.12 um). For the delay line, 2,731 um^2 of registers over
+236.8 um at 50% fill need 6.1 rows of 3.78 um, so its strip has 7 rows
+(26.5 um). The floorplan check requires every port register to lie within
+60 um of its macro.
+
+The fences of run 009 are given in this table, with the worst distance from
+each macro to its registers in the final layout.
+
+====================  ========  =========  =========  ==================  ==============
+SRAM                  Level     Registers  Pin edge   Strip (um)          Worst distance
+====================  ========  =========  =========  ==================  ==============
+delay line            iloilo    43         south      236.8 x 26.5        28.0 um
+preload image A       iloilo    136        north      784.5 x 22.7        22.7 um
+preload image B       iloilo    136        north      784.5 x 22.7        22.7 um
+channel estimate      training  139        south      784.5 x 22.7        24.1 um
+capture A             training  63         north      416.6 x 22.7        24.1 um
+capture B             training  63         north      416.6 x 22.7        24.1 um
+====================  ========  =========  =========  ==================  ==============
 
 12 Power grid
 =============
@@ -957,44 +996,144 @@ two share one via array cut with the ring via's rules, because two arrays
 cut side by side break the TopVia2 spacing.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
-because their drops add. The budget is given in this table.
+because their drops add. The budget and the drops of run 009 are given in
+this table.
 
-============  ========  =====================
-Level         Share     At 1.20 V
-============  ========  =====================
-``iloilo``    2%        24 mV
-``training``  1%        12 mV
-total         3%        36 mV
-============  ========  =====================
+============  ========  ==========  ==========================
+Level         Share     At 1.20 V   Run 009, VDD / VSS
+============  ========  ==========  ==========================
+``iloilo``    2%        24 mV       0.805% / 0.815%
+``training``  1%        12 mV       0.026% / 0.026%
+total         3%        36 mV       0.805% / 0.815%
+============  ========  ==========  ==========================
 
-The DC current in each pad and strap is checked by the project's own script
-against the technology LEF's limits at the workload's power.
+The total is the larger of the top's own worst drop and the sum of both
+levels under the partition, where the top drops 0.424% (VDD) and 0.483%
+(VSS). The drops are estimates. They are solved with ideal supplies at the
+pads (the top) or at the supply pins (the partition), at the typical corner
+with the power of the workload run, in which the SRAMs' power comes from the
+kit's Liberty. The DC current in each pad and strap is checked by the
+project's own script against the technology LEF's limits at the same power.
+In run 009 the worst is 15.07 mA of 160 mA, in the TopMetal2 strap of the
+VDD pad ``g_pad_vdd[4]`` on the west side.
 
 13 Clock tree
 =============
 
-The clock enters near the middle of the south side. The tree is built from a
-root at the centre of the bounding box, which lies inside the L, with leaf
-clusters of 8 sinks at most. The coefficient registers are clock-gated one
-64-bit word (four coefficients) per gate, because each word is written once a
-symbol. ``smp_clk`` drives only the capture registers beside the west pads.
-``fec_div`` drives the ``fec_clk`` pad and, through ``fec_capture_clk``, the
-FEC output registers beside the east pads.
+13.1 Structure
+--------------
 
-The register that makes ``fec_div`` is clocked near the root, because the
-tree builder balances the divided clock's own leaves and not its source. In
-shift mode it is a scan register like the rest and must meet the port skew
-limit, so after the tree, delay cells are added on its clock pin, one at a
-time, until its arrival lies within 0.45 ns of the mean register arrival.
+The clock enters at the ``clk`` pad near the middle of the south side. The
+tree is grown from the pad's core pin, with no root buffer and no bound on
+the distance between its cells. Leaf clusters hold 8 sinks at most, the
+kit's fanout limit, and the tree builder aims at a skew of 0.15 ns. The
+coefficient registers are clock-gated one 64-bit word (four coefficients)
+per gate, because each word is written once a symbol. ``smp_clk`` drives
+only the capture registers beside the west pads. ``fec_div`` drives the
+``fec_clk`` pad and, through ``fec_capture_clk``, the FEC output registers
+beside the east pads.
+
+Every tree cell is marked dont-touch before timing repair. Hold repair
+otherwise resizes tree cells into delay cells, and once put 0.9 ns on the
+root of the divided clock, which all of its registers then carried. Hold is
+repaired on the data paths instead, to a margin of 0.15 ns at the fast
+corner at the top and 0.1 ns in the partition. With 0.1 ns at the top, run
+008 had signed off at +0.031 ns, most of the loss on the SRAMs' inputs. Run
+009 gives +0.106 ns at the fast corner and +0.098 ns at worst (shift mode,
+slow corner).
+
+The register that makes ``fec_div`` is clocked early in the tree, because
+the tree builder balances the divided clock's own leaves and not its
+source. In shift mode it is a scan register like the rest and must meet the
+sign-off limit of 1.2 ns on the skew of port registers. After the tree,
+sg13g2_dlygate4sd1_1 delay cells are therefore added on its clock pin, one
+at a time, until its arrival at the slow corner lies within 0.9 ns of the
+mean arrival of the other ``clk`` registers. The register stops short of
+the mean because every ns that it stands later adds to the divided clock's
+latency, and the 0.9 ns gap keeps 0.3 ns inside the limit. In run 009 six
+cells, about 0.2 ns each, moved it from 0.808 to 2.010 ns, against a mean
+of 2.841 ns on the placement estimate. The register also continues a scan chain. Its scan data
+load gets a buffer of its own, and the divided clock's nets are kept, so
+that hold repair never pads the divided clock itself.
+
+13.2 Clock tree as built
+------------------------
+
+The tree of ``clk`` at the top in run 009 is described in this table, at the
+slow and fast corners on the final SPEF (``make clock-tree``, report
+``build/iloilo/reports/clock_tree_8_final_slow.rpt``). Latencies count from
+the ``clk`` edge at the port, for the registers of ``fec_div`` too. The
+project's target for the latency is 4 ns at the slow corner.
+
+==================================  ==================  ==================
+Figure                              Slow corner         Fast corner
+==================================  ==================  ==================
+register clock pins                 6,583               6,583
+latency, minimum / mean / maximum   1.989 / 2.617 /     0.817 / 1.103 /
+                                    2.696 ns            1.127 ns
+skew, maximum minus minimum         0.706 ns            0.310 ns
+spread, 1% to 99% of the sinks      0.123 ns            0.036 ns
+depth, pad included                 9 to 15 cells       9 to 15 cells
+``fec_div`` registers, latency      3.561 to 3.577 ns   1.500 to 1.512 ns
+==================================  ==================  ==================
+
+The mean latency is split by the class of each stage on the clock path in
+the next table. A class's share is its delay summed over every sink's path
+and divided by the number of sinks.
+
+============================================  ==========  ============
+Stage class                                   Mean (ns)   Cells a sink
+============================================  ==========  ============
+pad (``u_pad_clk``)                           0.477       1.00
+tree                                          1.596       9.04
+leaf                                          0.434       3.18
+clock gate                                    0.109       0.57
+root, trunk, test mux, divider, delay cell    0.000       0.00
+total                                         2.617       13.79
+============================================  ==========  ============
+
+No root or trunk buffer stands between the pad and the tree, and the test
+clock muxes lie on the other clocks' paths, not on that of ``clk``. The pad
+takes 18% of the mean latency, and the tree cells above the leaves take 61%
+over nine levels on average. On the latest path three of those cells are
+sg13g2_buf_1 at about 0.2 ns each. The leaf level takes 17%, and the
+clock gates, which 57% of the sinks sit behind, take 4%. The
+1% to 99% spread of 0.123 ns shows that nearly every sink is balanced. The
+skew between the earliest and latest sink is larger, because the FEC
+divider register is held early on purpose (section 13.1). The sign-off
+clock check puts it 0.708 ns before the mean at the slow corner in shift
+mode, within the 1.2 ns limit. The latest ``clk`` register (2.696 ns) and
+the ``fec_div`` registers (3.577 ns) both meet the 4 ns target.
 
 14 Scan
 =======
 
-There are four scan chains, balanced to within 2% in length. Chain 3 passes
-through ``training``, whose scan ports stand in its RTL, and is completed
-with top-level registers to the common length. Chains 0 to 2 are stitched
-after placement. Shift runs at 25 MHz on ``clk`` with the constraints of the
-``shift`` mode.
+There are four scan chains, balanced to within 2% in length, on the ports
+``scan_in[3:0]`` and ``scan_out[3:0]``, with ``scan_en`` and ``test_mode``.
+Flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after a first global placement. Chain 3 passes through
+``training``, whose scan ports stand in its RTL, and is completed with
+top-level registers to the common length. Shift runs at 25 MHz on ``clk``
+with the constraints of the ``shift`` mode. The chains of run 009 are given
+in this table.
+
+=====  ============================================  ========
+Chain  Content                                       Length
+=====  ============================================  ========
+0      top registers                                 1,941
+1      top registers                                 1,941
+2      top registers                                 1,941
+3      1,084 registers of ``training``, then 858     1,942
+       top registers
+=====  ============================================  ========
+
+The spread between the chains is 0.1%, and the top holds 6,681 of the
+7,765 scan registers. In run 009 the scan shift check passed a pattern
+through every chain of the final netlists. Stitching by location joined the
+partition's scan output to ``u_fec_port.fec_seg_sync`` in the south-east.
+In run 009 the router took that link straight across the notch. Routing
+obstructions over the notch now keep it and every other signal wire out
+(integration notes, section 3.1).
 
 15 Long buses
 =============

@@ -11,7 +11,7 @@ clock. It is built in IHP SG13G2 with six SRAMs in an L-shaped core inside a
 
 ![Routed top, Metal2, Metal3 and the two top metals](doc/layout.png)
 
-## Status
+## 1 Status
 
 The RTL is frozen at commit 85c712a. Every later change to `rtl/` carries its
 reason in its commit message.
@@ -32,7 +32,7 @@ that the specification has since corrected to 31 ns (`runs/009-signoff-pass.rst`
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
 
-## Targets
+## 2 Targets
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it (records in `runs/`) and the commit that
@@ -62,7 +62,9 @@ the run was made from.
 | SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 009 | 7f662c9 |
 | Verdict | SIGNOFF PASS | partition PASS, top PASS | 009 | 7f662c9 |
 
-## Layout of the repository
+## 3 Layout of the repository
+
+The folders of the repository are listed in this table.
 
 | Folder | Contents |
 |---|---|
@@ -77,7 +79,7 @@ the run was made from.
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the team tools, their versions and which tool runs each step |
 
-## Use
+## 4 Use
 
 The test command, which CI runs, is:
 
@@ -92,12 +94,16 @@ levels and the floorplan check.
 `make signoff` rebuilds both levels from synthesis to GDS, runs the sign-off
 command on `training` and then on `iloilo`, and then the four-state check and
 the project's own checks of `checks.mk`: flat timing across the hierarchy at
-the slow and fast corners, a scan shift through every chain, the IR drop of
-both levels added per rail, pad and strap DC current, the floorplan and
-utilization on the L, the pad list and the bus plan. It fails unless every
-level gives `SIGNOFF PASS` and every check passes. `make handoff` collects
-the GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level under
-`build/handoff/`.
+the slow and fast corners, the latency and skew of the top's clock tree, a
+scan shift through every chain, the IR drop of both levels added per rail,
+pad and strap DC current, the floorplan and utilization on the L, the pad
+list and the bus plan. It fails unless every level gives `SIGNOFF PASS` and
+every check passes. `make release` runs the same under the sign-off
+command's release bars, where nothing may be open at either level.
+
+`make handoff` collects the GDS, LEF, Liberty by corner, netlist, SPEF and
+SDC of each level under `build/handoff/`. How each view is made and checked
+is given in `doc/integration.rst`, section 2.
 
 The flow needs the team tools named in `tools/README.rst`, the IHP SG13G2
 kit in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`, and the
