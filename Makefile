@@ -24,7 +24,7 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds picture handoff signoff-training signoff-iloilo signoff release
+        cts route final gds picture handoff signoff-training signoff-iloilo signoff release gate-seeds
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -182,6 +182,11 @@ early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --early $(B)/$$level/5_place.def --out $(B)/signoff-$$level-early || exit 1; \
 	done
+
+# Reset runs of the bench on the gate netlists of both levels from 32
+# random start states. About 26 minutes on four threads, so not in ci.
+gate-seeds: $(foreach level,$(LEVELS),$(B)/$(level)/1_synth.v $(B)/$(level)/8_final.v)
+	tests/gate_seeds.sh
 
 floorplan-check: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(ABSTRACT)
 	scripts/check_floorplan.sh

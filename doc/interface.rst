@@ -210,51 +210,176 @@ last alignment hold older decisions, although the filters count them as 0.
 5 Requests that meet
 ====================
 
-Where two requests can meet on one address or resource, the outcome is
-given in this table. "Free" means that either order can occur and the test
-must accept both.
+Where two requests can meet on one address or resource, the outcome is given
+in the tables below. "Free" means that either order can occur and a test
+must accept both. S is the first symbol of a save and load sequence.
 
-============================================================  ========================================================
-Requests                                                      Outcome
-============================================================  ========================================================
-memory command to an image during a save and load sequence    It waits until the sequence ends (S+165) and then runs.
-                                                              The sequence uses the image as it was at S.
-memory command to an image outside a sequence                 It runs within 8 core cycles.
-read of the delay line while the windows use it               It runs within one symbol, in a slot that the windows
-                                                              leave free. For the word written in that symbol it
-                                                              returns the old or the new pair (free).
-read of the channel estimate while the estimator captures,    It waits until the report or the drop of the field,
-correlates or searches                                        then runs.
-read of the channel estimate at other times                   It runs within 8 core cycles and returns the last
-                                                              correlation, partly overwritten if a field was dropped
-                                                              while correlating.
-memory command while ``memory busy`` is 1                     The new MEM_COMMAND is ignored, without an interrupt.
-memory command during ``datapath_reset``                      It is refused. No access is made, MEM_ADDRESS is
-                                                              unchanged and ``memory refused`` is set.
-``datapath_reset`` set while an access waits or runs          The access is abandoned: ``memory busy`` clears,
-                                                              MEM_ADDRESS is unchanged and ``memory refused`` is set.
-register write during ``datapath_reset`` or ``sample_reset``  It is kept, because the register file is reset by
-                                                              ``rst_n`` only.
-COMMAND write during ``datapath_reset``                       It is dropped, because the pending requests live in the
-                                                              tracker.
-COMMAND or tracker swap request during a sequence             It stays pending and runs at the first swap point after
-                                                              the sequence ends.
-several requests pending at one swap point                    The lowest COMMAND bit runs, and the others wait for
-                                                              later swap points.
-report and swap point in the same pair window                 Free within the report window of the specification,
-                                                              section 8.2. Outside it the report is used from the next
-                                                              swap point on.
-``datapath_reset`` set during a sequence                      The sequence ends, and taps and starts return to their
-                                                              reset values. A saved image keeps the words written so
-                                                              far, and its old header unless S+4 has passed.
-loss of lock during a sequence                                The sequence continues with the pairs of the next
-                                                              alignment.
-field sync strobe during a capture                            The field counter is reloaded and the capture goes on.
-IRQ event in the cycle of a write of 1 to its bit             The bit stays set.
-frame beginning in the first core cycle after ``rst_n``       It is ignored.
-rises
-frame beginning 2 to 9 core cycles after ``rst_n`` rises      It is ignored or accepted (free).
-frame beginning 10 or more core cycles after ``rst_n`` rises  It is accepted.
-frame of fewer or more than 24 bits                           It is ignored, and the registers and the read data
-                                                              register are unchanged.
-============================================================  ========================================================
+5.1 Preload images
+------------------
+
+Each image is one SRAM, shared by the save and load sequence, the header
+cache and the register port. The sequence has priority, and the register
+port is served only while no sequence runs.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+1   memory command to an image during a save and load sequence   It waits until the sequence ends (S+165) and then runs.
+                                                                 The sequence uses the image as it was at S, because the
+                                                                 last window's reads come before the waiting access.
+2   memory command to an image outside a sequence                It runs within 8 core cycles.
+3   header write to an image and the image check at a swap       A MEM_COMMAND taken at least 5 core cycles before the
+    point                                                        strobe of S is seen by the check at S. One taken later
+                                                                 is not seen at S.
+4   header save (S+4) and the save of window 3's words           The header is written in the first cycle without a save,
+                                                                 and both are kept.
+==  ===========================================================  ========================================================
+
+5.2 Delay line
+--------------
+
+The delay line is one SRAM. A decision pair is written in slot 0 of every
+second symbol, the windows read in slots 4 and 5, and the shadow histories
+read in slots 6 to 9 while they fill. These fixed slots never meet.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+5   read of the delay line while the windows use it              It runs within one symbol, in a slot that the windows
+                                                                 leave free. For the word written in that symbol it
+                                                                 returns the old or the new pair (free).
+6   decision write, window reads and shadow fill reads           They keep their fixed slots and never meet.
+==  ===========================================================  ========================================================
+
+5.3 Capture and channel estimate
+--------------------------------
+
+The capture SRAMs are written by the capture and read by the correlator. The
+channel estimate is written by the correlator and read by the two-path search
+and the register port.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+7   read of the channel estimate while the estimator captures,   It waits until the report or the drop of the field,
+    correlates or searches                                       then runs.
+8   read of the channel estimate at other times                  It runs within 8 core cycles and returns the last
+                                                                 correlation, partly overwritten if a field was dropped,
+                                                                 or cut by a datapath reset, while correlating.
+9   capture and correlator on the capture SRAMs                  The capture writes. A capture that starts while the
+                                                                 correlator still reads the one before drops that field,
+                                                                 with ``training unfinished`` and no report. At a fixed
+                                                                 CAPTURE_LEAD and a field of 6 segments or more they never
+                                                                 meet (specification, section 8.2), so only a CAPTURE_LEAD
+                                                                 write made during a correlation can cause it.
+10  field sync strobe during a capture                           The field counter is reloaded and the capture goes on.
+==  ===========================================================  ========================================================
+
+5.4 Registers and requests
+--------------------------
+
+The outcomes below concern the register file, the memory access registers
+and the pending requests of the tracker.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+11  write to MEM_SELECT, MEM_ADDRESS, a MEM_DATA register or     It is ignored, without an interrupt.
+    MEM_COMMAND while ``memory busy`` is 1
+12  memory command during ``datapath_reset``                     It is refused. No access is made, MEM_ADDRESS is
+                                                                 unchanged and ``memory refused`` is set.
+13  ``datapath_reset`` set while an access waits or runs         The access is abandoned: ``memory busy`` clears,
+                                                                 MEM_ADDRESS is unchanged and ``memory refused`` is set.
+14  register write during ``datapath_reset`` or                  It is kept, because the register file is reset by
+    ``sample_reset``                                             ``rst_n`` only.
+15  STEP or CONTROL write and a pair strobe                      The new value governs the first pair strobed after the
+                                                                 cycle in which the write takes effect. A write that takes
+                                                                 effect in the cycle after the strobe of pair n leaves the
+                                                                 update of symbol n at the old value.
+16  IRQ event in the cycle of a write of 1 to its bit            The bit stays set.
+17  COMMAND write during ``datapath_reset``                      It is dropped, because the pending requests live in the
+                                                                 tracker.
+18  COMMAND or tracker swap request during a sequence            It stays pending and runs at the first swap point after
+                                                                 the sequence ends.
+19  COMMAND swap bit and tracker swap request together, or a     Each request sets its pending bit. A bit set twice gives
+    request in the cycle its bit is served                       one sequence, and a request in the serving cycle stays
+                                                                 pending for a later swap point.
+20  several requests pending at one swap point                   The lowest COMMAND bit runs, and the others wait for
+                                                                 later swap points.
+21  report and swap point in the same pair window                Free within the report window of the specification,
+                                                                 section 8.2. Outside it the report is used from the next
+                                                                 swap point on.
+22  ``datapath_reset`` set during a sequence                     The sequence ends, and taps and starts return to their
+                                                                 reset values. A saved image keeps the words written so
+                                                                 far, and its old header unless S+4 has passed.
+23  loss of lock during a sequence                               The sequence continues with the pairs of the next
+                                                                 alignment.
+==  ===========================================================  ========================================================
+
+5.5 Register port and rst_n
+---------------------------
+
+The SPI frames and ``rst_n`` meet as follows.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+24  frame beginning in the first core cycle after ``rst_n``      It is ignored.
+    rises
+25  frame beginning 2 to 9 core cycles after ``rst_n`` rises     It is ignored or accepted (free).
+26  frame beginning 10 or more core cycles after ``rst_n``       It is accepted.
+    rises
+27  ``rst_n`` falling within 10 core cycles after a write frame  The register file is reset, so no written value
+    ends                                                         remains.
+28  frame of fewer or more than 24 bits                          It is ignored, and the registers and the read data
+                                                                 register are unchanged.
+==  ===========================================================  ========================================================
+
+5.6 Checks
+----------
+
+Each case above is checked by the testbench run given in this table
+(``+test=NAME``, described in ``tb/README.rst``). Case runs compare every
+valid output symbol with the model.
+
+==  ==========================  =================================================================================
+#   Run                         Check
+==  ==========================  =================================================================================
+1   collisions                  image B read issued 10 symbols into a swap waits and returns its word. An image A
+                                write issued 10 symbols into the swap back waits, window 3 is loaded with the old
+                                word while the decisions stay exact, and the new word reads back afterwards.
+2   collisions, every case run  image words written and read outside a sequence
+3   swap                        ``feedback_save``: image B's valid header written 9 cycles before the strobe of S,
+                                and the swap accepted at S
+4   swap                        ``feedback_save``: saved window 3 words and header read back against the model
+5   collisions                  four reads behind the newest decisions, then reads aimed at the word being written,
+                                at the words next to it (either pair) and at words 3 away (new or old pair)
+6   every case run              decisions against the model
+7   collisions                  estimate word 500 read during the second correlation
+8   collisions                  lags 0 to 15 of a correlation cut by a datapath reset
+9   collisions                  CAPTURE_LEAD 836 written during the third correlation, ``training unfinished`` and
+                                no report
+10  short_fields, collisions    captures across the strobe (leads 500 and 16), report registers, estimate word 500
+11  collisions                  MEM_ADDRESS and MEM_COMMAND written while an image read waits, MEM_ADDRESS and
+                                ``memory refused`` after it
+12  collisions                  image write during a datapath reset
+13  collisions                  estimate read waiting for the fourth correlation, cut by a datapath reset
+14  collisions, reset_alone     STEP written during ``datapath_reset``, THRESHOLDS during ``sample_reset``
+15  spi_frames                  ``step_timing``: STEP and CONTROL writes one cycle after a pair strobe
+16  short_fields                timed IRQ write of 1 to ``image_stale`` in the cycle of its event
+17  collisions                  a load of image B written during a datapath reset, not served at the swap point
+18  swap                        ``feedback_save``: COMMAND swap written during the load at pair 0, run at pair 4992.
+                                A tracker request during a sequence is not checked.
+19  none                        not checked at the top level
+20  relock                      loads of images A and B pending at pair 0, image B at the next swap point
+21  swap, two_path              report before the swap point. Inside the report window nothing is checked, because
+                                the case generator refuses such a case.
+22  collisions                  datapath reset in symbol S+2, image A with the saved feedforward words and its old
+                                window 3 word and header
+23  swap                        ``feedback_save``: ``smp_clk`` stopped at S+30, windows loaded in the next alignment
+24  reset_alone                 write frame begun in the first cycle after ``rst_n``
+25  reset_together              write frames begun 2 to 9 cycles after ``rst_n``
+26  spi_frames, every run       first frame after ``rst_n``
+27  reset_together              ``rst_n`` in each of the 10 cycles after a write frame
+28  spi_frames                  frames of 23 and 25 bits, writes and reads
+==  ==========================  =================================================================================

@@ -16,7 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from channel import LEVELS, Channel, pause_word, symbol_stream, through_channel
 from equalizer import Equalizer
-from formats import IMAGE_FB_BASE, IMAGE_HEADER, IMAGE_WORDS, SEGMENT_PAIRS, WINDOW_TAPS, WINDOWS
+from formats import (IMAGE_FB_BASE, IMAGE_HEADER, IMAGE_WORDS, SEGMENT_PAIRS, WINDOW_SLOTS, WINDOW_TAPS,
+                     WINDOWS)
 from path_tracker import header_word
 from registers import ADDRESS
 
@@ -156,6 +157,7 @@ class Case:
     timed: list = field(default_factory=list)
     converged_symbol: int = 0
     notes: object = None
+    images: tuple = ()
 
 
 def hex_file(path, width, lines, end):
@@ -191,6 +193,13 @@ def build(case):
     hex_file(folder / 'actions.hex', 14,
              [i << 24 | kind << 23 | a << 16 | d for i, kind, a, d in lines], 'ffffffffffffff')
     hex_file(folder / 'expected.hex', 4, [output.word() for output in outputs], 'ffff')
+
+    # image words after the stream, for the bench to read back
+    if case.images:
+        used = list(range(IMAGE_FB_BASE + WINDOWS * WINDOW_SLOTS)) + [IMAGE_HEADER]
+        lines = [select << 72 | address << 64 | equalizer.registers.images[select][address]
+                 for select in case.images for address in used]
+        hex_file(folder / 'images.hex', 20, lines, 'f' * 20)
 
     # symbol errors against the transmitted symbols
     truth = case.stream.truth
@@ -427,6 +436,8 @@ def short_fields():
     ] + image_writes({0: image}) + [write('COMMAND', 1 << 0)]
     second = stream.segment_sample(6, 200)
     actions = [(second, write('COMMAND', 1 << 0))]
+    refused = 9152
+    timed = [(refused + 1, write('IRQ', 1 << 0))]
     return Case(
         name='short_fields',
         description=f"""\
@@ -441,11 +452,14 @@ first field, so the report (main path at lag {main_lag}) comes before the swap
 point of the second field. Image A (lag
 {main_lag - 5}) is loaded at pair 4160 by a COMMAND in the setup, before any
 report. A second load of image A, written at sample {second}, is refused at
-pair 9152 because its lag is 5 from the report's, and image_stale is set.
+pair {refused} because its lag is 5 from the report's, and image_stale is set.
+A timed write of 1 to that IRQ bit takes effect in the cycle of the event,
+one cycle after the strobe of pair {refused}, so the bit stays set.
 Feedforward LMS on (mu_ff 6), feedback LMS off.""",
         stream=stream,
         setup=setup,
         actions=actions,
+        timed=timed,
         converged_symbol=4500,
         notes=flag_notes,
     )
@@ -564,6 +578,60 @@ symbol that it follows at the old setting.""",
     )
 
 
+def feedback_save():
+    channel = Channel(paths=[(0, 1.0), (10, 0.3), (60, 0.2)], noise=1.5)
+    stream = Stream(19, channel, field_length=6, first_segment=1, segments=8, lead_samples=20)
+    stop = stream.segment_sample(6, 30) + 1
+    stream.stop_clock(stop, 37)
+    swap_pair = 6 * SEGMENT_PAIRS
+    image_a = image_words(lag=7, starts=(1, 40, 70, 100), ff_taps={2: 8192}, fb_taps=echo_taps(channel))
+    image_b = image_words(lag=0, starts=(2, 50, 100, 300), ff_taps={2: 8192}, fb_taps=echo_taps(channel))
+    valid_header = image_b[IMAGE_HEADER]
+    image_b[IMAGE_HEADER] = valid_header & ~(1 << 63)
+    setup = [
+        write('CONTROL', CONTROL_FF_LMS | CONTROL_FB_LMS),
+        write('STEP', 0x0406),
+        write('FIELD_LENGTH', 6),
+        write('SEARCH_THRESHOLD', 1023),
+        write('SWAP_SEGMENT', 0),
+    ] + image_writes({0: image_a, 1: image_b}) + [
+        write('MEM_ADDRESS', IMAGE_HEADER),
+        write('MEM_DATA3', valid_header >> 48),
+        write('COMMAND', 1 << 0),
+    ]
+    swap_written = stream.segment_sample(0, 50)
+    actions = [(swap_written, write('COMMAND', 1 << 2))]
+    timed = [(swap_pair, write('MEM_COMMAND', 1))]
+    return Case(
+        name='feedback_save',
+        description=f"""\
+Save of taps that feedback LMS moves in every symbol. Channel: main path,
+echoes at 10 symbols (gain 0.3) and 60 symbols (0.2), noise 1.5 LSB, field
+length 6, the stream starting at segment 1 of a field. SEARCH_THRESHOLD 1023
+finds no field sync, so no report is made and the segments count from the
+alignment. Image A (lag 7, starts 1, 40, 70, 100) and image B (lag 0, starts
+2, 50, 100, 300) both cancel both echoes. A COMMAND in the setup loads image
+A at pair 0. A COMMAND swap, written at sample {swap_written} while that
+load runs, waits for the next swap point, pair {swap_pair}.
+Image B is written with its valid bit clear. A timed MEM_COMMAND writes the
+valid header one cycle after the strobe of pair {swap_pair - 1}, in time for
+the check at the swap point. The swap saves the feedforward words used in
+symbol {swap_pair}, window w's words used in symbol {swap_pair + 2} + w and
+the header into image A. smp_clk then stops for 37 sample periods before
+sample {stop} (pair {swap_pair + 30}), and the sequence goes on in the next
+alignment, which loads image B window by window. Both LMS loops are on
+(mu_ff 6, mu_fb 4). The bench reads words 0 to 31 and 63 of both images
+back after the stream (images.hex).""",
+        stream=stream,
+        setup=setup,
+        actions=actions,
+        timed=timed,
+        converged_symbol=500,
+        notes=swap_notes,
+        images=(0, 1),
+    )
+
+
 def report_notes(equalizer):
     report = equalizer.tracker.report
     lines = ['Register values after the stream (read over SPI):', '']
@@ -593,6 +661,7 @@ BUILDERS = {
     'two_path': two_path,
     'limits': limits,
     'step_timing': step_timing,
+    'feedback_save': feedback_save,
 }
 
 

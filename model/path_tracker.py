@@ -91,6 +91,7 @@ class PathTracker:
             return False
         self.sequence = {
             'start': symbol,
+            'step': 0,
             'save': save,
             'saved': self.reference,
             'target': target,
@@ -99,11 +100,12 @@ class PathTracker:
         self.swaps.append((symbol, command, target))
         return True
 
-    # save steps read the taps used in the symbol, so they run before LMS
+    # Save steps read the taps used in the symbol, so they run before LMS.
+    # Steps count strobed pairs, so a sequence goes on across a realignment.
     def save_step(self, symbol, feedforward, feedback):
         if self.sequence is None or not self.sequence['save']:
             return
-        step = symbol - self.sequence['start']
+        step = self.sequence['step']
         image = self.registers.images[self.sequence['saved']]
         if step == 0:
             image[0:IMAGE_FB_BASE] = feedforward.words()
@@ -122,7 +124,7 @@ class PathTracker:
     def load_step(self, symbol, feedforward, feedback):
         if self.sequence is None:
             return
-        step = symbol - self.sequence['start']
+        step = self.sequence['step']
         image = self.registers.images[self.sequence['target']]
         _, _, starts = header_fields(image[IMAGE_HEADER])
         if step == FF_LOAD_STEP:
@@ -131,5 +133,6 @@ class PathTracker:
             if step == window_load_step(window):
                 base = IMAGE_FB_BASE + WINDOW_SLOTS * window
                 feedback.load_window(window, starts[window], image[base:base + WINDOW_SLOTS])
+        self.sequence['step'] += 1
         if step == LAST_STEP:
             self.sequence = None

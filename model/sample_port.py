@@ -92,8 +92,9 @@ class SamplePort:
         self.next_pair += 1
         pair_in_segment = index % SEGMENT_PAIRS
         field_length = self.registers.field_length
+        # a number at or above a lowered field_length also wraps to 0
         if pair_in_segment == 0 and index > 0:
-            self.segment_index = (self.segment_index + 1) % field_length
+            self.segment_index = self.segment_index + 1 if self.segment_index + 1 < field_length else 0
         seg_start = pair_in_segment == 0
         return Pair(
             index=index,
