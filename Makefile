@@ -339,7 +339,9 @@ signoff:
 	echo "signoff: all steps passed"
 
 # The same under the sign-off command's release bars, where nothing may be
-# open at either level.
+# open at either level. Those bars hold the figures to runs/signoff.csv, so
+# a release follows a run with SIGNOFF_FLAGS=--record on the same layout;
+# the command refuses both flags in one run.
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
 
