@@ -24,13 +24,13 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds picture handoff signoff-training signoff-iloilo signoff release gate-seeds
+        cts route final gds picture handoff signoff-training signoff-iloilo signoff release gate-seeds mutant-proofs
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 all: place
 
-ci: bench xprop ci-flow equiv early floorplan-check
+ci: bench mutant-proofs xprop ci-flow equiv early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -182,6 +182,11 @@ early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --early $(B)/$$level/5_place.def --out $(B)/signoff-$$level-early || exit 1; \
 	done
+
+# Formal proofs that the five surviving mutants which no test can kill
+# change no output of their enclosing module (formal/README.rst).
+mutant-proofs:
+	scripts/prove_mutants.sh
 
 # Reset runs of the bench on the gate netlists of both levels from 32
 # random start states. About 26 minutes on four threads, so not in ci.
