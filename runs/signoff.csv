@@ -2,19 +2,19 @@ name,figure,value
 iloilo,bench_cycles_per_symbol,10
 iloilo,bench_feedback_latency_cycles,10
 iloilo,bench_io_latency_cycles,22
-iloilo,cell_area_um2,757971
+iloilo,cell_area_um2,748701
 iloilo,core_area_um2,2.78452e+06
 iloilo,die_area_um2,5.9049e+06
 iloilo,excepted_endpoints,454
 iloilo,exceptions,21
-iloilo,hold_slack_ns,0.098477
+iloilo,hold_slack_ns,0.098449
 iloilo,max_delays_ns,40
 iloilo,period_ns,9.292
-iloilo,power_mw,46.8608
-iloilo,setup_slack_ns,1.32669
+iloilo,power_mw,45.6337
+iloilo,setup_slack_ns,1.44608
 iloilo,synth_cells,33362
 iloilo,timed_endpoints,37986
-iloilo,wire_length_um,2.68967e+06
+iloilo,wire_length_um,2.70018e+06
 training,bench_cycles_per_symbol,10
 training,bench_feedback_latency_cycles,10
 training,bench_io_latency_cycles,22
@@ -25,7 +25,7 @@ training,excepted_endpoints,0
 training,exceptions,5
 training,hold_slack_ns,0.094269
 training,period_ns,9.292
-training,power_mw,8.56005
+training,power_mw,8.55964
 training,setup_slack_ns,1.97039
 training,synth_cells,4919
 training,timed_endpoints,6275
