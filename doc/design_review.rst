@@ -48,10 +48,10 @@ R5    ``smp_clk`` stops after capturing ``smp_valid``   serious   A watchdog in 
       new phase with no edge of ``smp_valid`` to                  discarded, realignment at the next marked pair.
       realign on.
 R6    With ``training`` against both core edges, at     serious   The partition is set back 60 um from both edges,  ``scripts/check_floorplan.py``
-      least 3 west and 5 north signal pads face it,               the channels carry those pads' nets, and supply   (setback, pads); run 009 routes the
+      least 3 west and 5 north signal pads face it,               the channels carry those pads' nets, and supply   (setback, pads); run 010 routes the
       and it blocks Metal1 to Metal5, so their nets               pads face the partition.                          nets of the 4 west and 4 north
-      have no route.                                                                                                signal pads that face it (115 to
-                                                                                                                    1,077 um), with routing and LVS
+      have no route.                                                                                                signal pads that face it (172 to
+                                                                                                                    1,336 um), with routing and LVS
                                                                                                                     passing in sign-off
 R7    The size ceiling of the sign-off limits allows    serious   None in the limits, which bound only what         run 001
       1.5 times a cell figure that is already twice               synthesis settings can move. The size is held by  (``runs/001-first-synthesis.rst``)

@@ -20,8 +20,8 @@ die in its package, to drive it and to test it.
 
 The die has two levels, the chip top ``iloilo`` and the hardened partition
 ``training`` (862.08 x 623.70 um), which is placed inside the top and is
-delivered as part of its GDS. The figures in these notes come from run 009,
-a ``make signoff`` from a clean checkout of commit 7f662c9.
+delivered as part of its GDS. The figures in these notes come from run 010,
+a ``make signoff`` from a clean checkout of commit 7092093.
 
 2 Hand-off views
 ================
@@ -69,7 +69,7 @@ TopMetal1. The pad list with positions is given in section 8.
 2.2 Checks on the views
 -----------------------
 
-Every view was judged in run 009 by the sign-off command or by one of the
+Every view was judged in run 010 by the sign-off command or by one of the
 project's own checks (``make checks``). What checked each view, and what was
 left unchecked, is given in this table.
 
@@ -105,10 +105,10 @@ SDC                sign-off SDC, constrained, crossings and       the two crossi
                    specification's limits                         logic, and the read data register)
 =================  =============================================  =============================================
 
-2.3 Figures of run 009
+2.3 Figures of run 010
 ----------------------
 
-Run 009 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
+Run 010 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
 every check of ``checks.mk`` passed. The main figures of the delivered views
 are given in this table. Setup is taken at the slow corner with maximum RC,
 hold at the fast corner with minimum RC unless noted, both with 5% derate.
@@ -116,21 +116,21 @@ hold at the fast corner with minimum RC unless noted, both with 5% derate.
 ===========================================  =========================  =========================
 Figure                                       ``iloilo``                 ``training``
 ===========================================  =========================  =========================
-setup slack, func / shift                    +1.327 / +14.563 ns        +1.970 / +15.195 ns
-hold slack, func / shift                     +0.106 / +0.119 ns         +0.094 / +0.094 ns
-worst hold slack of any corner and mode      +0.098 ns (shift, slow)    +0.094 ns (fast)
-power at the workload, typical corner        46.86 mW, die with pads    8.56 mW
-static IR drop of the level, VDD / VSS       0.805% / 0.815%            0.026% / 0.026%
+setup slack, func / shift                    +1.446 / +14.451 ns        +1.970 / +15.195 ns
+hold slack, func / shift                     +0.098 / +0.131 ns         +0.094 / +0.094 ns
+worst hold slack of any corner and mode      +0.098 ns (func, fast)     +0.094 ns (fast)
+power at the workload, typical corner        45.63 mW, die with pads    8.56 mW
+static IR drop of the level, VDD / VSS       0.781% / 0.783%            0.026% / 0.026%
 ===========================================  =========================  =========================
 
 The figures that span both levels are given in the next table.
 
 ===========================================  ==============================================
-Figure                                       Run 009
+Figure                                       Run 010
 ===========================================  ==============================================
-flat timing of both netlists, setup / hold   +1.372 ns / +0.088 ns
-static IR drop of both levels, VDD / VSS     0.805% / 0.815%, within the 3% limit
-worst pad or strap DC current                15.07 mA of 160 mA (strap of
+flat timing of both netlists, setup / hold   +1.488 ns / +0.088 ns
+static IR drop of both levels, VDD / VSS     0.781% / 0.783%, within the 3% limit
+worst pad or strap DC current                14.65 mA of 160 mA (strap of
                                              ``g_pad_vdd[4]``, TopMetal2, 10 um)
 ===========================================  ==============================================
 
@@ -169,7 +169,8 @@ obstructions on Metal1 to Metal5 cover the notch, and the floorplan check
 fails on any routed signal segment inside it. Run 009, made before the
 obstructions, had routed two signal nets across the notch: the chain 3 scan
 link from ``training`` to ``u_fec_port.fec_seg_sync`` (530 um on Metal3) and
-a net of window 0 along its south-west corner.
+a net of window 0 along its south-west corner. In run 010 the check found no
+routed signal net in the notch.
 
 Signals may use Metal1 to Metal5 and the supply grid TopMetal1 and
 TopMetal2. The layers of the top are used as given in this table.
@@ -303,7 +304,7 @@ The die has four scan chains, which shift on ``clk`` at 25 MHz with the
 constraints of the ``shift`` mode. ``test_mode`` = 1 puts every register on
 ``clk`` through the test clock muxes and gives every reset pin to ``rst_n``,
 which is held at 1. ``scan_en`` = 1 selects the shift path of every scan
-flop and enables every clock gate. The chains of run 009 are given in this
+flop and enables every clock gate. The chains of run 010 are given in this
 table, from the scan report of the top (``build/iloilo/reports/
 scan_chains.rpt``).
 
@@ -319,7 +320,7 @@ Chain  Input            Output            Length  Content
 
 The scan pads are on the south side, with ``scan_en``, ``test_mode`` and
 ``scan_in[3:0]`` west of ``clk`` and ``scan_out[3:0]`` east of it. A load or
-unload takes 1,942 shift cycles (77.7 us at 25 MHz). In run 009 the scan
+unload takes 1,942 shift cycles (77.7 us at 25 MHz). In run 010 the scan
 shift check passed a pattern through every chain of the final netlists of
 both levels and got it back after exactly the chain's length. No capture
 pattern has been generated for the die, and sign-off's equivalence checks

@@ -892,9 +892,9 @@ bond pads and seal ring                        70 and 70 outside the pad ring
 die                                            2,431 x 2,429, 5,904,899 um^2
 =============================================  ==========================================
 
-In run 009 the placed design fills 51.7% of the L (1,280,850 um^2 of
+In run 010 the placed design fills 51.8% of the L (1,281,320 um^2 of
 cells and SRAMs of both levels). After the clock trees, hold repair and
-antenna diodes, the routed design fills 54.0% (1,336,035 um^2).
+antenna diodes, the routed design fills 53.6% (1,326,765 um^2).
 
 The preload images need 2 x 784.48 = 1,569 um side by side. With 15 um from
 each core edge and 15 um between them, they take 1,614 um, which fits the
@@ -952,7 +952,7 @@ least 4 rows (15.12 um). For the delay line, 2,731 um^2 of registers over
 (26.5 um). The floorplan check requires every port register to lie within
 60 um of its macro.
 
-The fences of run 009 are given in this table, with the worst distance from
+The fences of run 010 are given in this table, with the worst distance from
 each macro to its registers in the final layout.
 
 ====================  ========  =========  =========  ==================  ==============
@@ -996,25 +996,25 @@ two share one via array cut with the ring via's rules, because two arrays
 cut side by side break the TopVia2 spacing.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
-because their drops add. The budget and the drops of run 009 are given in
+because their drops add. The budget and the drops of run 010 are given in
 this table.
 
 ============  ========  ==========  ==========================
-Level         Share     At 1.20 V   Run 009, VDD / VSS
+Level         Share     At 1.20 V   Run 010, VDD / VSS
 ============  ========  ==========  ==========================
-``iloilo``    2%        24 mV       0.805% / 0.815%
+``iloilo``    2%        24 mV       0.781% / 0.783%
 ``training``  1%        12 mV       0.026% / 0.026%
-total         3%        36 mV       0.805% / 0.815%
+total         3%        36 mV       0.781% / 0.783%
 ============  ========  ==========  ==========================
 
 The total is the larger of the top's own worst drop and the sum of both
-levels under the partition, where the top drops 0.424% (VDD) and 0.483%
+levels under the partition, where the top drops 0.472% (VDD) and 0.470%
 (VSS). The drops are estimates. They are solved with ideal supplies at the
 pads (the top) or at the supply pins (the partition), at the typical corner
 with the power of the workload run, in which the SRAMs' power comes from the
 kit's Liberty. The DC current in each pad and strap is checked by the
 project's own script against the technology LEF's limits at the same power.
-In run 009 the worst is 15.07 mA of 160 mA, in the TopMetal2 strap of the
+In run 010 the worst is 14.65 mA of 160 mA, in the TopMetal2 strap of the
 VDD pad ``g_pad_vdd[4]`` on the west side.
 
 13 Clock tree
@@ -1026,7 +1026,7 @@ VDD pad ``g_pad_vdd[4]`` on the west side.
 The clock enters at the ``clk`` pad near the middle of the south side. The
 tree is grown from the pad's core pin, with no root buffer and no bound on
 the distance between its cells. Leaf clusters hold 8 sinks at most, the
-kit's fanout limit, and the tree builder aims at a skew of 0.15 ns. The
+kit's fanout limit, and the tree builder aims at a skew of 0.3 ns. The
 coefficient registers are clock-gated one 64-bit word (four coefficients)
 per gate, because each word is written once a symbol. ``smp_clk`` drives
 only the capture registers beside the west pads. ``fec_div`` drives the
@@ -1039,8 +1039,8 @@ root of the divided clock, which all of its registers then carried. Hold is
 repaired on the data paths instead, to a margin of 0.15 ns at the fast
 corner at the top and 0.1 ns in the partition. With 0.1 ns at the top, run
 008 had signed off at +0.031 ns, most of the loss on the SRAMs' inputs. Run
-009 gives +0.106 ns at the fast corner and +0.098 ns at worst (shift mode,
-slow corner).
+010 gives +0.098 ns at the fast corner, which is also the worst of every
+corner and mode.
 
 The register that makes ``fec_div`` is clocked early in the tree, because
 the tree builder balances the divided clock's own leaves and not its
@@ -1050,16 +1050,16 @@ sg13g2_dlygate4sd1_1 delay cells are therefore added on its clock pin, one
 at a time, until its arrival at the slow corner lies within 0.9 ns of the
 mean arrival of the other ``clk`` registers. The register stops short of
 the mean because every ns that it stands later adds to the divided clock's
-latency, and the 0.9 ns gap keeps 0.3 ns inside the limit. In run 009 six
-cells, about 0.2 ns each, moved it from 0.808 to 2.010 ns, against a mean
-of 2.841 ns on the placement estimate. The register also continues a scan chain. Its scan data
-load gets a buffer of its own, and the divided clock's nets are kept, so
-that hold repair never pads the divided clock itself.
+latency, and the 0.9 ns gap keeps 0.3 ns inside the limit. In run 010 six
+cells, about 0.2 ns each, moved it from 0.847 to 2.048 ns, against a mean
+of 2.800 ns on the placement estimate. The register also continues a scan
+chain. Its scan data load gets a buffer of its own, and the divided clock's
+nets are kept, so that hold repair never pads the divided clock itself.
 
 13.2 Clock tree as built
 ------------------------
 
-The tree of ``clk`` at the top in run 009 is described in this table, at the
+The tree of ``clk`` at the top in run 010 is described in this table, at the
 slow and fast corners on the final SPEF (``make clock-tree``, report
 ``build/iloilo/reports/clock_tree_8_final_slow.rpt``). Latencies count from
 the ``clk`` edge at the port, for the registers of ``fec_div`` too. The
@@ -1069,12 +1069,12 @@ project's target for the latency is 4 ns at the slow corner.
 Figure                              Slow corner         Fast corner
 ==================================  ==================  ==================
 register clock pins                 6,583               6,583
-latency, minimum / mean / maximum   1.989 / 2.617 /     0.817 / 1.103 /
-                                    2.696 ns            1.127 ns
-skew, maximum minus minimum         0.706 ns            0.310 ns
-spread, 1% to 99% of the sinks      0.123 ns            0.036 ns
-depth, pad included                 9 to 15 cells       9 to 15 cells
-``fec_div`` registers, latency      3.561 to 3.577 ns   1.500 to 1.512 ns
+latency, minimum / mean / maximum   2.008 / 2.563 /     0.826 / 1.073 /
+                                    2.639 ns            1.103 ns
+skew, maximum minus minimum         0.631 ns            0.277 ns
+spread, 1% to 99% of the sinks      0.130 ns            0.047 ns
+depth, pad included                 9 to 14 cells       9 to 14 cells
+``fec_div`` registers, latency      3.463 to 3.474 ns   1.467 to 1.478 ns
 ==================================  ==================  ==================
 
 The mean latency is split by the class of each stage on the clock path in
@@ -1084,26 +1084,27 @@ and divided by the number of sinks.
 ============================================  ==========  ============
 Stage class                                   Mean (ns)   Cells a sink
 ============================================  ==========  ============
-pad (``u_pad_clk``)                           0.477       1.00
-tree                                          1.596       9.04
-leaf                                          0.434       3.18
-clock gate                                    0.109       0.57
+pad (``u_pad_clk``)                           0.475       1.00
+tree                                          1.513       8.27
+leaf                                          0.470       3.21
+clock gate                                    0.103       0.57
 root, trunk, test mux, divider, delay cell    0.000       0.00
-total                                         2.617       13.79
+other                                         0.001       0.00
+total                                         2.563       13.05
 ============================================  ==========  ============
 
 No root or trunk buffer stands between the pad and the tree, and the test
 clock muxes lie on the other clocks' paths, not on that of ``clk``. The pad
-takes 18% of the mean latency, and the tree cells above the leaves take 61%
-over nine levels on average. On the latest path three of those cells are
-sg13g2_buf_1 at about 0.2 ns each. The leaf level takes 17%, and the
+takes 19% of the mean latency, and the tree cells above the leaves take 59%
+over about eight levels. On the latest path two of those cells are
+sg13g2_buf_1 at about 0.24 ns each. The leaf level takes 18%, and the
 clock gates, which 57% of the sinks sit behind, take 4%. The
-1% to 99% spread of 0.123 ns shows that nearly every sink is balanced. The
+1% to 99% spread of 0.130 ns shows that nearly every sink is balanced. The
 skew between the earliest and latest sink is larger, because the FEC
 divider register is held early on purpose (section 13.1). The sign-off
-clock check puts it 0.708 ns before the mean at the slow corner in shift
-mode, within the 1.2 ns limit. The latest ``clk`` register (2.696 ns) and
-the ``fec_div`` registers (3.577 ns) both meet the 4 ns target.
+clock check puts it 0.640 ns before the mean at the slow corner in shift
+mode, within the 1.2 ns limit. The latest ``clk`` register (2.639 ns) and
+the ``fec_div`` registers (3.474 ns) both meet the 4 ns target.
 
 14 Scan
 =======
@@ -1114,7 +1115,7 @@ Flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after a first global placement. Chain 3 passes through
 ``training``, whose scan ports stand in its RTL, and is completed with
 top-level registers to the common length. Shift runs at 25 MHz on ``clk``
-with the constraints of the ``shift`` mode. The chains of run 009 are given
+with the constraints of the ``shift`` mode. The chains of run 010 are given
 in this table.
 
 =====  ============================================  ========
@@ -1128,12 +1129,13 @@ Chain  Content                                       Length
 =====  ============================================  ========
 
 The spread between the chains is 0.1%, and the top holds 6,681 of the
-7,765 scan registers. In run 009 the scan shift check passed a pattern
+7,765 scan registers. In run 010 the scan shift check passed a pattern
 through every chain of the final netlists. Stitching by location joined the
 partition's scan output to ``u_fec_port.fec_seg_sync`` in the south-east.
 In run 009 the router took that link straight across the notch. Routing
 obstructions over the notch now keep it and every other signal wire out
-(integration notes, section 3.1).
+(integration notes, section 3.1), and in run 010 no signal net was routed in
+it.
 
 15 Long buses
 =============
