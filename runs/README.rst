@@ -31,4 +31,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 008    iloilo, clean checkout       OPEN         +1.493    0         +0.031    0         0      760,150
 009    training, clean checkout     SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
 009    iloilo, clean checkout       SIGNOFF PASS +1.327    0         +0.098    0         0      757,971
+010    training, release            SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
+010    iloilo, release              SIGNOFF PASS +1.446    0         +0.098    0         0      748,701
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============

@@ -22,17 +22,42 @@ notch of 556.80 x 555.66 um left empty, and the 64 pads stand 60 um outside
 the core on every side. The outline is derived in `doc/plan.rst`, section
 11.1.
 
-Both levels are signed off. In run 009, `make signoff` from a clean
-checkout of commit 7f662c9, the partition `training` and the top `iloilo`
+Both levels are signed off. In run 010, `make signoff` from a clean
+checkout of commit 7092093, the partition `training` and the top `iloilo`
 each give `SIGNOFF PASS`, with `signoff/pending` empty, and the four-state
-check and every check of `checks.mk` pass. Run 008 had left the top open on
-the crossing of `spi_cs_n` into `clk`, under a bound on crossings of 9 ns
-that the specification has since corrected to 31 ns (`runs/009-signoff-pass.rst`).
+check and every check of `checks.mk` pass. `make release` on commit
+5c8a8d1, which adds that run's record of figures, judged the same layout
+under the release bars (`runs/010-release.rst`). Run 008 had left the top
+open on the crossing of `spi_cs_n` into `clk`, under a bound on crossings of
+9 ns that the specification has since corrected to 31 ns.
+
+The items below are open. No sign-off bar holds them.
+
+* Top mutant 7 is not equivalent, and no bench run catches it yet.
+* Two timings of a sample reset during a late pair give symbols that differ
+  from the specification's sum (`tb/README.rst`, section 6.3).
+* The gate-level seed sweep (`make gate-seeds`) is not part of CI.
+* Sign-off's DRC of the top leaves out the kit's extra rules. They were run
+  once on the release layout, with no marker (`runs/010-release.rst`).
 
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
 
-## 2 Targets
+## 2 Release 1.0
+
+Release 1.0 is commit 5c8a8d1, the layout of run 010. `make release` on a
+clean checkout of that commit, with the build folder of the recorded run,
+gives `SIGNOFF PASS` at both levels under the sign-off command's release
+bars, with the figures held to the record that
+`make signoff SIGNOFF_FLAGS=--record` wrote from a clean checkout of
+7092093 (the same layout, since the commits between change none of its
+inputs). `make handoff` builds the views of the release, listed in
+`doc/integration.rst`. The bus plan of the release is `doc/bus_plan.rst`
+and its pad list `doc/pads.rst`. The kit's extra DRC rules and the stricter
+antenna deck ran once on its top GDS and found nothing
+(`runs/010-release.rst`).
+
+## 3 Targets
 
 The table gives each target of the specification against the figure
 measured, with the run that gave it (records in `runs/`) and the commit that
@@ -40,29 +65,29 @@ the run was made from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 10 cycles a symbol | 10, workload run of the bench | 009 | 7f662c9 |
-| Decision loop | exactly 10 cycles | 10 | 009 | 7f662c9 |
-| Input to output | 24 cycles or less | 22 | 009 | 7f662c9 |
-| Cells, both levels | 31,000 planned | 38,281 synthesized (33,362 top, 4,919 partition) | 009 | 7f662c9 |
-| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.327 / +14.563 ns, partition +1.970 / +15.195 ns | 009 | 7f662c9 |
-| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.106 / +0.119 ns (worst +0.098, shift at 1.08 V), partition +0.094 ns | 009 | 7f662c9 |
-| Flat timing across both levels | 0 ns or better | setup +1.372 ns, hold +0.088 ns | 009 | 7f662c9 |
-| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) | 009 | 7f662c9 |
-| Utilization on the L | 52% | 51.8% placed, 54.0% routed | 009 | 7f662c9 |
-| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer | 009 | 7f662c9 |
-| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 009 | 7f662c9 |
-| Pad and strap DC current | technology LEF limits | worst 15.07 mA of 160 mA (VDD pad strap) | 009 | 7f662c9 |
-| Static IR drop per rail, both levels | 3% | VDD 0.805%, VSS 0.815% | 009 | 7f662c9 |
-| Static IR drop, top / partition share | 2% / 1% | 0.815% / 0.026% | 009 | 7f662c9 |
-| Power at the workload | none given | 46.9 mW top with pads, 8.6 mW partition | 009 | 7f662c9 |
-| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules) | 009 | 7f662c9 |
-| Line / branch coverage | 90% | top 99.3% / 98.6%, partition 99.2% / 99.0% | 009 | 7f662c9 |
-| Mutants caught, all / control | 85% / 70% | top 90% / 100%, partition 96.7% / 90% | 009 | 7f662c9 |
-| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.70 ns max (mean 2.62), fec_div 3.58 ns | 009 | 7f662c9 |
-| SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 009 | 7f662c9 |
-| Verdict | SIGNOFF PASS | partition PASS, top PASS | 009 | 7f662c9 |
+| Throughput | 10 cycles a symbol | 10, workload run of the bench | 010 | 7092093 |
+| Decision loop | exactly 10 cycles | 10 | 010 | 7092093 |
+| Input to output | 24 cycles or less | 22 | 010 | 7092093 |
+| Cells, both levels | 31,000 planned | 38,281 synthesized (33,362 top, 4,919 partition) | 010 | 7092093 |
+| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.446 / +14.451 ns, partition +1.970 / +15.195 ns | 010 | 7092093 |
+| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.098 / +0.131 ns (shift at 1.08 V +0.102), partition +0.094 ns | 010 | 7092093 |
+| Flat timing across both levels | 0 ns or better | setup +1.488 ns, hold +0.088 ns | 010 | 7092093 |
+| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) | 010 | 7092093 |
+| Utilization on the L | 52% | 51.8% placed, 53.6% routed | 010 | 7092093 |
+| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer, 0 signal nets in the notch | 010 | 7092093 |
+| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 010 | 7092093 |
+| Pad and strap DC current | technology LEF limits | worst 14.65 mA of 160 mA (VDD pad strap) | 010 | 7092093 |
+| Static IR drop per rail, both levels | 3% | VDD 0.781%, VSS 0.783% | 010 | 7092093 |
+| Static IR drop, top / partition share | 2% / 1% | 0.783% / 0.026% | 010 | 7092093 |
+| Power at the workload (estimate, typical corner) | none given | 45.6 mW for the die with pads, 8.6 mW of it in the partition | 010 | 7092093 |
+| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules in sign-off) | 010 | 7092093 |
+| Line / branch coverage | 90% | top 99.6% / 99.1%, partition 100% / 100% | 010 | 7092093 |
+| Mutants caught, all / control | 85% / 70% | top 90% / 100%, partition 96.7% / 90%; 5 survivors proved equivalent, top 7 open | 010 | 7092093 |
+| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.64 ns max (mean 2.56), fec_div 3.47 ns | 010 | 7092093 |
+| SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 010 | 7092093 |
+| Verdict | SIGNOFF PASS | partition PASS, top PASS | 010 | 7092093 |
 
-## 3 Layout of the repository
+## 4 Layout of the repository
 
 The folders of the repository are listed in this table.
 
@@ -79,14 +104,16 @@ The folders of the repository are listed in this table.
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the team tools, their versions and which tool runs each step |
 
-## 4 Use
+## 5 Use
 
 The test command, which CI runs, is:
 
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks at both levels, the four-state reset check, the flow through
+checks at both levels, the formal proofs of the five surviving mutants
+that no test can kill (`formal/README.rst`), the four-state reset check,
+the flow through
 placement of both levels with its constraint, macro and supply checks,
 equivalence of the placed netlists with the RTL, the early sign-off of both
 levels and the floorplan check.
@@ -99,7 +126,11 @@ scan shift through every chain, the IR drop of both levels added per rail,
 pad and strap DC current, the floorplan and utilization on the L, the pad
 list and the bus plan. It fails unless every level gives `SIGNOFF PASS` and
 every check passes. `make release` runs the same under the sign-off
-command's release bars, where nothing may be open at either level.
+command's release bars, where nothing may be open at either level and the
+main figures must lie within 2% of `runs/signoff.csv`, so it follows a run
+of `make signoff SIGNOFF_FLAGS=--record` on the same layout. `make
+gate-seeds` runs the reset runs of the bench on the gate netlists of both
+levels from 32 random start states (about 26 minutes).
 
 `make handoff` collects the GDS, LEF, Liberty by corner, netlist, SPEF and
 SDC of each level under `build/handoff/`. How each view is made and checked
