@@ -14,8 +14,8 @@ that record, judged the same layout under the sign-off command's release
 bars, which compare every main figure with the record. To save an hour it
 used the build folder of the recorded run: no stage's inputs had changed,
 so no stage was redone, and only the GDS of both levels was streamed and
-filled again, by file dates. The top's GDS of the first run
-and of the working tree's build are the same file (MD5
+filled again, by file dates. The top's GDS of the recorded run, of the
+release run and of the working tree's build are the same file (MD5
 fd2d898abf39758075b4dc1848e2dc3d). The release run gave these verdicts::
 
     SIGNOFF PASS training: 30 passed; not applicable: frozen, levels, goals, faults
