@@ -245,13 +245,18 @@ PAD_GDS      := $(KIT_VIEWS)/sg13g2_io/gds/sg13g2_io.gds
 stream = $(PYTHON_EXE) scripts/gds_stream.py --def $(1) --out $(2) --map $(PLATFORM_DIR)/sg13g2.map \
            $(addprefix --lef ,$(3)) $(addprefix --gds ,$(4))
 
-$(B)/$(PARTITION)/8_stream.gds: $(B)/$(PARTITION)/8_final.def scripts/gds_stream.py
+# The streams are redone when their scripts' content changes, not their
+# dates, so that a fresh checkout keeps a built GDS.
+$(B)/%/8_gds.sha: scripts/gds_stream.py scripts/gds_fill.py FORCE
+	@$(stamp)
+
+$(B)/$(PARTITION)/8_stream.gds: $(B)/$(PARTITION)/8_final.def $(B)/$(PARTITION)/8_gds.sha
 	$(call stream,$<,$@,$(CELL_LEFS),$(CELL_GDS)) > $(@D)/logs/8_gds.log 2>&1 || { cat $(@D)/logs/8_gds.log; exit 1; }
 	@cat $(@D)/logs/8_gds.log
 
 # The partition carries its own metal fill, because the top's fill keeps
 # off its whole outline.
-$(B)/$(PARTITION)/8_final.gds: $(B)/$(PARTITION)/8_stream.gds $(B)/$(PARTITION)/8_final.def scripts/gds_fill.py
+$(B)/$(PARTITION)/8_final.gds: $(B)/$(PARTITION)/8_stream.gds $(B)/$(PARTITION)/8_final.def $(B)/$(PARTITION)/8_gds.sha
 	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ \
 	  --die $$(awk '/^DIEAREA/ {print $$3 / 1000, $$4 / 1000, $$7 / 1000, $$8 / 1000; exit}' $(@D)/8_final.def) \
 	  > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
@@ -259,7 +264,7 @@ $(B)/$(PARTITION)/8_final.gds: $(B)/$(PARTITION)/8_stream.gds $(B)/$(PARTITION)/
 
 # The chip's stream takes the pads' and the partition's layouts, and then
 # gets its seal ring and density fill in its own top cell.
-$(B)/iloilo/8_stream.gds: $(B)/iloilo/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) scripts/gds_stream.py
+$(B)/iloilo/8_stream.gds: $(B)/iloilo/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) $(B)/iloilo/8_gds.sha
 	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
 	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
 	@cat $(@D)/logs/8_stream.log
@@ -274,7 +279,7 @@ $(B)/iloilo/8_sealed.gds: $(B)/iloilo/8_stream.gds $(B)/iloilo/8_final.def
 	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
 	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
 
-$(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds scripts/gds_fill.py
+$(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds $(B)/iloilo/8_gds.sha
 	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
 	@cat $(@D)/logs/8_fill.log
 
