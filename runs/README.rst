@@ -33,4 +33,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 009    iloilo, clean checkout       SIGNOFF PASS +1.327    0         +0.098    0         0      757,971
 010    training, release            SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
 010    iloilo, release              SIGNOFF PASS +1.446    0         +0.098    0         0      748,701
+011    training, new machine        SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
+011    iloilo, new machine          SIGNOFF PASS +1.446    0         +0.098    0         0      748,701
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============
