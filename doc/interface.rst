@@ -335,7 +335,27 @@ The SPI frames and ``rst_n`` meet as follows.
                                                                  register are unchanged.
 ==  ===========================================================  ========================================================
 
-5.6 Checks
+5.6 Sample port and sample_reset
+--------------------------------
+
+A sample reset that takes effect while a late second sample crosses into
+``clk`` meets that pair as given in this table. The second sample of pair n
+is late when the crossing resolves a cycle late, so that it arrives in
+slot 1.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+29  ``sample_reset`` set by a write that takes effect at the     Pair n is strobed. Its decision leaves with
+    end of slot 0, when the late second sample of pair n         ``fec_valid`` = 1, its feedforward update is made and
+    arrives in slot 1                                            lock is lost after it. The crossing toggle cleared by
+                                                                 the reset arrives in slot 3 as a sample with
+                                                                 ``smp_valid`` = 0 while the port searches, and holds
+                                                                 slot 3 for 3 cycles, so ``fec_clk`` stays low for 8
+                                                                 core cycles.
+==  ===========================================================  ========================================================
+
+5.7 Checks
 ----------
 
 Each case above is checked by the testbench run given in this table
@@ -382,4 +402,6 @@ valid output symbol with the model.
 26  spi_frames, every run       first frame after ``rst_n``
 27  reset_together              ``rst_n`` in each of the 10 cycles after a write frame
 28  spi_frames                  frames of 23 and 25 bits, writes and reads
+29  reset_alone                 late pair 30 of an alignment with LMS on and ``mu_ff`` = 0, symbols of pairs 1 to 30
+                                against the specification's sum and ``fec_clk`` low for 8 cycles
 ==  ==========================  =================================================================================

@@ -8,8 +8,9 @@
 #   scripts/prove_mutants.sh top16 part4     some of them
 #   scripts/prove_mutants.sh top95 part20    mutants that the benches catch:
 #                                            neither may come out PROVED
-#   scripts/prove_mutants.sh top7            the survivor that is not
-#                                            equivalent: FAILED, with the pins
+#   scripts/prove_mutants.sh top7            the mutant that is not
+#                                            equivalent, caught by
+#                                            reset_alone: FAILED, with the pins
 # Environment: THREADS (4) proofs at once, each on one thread; TIMEOUT (240)
 # seconds a proof; FORMAL_BUILD (build/formal) the work folder.
 
@@ -48,8 +49,9 @@ title_of[part20]="partition 20 (caught, check of the script): training_correlato
 title_of[part4seed]="partition 4 with seed bit 0 set as well (check of the script, no signoff mutant): training_pn.sv:21"
 title_of[top95]="top 95 (caught, check of the script): clock_reset.sv:86 fec_clk_out not inverted"
 
-# The mutants proved equivalent. Top mutant 7 is not: its check shows
-# the difference at the pins (scripts/prove_mutants.sh top7 says FAILED).
+# The mutants proved equivalent. Top mutant 7 is not: its check shows the
+# difference at the pins (scripts/prove_mutants.sh top7 says FAILED), and
+# the last check of the bench run reset_alone catches it.
 survivors=(top16 top28 part4 part96 part107)
 
 # edit FILE OLD NEW: replaces OLD, a fixed text found exactly once, by NEW
