@@ -35,4 +35,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 010    iloilo, release              SIGNOFF PASS +1.446    0         +0.098    0         0      748,701
 011    training, new machine        SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
 011    iloilo, new machine          SIGNOFF PASS +1.446    0         +0.098    0         0      748,701
+012    training, release 1.1        SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
+012    iloilo, release 1.1          SIGNOFF PASS +1.446    0         +0.098    0         0      748,701
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============

@@ -22,40 +22,42 @@ notch of 556.80 x 555.66 um left empty, and the 64 pads stand 60 um outside
 the core on every side. The outline is derived in `doc/plan.rst`, section
 11.1.
 
-Both levels are signed off. In run 010, `make signoff` from a clean
-checkout of commit 7092093, the partition `training` and the top `iloilo`
-each give `SIGNOFF PASS`, with `signoff/pending` empty, and the four-state
-check and every check of `checks.mk` pass. `make release` on commit
-5c8a8d1, which adds that run's record of figures, judged the same layout
-under the release bars (`runs/010-release.rst`). Run 008 had left the top
-open on the crossing of `spi_cs_n` into `clk`, under a bound on crossings of
-9 ns that the specification has since corrected to 31 ns.
+Both levels are signed off. In run 012, `make signoff` from a clean
+checkout of commit b23252a in an empty build folder, the partition
+`training` and the top `iloilo` each give `SIGNOFF PASS`, with
+`signoff/pending` empty, and the four-state check and every check of
+`checks.mk` pass. `make release` on a second clean checkout of the same
+commit judged that layout under the release bars (`runs/012-mutant-check.rst`).
+The layout is unchanged since run 010, and run 011 rebuilt it on a new
+machine to the same GDS. Run 008 had left the top open on the crossing of
+`spi_cs_n` into `clk`, under a bound on crossings of 9 ns that the
+specification has since corrected to 31 ns.
 
 The items below are open. No sign-off bar holds them.
 
-* Top mutant 7 is not equivalent, and no bench run catches it yet.
 * Two timings of a sample reset during a late pair give symbols that differ
-  from the specification's sum (`tb/README.rst`, section 6.3).
-* The gate-level seed sweep (`make gate-seeds`) is not part of CI.
+  from the specification's sum (`tb/README.rst`, section 6.3). The RTL is
+  frozen and was not changed.
+* The gate-level seed sweep (`make gate-seeds`) is not part of CI. It last
+  passed 256 of 256 runs at commit b23252a.
 * Sign-off's DRC of the top leaves out the kit's extra rules. They were run
   once on the release layout, with no marker (`runs/010-release.rst`).
 
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
 
-## 2 Release 1.0
+## 2 Release 1.1
 
-Release 1.0 is commit 5c8a8d1, the layout of run 010. `make release` on a
-clean checkout of that commit, with the build folder of the recorded run,
-gives `SIGNOFF PASS` at both levels under the sign-off command's release
-bars, with the figures held to the record that
-`make signoff SIGNOFF_FLAGS=--record` wrote from a clean checkout of
-7092093 (the same layout, since the commits between change none of its
-inputs). `make handoff` builds the views of the release, listed in
-`doc/integration.rst`. The bus plan of the release is `doc/bus_plan.rst`
-and its pad list `doc/pads.rst`. The kit's extra DRC rules and the stricter
-antenna deck ran once on its top GDS and found nothing
-(`runs/010-release.rst`).
+Release 1.1 is commit b23252a, which keeps the layout of release 1.0
+(commit 5c8a8d1, run 010) and adds the bench check that catches the last
+surviving mutant of the top. `make release` on a clean checkout of that
+commit, with the build folder of the recorded run 012, gives `SIGNOFF PASS`
+at both levels under the sign-off command's release bars, with the figures
+held to `runs/signoff.csv`. `make handoff` builds the views of the release,
+listed in `doc/integration.rst`. The bus plan of the release is
+`doc/bus_plan.rst` and its pad list `doc/pads.rst`. The kit's extra DRC
+rules and the stricter antenna deck ran once on its top GDS, which is the
+release 1.0 file, and found nothing (`runs/010-release.rst`).
 
 ## 3 Targets
 
@@ -65,27 +67,27 @@ the run was made from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 10 cycles a symbol | 10, workload run of the bench | 010 | 7092093 |
-| Decision loop | exactly 10 cycles | 10 | 010 | 7092093 |
-| Input to output | 24 cycles or less | 22 | 010 | 7092093 |
-| Cells, both levels | 31,000 planned | 38,281 synthesized (33,362 top, 4,919 partition) | 010 | 7092093 |
-| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.446 / +14.451 ns, partition +1.970 / +15.195 ns | 010 | 7092093 |
-| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.098 / +0.131 ns (shift at 1.08 V +0.102), partition +0.094 ns | 010 | 7092093 |
-| Flat timing across both levels | 0 ns or better | setup +1.488 ns, hold +0.088 ns | 010 | 7092093 |
-| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) | 010 | 7092093 |
-| Utilization on the L | 52% | 51.8% placed, 53.6% routed | 010 | 7092093 |
-| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer, 0 signal nets in the notch | 010 | 7092093 |
-| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 010 | 7092093 |
-| Pad and strap DC current | technology LEF limits | worst 14.65 mA of 160 mA (VDD pad strap) | 010 | 7092093 |
-| Static IR drop per rail, both levels | 3% | VDD 0.781%, VSS 0.783% | 010 | 7092093 |
-| Static IR drop, top / partition share | 2% / 1% | 0.783% / 0.026% | 010 | 7092093 |
-| Power at the workload (estimate, typical corner) | none given | 45.6 mW for the die with pads, 8.6 mW of it in the partition | 010 | 7092093 |
-| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules in sign-off) | 010 | 7092093 |
-| Line / branch coverage | 90% | top 99.6% / 99.1%, partition 100% / 100% | 010 | 7092093 |
-| Mutants caught, all / control | 85% / 70% | top 90% / 100%, partition 96.7% / 90%; 5 survivors proved equivalent, top 7 open | 010 | 7092093 |
-| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.64 ns max (mean 2.56), fec_div 3.47 ns | 010 | 7092093 |
-| SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 010 | 7092093 |
-| Verdict | SIGNOFF PASS | partition PASS, top PASS | 010 | 7092093 |
+| Throughput | 10 cycles a symbol | 10, workload run of the bench | 012 | b23252a |
+| Decision loop | exactly 10 cycles | 10 | 012 | b23252a |
+| Input to output | 24 cycles or less | 22 | 012 | b23252a |
+| Cells, both levels | 31,000 planned | 38,281 synthesized (33,362 top, 4,919 partition) | 012 | b23252a |
+| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.446 / +14.451 ns, partition +1.970 / +15.195 ns | 012 | b23252a |
+| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.098 / +0.131 ns (shift at 1.08 V +0.102), partition +0.094 ns | 012 | b23252a |
+| Flat timing across both levels | 0 ns or better | setup +1.488 ns, hold +0.088 ns | 012 | b23252a |
+| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) | 012 | b23252a |
+| Utilization on the L | 52% | 53.6% routed (51.8% placed, floorplan check of CI) | 012 | b23252a |
+| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer, 0 signal nets in the notch | 012 | b23252a |
+| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 012 | b23252a |
+| Pad and strap DC current | technology LEF limits | worst 14.65 mA of 160 mA (VDD pad strap) | 012 | b23252a |
+| Static IR drop per rail, both levels | 3% | VDD 0.781%, VSS 0.783% | 012 | b23252a |
+| Static IR drop, top / partition share | 2% / 1% | 0.783% / 0.026% | 012 | b23252a |
+| Power at the workload (estimate, typical corner) | none given | 45.6 mW for the die with pads, 8.6 mW of it in the partition | 012 | b23252a |
+| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules in sign-off) | 012 | b23252a |
+| Line / branch coverage | 90% | top 99.6% / 99.2%, partition 100% / 100% | 012 | b23252a |
+| Mutants caught, all / control | 85% / 70% | top 93.3% / 100%, partition 100% / 90%; the four survivors (top 16, 28, partition 96, 107) proved equivalent in `formal/` | 012 | b23252a |
+| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.64 ns max (mean 2.56), fec_div 3.47 ns | 012 | b23252a |
+| SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 012 | b23252a |
+| Verdict | SIGNOFF PASS | partition PASS, top PASS | 012 | b23252a |
 
 ## 4 Layout of the repository
 
