@@ -32,7 +32,8 @@ step (31 minutes)::
     checks: all passed
 
 The top's GDS is again the release 1.0 file (MD5
-fd2d898abf39758075b4dc1848e2dc3d), and so is the layout picture.
+fd2d898abf39758075b4dc1848e2dc3d), and ``make picture`` on it gives the
+committed ``doc/layout.png`` byte for byte.
 
 1 Mutant 7
 ==========
