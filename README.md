@@ -49,15 +49,16 @@ The bus plan is `doc/bus_plan.rst`, the pad list with positions
 ## 2 Release 1.1
 
 Release 1.1 is commit b23252a, which keeps the layout of release 1.0
-(commit 5c8a8d1, run 010) and adds the bench check that catches the last
-surviving mutant of the top. `make release` on a clean checkout of that
-commit, with the build folder of the recorded run 012, gives `SIGNOFF PASS`
-at both levels under the sign-off command's release bars, with the figures
-held to `runs/signoff.csv`. `make handoff` builds the views of the release,
-listed in `doc/integration.rst`. The bus plan of the release is
-`doc/bus_plan.rst` and its pad list `doc/pads.rst`. The kit's extra DRC
-rules and the stricter antenna deck ran once on its top GDS, which is the
-release 1.0 file, and found nothing (`runs/010-release.rst`).
+(commit 5c8a8d1, run 010) and adds the bench check that catches top mutant
+7, the last mutant that was neither caught nor proved equivalent.
+`make release` on a clean checkout of that commit, with the build folder of
+the recorded run 012, gives `SIGNOFF PASS` at both levels under the sign-off
+command's release bars, with the figures held to `runs/signoff.csv`.
+`make handoff` builds the views of the release, listed in
+`doc/integration.rst`. The bus plan of the release is `doc/bus_plan.rst` and
+its pad list `doc/pads.rst`. The kit's extra DRC rules and the stricter
+antenna deck ran once on its top GDS, which is the release 1.0 file, and
+found nothing (`runs/010-release.rst`).
 
 ## 3 Targets
 
