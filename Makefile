@@ -318,6 +318,46 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # ----------------------------------------------------------------------------
+# Functional ECO 1 on the routed top of release 1.1
+# ----------------------------------------------------------------------------
+
+# The release's RTL and bench stay as they are. The ECO's patches are
+# applied to a copy of both, which its synthesis and sign-off read.
+ECO1         := iloilo-eco1
+ECO1_DIR     := $(B)/$(ECO1)
+ECO1_PATCHES := eco/held_slot_rtl.patch
+ECO1_SOURCES := $(RTL) $(wildcard tb/*.sv tb/*.f)
+ECO1_RTL      = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(RTL))
+
+.PHONY: eco1-sources eco1-synth
+
+$(ECO1_DIR)/src.sha: $(ECO1_SOURCES) $(ECO1_PATCHES) FORCE
+	@$(stamp)
+
+$(ECO1_DIR)/src/applied: $(ECO1_DIR)/src.sha
+	@rm -rf $(ECO1_DIR)/src
+	@mkdir -p $(ECO1_DIR)/src
+	@cp -r rtl tb $(ECO1_DIR)/src/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -s -p1 -d $(ECO1_DIR)/src < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco1-sources: $(ECO1_DIR)/src/applied
+
+$(ECO1_DIR)/1_synth.sha: $(ECO1_DIR)/src/applied $(ECO1_SOURCES) $(ECO1_PATCHES) constraints/iloilo_func.sdc tools/synth.tcl FORCE
+	@$(stamp)
+
+$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.sha
+	@mkdir -p $(@D)/logs $(@D)/reports
+	SYNTH_TOP=iloilo SYNTH_OUT=$(@D) SYNTH_SDC=constraints/iloilo_func.sdc SYNTH_FILES="$(ECO1_RTL)" \
+	  SYNTH_BLACKBOX="$(blackbox_iloilo)" $(call synth_run,$(@D)/logs/1_synth.log)
+	scripts/count_cells.tcl $@ $(@D)/reports/1_synth_cells.rpt
+	@cat $(@D)/reports/1_synth_cells.rpt
+
+eco1-synth: $(ECO1_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------------
 # Sign-off of the routed levels
 # ----------------------------------------------------------------------------
 
