@@ -177,6 +177,8 @@ bench:
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run -j $(BENCH_THREADS) signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff-$$level-bench || exit 1; \
 	done
+	@$(MAKE) --no-print-directory eco1-sources
+	@$(SIGNOFF) run -j $(BENCH_THREADS) signoff/$(ECO1).toml --only lock,design,bench,mutants,coverage --out $(B)/signoff-$(ECO1)-bench
 
 early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 	@for level in $(LEVELS); do \
