@@ -122,6 +122,39 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 $(B)/iloilo/views.sha: $(VIEWS)
 
 # ----------------------------------------------------------------------------
+# Timing views at each corner's RC
+# ----------------------------------------------------------------------------
+
+# Any routed level is extracted at maximum, nominal and minimum RC as
+# sign-off does it. The partition's Liberty is then written from the RC of
+# its corner: maximum at slow, nominal at typical and minimum at fast. The
+# release 1.1 top keeps the nominal views above, and these are for the ECO
+# top's sign-off.
+VIEWS_RC_DIR := $(B)/$(PARTITION)/views_rc
+VIEWS_RC     := $(addprefix $(VIEWS_RC_DIR)/$(PARTITION)_,slow.lib typ.lib fast.lib)
+
+.PHONY: views-rc
+
+$(B)/%/rc/spef.sha: $(B)/%/8_final.odb flow/scripts/extract_rc.tcl FORCE
+	@$(stamp)
+
+$(B)/%/rc/max.spef: $(B)/%/rc/spef.sha
+	@mkdir -p $(B)/$*/logs
+	LAYOUT=$(B)/$*/8_final.odb RC_DIR=$(@D) $(call pnr_run,$(B)/$*/logs/extract_rc.log,flow/scripts/extract_rc.tcl)
+
+$(B)/%/rc/nom.spef: $(B)/%/rc/max.spef ;
+$(B)/%/rc/min.spef: $(B)/%/rc/max.spef ;
+
+$(VIEWS_RC_DIR)/views.sha: $(B)/$(PARTITION)/8_final.odb $(addprefix $(B)/$(PARTITION)/rc/,max.spef nom.spef min.spef) \
+    flow/scripts/views_rc.tcl $(COMMON) constraints/$(PARTITION)_func.sdc FORCE
+	@$(stamp)
+
+$(VIEWS_RC_DIR)/$(PARTITION)_%.lib: $(VIEWS_RC_DIR)/views.sha
+	DESIGN=$(PARTITION) CORNER=$* $(call pnr_run,$(B)/$(PARTITION)/logs/views_rc_$*.log,flow/scripts/views_rc.tcl)
+
+views-rc: $(VIEWS_RC)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

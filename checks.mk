@@ -6,6 +6,7 @@ B           ?= build
 CHECKS      := $(B)/checks
 TOP_FINAL   := $(B)/iloilo/8_final
 PART_FINAL  := $(B)/training/8_final
+PART_DIR    := $(B)/training
 
 # Sign-off output folders, as the signoff targets name them
 SIGNOFF_TOP  ?= $(B)/signoff-iloilo
@@ -13,7 +14,7 @@ SIGNOFF_PART ?= $(B)/signoff-training
 
 CHECK_TARGETS := flat-timing clock-tree scan-shift ir-total dc-current final-floorplan pad-list bus-plan
 
-.PHONY: checks $(CHECK_TARGETS) checks-cases
+.PHONY: checks $(CHECK_TARGETS) checks-cases boundary-slack
 
 # Every check runs even when an earlier one fails, and the target fails
 # when any of them did.
@@ -29,15 +30,62 @@ checks:
 # Flat timing
 # ----------------------------------------------------------------------------
 
-# Setup at the slow corner and hold at the fast one, each in its own session.
-flat-timing:
+# Setup at the slow corner with maximum RC and hold at the fast one with
+# minimum RC, each in its own session, on SPEF files extracted as sign-off
+# extracts them. FLAT_RC=nominal reads the final SPEF files of both levels
+# instead, as release 1.1 was checked, and FLAT_MODE=shift takes the shift
+# constraints. TOP_DIR names another routed top, such as an ECO's.
+TOP_DIR   ?= $(B)/iloilo
+FLAT_RC   ?= corner
+FLAT_MODE ?= func
+
+FLAT_SPEFS = $(if $(filter corner,$(FLAT_RC)),$(foreach dir,$(TOP_DIR) $(PART_DIR),$(dir)/rc/max.spef $(dir)/rc/min.spef))
+
+flat-timing: $(FLAT_SPEFS)
 	@mkdir -p $(CHECKS)/logs
-	@status=0; \
+	@case "$(FLAT_RC)" in corner|nominal) ;; *) echo "FAIL flat timing: FLAT_RC is corner or nominal, not '$(FLAT_RC)'"; exit 1 ;; esac; \
+	status=0; \
 	for corner in slow fast; do \
-	  CORNER=$$corner REPORT_DIR=$(CHECKS) $(PNR) -exit scripts/flat_timing.tcl \
-	    > $(CHECKS)/logs/flat_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/flat_$$corner.log \
-	    || { echo "FAIL flat timing $$corner: no result, see $(CHECKS)/logs/flat_$$corner.log"; status=1; }; \
+	  if [ $(FLAT_RC) = nominal ]; then rc=nominal; spef=8_final.spef; \
+	  elif [ $$corner = slow ]; then rc=max; spef=rc/max.spef; \
+	  else rc=min; spef=rc/min.spef; fi; \
+	  log=$(CHECKS)/logs/flat_$${corner}_$(FLAT_MODE)_$$rc.log; \
+	  CORNER=$$corner RC=$$rc TOP_DIR=$(TOP_DIR) PARTITION_DIR=$(PART_DIR) \
+	    TOP_SPEF=$(TOP_DIR)/$$spef PARTITION_SPEF=$(PART_DIR)/$$spef SDC=constraints/iloilo_$(FLAT_MODE).sdc \
+	    REPORT_DIR=$(CHECKS) $(PNR) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO) ' $$log || { echo "FAIL flat timing $$corner: no result, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Slack at the partition's boundary through its Liberty views
+# ----------------------------------------------------------------------------
+
+# The top as its sign-off times it, with the partition as a Liberty model,
+# at slow for setup and fast for hold in both modes. BOUNDARY_RC=corner
+# reads the views and the top's SPEF at each corner's RC, nominal the views
+# and SPEF of release 1.1. A record for comparison with the flat timing,
+# not a check of its own.
+BOUNDARY_RC    ?= corner
+corner_rc_slow := max
+corner_rc_fast := min
+
+boundary_lib  = $(if $(filter nominal,$(BOUNDARY_RC)),$(PART_DIR)/training_$(1).lib,$(PART_DIR)/views_rc/training_$(1).lib)
+boundary_spef = $(if $(filter nominal,$(BOUNDARY_RC)),$(TOP_DIR)/8_final.spef,$(TOP_DIR)/rc/$(corner_rc_$(1)).spef)
+boundary_rc   = $(if $(filter nominal,$(BOUNDARY_RC)),nominal,$(corner_rc_$(1)))
+boundary-slack: $(foreach corner,slow fast,$(call boundary_lib,$(corner)) $(call boundary_spef,$(corner)))
+	@mkdir -p $(CHECKS)/logs
+	@case "$(BOUNDARY_RC)" in corner|nominal) ;; *) echo "FAIL boundary: BOUNDARY_RC is corner or nominal, not '$(BOUNDARY_RC)'"; exit 1 ;; esac; \
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then lib=$(call boundary_lib,slow); spef=$(call boundary_spef,slow); rc=$(call boundary_rc,slow); \
+	    else lib=$(call boundary_lib,fast); spef=$(call boundary_spef,fast); rc=$(call boundary_rc,fast); fi; \
+	    log=$(CHECKS)/logs/boundary_$${corner}_$${mode}_$$rc.log; \
+	    CORNER=$$corner MODE=$$mode RC=$$rc LAYOUT=$(TOP_DIR)/8_final.odb TOP_SPEF=$$spef PARTITION_LIB=$$lib \
+	      REPORT_DIR=$(CHECKS) $(PNR) -exit scripts/boundary_slack.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(INFO|FAIL) boundary' $$log || { echo "FAIL boundary $$corner $$mode: no result, see $$log"; status=1; }; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -150,6 +198,6 @@ bus-plan:
 # ----------------------------------------------------------------------------
 
 # Each check is run once on a bad input and must fail on it.
-checks-cases:
+checks-cases: $(B)/iloilo/rc/max.spef $(PART_DIR)/rc/max.spef
 	@PNR="$(PNR)" SIM_RUN='$(SCAN_CORES) $(call sim_run,scan_shift_tb,$(KIT_MODELS),$(SCAN_FILES))' \
 	  BUILD=$(B) tests/cases/checks/run.sh

@@ -12,10 +12,14 @@ set top_dir    [expr {[info exists env(TOP_DIR)] ? $env(TOP_DIR) : "build/iloilo
 set part_dir   [expr {[info exists env(PARTITION_DIR)] ? $env(PARTITION_DIR) : "build/$partition"}]
 set sdc        [expr {[info exists env(SDC)] ? $env(SDC) : "constraints/iloilo_func.sdc"}]
 set report_dir [expr {[info exists env(REPORT_DIR)] ? $env(REPORT_DIR) : "build/checks"}]
+set top_spef   [expr {[info exists env(TOP_SPEF)] ? $env(TOP_SPEF) : "$top_dir/8_final.spef"}]
+set part_spef  [expr {[info exists env(PARTITION_SPEF)] ? $env(PARTITION_SPEF) : "$part_dir/8_final.spef"}]
+set rc         [expr {[info exists env(RC)] ? $env(RC) : "nominal"}]
 set check      [dict get {slow max fast min} $corner]
 set check_name [dict get {max setup min hold} $check]
+set mode       [file rootname [lindex [split [file tail $sdc] _] end]]
 
-foreach file [list $top_dir/8_final.v $top_dir/8_final.spef $part_dir/8_final.v $part_dir/8_final.spef $sdc] {
+foreach file [list $top_dir/8_final.v $top_spef $part_dir/8_final.v $part_spef $sdc] {
   if {![file readable $file]} {
     puts "FAIL $check_name $corner: $file is missing"
     exit 1
@@ -57,8 +61,8 @@ read_or_fail "the netlists" {
 }
 
 read_or_fail "the parasitics" {
-  read_spef $top_dir/8_final.spef
-  read_spef -path u_training $part_dir/8_final.spef
+  read_spef $top_spef
+  read_spef -path u_training $part_spef
 }
 
 # ----------------------------------------------------------------------------
@@ -122,11 +126,32 @@ set start [get_full_name [get_property $path startpoint]]
 set end   [get_full_name [get_property $path endpoint]]
 
 report_checks -path_delay $check -group_path_count 5 -format full_clock_expanded \
-  > $report_dir/flat_${check_name}_$corner.rpt
+  > $report_dir/flat_${check_name}_${corner}_${mode}_$rc.rpt
+
+# ----------------------------------------------------------------------------
+# Partition boundary
+# ----------------------------------------------------------------------------
+
+# Paths into and out of the partition, for comparison with the top's
+# timing through the partition's Liberty views
+foreach {side direction} {into input out output} {
+  set pins [get_pins -quiet u_training/* -filter "direction == $direction"]
+  set crossing [find_timing_paths -path_delay $check -through $pins -group_path_count 1 -sort_by_slack]
+  if {[llength $pins] == 0 || [llength $crossing] == 0} {
+    puts "FAIL boundary $side $check_name $corner: no constrained path crosses the partition's pins"
+    exit 1
+  }
+  set crossing [lindex $crossing 0]
+  puts [format "INFO boundary %s %s %s %s %s RC %.3f ns from %s to %s" $side $check_name $corner $mode $rc \
+    [get_property $crossing slack] [get_full_name [get_property $crossing startpoint]] \
+    [get_full_name [get_property $crossing endpoint]]]
+  report_checks -path_delay $check -through $pins -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/flat_boundary_${side}_${check_name}_${corner}_${mode}_$rc.rpt
+}
 
 set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} {
   set failed 1
 }
-puts [format "%s %s %s %.3f ns from %s to %s" $verdict $check_name $corner $slack $start $end]
+puts [format "%s %s %s %s RC %.3f ns from %s to %s" $verdict $check_name $corner $rc $slack $start $end]
 exit $failed

@@ -71,7 +71,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 name = "training"
 lef = "build/training/training.lef"
 gds = "build/training/8_final.gds"
-lib = { slow = "build/training/training_slow.lib", typical = "build/training/training_typ.lib", fast = "build/training/training_fast.lib" }
+lib = { slow = "build/training/views_rc/training_slow.lib", typical = "build/training/views_rc/training_typ.lib", fast = "build/training/views_rc/training_fast.lib" }
 report = "build/signoff-training/report.json"
 
 # Port budgets that the specification leaves free: the tester's timing in

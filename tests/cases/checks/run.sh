@@ -44,6 +44,35 @@ for corner in slow fast; do
 done
 
 # ----------------------------------------------------------------------------
+# Flat timing at corner RC: no maximum-RC SPEF of the top, and the
+# partition's minimum-RC SPEF cut after its first 1000 nets
+# ----------------------------------------------------------------------------
+
+expect_failure flat_timing_slow_top_max_missing \
+  env CORNER=slow RC=max TOP_SPEF="$work/no_rc/max.spef" PARTITION_SPEF="$build/training/rc/max.spef" \
+  REPORT_DIR="$work" $PNR -exit scripts/flat_timing.tcl
+
+mkdir -p "$work/partition_min_cut"
+awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' "$build/training/rc/min.spef" \
+  > "$work/partition_min_cut/min.spef"
+expect_failure flat_timing_fast_partition_min_cut \
+  env CORNER=fast RC=min TOP_SPEF="$build/iloilo/rc/min.spef" PARTITION_SPEF="$work/partition_min_cut/min.spef" \
+  REPORT_DIR="$work" $PNR -exit scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Boundary slack: no partition view, and a library without the partition
+# ----------------------------------------------------------------------------
+
+expect_failure boundary_slack_view_missing \
+  env CORNER=slow MODE=func RC=max LAYOUT="$build/iloilo/8_final.odb" TOP_SPEF="$build/iloilo/rc/max.spef" \
+  PARTITION_LIB="$work/no_rc/training_slow.lib" REPORT_DIR="$work" $PNR -exit scripts/boundary_slack.tcl
+
+expect_failure boundary_slack_wrong_library \
+  env CORNER=fast MODE=func RC=min LAYOUT="$build/iloilo/8_final.odb" TOP_SPEF="$build/iloilo/rc/min.spef" \
+  PARTITION_LIB="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib" \
+  REPORT_DIR="$work" $PNR -exit scripts/boundary_slack.tcl
+
+# ----------------------------------------------------------------------------
 # Scan shift: a chain one flop longer than the netlist's
 # ----------------------------------------------------------------------------
 

@@ -124,8 +124,9 @@ levels and the floorplan check.
 `make signoff` rebuilds both levels from synthesis to GDS, runs the sign-off
 command on `training` and then on `iloilo`, and then the four-state check and
 the project's own checks of `checks.mk`: flat timing across the hierarchy at
-the slow and fast corners, the latency and skew of the top's clock tree, a
-scan shift through every chain, the IR drop of both levels added per rail,
+the slow corner with maximum RC and the fast one with minimum RC
+(`FLAT_RC=nominal` reads the final SPEF files, as release 1.1 did), the
+latency and skew of the top's clock tree, a scan shift through every chain, the IR drop of both levels added per rail,
 pad and strap DC current, the floorplan and utilization on the L, the pad
 list and the bus plan. It fails unless every level gives `SIGNOFF PASS` and
 every check passes. `make release` runs the same under the sign-off
