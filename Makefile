@@ -358,11 +358,13 @@ handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # The release's RTL and bench stay as they are. The ECO's patches are
 # applied to a copy of both, which its synthesis and sign-off read.
-ECO1         := iloilo-eco1
-ECO1_DIR     := $(B)/$(ECO1)
-ECO1_PATCHES := eco/held_slot_rtl.patch
-ECO1_SOURCES := $(RTL) $(wildcard tb/*.sv tb/*.f)
-ECO1_RTL      = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(RTL))
+ECO1              := iloilo-eco1
+ECO1_DIR          := $(B)/$(ECO1)
+ECO1_RTL_PATCHES  := eco/held_slot_rtl.patch
+ECO1_TEST_PATCHES := eco/held_slot_tests.patch
+ECO1_PATCHES      := $(ECO1_RTL_PATCHES) $(ECO1_TEST_PATCHES)
+ECO1_SOURCES      := $(RTL) $(wildcard tb/*.sv tb/*.f)
+ECO1_RTL           = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(RTL))
 
 .PHONY: eco1-sources eco1-synth
 
@@ -380,7 +382,11 @@ $(ECO1_DIR)/src/applied: $(ECO1_DIR)/src.sha
 
 eco1-sources: $(ECO1_DIR)/src/applied
 
-$(ECO1_DIR)/1_synth.sha: $(ECO1_DIR)/src/applied $(ECO1_SOURCES) $(ECO1_PATCHES) constraints/iloilo_func.sdc tools/synth.tcl FORCE
+# Synthesis follows the patched RTL's content, so a change of the tests
+# alone leaves the netlist and the layout as they are.
+$(ECO1_RTL): $(ECO1_DIR)/src/applied ;
+
+$(ECO1_DIR)/1_synth.sha: $(ECO1_RTL) constraints/iloilo_func.sdc tools/synth.tcl FORCE
 	@$(stamp)
 
 $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.sha

@@ -147,3 +147,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after a first placement"
+
+# The ECO's checks fail when its RTL patch is taken back
+[[fault]]
+patch = "tests/cases/faults/eco1_without_rtl_patch.patch"
+build = "make eco1-sources"
+fails = "bench"
