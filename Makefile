@@ -398,6 +398,73 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.sha
 
 eco1-synth: $(ECO1_DIR)/1_synth.v
 
+# The ECO stage edits a copy of the routed release top. It reads only the
+# two synthesized netlists and the release database, so a later patch
+# needs no change here.
+ECO1_START   := $(B)/iloilo/8_final.odb
+ECO1_SCRIPTS := flow/eco/cones.tcl
+eco1_env      = DESIGN=iloilo ECO_DIR=$(ECO1_DIR) ECO_START=$(ECO1_START)
+
+.PHONY: eco1 eco1-registers eco1-estimate eco1-route eco1-final eco1-gds
+
+$(ECO1_DIR)/registers.sha: $(B)/iloilo/1_synth.v $(ECO1_DIR)/1_synth.v $(B)/$(PARTITION)/1_synth.v tools/eco_registers.sh FORCE
+	@$(stamp)
+
+$(ECO1_DIR)/reports/eco_registers.rpt: $(ECO1_DIR)/registers.sha
+	@mkdir -p $(@D)
+	$(call eco_registers_run,$(B)/iloilo/1_synth.v,$(ECO1_DIR)/1_synth.v,$@)
+
+$(ECO1_DIR)/estimate.sha: $(ECO1_START) $(ECO1_DIR)/reports/eco_registers.rpt $(ECO1_SCRIPTS) flow/eco/estimate.tcl FORCE
+	@$(stamp)
+
+$(ECO1_DIR)/reports/eco_estimate.rpt: $(ECO1_DIR)/estimate.sha
+	@mkdir -p $(ECO1_DIR)/logs
+	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/eco_estimate.log,flow/eco/estimate.tcl)
+	@cat $@
+
+# Edit, placement, repair and routing run in one session, because the
+# incremental global route spans them.
+$(ECO1_DIR)/7_route.sha: $(ECO1_DIR)/reports/eco_estimate.rpt $(ECO1_SCRIPTS) flow/eco/edit.tcl \
+    $(PNR_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc FORCE
+	@$(stamp)
+
+$(ECO1_DIR)/7_route.odb: $(ECO1_DIR)/7_route.sha
+	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/7_route.log,flow/eco/edit.tcl)
+	@cat $(ECO1_DIR)/reports/7_route.rpt
+
+$(ECO1_DIR)/8_final.sha: $(ECO1_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl $(COMMON) \
+    flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
+	@$(stamp)
+
+$(ECO1_DIR)/8_final.odb: $(ECO1_DIR)/8_final.sha
+	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/8_final.log,flow/eco/finish.tcl)
+	for mode in func shift; do \
+	  $(eco1_env) MODE=$$mode $(call pnr_run,$(ECO1_DIR)/logs/8_timing_$$mode.log,flow/eco/timing.tcl) || exit 1; \
+	done
+	@cat $(ECO1_DIR)/reports/8_fillers.rpt $(ECO1_DIR)/reports/8_final_func.rpt $(ECO1_DIR)/reports/8_final_shift.rpt
+
+# GDS of the ECO top, streamed, sealed and filled as the release top is.
+$(ECO1_DIR)/8_stream.gds: $(ECO1_DIR)/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) $(ECO1_DIR)/8_gds.sha
+	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
+	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
+	@cat $(@D)/logs/8_stream.log
+
+$(ECO1_DIR)/8_sealed.gds: $(ECO1_DIR)/8_stream.gds $(ECO1_DIR)/8_final.def
+	read -r width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(ECO1_DIR)/8_final.def); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
+	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
+
+$(ECO1_DIR)/8_final.gds: $(ECO1_DIR)/8_sealed.gds $(ECO1_DIR)/8_gds.sha
+	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
+	@cat $(@D)/logs/8_fill.log
+
+eco1-registers: $(ECO1_DIR)/reports/eco_registers.rpt
+eco1-estimate:  $(ECO1_DIR)/reports/eco_estimate.rpt
+eco1-route:     $(ECO1_DIR)/7_route.odb
+eco1-final:     $(ECO1_DIR)/8_final.odb
+eco1-gds:       $(ECO1_DIR)/8_final.gds
+eco1:           eco1-final eco1-gds
+
 # ----------------------------------------------------------------------------
 # Sign-off of the routed levels
 # ----------------------------------------------------------------------------

@@ -28,6 +28,9 @@ pnr_run     = $(PNR) -log $(1) -exit $(2) > /dev/null
 # equivalence of a placed netlist: $(call equiv_run,DESIGN)
 equiv_run   = tools/equiv.sh $(1)
 
+# registers that differ between two netlists: $(call eco_registers_run,RELEASE,PATCHED,REPORT)
+eco_registers_run = tools/eco_registers.sh $(1) $(2) $(3)
+
 # four-state simulation without cell delays: $(call sim_run,TOP,MODELS,FILES)
 sim_run     = $(SIM) --top $(1) -nospecify $(addprefix -v ,$(2)) $(3)
 
