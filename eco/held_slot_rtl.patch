@@ -1,6 +1,6 @@
 --- a/rtl/feedforward.sv
 +++ b/rtl/feedforward.sv
-@@ -51,8 +51,10 @@
+@@ -51,8 +51,9 @@
    logic                  select_cycle;
    logic [WORD_INDEX-1:0] select_word;
    logic                  window_start;
@@ -9,11 +9,10 @@
 +  logic                  operand_valid;
 +  logic                  operand_first;
 +  logic                  product_valid;
-+  logic                  product_first;
    logic                  sum_cycle;
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -82,10 +84,25 @@
+@@ -82,10 +83,25 @@
      endcase
    end
  
@@ -26,24 +25,24 @@
 +
 +  // A product is accumulated once, from the first cycle of the slot that
 +  // read its word. Counting by the slot instead would add the same word
-+  // again in every held cycle of a slot realigned after a strobe.
++  // again in every held cycle of a slot realigned after a strobe. The lane
++  // sums restart as word 7's operand is registered, one cycle after the sum
++  // of the symbol before was taken, so the adders read registers alone.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      operand_valid <= 1'b0;
 +      operand_first <= 1'b0;
 +      product_valid <= 1'b0;
-+      product_first <= 1'b0;
 +    end else begin
 +      operand_valid <= select_cycle && !slot_repeated;
 +      operand_first <= slot == 4'd6 && !slot_repeated;
 +      product_valid <= operand_valid;
-+      product_first <= operand_first;
 +    end
 +  end
  
    // ==========================================================================
    // Sample history
-@@ -133,7 +150,7 @@
+@@ -133,7 +149,7 @@
    logic       update_sign;
    logic [3:0] update_shift;
    logic       update_active;
@@ -52,7 +51,7 @@
    logic       save_pending;
    logic       save_active;
  
-@@ -154,7 +171,7 @@
+@@ -154,7 +170,7 @@
        update_sign   <= 1'b0;
        update_shift  <= 4'd0;
        update_active <= 1'b0;
@@ -61,7 +60,7 @@
        save_pending  <= 1'b0;
        save_active   <= 1'b0;
      end else begin
-@@ -166,7 +183,7 @@
+@@ -166,7 +182,7 @@
          end else if (pairs_seen != 3'd4) begin
            pairs_seen <= pairs_seen + 3'd1;
          end
@@ -70,7 +69,7 @@
          pairs_seen <= 3'd0;
        end
  
-@@ -179,7 +196,7 @@
+@@ -179,7 +195,7 @@
          update_sign   <= sign_older;
          update_shift  <= strobe_shift;
          update_active <= strobe_enable && pairs_seen == 3'd4;
@@ -79,7 +78,7 @@
          save_active   <= save_pending;
          save_pending  <= 1'b0;
        end else if (pair_strobe && save) begin
-@@ -214,6 +231,32 @@
+@@ -214,6 +230,32 @@
  
    assign image_read_address = 6'(IMAGE_FF_BASE) + 6'(load_word);
  
@@ -112,7 +111,7 @@
    // ==========================================================================
    // Coefficient read and update
    // ==========================================================================
-@@ -281,8 +324,10 @@
+@@ -281,8 +323,10 @@
      logic                  word_clk;
      logic [WORD_WIDTH-1:0] word_value;
  
@@ -125,13 +124,15 @@
  
      clock_gate u_gate (
        .clk         (clk),
-@@ -361,9 +406,9 @@
+@@ -359,11 +403,9 @@
+         product[lane]        <= $signed(coefficient_operand[COEF_WIDTH * lane +: COEF_WIDTH]) * sample_operand[lane];
+       end
  
-       if (flush) begin
+-      if (flush) begin
++      if (flush || operand_first) begin
          lane_sum[lane] <= '0;
 -      end else if (accumulate_first) begin
-+      end else if (product_first) begin
-         lane_sum[lane] <= LANE_BITS'(product[lane]);
+-        lane_sum[lane] <= LANE_BITS'(product[lane]);
 -      end else if (accumulate_cycle) begin
 +      end else if (product_valid) begin
          lane_sum[lane] <= lane_sum[lane] + LANE_BITS'(product[lane]);
