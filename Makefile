@@ -188,9 +188,11 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_*_c2_bm_bist.v)
 
+# The four-state check runs on the RTL of release 1.2, the patched copy.
 xprop:
+	@$(MAKE) --no-print-directory eco1-sources
 	@mkdir -p $(B)/xprop
-	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
+	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(ECO1_RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
 	@tail -1 $(B)/xprop/xprop.log
 
 # ----------------------------------------------------------------------------
@@ -326,33 +328,6 @@ picture: $(B)/iloilo/8_final.gds
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $< $(B)/pictures/iloilo.png 800
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# GDS, LEF, Liberty by corner, netlist, SPEF and SDC of each level. The
-# text views lose the tool's stamp on their first line, so that the
-# committed copies under views/ can be held to a rebuild.
-HANDOFF       := $(B)/handoff
-HANDOFF_TEXT   = $(B)/$(1)/$(1).lef $(addprefix $(B)/$(1)/$(1)_,slow.lib typ.lib fast.lib) \
-                 $(B)/$(1)/8_final.v $(B)/$(1)/8_final.spef
-
-define handoff_rules
-handoff-$(1): $(B)/$(1)/8_final.gds $(call HANDOFF_TEXT,$(1))
-	@mkdir -p $(HANDOFF)/$(1)
-	@for view in $(call HANDOFF_TEXT,$(1)); do \
-	  name=$$$$(basename $$$$view | sed 's/^8_final/$(1)/'); \
-	  sed '1{/generated-by:/d}' $$$$view > $(HANDOFF)/$(1)/$$$$name; \
-	done
-	@cp $(B)/$(1)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
-	@cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
-	@ls $(HANDOFF)/$(1)
-endef
-
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
-
-# ----------------------------------------------------------------------------
 # Functional ECO 1 on the routed top of release 1.1
 # ----------------------------------------------------------------------------
 
@@ -405,7 +380,7 @@ ECO1_START   := $(B)/iloilo/8_final.odb
 ECO1_SCRIPTS := flow/eco/cones.tcl
 eco1_env      = DESIGN=iloilo ECO_DIR=$(ECO1_DIR) ECO_START=$(ECO1_START)
 
-.PHONY: eco1 eco1-registers eco1-estimate eco1-route eco1-final eco1-gds
+.PHONY: eco1 eco1-registers eco1-estimate eco1-route eco1-final eco1-gds eco1-except
 
 $(ECO1_DIR)/registers.sha: $(B)/iloilo/1_synth.v $(ECO1_DIR)/1_synth.v $(B)/$(PARTITION)/1_synth.v tools/eco_registers.sh FORCE
 	@$(stamp)
@@ -458,6 +433,15 @@ $(ECO1_DIR)/8_final.gds: $(ECO1_DIR)/8_sealed.gds $(ECO1_DIR)/8_gds.sha
 	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
 	@cat $(@D)/logs/8_fill.log
 
+# The die's abstract, as the release top's is written
+$(ECO1_DIR)/iloilo.lef: $(ECO1_DIR)/8_final.odb flow/eco/abstract.tcl
+	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/abstract.log,flow/eco/abstract.tcl)
+
+# The frozen check's exceptions, committed as signoff/iloilo-eco1.frozen.toml
+eco1-except: $(ECO1_DIR)/reports/eco_estimate.rpt
+	$(PYTHON_EXE) scripts/eco_except.py --registers $(ECO1_DIR)/reports/eco_registers.rpt \
+	  --removed $(ECO1_DIR)/reports/eco_removed.txt --out signoff/$(ECO1).frozen.toml
+
 eco1-registers: $(ECO1_DIR)/reports/eco_registers.rpt
 eco1-estimate:  $(ECO1_DIR)/reports/eco_estimate.rpt
 eco1-route:     $(ECO1_DIR)/7_route.odb
@@ -466,10 +450,48 @@ eco1-gds:       $(ECO1_DIR)/8_final.gds
 eco1:           eco1-final eco1-gds
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, netlist, SPEF at maximum, nominal and minimum RC, and SDC by
+# mode of the release 1.2 die: the partition, with its Liberty at each
+# corner's RC, and the top of ECO 1. The text views lose the tool's stamp on
+# their first line, so that the committed copies under views/ can be held
+# to a rebuild.
+HANDOFF    := $(B)/handoff
+RC_CORNERS := max nom min
+unstamped   = sed '1{/generated-by:/d}' $(1) > $(2)
+
+# views of one level: $(call handoff_rules,NAME,BUILD_FOLDER,LIBERTY)
+define handoff_rules
+handoff-$(1): $(2)/8_final.gds $(2)/$(1).lef $(2)/8_final.v $(foreach rc,$(RC_CORNERS),$(2)/rc/$(rc).spef) $(3)
+	@rm -rf $(HANDOFF)/$(1)
+	@mkdir -p $(HANDOFF)/$(1)
+	@$$(call unstamped,$(2)/$(1).lef,$(HANDOFF)/$(1)/$(1).lef)
+	@$$(call unstamped,$(2)/8_final.v,$(HANDOFF)/$(1)/$(1).v)
+	@for rc in $(RC_CORNERS); do \
+	  $$(call unstamped,$(2)/rc/$$$$rc.spef,$(HANDOFF)/$(1)/$(1)_rc$$$$rc.spef); \
+	done
+	@for view in $(3); do \
+	  $$(call unstamped,$$$$view,$(HANDOFF)/$(1)/$$$$(basename $$$$view)); \
+	done
+	@cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
+	@cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	@ls $(HANDOFF)/$(1)
+endef
+
+$(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_RC)))
+$(eval $(call handoff_rules,iloilo,$(ECO1_DIR),))
+
+handoff: handoff-$(PARTITION) handoff-iloilo
+
+# ----------------------------------------------------------------------------
 # Sign-off of the routed levels
 # ----------------------------------------------------------------------------
 
-# The partition is judged whole before the top, which reads its report.
+# The die of release 1.2 is the partition and the top of ECO 1. The
+# partition is judged whole before the top, which reads its report.
+# signoff-iloilo judges the release 1.1 top, the ECO's start, on its own.
 # The checks run on eight threads, as the bench does in CI.
 # Every step runs even when an earlier one fails, and the target fails when
 # any of them did.
@@ -485,12 +507,15 @@ signoff_run = $(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$(1)
 signoff-training: $(B)/$(PARTITION)/8_final.def handoff-$(PARTITION)
 	@$(call signoff_run,$(PARTITION))
 
-signoff-iloilo: $(B)/iloilo/8_final.def handoff-iloilo
+signoff-iloilo: $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds
 	@$(call signoff_run,iloilo)
+
+signoff-$(ECO1): $(ECO1_DIR)/8_final.def $(ECO1_DIR)/8_final.gds $(ECO1_DIR)/src/applied $(VIEWS_RC) handoff-iloilo
+	@$(call signoff_run,$(ECO1))
 
 signoff:
 	@failed=""; \
-	for step in signoff-training signoff-iloilo xprop checks; do \
+	for step in signoff-training signoff-$(ECO1) xprop checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

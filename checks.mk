@@ -2,14 +2,17 @@
 # checks.mk : the project's own checks of the finished die
 # ============================================================================
 
+# The checks judge the die of release 1.2, the top of ECO 1 with the
+# partition. TOP_LEVEL=iloilo judges the release 1.1 top instead.
 B           ?= build
 CHECKS      := $(B)/checks
-TOP_FINAL   := $(B)/iloilo/8_final
+TOP_LEVEL   ?= iloilo-eco1
+TOP_FINAL   := $(B)/$(TOP_LEVEL)/8_final
 PART_FINAL  := $(B)/training/8_final
 PART_DIR    := $(B)/training
 
 # Sign-off output folders, as the signoff targets name them
-SIGNOFF_TOP  ?= $(B)/signoff-iloilo
+SIGNOFF_TOP  ?= $(B)/signoff-$(TOP_LEVEL)
 SIGNOFF_PART ?= $(B)/signoff-training
 
 CHECK_TARGETS := flat-timing clock-tree scan-shift ir-total dc-current final-floorplan pad-list bus-plan
@@ -35,7 +38,7 @@ checks:
 # extracts them. FLAT_RC=nominal reads the final SPEF files of both levels
 # instead, as release 1.1 was checked, and FLAT_MODE=shift takes the shift
 # constraints. TOP_DIR names another routed top, such as an ECO's.
-TOP_DIR   ?= $(B)/iloilo
+TOP_DIR   ?= $(B)/$(TOP_LEVEL)
 FLAT_RC   ?= corner
 FLAT_MODE ?= func
 
@@ -99,7 +102,7 @@ clock-tree:
 	@mkdir -p $(CHECKS)/logs
 	@status=0; \
 	for corner in slow fast; do \
-	  DESIGN=iloilo CLOCK_STAGE=8_final CLOCK_CORNER=$$corner $(PNR) -exit scripts/clock_tree.tcl \
+	  DESIGN=iloilo CLOCK_STAGE=8_final CLOCK_CHECKPOINT=$(TOP_FINAL).odb CLOCK_CORNER=$$corner $(PNR) -exit scripts/clock_tree.tcl \
 	    > $(CHECKS)/logs/clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|INFO) clock' $(CHECKS)/logs/clock_tree_$$corner.log \
 	    || { echo "FAIL clock tree $$corner: no result, see $(CHECKS)/logs/clock_tree_$$corner.log"; status=1; }; \
@@ -186,7 +189,7 @@ BUS_PLAN := $(CHECKS)/bus_plan
 
 bus-plan:
 	@mkdir -p $(BUS_PLAN) $(CHECKS)/logs
-	@DATABASE=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef PARTITION_LIB=$(B)/training/training_slow.lib \
+	@DATABASE=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef PARTITION_LIB=$(PART_DIR)/views_rc/training_slow.lib \
 	  OUT_DIR=$(BUS_PLAN) $(PNR) -exit scripts/bus_plan.tcl > $(CHECKS)/logs/bus_plan.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/bus_plan.log \

@@ -1,5 +1,5 @@
 # Iloilo-EQ chip top, functional ECO 1 on the routed top of release 1.1
-include = "signoff/iloilo.limits.toml"
+include = ["signoff/iloilo.limits.toml", "signoff/iloilo-eco1.frozen.toml"]
 design = "designs/iloilo-eco1.json"
 
 [files]
@@ -8,11 +8,23 @@ def = "build/iloilo-eco1/8_final.def"
 gds = "build/iloilo-eco1/8_final.gds"
 
 # The ECO keeps the release's ports, pins, outline, clock tree and placement.
-# Gates that the patch leaves without a load are removed, and new registers
-# join the clock tree's existing leaves.
+# Its exceptions are generated into signoff/iloilo-eco1.frozen.toml.
 [frozen]
 start = "build/iloilo/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the gates of the old cones that drive nothing once the changed registers and clock gates are rewired are removed, and the new registers join the clock tree, on free leaves or on sibling leaf buffers (eco1_clock_leaf_*) of the same cell on the same parent net where the nearest leaves carry the fanout limit of 8"
+
+# The ECO's own targets, from the estimate that the stage writes before its
+# edit (build/iloilo-eco1/reports/eco_estimate.rpt, run 013)
+[[goal]]
+figure = "cells_added"
+max = 1461
+[[goal]]
+figure = "cells_removed"
+max = 963
+[[goal]]
+figure = "nets_rerouted"
+max = 3094
 
 # The kit's extra rules run on one core each and took 90 of the 92 minutes of
 # the top's DRC in run 007, where they found nothing. They are left out as at
