@@ -336,7 +336,7 @@ picture: $(B)/iloilo/8_final.gds
 ECO1              := iloilo-eco1
 ECO1_DIR          := $(B)/$(ECO1)
 ECO1_RTL_PATCHES  := eco/held_slot_rtl.patch
-ECO1_TEST_PATCHES := eco/held_slot_tests.patch
+ECO1_TEST_PATCHES := eco/held_slot_tests.patch eco/held_slot_loads_tests.patch
 ECO1_PATCHES      := $(ECO1_RTL_PATCHES) $(ECO1_TEST_PATCHES)
 ECO1_SOURCES      := $(RTL) $(wildcard tb/*.sv tb/*.f)
 ECO1_RTL           = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(RTL))

@@ -16,8 +16,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from channel import LEVELS, Channel, pause_word, symbol_stream, through_channel
 from equalizer import Equalizer
-from formats import (IMAGE_FB_BASE, IMAGE_HEADER, IMAGE_WORDS, SEGMENT_PAIRS, WINDOW_SLOTS, WINDOW_TAPS,
-                     WINDOWS)
+from formats import (IMAGE_FB_BASE, IMAGE_HEADER, IMAGE_WORDS, RESET_STARTS, SEGMENT_PAIRS, WINDOW_SLOTS,
+                     WINDOW_TAPS, WINDOWS)
 from path_tracker import header_word
 from registers import ADDRESS
 
@@ -75,6 +75,15 @@ class Stream:
     def drop_valid(self, first, count):
         for index in range(first, first + count):
             self.valid[index] = 0
+
+    # A sync on any sample that does not start a segment makes the port
+    # relock there.
+    def mark_sync(self, index):
+        self.sync[index] = 1
+
+    def end_at(self, index):
+        for column in (self.samples, self.valid, self.sync, self.truth):
+            del column[index:]
 
     # samples that fall while smp_clk is stopped never reach the die
     def stop_clock(self, index, periods):
@@ -139,6 +148,10 @@ def image_writes(images):
     return writes
 
 
+# words 0 to 31 and the header, the words of an image that the die uses
+IMAGE_USED = list(range(IMAGE_FB_BASE + WINDOWS * WINDOW_SLOTS)) + [IMAGE_HEADER]
+
+
 def echo_taps(channel):
     return {delay: -round(2048 * gain) for delay, gain in channel.paths[1:]}
 
@@ -157,7 +170,7 @@ class Case:
     timed: list = field(default_factory=list)
     converged_symbol: int = 0
     notes: object = None
-    images: tuple = ()
+    images: dict = field(default_factory=dict)
 
 
 def hex_file(path, width, lines, end):
@@ -196,9 +209,8 @@ def build(case):
 
     # image words after the stream, for the bench to read back
     if case.images:
-        used = list(range(IMAGE_FB_BASE + WINDOWS * WINDOW_SLOTS)) + [IMAGE_HEADER]
         lines = [select << 72 | address << 64 | equalizer.registers.images[select][address]
-                 for select in case.images for address in used]
+                 for select, addresses in case.images.items() for address in addresses]
         hex_file(folder / 'images.hex', 20, lines, 'f' * 20)
 
     # symbol errors against the transmitted symbols
@@ -628,7 +640,124 @@ back after the stream (images.hex).""",
         timed=timed,
         converged_symbol=500,
         notes=swap_notes,
-        images=(0, 1),
+        images={0: IMAGE_USED, 1: IMAGE_USED},
+    )
+
+
+# A relock on the second sample of a pair holds slot 0 for 5 cycles while a
+# load's image words are read. The demodulator repeats the first sample of
+# a pair and marks the sync on the sample after it, which the port takes as
+# the second sample, so the new alignment starts at that pair.
+#
+# The phase that a case run leaves depends on the run before it: second
+# samples arrive in slot 0, or in slot 9 when the first sync came one cycle
+# early. A first relock on a second sample, before any sequence, brings
+# them to slot 0 from there on. The load waits for pair 0 of the alignment
+# that it starts. The relock under test comes next, and a last one, on a
+# first sample and without a hold, serves the swap that saves the loaded
+# taps into image B for the bench to read back.
+PHASE_PAIRS = 80
+RELOCK_PAIRS = 200
+
+
+def relock_at(stream, index):
+    stream.repeat_sample(index)
+    stream.mark_sync(index + 1)
+    return index + 1
+
+
+def relock_load_case(stream, pair):
+    aligned = relock_at(stream, stream.segment_sample(0, PHASE_PAIRS))
+    held = relock_at(stream, aligned + 2 * pair)
+    last = held + 2 * RELOCK_PAIRS
+    stream.mark_sync(last)
+    stream.end_at(last + 2 * RELOCK_PAIRS)
+    actions = [(stream.segment_sample(0, 2), write('COMMAND', 1 << 1 | 1 << 2))]
+    return actions, held
+
+
+def relock_load_setup(image_a, image_b):
+    return [
+        write('CONTROL', 0x0000),
+        write('FIELD_LENGTH', 6),
+        write('SEARCH_THRESHOLD', 1023),
+        write('SWAP_SEGMENT', 0),
+    ] + image_writes({0: image_a, 1: image_b})
+
+
+def small_taps(first, count, step):
+    return {first + 4 * k: step * (k + 1) * (-1) ** k for k in range(count)}
+
+
+def relock_ff_load():
+    channel = Channel(paths=[(0, 1.0)], noise=1.0)
+    stream = Stream(23, channel, field_length=6, first_segment=1, segments=1, lead_samples=10)
+    actions, held = relock_load_case(stream, 6)
+    image_a = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192}, fb_taps={})
+    image_b = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192, **small_taps(3, 8, 16)},
+                          fb_taps={})
+    return Case(
+        name='relock_ff_load',
+        description=f"""\
+Feedforward image load met by a relock. Channel: main path only, noise
+1 LSB, the stream starting at segment 1 of a field, SEARCH_THRESHOLD 1023,
+SWAP_SEGMENT 0, LMS off. Image B keeps c_2 = 8192 and has one small tap in
+every feedforward word (c_3 = 16, c_7 = -32, up to c_31 = -128), so that
+each word differs from the others. Image A holds the reset taps. A COMMAND
+at pair 2 requests the load of image B and a swap. At pair {PHASE_PAIRS} the
+demodulator repeats a first sample and marks a sync on the sample after it,
+which the port takes as a second sample. That relock sets the phase in
+which second samples arrive in slot 0, and the load runs from pair 0 of
+the second alignment, with its ff_load pulse at pair 5. The same relock at
+pair 6 (sync on sample {held}) then holds slot 0 for 5 cycles while the
+image words return, and the third alignment must use image B's taps. A sync
+on the first sample of pair {RELOCK_PAIRS} of that alignment relocks without
+a hold, after the sequence, and the pending swap saves the taps in use into
+image B and loads image A. The bench reads image B's words 0 to 7 back
+after the stream (images.hex).""",
+        stream=stream,
+        setup=relock_load_setup(image_a, image_b),
+        actions=actions,
+        converged_symbol=0,
+        notes=swap_notes,
+        images={1: list(range(IMAGE_FB_BASE))},
+    )
+
+
+def relock_window_load():
+    channel = Channel(paths=[(0, 1.0), (2, 0.4)], noise=1.0)
+    stream = Stream(24, channel, field_length=6, first_segment=1, segments=1, lead_samples=10)
+    actions, held = relock_load_case(stream, 45)
+    image_a = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192}, fb_taps=echo_taps(channel))
+    image_b = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192},
+                          fb_taps={**small_taps(4, 6, 8), **echo_taps(channel)})
+    return Case(
+        name='relock_window_load',
+        description=f"""\
+Feedback window load met by a relock. Channel: main path and an echo at
+2 symbols (gain 0.4), noise 1 LSB, the stream starting at segment 1 of a
+field, SEARCH_THRESHOLD 1023, SWAP_SEGMENT 0, LMS off. Image B has the
+reset starts and taps, except window 0, which cancels the echo
+(b_2 = -819) and has one small tap in every word (b_4 = 8, b_8 = -16, up
+to b_24 = -48), so that each word differs from the others. Image A cancels
+the echo alone. A COMMAND at pair 2 requests the load of image B and a
+swap. At pair {PHASE_PAIRS} the demodulator repeats a first sample and marks a
+sync on the sample after it, which the port takes as a second sample. That
+relock sets the phase in which second samples arrive in slot 0, and the
+load runs from pair 0 of the second alignment, with window 0's load pulse
+at pair 44. The same relock at pair 45 (sync on sample {held}) then holds
+slot 0 for 5 cycles while window 0's image words are read, and the third
+alignment must use window 0 of image B from its pair 1. A sync on the first
+sample of pair {RELOCK_PAIRS} of that alignment relocks without a hold, after
+the sequence, and the pending swap saves the taps in use into image B and
+loads image A. The bench reads image B's words 8 to 13 back after the
+stream (images.hex).""",
+        stream=stream,
+        setup=relock_load_setup(image_a, image_b),
+        actions=actions,
+        converged_symbol=130,
+        notes=swap_notes,
+        images={1: list(range(IMAGE_FB_BASE, IMAGE_FB_BASE + WINDOW_SLOTS))},
     )
 
 
@@ -662,6 +791,8 @@ BUILDERS = {
     'limits': limits,
     'step_timing': step_timing,
     'feedback_save': feedback_save,
+    'relock_ff_load': relock_ff_load,
+    'relock_window_load': relock_window_load,
 }
 
 
