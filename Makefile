@@ -30,7 +30,7 @@ stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 all: place
 
-ci: bench mutant-proofs xprop ci-flow equiv early floorplan-check
+ci: bench mutant-proofs eco1-mutant-proofs xprop ci-flow equiv early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -341,7 +341,7 @@ ECO1_PATCHES      := $(ECO1_RTL_PATCHES) $(ECO1_TEST_PATCHES)
 ECO1_SOURCES      := $(RTL) $(wildcard tb/*.sv tb/*.f)
 ECO1_RTL           = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(RTL))
 
-.PHONY: eco1-sources eco1-synth
+.PHONY: eco1-sources eco1-synth eco1-mutant-proofs
 
 $(ECO1_DIR)/src.sha: $(ECO1_SOURCES) $(ECO1_PATCHES) FORCE
 	@$(stamp)
@@ -372,6 +372,11 @@ $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.sha
 	@cat $(@D)/reports/1_synth_cells.rpt
 
 eco1-synth: $(ECO1_DIR)/1_synth.v
+
+# The survivors of the ECO's mutant check, proved on the patched copy
+# (formal/README.rst, section 7).
+eco1-mutant-proofs: eco1-sources
+	scripts/prove_mutants.sh --eco1
 
 # The ECO stage edits a copy of the routed release top. It reads only the
 # two synthesized netlists and the release database, so a later patch

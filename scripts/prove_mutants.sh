@@ -11,8 +11,13 @@
 #   scripts/prove_mutants.sh top7            the mutant that is not
 #                                            equivalent, caught by
 #                                            reset_alone: FAILED, with the pins
+#   scripts/prove_mutants.sh --eco1 [NAME..] the survivors of ECO 1 (top7,
+#                                            top16, top28) on its patched
+#                                            copy, build/iloilo-eco1/src;
+#                                            top7held must not pass
 # Environment: THREADS (4) proofs at once, each on one thread; TIMEOUT (240)
-# seconds a proof; FORMAL_BUILD (build/formal) the work folder.
+# seconds a proof; FORMAL_BUILD (build/formal, build/formal-eco1 with
+# --eco1) the work folder.
 
 set -uo pipefail
 
@@ -21,7 +26,23 @@ if [[ ! -d $root/rtl || ! -f $root/formal/share_init.py ]]; then
   echo "prove_mutants.sh: run it from the repository's root" >&2
   exit 2
 fi
+
+# sources: the release's, or with --eco1 the patched copy of make eco1-sources
+eco=0
+rtl_dir=$root/rtl
+tb_dir=$root/tb
 build=${FORMAL_BUILD:-$(realpath -m build)/formal}
+if [[ ${1:-} == --eco1 ]]; then
+  shift
+  eco=1
+  rtl_dir=$(realpath -m build)/iloilo-eco1/src/rtl
+  tb_dir=$(realpath -m build)/iloilo-eco1/src/tb
+  build=${FORMAL_BUILD:-$(realpath -m build)/formal-eco1}
+  if [[ ! -f $rtl_dir/../applied ]]; then
+    echo "prove_mutants.sh: no patched copy in $rtl_dir, run make eco1-sources first" >&2
+    exit 2
+  fi
+fi
 threads=${THREADS:-4}
 timeout_s=${TIMEOUT:-240}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
@@ -54,6 +75,16 @@ title_of[top95]="top 95 (caught, check of the script): clock_reset.sv:86 fec_clk
 # the last check of the bench run reset_alone catches it.
 survivors=(top16 top28 part4 part96 part107)
 
+# ECO 1 moves the line of top mutant 7 and removes the repeated word-0
+# accumulations that made it visible, so on the patched copy it is proved
+# equivalent to the patched feedforward. Top 16 and 28 lie in files that
+# the ECO leaves as they are, and their proofs run again on its copy.
+if (( eco )); then
+  title_of[top7]="top 7 (ECO 1): feedforward.sv:129 slot[0] inverted in 'slot == 4'd2' (update_tail)"
+  title_of[top7held]="top7held (ECO 1, check of the script, no signoff mutant): feedforward.sv:129 update_tail also taken in a held slot 2"
+  survivors=(top7 top16 top28)
+fi
+
 # edit FILE OLD NEW: replaces OLD, a fixed text found exactly once, by NEW
 edit() {
   local file=$1 old=$2 new=$3
@@ -71,8 +102,17 @@ make_mutant() {
   local name=$1 dir=$2
   case $name in
     top7)
-      edit "$dir/feedforward.sv" "if (slot == 4'd2 && !slot_repeated) begin" \
-        "if ({slot[3:1], ~slot[0]} == 4'd2 && !slot_repeated) begin" ;;
+      if (( eco )); then
+        # the patched pairs_seen clear has the same condition
+        edit "$dir/feedforward.sv" "    if (slot == 4'd2 && !slot_repeated) begin"$'\n'"      for (int lane" \
+          "    if ({slot[3:1], ~slot[0]} == 4'd2 && !slot_repeated) begin"$'\n'"      for (int lane"
+      else
+        edit "$dir/feedforward.sv" "if (slot == 4'd2 && !slot_repeated) begin" \
+          "if ({slot[3:1], ~slot[0]} == 4'd2 && !slot_repeated) begin"
+      fi ;;
+    top7held)
+      edit "$dir/feedforward.sv" "    if (slot == 4'd2 && !slot_repeated) begin"$'\n'"      for (int lane" \
+        "    if (slot == 4'd2) begin"$'\n'"      for (int lane" ;;
     top16)
       edit "$dir/clock_reset.sv" "cs_high_cycles <= cs_high_cycles + 2'd1;" \
         "cs_high_cycles <= (cs_high_cycles + 2'd1) ^ 2'b10;" ;;
@@ -139,6 +179,8 @@ units_of[sram_model]="gold:SRAM_1P_behavioral_bm_bist:kit gate:SRAM_1P_behaviora
 miter_of[sram_model]=formal/sram_model_miter.v
 units_of[correlator]="gold:training_correlator:gold gate:training_correlator:gate"
 miter_of[correlator]=formal/correlator_miter.v
+units_of[feedforward]="env:clock_reset:gold port:sample_port:gold gold:feedforward:gold gate:feedforward:gate"
+miter_of[feedforward]=formal/feedforward_miter.v
 
 # The proofs of each mutant, and the registers that may differ between the
 # copies: every other register is asserted equal as well (share_init.py).
@@ -152,6 +194,10 @@ proofs_of[part107]="training sram_model"; except_of[part107]="u_correlator\.(off
 proofs_of[top95]="clock_reset equiv_clock_reset"; except_of[top95]=""
 proofs_of[part4seed]=correlator; except_of[part4seed]=${except_of[part4]}
 proofs_of[part20]=training; except_of[part20]=${except_of[part96]}
+if (( eco )); then
+  proofs_of[top7]=feedforward; except_of[top7]=update_tail
+  proofs_of[top7held]=feedforward; except_of[top7held]=update_tail
+fi
 
 # The engine of each proof: abc pdr (IC3) by default, or k-induction with
 # yices at the depth given, where helper invariants make the property
@@ -159,12 +205,16 @@ proofs_of[part20]=training; except_of[part20]=${except_of[part96]}
 declare -A engine_of depth_of
 engine_of[correlator]="smtbmc yices"; depth_of[correlator]=3
 engine_of[training]="smtbmc yices";   depth_of[training]=4
+engine_of[feedforward]="smtbmc yices"; depth_of[feedforward]=4
 
 # Inner nets of the two copies that a miter names in helper invariants:
-# they become outputs of gold and gate (nothing else changes).
+# they become outputs of gold and gate (nothing else changes). A key
+# PROOF:MODULE names those of another module of the miter.
 declare -A expose_of
 expose_of[correlator]="issuing offset u_pn.state step_tag chip_tag"
 expose_of[training]="u_correlator.issuing u_correlator.step_tag u_correlator.pass u_correlator.offset u_correlator.bank_tag u_correlator.window"
+expose_of[feedforward]="next_word select_cycle slot_repeated update_tail history previous_slot pairs_seen update_active"
+expose_of[feedforward:env]="u_core_reset.first_stage u_core_reset.second_stage u_datapath_reset.first_stage u_datapath_reset.second_stage"
 
 # elaborate SRC_DIR TOP NAME OUT.il LOG [NETS]: one flat module NAME from
 # SRC_DIR, with the RAM macros turned into ports of it and NETS made outputs;
@@ -193,7 +243,7 @@ elaborate() {
   for file in "$src"/*.sv; do
     [[ $file == */iloilo_pkg.sv ]] || files+=("$file")
   done
-  files+=("$root/tb/cell_models.sv")
+  files+=("$tb_dir/cell_models.sv")
   local libs=()
   for file in "$kit_sram"/RM_IHPSG13_1P_{64x64,512x16,512x32,512x64}_c2_bm_bist.v; do
     libs+=(read_verilog -lib -DFUNCTIONAL "$file"';')
@@ -226,7 +276,7 @@ witness() {
         "$kit/sg13g2_io/verilog/sg13g2_io.v" \
         "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_{64x64,512x16,512x32,512x64}_c2_bm_bist.v \
         "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        "$root/tb/cell_models.sv" "$work/$side/iloilo_pkg.sv" \
+        "$tb_dir/cell_models.sv" "$work/$side/iloilo_pkg.sv" \
         $(ls "$work/$side"/*.sv | grep -v iloilo_pkg) "$root/formal/top7_witness.sv" \
         > "$dir/$side/build.log" 2>&1 ||
        ! (cd "$dir/$side" && vvp -n sim.vvp > run.log 2>&1); then
@@ -266,6 +316,7 @@ prove() {
     IFS=: read -r module top side <<< "$unit"
     local nets=""
     [[ $module == gold || $module == gate ]] && nets=${expose_of[$proof]:-}
+    nets+=" ${expose_of[$proof:$module]:-}"
     if ! elaborate "$work/$side" "$top" "$module" "$dir/$module.il" "$dir/$module.log" "$nets"; then
       echo "ERROR $((SECONDS - start)) $module does not elaborate, see $dir/$module.log" > "$dir.verdict"
       return
@@ -333,8 +384,8 @@ make_work() {
   local name=$1 work=$build/$1
   rm -rf "$work"
   mkdir -p "$work"
-  cp -r "$root/rtl" "$work/gold"
-  cp -r "$root/rtl" "$work/gate"
+  cp -r "$rtl_dir" "$work/gold"
+  cp -r "$rtl_dir" "$work/gate"
   make_mutant "$name" "$work/gate" || return 1
   diff -ru "$work/gold" "$work/gate" > "$work/mutant.diff"
   [[ -s $work/mutant.diff ]] || { echo "the copy is unchanged"; return 1; }
