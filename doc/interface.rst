@@ -352,15 +352,53 @@ slot 1.
                                                                  the reset arrives in slot 3 as a sample with
                                                                  ``smp_valid`` = 0 while the port searches, and holds
                                                                  slot 3 for 3 cycles, so ``fec_clk`` stays low for 8
-                                                                 core cycles.
+                                                                 core cycles. The held cycles add nothing to F(n), so
+                                                                 the decision is the specification's sum.
+30  case 29 with feedforward products of word 0 other than 0     Word 0 is written and accumulated once, in the first
+                                                                 cycle of slot 3. F(n) and the decision of pair n are
+                                                                 the specification's sum, and the update of symbol n is
+                                                                 made once.
+31  ``sample_reset`` set by a write that takes effect at the     Pair n is strobed. Its decision leaves with
+    end of slot 9, when the late second sample of pair n         ``fec_valid`` = 1, its feedforward update is made and
+    arrives in slot 1                                            lock is lost after it. The cleared crossing toggle
+                                                                 arrives in slot 2 while the port searches and holds
+                                                                 slot 2 for 2 cycles, so ``fec_clk`` stays low for 7
+                                                                 core cycles. Word 1 is accumulated once, so F(n) and
+                                                                 the decision of pair n are the specification's sum.
+32  ``sample_reset`` set, and the LMS enable bits changed, by    Pair n is strobed, and both of its updates are made with
+    one write that takes effect at the end of slot 0, when the   the enable bits and step sizes of that write, although
+    late second sample of pair n arrives in slot 1               lock is lost in the cycle of its strobe. The next
+                                                                 alignment starts from the updated taps.
 ==  ===========================================================  ========================================================
 
-5.7 Checks
+5.7 Relocks during a sequence
+-----------------------------
+
+A relock whose sync comes on the second sample of a pair holds slot 0 for 5
+core cycles. When that hold falls within an image load, it meets the load
+as given in this table.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+33  relock sync on the second sample of pair S+6, arriving in    Each feedforward word is written as it returns from the
+    slot 0 while the image words of the load at S+5 return       image. Pair 0 of the new alignment is S+6 of the
+                                                                 sequence, and it and every later symbol use the image's
+                                                                 taps.
+34  relock sync on the second sample of pair T_w - 1, arriving   Each image word reaches its own lane. Window w uses the
+    in slot 0 while window w's image words are read              image's taps and new start from pair 1 of the new
+                                                                 alignment, which is T_w of the sequence.
+==  ===========================================================  ========================================================
+
+5.8 Checks
 ----------
 
 Each case above is checked by the testbench run given in this table
 (``+test=NAME``, described in ``tb/README.rst``). Case runs compare every
-valid output symbol with the model.
+valid output symbol with the model. Cases 30 to 34 are checked by the
+bench of release 1.2, the frozen bench with the test patches of ECO 1
+(``eco/``), which the ECO's sign-off runs. The RTL of release 1.1 fails
+them.
 
 ==  ==========================  =================================================================================
 #   Run                         Check
@@ -404,4 +442,16 @@ valid output symbol with the model.
 28  spi_frames                  frames of 23 and 25 bits, writes and reads
 29  reset_alone                 late pair 30 of an alignment with LMS on and ``mu_ff`` = 0, symbols of pairs 1 to 30
                                 against the specification's sum and ``fec_clk`` low for 8 cycles
+30  reset_alone                 the late pair of 29 with x1 = -512 on pair 25 and x1 = -96 on pair 29, symbols of
+                                pairs 1 to 30 against the model and ``fec_clk`` low for 8 cycles
+31  reset_alone                 the stream of 30 with the sample reset one cycle earlier, symbols of pairs 1 to 30
+                                against the model and ``fec_clk`` low for 7 cycles
+32  lock_loss                   late pair 30 with mu_ff = 0 and mu_fb = 8, feedback LMS turned on by the write
+                                that sets ``sample_reset``, then 32 decisions of the next alignment with LMS off
+                                against c_1 = -512 and b = 4 at delays 1 to 28
+33  relock                      ``relock_ff_load``: load of image B at pair 0 after a first relock, relock on the
+                                second sample of pair 6, symbols against the model, and image B words 0 to 7
+                                saved by a later swap and read back
+34  relock                      ``relock_window_load``: as case 33 with the relock on the second sample of pair
+                                45, and image B words 8 to 13 read back
 ==  ==========================  =================================================================================

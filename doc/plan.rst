@@ -71,8 +71,9 @@ specification's longest bound on a crossing.
 The divider register that makes ``fec_div`` is loaded in each cycle with
 whether the slot counter stood at 4 to 8 in the cycle before. ``fec_div`` is
 therefore high in slots 5 to 9 and low in slots 0 to 4, and the output phase
-is fixed to the symbol schedule. A held slot only lengthens the phase in
-which it falls, so no phase of ``fec_div`` is shorter than 5 core cycles.
+is fixed to the symbol schedule. A held slot lengthens the phase in which
+it falls, except slot 9, whose repeated cycles lengthen the low phase that
+follows. No phase of ``fec_div`` is therefore shorter than 5 core cycles.
 
 The FEC output registers and the SPI MISO registers act on falling edges.
 They capture on the rising edges of inverted clocks (``fec_capture_clk``,
@@ -843,6 +844,60 @@ other       register port read
 
 This gives at most 3 accesses a symbol in ordinary operation and 4 while a
 shadow fills. A register port read is answered 4 cycles after it is served.
+
+10.5 Held slots
+---------------
+
+The slot counter is held only while the sample port aligns (section 7.5). A
+search holds slot 2 or 7 for 2 cycles and slot 3 or 8 for 3 cycles, and a
+sync that starts an alignment holds slot 6, 7, 8, 9, 0 or 1 for 1 to 6
+cycles. Slots 4 and 5 are never held. Every hold is followed by pair 0 of a
+new alignment before any other strobe. A hold can therefore act only on the
+symbol of the last strobed pair, which still leaves with ``fec_valid`` = 1,
+and on the state that an alignment keeps: coefficients, window starts and
+image loads.
+
+A held slot acts once, in its first cycle. In the cycles that repeat it, no
+unit writes or saves a coefficient word, takes update samples, clears its
+count of received pairs, accumulates a product or raises a valid flag. Work
+that runs for a fixed number of cycles is tied to the event that started it
+and not to the slot. The units that act by slot behave as given in this
+table.
+
+=======================  ==========================================  ===========================================
+Unit                     Work                                        In a held slot
+=======================  ==========================================  ===========================================
+feedforward lanes        each product carries whether its word was   every word of the symbol is accumulated
+                         read in the first cycle of its slot, and    once
+                         only those products are accumulated
+feedforward load         the 8 image words are requested in the 8    every word is written to its own place
+                         cycles after the strobe, and each is
+                         written three cycles after its request,
+                         by its index
+feedback load            each read of slots 0 to 5 carries its       every word is written to its own place
+                         window and word to the station, where the
+                         window writes it
+feedback passes          lanes count from the step, which follows    not affected
+                         the strobe by one cycle
+delay line               reads load the holding registers, and the   a repeated access reads or writes the same
+                         write of slot 0 writes the last pair        word again, and the next alignment counts
+                                                                     the contents as 0
+LMS enables              taken with the strobe, which comes only     a pair whose strobe loses lock makes its
+                         while the stream is locked                  update
+``fec_div``              loaded from the slot of the cycle before    lengthens one phase
+=======================  ==========================================  ===========================================
+
+The late pairs of the interface specification (section 5.6, cases 29 to 32)
+show the held slots after a strobe. The symbol of such a pair is the
+specification's sum, and its updates are made. The relocks of its section
+5.7 (cases 33 and 34) hold slot 0 during an image load, and every loaded
+word reaches its own place.
+
+Release 1.1 did not meet this section. Its feedforward lanes accumulated
+by slot, a held slot 2 cleared the count of received pairs, both image
+loads paired words with slots by a fixed count of cycles, and the LMS
+enables were gated with ``locked`` as the strobe was taken. ECO 1
+(release 1.2) changes these, as given in the table above.
 
 11 Floorplan
 ============
