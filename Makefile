@@ -322,8 +322,8 @@ $(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds $(B)/iloilo/8_gds.sha
 
 gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
 
-# The picture in the README, from the die's GDS
-picture: $(B)/iloilo/8_final.gds
+# The picture in the README, from the die's GDS: the top of ECO 1
+picture: $(B)/iloilo-eco1/8_final.gds
 	@mkdir -p $(B)/pictures
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $< $(B)/pictures/iloilo.png 800
 

@@ -15,6 +15,22 @@ iloilo,setup_slack_ns,1.44608
 iloilo,synth_cells,33362
 iloilo,timed_endpoints,37986
 iloilo,wire_length_um,2.70018e+06
+iloilo-eco1,bench_cycles_per_symbol,10
+iloilo-eco1,bench_feedback_latency_cycles,10
+iloilo-eco1,bench_io_latency_cycles,22
+iloilo-eco1,cell_area_um2,753208
+iloilo-eco1,core_area_um2,2.78452e+06
+iloilo-eco1,die_area_um2,5.9049e+06
+iloilo-eco1,excepted_endpoints,454
+iloilo-eco1,exceptions,21
+iloilo-eco1,hold_slack_ns,0.101315
+iloilo-eco1,max_delays_ns,40
+iloilo-eco1,period_ns,9.292
+iloilo-eco1,power_mw,46.4933
+iloilo-eco1,setup_slack_ns,0.625702
+iloilo-eco1,synth_cells,33550
+iloilo-eco1,timed_endpoints,38142
+iloilo-eco1,wire_length_um,2.74649e+06
 training,bench_cycles_per_symbol,10
 training,bench_feedback_latency_cycles,10
 training,bench_io_latency_cycles,22
