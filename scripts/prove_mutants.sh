@@ -80,8 +80,8 @@ survivors=(top16 top28 part4 part96 part107)
 # equivalent to the patched feedforward. Top 16 and 28 lie in files that
 # the ECO leaves as they are, and their proofs run again on its copy.
 if (( eco )); then
-  title_of[top7]="top 7 (ECO 1): feedforward.sv:129 slot[0] inverted in 'slot == 4'd2' (update_tail)"
-  title_of[top7held]="top7held (ECO 1, check of the script, no signoff mutant): feedforward.sv:129 update_tail also taken in a held slot 2"
+  title_of[top7]="top 7 (ECO 1): feedforward.sv:128 slot[0] inverted in 'slot == 4'd2' (update_tail)"
+  title_of[top7held]="top7held (ECO 1, check of the script, no signoff mutant): feedforward.sv:128 update_tail also taken in a held slot 2"
   survivors=(top7 top16 top28)
 fi
 
