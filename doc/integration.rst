@@ -20,8 +20,12 @@ die in its package, to drive it and to test it.
 
 The die has two levels, the chip top ``iloilo`` and the hardened partition
 ``training`` (862.08 x 623.70 um), which is placed inside the top and is
-delivered as part of its GDS. The figures in these notes come from run 010,
-a ``make signoff`` from a clean checkout of commit 7092093.
+delivered as part of its GDS. Release 1.2 is the partition of release 1.1
+with its timing views written at each corner's RC, and the top of ECO 1,
+which corrects what a held slot did in the feedforward and feedback filters
+(specification, section 10.5) in the routed top of release 1.1. The
+figures in these notes come from run 013, a ``make signoff`` from a clean
+checkout of commit 7bab378.
 
 2 Hand-off views
 ================
@@ -29,47 +33,61 @@ a ``make signoff`` from a clean checkout of commit 7092093.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of both levels and collects them in
-``build/handoff/iloilo/`` and ``build/handoff/training/``. The text views lose
-the tool's stamp on their first line there. The views of each level, and the
-step that makes each one, are listed in this table.
+``make handoff`` builds the views of release 1.2 and collects them in
+``build/handoff/iloilo/`` and ``build/handoff/training/``. The text views
+lose the tool's stamp on their first line there. The views, the release of
+the layout that each comes from, and the step that makes each one are
+listed in this table.
 
-===========  ==========================================  =========================================  ====================
-View         File in the level's folder                  Made by                                    Corner
-===========  ==========================================  =========================================  ====================
-GDS          ``LEVEL.gds``                               ``make gds``, with ``scripts/              none
-                                                         gds_stream.py`` from the final DEF, the
-                                                         kit's ``sealring.py`` (top only) and
-                                                         ``scripts/gds_fill.py``
-abstract     ``LEVEL.lef``                               ``flow/scripts/views.tcl`` in its slow     none
-                                                         session
-Liberty      ``LEVEL_slow.lib``                          ``flow/scripts/views.tcl``, one session    1.08 V, 125 C
-             ``LEVEL_typ.lib``                           to a corner                                1.20 V, 25 C
-             ``LEVEL_fast.lib``                                                                     1.32 V, -40 C
-                                                                                                    (SRAMs -55 C)
-netlist      ``LEVEL.v``                                 ``flow/scripts/finish.tcl``, physical      none
-                                                         cells removed
-parasitics   ``LEVEL.spef``                              ``flow/scripts/finish.tcl``, extracted     nominal RC
-                                                         from the final layout
-constraints  ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     copied from ``constraints/``               all
-===========  ==========================================  =========================================  ====================
+===========  =================================  ===========  ================================  ====================
+View         File in the level's folder         Release      Made by                           Corner
+===========  =================================  ===========  ================================  ====================
+GDS          ``iloilo.gds``                     1.2 (ECO 1)  ``make eco1-gds``, as below       none
+             ``training.gds``                   1.1          ``make gds``: ``scripts/          none
+                                                             gds_stream.py`` from the final
+                                                             DEF, the kit's ``sealring.py``
+                                                             (top only), ``scripts/
+                                                             gds_fill.py``
+abstract     ``iloilo.lef``                     1.2 (ECO 1)  ``flow/eco/abstract.tcl``         none
+             ``training.lef``                   1.1          ``flow/scripts/views.tcl``,       none
+                                                             slow session
+Liberty      ``training_slow.lib``              1.2          ``flow/scripts/views_rc.tcl``,    1.08 V, 125 C, max RC
+             ``training_typ.lib``                            one session to a corner, on the   1.20 V, 25 C, nominal
+             ``training_fast.lib``                           partition of release 1.1          1.32 V, -40 C, min RC
+                                                                                               (SRAMs -55 C)
+netlist      ``iloilo.v``                       1.2 (ECO 1)  ``flow/eco/finish.tcl``           none
+             ``training.v``                     1.1          ``flow/scripts/finish.tcl``       none
+parasitics   ``LEVEL_rcmax.spef``,              as the       ``flow/scripts/extract_rc.tcl``   max, nominal and min
+             ``LEVEL_rcnom.spef``,              netlist      on the final layout, as sign-off  RC
+             ``LEVEL_rcmin.spef``                            extracts it
+constraints  ``LEVEL_func.sdc``,                1.1, both    copied from ``constraints/``      all
+             ``LEVEL_shift.sdc``                levels
+===========  =================================  ===========  ================================  ====================
+
+The layout of ``training`` and every constraint are those of release 1.1,
+and only the partition's Liberty views are new in release 1.2. The top of
+release 1.1 keeps its own views, which ``make handoff`` no longer collects.
+Its flow still reads the partition's nominal views of release 1.1 from
+``build/training/``, so that ``make`` rebuilds the release 1.1 database, the
+start of ECO 1, exactly.
 
 The die's GDS holds the pads, the partition with its own metal fill, the seal
 ring and the top's density fill. Each Liberty view carries the built clock
-tree and the extracted wires of its level, with nominal RC at every corner.
-The partition's LEF and Liberty views are also committed under ``views/``.
+tree and the wires extracted at its corner's RC, maximum at slow, nominal at
+typical and minimum at fast, as sign-off times each level. The partition's
+LEF and Liberty views are also committed under ``views/``.
 
-The die's LEF and Liberty views describe the bare die at its pads, because
-nothing is placed around it but the package. Its LEF blocks every layer over
-the whole die, apart from Metal5 in the outer 140 um. Each signal port is a
-Metal5 pin at the outer edge of its pad, where the bond pad joins it. The
-ports of VDD, IOVDD and IOVSS lie on TopMetal2 and those of VSS on
-TopMetal1. The pad list with positions is given in section 8.
+The die's LEF describes the bare die at its pads, because nothing is placed
+around it but the package. It blocks every layer over the whole die, apart
+from Metal5 in the outer 140 um. Each signal port is a Metal5 pin at the
+outer edge of its pad, where the bond pad joins it. The ports of VDD, IOVDD
+and IOVSS lie on TopMetal2 and those of VSS on TopMetal1. The pad list with
+positions is given in section 8.
 
 2.2 Checks on the views
 -----------------------
 
-Every view was judged in run 010 by the sign-off command or by one of the
+Every view was judged in run 013 by the sign-off command or by one of the
 project's own checks (``make checks``). What checked each view, and what was
 left unchecked, is given in this table.
 
@@ -86,53 +104,66 @@ LEF, ``training``  the top's flow, DRC and LVS of the merged      nothing left o
                    and netlist agree on pins) and the rebuild
                    check against ``views/``
 LEF, ``iloilo``    nothing, since no level above reads it         the whole view
-Liberty,           the top's sign-off timing, which reads it,     the partition's wire delays at maximum and
-``training``       flat timing of both netlists with their        minimum RC, since its arcs carry the
-                   SPEF (section 2.3), and the rebuild check,     nominal extraction
-                   which holds ``views/`` to it within 1%
-Liberty,           nothing, since no level above reads it         the whole view
-``iloilo``
+Liberty,           the ECO top's sign-off timing, which reads     timing of ``scan_en`` and ``scan_in`` into
+``training``       it, flat timing of both netlists at the RC     the partition, which the views leave out
+                   of each corner (section 2.3), and the          because they are written in the functional
+                   rebuild check, which holds ``views/`` to it    mode (the flat check times them, with
+                   within 1%                                      15.9 ns of setup slack in shift mode)
 netlist            sign-off equivalence with the synthesized      paths with ``scan_en`` = 1 and the scan
                    netlist and with the RTL, the bench on the     outputs, which only the scan shift check
-                   final netlist, LVS, and the scan shift check   covers, and 209 of the top's 20,779
+                   final netlist, LVS, and the scan shift check   covers, and 151 of the top's 20,944
                                                                   compare points against the RTL, which rest
                                                                   on 20,000 random cycles, not on a proof
-SPEF               sign-off parasitics check, and every timing    an independent extraction (sign-off takes
-                   figure of the levels                           maximum and minimum RC as the nominal
-                                                                  capacitance times 1.12 and 0.88)
+SPEF               sign-off parasitics check, and every timing    an independent extraction. The flow's
+                   figure of the levels                           extraction gives 4.6% (partition) and 2.1%
+                                                                  (top) more total capacitance than sign-off's
+                                                                  on the same layout, so its figures are
+                                                                  slightly pessimistic.
 SDC                sign-off SDC, constrained, crossings and       the two crossings that sign-off accepts on
                    exceptions checks against the                  their written reason (``rst_n`` into the SPI
                    specification's limits                         logic, and the read data register)
 =================  =============================================  =============================================
 
-2.3 Figures of run 010
+ECO 1 added 55 registers that are not on a scan chain, so the chains and
+their lengths are those of release 1.1 (section 6).
+
+2.3 Figures of run 013
 ----------------------
 
-Run 010 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
+Run 013 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
 every check of ``checks.mk`` passed. The main figures of the delivered views
 are given in this table. Setup is taken at the slow corner with maximum RC,
 hold at the fast corner with minimum RC unless noted, both with 5% derate.
 
 ===========================================  =========================  =========================
-Figure                                       ``iloilo``                 ``training``
+Figure                                       ``iloilo`` (ECO 1)         ``training``
 ===========================================  =========================  =========================
-setup slack, func / shift                    +1.446 / +14.451 ns        +1.970 / +15.195 ns
-hold slack, func / shift                     +0.098 / +0.131 ns         +0.094 / +0.094 ns
-worst hold slack of any corner and mode      +0.098 ns (func, fast)     +0.094 ns (fast)
-power at the workload, typical corner        45.63 mW, die with pads    8.56 mW
-static IR drop of the level, VDD / VSS       0.781% / 0.783%            0.026% / 0.026%
+setup slack, func / shift                    +0.626 / +14.439 ns        +1.970 / +15.195 ns
+hold slack, func / shift                     +0.102 / +0.113 ns         +0.094 / +0.094 ns
+worst hold slack of any corner and mode      +0.101 ns (shift, slow)    +0.094 ns (fast)
+power at the workload, typical corner        46.49 mW, die with pads    8.56 mW
+static IR drop of the level, VDD / VSS       0.799% / 0.800%            0.026% / 0.026%
 ===========================================  =========================  =========================
 
 The figures that span both levels are given in the next table.
 
 ===========================================  ==============================================
-Figure                                       Run 010
+Figure                                       Run 013
 ===========================================  ==============================================
-flat timing of both netlists, setup / hold   +1.488 ns / +0.088 ns
-static IR drop of both levels, VDD / VSS     0.781% / 0.783%, within the 3% limit
-worst pad or strap DC current                14.65 mA of 160 mA (strap of
+flat timing of both netlists, setup / hold   +0.486 ns (slow, max RC) / +0.097 ns (fast,
+                                             min RC)
+slack at the partition's pins, flat, func    setup into +3.145 ns, out of it +1.984 ns;
+                                             hold into +0.361 ns, out of it +0.168 ns
+static IR drop of both levels, VDD / VSS     0.799% / 0.800%, within the 3% limit
+worst pad or strap DC current                14.95 mA of 160 mA (strap of
                                              ``g_pad_vdd[4]``, TopMetal2, 10 um)
 ===========================================  ==============================================
+
+Release 1.1 gave +1.446 ns of setup at the top, where ECO 1's copied lane
+sum adders now set the worst path at their synthesis sizes, and +1.488 ns
+of flat setup on nominal SPEF. The flat check now reads both levels at the
+RC of each corner, which gave +1.333 ns on the release 1.1 layout
+(``runs/013-eco1.rst``, section 4).
 
 The power and IR drop figures are estimates. Power is computed at the
 typical corner only, on a workload run without cell delays. The SRAMs' share
@@ -169,8 +200,8 @@ obstructions on Metal1 to Metal5 cover the notch, and the floorplan check
 fails on any routed signal segment inside it. Run 009, made before the
 obstructions, had routed two signal nets across the notch: the chain 3 scan
 link from ``training`` to ``u_fec_port.fec_seg_sync`` (530 um on Metal3) and
-a net of window 0 along its south-west corner. In run 010 the check found no
-routed signal net in the notch.
+a net of window 0 along its south-west corner. In run 010 and in run 013
+the check found no routed signal net in the notch.
 
 Signals may use Metal1 to Metal5 and the supply grid TopMetal1 and
 TopMetal2. The layers of the top are used as given in this table.
@@ -304,9 +335,9 @@ The die has four scan chains, which shift on ``clk`` at 25 MHz with the
 constraints of the ``shift`` mode. ``test_mode`` = 1 puts every register on
 ``clk`` through the test clock muxes and gives every reset pin to ``rst_n``,
 which is held at 1. ``scan_en`` = 1 selects the shift path of every scan
-flop and enables every clock gate. The chains of run 010 are given in this
-table, from the scan report of the top (``build/iloilo/reports/
-scan_chains.rpt``).
+flop and enables every clock gate. The chains of run 013, unchanged by ECO
+1, are given in this table, from the scan report of the release 1.1 top
+(``build/iloilo/reports/scan_chains.rpt``).
 
 =====  ===============  ================  ======  =========================================
 Chain  Input            Output            Length  Content
@@ -320,9 +351,10 @@ Chain  Input            Output            Length  Content
 
 The scan pads are on the south side, with ``scan_en``, ``test_mode`` and
 ``scan_in[3:0]`` west of ``clk`` and ``scan_out[3:0]`` east of it. A load or
-unload takes 1,942 shift cycles (77.7 us at 25 MHz). In run 010 the scan
+unload takes 1,942 shift cycles (77.7 us at 25 MHz). In run 013 the scan
 shift check passed a pattern through every chain of the final netlists of
-both levels and got it back after exactly the chain's length. No capture
+both levels, the ECO top's included, and got it back after exactly the
+chain's length. The 55 registers that ECO 1 added are outside the chains. No capture
 pattern has been generated for the die, and sign-off's equivalence checks
 hold ``scan_en`` at 0.
 
