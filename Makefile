@@ -24,7 +24,8 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds picture handoff signoff-training signoff-iloilo signoff release gate-seeds mutant-proofs
+        cts route final gds picture handoff signoff-training signoff-iloilo signoff release gate-seeds mutant-proofs \
+        eco1-gate-seeds
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -377,6 +378,11 @@ eco1-synth: $(ECO1_DIR)/1_synth.v
 # (formal/README.rst, section 7).
 eco1-mutant-proofs: eco1-sources
 	scripts/prove_mutants.sh --eco1
+
+# Reset runs of the bench of release 1.2 on the ECO top's netlists from 32
+# random start states, as make gate-seeds does for release 1.1
+eco1-gate-seeds: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/8_final.v $(ECO1_DIR)/src/applied
+	NETLISTS="$(ECO1)/1_synth $(ECO1)/8_final" BENCH_DIR=$(ECO1_DIR)/src/tb WORK=$(B)/gate_seeds_eco1 tests/gate_seeds.sh
 
 # The ECO stage edits a copy of the routed release top. It reads only the
 # two synthesized netlists and the release database, so a later patch

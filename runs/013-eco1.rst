@@ -159,6 +159,10 @@ Top survivors                           16, 28 (proved)     7, 16, 28 (proved)
 Top line / branch coverage              99.6% / 99.2%       99.6% / 99.2%
 ======================================  ==================  ==================
 
+``make eco1-gate-seeds`` ran the reset runs of the bench of release 1.2 on
+the synthesized and final netlists of the ECO top from 32 random start
+states each: 128 of 128 passed in 10 minutes.
+
 Top mutant 7 survives on the patched RTL, because the held slot-3 cycles
 through which the release bench caught it no longer accumulate. It is
 proved equivalent on the patched copy (``formal/README.rst``, section 7),
@@ -172,7 +176,6 @@ and ``make eco1-mutant-proofs`` is part of CI.
   of slot 1, or of slots 2 and 3 after a load's strobe, rest on the reading
   of ``tb/README.rst``, section 8.
 * The 55 new registers are not on a scan chain.
-* ``make gate-seeds`` was not run on the netlists of release 1.2.
 * The kit's extra DRC rules and the stricter antenna deck were not run on
   the ECO top's GDS.
 * The flow's extraction gives 4.6% (partition) and 2.1% (top) more total

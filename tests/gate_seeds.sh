@@ -11,6 +11,7 @@ seeds=${SEEDS:-$(seq 1 32)}
 runs=${RUNS:-reset_alone reset_together}
 netlists=${NETLISTS:-iloilo/1_synth iloilo/8_final training/1_synth training/8_final}
 jobs=${JOBS:-4}
+bench=${BENCH_DIR:-tb}
 period_ns=9.292
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$work"
@@ -36,7 +37,7 @@ fi
 other_rtl() {
   python3 - "$1" <<'EOF'
 import json, sys
-if sys.argv[1] == 'iloilo':
+if sys.argv[1].startswith('iloilo'):
     files = json.load(open('designs/training.json'))['files']
 else:
     files = [f for f in json.load(open('designs/training.json'))['bench']['files'] if f.startswith('rtl/')]
@@ -54,14 +55,14 @@ build_bench() {
       echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
     done
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-    echo tb/cell_models.sv
+    echo "$bench/cell_models.sv"
     echo "$cells"
     echo "$build/$netlist.v"
     other_rtl "${netlist%%/*}"
-    echo -f tb/files.f
+    sed "s#^tb/#$bench/#" tb/files.f
   } > "$list"
 
-  if [ -x "$folder/obj/bench" ] && [ -z "$(find "$build/$netlist.v" tb rtl -newer "$folder/obj/bench" -print -quit)" ]; then
+  if [ -x "$folder/obj/bench" ] && [ -z "$(find "$build/$netlist.v" "$bench" rtl -newer "$folder/obj/bench" -print -quit)" ]; then
     return 0
   fi
   verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \

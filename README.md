@@ -40,8 +40,10 @@ The items below are open. No sign-off bar holds them.
 * The partition's Liberty views are written in the functional mode, so the
   top's shift timing through them leaves `scan_en` into the partition
   untimed. The flat check times it (15.9 ns of setup).
-* The gate-level seed sweep (`make gate-seeds`) is not part of CI, and was
-  last run at commit b23252a, on the netlists of release 1.1.
+* The gate-level seed sweeps are not part of CI. `make eco1-gate-seeds`
+  passed 128 of 128 reset runs of the bench of release 1.2 on the ECO top's
+  netlists (run 013, 10 minutes), and `make gate-seeds` last passed on the
+  netlists of release 1.1 at commit b23252a.
 * Sign-off's DRC of the top leaves out the kit's extra rules. They were run
   once on the layout of release 1.0, with no marker (`runs/010-release.rst`),
   and not on the ECO top.
@@ -152,7 +154,9 @@ command's release bars, where nothing may be open at either level and the
 main figures must lie within 2% of `runs/signoff.csv`, so it follows a run
 of `make signoff SIGNOFF_FLAGS=--record` on the same layout. `make
 gate-seeds` runs the reset runs of the bench on the gate netlists of both
-levels from 32 random start states (about 26 minutes).
+levels from 32 random start states (about 26 minutes), and `make
+eco1-gate-seeds` the same with the bench of release 1.2 on the ECO top's
+netlists.
 
 `make eco1` makes ECO 1 alone, from the routed top of release 1.1 and the
 patched netlist (`make eco1-synth`), and `make eco1-except` writes the
