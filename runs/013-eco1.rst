@@ -20,6 +20,22 @@ from the frozen scripts, made the ECO and ran every check in 44 minutes::
     XPROP PASS 301 samples
     checks: all passed
 
+The record added the figures of ``iloilo-eco1`` to ``runs/signoff.csv``.
+``make release`` on a second clean checkout (commit 2a6083a, whose later
+commits change documents, the seed sweep and the picture target), with the
+recorded run's build folder, redid no stage and no GDS step. Only the ECO
+top's abstract LEF was written again, because its rule follows file dates
+(28 minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS training: 30 passed; not applicable: frozen, levels, goals, faults
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 38 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iloilo-eco1: 33 passed; not applicable: rebuilt
+    XPROP PASS 301 samples
+    checks: all passed
+
 The rebuilt release top's DEF equals that of run 012
 (MD5 40504a134835c5a498abb6798975cdd9), and the ECO top's DEF equals the
 one that the same stage gave in a second build folder

@@ -29,7 +29,9 @@ clean checkout of commit 7bab378 in an empty build folder, the partition
 `SIGNOFF PASS`, with `signoff/pending` empty, and the four-state check and
 every check of `checks.mk` pass (`runs/013-eco1.rst`). The same run rebuilt
 the routed top of release 1.1 from the frozen scripts, byte for byte, as the
-ECO's start.
+ECO's start. `make release` on a second clean checkout (commit 2a6083a) with
+that build folder judged the same layout under the release bars, with both
+levels' figures held to `runs/signoff.csv`.
 
 The items below are open. No sign-off bar holds them.
 
