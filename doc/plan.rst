@@ -859,9 +859,9 @@ image loads.
 
 A held slot acts once, in its first cycle. In the cycles that repeat it, no
 unit writes or saves a coefficient word, takes update samples, clears its
-count of received pairs, accumulates a product or raises a valid flag. Work
-that runs for a fixed number of cycles is tied to the event that started it
-and not to the slot. The units that act by slot behave as given in this
+count of received pairs or raises a valid flag, and no product read in them
+is accumulated. Work that runs for a fixed number of cycles is tied to the
+event that started it and not to the slot. The units that act by slot behave as given in this
 table.
 
 =======================  ==========================================  ===========================================
