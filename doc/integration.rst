@@ -97,7 +97,8 @@ View               Checked by                                     Not checked
 GDS, both levels   sign-off DRC and LVS with the kit's decks,     the insides of the SRAMs, pad supply
                    and that the GDS is the database's             cells, corner and filler cells (black boxes
                                                                   in DRC and LVS), the kit's extra DRC rules
-                                                                  at the top, and density inside
+                                                                  at the top in the run (they passed apart
+                                                                  from it), and density inside
                                                                   ``training``
 LEF, ``training``  the top's flow, DRC and LVS of the merged      nothing left out
                    GDS, the sign-off macro check (LEF, Liberty

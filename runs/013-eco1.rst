@@ -184,7 +184,22 @@ through which the release bench caught it no longer accumulate. It is
 proved equivalent on the patched copy (``formal/README.rst``, section 7),
 and ``make eco1-mutant-proofs`` is part of CI.
 
-6 Not checked
+6 Extra DRC rules and the stricter antenna deck
+===============================================
+
+Both ran on the ECO top's GDS of run 013, apart from the run. The sign-off
+command's DRC with ``[decks] extra_rules = true`` (a copy of
+``signoff/iloilo-eco1.toml`` outside the repository, ``--only drc``, four
+threads) gave no marker in 41 minutes::
+
+    PASS  drc          3 of 3 items passed, 2466 s
+
+The stricter antenna deck of ``signoff help closing`` took 20 minutes on
+one thread and found no violation in any of its 31 rule categories. In
+both the partition is a black box, as in the run, since its own report
+passed.
+
+7 Not checked
 =============
 
 * The checks drive slot 3 and slot 2 held after a strobe and slot 0 held
@@ -192,7 +207,5 @@ and ``make eco1-mutant-proofs`` is part of CI.
   of slot 1, or of slots 2 and 3 after a load's strobe, rest on the reading
   of ``tb/README.rst``, section 8.
 * The 55 new registers are not on a scan chain.
-* The kit's extra DRC rules and the stricter antenna deck were not run on
-  the ECO top's GDS.
 * The flow's extraction gives 4.6% (partition) and 2.1% (top) more total
   capacitance than sign-off's on the same layout.

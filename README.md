@@ -46,9 +46,9 @@ The items below are open. No sign-off bar holds them.
   passed 128 of 128 reset runs of the bench of release 1.2 on the ECO top's
   netlists (run 013, 10 minutes), and `make gate-seeds` last passed on the
   netlists of release 1.1 at commit b23252a.
-* Sign-off's DRC of the top leaves out the kit's extra rules. They were run
-  once on the layout of release 1.0, with no marker (`runs/010-release.rst`),
-  and not on the ECO top.
+* Sign-off's DRC of the top leaves out the kit's extra rules. They ran
+  apart from the run on the ECO top's GDS of run 013, as did the stricter
+  antenna deck, and neither found anything (`runs/013-eco1.rst`, section 6).
 
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
