@@ -8,7 +8,14 @@ set -euo pipefail
 design=$1
 root=$(pwd)
 build=$(realpath build)
-work=$build/equiv-$design
+work=${EQUIV_WORK:+$(realpath -m "$EQUIV_WORK")}
+work=${work:-$build/equiv-$design}
+
+# An ECO's final netlist is compared with its patched RTL, from the hints
+# of the synthesis that the ECO started from.
+netlist=$(realpath "${EQUIV_NETLIST:-$build/$design/4_scan.v}")
+rtl_dir=$(realpath "${EQUIV_RTL:-$root/rtl}")
+hints=$(realpath "${EQUIV_HINTS:-$build/$design/stages}")
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 threads=${THREADS:-4}
@@ -38,8 +45,8 @@ done
 
 # The partition stays a box at the top, and the scan outputs, which the
 # layout rewires, are compared in neither design.
-rtl=("$root/rtl/iloilo_pkg.sv")
-for file in "$root"/rtl/*.sv; do
+rtl=("$rtl_dir/iloilo_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
   [[ $file == */iloilo_pkg.sv ]] || rtl+=("$file")
 done
 box_flags=()
@@ -58,7 +65,7 @@ gatesyn ref --top "$design" --all-boxes "${lib_flags[@]}" "${box_flags[@]}" "${r
 # hang on the scan_en pad, which the checker takes for a box whose output
 # the hold on scan_en does not reach.
 sed -E -e '/^\s*scan_out,\s*$/d' -e 's/^(\s*)output((\s*\[[0-9:]+\])?\s+scan_out;)/\1wire\2/' \
-  "$build/$design/4_scan.v" | perl -0pe 's/(sg13g2_sdfrbpq?_\d\s[^;]*?)\.SCE\([^)]*\)/${1}.SCE(1\x27b0)/g' > in/net.v
+  "$netlist" | perl -0pe 's/(sg13g2_sdfrbpq?_\d\s[^;]*?)\.SCE\([^)]*\)/${1}.SCE(1\x27b0)/g' > in/net.v
 
 # At the top the scan output pads are boxes, compared at their pins, so the
 # copy gives them back what the RTL drives: 0, and the partition's own scan
@@ -68,7 +75,7 @@ if [[ $design == iloilo ]]; then
   sed -E -i -e "s/(g_pad_scan_out\[[0-2]\]\.u_pad +\(\.c2p\()[^)]*\)/\11'b0)/" \
     -e "s/(g_pad_scan_out\[3\]\.u_pad +\(\.c2p\()[^)]*\)/\1${partition_out//\\/\\\\})/" in/net.v
 fi
-cp -r "$build/$design/stages" in/stages
+cp -r "$hints" in/stages
 
 # ----------------------------------------------------------------------------
 # Job
