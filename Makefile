@@ -461,6 +461,83 @@ eco1-gds:       $(ECO1_DIR)/8_final.gds
 eco1:           eco1-final eco1-gds
 
 # ----------------------------------------------------------------------------
+# ECO 2 on the routed top of release 1.2: scan and spare cells
+# ----------------------------------------------------------------------------
+
+# ECO 2 changes no function. ECO 1's patched copy stays the RTL and bench
+# of the die, and ECO 1's netlist its synthesis result. The stage swaps
+# ECO 1's plain registers for scan registers, stitches them into the
+# chains, places the spare groups, repairs and routes in one session.
+ECO2         := iloilo-eco2
+ECO2_DIR     := $(B)/$(ECO2)
+ECO2_START   := $(ECO1_DIR)/8_final.odb
+ECO2_SCRIPTS := flow/eco2/plan.tcl flow/scripts/scan_common.tcl
+eco2_env      = DESIGN=iloilo ECO_DIR=$(ECO2_DIR) ECO_START=$(ECO2_START) ECO_PREFIX=eco2
+
+.PHONY: eco2 eco2-estimate eco2-route eco2-final eco2-gds eco2-except eco2-equiv
+
+$(ECO2_DIR)/estimate.sha: $(ECO2_START) $(ECO2_SCRIPTS) flow/eco2/estimate.tcl $(COMMON) flow/iloilo/config.tcl \
+    $(B)/$(PARTITION)/reports/scan_chains.rpt FORCE
+	@$(stamp)
+
+$(ECO2_DIR)/reports/eco_estimate.rpt: $(ECO2_DIR)/estimate.sha
+	@mkdir -p $(ECO2_DIR)/logs $(@D)
+	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/eco_estimate.log,flow/eco2/estimate.tcl)
+	@cat $@
+
+$(ECO2_DIR)/7_route.sha: $(ECO2_DIR)/reports/eco_estimate.rpt $(ECO2_SCRIPTS) flow/eco2/edit.tcl \
+    $(PNR_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc FORCE
+	@$(stamp)
+
+$(ECO2_DIR)/7_route.odb: $(ECO2_DIR)/7_route.sha
+	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/7_route.log,flow/eco2/edit.tcl)
+	@cat $(ECO2_DIR)/reports/7_route.rpt
+
+$(ECO2_DIR)/8_final.sha: $(ECO2_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl $(COMMON) \
+    flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
+	@$(stamp)
+
+$(ECO2_DIR)/8_final.odb: $(ECO2_DIR)/8_final.sha
+	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/8_final.log,flow/eco/finish.tcl)
+	for mode in func shift; do \
+	  $(eco2_env) MODE=$$mode $(call pnr_run,$(ECO2_DIR)/logs/8_timing_$$mode.log,flow/eco/timing.tcl) || exit 1; \
+	done
+	@cat $(ECO2_DIR)/reports/8_fillers.rpt $(ECO2_DIR)/reports/8_final_func.rpt $(ECO2_DIR)/reports/8_final_shift.rpt
+
+$(ECO2_DIR)/8_stream.gds: $(ECO2_DIR)/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) $(ECO2_DIR)/8_gds.sha
+	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
+	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
+	@cat $(@D)/logs/8_stream.log
+
+$(ECO2_DIR)/8_sealed.gds: $(ECO2_DIR)/8_stream.gds $(ECO2_DIR)/8_final.def
+	read -r width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(ECO2_DIR)/8_final.def); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
+	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
+
+$(ECO2_DIR)/8_final.gds: $(ECO2_DIR)/8_sealed.gds $(ECO2_DIR)/8_gds.sha
+	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
+	@cat $(@D)/logs/8_fill.log
+
+$(ECO2_DIR)/iloilo.lef: $(ECO2_DIR)/8_final.odb flow/eco/abstract.tcl
+	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/abstract.log,flow/eco/abstract.tcl)
+
+# Equivalence of the final netlist with the patched RTL, scan held off
+eco2-equiv: $(ECO2_DIR)/8_final.v $(ECO1_DIR)/src/applied
+	EQUIV_NETLIST=$(ECO2_DIR)/8_final.v EQUIV_RTL=$(ECO1_DIR)/src/rtl EQUIV_HINTS=$(ECO1_DIR)/stages \
+	  EQUIV_WORK=$(B)/equiv-$(ECO2) $(call equiv_run,iloilo)
+
+# The frozen check's exceptions, committed as signoff/iloilo-eco2.frozen.toml
+eco2-except: $(ECO2_DIR)/7_route.odb
+	$(PYTHON_EXE) scripts/eco_except.py --swapped $(ECO2_DIR)/reports/eco_stitch.rpt --stamp eco2-except \
+	  --out signoff/$(ECO2).frozen.toml
+
+eco2-estimate: $(ECO2_DIR)/reports/eco_estimate.rpt
+eco2-route:    $(ECO2_DIR)/7_route.odb
+eco2-final:    $(ECO2_DIR)/8_final.odb
+eco2-gds:      $(ECO2_DIR)/8_final.gds
+eco2:          eco2-final eco2-gds eco2-equiv
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 

@@ -12,6 +12,10 @@ set build_dir $eco_dir
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# New fillers are named after the ECO, so that they never meet the names
+# that an earlier ECO gave its own.
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
+
 # ----------------------------------------------------------------------------
 # Filler cells
 # ----------------------------------------------------------------------------
@@ -56,12 +60,12 @@ close $filler_file
 
 # Plain fillers only: the kit's decap cells break rule M1.b.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement -prefix eco1_FILLER_ $filler_cells
+filler_placement -prefix ${prefix}_FILLER_ $filler_cells
 global_connect
 check_placement -verbose
 set added 0
 foreach inst [$block getInsts] {
-  if {[string match eco1_FILLER_* [$inst getName]]} {
+  if {[string match ${prefix}_FILLER_* [$inst getName]]} {
     incr added
   }
 }
