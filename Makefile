@@ -156,6 +156,27 @@ $(VIEWS_RC_DIR)/$(PARTITION)_%.lib: $(VIEWS_RC_DIR)/views.sha
 views-rc: $(VIEWS_RC)
 
 # ----------------------------------------------------------------------------
+# Timing views of both modes
+# ----------------------------------------------------------------------------
+
+# The same views at each corner's RC with the scan pins free, so that the
+# top's shift mode times scan_en and scan_in into the partition. The views
+# of release 1.2 stay as they are.
+VIEWS_MODES_DIR := $(B)/$(PARTITION)/views_modes
+VIEWS_MODES     := $(addprefix $(VIEWS_MODES_DIR)/$(PARTITION)_,slow.lib typ.lib fast.lib)
+
+.PHONY: views-modes
+
+$(VIEWS_MODES_DIR)/views.sha: $(B)/$(PARTITION)/8_final.odb $(addprefix $(B)/$(PARTITION)/rc/,max.spef nom.spef min.spef) \
+    flow/scripts/views_modes.tcl $(COMMON) constraints/$(PARTITION)_func.sdc constraints/$(PARTITION)_shift.sdc FORCE
+	@$(stamp)
+
+$(VIEWS_MODES_DIR)/$(PARTITION)_%.lib: $(VIEWS_MODES_DIR)/views.sha
+	DESIGN=$(PARTITION) CORNER=$* $(call pnr_run,$(B)/$(PARTITION)/logs/views_modes_$*.log,flow/scripts/views_modes.tcl)
+
+views-modes: $(VIEWS_MODES)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 

@@ -67,13 +67,18 @@ flat-timing: $(FLAT_SPEFS)
 # The top as its sign-off times it, with the partition as a Liberty model,
 # at slow for setup and fast for hold in both modes. BOUNDARY_RC=corner
 # reads the views and the top's SPEF at each corner's RC, nominal the views
-# and SPEF of release 1.1. A record for comparison with the flat timing,
-# not a check of its own.
+# and SPEF of release 1.1. BOUNDARY_VIEWS names the folder of the corner-RC
+# views: views_rc of release 1.2, or views_modes, which also carry the shift
+# arcs of the scan pins. In shift mode the slack at scan_en, scan_in and
+# scan_out is given pin by pin, and a pin without a path fails. A record for
+# comparison with the flat timing, not a check of its own.
 BOUNDARY_RC    ?= corner
+BOUNDARY_VIEWS ?= views_rc
 corner_rc_slow := max
 corner_rc_fast := min
 
-boundary_lib  = $(if $(filter nominal,$(BOUNDARY_RC)),$(PART_DIR)/training_$(1).lib,$(PART_DIR)/views_rc/training_$(1).lib)
+boundary_views = $(if $(filter nominal,$(BOUNDARY_RC)),views,$(BOUNDARY_VIEWS))
+boundary_lib  = $(if $(filter nominal,$(BOUNDARY_RC)),$(PART_DIR)/training_$(1).lib,$(PART_DIR)/$(BOUNDARY_VIEWS)/training_$(1).lib)
 boundary_spef = $(if $(filter nominal,$(BOUNDARY_RC)),$(TOP_DIR)/8_final.spef,$(TOP_DIR)/rc/$(corner_rc_$(1)).spef)
 boundary_rc   = $(if $(filter nominal,$(BOUNDARY_RC)),nominal,$(corner_rc_$(1)))
 boundary-slack: $(foreach corner,slow fast,$(call boundary_lib,$(corner)) $(call boundary_spef,$(corner)))
@@ -84,9 +89,9 @@ boundary-slack: $(foreach corner,slow fast,$(call boundary_lib,$(corner)) $(call
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then lib=$(call boundary_lib,slow); spef=$(call boundary_spef,slow); rc=$(call boundary_rc,slow); \
 	    else lib=$(call boundary_lib,fast); spef=$(call boundary_spef,fast); rc=$(call boundary_rc,fast); fi; \
-	    log=$(CHECKS)/logs/boundary_$${corner}_$${mode}_$$rc.log; \
+	    log=$(CHECKS)/logs/boundary_$(boundary_views)_$${corner}_$${mode}_$$rc.log; \
 	    CORNER=$$corner MODE=$$mode RC=$$rc LAYOUT=$(TOP_DIR)/8_final.odb TOP_SPEF=$$spef PARTITION_LIB=$$lib \
-	      REPORT_DIR=$(CHECKS) $(PNR) -exit scripts/boundary_slack.tcl > $$log 2>&1 || status=1; \
+	      VIEWS=$(boundary_views) REPORT_DIR=$(CHECKS) $(PNR) -exit scripts/boundary_slack.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(INFO|FAIL) boundary' $$log || { echo "FAIL boundary $$corner $$mode: no result, see $$log"; status=1; }; \
 	  done; \
 	done; \

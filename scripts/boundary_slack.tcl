@@ -12,6 +12,7 @@ set layout     $env(LAYOUT)
 set top_spef   $env(TOP_SPEF)
 set part_lib   $env(PARTITION_LIB)
 set report_dir $env(REPORT_DIR)
+set views      [expr {[info exists env(VIEWS)] ? $env(VIEWS) : "views"}]
 set sdc        constraints/iloilo_$mode.sdc
 set check      [dict get {slow max fast min} $corner]
 set check_name [dict get {max setup min hold} $check]
@@ -77,9 +78,39 @@ foreach {side pins} [list into [list -to $inputs] out [list -through $outputs]] 
   }
   set path [lindex $paths 0]
   report_checks -path_delay $check {*}$pins -group_path_count 5 -format full_clock_expanded \
-    > $report_dir/views_boundary_${side}_${check_name}_${corner}_${mode}_$rc.rpt
+    > $report_dir/${views}_boundary_${side}_${check_name}_${corner}_${mode}_$rc.rpt
   puts [format "INFO boundary %s %s %s %s %s RC %.3f ns from %s to %s" $side $check_name $corner $mode $rc \
     [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan pins in shift mode
+# ----------------------------------------------------------------------------
+
+# A view written with the scan pins held has no arc at scan_en or scan_in,
+# and the pin then fails here rather than reading as met.
+if {$mode eq "shift"} {
+  foreach name {scan_en scan_in scan_out} {
+    set pin [get_pins -quiet u_training/$name]
+    if {$pin eq ""} {
+      puts "FAIL boundary pin u_training/$name $check_name $corner $mode: no such pin"
+      set failed 1
+      continue
+    }
+    set along [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
+    set paths [find_timing_paths -path_delay $check $along $pin -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts "FAIL boundary pin u_training/$name $check_name $corner $mode: no constrained path at the pin"
+      set failed 1
+      continue
+    }
+    set path [lindex $paths 0]
+    report_checks -path_delay $check $along $pin -group_path_count 3 -format full_clock_expanded \
+      > $report_dir/${views}_boundary_${name}_${check_name}_${corner}_${mode}_$rc.rpt
+    puts [format "INFO boundary pin u_training/%s %s %s %s %s RC %.3f ns from %s to %s" $name $check_name $corner \
+      $mode $rc [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
 }
 exit $failed

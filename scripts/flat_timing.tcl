@@ -149,6 +149,28 @@ foreach {side direction} {into input out output} {
     > $report_dir/flat_boundary_${side}_${check_name}_${corner}_${mode}_$rc.rpt
 }
 
+# Scan pins in shift mode, for the same comparison pin by pin
+if {$mode eq "shift"} {
+  foreach name {scan_en scan_in scan_out} {
+    set pin [get_pins -quiet u_training/$name]
+    set crossing {}
+    if {$pin ne ""} {
+      set crossing [find_timing_paths -path_delay $check -through $pin -group_path_count 1 -sort_by_slack]
+    }
+    if {[llength $crossing] == 0} {
+      puts "FAIL boundary pin u_training/$name $check_name $corner $mode: no constrained path through the pin"
+      set failed 1
+      continue
+    }
+    set crossing [lindex $crossing 0]
+    puts [format "INFO boundary pin u_training/%s %s %s %s %s RC %.3f ns from %s to %s" $name $check_name $corner \
+      $mode $rc [get_property $crossing slack] [get_full_name [get_property $crossing startpoint]] \
+      [get_full_name [get_property $crossing endpoint]]]
+    report_checks -path_delay $check -through $pin -group_path_count 3 -format full_clock_expanded \
+      > $report_dir/flat_boundary_${name}_${check_name}_${corner}_${mode}_$rc.rpt
+  }
+}
+
 set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
 if {$verdict eq "FAIL"} {
   set failed 1

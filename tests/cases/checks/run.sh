@@ -73,6 +73,23 @@ expect_failure boundary_slack_wrong_library \
   REPORT_DIR="$work" $PNR -exit scripts/boundary_slack.tcl
 
 # ----------------------------------------------------------------------------
+# Shift timing at the scan pins: the functional views, which hold scan_en
+# and scan_in, and a shift SDC that holds scan_en at the top
+# ----------------------------------------------------------------------------
+
+expect_failure boundary_slack_shift_functional_view \
+  env CORNER=slow MODE=shift RC=max LAYOUT="$build/iloilo/8_final.odb" TOP_SPEF="$build/iloilo/rc/max.spef" \
+  PARTITION_LIB="$build/training/views_rc/training_slow.lib" VIEWS=views_rc REPORT_DIR="$work" \
+  $PNR -exit scripts/boundary_slack.tcl
+
+mkdir -p "$work/scan_en_held"
+{ cat constraints/iloilo_shift.sdc; echo 'set_case_analysis 0 [get_ports scan_en]'; } \
+  > "$work/scan_en_held/iloilo_shift.sdc"
+expect_failure flat_timing_shift_scan_en_held \
+  env CORNER=slow SDC="$work/scan_en_held/iloilo_shift.sdc" REPORT_DIR="$work" \
+  $PNR -exit scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
 # Scan shift: a chain one flop longer than the netlist's
 # ----------------------------------------------------------------------------
 
