@@ -24,7 +24,7 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds picture handoff signoff-training signoff-iloilo signoff release gate-seeds mutant-proofs \
+        cts route final gds picture handoff scan-description signoff-training signoff-iloilo signoff release gate-seeds mutant-proofs \
         eco1-gate-seeds
 .SECONDARY:
 .DELETE_ON_ERROR:
@@ -593,6 +593,20 @@ $(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_RC)))
 $(eval $(call handoff_rules,iloilo,$(ECO1_DIR),))
 
 handoff: handoff-$(PARTITION) handoff-iloilo
+
+# Scan chains of the handed-off die, traced through both final netlists,
+# for the test program. It runs after handoff-iloilo, which clears that
+# folder. The description is written whenever all four chains trace from pad
+# to pad. Registers left off the chains are judged by scan-shift, not here.
+SCAN_DESCRIPTION := $(HANDOFF)/iloilo/iloilo_scan_chains.tsv
+
+scan-description:
+	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
+	@python3 scripts/scan_chains.py --top $(ECO1_DIR)/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --description $(SCAN_DESCRIPTION) \
+	  > $(B)/checks/logs/scan_description.log 2>&1; \
+	grep -E '^(PASS|FAIL) trace|^INFO description' $(B)/checks/logs/scan_description.log; \
+	test -s $(SCAN_DESCRIPTION) || { echo "FAIL scan description: see $(B)/checks/logs/scan_description.log"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed levels

@@ -4,6 +4,16 @@
 
 # The checks judge the die of release 1.2, the top of ECO 1 with the
 # partition. TOP_LEVEL=iloilo judges the release 1.1 top instead.
+
+# Run on its own (make -f checks.mk), the file takes the shell, tool
+# commands and simulation models from the Makefile, which includes it.
+ifndef CHECKS_MK
+CHECKS_MK := 1
+ifeq ($(filter Makefile,$(MAKEFILE_LIST)),)
+include Makefile
+.DEFAULT_GOAL := checks
+endif
+
 B           ?= build
 CHECKS      := $(B)/checks
 TOP_LEVEL   ?= iloilo-eco1
@@ -118,23 +128,44 @@ clock-tree:
 # Scan shift
 # ----------------------------------------------------------------------------
 
-SCAN_REPORT ?= $(B)/iloilo/reports/scan_chains.rpt
-SCAN_FILES   = $(PART_FINAL).v $(TOP_FINAL).v tests/scan/scan_shift_tb.sv
+# The chains are traced through the final netlists of both levels, and the
+# shift simulation takes its lengths from that trace. A register may stay
+# off the chains only under a pattern in the level's exception list.
+# Releases 1.1 and 1.2 have no list.
+SCAN_DIR        := $(CHECKS)/scan
+SCAN_LIBERTY    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_LENGTHS     = $(SCAN_DIR)/$(TOP_LEVEL)_lengths.txt
+SCAN_FILES       = $(PART_FINAL).v $(TOP_FINAL).v tests/scan/scan_shift_tb.sv
+
+scan_exceptions_iloilo-eco2 := flow/eco2/off_chain.tsv
+SCAN_EXCEPTIONS ?= $(scan_exceptions_$(TOP_LEVEL))
+
+# trace of the chains: $(call scan_trace,TOP_NETLIST,EXCEPTIONS,OPTIONS)
+scan_trace = python3 scripts/scan_chains.py --top $(1) --partition $(PART_FINAL).v --liberty $(SCAN_LIBERTY) \
+               $(if $(2),--exceptions $(2)) $(3)
 
 # The simulator starts a thread for every core unless told otherwise, so the
 # run is held to THREADS cores of the shared host.
 SCAN_CORES  = taskset -c 0-$(shell echo $$(($(THREADS) - 1)))
 
+# The simulation runs whenever all four chains could be traced, so that a
+# failed count and a failed shift are both seen in one run.
 scan-shift:
-	@mkdir -p $(CHECKS)/logs
-	@lengths=$$(scripts/scan_lengths.sh $(SCAN_REPORT)) || { echo "$$lengths"; exit 1; }; \
-	test -f $(TOP_FINAL).v -a -f $(PART_FINAL).v || { echo "FAIL scan shift: a final netlist is missing"; exit 1; }; \
-	$(SCAN_CORES) $(call sim_run,scan_shift_tb,$(KIT_MODELS),$(SCAN_FILES)) $$lengths \
+	@mkdir -p $(CHECKS)/logs $(SCAN_DIR)
+	@$(call scan_trace,$(TOP_FINAL).v,$(SCAN_EXCEPTIONS),--lengths $(SCAN_LENGTHS) \
+	  --description $(SCAN_DIR)/$(TOP_LEVEL)_chains.tsv) > $(CHECKS)/logs/scan_chains.log 2>&1; \
+	count=$$?; \
+	grep -v -E '^INFO (chain|.*without a Liberty view)' $(CHECKS)/logs/scan_chains.log; \
+	test -s $(SCAN_LENGTHS) || { echo "FAIL scan shift: no chain lengths, so no simulation"; exit 1; }; \
+	$(SCAN_CORES) $(call sim_run,scan_shift_tb,$(KIT_MODELS),$(SCAN_FILES)) $$(cat $(SCAN_LENGTHS)) \
 	  > $(CHECKS)/logs/scan_shift.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/scan_shift.log; \
+	simulation=0; \
 	test $$status -eq 0 -a $$(grep -c '^PASS chain' $(CHECKS)/logs/scan_shift.log) -eq 4 \
-	  || { echo "FAIL scan shift: see $(CHECKS)/logs/scan_shift.log"; exit 1; }
+	  || { echo "FAIL scan shift: see $(CHECKS)/logs/scan_shift.log"; simulation=1; }; \
+	test $$count -eq 0 || echo "FAIL scan shift: the chain count failed, see $(CHECKS)/logs/scan_chains.log"; \
+	test $$count -eq 0 -a $$simulation -eq 0
 
 # ----------------------------------------------------------------------------
 # IR drop of both levels
@@ -209,3 +240,5 @@ bus-plan:
 checks-cases: $(B)/iloilo/rc/max.spef $(PART_DIR)/rc/max.spef
 	@PNR="$(PNR)" SIM_RUN='$(SCAN_CORES) $(call sim_run,scan_shift_tb,$(KIT_MODELS),$(SCAN_FILES))' \
 	  BUILD=$(B) tests/cases/checks/run.sh
+
+endif

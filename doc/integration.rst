@@ -359,6 +359,16 @@ chain's length. The 55 registers that ECO 1 added are outside the chains. No cap
 pattern has been generated for the die, and sign-off's equivalence checks
 hold ``scan_en`` at 0.
 
+``make scan-description`` writes the chains in full into the hand-off folder
+as ``iloilo_scan_chains.tsv``, traced through the final netlists of both
+levels. The file gives each chain's pads and length, and every register in order
+from scan-in to scan-out by its full instance name (those of the partition
+under ``u_training/``), with the buffers, delay cells and inverters between
+them and the polarity at each register. The scan shift check traces the
+chains in the same way, takes the lengths for its simulation from that
+trace, and fails while a register is on no chain and matches no exception
+of the level (``flow/eco2/off_chain.tsv`` for ECO 2).
+
 7 Partition budgets
 ===================
 

@@ -29,6 +29,24 @@ expect_failure() {
   fi
 }
 
+# As expect_failure, where the log must also hold a FAIL line that matches
+# the given pattern, so that the check fails for the reason of the case.
+expect_failure_on() {
+  local name=$1 pattern=$2 log=$work/$1.log
+  shift 2
+  "$@" > "$log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -m1 -E "^FAIL .*$pattern" "$log")
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    echo "PASS $name: $line"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: no failure that matches '$pattern' (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+}
+
 # ----------------------------------------------------------------------------
 # Flat timing: the partition's SPEF cut after its first 1000 nets
 # ----------------------------------------------------------------------------
@@ -97,6 +115,45 @@ awk '$1 == "chain" && $2 == 2 { $3 = $3 + 1 } { print }' "$build/iloilo/reports/
   > "$work/scan_chain2_long.rpt"
 lengths=$(scripts/scan_lengths.sh "$work/scan_chain2_long.rpt")
 expect_failure scan_shift_chain2_long $SIM_RUN $lengths
+
+# ----------------------------------------------------------------------------
+# Scan chain count on the release 1.1 top: a cut chain, a fork, a chain that
+# ends on a synchronizer's first stage, and exceptions that match a chained
+# register or nothing
+# ----------------------------------------------------------------------------
+
+# Points the SCD pin of one register at another net.
+rewire_scd() {
+  awk -v instance="$1" -v net="$2" '
+    $2 == "\\" instance { inside = 1 }
+    inside && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(" net ")") }
+    inside && /;$/ { inside = 0 }
+    { print }' "$3" > "$4"
+}
+
+top_v=$build/iloilo/8_final.v
+scan_count() {
+  python3 scripts/scan_chains.py --partition "$build/training/8_final.v" "$@"
+}
+
+rewire_scd 'u_clock_reset.armed$_DFFE_PN0P_' _1629_ "$top_v" "$work/scan_cut.v"
+expect_failure_on scan_count_cut 'chain 3: stops after u_clock_reset\.cs_high_cycles\[0\]' \
+  scan_count --top "$work/scan_cut.v"
+
+rewire_scd 'u_clock_reset.armed$_DFFE_PN0P_' _0068_ "$top_v" "$work/scan_fork.v"
+expect_failure_on scan_count_fork 'chain 0: forks after u_preload_store\.g_image\[1\]\.u_image\.read_data\[63\]' \
+  scan_count --top "$work/scan_fork.v"
+
+sed 's/^\( *sg13g2_sdfrbpq_[12] \\u_feedback\.g_window\[0\]\.u_window\.g_word\[3\]\.\)word\[58\]/\1first_stage_word[58]/' \
+  "$top_v" > "$work/scan_first_stage.v"
+expect_failure_on scan_count_first_stage_end 'chain 0 ends on the synchronizer stage' \
+  scan_count --top "$work/scan_first_stage.v"
+
+expect_failure_on scan_count_exception_chained 'matches 1 register on chains' \
+  scan_count --top "$top_v" --exceptions $cases/scan_chained.tsv
+
+expect_failure_on scan_count_exception_unmatched 'eco2_spare_\*_flop: matches no register' \
+  scan_count --top "$top_v" --exceptions flow/eco2/off_chain.tsv
 
 # ----------------------------------------------------------------------------
 # Bus plan: the top's placed database, which has no wires
