@@ -492,8 +492,9 @@ eco1:           eco1-final eco1-gds
 ECO2         := iloilo-eco2
 ECO2_DIR     := $(B)/$(ECO2)
 ECO2_START   := $(ECO1_DIR)/8_final.odb
-ECO2_SCRIPTS := flow/eco2/plan.tcl flow/scripts/scan_common.tcl
-eco2_env      = DESIGN=iloilo ECO_DIR=$(ECO2_DIR) ECO_START=$(ECO2_START) ECO_PREFIX=eco2
+ECO2_SCRIPTS := flow/eco2/plan.tcl flow/eco2/load.tcl flow/scripts/scan_common.tcl
+eco2_env      = DESIGN=iloilo ECO_DIR=$(ECO2_DIR) ECO_START=$(ECO2_START) ECO_PREFIX=eco2 \
+                ECO_LOAD=flow/eco2/load.tcl PARTITION_VIEWS=$(VIEWS_MODES_DIR)
 
 .PHONY: eco2 eco2-estimate eco2-route eco2-final eco2-gds eco2-except eco2-equiv
 
@@ -506,16 +507,16 @@ $(ECO2_DIR)/reports/eco_estimate.rpt: $(ECO2_DIR)/estimate.sha
 	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/eco_estimate.log,flow/eco2/estimate.tcl)
 	@cat $@
 
-$(ECO2_DIR)/7_route.sha: $(ECO2_DIR)/reports/eco_estimate.rpt $(ECO2_SCRIPTS) flow/eco2/edit.tcl \
-    $(PNR_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc FORCE
+$(ECO2_DIR)/7_route.sha: $(ECO2_DIR)/reports/eco_estimate.rpt $(ECO2_SCRIPTS) flow/eco2/edit.tcl $(VIEWS_MODES) \
+    $(PNR_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_shift.sdc FORCE
 	@$(stamp)
 
 $(ECO2_DIR)/7_route.odb: $(ECO2_DIR)/7_route.sha
 	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/7_route.log,flow/eco2/edit.tcl)
 	@cat $(ECO2_DIR)/reports/7_route.rpt
 
-$(ECO2_DIR)/8_final.sha: $(ECO2_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl $(COMMON) \
-    flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
+$(ECO2_DIR)/8_final.sha: $(ECO2_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl $(ECO2_SCRIPTS) $(VIEWS_MODES) \
+    $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
 	@$(stamp)
 
 $(ECO2_DIR)/8_final.odb: $(ECO2_DIR)/8_final.sha
@@ -549,7 +550,8 @@ eco2-equiv: $(ECO2_DIR)/8_final.v $(ECO1_DIR)/src/applied
 
 # The frozen check's exceptions, committed as signoff/iloilo-eco2.frozen.toml
 eco2-except: $(ECO2_DIR)/7_route.odb
-	$(PYTHON_EXE) scripts/eco_except.py --swapped $(ECO2_DIR)/reports/eco_stitch.rpt --stamp eco2-except \
+	$(PYTHON_EXE) scripts/eco_except.py --moved $(ECO2_DIR)/reports/eco_moved.txt --added "eco2_spare_*_flop" \
+	  --stamp eco2-except \
 	  --out signoff/$(ECO2).frozen.toml
 
 eco2-estimate: $(ECO2_DIR)/reports/eco_estimate.rpt

@@ -10,12 +10,13 @@ from pathlib import Path
 parser = argparse.ArgumentParser()
 parser.add_argument("--registers", help="eco_registers.rpt of a functional ECO")
 parser.add_argument("--removed", help="eco_removed.txt of a functional ECO")
-parser.add_argument("--swapped", help="eco_stitch.rpt of a scan ECO")
+parser.add_argument("--moved", help="eco_moved.txt of a scan ECO")
+parser.add_argument("--added", action="append", default=[], help="pattern of added cells that the check counts")
 parser.add_argument("--stamp", default="eco1-except", help="make target that writes the file")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
-if not args.swapped and not (args.registers and args.removed):
-    sys.exit("eco_except: give --registers and --removed, or --swapped")
+if not args.moved and not (args.registers and args.removed):
+    sys.exit("eco_except: give --registers and --removed, or --moved")
 
 
 def write(names, sources):
@@ -30,17 +31,18 @@ def write(names, sources):
 
 
 # A scan ECO swaps registers in place, and the legaliser moves those that
-# no longer fit. Every swapped register is listed, by database name.
-if args.swapped:
-    swapped = []
-    for line in Path(args.swapped).read_text().splitlines():
+# no longer fit. The moved ones are listed by database name, after the
+# patterns of added cells that the check counts (spare flops).
+if args.moved:
+    moved = []
+    for line in Path(args.moved).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
-        swapped.append(line.split()[0].replace("\\", ""))
-    if not swapped:
-        sys.exit("eco_except: no swapped registers in " + args.swapped)
-    write(sorted(swapped), Path(args.swapped).name)
-    print(f"eco_except: {len(swapped)} swapped registers to {args.out}")
+        moved.append(line.split()[0].replace("\\", ""))
+    if not moved:
+        sys.exit("eco_except: no moved registers in " + args.moved)
+    write(args.added + sorted(moved), Path(args.moved).name)
+    print(f"eco_except: {len(moved)} moved registers to {args.out}")
     sys.exit(0)
 
 # New registers join the clock tree, and so do the sibling leaf buffers

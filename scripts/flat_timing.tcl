@@ -150,7 +150,8 @@ foreach {side direction} {into input out output} {
 }
 
 # Scan pins in shift mode, for the same comparison pin by pin
-if {$mode eq "shift"} {
+proc scan_pin_slack {check check_name} {
+  global corner mode rc report_dir failed
   foreach name {scan_en scan_in scan_out} {
     set pin [get_pins -quiet u_training/$name]
     set crossing {}
@@ -169,6 +170,32 @@ if {$mode eq "shift"} {
     report_checks -path_delay $check -through $pin -group_path_count 3 -format full_clock_expanded \
       > $report_dir/flat_boundary_${name}_${check_name}_${corner}_${mode}_$rc.rpt
   }
+}
+if {$mode eq "shift"} {
+  scan_pin_slack $check $check_name
+}
+
+# Hold is judged at the slow corner as well, where a late clock inside the
+# partition can outgrow the data from a top port.
+if {$check eq "max"} {
+  set hold_paths [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]
+  if {[llength $hold_paths] == 0} {
+    puts "FAIL hold $corner: no constrained path was found"
+    exit 1
+  }
+  set hold_path  [lindex $hold_paths 0]
+  set hold_slack [get_property $hold_path slack]
+  set hold_verdict [expr {$hold_slack >= 0 ? "PASS" : "FAIL"}]
+  if {$hold_verdict eq "FAIL"} {
+    set failed 1
+  }
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/flat_hold_${corner}_${mode}_$rc.rpt
+  if {$mode eq "shift"} {
+    scan_pin_slack min hold
+  }
+  puts [format "%s hold %s %s RC %.3f ns from %s to %s" $hold_verdict $corner $rc $hold_slack \
+    [get_full_name [get_property $hold_path startpoint]] [get_full_name [get_property $hold_path endpoint]]]
 }
 
 set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]

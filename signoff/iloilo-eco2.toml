@@ -13,7 +13,7 @@ gds = "build/iloilo-eco2/8_final.gds"
 [frozen]
 start = "build/iloilo-eco1/8_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1's plain registers are swapped in place for scan registers of the same name, pins and clock leaf, and those that no longer fit between their locked neighbours are moved to the nearest free sites by the legaliser"
+reason = "ECO 1's plain registers are swapped in place for scan registers of the same name, pins and clock leaf, and those that no longer fit between their locked neighbours are moved to the nearest free sites by the legaliser; the spare flops (eco2_spare_*_flop) are added with every input, the clock included, tied low through their group's tie cells, so they join no clock tree"
 
 # The ECO's own targets, from the estimate that the stage writes before its
 # edit (build/iloilo-eco2/reports/eco_estimate.rpt)
@@ -84,7 +84,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 name = "training"
 lef = "build/training/training.lef"
 gds = "build/training/8_final.gds"
-lib = { slow = "build/training/views_rc/training_slow.lib", typical = "build/training/views_rc/training_typ.lib", fast = "build/training/views_rc/training_fast.lib" }
+lib = { slow = "build/training/views_modes/training_slow.lib", typical = "build/training/views_modes/training_typ.lib", fast = "build/training/views_modes/training_fast.lib" }
 report = "build/signoff-training/report.json"
 
 # Port budgets that the specification leaves free: the tester's timing in

@@ -5,7 +5,8 @@
 set ::clock_tree_built 1
 set eco_dir    $::env(ECO_DIR)
 set checkpoint $eco_dir/8_final.odb
-source flow/common/load.tcl
+# An ECO may read other partition views through a loader of its own.
+source [expr {[info exists ::env(ECO_LOAD)] ? $::env(ECO_LOAD) : "flow/common/load.tcl"}]
 set_propagated_clock [all_clocks]
 read_spef $eco_dir/8_final.spef
 

@@ -2,9 +2,13 @@
 # edit.tcl : scan of ECO 1's registers and spare-cell groups
 # ============================================================================
 
+# The session times shift mode through the partition's views of both
+# modes, so that hold repair sees the new scan connections and the scan
+# input of the partition at every corner.
 set ::clock_tree_built 1
 set checkpoint $::env(ECO_START)
-source flow/common/load.tcl
+set ::env(MODE) shift
+source flow/eco2/load.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
@@ -57,37 +61,24 @@ foreach net [$block getNets] {
 # Plan
 # ----------------------------------------------------------------------------
 
-set main_registers [dict create]
-foreach cell [all_registers -clock clk -cells] {
-  dict set main_registers [bare [get_full_name $cell]] 1
-}
-set main_by_db [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $main_registers [bare [$inst getName]]]} {
-    dict set main_by_db [$inst getName] 1
+set stitch_plan {}
+set spare_sites {}
+set plan_file [open $eco_dir/reports/eco_plan.txt]
+foreach line [split [read $plan_file] "\n"] {
+  if {[string match #* $line] || $line eq ""} continue
+  switch [lindex $line 0] {
+    stitch {
+      lassign $line kind name next chain distance
+      lappend stitch_plan [list $name [$block findInst $next] $chain $distance]
+    }
+    site {
+      lappend spare_sites [lrange $line 1 2]
+    }
   }
 }
-
-set plain_flops {}
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
-    lappend plain_flops $inst
-  }
-}
+close $plan_file
 eco2_chains $block
-set lengths_before {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  lappend lengths_before $eco2_chain_length($chain)
-}
-lassign [eco2_stitch_plan $plain_flops $main_by_db] stitch_plan lengths_planned
-set stitch_plan [lmap entry $stitch_plan {
-  lassign $entry flop next chain distance
-  list [$flop getName] $next $chain $distance
-}]
-eco_log "[llength $plain_flops] plain registers, chains $lengths_before, planned $lengths_planned"
-
-lassign [eco2_spare_sites $block] spare_sites placed_cells
-eco_log "[llength $spare_sites] spare sites for $placed_cells placed cells"
+eco_log "[llength $stitch_plan] registers to stitch, [llength $spare_sites] spare sites"
 
 global_route -start_incremental
 
@@ -262,6 +253,8 @@ check_placement -verbose
 set moved 0
 set swapped_moved 0
 set swapped_step 0
+set moved_file [open $eco_dir/reports/eco_moved.txt w]
+puts $moved_file "# swapped registers that the legaliser moved, from to (dbu)"
 dict for {name place} $start_places {
   set inst [$block findInst $name]
   lassign $place x y orient status
@@ -271,7 +264,7 @@ dict for {name place} $start_places {
   if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
     if {[dict exists $swapped $name]} {
       incr swapped_moved
-      puts "eco2: swapped register $name moved from $x $y to [$inst getLocation]"
+      puts $moved_file "$name $x $y [join [$inst getLocation]]"
       lassign [$inst getLocation] new_x new_y
       set swapped_step [expr {max($swapped_step, abs($new_x - $x) + abs($new_y - $y))}]
     } else {
@@ -280,6 +273,7 @@ dict for {name place} $start_places {
     }
   }
 }
+close $moved_file
 eco_log "$swapped_moved swapped registers moved (largest step\
   [format %.1f [expr {double($swapped_step) / [$block getDbUnitsPerMicron]}]] um), $moved other start cells moved"
 if {$moved} {
@@ -335,60 +329,51 @@ foreach inst [dict values $swapped] {
 set touched_nets [lsort -unique $touched_nets]
 
 # ----------------------------------------------------------------------------
-# Timing of the ECO's endpoints
+# Shift timing of the ECO's connections
 # ----------------------------------------------------------------------------
 
-set eco_endpoints {}
-foreach name [dict keys $swapped] {
-  lappend eco_endpoints [get_pins [string map {\\[ [ \\] ]} $name]/D]
-}
-
-set scan_pins {}
+# The new scan connections end on the scan data pins of the swapped
+# registers and of the registers that follow them. The partition's scan
+# input is timed through its views.
+set partition_scan_in [[$block findInst $partition_instance] findITerm scan_in]
+lappend repair_nets [[$partition_scan_in getNet] getName]
+set scan_pins [get_pins [string map {\\[ [ \\] ]} $partition_instance]/scan_in]
 foreach name [lsort -unique $scan_endpoints] {
   lappend scan_pins [get_pins [string map {\\[ [ \\] ]} $name]/SCD]
 }
-eco_log "[llength $eco_endpoints] data and [llength $scan_pins] scan endpoints of the ECO"
+eco_log "[llength $scan_pins] scan endpoints of the ECO"
 
-proc eco_slacks {label} {
-  global eco_endpoints
-  set setup [sta::worst_slack -max -corner slow]
-  set hold  [sta::worst_slack -min -corner fast]
-  set eco_setup 1e9
-  foreach path [find_timing_paths -to $eco_endpoints -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1] {
-    set eco_setup [expr {min($eco_setup, [get_property $path slack])}]
+proc eco_worst {pins delay corner} {
+  set worst 1e9
+  foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
-  eco_log [format "%s: setup %.3f ns slow (swapped registers %.3f), hold %.3f ns fast" $label $setup $eco_setup $hold]
-  return [list $setup $eco_setup $hold]
+  return $worst
 }
 
-# Shift paths are timed with the functional constraints and scan_en held
-# high. The new connections join registers of clk, whose tree is the same
-# in both modes, so their hold here is their hold in shift mode.
-proc eco_shift_hold {label} {
+proc eco_slacks {label} {
   global scan_pins
-  set_case_analysis 1 [get_ports scan_en]
-  set hold [sta::worst_slack -min -corner fast]
-  set new_hold 1e9
-  foreach path [find_timing_paths -to $scan_pins -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1] {
-    set new_hold [expr {min($new_hold, [get_property $path slack])}]
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  eco_log [format "%s: shift hold %.3f ns fast (new connections %.3f)" $label $hold $new_hold]
-  return [list $hold $new_hold]
+  set figures [list \
+    [sta::worst_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] \
+    [sta::worst_slack -min -corner slow] \
+    [eco_worst $scan_pins min fast] \
+    [eco_worst $scan_pins min slow]]
+  eco_log [format "%s: shift setup %.3f ns slow, hold %.3f ns fast, %.3f ns slow; ECO scan pins hold %.3f fast, %.3f slow" \
+    $label {*}$figures]
+  return $figures
 }
 
 estimate_parasitics -placement
-lassign [eco_slacks "placement"] place_setup place_eco_setup place_hold
-lassign [eco_shift_hold "placement"] place_shift_hold place_new_hold
+set place_slacks [eco_slacks "placement"]
 
 # ----------------------------------------------------------------------------
 # Repair on touched nets
 # ----------------------------------------------------------------------------
 
 # Every other cell and net is marked dont_touch, so that the repairs size
-# and buffer only the swapped registers, their data nets and the new scan
-# connections. Hold
-# is repaired with scan_en held high, which leaves the functional paths out.
+# and buffer only the swapped registers, their data nets, the new scan
+# connections and the partition's scan input.
 set free_insts [dict create]
 foreach name [dict keys $swapped] {
   dict set free_insts $name 1
@@ -413,12 +398,7 @@ foreach net [$block getNets] {
 }
 
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-if {$place_eco_setup < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
-}
-set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 foreach inst $marked_insts {
@@ -451,7 +431,6 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 eco_slacks "after repair"
-eco_shift_hold "after repair"
 eco_log "$repair_count cells added by repair"
 
 set moved 0
@@ -493,8 +472,7 @@ global_route -end_incremental
 eco_log "[llength $reroute] nets to route, $destroyed wires dropped"
 
 estimate_parasitics -global_routing
-lassign [eco_slacks "global route"] grt_setup grt_eco_setup grt_hold
-lassign [eco_shift_hold "global route"] grt_shift_hold grt_new_hold
+set grt_slacks [eco_slacks "global route"]
 write_db $eco_dir/6_edit.odb
 
 # ----------------------------------------------------------------------------
@@ -577,21 +555,13 @@ foreach inst [$block getInsts] {
 }
 set added_cells [tcl::mathop::+ {*}[dict values $kinds]]
 
+set routed_slacks [eco_slacks "routed"]
 set summary [open $eco_dir/reports/7_route.rpt w]
-puts $summary [format "%-26s %8.3f" place_setup_slow_ns $place_setup]
-puts $summary [format "%-26s %8.3f" place_shift_hold_fast_ns $place_shift_hold]
-puts $summary [format "%-26s %8.3f" place_scan_hold_fast_ns $place_new_hold]
-puts $summary [format "%-26s %8.3f" grt_setup_wns_slow_ns $grt_setup]
-puts $summary [format "%-26s %8.3f" grt_hold_wns_fast_ns $grt_hold]
-puts $summary [format "%-26s %8.3f" grt_shift_hold_fast_ns $grt_shift_hold]
-puts $summary [format "%-26s %8.3f" grt_scan_hold_fast_ns $grt_new_hold]
-puts $summary [format "%-26s %8.3f" setup_wns_slow_ns [sta::worst_slack -max -corner slow]]
-puts $summary [format "%-26s %8.3f" setup_tns_slow_ns [sta::total_negative_slack -max -corner slow]]
-puts $summary [format "%-26s %8.3f" hold_wns_fast_ns [sta::worst_slack -min -corner fast]]
-puts $summary [format "%-26s %8.3f" hold_tns_fast_ns [sta::total_negative_slack -min -corner fast]]
-lassign [eco_shift_hold "routed"] routed_shift_hold routed_new_hold
-puts $summary [format "%-26s %8.3f" shift_hold_wns_fast_ns $routed_shift_hold]
-puts $summary [format "%-26s %8.3f" scan_hold_fast_ns $routed_new_hold]
+foreach {stage figures} [list place $place_slacks grt $grt_slacks routed $routed_slacks] {
+  foreach name {shift_setup_slow_ns shift_hold_fast_ns shift_hold_slow_ns scan_hold_fast_ns scan_hold_slow_ns} value $figures {
+    puts $summary [format "%-26s %8.3f" ${stage}_$name $value]
+  }
+}
 puts $summary [format "%-26s %8d" router_violations $drc_count]
 puts $summary [format "%-26s %8d" antenna_violations $antennas]
 puts $summary [format "%-26s %8d" antenna_rounds $round]
@@ -604,8 +574,8 @@ dict for {kind count} $kinds {
 puts $summary [format "%-26s %8d" cells_moved $moved]
 puts $summary [format "%-26s %8d" nets_rerouted [llength $reroute]]
 puts $summary [format "%-26s %8d" fillers_removed $fillers]
+eco2_chains $block
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  puts $summary [format "%-26s %8d" chain_${chain}_length [lindex $lengths_planned $chain]]
+  puts $summary [format "%-26s %8d" chain_${chain}_length $eco2_chain_length($chain)]
 }
 close $summary
-eco_slacks "routed"

@@ -32,6 +32,19 @@ eco2_chains $block
 lassign [eco2_stitch_plan $plain_flops $main_by_db] stitch_plan lengths
 lassign [eco2_spare_sites $block] sites placed_cells
 
+# The edit runs in shift mode, where every register is on clk, so it takes
+# the plan that the functional clocks give here.
+set plan_file [open $eco_dir/reports/eco_plan.txt w]
+puts $plan_file "# stitch REGISTER AHEAD_OF CHAIN DISTANCE_DBU, site X Y"
+foreach entry $stitch_plan {
+  lassign $entry flop next chain distance
+  puts $plan_file [list stitch [$flop getName] [$next getName] $chain $distance]
+}
+foreach site $sites {
+  puts $plan_file [list site [expr {int([lindex $site 0])}] [expr {int([lindex $site 1])}]]
+}
+close $plan_file
+
 # ----------------------------------------------------------------------------
 # Nets that the edit touches
 # ----------------------------------------------------------------------------
