@@ -25,7 +25,8 @@ PART_DIR    := $(B)/training
 SIGNOFF_TOP  ?= $(B)/signoff-$(TOP_LEVEL)
 SIGNOFF_PART ?= $(B)/signoff-training
 
-CHECK_TARGETS := flat-timing clock-tree scan-shift ir-total dc-current final-floorplan pad-list bus-plan
+CHECK_TARGETS := flat-timing clock-tree scan-shift ir-total dc-current final-floorplan pad-list bus-plan \
+                 spare-cells
 
 .PHONY: checks $(CHECK_TARGETS) checks-cases boundary-slack
 
@@ -231,6 +232,16 @@ bus-plan:
 	grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/bus_plan.log \
 	  || { echo "FAIL bus plan: no result, see $(CHECKS)/logs/bus_plan.log"; status=1; }; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The spare groups of ECO 2 and their map. The top of release 1.2 holds no
+# spares, so the check fails there until TOP_LEVEL names the ECO 2 top.
+spare-cells:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/spare_cells.py $(TOP_FINAL).def --map $(CHECKS)/spare_map.tsv
 
 # ----------------------------------------------------------------------------
 # Bad inputs

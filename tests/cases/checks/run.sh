@@ -199,5 +199,42 @@ expect_failure ir_total_no_report python3 scripts/ir_total.py \
 expect_failure dc_current_over python3 scripts/dc_current.py \
   --straps $cases/dc_over/straps.tsv --currents $cases/dc_over
 
+# ----------------------------------------------------------------------------
+# Spare cells: the top of release 1.2, which has none, and test layouts of
+# that top with groups added and one fault in them
+# ----------------------------------------------------------------------------
+
+eco1_top=$build/iloilo-eco1/8_final.def
+expect_failure spare_cells_release_1_2 python3 scripts/spare_cells.py "$eco1_top"
+
+# Each layout must fail, and on the check that its fault breaks. The
+# layouts are as large as the top, so each is removed after its run.
+spare_case() {
+  local name=$1 check=$2 log=$work/$1.log
+  shift 2
+  python3 $cases/spare_groups.py "$eco1_top" "$work/$name.def" "$@" > "$log" 2>&1 \
+    && python3 scripts/spare_cells.py "$work/$name.def" >> "$log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -m1 '^FAIL' "$log")
+  if [ $status -ne 0 ] && [[ $line == "FAIL spare $check:"* ]]; then
+    echo "PASS $name: $line"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: no failure of the $check check (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+  rm -f "$work/$name.def"
+}
+
+spare_case spare_input_open       inputs    --fault open_input
+spare_case spare_input_signal     inputs    --fault signal_input
+spare_case spare_tie_overload     inputs    --fault tie_overload
+spare_case spare_output_connected outputs   --fault output_connected
+spare_case spare_not_fixed        placement --fault placed
+spare_case spare_mix_uneven       mix       --fault mix
+spare_case spare_out_of_reach     reach     --fault missing_group
+spare_case spare_area_over        area      --pitch 90
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
