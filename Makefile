@@ -24,8 +24,8 @@ VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
-        cts route final gds picture handoff scan-description signoff-training signoff-iloilo signoff release gate-seeds mutant-proofs \
-        eco1-gate-seeds
+        cts route final gds picture handoff scan-description spare-map signoff-training signoff-iloilo signoff release \
+        gate-seeds mutant-proofs eco1-gate-seeds
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -344,8 +344,8 @@ $(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds $(B)/iloilo/8_gds.sha
 
 gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
 
-# The picture in the README, from the die's GDS: the top of ECO 1
-picture: $(B)/iloilo-eco1/8_final.gds
+# The picture in the README, from the die's GDS: the top of ECO 2
+picture: $(B)/iloilo-eco2/8_final.gds
 	@mkdir -p $(B)/pictures
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $< $(B)/pictures/iloilo.png 800
 
@@ -565,10 +565,10 @@ eco2:          eco2-final eco2-gds eco2-equiv
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, netlist, SPEF at maximum, nominal and minimum RC, and SDC by
-# mode of the release 1.2 die: the partition, with its Liberty at each
-# corner's RC, and the top of ECO 1. The text views lose the tool's stamp on
-# their first line, so that the committed copies under views/ can be held
-# to a rebuild.
+# mode of the release 1.3 die: the partition, with its Liberty of both modes
+# at each corner's RC, and the top of ECO 2 with its scan chains and spare
+# map. The text views lose the tool's stamp on their first line, so that the
+# committed copies under views/ can be held to a rebuild.
 HANDOFF    := $(B)/handoff
 RC_CORNERS := max nom min
 unstamped   = sed '1{/generated-by:/d}' $(1) > $(2)
@@ -591,10 +591,11 @@ handoff-$(1): $(2)/8_final.gds $(2)/$(1).lef $(2)/8_final.v $(foreach rc,$(RC_CO
 	@ls $(HANDOFF)/$(1)
 endef
 
-$(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_RC)))
-$(eval $(call handoff_rules,iloilo,$(ECO1_DIR),))
+$(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_MODES)))
+$(eval $(call handoff_rules,iloilo,$(ECO2_DIR),))
 
 handoff: handoff-$(PARTITION) handoff-iloilo
+	@$(MAKE) --no-print-directory scan-description spare-map
 
 # Scan chains of the handed-off die, traced through both final netlists,
 # for the test program. It runs after handoff-iloilo, which clears that
@@ -604,19 +605,27 @@ SCAN_DESCRIPTION := $(HANDOFF)/iloilo/iloilo_scan_chains.tsv
 
 scan-description:
 	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
-	@python3 scripts/scan_chains.py --top $(ECO1_DIR)/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
+	@python3 scripts/scan_chains.py --top $(ECO2_DIR)/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --description $(SCAN_DESCRIPTION) \
 	  > $(B)/checks/logs/scan_description.log 2>&1; \
 	grep -E '^(PASS|FAIL) trace|^INFO description' $(B)/checks/logs/scan_description.log; \
 	test -s $(SCAN_DESCRIPTION) || { echo "FAIL scan description: see $(B)/checks/logs/scan_description.log"; exit 1; }
 
+# Location and contents of each spare group, written by the spare check
+spare-map: $(ECO2_DIR)/8_final.def
+	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
+	@python3 scripts/spare_cells.py $< --map $(HANDOFF)/iloilo/iloilo_spare_map.tsv > $(B)/checks/logs/spare_map.log 2>&1 \
+	  || { cat $(B)/checks/logs/spare_map.log; exit 1; }
+	@grep '^INFO spare map' $(B)/checks/logs/spare_map.log
+
 # ----------------------------------------------------------------------------
 # Sign-off of the routed levels
 # ----------------------------------------------------------------------------
 
-# The die of release 1.2 is the partition and the top of ECO 1. The
+# The die of release 1.3 is the partition and the top of ECO 2. The
 # partition is judged whole before the top, which reads its report.
-# signoff-iloilo judges the release 1.1 top, the ECO's start, on its own.
+# signoff-iloilo and signoff-iloilo-eco1 judge the tops of releases 1.1 and
+# 1.2, the starts of the two ECOs, on their own.
 # The checks run on eight threads, as the bench does in CI.
 # Every step runs even when an earlier one fails, and the target fails when
 # any of them did.
@@ -635,12 +644,16 @@ signoff-training: $(B)/$(PARTITION)/8_final.def handoff-$(PARTITION)
 signoff-iloilo: $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds
 	@$(call signoff_run,iloilo)
 
-signoff-$(ECO1): $(ECO1_DIR)/8_final.def $(ECO1_DIR)/8_final.gds $(ECO1_DIR)/src/applied $(VIEWS_RC) handoff-iloilo
+signoff-$(ECO1): $(ECO1_DIR)/8_final.def $(ECO1_DIR)/8_final.gds $(ECO1_DIR)/src/applied $(VIEWS_RC)
 	@$(call signoff_run,$(ECO1))
+
+signoff-$(ECO2): $(ECO2_DIR)/8_final.def $(ECO2_DIR)/8_final.gds $(ECO1_DIR)/8_final.def $(ECO1_DIR)/src/applied \
+    $(VIEWS_MODES) eco2-equiv handoff
+	@$(call signoff_run,$(ECO2))
 
 signoff:
 	@failed=""; \
-	for step in signoff-training signoff-$(ECO1) xprop checks; do \
+	for step in signoff-training signoff-$(ECO2) xprop checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -2,8 +2,9 @@
 # checks.mk : the project's own checks of the finished die
 # ============================================================================
 
-# The checks judge the die of release 1.2, the top of ECO 1 with the
-# partition. TOP_LEVEL=iloilo judges the release 1.1 top instead.
+# The checks judge the die of release 1.3, the top of ECO 2 with the
+# partition. TOP_LEVEL=iloilo-eco1 or iloilo judges the top of release 1.2
+# or 1.1 instead.
 
 # Run on its own (make -f checks.mk), the file takes the shell, tool
 # commands and simulation models from the Makefile, which includes it.
@@ -16,7 +17,7 @@ endif
 
 B           ?= build
 CHECKS      := $(B)/checks
-TOP_LEVEL   ?= iloilo-eco1
+TOP_LEVEL   ?= iloilo-eco2
 TOP_FINAL   := $(B)/$(TOP_LEVEL)/8_final
 PART_FINAL  := $(B)/training/8_final
 PART_DIR    := $(B)/training
@@ -79,12 +80,12 @@ flat-timing: $(FLAT_SPEFS)
 # at slow for setup and fast for hold in both modes. BOUNDARY_RC=corner
 # reads the views and the top's SPEF at each corner's RC, nominal the views
 # and SPEF of release 1.1. BOUNDARY_VIEWS names the folder of the corner-RC
-# views: views_rc of release 1.2, or views_modes, which also carry the shift
-# arcs of the scan pins. In shift mode the slack at scan_en, scan_in and
+# views: views_modes of release 1.3, which also carry the shift arcs of the
+# scan pins, or views_rc of release 1.2. In shift mode the slack at scan_en, scan_in and
 # scan_out is given pin by pin, and a pin without a path fails. A record for
 # comparison with the flat timing, not a check of its own.
 BOUNDARY_RC    ?= corner
-BOUNDARY_VIEWS ?= views_rc
+BOUNDARY_VIEWS ?= views_modes
 corner_rc_slow := max
 corner_rc_fast := min
 
@@ -226,7 +227,7 @@ BUS_PLAN := $(CHECKS)/bus_plan
 
 bus-plan:
 	@mkdir -p $(BUS_PLAN) $(CHECKS)/logs
-	@DATABASE=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef PARTITION_LIB=$(PART_DIR)/views_rc/training_slow.lib \
+	@DATABASE=$(TOP_FINAL).odb SPEF=$(TOP_FINAL).spef PARTITION_LIB=$(PART_DIR)/views_modes/training_slow.lib \
 	  OUT_DIR=$(BUS_PLAN) $(PNR) -exit scripts/bus_plan.tcl > $(CHECKS)/logs/bus_plan.log 2>&1; \
 	status=$$?; \
 	grep -E '^(PASS|FAIL) ' $(CHECKS)/logs/bus_plan.log \
