@@ -89,28 +89,36 @@ foreach {side pins} [list into [list -to $inputs] out [list -through $outputs]] 
 # ----------------------------------------------------------------------------
 
 # A view written with the scan pins held has no arc at scan_en or scan_in,
-# and the pin then fails here rather than reading as met.
+# and the pin then fails here rather than reading as met. At the slow corner
+# the pins' hold is given too, since a late clock inside the partition can
+# outgrow the data from the scan input pad there.
 if {$mode eq "shift"} {
-  foreach name {scan_en scan_in scan_out} {
-    set pin [get_pins -quiet u_training/$name]
-    if {$pin eq ""} {
-      puts "FAIL boundary pin u_training/$name $check_name $corner $mode: no such pin"
-      set failed 1
-      continue
+  set pin_checks [list $check $check_name]
+  if {$corner eq "slow"} {
+    lappend pin_checks min hold
+  }
+  foreach {pin_check pin_check_name} $pin_checks {
+    foreach name {scan_en scan_in scan_out} {
+      set pin [get_pins -quiet u_training/$name]
+      if {$pin eq ""} {
+        puts "FAIL boundary pin u_training/$name $pin_check_name $corner $mode: no such pin"
+        set failed 1
+        continue
+      }
+      set along [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
+      set paths [find_timing_paths -path_delay $pin_check $along $pin -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        puts "FAIL boundary pin u_training/$name $pin_check_name $corner $mode: no constrained path at the pin"
+        set failed 1
+        continue
+      }
+      set path [lindex $paths 0]
+      report_checks -path_delay $pin_check $along $pin -group_path_count 3 -format full_clock_expanded \
+        > $report_dir/${views}_boundary_${name}_${pin_check_name}_${corner}_${mode}_$rc.rpt
+      puts [format "INFO boundary pin u_training/%s %s %s %s %s RC %.3f ns from %s to %s" $name $pin_check_name \
+        $corner $mode $rc [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
     }
-    set along [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
-    set paths [find_timing_paths -path_delay $check $along $pin -group_path_count 1 -sort_by_slack]
-    if {[llength $paths] == 0} {
-      puts "FAIL boundary pin u_training/$name $check_name $corner $mode: no constrained path at the pin"
-      set failed 1
-      continue
-    }
-    set path [lindex $paths 0]
-    report_checks -path_delay $check $along $pin -group_path_count 3 -format full_clock_expanded \
-      > $report_dir/${views}_boundary_${name}_${check_name}_${corner}_${mode}_$rc.rpt
-    puts [format "INFO boundary pin u_training/%s %s %s %s %s RC %.3f ns from %s to %s" $name $check_name $corner \
-      $mode $rc [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-      [get_full_name [get_property $path endpoint]]]
   }
 }
 exit $failed
