@@ -802,7 +802,15 @@ foreach line [split $annotation "\n"] {
   if {$net eq ""} {
     continue
   }
-  set net_name [get_full_name $net]
+
+  # An open output, such as a spare cell's, gives an empty net object, and
+  # the timer stops with STA-2200 on its name rather than returning nothing.
+  if {[catch {get_full_name $net} net_name]} {
+    if {![string match *STA-2200* $net_name]} {
+      fail "cannot read the net of '$pin_name': $net_name"
+    }
+    continue
+  }
   if {[info exists listed_net($net_name)]} {
     puts "bus plan: $net_name of $listed_net($net_name) has no parasitics"
     incr unannotated
