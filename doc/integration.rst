@@ -20,12 +20,14 @@ die in its package, to drive it and to test it.
 
 The die has two levels, the chip top ``iloilo`` and the hardened partition
 ``training`` (862.08 x 623.70 um), which is placed inside the top and is
-delivered as part of its GDS. Release 1.2 is the partition of release 1.1
-with its timing views written at each corner's RC, and the top of ECO 1,
-which corrects what a held slot did in the feedforward and feedback filters
-(specification, section 10.5) in the routed top of release 1.1. The
-figures in these notes come from run 013, a ``make signoff`` from a clean
-checkout of commit 7bab378.
+delivered as part of its GDS. Release 1.3 is the partition of release 1.1
+with timing views of both modes written at each corner's RC, and the top of
+ECO 2, which puts ECO 1's registers on the scan chains and adds spare-cell
+groups to the routed top of release 1.2 without changing its function.
+Release 1.2 was the top of ECO 1, which corrects what a held slot did in the
+feedforward and feedback filters (specification, section 10.5) in the
+routed top of release 1.1. The figures in these notes come from run 014, a
+``make signoff`` from a clean checkout of commit 415f73c.
 
 2 Hand-off views
 ================
@@ -33,7 +35,7 @@ checkout of commit 7bab378.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of release 1.2 and collects them in
+``make handoff`` builds the views of release 1.3 and collects them in
 ``build/handoff/iloilo/`` and ``build/handoff/training/``. The text views
 lose the tool's stamp on their first line there. The views, the release of
 the layout that each comes from, and the step that makes each one are
@@ -42,34 +44,43 @@ listed in this table.
 ===========  =================================  ===========  ================================  ====================
 View         File in the level's folder         Release      Made by                           Corner
 ===========  =================================  ===========  ================================  ====================
-GDS          ``iloilo.gds``                     1.2 (ECO 1)  ``make eco1-gds``, as below       none
+GDS          ``iloilo.gds``                     1.3 (ECO 2)  ``make eco2-gds``, as below       none
              ``training.gds``                   1.1          ``make gds``: ``scripts/          none
                                                              gds_stream.py`` from the final
                                                              DEF, the kit's ``sealring.py``
                                                              (top only), ``scripts/
                                                              gds_fill.py``
-abstract     ``iloilo.lef``                     1.2 (ECO 1)  ``flow/eco/abstract.tcl``         none
+abstract     ``iloilo.lef``                     1.3 (ECO 2)  ``flow/eco/abstract.tcl``         none
              ``training.lef``                   1.1          ``flow/scripts/views.tcl``,       none
                                                              slow session
-Liberty      ``training_slow.lib``              1.2          ``flow/scripts/views_rc.tcl``,    1.08 V, 125 C, max RC
+Liberty      ``training_slow.lib``              1.3          ``flow/scripts/views_modes.tcl``, 1.08 V, 125 C, max RC
              ``training_typ.lib``                            one session to a corner, on the   1.20 V, 25 C, nominal
-             ``training_fast.lib``                           partition of release 1.1          1.32 V, -40 C, min RC
-                                                                                               (SRAMs -55 C)
-netlist      ``iloilo.v``                       1.2 (ECO 1)  ``flow/eco/finish.tcl``           none
+             ``training_fast.lib``                           partition of release 1.1, arcs    1.32 V, -40 C, min RC
+                                                             of both modes                     (SRAMs -55 C)
+netlist      ``iloilo.v``                       1.3 (ECO 2)  ``flow/eco/finish.tcl``           none
              ``training.v``                     1.1          ``flow/scripts/finish.tcl``       none
 parasitics   ``LEVEL_rcmax.spef``,              as the       ``flow/scripts/extract_rc.tcl``   max, nominal and min
              ``LEVEL_rcnom.spef``,              netlist      on the final layout, as sign-off  RC
              ``LEVEL_rcmin.spef``                            extracts it
 constraints  ``LEVEL_func.sdc``,                1.1, both    copied from ``constraints/``      all
              ``LEVEL_shift.sdc``                levels
+scan chains  ``iloilo_scan_chains.tsv``         1.3 (ECO 2)  ``make scan-description``:        none
+                                                             ``scripts/scan_chains.py`` on
+                                                             the final netlists
+spare map    ``iloilo_spare_map.tsv``           1.3 (ECO 2)  ``make spare-map``:               none
+                                                             ``scripts/spare_cells.py`` on
+                                                             the final DEF
 ===========  =================================  ===========  ================================  ====================
 
-The layout of ``training`` and every constraint are those of release 1.1,
-and only the partition's Liberty views are new in release 1.2. The top of
-release 1.1 keeps its own views, which ``make handoff`` no longer collects.
-Its flow still reads the partition's nominal views of release 1.1 from
-``build/training/``, so that ``make`` rebuilds the release 1.1 database, the
-start of ECO 1, exactly.
+The layout of ``training`` and every constraint are those of release 1.1.
+The partition's Liberty views of release 1.3 carry the arcs of both modes:
+the functional arcs, within 0.4 ps of those of release 1.2, and the setup
+and hold arcs of ``scan_en`` and ``scan_in``, which the views of release 1.2
+left out because the functional constraints hold those pins at 0. The top's
+sign-off therefore times the scan pins into the partition in shift mode.
+The tops of releases 1.1 and 1.2 keep their own views, which ``make
+handoff`` no longer collects, so that ``make`` rebuilds their databases,
+the starts of the two ECOs, exactly.
 
 The die's GDS holds the pads, the partition with its own metal fill, the seal
 ring and the top's density fill. Each Liberty view carries the built clock
@@ -87,7 +98,7 @@ positions is given in section 8.
 2.2 Checks on the views
 -----------------------
 
-Every view was judged in run 013 by the sign-off command or by one of the
+Every view was judged in run 014 by the sign-off command or by one of the
 project's own checks (``make checks``). What checked each view, and what was
 left unchecked, is given in this table.
 
@@ -105,14 +116,15 @@ LEF, ``training``  the top's flow, DRC and LVS of the merged      nothing left o
                    and netlist agree on pins) and the rebuild
                    check against ``views/``
 LEF, ``iloilo``    nothing, since no level above reads it         the whole view
-Liberty,           the ECO top's sign-off timing, which reads     timing of ``scan_en`` and ``scan_in`` into
-``training``       it, flat timing of both netlists at the RC     the partition, which the views leave out
-                   of each corner (section 2.3), and the          because they are written in the functional
-                   rebuild check, which holds ``views/`` to it    mode (the flat check times them, with
-                   within 1%                                      15.9 ns of setup slack in shift mode)
+Liberty,           the ECO top's sign-off timing in both modes,   nothing left out
+``training``       which reads it, flat timing of both
+                   netlists at the RC of each corner (section
+                   2.3), and the rebuild check, which holds
+                   ``views/`` to it within 1%
 netlist            sign-off equivalence with the synthesized      paths with ``scan_en`` = 1 and the scan
-                   netlist and with the RTL, the bench on the     outputs, which only the scan shift check
-                   final netlist, LVS, and the scan shift check   covers, and 151 of the top's 20,944
+                   netlist and with the RTL, ``make eco2-equiv``  outputs, which only the scan shift check
+                   against the patched RTL, the bench on the      covers, and 151 of the top's 20,944
+                   final netlist, LVS, and the scan shift check
                                                                   compare points against the RTL, which rest
                                                                   on 20,000 random cycles, not on a proof
 SPEF               sign-off parasitics check, and every timing    an independent extraction. The flow's
@@ -123,48 +135,54 @@ SPEF               sign-off parasitics check, and every timing    an independent
 SDC                sign-off SDC, constrained, crossings and       the two crossings that sign-off accepts on
                    exceptions checks against the                  their written reason (``rst_n`` into the SPI
                    specification's limits                         logic, and the read data register)
+scan chains        the scan shift check, which traces the         capture patterns, which do not exist
+                   chains in the same way, counts every           (section 6)
+                   register and shifts a pattern through each
+                   chain of the final netlists
+spare map          the spare-cell check, which writes it          nothing left out
 =================  =============================================  =============================================
 
-ECO 1 added 55 registers that are not on a scan chain, so the chains and
-their lengths are those of release 1.1 (section 6).
-
-2.3 Figures of run 013
+2.3 Figures of run 014
 ----------------------
 
-Run 013 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
+Run 014 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
 every check of ``checks.mk`` passed. The main figures of the delivered views
 are given in this table. Setup is taken at the slow corner with maximum RC,
 hold at the fast corner with minimum RC unless noted, both with 5% derate.
 
 ===========================================  =========================  =========================
-Figure                                       ``iloilo`` (ECO 1)         ``training``
+Figure                                       ``iloilo`` (ECO 2)         ``training``
 ===========================================  =========================  =========================
-setup slack, func / shift                    +0.626 / +14.439 ns        +1.970 / +15.195 ns
-hold slack, func / shift                     +0.102 / +0.113 ns         +0.094 / +0.094 ns
-worst hold slack of any corner and mode      +0.101 ns (shift, slow)    +0.094 ns (fast)
-power at the workload, typical corner        46.49 mW, die with pads    8.56 mW
-static IR drop of the level, VDD / VSS       0.799% / 0.800%            0.026% / 0.026%
+setup slack, func / shift                    +0.591 / +14.445 ns        +1.970 / +15.195 ns
+hold slack, func / shift                     +0.103 / +0.130 ns         +0.094 / +0.094 ns
+worst hold slack of any corner and mode      +0.100 ns (shift, slow)    +0.094 ns (fast)
+power at the workload, typical corner        46.46 mW, die with pads    8.56 mW
+static IR drop of the level, VDD / VSS       0.798% / 0.800%            0.026% / 0.026%
 ===========================================  =========================  =========================
 
-The figures that span both levels are given in the next table.
+The figures that span both levels are given in the next table. The slack
+at the scan pins was measured on a build folder whose DEFs equal this
+run's (``runs/014-eco2.rst``, section 4).
 
 ===========================================  ==============================================
-Figure                                       Run 013
+Figure                                       Run 014
 ===========================================  ==============================================
-flat timing of both netlists, setup / hold   +0.486 ns (slow, max RC) / +0.097 ns (fast,
-                                             min RC)
-slack at the partition's pins, flat, func    setup into +3.145 ns, out of it +1.984 ns;
+flat timing of both netlists, setup / hold   +0.468 ns (slow, max RC) / +0.097 ns (fast,
+                                             min RC), hold at slow +0.195 ns
+slack at the partition's pins, flat, func    setup into +3.143 ns, out of it +1.985 ns;
                                              hold into +0.361 ns, out of it +0.168 ns
-static IR drop of both levels, VDD / VSS     0.799% / 0.800%, within the 3% limit
-worst pad or strap DC current                14.95 mA of 160 mA (strap of
+slack at the partition's scan pins, shift,   ``scan_in`` hold +0.219 ns (slow) and +0.671 ns
+through the views                            (fast), ``scan_en`` setup +15.877 ns
+static IR drop of both levels, VDD / VSS     0.798% / 0.800%, within the 3% limit
+worst pad or strap DC current                14.93 mA of 160 mA (strap of
                                              ``g_pad_vdd[4]``, TopMetal2, 10 um)
 ===========================================  ==============================================
 
-Release 1.1 gave +1.446 ns of setup at the top, where ECO 1's copied lane
-sum adders now set the worst path at their synthesis sizes, and +1.488 ns
-of flat setup on nominal SPEF. The flat check now reads both levels at the
-RC of each corner, which gave +1.333 ns on the release 1.1 layout
-(``runs/013-eco1.rst``, section 4).
+Release 1.2 gave +0.626 ns of setup at the top. ECO 2 changed no cell on
+the worst path, but neighbouring wires were rerouted and it lost 35 ps. The
+views of release 1.2, which had no arcs at the partition's scan pins, hid a
+hold miss of -0.457 ns from ``scan_in[3]`` into the partition at the slow
+corner, which ECO 2 repaired.
 
 The power and IR drop figures are estimates. Power is computed at the
 typical corner only, on a workload run without cell delays. The SRAMs' share
@@ -336,35 +354,37 @@ The die has four scan chains, which shift on ``clk`` at 25 MHz with the
 constraints of the ``shift`` mode. ``test_mode`` = 1 puts every register on
 ``clk`` through the test clock muxes and gives every reset pin to ``rst_n``,
 which is held at 1. ``scan_en`` = 1 selects the shift path of every scan
-flop and enables every clock gate. The chains of run 013, unchanged by ECO
-1, are given in this table, from the scan report of the release 1.1 top
-(``build/iloilo/reports/scan_chains.rpt``).
+flop and enables every clock gate. The chains of run 014 are given in this
+table, as traced through the final netlists.
 
 =====  ===============  ================  ======  =========================================
 Chain  Input            Output            Length  Content
 =====  ===============  ================  ======  =========================================
-0      ``scan_in[0]``   ``scan_out[0]``   1,941   top registers
-1      ``scan_in[1]``   ``scan_out[1]``   1,941   top registers
-2      ``scan_in[2]``   ``scan_out[2]``   1,941   top registers
-3      ``scan_in[3]``   ``scan_out[3]``   1,942   1,084 registers of ``training``, then
-                                                  858 top registers
+0      ``scan_in[0]``   ``scan_out[0]``   1,947   top registers
+1      ``scan_in[1]``   ``scan_out[1]``   1,964   top registers
+2      ``scan_in[2]``   ``scan_out[2]``   1,964   top registers
+3      ``scan_in[3]``   ``scan_out[3]``   1,945   1,084 registers of ``training``, then
+                                                  861 top registers
 =====  ===============  ================  ======  =========================================
 
 The scan pads are on the south side, with ``scan_en``, ``test_mode`` and
 ``scan_in[3:0]`` west of ``clk`` and ``scan_out[3:0]`` east of it. A load or
-unload takes 1,942 shift cycles (77.7 us at 25 MHz). In run 013 the scan
+unload takes 1,964 shift cycles (78.6 us at 25 MHz). In run 014 the scan
 shift check passed a pattern through every chain of the final netlists of
-both levels, the ECO top's included, and got it back after exactly the
-chain's length. The 55 registers that ECO 1 added are outside the chains. No capture
-pattern has been generated for the die, and sign-off's equivalence checks
-hold ``scan_en`` at 0.
+both levels and got it back after exactly the chain's length. Every
+register of the die is on a chain but the 100 spare flops, whose inputs are
+tied low. No capture pattern has been generated for the die, and sign-off's
+equivalence checks hold ``scan_en`` at 0.
 
 ``make scan-description`` writes the chains in full into the hand-off folder
 as ``iloilo_scan_chains.tsv``, traced through the final netlists of both
 levels. The file gives each chain's pads and length, and every register in order
 from scan-in to scan-out by its full instance name (those of the partition
 under ``u_training/``), with the buffers, delay cells and inverters between
-them and the polarity at each register. The scan shift check traces the
+them and the polarity at each register. The spare map
+(``iloilo_spare_map.tsv``, ``make spare-map``) gives the centre, outline and
+cells of each of the 100 spare groups (specification, section 17). The scan
+shift check traces the
 chains in the same way, takes the lengths for its simulation from that
 trace, and fails while a register is on no chain and matches no exception
 of the level (``flow/eco2/off_chain.tsv`` for ECO 2).

@@ -1192,6 +1192,44 @@ obstructions over the notch now keep it and every other signal wire out
 (integration notes, section 3.1), and in run 010 no signal net was routed in
 it.
 
+14.1 Scan of ECO 1's registers
+------------------------------
+
+ECO 1 added 55 plain registers (``sg13g2_dfrbpq_1``) that were on no chain.
+ECO 2 swaps each of them in place for ``sg13g2_sdfrbpq_1``, which keeps its
+name, clock leaf and reset, and stitches it into the chain of the nearest
+register B of ``clk`` whose predecessor in the chain is also a ``clk``
+register and not a synchronizer's first stage. The new register goes in
+ahead of B, so that no chain changes its ends and first and second stages
+stay neighbours. A chain takes a new register only while its length stays
+within 1% of the shortest chain, so a few registers go to a farther chain.
+The scan enable is taken from the ``scan_en`` net of the nearest chained
+register with room below the fanout limit of 8. The chains of release 1.3
+(run 014) are given in this table.
+
+=====  ============================================  ========  ========
+Chain  Content                                       Release   Release
+                                                     1.2       1.3
+=====  ============================================  ========  ========
+0      top registers                                 1,941     1,947
+1      top registers                                 1,941     1,964
+2      top registers                                 1,941     1,964
+3      1,084 registers of ``training``, then top     1,942     1,945
+       registers
+=====  ============================================  ========  ========
+
+The spread is 0.98%. Every register of the die is on a chain except the
+spare registers of section 17, which are listed with their reason in
+``flow/eco2/off_chain.tsv``. The scan shift check counts this from the
+final netlists of both levels.
+
+Shift paths are repaired for hold in the ECO's own session, which times
+shift mode at both corners through the partition's views of both modes.
+Those views also time ``scan_in`` into the partition, which the views of
+release 1.2 did not: its hold there was -0.48 ns at the slow corner, where
+the partition's clock arrives late, and the repair added delay cells on that
+net.
+
 15 Long buses
 =============
 
@@ -1258,3 +1296,43 @@ history banks (about 2,800) are fixed cost. The feedforward filter's four
 exact 16 x 10 multipliers and its 36-sample history explain its excess. The
 6 fraction bits of the feedback accumulators add about 6 flops per tap (576
 at 96 taps), which these counts do not hold.
+
+17 Spare cells
+==============
+
+Spare cells let a later functional fix change metal and vias only. They
+stand in 100 groups in free sites of the L, placed after the release's
+cells were locked, so that no cell of release 1.2 moved. Each group holds
+the cells in the table below. ECO 1's cones were made mostly of AOI, OAI,
+NAND, NOR, XOR and XNOR gates and inverters around registers with reset,
+and a NAND, a NOR and an inverter build any two-level function of that kind,
+while the multiplexer, the XOR and the scan register with reset cover a
+changed select, parity and a new state bit.
+
+==========  ====================  =====  ================================
+Kind        Cell                  Count  Use
+==========  ====================  =====  ================================
+flop        ``sg13g2_sdfrbpq_1``  1      state bit with scan and reset
+mux2        ``sg13g2_mux2_1``     1      select
+xor2        ``sg13g2_xor2_1``     1      parity, XNOR with the inverter
+nand2       ``sg13g2_nand2_1``    1      logic
+nor2        ``sg13g2_nor2_1``     1      logic
+inv         ``sg13g2_inv_1``      1      logic, polarity
+tielo_0, 1  ``sg13g2_tielo``      2      ties of the group's 15 inputs
+==========  ====================  =====  ================================
+
+A group covers 130.6 um2, so the 100 groups take 13,064 um2, 1.70% of the
+top's standard-cell area. The sites lie on a triangular lattice whose
+covering radius is 92 um, moved onto the standard-cell area where a point
+falls over a macro or outside the L, with sites added at the farthest
+cell until every cell is within 92 um. The 8 um left to the 100 um bound
+absorbs legalisation. In run 014 no cell of the top lies farther than
+98.9 um from the centre of a group.
+
+Every input of a spare is tied low through one of its group's two tie
+cells, at most 8 inputs to a tie cell. Outputs are left open. The spare
+register's clock is tied too, so it is off the clock tree and off the
+chains. Spares are fixed and marked dont_touch, so that no repair sizes or
+moves them. The spare map, with the location and contents of each group,
+is part of the hand-off.
+

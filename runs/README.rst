@@ -39,4 +39,6 @@ Run    Subject                      Stage        WNS (ns)  TNS (ns)  Hold      O
 012    iloilo, release 1.1          SIGNOFF PASS +1.446    0         +0.098    0         0      748,701
 013    training, release 1.2        SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
 013    iloilo, ECO 1, release 1.2   SIGNOFF PASS +0.626    0         +0.101    0         0      753,208
+014    training, release 1.3        SIGNOFF PASS +1.970    0         +0.094    0         0      122,234
+014    iloilo, ECO 2, release 1.3   SIGNOFF PASS +0.591    0         +0.100    0         0      767,219
 =====  ===========================  ===========  ========  ========  ========  ========  =====  ==============

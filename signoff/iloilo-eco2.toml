@@ -16,7 +16,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1's plain registers are swapped in place for scan registers of the same name, pins and clock leaf, and those that no longer fit between their locked neighbours are moved to the nearest free sites by the legaliser; the spare flops (eco2_spare_*_flop) are added with every input, the clock included, tied low through their group's tie cells, so they join no clock tree"
 
 # The ECO's own targets, from the estimate that the stage writes before its
-# edit (build/iloilo-eco2/reports/eco_estimate.rpt)
+# edit (build/iloilo-eco2/reports/eco_estimate.rpt, run 014)
 [[goal]]
 figure = "cells_added"
 max = 1096

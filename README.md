@@ -15,7 +15,8 @@ clock. It is built in IHP SG13G2 with six SRAMs in an L-shaped core inside a
 
 The RTL of release 1.1 is frozen at commit 85c712a, and `rtl/` and its
 bench `tb/` stay as released. Release 1.2 changes them only through the
-patches of ECO 1 in `eco/`, which `make eco1-sources` applies to a copy.
+patches of ECO 1 in `eco/`, which `make eco1-sources` applies to a copy,
+and release 1.3 changes no function.
 
 The die measures 2,431 x 2,429 um (5,904,899 um2). The core's bounding box
 runs from (380.16, 381.78) to (2050.56, 2048.76) um, with its north-east
@@ -23,39 +24,57 @@ notch of 556.80 x 555.66 um left empty, and the 64 pads stand 60 um outside
 the core on every side. The outline is derived in `doc/plan.rst`, section
 11.1.
 
-Release 1.2 is signed off at both levels. In run 013, `make signoff` from a
-clean checkout of commit 7bab378 in an empty build folder, the partition
-`training` and the top of ECO 1 (`signoff/iloilo-eco1.toml`) each give
-`SIGNOFF PASS`, with `signoff/pending` empty, and the four-state check and
-every check of `checks.mk` pass (`runs/013-eco1.rst`). The same run rebuilt
-the routed top of release 1.1 from the frozen scripts, byte for byte, as the
-ECO's start. `make release` on a second clean checkout (commit 2a6083a) with
-that build folder judged the same layout under the release bars, with both
-levels' figures held to `runs/signoff.csv`.
+Release 1.3 is signed off at both levels. In run 014, `make signoff` from a
+clean checkout of commit 415f73c in an empty build folder, the partition
+`training` and the top of ECO 2 (`signoff/iloilo-eco2.toml`) each give
+`SIGNOFF PASS`, with `signoff/pending` empty, and the four-state check
+passes. The project's bus plan check then stopped on the open output of a
+spare cell; with its fix (commit c4d2cd9) every check of `checks.mk` passes
+in the same build folder (`runs/014-eco2.rst`). The same run rebuilt the
+routed tops of releases 1.1 and 1.2 from their frozen scripts, byte for
+byte, as the starts of the two ECOs. `make release` on a second clean
+checkout with that build folder judges the same layout under the release
+bars.
 
 The items below are open. No sign-off bar holds them.
 
 * The checks of ECO 1 drive slot 3 and slot 2 held after a strobe and slot
   0 held during a relock. The other holds that can occur rest on the reading
   in `tb/README.rst`, section 8, without a check.
-* The 55 registers that ECO 1 added are not on a scan chain.
-* The partition's Liberty views are written in the functional mode, so the
-  top's shift timing through them leaves `scan_en` into the partition
-  untimed. The flat check times it (15.9 ns of setup).
+* No capture pattern exists for the scan chains, and sign-off compares the
+  netlists with `scan_en` at 0 only. The scan shift check covers the shift
+  path of every chain.
 * The gate-level seed sweeps are not part of CI. `make eco1-gate-seeds`
-  passed 128 of 128 reset runs of the bench of release 1.2 on the ECO top's
-  netlists (run 013, 10 minutes), and `make gate-seeds` last passed on the
-  netlists of release 1.1 at commit b23252a.
+  passed 128 of 128 reset runs of the bench of release 1.2 on the ECO 1
+  top's netlists (run 013), and `make gate-seeds` last passed on the
+  netlists of release 1.1 at commit b23252a. Neither has run on the ECO 2
+  netlist, whose function is proved equal.
 * Sign-off's DRC of the top leaves out the kit's extra rules. They ran
-  apart from the run on the ECO top's GDS of run 013, as did the stricter
-  antenna deck, and neither found anything (`runs/013-eco1.rst`, section 6).
+  apart from the run on the ECO 1 top's GDS of run 013, as did the stricter
+  antenna deck (`runs/013-eco1.rst`, section 6).
 
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
 
 ## 2 Releases
 
-Release 1.2 is the die of run 013. ECO 1 fixes what a held slot did in the
+Release 1.3 is the die of run 014. ECO 2 is a script on the routed top of
+release 1.2 (`make eco2`, `flow/eco2/`) that changes no function. It swaps
+the 55 plain registers that ECO 1 added for scan registers in place and
+stitches each into the chain of its nearest register, keeping the four
+chains within 1% of each other; places 100 spare-cell groups of 8 cells
+(1.70% of the standard-cell area, every cell within 98.9 um of a group,
+`doc/plan.rst`, section 17) without moving a cell of release 1.2; and
+repairs hold in shift mode at both corners through the partition's new
+views. Those views carry the arcs of both modes, so the top's shift timing
+now reaches `scan_en` and `scan_in` at the partition. They showed that
+release 1.2 missed hold by 0.457 ns at the slow corner from `scan_in[3]`
+into the partition, which ECO 2 repaired. Its sign-off holds the ports,
+pins, outline, clock tree and placement of release 1.2 frozen, and the
+cells added and removed and the nets rerouted to the stage's own estimate.
+`make handoff` adds the scan chain description and the spare map.
+
+Release 1.2 was the die of run 013. ECO 1 fixes what a held slot did in the
 feedforward and feedback filters of release 1.1: the lanes added a word
 again in every held cycle, a held slot 2 dropped the symbol's valid flag,
 both image loads could put a word in another word's place, and a pair
@@ -68,9 +87,8 @@ reroutes the touched nets. Its sign-off configuration holds the release's
 ports, pins, outline, clock tree and placement frozen, and the cells added
 and removed and the nets rerouted to the targets that the stage estimates
 before the edit. The partition is the layout of release 1.1, and its
-Liberty views are now written at each corner's RC. `make handoff` builds
-the views of release 1.2, listed with their release in
-`doc/integration.rst`.
+Liberty views were written at each corner's RC. The views of release 1.3
+are listed with their release in `doc/integration.rst`.
 
 Release 1.1 is commit b23252a (run 012), the layout of release 1.0 (commit
 5c8a8d1, run 010) with the bench check that catches top mutant 7 on its
@@ -80,33 +98,36 @@ runs the checks of `checks.mk` on it.
 ## 3 Targets
 
 The table gives each target of the specification against the figure
-measured on release 1.2, with the run that gave it (records in `runs/`) and
+measured on release 1.3, with the run that gave it (records in `runs/`) and
 the commit that the run was made from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Throughput | 10 cycles a symbol | 10, workload run of the bench | 013 | 7bab378 |
-| Decision loop | exactly 10 cycles | 10 | 013 | 7bab378 |
-| Input to output | 24 cycles or less | 22 | 013 | 7bab378 |
-| Cells, both levels | 31,000 planned | 38,469 synthesized (33,550 top, 4,919 partition) | 013 | 7bab378 |
-| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +0.626 / +14.439 ns, partition +1.970 / +15.195 ns | 013 | 7bab378 |
-| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.102 / +0.113 ns (shift at 1.08 V +0.101), partition +0.094 ns | 013 | 7bab378 |
-| Flat timing across both levels, max / min RC | 0 ns or better | setup +0.486 ns, hold +0.097 ns | 013 | 7bab378 |
-| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) | 013 | 7bab378 |
-| Utilization on the L | 52% | 53.8% routed (51.8% placed, floorplan check of CI) | 013 | 7bab378 |
-| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer, 0 signal nets in the notch | 013 | 7bab378 |
-| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 013 | 7bab378 |
-| Pad and strap DC current | technology LEF limits | worst 14.95 mA of 160 mA (VDD pad strap) | 013 | 7bab378 |
-| Static IR drop per rail, both levels | 3% | VDD 0.799%, VSS 0.800% | 013 | 7bab378 |
-| Static IR drop, top / partition share | 2% / 1% | 0.800% / 0.026% | 013 | 7bab378 |
-| Power at the workload (estimate, typical corner) | none given | 46.5 mW for the die with pads, 8.6 mW of it in the partition | 013 | 7bab378 |
-| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules in sign-off) | 013 | 7bab378 |
-| Line / branch coverage | 90% | top 99.6% / 99.2%, partition 100% / 100% | 013 | 7bab378 |
-| Mutants caught, all / control | 85% / 70% | top 90% / 100%, partition 100% / 90%; the five survivors (top 7, 16, 28, partition 96, 107) proved equivalent in `formal/` | 013 | 7bab378 |
-| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.64 ns max, fec_div 3.47 ns | 013 | 7bab378 |
-| SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 013 | 7bab378 |
+| Throughput | 10 cycles a symbol | 10, workload run of the bench | 014 | 415f73c |
+| Decision loop | exactly 10 cycles | 10 | 014 | 415f73c |
+| Input to output | 24 cycles or less | 22 | 014 | 415f73c |
+| Cells, both levels | 31,000 planned | 38,469 synthesized (33,550 top, 4,919 partition), plus 800 spare cells | 014 | 415f73c |
+| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +0.591 / +14.445 ns, partition +1.970 / +15.195 ns | 014 | 415f73c |
+| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.103 / +0.130 ns (shift at 1.08 V +0.100), partition +0.094 ns | 014 | 415f73c |
+| Flat timing across both levels, max / min RC | 0 ns or better | setup +0.468 ns, hold +0.097 ns (+0.195 ns at slow) | 014 | 415f73c |
+| Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) | 014 | 415f73c |
+| Utilization on the L | 52% | 54.4% routed, spares included (51.8% placed, floorplan check of CI) | 014 | 415f73c |
+| Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer, 0 signal nets in the notch | 014 | 415f73c |
+| Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout | 014 | 415f73c |
+| Pad and strap DC current | technology LEF limits | worst 14.93 mA of 160 mA (VDD pad strap) | 014 | 415f73c |
+| Static IR drop per rail, both levels | 3% | VDD 0.798%, VSS 0.800% | 014 | 415f73c |
+| Static IR drop, top / partition share | 2% / 1% | 0.800% / 0.026% | 014 | 415f73c |
+| Power at the workload (estimate, typical corner) | none given | 46.5 mW for the die with pads, 8.6 mW of it in the partition | 014 | 415f73c |
+| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules in sign-off) | 014 | 415f73c |
+| Line / branch coverage | 90% | top 99.6% / 99.2%, partition 100% / 100% | 014 | 415f73c |
+| Mutants caught, all / control | 85% / 70% | top 90% / 100%, partition 100% / 90%; the five survivors (top 7, 16, 28, partition 96, 107) proved equivalent in `formal/` | 014 | 415f73c |
+| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.64 ns max, fec_div 3.47 ns | 014 | 415f73c |
+| SRAM port registers from their macro | beside it (60 um bound) | 28 um at most, every SRAM of both levels | 014 | 415f73c |
+| Scan chains, four on dedicated pads | every register but listed ones | 7,820 of 7,920 registers on chains, 100 spare flops listed; lengths 1,947 / 1,964 / 1,964 / 1,945 (0.98% spread) | 014 | 415f73c |
+| Spare cells | about 1 to 2% of cell area, every cell within 100 um | 100 groups, 1.70%, farthest cell 98.9 um | 014 | 415f73c |
+| ECO 2: cells added / removed, nets rerouted | its own targets 1,096 / 0 / 1,033 | 812 / 0 / 658, no cell of release 1.2 moved but 36 swapped registers | 014 | 415f73c |
 | ECO 1: cells added / removed, nets rerouted | its own targets 1,461 / 963 / 3,094 | 1,202 / 963 / 2,773, no start cell moved | 013 | 7bab378 |
-| Verdict | SIGNOFF PASS | partition PASS, ECO top PASS | 013 | 7bab378 |
+| Verdict | SIGNOFF PASS | partition PASS, ECO 2 top PASS | 014 | 415f73c |
 
 ## 4 Layout of the repository
 
@@ -119,7 +140,7 @@ The folders of the repository are listed in this table.
 | `model/` | bit-exact reference model and the case generator |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `eco/` | patches of ECO 1 to the RTL and the bench, applied to a copy |
-| `flow/` | the layout flow, one script per stage, settings by level, and the ECO stage (`flow/eco/`) |
+| `flow/` | the layout flow, one script per stage, settings by level, and the ECO stages (`flow/eco/`, `flow/eco2/`) |
 | `formal/` | formal proofs of the surviving mutants |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `views/` | the partition's committed LEF and Liberty views |
@@ -141,34 +162,42 @@ patched copy, the flow through placement of both levels with its
 constraint, macro and supply checks, equivalence of the placed netlists
 with the RTL, the early sign-off of both levels and the floorplan check.
 
-`make signoff` rebuilds both levels from synthesis to GDS, makes ECO 1 on
-the routed top, runs the sign-off command on `training` and then on the
-ECO top, and then the four-state check and the project's own checks of
-`checks.mk` on the die of release 1.2: flat timing across the hierarchy at
-the slow corner with maximum RC and the fast one with minimum RC
-(`FLAT_RC=nominal` reads the final SPEF files, as release 1.1 did), the
-latency and skew of the top's clock tree, a scan shift through every
-chain, the IR drop of both levels added per rail, pad and strap DC
-current, the floorplan and utilization on the L, the pad list and the bus
-plan. It fails unless every level gives `SIGNOFF PASS` and
-every check passes. `make release` runs the same under the sign-off
-command's release bars, where nothing may be open at either level and the
-main figures must lie within 2% of `runs/signoff.csv`, so it follows a run
-of `make signoff SIGNOFF_FLAGS=--record` on the same layout. `make
-gate-seeds` runs the reset runs of the bench on the gate netlists of both
-levels from 32 random start states (about 26 minutes), and `make
-eco1-gate-seeds` the same with the bench of release 1.2 on the ECO top's
-netlists.
+`make signoff` rebuilds both levels from synthesis to GDS, makes ECO 1 and
+then ECO 2 on the routed top, proves the ECO 2 netlist equal to the patched
+RTL (`make eco2-equiv`), runs the sign-off command on `training` and then on
+the ECO 2 top, and then the four-state check and the project's own checks of
+`checks.mk` on the die of release 1.3: flat timing across the hierarchy at
+the slow corner with maximum RC (setup and hold) and the fast one with
+minimum RC (`FLAT_RC=nominal` reads the final SPEF files, as release 1.1
+did), the latency and skew of the top's clock tree, the scan chains traced
+and counted through the final netlists with a shift through every chain,
+the IR drop of both levels added per rail, pad and strap DC current, the
+floorplan and utilization on the L, the pad list, the bus plan and the
+spare-cell groups. It fails unless every level gives `SIGNOFF PASS` and
+every check passes. `TOP_LEVEL=iloilo-eco1` or `iloilo` runs the checks on
+the top of release 1.2 or 1.1. `make release` runs the same under the
+sign-off command's release bars, where nothing may be open at either level
+and the main figures must lie within 2% of `runs/signoff.csv`, so it
+follows a run of `make signoff SIGNOFF_FLAGS=--record` on the same layout.
+`make gate-seeds` runs the reset runs of the bench on the gate netlists of
+both levels from 32 random start states (about 26 minutes), and `make
+eco1-gate-seeds` the same with the bench of release 1.2 on the ECO 1 top's
+netlists. `make boundary-slack` records the slack at the partition's pins
+through its views, in both modes, beside the flat figures.
 
 `make eco1` makes ECO 1 alone, from the routed top of release 1.1 and the
 patched netlist (`make eco1-synth`), and `make eco1-except` writes the
 frozen check's exceptions from its reports into
-`signoff/iloilo-eco1.frozen.toml`.
+`signoff/iloilo-eco1.frozen.toml`. `make eco2` makes ECO 2 from the routed
+top of release 1.2 and the partition's views of both modes (`make
+views-modes`), and `make eco2-except` writes its exceptions into
+`signoff/iloilo-eco2.frozen.toml`.
 
 `make handoff` collects the GDS, LEF, netlist, SPEF at maximum, nominal and
-minimum RC and SDC by mode of the ECO top and of the partition, with the
-partition's Liberty by corner, under `build/handoff/`. How each view is
-made and checked is given in `doc/integration.rst`, section 2.
+minimum RC and SDC by mode of the ECO 2 top and of the partition, with the
+partition's Liberty of both modes by corner, the scan chain description
+and the spare map, under `build/handoff/`. How each view is made and
+checked is given in `doc/integration.rst`, section 2.
 
 The flow needs the team tools named in `tools/README.rst`, the IHP SG13G2
 kit in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`, and the
