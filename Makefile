@@ -496,7 +496,7 @@ ECO2_SCRIPTS := flow/eco2/plan.tcl flow/eco2/load.tcl flow/scripts/scan_common.t
 eco2_env      = DESIGN=iloilo ECO_DIR=$(ECO2_DIR) ECO_START=$(ECO2_START) ECO_PREFIX=eco2 \
                 ECO_LOAD=flow/eco2/load.tcl PARTITION_VIEWS=$(VIEWS_MODES_DIR)
 
-.PHONY: eco2 eco2-estimate eco2-route eco2-final eco2-gds eco2-except eco2-equiv
+.PHONY: eco2 eco2-estimate eco2-route eco2-final eco2-gds eco2-except eco2-equiv eco2-gate-seeds
 
 $(ECO2_DIR)/estimate.sha: $(ECO2_START) $(ECO2_SCRIPTS) flow/eco2/estimate.tcl $(COMMON) flow/iloilo/config.tcl \
     $(B)/$(PARTITION)/reports/scan_chains.rpt FORCE
@@ -553,6 +553,11 @@ eco2-except: $(ECO2_DIR)/7_route.odb
 	$(PYTHON_EXE) scripts/eco_except.py --moved $(ECO2_DIR)/reports/eco_moved.txt --added "eco2_spare_*_flop" \
 	  --stamp eco2-except \
 	  --out signoff/$(ECO2).frozen.toml
+
+# Reset runs of the bench of release 1.2 on the ECO 2 top's final netlist
+# from 32 random start states, as for ECO 1
+eco2-gate-seeds: $(ECO2_DIR)/8_final.v $(ECO1_DIR)/src/applied
+	NETLISTS="$(ECO2)/8_final" BENCH_DIR=$(ECO1_DIR)/src/tb WORK=$(B)/gate_seeds_eco2 tests/gate_seeds.sh
 
 eco2-estimate: $(ECO2_DIR)/reports/eco_estimate.rpt
 eco2-route:    $(ECO2_DIR)/7_route.odb
