@@ -16,6 +16,10 @@ between the units therefore run over 600 um. This plan gives each of them
 with its width, routed length, layers, stations and worst setup slack, as
 measured on the routed and extracted top of release 1.2, the layout of ECO
 1, in run 013. Section 5 gives what ECO 1 changed against release 1.1.
+ECO 2 of release 1.3 changed no bus. On its top in run 014 the check found
+the same 65 buses, 43 single nets and 122 fanouts over 600 um, with a worst
+slack of 0.705 ns on ``u_feedforward.lane_sum``, 9 ps less than in run 013
+because neighbouring wires were rerouted.
 
 ``make bus-plan`` produces the plan from the routed top
 (``build/iloilo-eco1/8_final.odb`` and the flow's SPEF of it), with the

@@ -32,6 +32,20 @@ those of run 013 (MD5 40504a13... and 8206d69c...), and the ECO 2 DEF
 equals the one the same stage gave in a second build folder
 (32e3d258e66f0c570ed9fd6d801db400).
 
+``make release`` on a second clean checkout (commit 856187a, which adds the
+recorded figures, the bus plan fix and documents) with this run's build
+folder redid no stage. Only the ECO 2 top's abstract LEF was written again,
+because its rule follows file dates, and the equivalence run of the ECO was
+repeated (28 minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS training: 30 passed; not applicable: frozen, levels, goals, faults
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iloilo-eco2: 32 passed; not applicable: rebuilt, faults
+    XPROP PASS 301 samples
+    checks: all passed
+
 1 Checks that fail on release 1.2
 =================================
 
@@ -192,10 +206,16 @@ The top's functional setup lost 35 ps on the path ``product[1][0]`` to
 ``lane_sum[1][28]``, most of it (27 ps) at ``eco1_repair_94``, whose output
 net now runs beside rerouted wires. The ECO made no change on that path.
 
-6 Not checked in the run
-========================
+6 Checks apart from the run
+===========================
 
-Sign-off's DRC leaves out the kit's extra rules at the top, as before. The
+The stricter antenna deck of ``signoff help closing`` ran on the ECO 2
+top's GDS of this run, on one thread, and found no violation in any of its
+31 rule categories (20 minutes). The partition is a black box there, as in
+sign-off.
+
+Sign-off's DRC in the run leaves out the kit's extra rules at the top, as
+before. The
 scan capture mode has no pattern, and sign-off compares the netlists with
 ``scan_en`` at 0 alone, so the shift paths rest on the project's scan shift
 simulation.

@@ -33,8 +33,8 @@ spare cell; with its fix (commit c4d2cd9) every check of `checks.mk` passes
 in the same build folder (`runs/014-eco2.rst`). The same run rebuilt the
 routed tops of releases 1.1 and 1.2 from their frozen scripts, byte for
 byte, as the starts of the two ECOs. `make release` on a second clean
-checkout with that build folder judges the same layout under the release
-bars.
+checkout (commit 856187a) with that build folder passed both levels under
+the release bars, with their figures held to `runs/signoff.csv`.
 
 The items below are open. No sign-off bar holds them.
 
@@ -50,8 +50,9 @@ The items below are open. No sign-off bar holds them.
   netlists of release 1.1 at commit b23252a. Neither has run on the ECO 2
   netlist, whose function is proved equal.
 * Sign-off's DRC of the top leaves out the kit's extra rules. They ran
-  apart from the run on the ECO 1 top's GDS of run 013, as did the stricter
-  antenna deck (`runs/013-eco1.rst`, section 6).
+  apart from the run on the ECO 1 top's GDS of run 013 and found nothing
+  (`runs/013-eco1.rst`, section 6). The stricter antenna deck found nothing
+  on the ECO 2 top's GDS of run 014 (`runs/014-eco2.rst`, section 6).
 
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
