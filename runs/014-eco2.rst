@@ -214,6 +214,13 @@ top's GDS of this run, on one thread, and found no violation in any of its
 31 rule categories (20 minutes). The partition is a black box there, as in
 sign-off.
 
+``make eco2-gate-seeds`` ran the reset runs of the bench of release 1.2 on
+the ECO 2 top's final netlist from 32 random start states: 64 of 64 passed
+in 4 minutes. ``make checks-cases`` ran every bad input of the project's
+checks on this build folder, the five new scan count cases, the nine
+spare-cell cases and the two shift-mode boundary cases among them: all 29
+failed their check as they must (2 minutes).
+
 Sign-off's DRC in the run leaves out the kit's extra rules at the top, as
 before. The
 scan capture mode has no pattern, and sign-off compares the netlists with

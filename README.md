@@ -44,11 +44,11 @@ The items below are open. No sign-off bar holds them.
 * No capture pattern exists for the scan chains, and sign-off compares the
   netlists with `scan_en` at 0 only. The scan shift check covers the shift
   path of every chain.
-* The gate-level seed sweeps are not part of CI. `make eco1-gate-seeds`
-  passed 128 of 128 reset runs of the bench of release 1.2 on the ECO 1
+* The gate-level seed sweeps are not part of CI. `make eco2-gate-seeds`
+  passed 64 of 64 reset runs of the bench of release 1.2 on the ECO 2 top's
+  final netlist (run 014), `make eco1-gate-seeds` 128 of 128 on the ECO 1
   top's netlists (run 013), and `make gate-seeds` last passed on the
-  netlists of release 1.1 at commit b23252a. Neither has run on the ECO 2
-  netlist, whose function is proved equal.
+  netlists of release 1.1 at commit b23252a.
 * Sign-off's DRC of the top leaves out the kit's extra rules. They ran
   apart from the run on the ECO 1 top's GDS of run 013 and found nothing
   (`runs/013-eco1.rst`, section 6). The stricter antenna deck found nothing
