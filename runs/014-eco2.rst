@@ -222,7 +222,12 @@ spare-cell cases and the two shift-mode boundary cases among them: all 29
 failed their check as they must (2 minutes).
 
 Sign-off's DRC in the run leaves out the kit's extra rules at the top, as
-before. The
+before. They ran apart from the run on the same GDS (a copy of
+``signoff/iloilo-eco2.toml`` outside the repository with ``[decks]
+extra_rules = true``, ``--only drc``, four threads) and gave no marker in
+38 minutes::
+
+    PASS  drc          3 of 3 items passed, 2277 s The
 scan capture mode has no pattern, and sign-off compares the netlists with
 ``scan_en`` at 0 alone, so the shift paths rest on the project's scan shift
 simulation.

@@ -50,9 +50,8 @@ The items below are open. No sign-off bar holds them.
   top's netlists (run 013), and `make gate-seeds` last passed on the
   netlists of release 1.1 at commit b23252a.
 * Sign-off's DRC of the top leaves out the kit's extra rules. They ran
-  apart from the run on the ECO 1 top's GDS of run 013 and found nothing
-  (`runs/013-eco1.rst`, section 6). The stricter antenna deck found nothing
-  on the ECO 2 top's GDS of run 014 (`runs/014-eco2.rst`, section 6).
+  apart from the run on the ECO 2 top's GDS of run 014 and found nothing,
+  and nor did the stricter antenna deck (`runs/014-eco2.rst`, section 6).
 
 The bus plan is `doc/bus_plan.rst`, the pad list with positions
 `doc/pads.rst`, and the hand-off views are listed in `doc/integration.rst`.
@@ -119,7 +118,7 @@ the commit that the run was made from.
 | Static IR drop per rail, both levels | 3% | VDD 0.798%, VSS 0.800% | 014 | 415f73c |
 | Static IR drop, top / partition share | 2% / 1% | 0.800% / 0.026% | 014 | 415f73c |
 | Power at the workload (estimate, typical corner) | none given | 46.5 mW for the die with pads, 8.6 mW of it in the partition | 014 | 415f73c |
-| DRC and LVS, both levels | kit decks, no marker | pass (top without the kit's extra rules in sign-off) | 014 | 415f73c |
+| DRC and LVS, both levels | kit decks, no marker | pass (the top's extra rules passed apart from the run) | 014 | 415f73c |
 | Line / branch coverage | 90% | top 99.6% / 99.2%, partition 100% / 100% | 014 | 415f73c |
 | Mutants caught, all / control | 85% / 70% | top 90% / 100%, partition 100% / 90%; the five survivors (top 7, 16, 28, partition 96, 107) proved equivalent in `formal/` | 014 | 415f73c |
 | Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.64 ns max, fec_div 3.47 ns | 014 | 415f73c |
