@@ -2,11 +2,11 @@
 # clock_tree.tcl : latency, skew and depth of the core clock tree
 # ============================================================================
 
-# From the project's root, with the stage and corner in the environment:
-#   DESIGN=iloilo CLOCK_STAGE=8_final CLOCK_CORNER=slow laypnr -exit scripts/clock_tree.tcl
-# The final stage is timed on its SPEF, earlier ones on the placement
-# estimate. The report goes to build/DESIGN/reports/clock_tree_STAGE_CORNER.rpt,
-# or beside CLOCK_CHECKPOINT where that names another database.
+# Run by make clock-tree from the project's root, with DESIGN, CLOCK_STAGE
+# and CLOCK_CORNER in the environment. The final stage is timed on its SPEF,
+# earlier ones on the placement estimate. The report goes to
+# build/DESIGN/reports/clock_tree_STAGE_CORNER.rpt, or beside
+# CLOCK_CHECKPOINT where that names another database.
 
 set stage  [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "8_final"}]
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
