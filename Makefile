@@ -566,6 +566,51 @@ eco2-gds:      $(ECO2_DIR)/8_final.gds
 eco2:          eco2-final eco2-gds eco2-equiv
 
 # ----------------------------------------------------------------------------
+# ECO 3 on the routed top of release 1.3: metal-only fix on the spare cells
+# ----------------------------------------------------------------------------
+
+# A MEM_COMMAND write while memory busy raises IRQ bit 4, and the ID reads
+# 1E0B. The patches apply to a copy of ECO 1's patched sources, the unit
+# benches included, which the ECO's synthesis, equivalence and sign-off read.
+ECO3              := iloilo-eco3
+ECO3_DIR          := $(B)/$(ECO3)
+ECO3_RTL_PATCHES  := eco/memory_refused_rtl.patch
+ECO3_TEST_PATCHES := $(wildcard eco/memory_refused_tests.patch)
+ECO3_PATCHES      := $(ECO3_RTL_PATCHES) $(ECO3_TEST_PATCHES)
+ECO3_RTL           = $(patsubst rtl/%,$(ECO3_DIR)/src/rtl/%,$(RTL))
+
+.PHONY: eco3-sources eco3-synth
+
+$(ECO3_DIR)/src.sha: $(ECO1_SOURCES) $(ECO1_PATCHES) $(wildcard tests/unit/*) $(ECO3_PATCHES) FORCE
+	@$(stamp)
+
+$(ECO3_DIR)/src/applied: $(ECO3_DIR)/src.sha $(ECO1_DIR)/src/applied
+	@rm -rf $(ECO3_DIR)/src
+	@mkdir -p $(ECO3_DIR)/src/tests
+	@cp -r $(ECO1_DIR)/src/rtl $(ECO1_DIR)/src/tb $(ECO3_DIR)/src/
+	@cp -r tests/unit $(ECO3_DIR)/src/tests/
+	@for patch in $(ECO3_PATCHES); do \
+	  patch -s -p1 -d $(ECO3_DIR)/src < $$patch || exit 1; \
+	done
+	@touch $@
+
+eco3-sources: $(ECO3_DIR)/src/applied
+
+$(ECO3_RTL): $(ECO3_DIR)/src/applied ;
+
+$(ECO3_DIR)/1_synth.sha: $(ECO3_RTL) constraints/iloilo_func.sdc tools/synth.tcl FORCE
+	@$(stamp)
+
+$(ECO3_DIR)/1_synth.v: $(ECO3_DIR)/1_synth.sha
+	@mkdir -p $(@D)/logs $(@D)/reports
+	SYNTH_TOP=iloilo SYNTH_OUT=$(@D) SYNTH_SDC=constraints/iloilo_func.sdc SYNTH_FILES="$(ECO3_RTL)" \
+	  SYNTH_BLACKBOX="$(blackbox_iloilo)" $(call synth_run,$(@D)/logs/1_synth.log)
+	scripts/count_cells.tcl $@ $(@D)/reports/1_synth_cells.rpt
+	@cat $(@D)/reports/1_synth_cells.rpt
+
+eco3-synth: $(ECO3_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
