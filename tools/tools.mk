@@ -38,6 +38,9 @@ sim_run     = $(SIM) --top $(1) -nospecify $(addprefix -v ,$(2)) $(3)
 # clock tree on source where this variable names them.
 export PNR_SETTINGS := tools/pnr_settings.tcl
 
+# Routing options of the metal-only ECO, which the ECO's edit sources
+export METAL_ONLY_SETTINGS := tools/metal_only.tcl
+
 # ----------------------------------------------------------------------------
 # Messages
 # ----------------------------------------------------------------------------
