@@ -210,11 +210,11 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_*_c2_bm_bist.v)
 
-# The four-state check runs on the RTL of release 1.2, the patched copy.
+# The four-state check runs on the RTL of release 1.4, ECO 3's patched copy.
 xprop:
-	@$(MAKE) --no-print-directory eco1-sources
+	@$(MAKE) --no-print-directory eco3-sources
 	@mkdir -p $(B)/xprop
-	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(ECO1_RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
+	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(ECO3_RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
 	@tail -1 $(B)/xprop/xprop.log
 
 # ----------------------------------------------------------------------------
@@ -236,6 +236,8 @@ bench:
 	done
 	@$(MAKE) --no-print-directory eco1-sources
 	@$(SIGNOFF) run -j $(BENCH_THREADS) signoff/$(ECO1).toml --only lock,design,bench,mutants,coverage --out $(B)/signoff-$(ECO1)-bench
+	@$(MAKE) --no-print-directory eco3-sources
+	@$(SIGNOFF) run -j $(BENCH_THREADS) signoff/$(ECO3).toml --only lock,design,bench --out $(B)/signoff-$(ECO3)-bench
 
 early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 	@for level in $(LEVELS); do \
@@ -610,13 +612,88 @@ $(ECO3_DIR)/1_synth.v: $(ECO3_DIR)/1_synth.sha
 
 eco3-synth: $(ECO3_DIR)/1_synth.v
 
+# The edit connects spare cells of release 1.3 in place and reroutes only
+# the nets that it touches. Fillers and base layers stay as they are, and
+# the GDS keeps release 1.3's fill on every layer whose wires are unchanged.
+ECO3_START   := $(ECO2_DIR)/8_final.odb
+ECO3_SCRIPTS := flow/eco3/plan.tcl $(wildcard flow/eco3/respace.tcl)
+eco3_env      = DESIGN=iloilo ECO_DIR=$(ECO3_DIR) ECO_START=$(ECO3_START) ECO_PREFIX=eco3 \
+                ECO_LOAD=flow/eco2/load.tcl PARTITION_VIEWS=$(VIEWS_MODES_DIR)
+
+.PHONY: eco3 eco3-estimate eco3-route eco3-final eco3-gds eco3-equiv eco3-gate-seeds eco3-layers eco3-mutant-proofs
+
+$(ECO3_DIR)/estimate.sha: $(ECO3_START) $(ECO3_SCRIPTS) flow/eco3/estimate.tcl $(COMMON) flow/iloilo/config.tcl FORCE
+	@$(stamp)
+
+$(ECO3_DIR)/reports/eco_estimate.rpt: $(ECO3_DIR)/estimate.sha
+	@mkdir -p $(ECO3_DIR)/logs $(@D)
+	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/eco_estimate.log,flow/eco3/estimate.tcl)
+	@cat $(@D)/eco_plan.txt $@
+
+$(ECO3_DIR)/7_route.sha: $(ECO3_DIR)/reports/eco_estimate.rpt $(ECO3_SCRIPTS) flow/eco3/edit.tcl flow/eco2/load.tcl \
+    $(VIEWS_MODES) $(PNR_SETTINGS) $(METAL_ONLY_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc FORCE
+	@$(stamp)
+
+$(ECO3_DIR)/7_route.odb: $(ECO3_DIR)/7_route.sha
+	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/7_route.log,flow/eco3/edit.tcl)
+	@cat $(ECO3_DIR)/reports/7_route.rpt
+
+$(ECO3_DIR)/8_final.sha: $(ECO3_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl flow/eco2/load.tcl $(VIEWS_MODES) \
+    $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
+	@$(stamp)
+
+$(ECO3_DIR)/8_final.odb: $(ECO3_DIR)/8_final.sha
+	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/8_final.log,flow/eco/finish.tcl)
+	for mode in func shift; do \
+	  $(eco3_env) MODE=$$mode $(call pnr_run,$(ECO3_DIR)/logs/8_timing_$$mode.log,flow/eco/timing.tcl) || exit 1; \
+	done
+	@cat $(ECO3_DIR)/reports/8_fillers.rpt $(ECO3_DIR)/reports/8_final_func.rpt $(ECO3_DIR)/reports/8_final_shift.rpt
+
+$(ECO3_DIR)/8_stream.gds: $(ECO3_DIR)/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) $(ECO3_DIR)/8_gds.sha
+	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
+	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
+	@cat $(@D)/logs/8_stream.log
+
+$(ECO3_DIR)/8_sealed.gds: $(ECO3_DIR)/8_stream.gds $(ECO3_DIR)/8_final.def
+	read -r width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(ECO3_DIR)/8_final.def); \
+	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
+	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
+
+$(ECO3_DIR)/8_final.gds: $(ECO3_DIR)/8_sealed.gds $(ECO2_DIR)/8_final.gds $(ECO3_DIR)/8_gds.sha
+	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --start $(ECO2_DIR)/8_final.gds --out $@ \
+	  > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
+	@cat $(@D)/logs/8_fill.log
+
+$(ECO3_DIR)/iloilo.lef: $(ECO3_DIR)/8_final.odb flow/eco/abstract.tcl
+	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/abstract.log,flow/eco/abstract.tcl)
+
+# Wire length and vias by layer, release 1.3 against ECO 3
+eco3-layers: $(ECO3_DIR)/8_final.def
+	python3 scripts/wire_layers.py $(ECO2_DIR)/8_final.def $< | tee $(ECO3_DIR)/reports/eco_layers.rpt
+
+# Equivalence of the final netlist with ECO 3's RTL, scan held off
+eco3-equiv: $(ECO3_DIR)/8_final.v $(ECO3_DIR)/src/applied
+	EQUIV_NETLIST=$(ECO3_DIR)/8_final.v EQUIV_RTL=$(ECO3_DIR)/src/rtl EQUIV_HINTS=$(ECO1_DIR)/stages \
+	  EQUIV_WORK=$(B)/equiv-$(ECO3) $(call equiv_run,iloilo)
+
+# Reset runs of ECO 3's bench on its final netlist from 32 random start
+# states, as for the earlier ECOs
+eco3-gate-seeds: $(ECO3_DIR)/8_final.v $(ECO3_DIR)/src/applied
+	NETLISTS="$(ECO3)/8_final" BENCH_DIR=$(ECO3_DIR)/src/tb WORK=$(B)/gate_seeds_eco3 tests/gate_seeds.sh
+
+eco3-estimate: $(ECO3_DIR)/reports/eco_estimate.rpt
+eco3-route:    $(ECO3_DIR)/7_route.odb
+eco3-final:    $(ECO3_DIR)/8_final.odb
+eco3-gds:      $(ECO3_DIR)/8_final.gds
+eco3:          eco3-final eco3-gds eco3-equiv eco3-layers
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, netlist, SPEF at maximum, nominal and minimum RC, and SDC by
-# mode of the release 1.3 die: the partition, with its Liberty of both modes
-# at each corner's RC, and the top of ECO 2 with its scan chains and spare
+# mode of the release 1.4 die: the partition, with its Liberty of both modes
+# at each corner's RC, and the top of ECO 3 with its scan chains and spare
 # map. The text views lose the tool's stamp on their first line, so that the
 # committed copies under views/ can be held to a rebuild.
 HANDOFF    := $(B)/handoff
@@ -642,7 +719,7 @@ handoff-$(1): $(2)/8_final.gds $(2)/$(1).lef $(2)/8_final.v $(foreach rc,$(RC_CO
 endef
 
 $(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_MODES)))
-$(eval $(call handoff_rules,iloilo,$(ECO2_DIR),))
+$(eval $(call handoff_rules,iloilo,$(ECO3_DIR),))
 
 handoff: handoff-$(PARTITION) handoff-iloilo
 	@$(MAKE) --no-print-directory scan-description spare-map
@@ -655,14 +732,14 @@ SCAN_DESCRIPTION := $(HANDOFF)/iloilo/iloilo_scan_chains.tsv
 
 scan-description:
 	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
-	@python3 scripts/scan_chains.py --top $(ECO2_DIR)/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
+	@python3 scripts/scan_chains.py --top $(ECO3_DIR)/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --description $(SCAN_DESCRIPTION) \
 	  > $(B)/checks/logs/scan_description.log 2>&1; \
 	grep -E '^(PASS|FAIL) trace|^INFO description' $(B)/checks/logs/scan_description.log; \
 	test -s $(SCAN_DESCRIPTION) || { echo "FAIL scan description: see $(B)/checks/logs/scan_description.log"; exit 1; }
 
 # Location and contents of each spare group, written by the spare check
-spare-map: $(ECO2_DIR)/8_final.def
+spare-map: $(ECO3_DIR)/8_final.def
 	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
 	@python3 scripts/spare_cells.py $< --map $(HANDOFF)/iloilo/iloilo_spare_map.tsv > $(B)/checks/logs/spare_map.log 2>&1 \
 	  || { cat $(B)/checks/logs/spare_map.log; exit 1; }
@@ -672,10 +749,10 @@ spare-map: $(ECO2_DIR)/8_final.def
 # Sign-off of the routed levels
 # ----------------------------------------------------------------------------
 
-# The die of release 1.3 is the partition and the top of ECO 2. The
+# The die of release 1.4 is the partition and the top of ECO 3. The
 # partition is judged whole before the top, which reads its report.
-# signoff-iloilo and signoff-iloilo-eco1 judge the tops of releases 1.1 and
-# 1.2, the starts of the two ECOs, on their own.
+# signoff-iloilo, signoff-iloilo-eco1 and signoff-iloilo-eco2 judge the tops
+# of releases 1.1, 1.2 and 1.3, the starts of the three ECOs, on their own.
 # The checks run on eight threads, as the bench does in CI.
 # Every step runs even when an earlier one fails, and the target fails when
 # any of them did.
@@ -701,9 +778,13 @@ signoff-$(ECO2): $(ECO2_DIR)/8_final.def $(ECO2_DIR)/8_final.gds $(ECO1_DIR)/8_f
     $(VIEWS_MODES) eco2-equiv handoff
 	@$(call signoff_run,$(ECO2))
 
+signoff-$(ECO3): $(ECO3_DIR)/8_final.def $(ECO3_DIR)/8_final.gds $(ECO2_DIR)/8_final.def $(ECO3_DIR)/src/applied \
+    $(VIEWS_MODES) eco3-equiv eco3-layers handoff
+	@$(call signoff_run,$(ECO3))
+
 signoff:
 	@failed=""; \
-	for step in signoff-training signoff-$(ECO2) xprop checks; do \
+	for step in signoff-training signoff-$(ECO3) xprop checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -2,9 +2,9 @@
 # checks.mk : the project's own checks of the finished die
 # ============================================================================
 
-# The checks judge the die of release 1.3, the top of ECO 2 with the
-# partition. TOP_LEVEL=iloilo-eco1 or iloilo judges the top of release 1.2
-# or 1.1 instead.
+# The checks judge the die of release 1.4, the top of ECO 3 with the
+# partition. TOP_LEVEL=iloilo-eco2, iloilo-eco1 or iloilo judges the top of
+# release 1.3, 1.2 or 1.1 instead.
 
 # Run on its own (make -f checks.mk), the file takes the shell, tool
 # commands and simulation models from the Makefile, which includes it.
@@ -17,7 +17,7 @@ endif
 
 B           ?= build
 CHECKS      := $(B)/checks
-TOP_LEVEL   ?= iloilo-eco2
+TOP_LEVEL   ?= iloilo-eco3
 TOP_FINAL   := $(B)/$(TOP_LEVEL)/8_final
 PART_FINAL  := $(B)/training/8_final
 PART_DIR    := $(B)/training
@@ -140,6 +140,7 @@ SCAN_LENGTHS     = $(SCAN_DIR)/$(TOP_LEVEL)_lengths.txt
 SCAN_FILES       = $(PART_FINAL).v $(TOP_FINAL).v tests/scan/scan_shift_tb.sv
 
 scan_exceptions_iloilo-eco2 := flow/eco2/off_chain.tsv
+scan_exceptions_iloilo-eco3 := flow/eco2/off_chain.tsv
 SCAN_EXCEPTIONS ?= $(scan_exceptions_$(TOP_LEVEL))
 
 # trace of the chains: $(call scan_trace,TOP_NETLIST,EXCEPTIONS,OPTIONS)
@@ -238,8 +239,8 @@ bus-plan:
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The spare groups of ECO 2 and their map. The top of release 1.2 holds no
-# spares, so the check fails there until TOP_LEVEL names the ECO 2 top.
+# The spare groups of ECO 2, those that ECO 3 uses, and their map. The top
+# of release 1.2 holds no spares, so the check fails there.
 spare-cells:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/spare_cells.py $(TOP_FINAL).def --map $(CHECKS)/spare_map.tsv

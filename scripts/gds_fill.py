@@ -13,6 +13,8 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--die", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                     help="outline in um of a level without seal ring")
+parser.add_argument("--start", help="filled GDS of the same base layers, whose fill is kept on every layer "
+                    "whose drawn shapes are unchanged (a metal-only ECO)")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -108,12 +110,46 @@ def place(region, number, datatype):
 # One pattern carries both: an Activ box of 5.0 x 4.0 um and a GatPoly box
 # of 2.6 x 4.0 um, 1.1 um apart, on a pitch of 9.8 x 5.0 um. That is 41%
 # Activ and 21% GatPoly where nothing else stands.
-device_area = boundary - cell_outlines.sized(um(1.2))
-activ = grid(device_area, 5.0, 4.0, 9.8, 5.0)
-gatpoly = grid(device_area, 2.6, 4.0, 9.8, 5.0, offset_x=6.1)
+if args.start:
+    start_layout = db.Layout()
+    start_layout.read(args.start)
+    start_top = start_layout.top_cell()
+    if start_layout.dbu != dbu or start_top.name != top.name:
+        raise SystemExit(f"gds_fill: {args.start} is not a start of {args.gds}")
+
+
+def start_fill(number):
+    """The fill squares of one layer in the start GDS."""
+    index = start_layout.find_layer(number, 22)
+    if index is None:
+        raise SystemExit(f"gds_fill: the start has no fill on layer {number}")
+    return db.Region(start_top.shapes(index))
+
+
+def drawn(source, source_top, number):
+    """Every shape of a layer but the fill, flat."""
+    shapes = db.Region()
+    for datatype in (0, 2):
+        index = source.find_layer(number, datatype)
+        if index is not None:
+            shapes += db.Region(source_top.begin_shapes_rec(index))
+    return shapes
+
+
+# A metal-only ECO keeps the base layers' fill as the masks already made.
+if args.start:
+    activ = start_fill(1)
+    gatpoly = start_fill(5)
+    for number in (1, 5):
+        if not (drawn(layout, top, number) ^ drawn(start_layout, start_top, number)).is_empty():
+            raise SystemExit(f"gds_fill: base layer {number} differs from the start")
+else:
+    device_area = boundary - cell_outlines.sized(um(1.2))
+    activ = grid(device_area, 5.0, 4.0, 9.8, 5.0)
+    gatpoly = grid(device_area, 2.6, 4.0, 9.8, 5.0, offset_x=6.1)
 place(activ, 1, 22)
 place(gatpoly, 5, 22)
-note(f"Activ {activ.count()} boxes, GatPoly {gatpoly.count()} boxes")
+note(f"Activ {activ.count()} boxes, GatPoly {gatpoly.count()} boxes{' from the start' if args.start else ''}")
 
 # ----------------------------------------------------------------------------
 # Metal and top metal
@@ -189,8 +225,23 @@ jobs += [(number, small_tiers, 0.43, 0.45) for number in (10, 30, 50, 67)]
 if not args.die:
     jobs += [(number, ((8.0, 11.0, 0.0),), 3.05, 3.0) for number in (126, 134)]
 
+# With a start, a layer whose drawn shapes are unchanged keeps its fill,
+# and only the changed layers are filled anew.
+if args.start:
+    kept_jobs = []
+    for job in jobs:
+        number = job[0]
+        if (drawn(layout, top, number) ^ drawn(start_layout, start_top, number)).is_empty():
+            fill = start_fill(number)
+            top.shapes(layer(number, 22)).insert(fill)
+            note(f"layer {number}: unchanged, {fill.count()} squares kept")
+        else:
+            note(f"layer {number}: changed, filled anew")
+            kept_jobs.append(job)
+    jobs = kept_jobs
+
 # The layers are independent, so each is filled in a process of its own.
-with multiprocessing.get_context("fork").Pool(len(jobs)) as pool:
+with multiprocessing.get_context("fork").Pool(max(len(jobs), 1)) as pool:
     for number, boxes in pool.imap(fill_metal, jobs):
         shapes = top.shapes(layer(number, 22))
         for box in boxes:
