@@ -227,7 +227,8 @@ before. They ran apart from the run on the same GDS (a copy of
 extra_rules = true``, ``--only drc``, four threads) and gave no marker in
 38 minutes::
 
-    PASS  drc          3 of 3 items passed, 2277 s The
-scan capture mode has no pattern, and sign-off compares the netlists with
+    PASS  drc          3 of 3 items passed, 2277 s
+
+The scan capture mode has no pattern, and sign-off compares the netlists with
 ``scan_en`` at 0 alone, so the shift paths rest on the project's scan shift
 simulation.

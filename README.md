@@ -73,6 +73,12 @@ into the partition, which ECO 2 repaired. Its sign-off holds the ports,
 pins, outline, clock tree and placement of release 1.2 frozen, and the
 cells added and removed and the nets rerouted to the stage's own estimate.
 `make handoff` adds the scan chain description and the spare map.
+ECO 2 was to leave timing no worse than release 1.2, and it missed that
+aim: the top's functional setup fell by 35 ps, from +0.626 to +0.591 ns,
+on the path from `product[1][0]` to `lane_sum[1][28]`, and flat setup by
+18 ps, from +0.486 to +0.468 ns (run 014). ECO 2 changed no cell on that
+path. 27 ps of the loss lie at `eco1_repair_94`, whose output net runs
+beside wires that ECO 2 rerouted.
 
 Release 1.2 was the die of run 013. ECO 1 fixes what a held slot did in the
 feedforward and feedback filters of release 1.1: the lanes added a word
