@@ -383,8 +383,9 @@ from scan-in to scan-out by its full instance name (those of the partition
 under ``u_training/``), with the buffers, delay cells and inverters between
 them and the polarity at each register. The spare map
 (``iloilo_spare_map.tsv``, ``make spare-map``) gives the centre, outline and
-cells of each of the 100 spare groups (specification, section 17). The scan
-shift check traces the
+cells of each of the 100 spare groups (specification, section 17), with the
+cells that an ECO has wired into logic and the spares left of each kind. The
+scan shift check traces the
 chains in the same way, takes the lengths for its simulation from that
 trace, and fails while a register is on no chain and matches no exception
 of the level (``flow/eco2/off_chain.tsv`` for ECO 2).

@@ -18,6 +18,7 @@ TIE_FANOUT = 8
 SPARE_NAME = re.compile(r"^eco2_spare_(\d+)_(\w+)$")
 FILLER_PREFIX = "sg13g2_fill_"
 TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
+FLOP_KIND = "flop"
 ROTATED = {"E", "W", "FE", "FW"}
 
 KIT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -33,6 +34,10 @@ class InputError(Exception):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def plural(number, noun):
+    return "%d %s%s" % (number, noun, "" if number == 1 else "s")
 
 
 # ----------------------------------------------------------------------------
@@ -179,12 +184,91 @@ def mix_of(group):
 
 
 # ----------------------------------------------------------------------------
+# Use
+# ----------------------------------------------------------------------------
+
+# Sets each spare's "use": unused (output open, every input on a net of its
+# own group's tie cells), used (output on a net, some input off the ties) or
+# half (anything between). A tie cell is used when it drives a pin other than
+# its own group's spare inputs. Pins of macros, the partition and ports count
+# as loads, since the kit's LEF does not give their direction.
+def classify(cells, groups, nets, masters):
+    where = {}
+    for net, pins in nets.items():
+        for pin in pins:
+            where[pin] = net
+
+    def direction(inst, pin):
+        cell = cells.get(inst)
+        return masters[cell["master"]]["pins"].get(pin) if cell else None
+
+    def own_input(inst, pin, number):
+        return cells.get(inst, {}).get("group") == number and direction(inst, pin) == "INPUT"
+
+    def own_tie(net, number):
+        return any(cells.get(inst, {}).get("group") == number and cells[inst]["master"] in TIE_MASTERS
+                   and direction(inst, pin) != "INPUT" for inst, pin in nets[net])
+
+    for number, group in groups.items():
+        for name, cell in group["cells"].items():
+            cell["inputs"] = {}
+            cell["outputs"] = {}
+            cell["loads"] = {}
+            cell["drivers"] = {}
+            cell["logic"] = []
+            for pin, pin_direction in sorted(masters[cell["master"]]["pins"].items()):
+                net = where.get((name, pin))
+                if pin_direction == "INPUT":
+                    cell["inputs"][pin] = "open" if net is None else "tie" if own_tie(net, number) else "logic"
+                    continue
+                others = [(inst, other) for inst, other in nets.get(net, []) if (inst, other) != (name, pin)]
+                loads = [(inst, other) for inst, other in others if direction(inst, other) in (None, "INPUT")]
+                cell["outputs"][pin] = net
+                cell["loads"][pin] = ["%s/%s" % (unescape(inst), other) for inst, other in loads]
+                cell["drivers"][pin] = ["%s/%s" % (unescape(inst), other) for inst, other in others
+                                        if (inst, other) not in loads]
+                cell["logic"] += ["%s/%s" % (unescape(inst), other) for inst, other in loads
+                                  if not own_input(inst, other, number)]
+
+            if cell["master"] in TIE_MASTERS:
+                cell["use"] = "used" if cell["logic"] else "unused"
+                continue
+            connected = any(net is not None for net in cell["outputs"].values())
+            tied = all(state == "tie" for state in cell["inputs"].values())
+            if connected:
+                cell["use"] = "half" if tied else "used"
+            else:
+                cell["use"] = "unused" if tied else "half"
+
+
+def used_spares(groups):
+    return [(number, name, cell) for number, group in sorted(groups.items())
+            for name, cell in sorted(group["cells"].items()) if cell["use"] == "used"]
+
+
+def whole_groups(groups):
+    return {number: group for number, group in groups.items()
+            if all(cell["use"] == "unused" for cell in group["cells"].values())}
+
+
+# Spares left by kind, with the number used where there are any
+def kinds_left(groups):
+    left = collections.Counter()
+    used = collections.Counter()
+    for group in groups.values():
+        for cell in group["cells"].values():
+            left[cell["kind"]] += cell["use"] == "unused"
+            used[cell["kind"]] += cell["use"] == "used"
+    return ", ".join("%s %d%s" % (kind, left[kind], " (%d used)" % used[kind] if used[kind] else "")
+                     for kind in sorted(set(left) | set(used)))
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_reach(cells, groups):
-    if not groups:
-        return False, "no group to measure from"
+# The cell farthest from its nearest group centre, as (distance, text)
+def farthest(cells, groups, limit):
     centres = [(number, group["centre"]) for number, group in groups.items()]
     worst = (-1.0, None, None)
     for name, cell in cells.items():
@@ -198,9 +282,15 @@ def check_reach(cells, groups):
     distance, name, number = worst
     cell = cells[name]
     centre = groups[number]["centre"]
-    text = ("largest %.1f um (limit %.0f) from %s (%s, centre %.2f %.2f) to group %d (centre %.2f %.2f)"
-            % (distance, MAX_DISTANCE, unescape(name), cell["master"], cell["centre"][0], cell["centre"][1],
-               number, centre[0], centre[1]))
+    return distance, ("largest %.1f um%s from %s (%s, centre %.2f %.2f) to group %d (centre %.2f %.2f)"
+                      % (distance, limit, unescape(name), cell["master"], cell["centre"][0], cell["centre"][1],
+                         number, centre[0], centre[1]))
+
+
+def check_reach(cells, groups):
+    if not groups:
+        return False, "no group to measure from"
+    distance, text = farthest(cells, groups, " (limit %.0f)" % MAX_DISTANCE)
     return distance <= MAX_DISTANCE, text
 
 
@@ -219,6 +309,7 @@ def check_area(cells, groups):
 
 # Every input of a spare other than a tie cell sits on a net whose only
 # other pins are its own group's spare inputs and one tie cell of the group.
+# A used spare is held to this on its tied inputs alone.
 def check_inputs(cells, groups, nets, masters):
     if not groups:
         return False, "no spare to check"
@@ -230,12 +321,16 @@ def check_inputs(cells, groups, nets, masters):
     faults = []
     loads = collections.Counter()
     inputs = 0
+    logic = 0
     for number, group in groups.items():
         for name, cell in sorted(group["cells"].items()):
             if cell["master"] in TIE_MASTERS:
                 continue
             for pin, direction in sorted(masters[cell["master"]]["pins"].items()):
                 if direction != "INPUT":
+                    continue
+                if cell["use"] == "used" and cell["inputs"][pin] != "tie":
+                    logic += 1
                     continue
                 inputs += 1
                 net = where.get((name, pin))
@@ -264,8 +359,11 @@ def check_inputs(cells, groups, nets, masters):
         return False, "%d %s in the ties of %d inputs (at most %d on a tie cell): %s" % (
             len(faults), "fault" if len(faults) == 1 else "faults", inputs, TIE_FANOUT,
             "; ".join(faults[:5]) + (" ..." if len(faults) > 5 else ""))
-    return True, "%d inputs tied to their own group's tie cells, at most %d on a tie cell (limit %d)" % (
+    text = "%d inputs tied to their own group's tie cells, at most %d on a tie cell (limit %d)" % (
         inputs, most, TIE_FANOUT)
+    if logic:
+        text += ", %s of used spares on logic" % plural(logic, "input")
+    return True, text
 
 
 def check_outputs(groups, nets, masters):
@@ -277,9 +375,13 @@ def check_outputs(groups, nets, masters):
             connected[pin] = net
     outputs = 0
     faults = []
+    used = 0
     for group in groups.values():
         for name, cell in sorted(group["cells"].items()):
             if cell["master"] in TIE_MASTERS:
+                continue
+            if cell["use"] == "used":
+                used += 1
                 continue
             for pin, direction in sorted(masters[cell["master"]]["pins"].items()):
                 if direction == "INPUT":
@@ -290,7 +392,57 @@ def check_outputs(groups, nets, masters):
     if faults:
         return False, "%d of %d outputs connected: %s" % (
             len(faults), outputs, "; ".join(faults[:5]) + (" ..." if len(faults) > 5 else ""))
-    return True, "none of %d outputs connected (tie cells aside)" % outputs
+    return True, "none of %d outputs connected (tie cells%s aside)" % (
+        outputs, " and %s" % plural(used, "used spare") if used else "")
+
+
+# A used spare must be combinational, have no open input and drive at least
+# one load with no other driver on its net. The tie cells and flops stay
+# spares. A half-used cell fails, whether its output or an input was wired.
+def check_use(groups):
+    if not groups:
+        return False, "no spare to check"
+    faults = []
+    half = 0
+    for number, group in sorted(groups.items()):
+        for name, cell in sorted(group["cells"].items()):
+            if cell["use"] == "unused":
+                continue
+            if cell["master"] in TIE_MASTERS:
+                faults.append("%s drives logic (%s)" % (name, ", ".join(cell["logic"][:3])))
+                continue
+            off = [pin for pin, state in cell["inputs"].items() if state != "tie"]
+            wired = ["%s on net %s" % (pin, unescape(net)) for pin, net in cell["outputs"].items() if net]
+            if cell["use"] == "half":
+                half += 1
+                if wired:
+                    faults.append("%s is half used (%s, every input on its ties)" % (name, ", ".join(wired)))
+                else:
+                    faults.append("%s is half used (output open, %s off its ties)" % (name, " ".join(off)))
+                continue
+            if cell["kind"] == FLOP_KIND:
+                faults.append("%s is a used flop (%s)" % (name, ", ".join(wired)))
+            faults += ["%s/%s of a used spare is open" % (name, pin)
+                       for pin, state in cell["inputs"].items() if state == "open"]
+            for pin, net in cell["outputs"].items():
+                if net and not cell["loads"][pin]:
+                    faults.append("%s/%s drives net %s, which has no load" % (name, pin, unescape(net)))
+                if net and cell["drivers"][pin]:
+                    faults.append("%s/%s shares net %s with %s" % (
+                        name, pin, unescape(net), ", ".join(cell["drivers"][pin][:3])))
+
+    used = used_spares(groups)
+    whole = len(whole_groups(groups))
+    if faults:
+        return False, "%d %s among %d used and %d half-used spares: %s" % (
+            len(faults), "fault" if len(faults) == 1 else "faults", len(used), half,
+            "; ".join(faults[:5]) + (" ..." if len(faults) > 5 else ""))
+    if not used:
+        return True, "no spare used, all %d groups whole" % whole
+    loads = sum(len(loads) for _, _, cell in used for loads in cell["loads"].values())
+    return True, ("%d combinational spares used in %d groups with %d loads and no open input,"
+                  " %d of %d groups whole" % (len(used), len({number for number, _, _ in used}), loads,
+                                              whole, len(groups)))
 
 
 def check_fixed(groups, strays):
@@ -325,19 +477,26 @@ def check_mix(groups):
 def write_map(path, def_path, groups):
     lines = [
         "# Spare-cell groups of %s, written by scripts/spare_cells.py." % def_path,
-        "# Lengths in um. The centre is that of the group's bounding box. Each cell is",
-        "# listed as kind, cell, instance and the lower-left corner and orientation of",
-        "# its placement.",
-        "\t".join(["group", "centre_x", "centre_y", "left", "bottom", "right", "top", "cells", "contents"]),
+        "# Lengths in um. The centre is that of the group's bounding box. The used",
+        "# column gives each cell of the group that drives logic, by kind and output",
+        "# net. Each cell is listed in contents as kind, cell, instance and the",
+        "# lower-left corner and orientation of its placement.",
+        "# Left by kind: %s" % kinds_left(groups),
+        "\t".join(["group", "centre_x", "centre_y", "left", "bottom", "right", "top", "cells", "used",
+                   "contents"]),
     ]
     for number, group in sorted(groups.items()):
         members = sorted(group["cells"].items(), key=lambda item: (item[1]["kind"], item[0]))
+        used = ", ".join("%s %s" % (cell["kind"], " ".join(unescape(net) for net in cell["outputs"].values()
+                                                           if net))
+                         for name, cell in members if cell["use"] == "used")
         contents = "; ".join("%s %s %s (%.2f %.2f) %s" % (cell["kind"], cell["master"], name,
                                                           cell["x"], cell["y"], cell["orient"])
                              for name, cell in members)
         box = group["box"]
         lines.append("\t".join([str(number), "%.2f" % group["centre"][0], "%.2f" % group["centre"][1]]
-                               + ["%.2f" % value for value in box] + [str(len(members)), contents]))
+                               + ["%.2f" % value for value in box]
+                               + [str(len(members)), used or "none", contents]))
     directory = os.path.dirname(path)
     if directory:
         os.makedirs(directory, exist_ok=True)
@@ -364,6 +523,7 @@ def main():
         return 1
 
     groups = find_groups(cells)
+    classify(cells, groups, nets, masters)
     counted = sum(1 for cell in cells.values()
                   if "group" not in cell and not cell["master"].startswith(FILLER_PREFIX))
     print("INFO spare cells: %s, %d standard cells, %d of them neither spare nor filler"
@@ -384,6 +544,12 @@ def main():
     print("INFO spare reach: measured between cell centres and the centre of each group's bounding box,"
           " over every standard cell but spares and %s* fillers, antenna diodes included"
           " (the kit has no tap cell)" % FILLER_PREFIX)
+    whole = whole_groups(groups)
+    if whole:
+        print("INFO spare reach: from the %d whole groups alone, %s"
+              % (len(whole), farthest(cells, whole, "")[1]))
+    elif groups:
+        print("INFO spare reach: no whole group left")
 
     passed, text, share = check_area(cells, groups)
     report("area", passed, text)
@@ -392,6 +558,13 @@ def main():
 
     report("inputs", *check_inputs(cells, groups, nets, masters))
     report("outputs", *check_outputs(groups, nets, masters))
+    report("use", *check_use(groups))
+    if groups:
+        print("INFO spare left: %s" % kinds_left(groups))
+    for number, name, cell in used_spares(groups):
+        print("INFO spare used: group %d %s (%s), %s" % (number, cell["kind"], name, "; ".join(
+            "%s drives %s, %s" % (pin, unescape(net), plural(len(cell["loads"][pin]), "load"))
+            for pin, net in cell["outputs"].items() if net)))
     report("placement", *check_fixed(groups, strays))
 
     passed, text, mix = check_mix(groups)

@@ -236,5 +236,33 @@ spare_case spare_mix_uneven       mix       --fault mix
 spare_case spare_out_of_reach     reach     --fault missing_group
 spare_case spare_area_over        area      --pitch 90
 
+# Spares wired as an ECO wires them, with one fault in the use of group 0.
+# A fault that also breaks the ties or the open outputs fails those checks
+# first, so each case must give its own line of the use check.
+spare_use_case() {
+  local name=$1 pattern=$2 log=$work/$1.log
+  shift 2
+  python3 $cases/spare_groups.py "$eco1_top" "$work/$name.def" "$@" > "$log" 2>&1 \
+    && python3 scripts/spare_cells.py "$work/$name.def" >> "$log" 2>&1
+  local status=$?
+  local line
+  line=$(grep -m1 -E "^FAIL spare use: .*$pattern" "$log")
+  if [ $status -ne 0 ] && [ -n "$line" ]; then
+    echo "PASS $name: $line"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: no failure of the use check that matches '$pattern' (exit $status), see $log"
+    failed=$((failed + 1))
+  fi
+  rm -f "$work/$name.def"
+}
+
+spare_use_case spare_flop_used       'eco2_spare_0_flop is a used flop'                --fault flop_used
+spare_use_case spare_tie_used        'eco2_spare_0_tielo_0 drives logic'               --fault tie_used
+spare_use_case spare_output_unloaded 'eco2_spare_0_nand2_0/Y drives .*no load'         --fault output_unloaded
+spare_use_case spare_half_used       'eco2_spare_0_nand2_0 is half used'               --fault half_used
+spare_use_case spare_used_input_open 'eco2_spare_0_nand2_0/A of a used spare is open'  --fault used_input_open
+spare_use_case spare_output_shared   'eco2_spare_0_nand2_0/Y shares net'               --fault output_shared
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

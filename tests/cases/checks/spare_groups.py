@@ -38,9 +38,25 @@ FILLERS = [(8, "sg13g2_fill_8"), (4, "sg13g2_fill_4"), (2, "sg13g2_fill_2"), (1,
 SEARCH_ROWS = 12
 
 FAULTS = ["none", "open_input", "signal_input", "tie_overload", "output_connected", "placed", "mix",
-          "missing_group"]
+          "missing_group", "flop_used", "tie_used", "output_unloaded", "half_used", "used_input_open",
+          "output_shared"]
+
+# Faults in the use of a spare of group 0. Each gives the spare, the inputs
+# moved from their ties to the first signal net, the inputs left open, and
+# the output with its net: a new net with a load taken from the second
+# signal net ("load") or with none ("none"), or the second signal net itself
+# ("shared"). A tie cell instead gets the load on its own tie net.
+USED = {
+    "flop_used": ("eco2_spare_0_flop", ["D"], [], ("Q", "load")),
+    "tie_used": ("eco2_spare_0_tielo_0", [], [], None),
+    "output_unloaded": ("eco2_spare_0_nand2_0", ["A", "B"], [], ("Y", "none")),
+    "half_used": ("eco2_spare_0_nand2_0", [], [], ("Y", "load")),
+    "used_input_open": ("eco2_spare_0_nand2_0", ["B"], ["A"], ("Y", "load")),
+    "output_shared": ("eco2_spare_0_nand2_0", ["A", "B"], [], ("Y", "shared")),
+}
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
+CONNECTION = re.compile(r"\( (\S+) (\S+) \) ?")
 
 
 # ----------------------------------------------------------------------------
@@ -189,8 +205,11 @@ def main():
         lines = def_file.read().split("\n")
 
     cells = []
+    cell_masters = {}
     for line in lines:
         match = COMPONENT.match(line)
+        if match:
+            cell_masters[match.group(1)] = match.group(2)
         if match and match.group(2) in masters and not match.group(2).startswith(spare_cells.FILLER_PREFIX):
             width, height = masters[match.group(2)]["size"]
             cells.append((int(match.group(4)) + width * 500, int(match.group(5)) + height * 500))
@@ -241,6 +260,14 @@ def main():
         for net in nets:
             net[1] = [pin for pin in net[1] if pin[0] != "eco2_spare_0_xor2"]
     stray = {"signal_input": "( eco2_spare_0_nand2_0 A )", "output_connected": "( eco2_spare_0_inv_0 Y )"}
+    rewired = USED.get(arguments.fault)
+    if rewired:
+        spare, logic, opened, output = rewired
+        moved = [(spare, pin) for pin in logic + opened]
+        for net in nets:
+            net[1] = [pin for pin in net[1] if pin not in moved]
+        if logic:
+            stray[arguments.fault] = " ".join("( %s %s )" % (spare, pin) for pin in logic)
 
     components = []
     for group in groups:
@@ -251,9 +278,24 @@ def main():
                               % (cell["name"], cell["master"], status, cell["x"], cell["y"], cell["orient"]))
     # Fillers made for one cell can be taken again by a later one.
     components += [line for name, line in placer.added.items() if name not in placer.removed]
-    new_nets = ["    - %s %s + USE SIGNAL ;" % (name, " ".join("( %s %s )" % pin for pin in pins))
-                for name, pins in nets]
 
+    # The used spare's output net, or its load on the tie net of a tie cell.
+    # The load is the first kit-cell input of the second signal net, taken
+    # off that net.
+    def used_nets(load):
+        if not rewired:
+            return []
+        spare, _, _, output = rewired
+        if output is None:
+            next(net for net in nets if net[0] == "eco2_spare_0_tie_0")[1].append(load)
+            return []
+        if output[1] == "shared":
+            return []
+        return [["eco3_test_%s" % arguments.fault, [(spare, output[0])] + ([load] if load else [])]]
+
+    shared = rewired and rewired[3] and rewired[3][1] == "shared"
+    wants_load = rewired and (rewired[3] is None or rewired[3][1] == "load")
+    load = None
     out = []
     section = None
     kept = 0
@@ -268,13 +310,24 @@ def main():
         if section == "COMPONENTS" and words[:1] == ["-"] and words[1] in placer.removed:
             continue
         if words[:1] == ["END"] and words[1:2] == [section]:
-            added = components if section == "COMPONENTS" else new_nets
+            added = components
+            if section == "NETS":
+                added = ["    - %s %s + USE SIGNAL ;" % (name, " ".join("( %s %s )" % pin for pin in pins))
+                         for name, pins in nets + used_nets(load)]
             out += added
             out[count_at] = "%s %d ;" % (section, kept + len(added))
             section = None
         elif section and words[:1] == ["-"]:
             if section == "NETS" and kept == 0 and arguments.fault in stray:
                 line = line.replace("- %s " % words[1], "- %s %s " % (words[1], stray[arguments.fault]), 1)
+            if section == "NETS" and kept == 1 and shared:
+                line = line.replace("- %s " % words[1], "- %s ( %s %s ) " % (words[1], spare, output[0]), 1)
+            if section == "NETS" and kept == 1 and wants_load:
+                match = next(match for match in CONNECTION.finditer(line)
+                             if masters.get(cell_masters.get(match.group(1)), {}).get("pins", {}).get(match.group(2))
+                             == "INPUT")
+                load = match.groups()
+                line = line[:match.start()] + line[match.end():]
             kept += 1
         out.append(line)
 
