@@ -9,7 +9,7 @@ clock. It is built in IHP SG13G2 with six SRAMs in an L-shaped core inside a
 64-pad ring, on two levels: the chip top `iloilo` and the hardened partition
 `training`, which holds the channel estimator.
 
-![Routed top, Metal2, Metal3 and the two top metals](doc/layout.png)
+![Floorplan of the die, drawn by make picture from the final GDS and DEF of run 015: the six SRAMs and the partition training as labelled outlines, the placed standard cells as a faint fill, the spare-cell groups as dots (orange unused, red in use), the empty notch of the L-shaped core and the pad ring with its signal and supply pads. The power grid is not drawn.](doc/layout.png)
 
 ## 1 Status
 
