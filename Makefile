@@ -346,11 +346,6 @@ $(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds $(B)/iloilo/8_gds.sha
 
 gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
 
-# The picture in the README, from the die's GDS: the top of ECO 2
-picture: $(B)/iloilo-eco2/8_final.gds
-	@mkdir -p $(B)/pictures
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $< $(B)/pictures/iloilo.png 800
-
 # ----------------------------------------------------------------------------
 # Functional ECO 1 on the routed top of release 1.1
 # ----------------------------------------------------------------------------
@@ -686,6 +681,19 @@ eco3-route:    $(ECO3_DIR)/7_route.odb
 eco3-final:    $(ECO3_DIR)/8_final.odb
 eco3-gds:      $(ECO3_DIR)/8_final.gds
 eco3:          eco3-final eco3-gds eco3-equiv eco3-layers
+
+# ----------------------------------------------------------------------------
+# README picture
+# ----------------------------------------------------------------------------
+
+# The die's floorplan from the top's final GDS and DEF and the partition's
+# DEF. Spare groups whose inputs have left their tie nets are drawn as in use.
+PICTURE_TOP ?= $(ECO3_DIR)
+
+picture: $(PICTURE_TOP)/8_final.gds $(PICTURE_TOP)/8_final.def $(B)/$(PARTITION)/8_final.def
+	@mkdir -p $(B)/pictures
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py $(word 1,$^) $(word 2,$^) \
+	  $(B)/pictures/iloilo.png 800 --partition $(word 3,$^) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 # ----------------------------------------------------------------------------
 # Hand-off views

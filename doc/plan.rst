@@ -1336,3 +1336,56 @@ chains. Spares are fixed and marked dont_touch, so that no repair sizes or
 moves them. The spare map, with the location and contents of each group,
 is part of the hand-off.
 
+
+17.1 Spares used by ECO 3
+-------------------------
+
+Release 1.4 changes metal and vias only. Its fix raises IRQ bit 4 for a
+MEM_COMMAND write while memory busy and reads 0x1E0B from the ID register.
+Both terms decode a frame at the register port and are ORed into the data
+input of the register that they set (``irq_status[4]`` and
+``read_data[0]``). They are built from 16 combinational spares of 7 groups,
+listed in the table below. A multiplexer whose A0 or A1 stays on its tie
+net gives an AND with one input inverted or not, and a multiplexer whose A1
+and S share one net gives the OR of A0 and that net.
+
+================  =====  ==========================================  =====
+Net               Kind   Function                                    Group
+================  =====  ==========================================  =====
+addr_high_zero    nor2   address bits 6 and 5 low                    66
+frame_lsb_zero    mux2   frame strobe and address bit 0 low          66
+frame_common_n    nand2  not (both above)                            66
+addr_12_n         nand2  not (address bits 1 and 2)                  77
+addr_34_n         nand2  not (address bits 3 and 4)                  67
+addr_1234         nor2   address bits 1 to 4 high                    77
+write_busy_n      nand2  not (frame write and memory busy)           78
+write_busy        nor2   write, busy and the common terms            67
+busy_command      mux2   MEM_COMMAND (1E) written while busy         77
+irq_refused       mux2   data input of ``irq_status[4]``             78
+addr_12_zero      nor2   address bits 1 and 2 low                    76
+addr_34_zero      nor2   address bits 3 and 4 low                    55
+addr_1234_any     nand2  any of address bits 1 to 4 high             65
+read_low_zero     nor2   read frame, address bits 1 to 4 low         65
+id_read           mux2   ID (00) read                                65
+id_bit            mux2   data input of ``read_data[0]``              67
+================  =====  ==========================================  =====
+
+Each gate takes the free spare of its kind nearest to the mean place of
+the pins that it joins (``flow/eco3/plan.tcl``). The spares left after
+ECO 3 are given in the next table. 93 of the 100 groups are still whole,
+and every inverter, XOR, register and tie cell is unused.
+
+==========  ====  ====
+Kind        Used  Left
+==========  ====  ====
+flop        0     100
+mux2        5     95
+xor2        0     100
+nand2       5     95
+nor2        6     94
+inv         0     100
+tielo       0     200
+==========  ====  ====
+
+The spare check counts used and whole groups, and the spare map of the
+hand-off lists each group's used cells.

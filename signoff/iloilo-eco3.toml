@@ -16,7 +16,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 reason = "a metal-only change: the spare cells of release 1.3 are connected in place of their ties and no cell is added, removed or moved"
 
 # The ECO's own targets, from the estimate that the stage writes before its
-# edit (build/iloilo-eco3/reports/eco_estimate.rpt)
+# edit (build/iloilo-eco3/reports/eco_estimate.rpt, run 015)
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -28,7 +28,7 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 78
 
 # The kit's extra rules run on one core each and took 90 of the 92 minutes of
 # the top's DRC in run 007, where they found nothing. They are left out as at

@@ -160,8 +160,10 @@ write_db $eco_dir/6_edit.odb
 # ----------------------------------------------------------------------------
 
 # Every other net is held under dont_touch while the router runs, so that
-# it moves no wire of release 1.3 to make way. Antennas are cured by a jump
-# to a higher layer alone, since no diode can be added.
+# its antenna cure changes only the ECO's nets. The router may still move a
+# few wires of other nets to make way, which the estimate allows for.
+# Antennas are cured by a jump to a higher layer alone, since no diode can
+# be added.
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue

@@ -50,11 +50,19 @@ foreach entry $plan {
     }
   }
 }
-set touched [expr {$new_nets + [dict size $nets] + [dict size $tie_nets]}]
+# Nets beside the slowest paths that are routed again at wider spacing
+set ::touched_nets {}
+if {[file exists flow/eco3/respace.tcl]} {
+  source flow/eco3/respace.tcl
+}
+set respaced [llength [lsort -unique $::touched_nets]]
+set touched [expr {$new_nets + [dict size $nets] + [dict size $tie_nets] + $respaced}]
 
-# The router may move a neighbour's wire to make way for a new one, so one
-# net in four is allowed on top (3 nets for 40 in the first trial).
-set neighbours [expr {($touched + 3) / 4}]
+# The router may move a neighbour's wire to make way for a new one. In the
+# trial routes it moved 3 wires for the 40 nets of the spare cells and 22
+# for the 4 nets respaced at double spacing, so one net in four and six for
+# each respaced net are allowed on top.
+set neighbours [expr {($touched - $respaced + 3) / 4 + 6 * $respaced}]
 set rerouted [expr {$touched + $neighbours}]
 
 # ----------------------------------------------------------------------------
@@ -78,6 +86,7 @@ puts $report [format "%-24s %8d" groups_used [dict size $groups]]
 puts $report [format "%-24s %8d" nets_new $new_nets]
 puts $report [format "%-24s %8d" nets_gaining_pins [dict size $nets]]
 puts $report [format "%-24s %8d" tie_nets_losing_pins [dict size $tie_nets]]
+puts $report [format "%-24s %8d" nets_respaced $respaced]
 puts $report [format "%-24s %8d" neighbours_at_most $neighbours]
 puts $report ""
 puts $report "# targets"
