@@ -2,8 +2,10 @@
 # iloilo_func.sdc : functional-mode constraints of the chip top
 # ============================================================================
 
-# Every port sits behind a pad, so port budgets count from the clock at its
-# pin and the helper's mean arrival is not used here.
+# Every port sits behind a pad, so port budgets count from the clock as it
+# arrives at the clk pin. The partition's constraints instead count them
+# from the mean clock arrival at its own registers (at_mean_arrival from the
+# sign-off command's SDC procedures), which the top does not use.
 
 set max_delay_bound 9.0
 
