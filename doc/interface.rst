@@ -104,7 +104,7 @@ only.
 =====  ================  ====  ==================================================
 Addr   Name              Type  Fields (reset value)
 =====  ================  ====  ==================================================
-0x00   ID                RO    0x1E0A
+0x00   ID                RO    0x1E0B (0x1E0A up to release 1.3)
 0x01   CONTROL           RW    0 lms_ff_enable (1), 1 lms_fb_enable (1),
                                2 tracker_enable (0), 3 datapath_reset (0),
                                4 sample_reset (0), 5 irq_enable (0)
@@ -152,10 +152,11 @@ The fields act as follows.
   its phase. ``reference path`` is 0 for the earlier path and changes at the
   swap point S. ``sequence busy`` is 1 from the cycle after the strobe of S
   to the strobe of S+165 of a save and load sequence. ``report valid`` is 1
-  once a report has been taken since ``rst_n``. ``memory busy`` is 1 from a
-  memory command until its access ends. ``field counter loaded`` is set by a
-  field sync strobe and cleared at pair 0 of an alignment and by a datapath
-  reset.
+  once a report has been taken since ``rst_n``. ``memory busy`` is 1 from the
+  cycle after a memory command that makes an access takes effect to the
+  cycle in which that access ends (section 4). ``field counter loaded`` is
+  set by a field sync strobe and cleared at pair 0 of an alignment and by a
+  datapath reset.
 * An IRQ bit is set by its event and cleared by writing 1 to it. A write of
   0 leaves it, and an event in the cycle of its clear keeps the bit set.
   ``sts_irq`` is 1 while ``irq_enable`` is 1 and any IRQ bit is set, one
@@ -165,7 +166,8 @@ The fields act as follows.
   ``lock lost`` is set by a loss of lock (specification, section 7.5), not by
   a relock. ``training unfinished`` is set when a field is dropped after its
   capture began. ``memory refused`` is set by a memory command made while
-  ``datapath_reset`` is 1, and by an access that a datapath reset cuts off.
+  ``datapath_reset`` is 1, by a MEM_COMMAND write while ``memory busy`` is 1
+  (from release 1.4), and by an access that a datapath reset cuts off.
 * A report is taken when the estimator reports a finished field. It loads
   the four report registers and sets ``report valid``. The report registers
   hold the last report since ``rst_n`` and are 0 before it. WEIGHT and the
@@ -184,10 +186,7 @@ to MEM_COMMAND starts a command, whose bit 0 selects a write (1) or a read
 (0). The command takes the select, address and data held in the MEM
 registers, which ignore host writes until its access ends. On completion
 MEM_ADDRESS becomes that address plus 1, wrapping at 512, and a read loads
-MEM_DATA0 to MEM_DATA3. The host waits for STATUS ``memory busy`` = 0 before
-it writes the next MEM register, because a MEM_COMMAND written while the bit
-is 1 is ignored without an interrupt. Each memory's word is laid out as shown
-below.
+MEM_DATA0 to MEM_DATA3. Each memory's word is laid out as shown below.
 
 ==================  ======  =======  ====================================================
 Memory              Words   Access   Word
@@ -206,6 +205,16 @@ channel estimate    512     RO       bits 31:0 r(2m), bits 63:32 r(2m + 1), each
 A write to the delay line or the channel estimate makes no access, and
 MEM_ADDRESS still increments. Words of the delay line not written since the
 last alignment hold older decisions, although the filters count them as 0.
+
+The host waits for STATUS ``memory busy`` = 0 before it writes the next MEM
+register. The bit stays 1 up to the cycle in which the access ends, which is
+the cycle of the memory's done pulse (specification, section 10.1), and a
+MEM_COMMAND that takes effect in the next cycle is accepted. While the bit is
+1, a write to MEM_SELECT, MEM_ADDRESS or a MEM_DATA register is ignored
+without an interrupt. A MEM_COMMAND written then is ignored as well. It makes
+no access and leaves the MEM registers as they are, and from release 1.4 it
+sets ``memory refused``, so that a host which did not wait sees the lost
+command. Release 1.3 and earlier ignored it without an interrupt.
 
 5 Requests that meet
 ====================
@@ -281,40 +290,51 @@ and the register port.
 The outcomes below concern the register file, the memory access registers
 and the pending requests of the tracker.
 
-==  ===========================================================  ========================================================
-#   Requests                                                     Outcome
-==  ===========================================================  ========================================================
-11  write to MEM_SELECT, MEM_ADDRESS, a MEM_DATA register or     It is ignored, without an interrupt.
-    MEM_COMMAND while ``memory busy`` is 1
-12  memory command during ``datapath_reset``                     It is refused. No access is made, MEM_ADDRESS is
-                                                                 unchanged and ``memory refused`` is set.
-13  ``datapath_reset`` set while an access waits or runs         The access is abandoned: ``memory busy`` clears,
-                                                                 MEM_ADDRESS is unchanged and ``memory refused`` is set.
-14  register write during ``datapath_reset`` or                  It is kept, because the register file is reset by
-    ``sample_reset``                                             ``rst_n`` only.
-15  STEP or CONTROL write and a pair strobe                      The new value governs the first pair strobed after the
-                                                                 cycle in which the write takes effect. A write that takes
-                                                                 effect in the cycle after the strobe of pair n leaves the
-                                                                 update of symbol n at the old value.
-16  IRQ event in the cycle of a write of 1 to its bit            The bit stays set.
-17  COMMAND write during ``datapath_reset``                      It is dropped, because the pending requests live in the
-                                                                 tracker.
-18  COMMAND or tracker swap request during a sequence            It stays pending and runs at the first swap point after
-                                                                 the sequence ends.
-19  COMMAND swap bit and tracker swap request together, or a     Each request sets its pending bit. A bit set twice gives
-    request in the cycle its bit is served                       one sequence, and a request in the serving cycle stays
-                                                                 pending for a later swap point.
-20  several requests pending at one swap point                   The lowest COMMAND bit runs, and the others wait for
-                                                                 later swap points.
-21  report and swap point in the same pair window                Free within the report window of the specification,
-                                                                 section 8.2. Outside it the report is used from the next
-                                                                 swap point on.
-22  ``datapath_reset`` set during a sequence                     The sequence ends, and taps and starts return to their
-                                                                 reset values. A saved image keeps the words written so
-                                                                 far, and its old header unless S+4 has passed.
-23  loss of lock during a sequence                               The sequence continues with the pairs of the next
-                                                                 alignment.
-==  ===========================================================  ========================================================
+===  ===========================================================  ========================================================
+#    Requests                                                     Outcome
+===  ===========================================================  ========================================================
+11a  write to MEM_SELECT, MEM_ADDRESS or a MEM_DATA register      It is ignored, without an interrupt.
+     while ``memory busy`` is 1
+11b  MEM_COMMAND write while ``memory busy`` is 1                 It is ignored. No access is made, the MEM registers keep
+                                                                  their values and ``memory refused`` is set, so
+                                                                  ``sts_irq`` rises one cycle later while ``irq_enable``
+                                                                  is 1. Release 1.3 and earlier set no IRQ bit.
+11c  case 11b and a write of 1 to ``memory refused``              They are two frames, whose writes take effect more than
+                                                                  250 core cycles apart, so they never meet in one cycle.
+                                                                  The later one decides: a refusal after the clear leaves
+                                                                  the bit set, and a clear after the refusal clears it.
+11d  MEM_COMMAND write that takes effect in the first cycle       It is accepted and starts its access, and no IRQ bit is
+     after ``memory busy`` falls                                  set. One in the cycle in which the access ends is case
+                                                                  11b.
+12   memory command during ``datapath_reset``                     It is refused. No access is made, MEM_ADDRESS is
+                                                                  unchanged and ``memory refused`` is set.
+13   ``datapath_reset`` set while an access waits or runs         The access is abandoned: ``memory busy`` clears,
+                                                                  MEM_ADDRESS is unchanged and ``memory refused`` is set.
+14   register write during ``datapath_reset`` or                  It is kept, because the register file is reset by
+     ``sample_reset``                                             ``rst_n`` only.
+15   STEP or CONTROL write and a pair strobe                      The new value governs the first pair strobed after the
+                                                                  cycle in which the write takes effect. A write that takes
+                                                                  effect in the cycle after the strobe of pair n leaves the
+                                                                  update of symbol n at the old value.
+16   IRQ event in the cycle of a write of 1 to its bit            The bit stays set.
+17   COMMAND write during ``datapath_reset``                      It is dropped, because the pending requests live in the
+                                                                  tracker.
+18   COMMAND or tracker swap request during a sequence            It stays pending and runs at the first swap point after
+                                                                  the sequence ends.
+19   COMMAND swap bit and tracker swap request together, or a     Each request sets its pending bit. A bit set twice gives
+     request in the cycle its bit is served                       one sequence, and a request in the serving cycle stays
+                                                                  pending for a later swap point.
+20   several requests pending at one swap point                   The lowest COMMAND bit runs, and the others wait for
+                                                                  later swap points.
+21   report and swap point in the same pair window                Free within the report window of the specification,
+                                                                  section 8.2. Outside it the report is used from the next
+                                                                  swap point on.
+22   ``datapath_reset`` set during a sequence                     The sequence ends, and taps and starts return to their
+                                                                  reset values. A saved image keeps the words written so
+                                                                  far, and its old header unless S+4 has passed.
+23   loss of lock during a sequence                               The sequence continues with the pairs of the next
+                                                                  alignment.
+===  ===========================================================  ========================================================
 
 5.5 Register port and rst_n
 ---------------------------
@@ -400,58 +420,83 @@ bench of release 1.2, the frozen bench with the test patches of ECO 1
 (``eco/``), which the ECO's sign-off runs. The RTL of release 1.1 fails
 them.
 
-==  ==========================  =================================================================================
-#   Run                         Check
-==  ==========================  =================================================================================
-1   collisions                  image B read issued 10 symbols into a swap waits and returns its word. An image A
-                                write issued 10 symbols into the swap back waits, window 3 is loaded with the old
-                                word while the decisions stay exact, and the new word reads back afterwards.
-2   collisions, every case run  image words written and read outside a sequence
-3   swap                        ``feedback_save``: image B's valid header written 9 cycles before the strobe of S,
-                                and the swap accepted at S
-4   swap                        ``feedback_save``: saved window 3 words and header read back against the model
-5   collisions                  four reads behind the newest decisions, then reads aimed at the word being written,
-                                at the words next to it (either pair) and at words 3 away (new or old pair)
-6   every case run              decisions against the model
-7   collisions                  estimate word 500 read during the second correlation
-8   collisions                  lags 0 to 15 of a correlation cut by a datapath reset
-9   collisions                  CAPTURE_LEAD 836 written during the third correlation, ``training unfinished`` and
-                                no report
-10  short_fields, collisions    captures across the strobe (leads 500 and 16), report registers, estimate word 500
-11  collisions                  MEM_ADDRESS and MEM_COMMAND written while an image read waits, MEM_ADDRESS and
-                                ``memory refused`` after it
-12  collisions                  image write during a datapath reset
-13  collisions                  estimate read waiting for the fourth correlation, cut by a datapath reset
-14  collisions, reset_alone     STEP written during ``datapath_reset``, THRESHOLDS during ``sample_reset``
-15  spi_frames                  ``step_timing``: STEP and CONTROL writes one cycle after a pair strobe
-16  short_fields                timed IRQ write of 1 to ``image_stale`` in the cycle of its event
-17  collisions                  a load of image B written during a datapath reset, not served at the swap point
-18  swap                        ``feedback_save``: COMMAND swap written during the load at pair 0, run at pair 4992.
-                                A tracker request during a sequence is not checked.
-19  none                        not checked at the top level
-20  relock                      loads of images A and B pending at pair 0, image B at the next swap point
-21  swap, two_path              report before the swap point. Inside the report window nothing is checked, because
-                                the case generator refuses such a case.
-22  collisions                  datapath reset in symbol S+2, image A with the saved feedforward words and its old
-                                window 3 word and header
-23  swap                        ``feedback_save``: ``smp_clk`` stopped at S+30, windows loaded in the next alignment
-24  reset_alone                 write frame begun in the first cycle after ``rst_n``
-25  reset_together              write frames begun 2 to 9 cycles after ``rst_n``
-26  spi_frames, every run       first frame after ``rst_n``
-27  reset_together              ``rst_n`` in each of the 10 cycles after a write frame
-28  spi_frames                  frames of 23 and 25 bits, writes and reads
-29  reset_alone                 late pair 30 of an alignment with LMS on and ``mu_ff`` = 0, symbols of pairs 1 to 30
-                                against the specification's sum and ``fec_clk`` low for 8 cycles
-30  reset_alone                 the late pair of 29 with x1 = -512 on pair 25 and x1 = -96 on pair 29, symbols of
-                                pairs 1 to 30 against the model and ``fec_clk`` low for 8 cycles
-31  reset_alone                 the stream of 30 with the sample reset one cycle earlier, symbols of pairs 1 to 30
-                                against the model and ``fec_clk`` low for 7 cycles
-32  lock_loss                   late pair 30 with mu_ff = 0 and mu_fb = 8, feedback LMS turned on by the write
-                                that sets ``sample_reset``, then 32 decisions of the next alignment with LMS off
-                                against c_1 = -512 and b = 4 at delays 1 to 28
-33  relock                      ``relock_ff_load``: load of image B at pair 0 after a first relock, relock on the
-                                second sample of pair 6, symbols against the model, and image B words 0 to 7
-                                saved by a later swap and read back
-34  relock                      ``relock_window_load``: as case 33 with the relock on the second sample of pair
-                                45, and image B words 8 to 13 read back
-==  ==========================  =================================================================================
+Cases 11a to 11d are checked by the bench of release 1.4, which adds the
+test patch of ECO 3 to that of release 1.2, and by the unit test of the
+register port (``tests/unit/register_port_tb.sv``, "unit test" below), in
+which a frame can be placed on a given cycle. The same patch moves every ID
+check of both benches to 0x1E0B and adds one of its own to ``spi_frames``
+("ID of release 1.4"). The checks added for these cases name their case
+when they fail ("case 11b: ..."). The RTL of release 1.3 fails the checks
+of cases 11b and 11c, the unit test's command in the cycle of the done
+pulse (case 11d) and the ID checks.
+
+===  ==========================  =================================================================================
+#    Run                         Check
+===  ==========================  =================================================================================
+1    collisions                  image B read issued 10 symbols into a swap waits and returns its word. An image A
+                                 write issued 10 symbols into the swap back waits, window 3 is loaded with the old
+                                 word while the decisions stay exact, and the new word reads back afterwards.
+2    collisions, every case run  image words written and read outside a sequence
+3    swap                        ``feedback_save``: image B's valid header written 9 cycles before the strobe of S,
+                                 and the swap accepted at S
+4    swap                        ``feedback_save``: saved window 3 words and header read back against the model
+5    collisions                  four reads behind the newest decisions, then reads aimed at the word being written,
+                                 at the words next to it (either pair) and at words 3 away (new or old pair)
+6    every case run              decisions against the model
+7    collisions                  estimate word 500 read during the second correlation
+8    collisions                  lags 0 to 15 of a correlation cut by a datapath reset
+9    collisions                  CAPTURE_LEAD 836 written during the third correlation, ``training unfinished`` and
+                                 no report
+10   short_fields, collisions    captures across the strobe (leads 500 and 16), report registers, estimate word 500
+11a  collisions, unit test       MEM_SELECT, MEM_ADDRESS and the four MEM_DATA registers written while an
+                                 estimate read waits for the report: all six read back unchanged, IRQ 0 and
+                                 ``sts_irq`` 0. The unit test also holds the waiting access's select, address and
+                                 data at the memory port.
+11b  collisions, unit test       MEM_ADDRESS and MEM_COMMAND written while an image read waits, MEM_ADDRESS and
+                                 ``memory refused`` after it. A write and a read command while the estimate read
+                                 waits: IRQ 0x0010, the six MEM registers unchanged, MEM_ADDRESS 501 and word 500
+                                 after the report, and ``sts_irq`` rising as many ``clk`` edges after the frame
+                                 as after a CONTROL write that sets ``irq_enable`` over a set bit. The unit test
+                                 sees no request at the memory port.
+11c  collisions, unit test       a clear of ``memory refused`` and a refused command in back-to-back frames, in
+                                 both orders. In the unit test ``spi_cs_n`` is high for 3 cycles between them and
+                                 their writes take effect more than 250 cycles apart.
+11d  unit test, collisions       unit test: a command in the cycle of ``image_mem_done`` is refused and one in the
+                                 next cycle makes its request, with no IRQ bit set. collisions: the first
+                                 MEM_COMMAND after STATUS reads ``memory busy`` 0 at the end of the swap back
+                                 writes image A word 32, moves MEM_ADDRESS on and sets no IRQ bit.
+12   collisions                  image write during a datapath reset
+13   collisions                  estimate read waiting for the fourth correlation, cut by a datapath reset
+14   collisions, reset_alone     STEP written during ``datapath_reset``, THRESHOLDS during ``sample_reset``
+15   spi_frames                  ``step_timing``: STEP and CONTROL writes one cycle after a pair strobe
+16   short_fields                timed IRQ write of 1 to ``image_stale`` in the cycle of its event
+17   collisions                  a load of image B written during a datapath reset, not served at the swap point
+18   swap                        ``feedback_save``: COMMAND swap written during the load at pair 0, run at pair 4992.
+                                 A tracker request during a sequence is not checked.
+19   none                        not checked at the top level
+20   relock                      loads of images A and B pending at pair 0, image B at the next swap point
+21   swap, two_path              report before the swap point. Inside the report window nothing is checked, because
+                                 the case generator refuses such a case.
+22   collisions                  datapath reset in symbol S+2, image A with the saved feedforward words and its old
+                                 window 3 word and header
+23   swap                        ``feedback_save``: ``smp_clk`` stopped at S+30, windows loaded in the next alignment
+24   reset_alone                 write frame begun in the first cycle after ``rst_n``
+25   reset_together              write frames begun 2 to 9 cycles after ``rst_n``
+26   spi_frames, every run       first frame after ``rst_n``
+27   reset_together              ``rst_n`` in each of the 10 cycles after a write frame
+28   spi_frames                  frames of 23 and 25 bits, writes and reads
+29   reset_alone                 late pair 30 of an alignment with LMS on and ``mu_ff`` = 0, symbols of pairs 1 to 30
+                                 against the specification's sum and ``fec_clk`` low for 8 cycles
+30   reset_alone                 the late pair of 29 with x1 = -512 on pair 25 and x1 = -96 on pair 29, symbols of
+                                 pairs 1 to 30 against the model and ``fec_clk`` low for 8 cycles
+31   reset_alone                 the stream of 30 with the sample reset one cycle earlier, symbols of pairs 1 to 30
+                                 against the model and ``fec_clk`` low for 7 cycles
+32   lock_loss                   late pair 30 with mu_ff = 0 and mu_fb = 8, feedback LMS turned on by the write
+                                 that sets ``sample_reset``, then 32 decisions of the next alignment with LMS off
+                                 against c_1 = -512 and b = 4 at delays 1 to 28
+33   relock                      ``relock_ff_load``: load of image B at pair 0 after a first relock, relock on the
+                                 second sample of pair 6, symbols against the model, and image B words 0 to 7
+                                 saved by a later swap and read back
+34   relock                      ``relock_window_load``: as case 33 with the relock on the second sample of pair
+                                 45, and image B words 8 to 13 read back
+===  ==========================  =================================================================================

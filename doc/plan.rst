@@ -757,6 +757,17 @@ A memory port of the register port (``*_mem_request``, one cycle) is answered
 by ``*_mem_done`` (one cycle) with the read data held until the next request.
 The answer comes 4 cycles after the access is issued to the memory.
 
+The register port takes one memory command at a time. STATUS ``memory busy``
+is 1 from the cycle after a memory command that makes an access takes
+effect to the cycle of that access's ``*_mem_done``, and the MEM registers
+ignore host writes meanwhile. A MEM_COMMAND write in that span makes no access. In release 1.3
+and earlier it was dropped without an interrupt, so a host that wrote
+commands without polling ``memory busy`` lost them unseen. ECO 3 (release
+1.4) makes it set the ``memory refused`` bit of IRQ, which drives
+``sts_irq`` when ``irq_enable`` is 1, and changes the ID register to 0x1E0B.
+The interface specification gives the registers in section 3 and the cases
+of a busy port in section 5.4 (cases 11a to 11d).
+
 10.2 Decision loop
 ------------------
 
