@@ -787,7 +787,7 @@ signoff-$(ECO2): $(ECO2_DIR)/8_final.def $(ECO2_DIR)/8_final.gds $(ECO1_DIR)/8_f
 	@$(call signoff_run,$(ECO2))
 
 signoff-$(ECO3): $(ECO3_DIR)/8_final.def $(ECO3_DIR)/8_final.gds $(ECO2_DIR)/8_final.def $(ECO3_DIR)/src/applied \
-    $(VIEWS_MODES) eco3-equiv eco3-layers handoff
+    $(ECO3_DIR)/1_synth.v $(VIEWS_MODES) eco3-equiv eco3-layers handoff
 	@$(call signoff_run,$(ECO3))
 
 signoff:
