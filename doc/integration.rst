@@ -20,14 +20,18 @@ die in its package, to drive it and to test it.
 
 The die has two levels, the chip top ``iloilo`` and the hardened partition
 ``training`` (862.08 x 623.70 um), which is placed inside the top and is
-delivered as part of its GDS. Release 1.3 is the partition of release 1.1
+delivered as part of its GDS. Release 1.4 is the partition of release 1.1
 with timing views of both modes written at each corner's RC, and the top of
-ECO 2, which puts ECO 1's registers on the scan chains and adds spare-cell
-groups to the routed top of release 1.2 without changing its function.
+ECO 3, a metal-only change of release 1.3 in which a MEM_COMMAND written
+while ``memory busy`` is 1 sets ``memory refused`` and the ID reads 0x1E0B.
+Release 1.3 was the top of ECO 2, which puts ECO 1's registers on the scan
+chains and adds spare-cell groups to the routed top of release 1.2 without
+changing its function.
 Release 1.2 was the top of ECO 1, which corrects what a held slot did in the
 feedforward and feedback filters (specification, section 10.5) in the
-routed top of release 1.1. The figures in these notes come from run 014, a
-``make signoff`` from a clean checkout of commit 415f73c.
+routed top of release 1.1. The figures in these notes come from run 015, a
+``make signoff`` from a clean checkout of commit 3068ae4 in the build folder
+of a ``make signoff`` on commit 53eaa27, unless another run is named.
 
 2 Hand-off views
 ================
@@ -35,42 +39,44 @@ routed top of release 1.1. The figures in these notes come from run 014, a
 2.1 Views
 ---------
 
-``make handoff`` builds the views of release 1.3 and collects them in
+``make handoff`` builds the views of release 1.4 and collects them in
 ``build/handoff/iloilo/`` and ``build/handoff/training/``. The text views
 lose the tool's stamp on their first line there. The views, the release of
 the layout that each comes from, and the step that makes each one are
 listed in this table.
 
-===========  =================================  ===========  ================================  ====================
-View         File in the level's folder         Release      Made by                           Corner
-===========  =================================  ===========  ================================  ====================
-GDS          ``iloilo.gds``                     1.3 (ECO 2)  ``make eco2-gds``, as below       none
-             ``training.gds``                   1.1          ``make gds``: ``scripts/          none
+===========  =================================  ===========  ==================================  ====================
+View         File in the level's folder         Release      Made by                             Corner
+===========  =================================  ===========  ==================================  ====================
+GDS          ``iloilo.gds``                     1.4 (ECO 3)  ``make eco3-gds``, as below,        none
+                                                             with the fill of release 1.3 on
+                                                             every unchanged layer
+             ``training.gds``                   1.1          ``make gds``: ``scripts/            none
                                                              gds_stream.py`` from the final
                                                              DEF, the kit's ``sealring.py``
                                                              (top only), ``scripts/
                                                              gds_fill.py``
-abstract     ``iloilo.lef``                     1.3 (ECO 2)  ``flow/eco/abstract.tcl``         none
-             ``training.lef``                   1.1          ``flow/scripts/views.tcl``,       none
+abstract     ``iloilo.lef``                     1.4 (ECO 3)  ``flow/eco/abstract.tcl``           none
+             ``training.lef``                   1.1          ``flow/scripts/views.tcl``,         none
                                                              slow session
-Liberty      ``training_slow.lib``              1.3          ``flow/scripts/views_modes.tcl``, 1.08 V, 125 C, max RC
-             ``training_typ.lib``                            one session to a corner, on the   1.20 V, 25 C, nominal
-             ``training_fast.lib``                           partition of release 1.1, arcs    1.32 V, -40 C, min RC
-                                                             of both modes                     (SRAMs -55 C)
-netlist      ``iloilo.v``                       1.3 (ECO 2)  ``flow/eco/finish.tcl``           none
-             ``training.v``                     1.1          ``flow/scripts/finish.tcl``       none
-parasitics   ``LEVEL_rcmax.spef``,              as the       ``flow/scripts/extract_rc.tcl``   max, nominal and min
-             ``LEVEL_rcnom.spef``,              netlist      on the final layout, as sign-off  RC
+Liberty      ``training_slow.lib``              1.3          ``flow/scripts/views_modes.tcl``,   1.08 V, 125 C, max RC
+             ``training_typ.lib``                            one session to a corner, on the     1.20 V, 25 C, nominal
+             ``training_fast.lib``                           partition of release 1.1, arcs      1.32 V, -40 C, min RC
+                                                             of both modes                       (SRAMs -55 C)
+netlist      ``iloilo.v``                       1.4 (ECO 3)  ``flow/eco/finish.tcl``             none
+             ``training.v``                     1.1          ``flow/scripts/finish.tcl``         none
+parasitics   ``LEVEL_rcmax.spef``,              as the       ``flow/scripts/extract_rc.tcl``     max, nominal and min
+             ``LEVEL_rcnom.spef``,              netlist      on the final layout, as sign-off    RC
              ``LEVEL_rcmin.spef``                            extracts it
-constraints  ``LEVEL_func.sdc``,                1.1, both    copied from ``constraints/``      all
+constraints  ``LEVEL_func.sdc``,                1.1, both    copied from ``constraints/``        all
              ``LEVEL_shift.sdc``                levels
-scan chains  ``iloilo_scan_chains.tsv``         1.3 (ECO 2)  ``make scan-description``:        none
+scan chains  ``iloilo_scan_chains.tsv``         1.4 (ECO 3)  ``make scan-description``:          none
                                                              ``scripts/scan_chains.py`` on
                                                              the final netlists
-spare map    ``iloilo_spare_map.tsv``           1.3 (ECO 2)  ``make spare-map``:               none
+spare map    ``iloilo_spare_map.tsv``           1.4 (ECO 3)  ``make spare-map``:                 none
                                                              ``scripts/spare_cells.py`` on
                                                              the final DEF
-===========  =================================  ===========  ================================  ====================
+===========  =================================  ===========  ==================================  ====================
 
 The layout of ``training`` and every constraint are those of release 1.1.
 The partition's Liberty views of release 1.3 carry the arcs of both modes:
@@ -122,8 +128,8 @@ Liberty,           the ECO top's sign-off timing in both modes,   nothing left o
                    2.3), and the rebuild check, which holds
                    ``views/`` to it within 1%
 netlist            sign-off equivalence with the synthesized      paths with ``scan_en`` = 1 and the scan
-                   netlist and with the RTL, ``make eco2-equiv``  outputs, which only the scan shift check
-                   against the patched RTL, the bench on the      covers, and 151 of the top's 20,944
+                   netlist and with the RTL, ``make eco3-equiv``  outputs, which only the scan shift check
+                   against the patched RTL, the bench on the      covers, and 145 of the top's 20,944
                    final netlist, LVS, and the scan shift check
                                                                   compare points against the RTL, which rest
                                                                   on 20,000 random cycles, not on a proof
@@ -142,44 +148,46 @@ scan chains        the scan shift check, which traces the         capture patter
 spare map          the spare-cell check, which writes it          nothing left out
 =================  =============================================  =============================================
 
-2.3 Figures of run 014
+2.3 Figures of run 015
 ----------------------
 
-Run 014 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
+Run 015 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
 every check of ``checks.mk`` passed. The main figures of the delivered views
 are given in this table. Setup is taken at the slow corner with maximum RC,
 hold at the fast corner with minimum RC unless noted, both with 5% derate.
 
 ===========================================  =========================  =========================
-Figure                                       ``iloilo`` (ECO 2)         ``training``
+Figure                                       ``iloilo`` (ECO 3)         ``training``
 ===========================================  =========================  =========================
-setup slack, func / shift                    +0.591 / +14.445 ns        +1.970 / +15.195 ns
+setup slack, func / shift                    +0.620 / +14.444 ns        +1.970 / +15.195 ns
 hold slack, func / shift                     +0.103 / +0.130 ns         +0.094 / +0.094 ns
-worst hold slack of any corner and mode      +0.100 ns (shift, slow)    +0.094 ns (fast)
+worst hold slack of any corner and mode      +0.0997 ns (shift, slow)   +0.094 ns (fast)
 power at the workload, typical corner        46.46 mW, die with pads    8.56 mW
 static IR drop of the level, VDD / VSS       0.798% / 0.800%            0.026% / 0.026%
 ===========================================  =========================  =========================
 
 The figures that span both levels are given in the next table. The slack
-at the scan pins was measured on a build folder whose DEFs equal this
-run's (``runs/014-eco2.rst``, section 4).
+at the partition's pins was measured in run 014 on the layout of release
+1.3 (``runs/014-eco2.rst``, section 4). ECO 3 touched no net at those pins.
 
 ===========================================  ==============================================
-Figure                                       Run 014
+Figure                                       Run 015, or run 014 where named
 ===========================================  ==============================================
-flat timing of both netlists, setup / hold   +0.468 ns (slow, max RC) / +0.097 ns (fast,
+flat timing of both netlists, setup / hold   +0.482 ns (slow, max RC) / +0.097 ns (fast,
                                              min RC), hold at slow +0.195 ns
-slack at the partition's pins, flat, func    setup into +3.143 ns, out of it +1.985 ns;
-                                             hold into +0.361 ns, out of it +0.168 ns
+slack at the partition's pins, flat, func,   setup into +3.143 ns, out of it +1.985 ns;
+run 014                                      hold into +0.361 ns, out of it +0.168 ns
 slack at the partition's scan pins, shift,   ``scan_in`` hold +0.219 ns (slow) and +0.671 ns
-through the views                            (fast), ``scan_en`` setup +15.877 ns
+through the views, run 014                   (fast), ``scan_en`` setup +15.877 ns
 static IR drop of both levels, VDD / VSS     0.798% / 0.800%, within the 3% limit
-worst pad or strap DC current                14.93 mA of 160 mA (strap of
+worst pad or strap DC current                14.94 mA of 160 mA (strap of
                                              ``g_pad_vdd[4]``, TopMetal2, 10 um)
 ===========================================  ==============================================
 
 Release 1.2 gave +0.626 ns of setup at the top. ECO 2 changed no cell on
-the worst path, but neighbouring wires were rerouted and it lost 35 ps. The
+the worst path, but neighbouring wires were rerouted and it lost 35 ps.
+ECO 3 routed four of those wires again at double spacing and won back
+29 ps (``runs/015-eco3.rst``, section 4). The
 views of release 1.2, which had no arcs at the partition's scan pins, hid a
 hold miss of -0.457 ns from ``scan_in[3]`` into the partition at the slow
 corner, which ECO 2 repaired.

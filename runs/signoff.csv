@@ -47,6 +47,22 @@ iloilo-eco2,setup_slack_ns,0.590779
 iloilo-eco2,synth_cells,33550
 iloilo-eco2,timed_endpoints,38309
 iloilo-eco2,wire_length_um,2.75781e+06
+iloilo-eco3,bench_cycles_per_symbol,10
+iloilo-eco3,bench_feedback_latency_cycles,10
+iloilo-eco3,bench_io_latency_cycles,22
+iloilo-eco3,cell_area_um2,767219
+iloilo-eco3,core_area_um2,2.78452e+06
+iloilo-eco3,die_area_um2,5.9049e+06
+iloilo-eco3,excepted_endpoints,454
+iloilo-eco3,exceptions,21
+iloilo-eco3,hold_slack_ns,0.099747
+iloilo-eco3,max_delays_ns,40
+iloilo-eco3,period_ns,9.292
+iloilo-eco3,power_mw,46.4646
+iloilo-eco3,setup_slack_ns,0.619952
+iloilo-eco3,synth_cells,33336
+iloilo-eco3,timed_endpoints,38309
+iloilo-eco3,wire_length_um,2.76252e+06
 training,bench_cycles_per_symbol,10
 training,bench_feedback_latency_cycles,10
 training,bench_io_latency_cycles,22
