@@ -44,6 +44,19 @@ The rebuilt DEFs of releases 1.1, 1.2 and 1.3 equal those of run 014 (MD5
 (c55e7fd93216933e2e3469b1ff69fcbe) equal those that the same stage gave in
 a second build folder.
 
+``make release`` on a third clean checkout (commit 85a6f3f, which adds the
+recorded figures and documents) with this build folder redid no layout
+stage. Only the ECO 3 top's abstract LEF was written again, because its
+rule follows file dates, and the ECO's equivalence run was repeated
+(37 minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS training: 30 passed; not applicable: frozen, levels, goals, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iloilo-eco3: 33 passed; not applicable: rebuilt
+    XPROP PASS 301 samples
+    checks: all passed
+
 1 Checks that fail on release 1.3
 =================================
 

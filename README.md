@@ -35,7 +35,9 @@ now builds (commit 3068ae4). The same command from a clean checkout of that
 commit, with that build folder, gave `SIGNOFF PASS` for the partition
 `training` and the top of ECO 3 (`signoff/iloilo-eco3.toml`), with
 `signoff/pending` empty, and the four-state check and every check of
-`checks.mk` passed (`runs/015-eco3.rst`).
+`checks.mk` passed (`runs/015-eco3.rst`). `make release` on a third clean
+checkout (commit 85a6f3f) with that build folder passed both levels under
+the release bars, with their figures held to `runs/signoff.csv`.
 
 The items below are open. No sign-off bar holds them.
 
