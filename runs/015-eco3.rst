@@ -278,7 +278,17 @@ new cases of the spare check's use rule among them (4 minutes).
 No make target runs the unit tests, so the register port's unit test ran
 by hand on the patched copy. The exact first cycle after ``memory busy``
 falls (case 11d) is checked only there; at the pads the bench checks the
-first command after STATUS reads not busy. The sign-off configurations of
-releases 1.1, 1.2 and 1.3 were not run again in this run; their layouts
+first command after STATUS reads not busy. The sign-off configuration of
+release 1.3 ran again on this build folder after the release run (eight
+threads, 17 minutes) and passed as in run 014, its figures within the
+record of ``runs/signoff.csv``::
+
+    PASS  frozen       7 of 7 items passed, 192 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iloilo-eco2: 32 passed; not applicable: rebuilt, faults
+
+A first try beside the release run failed DRC and LVS only because that run
+had emptied the partition's report folder that both read. The
+configurations of releases 1.1 and 1.2 were not run again; their layouts
 were rebuilt byte for byte. The reference model still gives the ID of
 release 1.3, which no check reads.
