@@ -197,6 +197,8 @@ module feedback
   logic [WINDOWS-1:0]    image_load;
   logic [WINDOWS-1:0]    image_next;
   logic [3:0]            slot_next;
+  logic [WINDOWS-1:0]    image_read_window;
+  logic [2:0]            image_read_word;
 
   always_ff @(posedge clk) begin
     image_station <= image_word;
@@ -210,12 +212,39 @@ module feedback
       image_load         <= '0;
       image_read_request <= 1'b0;
       image_read_address <= '0;
+      image_read_window  <= '0;
+      image_read_word    <= '0;
     end else begin
       if (slot == 4'(SLOTS - 1)) begin
         image_load <= load_pending;
       end
       image_read_request <= (|image_next) && (slot_next < 4'(WINDOW_SLOTS));
       image_read_address <= 6'(IMAGE_FB_BASE) + 6'(WINDOW_SLOTS) * 6'(encode(image_next)) + 6'(slot_next);
+      image_read_window  <= (slot_next < 4'(WINDOW_SLOTS)) ? image_next : '0;
+      image_read_word    <= 3'(slot_next);
+    end
+  end
+
+  // The reads are issued by slot, while the lanes that load the words count
+  // from the step. Each read therefore carries its window and word to the
+  // station, where the window writes it, so a slot held in between cannot
+  // pair a word with another lane.
+  logic [WINDOWS-1:0] return_window [3];
+  logic [2:0]         return_word   [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        return_window[stage] <= '0;
+        return_word[stage]   <= '0;
+      end
+    end else begin
+      return_window[0] <= image_read_window;
+      return_word[0]   <= image_read_word;
+      for (int stage = 1; stage < 3; stage++) begin
+        return_window[stage] <= return_window[stage - 1];
+        return_word[stage]   <= return_word[stage - 1];
+      end
     end
   end
 
@@ -280,6 +309,8 @@ module feedback
       .decision         (broadcast_code),
       .error_negative   (update_error),
       .image_word       (image_station),
+      .image_arriving   (return_window[2][w]),
+      .image_index_next (return_word[2]),
       .read_pair        (read_station),
       .main_load        (main_load[w]),
       .fill_load        (fill_load[w]),

@@ -29,6 +29,8 @@ module feedback_window
   input  logic [DECISION_WIDTH-1:0]          decision,
   input  logic                               error_negative,
   input  logic [WORD_WIDTH-1:0]              image_word,
+  input  logic                               image_arriving,
+  input  logic [2:0]                         image_index_next,
   input  logic [2*DECISION_WIDTH-1:0]        read_pair,
   input  logic                               main_load,
   input  logic                               fill_load,
@@ -129,19 +131,30 @@ module feedback_window
   // Pass flags
   // ==========================================================================
 
-  logic pass_update;
-  logic pass_image;
-  logic pass_error_negative;
+  logic       pass_update;
+  logic       pass_image;
+  logic [2:0] image_index;
+  logic       pass_error_negative;
 
+  // The pass that switches the bank makes no update, and its words are
+  // written as the image words reach the station.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_update         <= 1'b0;
-      pass_image          <= 1'b0;
       pass_error_negative <= 1'b0;
     end else if (step) begin
-      pass_update         <= update_enable;
-      pass_image          <= switch_bank;
+      pass_update         <= update_enable && !switch_bank;
       pass_error_negative <= error_negative;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_image  <= 1'b0;
+      image_index <= '0;
+    end else begin
+      pass_image  <= image_arriving;
+      image_index <= image_index_next;
     end
   end
 
@@ -170,7 +183,8 @@ module feedback_window
   logic [WINDOW_SLOTS-1:0]     word_clock;
 
   for (genvar k = 0; k < WINDOW_SLOTS; k++) begin : g_word
-    assign word_enable[k] = (lane_index == 4'(k)) && (pass_update || pass_image);
+    assign word_enable[k] = ((lane_index == 4'(k)) && pass_update) ||
+                            (pass_image && image_index == 3'(k));
 
     clock_gate u_gate (
       .clk         (clk),

@@ -51,8 +51,9 @@ module feedforward
   logic                  select_cycle;
   logic [WORD_INDEX-1:0] select_word;
   logic                  window_start;
-  logic                  accumulate_first;
-  logic                  accumulate_cycle;
+  logic                  operand_valid;
+  logic                  operand_first;
+  logic                  product_valid;
   logic                  sum_cycle;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -82,10 +83,25 @@ module feedforward
     endcase
   end
 
-  assign window_start     = slot == 4'd5 && !slot_repeated;
-  assign accumulate_first = slot == 4'd8;
-  assign accumulate_cycle = slot != 4'd6 && slot != 4'd7;
-  assign sum_cycle        = slot == 4'd6;
+  assign window_start = slot == 4'd5 && !slot_repeated;
+  assign sum_cycle    = slot == 4'd6;
+
+  // A product is accumulated once, from the first cycle of the slot that
+  // read its word. Counting by the slot instead would add the same word
+  // again in every held cycle of a slot realigned after a strobe. The lane
+  // sums restart as word 7's operand is registered, one cycle after the sum
+  // of the symbol before was taken, so the adders read registers alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      product_valid <= 1'b0;
+    end else begin
+      operand_valid <= select_cycle && !slot_repeated;
+      operand_first <= slot == 4'd6 && !slot_repeated;
+      product_valid <= operand_valid;
+    end
+  end
 
   // ==========================================================================
   // Sample history
@@ -133,7 +149,7 @@ module feedforward
   logic       update_sign;
   logic [3:0] update_shift;
   logic       update_active;
-  logic       load_active;
+  logic       load_window;
   logic       save_pending;
   logic       save_active;
 
@@ -154,7 +170,7 @@ module feedforward
       update_sign   <= 1'b0;
       update_shift  <= 4'd0;
       update_active <= 1'b0;
-      load_active   <= 1'b0;
+      load_window   <= 1'b0;
       save_pending  <= 1'b0;
       save_active   <= 1'b0;
     end else begin
@@ -166,7 +182,7 @@ module feedforward
         end else if (pairs_seen != 3'd4) begin
           pairs_seen <= pairs_seen + 3'd1;
         end
-      end else if (slot == 4'd2) begin
+      end else if (slot == 4'd2 && !slot_repeated) begin
         pairs_seen <= 3'd0;
       end
 
@@ -179,7 +195,7 @@ module feedforward
         update_sign   <= sign_older;
         update_shift  <= strobe_shift;
         update_active <= strobe_enable && pairs_seen == 3'd4;
-        load_active   <= image_read_request;
+        load_window   <= image_read_request;
         save_active   <= save_pending;
         save_pending  <= 1'b0;
       end else if (pair_strobe && save) begin
@@ -213,6 +229,32 @@ module feedforward
   end
 
   assign image_read_address = 6'(IMAGE_FF_BASE) + 6'(load_word);
+
+  // Each image word is written as it returns, three cycles after its
+  // request, and not in the slot that reads it. A slot held in between would
+  // otherwise pair a word with another word's slot.
+  logic [1:0]            request_delay;
+  logic                  load_active;
+  logic [WORD_INDEX-1:0] word_delay [3];
+  logic [WORD_INDEX-1:0] load_return_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_delay <= '0;
+      load_active   <= 1'b0;
+    end else begin
+      request_delay <= {request_delay[0], image_read_request};
+      load_active   <= request_delay[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_delay[0] <= load_word;
+    word_delay[1] <= word_delay[0];
+    word_delay[2] <= word_delay[1];
+  end
+
+  assign load_return_word = word_delay[2];
 
   // ==========================================================================
   // Coefficient read and update
@@ -281,8 +323,10 @@ module feedforward
     logic                  word_clk;
     logic [WORD_WIDTH-1:0] word_value;
 
-    assign word_enable = select_cycle && select_word == WORD_INDEX'(word) &&
-                         (update_active || load_active) && !slot_repeated;
+    // An update is not written in the window of a load, which replaces it.
+    assign word_enable = (select_cycle && select_word == WORD_INDEX'(word) &&
+                          update_active && !load_window && !slot_repeated) ||
+                         (load_active && load_return_word == WORD_INDEX'(word));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -359,11 +403,9 @@ module feedforward
         product[lane]        <= $signed(coefficient_operand[COEF_WIDTH * lane +: COEF_WIDTH]) * sample_operand[lane];
       end
 
-      if (flush) begin
+      if (flush || operand_first) begin
         lane_sum[lane] <= '0;
-      end else if (accumulate_first) begin
-        lane_sum[lane] <= LANE_BITS'(product[lane]);
-      end else if (accumulate_cycle) begin
+      end else if (product_valid) begin
         lane_sum[lane] <= lane_sum[lane] + LANE_BITS'(product[lane]);
       end
     end

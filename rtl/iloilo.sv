@@ -282,6 +282,9 @@ module iloilo
   logic [63:0] ff_save_word;
   logic [63:0] image_word;
 
+  // A pair is strobed only while the stream is locked, and the filters take
+  // their LMS enables with the strobe. A pair whose strobe loses lock
+  // therefore still makes its update.
   feedforward u_feedforward (
     .clk                 (clk_core),
     .rst_n               (datapath_rst_n),
@@ -291,7 +294,7 @@ module iloilo
     .pair_x0             (pair_x0),
     .pair_x1             (pair_x1),
     .pair_first          (pair_first),
-    .lms_enable          (lms_ff_enable & locked),
+    .lms_enable          (lms_ff_enable),
     .mu_ff               (mu_ff),
     .decision_valid      (decision_valid),
     .error_sign          (error_sign),
@@ -333,7 +336,7 @@ module iloilo
     .slot               (slot),
     .pair_strobe        (pair_strobe),
     .pair_first         (pair_first),
-    .lms_enable         (lms_fb_enable & locked),
+    .lms_enable         (lms_fb_enable),
     .mu_fb              (mu_fb),
     .ff_sum             (ff_sum),
     .ff_sum_valid       (ff_sum_valid),

@@ -33,6 +33,7 @@ module register_port_tb;
   logic        report_strobe = 1'b0;
   logic [51:0] report = '0;
   logic        report_unfinished = 1'b0;
+  logic        image_done = 1'b0;
 
   logic        lms_ff_enable;
   logic        lms_fb_enable;
@@ -69,6 +70,12 @@ module register_port_tb;
   int swap_pulses = 0;
   int strobes = 0;
   int strobes_before;
+  int cycle = 0;
+  int strobe_cycle;
+  int done_cycle;
+  int image_requests = 0;
+  int requests_before;
+  int first_strobe;
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -164,7 +171,7 @@ module register_port_tb;
     .image_mem_select       (image_mem_select),
     .image_mem_address      (image_mem_address),
     .image_mem_write_data   (image_mem_write_data),
-    .image_mem_done         (1'b0),
+    .image_mem_done         (image_done),
     .image_mem_read_data    (64'd0),
     .delay_mem_request      (delay_mem_request),
     .delay_mem_address      (delay_mem_address),
@@ -178,12 +185,22 @@ module register_port_tb;
     .irq                    (irq)
   );
 
+  // Cycle n ends at the n-th clk edge, and each record names the cycle in
+  // which its signal was high.
   always @(posedge clk) begin
+    cycle++;
     if (command_swap) begin
       swap_pulses++;
     end
     if (frame_strobe) begin
       strobes++;
+      strobe_cycle = cycle;
+    end
+    if (image_done) begin
+      done_cycle = cycle;
+    end
+    if (image_mem_request) begin
+      image_requests++;
     end
   end
 
@@ -237,11 +254,69 @@ module register_port_tb;
     end
   endtask
 
-  task automatic check_register(input logic [6:0] address, input logic [15:0] expected);
+  task automatic check_register(input logic [6:0] address, input logic [15:0] expected, input string what = "");
     logic [15:0] data;
     read_register(address, data);
-    check($sformatf("register 0x%02h", address), data, expected);
+    check($sformatf("%sregister 0x%02h", what, address), data, expected);
     check($sformatf("spi_miso outside data bits, register 0x%02h", address), miso_stray, 0);
+  endtask
+
+  // ==========================================================================
+  // Memory commands against the end of an access
+  // ==========================================================================
+
+  // A frame started 1 ns after a clk edge always strobes the same number of
+  // edges later, so a done pulse can be placed on a cycle relative to it.
+  int strobe_edges;
+
+  task automatic measure_strobe();
+    @(posedge clk);
+    #1;
+    fork
+      send_frame({8'd0, 1'b1, 7'h03, 16'h0000}, 24, 100.0);
+      begin
+        strobe_edges = 0;
+        while (frame_strobe !== 1'b1) begin
+          @(posedge clk);
+          #1;
+          strobe_edges++;
+        end
+      end
+    join
+  endtask
+
+  // MEM_COMMAND frame whose strobe comes `offset` cycles after the one
+  // cycle of image_mem_done that ends the pending access
+  task automatic command_after_done(input logic [15:0] command, input int offset);
+    @(posedge clk);
+    #1;
+    fork
+      send_frame({8'd0, 1'b1, 7'h1E, command}, 24, 100.0);
+      begin
+        repeat (strobe_edges - offset) @(posedge clk);
+        #1;
+        image_done = 1'b1;
+        @(posedge clk);
+        #1;
+        image_done = 1'b0;
+      end
+    join
+    check($sformatf("done pulse %0d cycles before the strobe", offset), strobe_cycle - done_cycle, offset);
+  endtask
+
+  task automatic answer_access();
+    @(posedge clk);
+    #1;
+    image_done = 1'b1;
+    @(posedge clk);
+    #1;
+    image_done = 1'b0;
+  endtask
+
+  task automatic check_memory_registers(input logic [15:0] expected [6], input string what);
+    for (int i = 0; i < 6; i++) begin
+      check_register(7'(7'h18 + i), expected[i], what);
+    end
   endtask
 
   // ==========================================================================
@@ -250,12 +325,13 @@ module register_port_tb;
 
   logic [15:0] reset_values [32];
   logic [15:0] value;
+  logic [15:0] held [6];
 
   initial begin
     foreach (reset_values[i]) begin
       reset_values[i] = 16'h0000;
     end
-    reset_values[7'h00] = 16'h1E0A;
+    reset_values[7'h00] = 16'h1E0B;
     reset_values[7'h01] = 16'h0003;
     reset_values[7'h02] = 16'h0041;
     reset_values[7'h04] = 16'h0006;
@@ -285,6 +361,7 @@ module register_port_tb;
     for (int address = 0; address < 32; address++) begin
       check_register(7'(address), reset_values[address]);
     end
+    check_register(7'h00, 16'h1E0B, "ID of release 1.4, ");
 
     // frames with 23, 25 and 48 bits
     strobes_before = strobes;
@@ -336,6 +413,72 @@ module register_port_tb;
     check_register(7'h03, 16'h0002);
     write_register(7'h03, 16'h0002);
     check("irq cleared", irq, 1'b0);
+
+    // a write to image A word 5 left unanswered, so memory busy stays 1
+    held = '{16'h0000, 16'd5, 16'h1111, 16'h2222, 16'h3333, 16'h4444};
+    for (int i = 0; i < 6; i++) begin
+      write_register(7'(7'h18 + i), held[i]);
+    end
+    requests_before = image_requests;
+    write_register(7'h1E, 16'h0001);
+    check("command while idle makes a request", image_requests, requests_before + 1);
+    read_register(7'h02, value);
+    check("memory busy while the access waits", value[5], 1'b1);
+
+    // case 11a: select, address and data written while busy
+    write_register(7'h18, 16'h0001);
+    write_register(7'h19, 16'd9);
+    for (int i = 0; i < 4; i++) begin
+      write_register(7'(7'h1A + i), 16'hAAAA);
+    end
+    check_memory_registers(held, "case 11a: MEM register written while busy, ");
+    check_register(7'h03, 16'h0000, "case 11a: IRQ after MEM register writes while busy, ");
+    check("case 11a: irq after MEM register writes while busy", irq, 1'b0);
+    check("case 11a: select and address of the waiting access", {image_mem_select, image_mem_address}, {1'b0, 6'd5});
+    check("case 11a: data of the waiting access", image_mem_write_data == 64'h4444_3333_2222_1111, 1'b1);
+
+    // case 11b: commands while busy make no request and raise memory refused
+    write_register(7'h1E, 16'h0001);
+    check("case 11b: write command while busy, requests", image_requests, requests_before + 1);
+    check("case 11b: irq after a write command while busy", irq, 1'b1);
+    check_register(7'h03, 16'h0010, "case 11b: IRQ after a write command while busy, ");
+    write_register(7'h03, 16'h0010);
+    write_register(7'h1E, 16'h0000);
+    check("case 11b: read command while busy, requests", image_requests, requests_before + 1);
+    check_register(7'h03, 16'h0010, "case 11b: IRQ after a read command while busy, ");
+    check_memory_registers(held, "case 11b: MEM register after commands while busy, ");
+
+    // Case 11c: a clear and a refused command are two frames, so they never
+    // share a cycle. Back-to-back frames with 3 cycles between them come
+    // closest, and the later frame decides.
+    send_frame({8'd0, 1'b1, 7'h03, 16'h0010}, 24, 3 * 2 * CLK_HALF);
+    first_strobe = strobe_cycle;
+    send_frame({8'd0, 1'b1, 7'h1E, 16'h0001}, 24, 3 * 2 * CLK_HALF);
+    check("case 11c: strobes of back-to-back frames more than 250 cycles apart", strobe_cycle - first_strobe > 250,
+          1'b1);
+    check_register(7'h03, 16'h0010, "case 11c: IRQ after a clear, then a refused command, ");
+    send_frame({8'd0, 1'b1, 7'h1E, 16'h0001}, 24, 3 * 2 * CLK_HALF);
+    send_frame({8'd0, 1'b1, 7'h03, 16'h0010}, 24, 3 * 2 * CLK_HALF);
+    check_register(7'h03, 16'h0000, "case 11c: IRQ after a refused command, then a clear, ");
+
+    // Case 11d: the command in the cycle of the done pulse is refused, and
+    // one in the next cycle is accepted.
+    measure_strobe();
+    command_after_done(16'h0000, 0);
+    check("case 11d: command in the done cycle, requests", image_requests, requests_before + 1);
+    check_register(7'h03, 16'h0010, "case 11d: IRQ after a command in the done cycle, ");
+    check_register(7'h19, 16'd6, "case 11d: MEM_ADDRESS after the access and a command in its done cycle, ");
+    write_register(7'h03, 16'h0010);
+    write_register(7'h1E, 16'h0001);
+    check("case 11d: new access before the second timed command, requests", image_requests, requests_before + 2);
+    command_after_done(16'h0001, 1);
+    check("case 11d: command in the cycle after done, requests", image_requests, requests_before + 3);
+    check_register(7'h03, 16'h0000, "case 11d: IRQ after a command in the cycle after done, ");
+    check_register(7'h19, 16'd7, "case 11d: MEM_ADDRESS of the command in the cycle after done, ");
+    answer_access();
+    check_register(7'h19, 16'd8, "case 11d: MEM_ADDRESS after the last access, ");
+    read_register(7'h02, value);
+    check("case 11d: memory busy after the last access", value[5], 1'b0);
 
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors != 0) begin
