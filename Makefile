@@ -25,13 +25,13 @@ stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
         cts route final gds picture handoff scan-description spare-map signoff-training signoff-iloilo signoff release \
-        gate-seeds mutant-proofs eco1-gate-seeds
+        gate-seeds mutant-proofs views-modes
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 all: place
 
-ci: bench mutant-proofs eco1-mutant-proofs xprop ci-flow equiv early floorplan-check
+ci: bench mutant-proofs xprop ci-flow equiv early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -123,19 +123,11 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 $(B)/iloilo/views.sha: $(VIEWS)
 
 # ----------------------------------------------------------------------------
-# Timing views at each corner's RC
+# Extraction at each corner's RC
 # ----------------------------------------------------------------------------
 
 # Any routed level is extracted at maximum, nominal and minimum RC as
-# sign-off does it. The partition's Liberty is then written from the RC of
-# its corner: maximum at slow, nominal at typical and minimum at fast. The
-# release 1.1 top keeps the nominal views above, and these are for the ECO
-# top's sign-off.
-VIEWS_RC_DIR := $(B)/$(PARTITION)/views_rc
-VIEWS_RC     := $(addprefix $(VIEWS_RC_DIR)/$(PARTITION)_,slow.lib typ.lib fast.lib)
-
-.PHONY: views-rc
-
+# sign-off does it.
 $(B)/%/rc/spef.sha: $(B)/%/8_final.odb flow/scripts/extract_rc.tcl FORCE
 	@$(stamp)
 
@@ -146,22 +138,13 @@ $(B)/%/rc/max.spef: $(B)/%/rc/spef.sha
 $(B)/%/rc/nom.spef: $(B)/%/rc/max.spef ;
 $(B)/%/rc/min.spef: $(B)/%/rc/max.spef ;
 
-$(VIEWS_RC_DIR)/views.sha: $(B)/$(PARTITION)/8_final.odb $(addprefix $(B)/$(PARTITION)/rc/,max.spef nom.spef min.spef) \
-    flow/scripts/views_rc.tcl $(COMMON) constraints/$(PARTITION)_func.sdc FORCE
-	@$(stamp)
-
-$(VIEWS_RC_DIR)/$(PARTITION)_%.lib: $(VIEWS_RC_DIR)/views.sha
-	DESIGN=$(PARTITION) CORNER=$* $(call pnr_run,$(B)/$(PARTITION)/logs/views_rc_$*.log,flow/scripts/views_rc.tcl)
-
-views-rc: $(VIEWS_RC)
-
 # ----------------------------------------------------------------------------
 # Timing views of both modes
 # ----------------------------------------------------------------------------
 
 # The same views at each corner's RC with the scan pins free, so that the
-# top's shift mode times scan_en and scan_in into the partition. The views
-# of release 1.2 stay as they are.
+# top's shift mode times scan_en and scan_in into the partition. The top's
+# sign-off reads these, and its layout stages the nominal views above.
 VIEWS_MODES_DIR := $(B)/$(PARTITION)/views_modes
 VIEWS_MODES     := $(addprefix $(VIEWS_MODES_DIR)/$(PARTITION)_,slow.lib typ.lib fast.lib)
 
@@ -210,11 +193,9 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_*_c2_bm_bist.v)
 
-# The four-state check runs on the RTL of release 1.4, ECO 3's patched copy.
 xprop:
-	@$(MAKE) --no-print-directory eco3-sources
 	@mkdir -p $(B)/xprop
-	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(ECO3_RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
+	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
 	@tail -1 $(B)/xprop/xprop.log
 
 # ----------------------------------------------------------------------------
@@ -234,10 +215,6 @@ bench:
 	@for level in $(LEVELS); do \
 	  $(SIGNOFF) run -j $(BENCH_THREADS) signoff/$$level.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff-$$level-bench || exit 1; \
 	done
-	@$(MAKE) --no-print-directory eco1-sources
-	@$(SIGNOFF) run -j $(BENCH_THREADS) signoff/$(ECO1).toml --only lock,design,bench,mutants,coverage --out $(B)/signoff-$(ECO1)-bench
-	@$(MAKE) --no-print-directory eco3-sources
-	@$(SIGNOFF) run -j $(BENCH_THREADS) signoff/$(ECO3).toml --only lock,design,bench --out $(B)/signoff-$(ECO3)-bench
 
 early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 	@for level in $(LEVELS); do \
@@ -347,348 +324,12 @@ $(B)/iloilo/8_final.gds: $(B)/iloilo/8_sealed.gds $(B)/iloilo/8_gds.sha
 gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
 
 # ----------------------------------------------------------------------------
-# Functional ECO 1 on the routed top of release 1.1
-# ----------------------------------------------------------------------------
-
-# The release's RTL and bench stay as they are. The ECO's patches are
-# applied to a copy of both, which its synthesis and sign-off read.
-ECO1              := iloilo-eco1
-ECO1_DIR          := $(B)/$(ECO1)
-ECO1_RTL_PATCHES  := eco/held_slot_rtl.patch
-ECO1_TEST_PATCHES := eco/held_slot_tests.patch eco/held_slot_loads_tests.patch
-ECO1_PATCHES      := $(ECO1_RTL_PATCHES) $(ECO1_TEST_PATCHES)
-ECO1_SOURCES      := $(RTL) $(wildcard tb/*.sv tb/*.f)
-ECO1_RTL           = $(patsubst rtl/%,$(ECO1_DIR)/src/rtl/%,$(RTL))
-
-.PHONY: eco1-sources eco1-synth eco1-mutant-proofs
-
-$(ECO1_DIR)/src.sha: $(ECO1_SOURCES) $(ECO1_PATCHES) FORCE
-	@$(stamp)
-
-$(ECO1_DIR)/src/applied: $(ECO1_DIR)/src.sha
-	@rm -rf $(ECO1_DIR)/src
-	@mkdir -p $(ECO1_DIR)/src
-	@cp -r rtl tb $(ECO1_DIR)/src/
-	@for patch in $(ECO1_PATCHES); do \
-	  patch -s -p1 -d $(ECO1_DIR)/src < $$patch || exit 1; \
-	done
-	@touch $@
-
-eco1-sources: $(ECO1_DIR)/src/applied
-
-# Synthesis follows the patched RTL's content, so a change of the tests
-# alone leaves the netlist and the layout as they are.
-$(ECO1_RTL): $(ECO1_DIR)/src/applied ;
-
-$(ECO1_DIR)/1_synth.sha: $(ECO1_RTL) constraints/iloilo_func.sdc tools/synth.tcl FORCE
-	@$(stamp)
-
-$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.sha
-	@mkdir -p $(@D)/logs $(@D)/reports
-	SYNTH_TOP=iloilo SYNTH_OUT=$(@D) SYNTH_SDC=constraints/iloilo_func.sdc SYNTH_FILES="$(ECO1_RTL)" \
-	  SYNTH_BLACKBOX="$(blackbox_iloilo)" $(call synth_run,$(@D)/logs/1_synth.log)
-	scripts/count_cells.tcl $@ $(@D)/reports/1_synth_cells.rpt
-	@cat $(@D)/reports/1_synth_cells.rpt
-
-eco1-synth: $(ECO1_DIR)/1_synth.v
-
-# The survivors of the ECO's mutant check, proved on the patched copy
-# (formal/README.rst, section 7).
-eco1-mutant-proofs: eco1-sources
-	scripts/prove_mutants.sh --eco1
-
-# Reset runs of the bench of release 1.2 on the ECO top's netlists from 32
-# random start states, as make gate-seeds does for release 1.1
-eco1-gate-seeds: $(ECO1_DIR)/1_synth.v $(ECO1_DIR)/8_final.v $(ECO1_DIR)/src/applied
-	NETLISTS="$(ECO1)/1_synth $(ECO1)/8_final" BENCH_DIR=$(ECO1_DIR)/src/tb WORK=$(B)/gate_seeds_eco1 tests/gate_seeds.sh
-
-# The ECO stage edits a copy of the routed release top. It reads only the
-# two synthesized netlists and the release database, so a later patch
-# needs no change here.
-ECO1_START   := $(B)/iloilo/8_final.odb
-ECO1_SCRIPTS := flow/eco/cones.tcl
-eco1_env      = DESIGN=iloilo ECO_DIR=$(ECO1_DIR) ECO_START=$(ECO1_START)
-
-.PHONY: eco1 eco1-registers eco1-estimate eco1-route eco1-final eco1-gds eco1-except
-
-$(ECO1_DIR)/registers.sha: $(B)/iloilo/1_synth.v $(ECO1_DIR)/1_synth.v $(B)/$(PARTITION)/1_synth.v tools/eco_registers.sh FORCE
-	@$(stamp)
-
-$(ECO1_DIR)/reports/eco_registers.rpt: $(ECO1_DIR)/registers.sha
-	@mkdir -p $(@D)
-	$(call eco_registers_run,$(B)/iloilo/1_synth.v,$(ECO1_DIR)/1_synth.v,$@)
-
-$(ECO1_DIR)/estimate.sha: $(ECO1_START) $(ECO1_DIR)/reports/eco_registers.rpt $(ECO1_SCRIPTS) flow/eco/estimate.tcl FORCE
-	@$(stamp)
-
-$(ECO1_DIR)/reports/eco_estimate.rpt: $(ECO1_DIR)/estimate.sha
-	@mkdir -p $(ECO1_DIR)/logs
-	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/eco_estimate.log,flow/eco/estimate.tcl)
-	@cat $@
-
-# Edit, placement, repair and routing run in one session, because the
-# incremental global route spans them.
-$(ECO1_DIR)/7_route.sha: $(ECO1_DIR)/reports/eco_estimate.rpt $(ECO1_SCRIPTS) flow/eco/edit.tcl \
-    $(PNR_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc FORCE
-	@$(stamp)
-
-$(ECO1_DIR)/7_route.odb: $(ECO1_DIR)/7_route.sha
-	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/7_route.log,flow/eco/edit.tcl)
-	@cat $(ECO1_DIR)/reports/7_route.rpt
-
-$(ECO1_DIR)/8_final.sha: $(ECO1_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl $(COMMON) \
-    flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
-	@$(stamp)
-
-$(ECO1_DIR)/8_final.odb: $(ECO1_DIR)/8_final.sha
-	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/8_final.log,flow/eco/finish.tcl)
-	for mode in func shift; do \
-	  $(eco1_env) MODE=$$mode $(call pnr_run,$(ECO1_DIR)/logs/8_timing_$$mode.log,flow/eco/timing.tcl) || exit 1; \
-	done
-	@cat $(ECO1_DIR)/reports/8_fillers.rpt $(ECO1_DIR)/reports/8_final_func.rpt $(ECO1_DIR)/reports/8_final_shift.rpt
-
-# GDS of the ECO top, streamed, sealed and filled as the release top is.
-$(ECO1_DIR)/8_stream.gds: $(ECO1_DIR)/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) $(ECO1_DIR)/8_gds.sha
-	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
-	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
-	@cat $(@D)/logs/8_stream.log
-
-$(ECO1_DIR)/8_sealed.gds: $(ECO1_DIR)/8_stream.gds $(ECO1_DIR)/8_final.def
-	read -r width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(ECO1_DIR)/8_final.def); \
-	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
-	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
-
-$(ECO1_DIR)/8_final.gds: $(ECO1_DIR)/8_sealed.gds $(ECO1_DIR)/8_gds.sha
-	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
-	@cat $(@D)/logs/8_fill.log
-
-# The die's abstract, as the release top's is written
-$(ECO1_DIR)/iloilo.lef: $(ECO1_DIR)/8_final.odb flow/eco/abstract.tcl
-	$(eco1_env) $(call pnr_run,$(ECO1_DIR)/logs/abstract.log,flow/eco/abstract.tcl)
-
-# The frozen check's exceptions, committed as signoff/iloilo-eco1.frozen.toml
-eco1-except: $(ECO1_DIR)/reports/eco_estimate.rpt
-	$(PYTHON_EXE) scripts/eco_except.py --registers $(ECO1_DIR)/reports/eco_registers.rpt \
-	  --removed $(ECO1_DIR)/reports/eco_removed.txt --out signoff/$(ECO1).frozen.toml
-
-eco1-registers: $(ECO1_DIR)/reports/eco_registers.rpt
-eco1-estimate:  $(ECO1_DIR)/reports/eco_estimate.rpt
-eco1-route:     $(ECO1_DIR)/7_route.odb
-eco1-final:     $(ECO1_DIR)/8_final.odb
-eco1-gds:       $(ECO1_DIR)/8_final.gds
-eco1:           eco1-final eco1-gds
-
-# ----------------------------------------------------------------------------
-# ECO 2 on the routed top of release 1.2: scan and spare cells
-# ----------------------------------------------------------------------------
-
-# ECO 2 changes no function. ECO 1's patched copy stays the RTL and bench
-# of the die, and ECO 1's netlist its synthesis result. The stage swaps
-# ECO 1's plain registers for scan registers, stitches them into the
-# chains, places the spare groups, repairs and routes in one session.
-ECO2         := iloilo-eco2
-ECO2_DIR     := $(B)/$(ECO2)
-ECO2_START   := $(ECO1_DIR)/8_final.odb
-ECO2_SCRIPTS := flow/eco2/plan.tcl flow/eco2/load.tcl flow/scripts/scan_common.tcl
-eco2_env      = DESIGN=iloilo ECO_DIR=$(ECO2_DIR) ECO_START=$(ECO2_START) ECO_PREFIX=eco2 \
-                ECO_LOAD=flow/eco2/load.tcl PARTITION_VIEWS=$(VIEWS_MODES_DIR)
-
-.PHONY: eco2 eco2-estimate eco2-route eco2-final eco2-gds eco2-except eco2-equiv eco2-gate-seeds
-
-$(ECO2_DIR)/estimate.sha: $(ECO2_START) $(ECO2_SCRIPTS) flow/eco2/estimate.tcl $(COMMON) flow/iloilo/config.tcl \
-    $(B)/$(PARTITION)/reports/scan_chains.rpt FORCE
-	@$(stamp)
-
-$(ECO2_DIR)/reports/eco_estimate.rpt: $(ECO2_DIR)/estimate.sha
-	@mkdir -p $(ECO2_DIR)/logs $(@D)
-	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/eco_estimate.log,flow/eco2/estimate.tcl)
-	@cat $@
-
-$(ECO2_DIR)/7_route.sha: $(ECO2_DIR)/reports/eco_estimate.rpt $(ECO2_SCRIPTS) flow/eco2/edit.tcl $(VIEWS_MODES) \
-    $(PNR_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_shift.sdc FORCE
-	@$(stamp)
-
-$(ECO2_DIR)/7_route.odb: $(ECO2_DIR)/7_route.sha
-	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/7_route.log,flow/eco2/edit.tcl)
-	@cat $(ECO2_DIR)/reports/7_route.rpt
-
-$(ECO2_DIR)/8_final.sha: $(ECO2_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl $(ECO2_SCRIPTS) $(VIEWS_MODES) \
-    $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
-	@$(stamp)
-
-$(ECO2_DIR)/8_final.odb: $(ECO2_DIR)/8_final.sha
-	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/8_final.log,flow/eco/finish.tcl)
-	for mode in func shift; do \
-	  $(eco2_env) MODE=$$mode $(call pnr_run,$(ECO2_DIR)/logs/8_timing_$$mode.log,flow/eco/timing.tcl) || exit 1; \
-	done
-	@cat $(ECO2_DIR)/reports/8_fillers.rpt $(ECO2_DIR)/reports/8_final_func.rpt $(ECO2_DIR)/reports/8_final_shift.rpt
-
-$(ECO2_DIR)/8_stream.gds: $(ECO2_DIR)/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) $(ECO2_DIR)/8_gds.sha
-	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
-	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
-	@cat $(@D)/logs/8_stream.log
-
-$(ECO2_DIR)/8_sealed.gds: $(ECO2_DIR)/8_stream.gds $(ECO2_DIR)/8_final.def
-	read -r width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(ECO2_DIR)/8_final.def); \
-	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
-	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
-
-$(ECO2_DIR)/8_final.gds: $(ECO2_DIR)/8_sealed.gds $(ECO2_DIR)/8_gds.sha
-	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --out $@ > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
-	@cat $(@D)/logs/8_fill.log
-
-$(ECO2_DIR)/iloilo.lef: $(ECO2_DIR)/8_final.odb flow/eco/abstract.tcl
-	$(eco2_env) $(call pnr_run,$(ECO2_DIR)/logs/abstract.log,flow/eco/abstract.tcl)
-
-# Equivalence of the final netlist with the patched RTL, scan held off
-eco2-equiv: $(ECO2_DIR)/8_final.v $(ECO1_DIR)/src/applied
-	EQUIV_NETLIST=$(ECO2_DIR)/8_final.v EQUIV_RTL=$(ECO1_DIR)/src/rtl EQUIV_HINTS=$(ECO1_DIR)/stages \
-	  EQUIV_WORK=$(B)/equiv-$(ECO2) $(call equiv_run,iloilo)
-
-# The frozen check's exceptions, committed as signoff/iloilo-eco2.frozen.toml
-eco2-except: $(ECO2_DIR)/7_route.odb
-	$(PYTHON_EXE) scripts/eco_except.py --moved $(ECO2_DIR)/reports/eco_moved.txt --added "eco2_spare_*_flop" \
-	  --stamp eco2-except \
-	  --out signoff/$(ECO2).frozen.toml
-
-# Reset runs of the bench of release 1.2 on the ECO 2 top's final netlist
-# from 32 random start states, as for ECO 1
-eco2-gate-seeds: $(ECO2_DIR)/8_final.v $(ECO1_DIR)/src/applied
-	NETLISTS="$(ECO2)/8_final" BENCH_DIR=$(ECO1_DIR)/src/tb WORK=$(B)/gate_seeds_eco2 tests/gate_seeds.sh
-
-eco2-estimate: $(ECO2_DIR)/reports/eco_estimate.rpt
-eco2-route:    $(ECO2_DIR)/7_route.odb
-eco2-final:    $(ECO2_DIR)/8_final.odb
-eco2-gds:      $(ECO2_DIR)/8_final.gds
-eco2:          eco2-final eco2-gds eco2-equiv
-
-# ----------------------------------------------------------------------------
-# ECO 3 on the routed top of release 1.3: metal-only fix on the spare cells
-# ----------------------------------------------------------------------------
-
-# A MEM_COMMAND write while memory busy raises IRQ bit 4, and the ID reads
-# 1E0B. The patches apply to a copy of ECO 1's patched sources, the unit
-# benches included, which the ECO's synthesis, equivalence and sign-off read.
-ECO3              := iloilo-eco3
-ECO3_DIR          := $(B)/$(ECO3)
-ECO3_RTL_PATCHES  := eco/memory_refused_rtl.patch
-ECO3_TEST_PATCHES := $(wildcard eco/memory_refused_tests.patch)
-ECO3_PATCHES      := $(ECO3_RTL_PATCHES) $(ECO3_TEST_PATCHES)
-ECO3_RTL           = $(patsubst rtl/%,$(ECO3_DIR)/src/rtl/%,$(RTL))
-
-.PHONY: eco3-sources eco3-synth
-
-$(ECO3_DIR)/src.sha: $(ECO1_SOURCES) $(ECO1_PATCHES) $(wildcard tests/unit/*) $(ECO3_PATCHES) FORCE
-	@$(stamp)
-
-$(ECO3_DIR)/src/applied: $(ECO3_DIR)/src.sha $(ECO1_DIR)/src/applied
-	@rm -rf $(ECO3_DIR)/src
-	@mkdir -p $(ECO3_DIR)/src/tests
-	@cp -r $(ECO1_DIR)/src/rtl $(ECO1_DIR)/src/tb $(ECO3_DIR)/src/
-	@cp -r tests/unit $(ECO3_DIR)/src/tests/
-	@for patch in $(ECO3_PATCHES); do \
-	  patch -s -p1 -d $(ECO3_DIR)/src < $$patch || exit 1; \
-	done
-	@touch $@
-
-eco3-sources: $(ECO3_DIR)/src/applied
-
-$(ECO3_RTL): $(ECO3_DIR)/src/applied ;
-
-$(ECO3_DIR)/1_synth.sha: $(ECO3_RTL) constraints/iloilo_func.sdc tools/synth.tcl FORCE
-	@$(stamp)
-
-$(ECO3_DIR)/1_synth.v: $(ECO3_DIR)/1_synth.sha
-	@mkdir -p $(@D)/logs $(@D)/reports
-	SYNTH_TOP=iloilo SYNTH_OUT=$(@D) SYNTH_SDC=constraints/iloilo_func.sdc SYNTH_FILES="$(ECO3_RTL)" \
-	  SYNTH_BLACKBOX="$(blackbox_iloilo)" $(call synth_run,$(@D)/logs/1_synth.log)
-	scripts/count_cells.tcl $@ $(@D)/reports/1_synth_cells.rpt
-	@cat $(@D)/reports/1_synth_cells.rpt
-
-eco3-synth: $(ECO3_DIR)/1_synth.v
-
-# The edit connects spare cells of release 1.3 in place and reroutes only
-# the nets that it touches. Fillers and base layers stay as they are, and
-# the GDS keeps release 1.3's fill on every layer whose wires are unchanged.
-ECO3_START   := $(ECO2_DIR)/8_final.odb
-ECO3_SCRIPTS := flow/eco3/plan.tcl $(wildcard flow/eco3/respace.tcl)
-eco3_env      = DESIGN=iloilo ECO_DIR=$(ECO3_DIR) ECO_START=$(ECO3_START) ECO_PREFIX=eco3 \
-                ECO_LOAD=flow/eco2/load.tcl PARTITION_VIEWS=$(VIEWS_MODES_DIR)
-
-.PHONY: eco3 eco3-estimate eco3-route eco3-final eco3-gds eco3-equiv eco3-gate-seeds eco3-layers eco3-mutant-proofs
-
-$(ECO3_DIR)/estimate.sha: $(ECO3_START) $(ECO3_SCRIPTS) flow/eco3/estimate.tcl $(COMMON) flow/iloilo/config.tcl FORCE
-	@$(stamp)
-
-$(ECO3_DIR)/reports/eco_estimate.rpt: $(ECO3_DIR)/estimate.sha
-	@mkdir -p $(ECO3_DIR)/logs $(@D)
-	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/eco_estimate.log,flow/eco3/estimate.tcl)
-	@cat $(@D)/eco_plan.txt $@
-
-$(ECO3_DIR)/7_route.sha: $(ECO3_DIR)/reports/eco_estimate.rpt $(ECO3_SCRIPTS) flow/eco3/edit.tcl flow/eco2/load.tcl \
-    $(VIEWS_MODES) $(PNR_SETTINGS) $(METAL_ONLY_SETTINGS) $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc FORCE
-	@$(stamp)
-
-$(ECO3_DIR)/7_route.odb: $(ECO3_DIR)/7_route.sha
-	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/7_route.log,flow/eco3/edit.tcl)
-	@cat $(ECO3_DIR)/reports/7_route.rpt
-
-$(ECO3_DIR)/8_final.sha: $(ECO3_DIR)/7_route.odb flow/eco/finish.tcl flow/eco/timing.tcl flow/eco2/load.tcl $(VIEWS_MODES) \
-    $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc constraints/iloilo_shift.sdc FORCE
-	@$(stamp)
-
-$(ECO3_DIR)/8_final.odb: $(ECO3_DIR)/8_final.sha
-	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/8_final.log,flow/eco/finish.tcl)
-	for mode in func shift; do \
-	  $(eco3_env) MODE=$$mode $(call pnr_run,$(ECO3_DIR)/logs/8_timing_$$mode.log,flow/eco/timing.tcl) || exit 1; \
-	done
-	@cat $(ECO3_DIR)/reports/8_fillers.rpt $(ECO3_DIR)/reports/8_final_func.rpt $(ECO3_DIR)/reports/8_final_shift.rpt
-
-$(ECO3_DIR)/8_stream.gds: $(ECO3_DIR)/8_final.def $(B)/$(PARTITION)/8_final.gds $(ABSTRACT) $(ECO3_DIR)/8_gds.sha
-	$(call stream,$<,$@,$(CELL_LEFS) $(PAD_LEFS) $(B)/$(PARTITION)/$(PARTITION).lef,$(CELL_GDS) $(PAD_GDS) $(B)/$(PARTITION)/8_final.gds) \
-	  > $(@D)/logs/8_stream.log 2>&1 || { cat $(@D)/logs/8_stream.log; exit 1; }
-	@cat $(@D)/logs/8_stream.log
-
-$(ECO3_DIR)/8_sealed.gds: $(ECO3_DIR)/8_stream.gds $(ECO3_DIR)/8_final.def
-	read -r width height < <(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000, ($$8 - $$4) / 1000; exit}' $(ECO3_DIR)/8_final.def); \
-	  $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$$height -rd height=$$width -rd input=$< -rd output=$@ \
-	  > $(@D)/logs/8_seal.log 2>&1 || { cat $(@D)/logs/8_seal.log; exit 1; }
-
-$(ECO3_DIR)/8_final.gds: $(ECO3_DIR)/8_sealed.gds $(ECO2_DIR)/8_final.gds $(ECO3_DIR)/8_gds.sha
-	$(PYTHON_EXE) scripts/gds_fill.py --gds $< --start $(ECO2_DIR)/8_final.gds --out $@ \
-	  > $(@D)/logs/8_fill.log 2>&1 || { cat $(@D)/logs/8_fill.log; exit 1; }
-	@cat $(@D)/logs/8_fill.log
-
-$(ECO3_DIR)/iloilo.lef: $(ECO3_DIR)/8_final.odb flow/eco/abstract.tcl
-	$(eco3_env) $(call pnr_run,$(ECO3_DIR)/logs/abstract.log,flow/eco/abstract.tcl)
-
-# Wire length and vias by layer, release 1.3 against ECO 3
-eco3-layers: $(ECO3_DIR)/8_final.def
-	python3 scripts/wire_layers.py $(ECO2_DIR)/8_final.def $< | tee $(ECO3_DIR)/reports/eco_layers.rpt
-
-# Equivalence of the final netlist with ECO 3's RTL, scan held off
-eco3-equiv: $(ECO3_DIR)/8_final.v $(ECO3_DIR)/src/applied
-	EQUIV_NETLIST=$(ECO3_DIR)/8_final.v EQUIV_RTL=$(ECO3_DIR)/src/rtl EQUIV_HINTS=$(ECO1_DIR)/stages \
-	  EQUIV_WORK=$(B)/equiv-$(ECO3) $(call equiv_run,iloilo)
-
-# Reset runs of ECO 3's bench on its final netlist from 32 random start
-# states, as for the earlier ECOs
-eco3-gate-seeds: $(ECO3_DIR)/8_final.v $(ECO3_DIR)/src/applied
-	NETLISTS="$(ECO3)/8_final" BENCH_DIR=$(ECO3_DIR)/src/tb WORK=$(B)/gate_seeds_eco3 tests/gate_seeds.sh
-
-eco3-estimate: $(ECO3_DIR)/reports/eco_estimate.rpt
-eco3-route:    $(ECO3_DIR)/7_route.odb
-eco3-final:    $(ECO3_DIR)/8_final.odb
-eco3-gds:      $(ECO3_DIR)/8_final.gds
-eco3:          eco3-final eco3-gds eco3-equiv eco3-layers
-
-# ----------------------------------------------------------------------------
 # README picture
 # ----------------------------------------------------------------------------
 
 # The die's floorplan from the top's final GDS and DEF and the partition's
 # DEF. Spare groups whose inputs have left their tie nets are drawn as in use.
-PICTURE_TOP ?= $(ECO3_DIR)
+PICTURE_TOP ?= $(B)/iloilo
 
 picture: $(PICTURE_TOP)/8_final.gds $(PICTURE_TOP)/8_final.def $(B)/$(PARTITION)/8_final.def
 	@mkdir -p $(B)/pictures
@@ -700,9 +341,8 @@ picture: $(PICTURE_TOP)/8_final.gds $(PICTURE_TOP)/8_final.def $(B)/$(PARTITION)
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, netlist, SPEF at maximum, nominal and minimum RC, and SDC by
-# mode of the release 1.4 die: the partition, with its Liberty of both modes
-# at each corner's RC, and the top of ECO 3 with its scan chains and spare
-# map. The text views lose the tool's stamp on their first line, so that the
+# mode of the die: the partition, with its Liberty of both modes at each
+# corner's RC, and the top with its scan chains and spare map. The text views lose the tool's stamp on their first line, so that the
 # committed copies under views/ can be held to a rebuild.
 HANDOFF    := $(B)/handoff
 RC_CORNERS := max nom min
@@ -727,7 +367,7 @@ handoff-$(1): $(2)/8_final.gds $(2)/$(1).lef $(2)/8_final.v $(foreach rc,$(RC_CO
 endef
 
 $(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_MODES)))
-$(eval $(call handoff_rules,iloilo,$(ECO3_DIR),))
+$(eval $(call handoff_rules,iloilo,$(B)/iloilo,))
 
 handoff: handoff-$(PARTITION) handoff-iloilo
 	@$(MAKE) --no-print-directory scan-description spare-map
@@ -740,14 +380,14 @@ SCAN_DESCRIPTION := $(HANDOFF)/iloilo/iloilo_scan_chains.tsv
 
 scan-description:
 	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
-	@python3 scripts/scan_chains.py --top $(ECO3_DIR)/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
+	@python3 scripts/scan_chains.py --top $(B)/iloilo/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --description $(SCAN_DESCRIPTION) \
 	  > $(B)/checks/logs/scan_description.log 2>&1; \
 	grep -E '^(PASS|FAIL) trace|^INFO description' $(B)/checks/logs/scan_description.log; \
 	test -s $(SCAN_DESCRIPTION) || { echo "FAIL scan description: see $(B)/checks/logs/scan_description.log"; exit 1; }
 
 # Location and contents of each spare group, written by the spare check
-spare-map: $(ECO3_DIR)/8_final.def
+spare-map: $(B)/iloilo/8_final.def
 	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
 	@python3 scripts/spare_cells.py $< --map $(HANDOFF)/iloilo/iloilo_spare_map.tsv > $(B)/checks/logs/spare_map.log 2>&1 \
 	  || { cat $(B)/checks/logs/spare_map.log; exit 1; }
@@ -757,13 +397,10 @@ spare-map: $(ECO3_DIR)/8_final.def
 # Sign-off of the routed levels
 # ----------------------------------------------------------------------------
 
-# The die of release 1.4 is the partition and the top of ECO 3. The
-# partition is judged whole before the top, which reads its report.
-# signoff-iloilo, signoff-iloilo-eco1 and signoff-iloilo-eco2 judge the tops
-# of releases 1.1, 1.2 and 1.3, the starts of the three ECOs, on their own.
-# The checks run on eight threads, as the bench does in CI.
-# Every step runs even when an earlier one fails, and the target fails when
-# any of them did.
+# The die is the partition and the top. The partition is judged whole
+# before the top, which reads its report. The checks run on eight threads,
+# as the bench does in CI. Every step runs even when an earlier one fails,
+# and the target fails when any of them did.
 SIGNOFF_THREADS := 8
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -776,23 +413,12 @@ signoff_run = $(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$(1)
 signoff-training: $(B)/$(PARTITION)/8_final.def handoff-$(PARTITION)
 	@$(call signoff_run,$(PARTITION))
 
-signoff-iloilo: $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds
+signoff-iloilo: $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds $(B)/iloilo/1_synth.v $(VIEWS_MODES) handoff
 	@$(call signoff_run,iloilo)
-
-signoff-$(ECO1): $(ECO1_DIR)/8_final.def $(ECO1_DIR)/8_final.gds $(ECO1_DIR)/src/applied $(VIEWS_RC)
-	@$(call signoff_run,$(ECO1))
-
-signoff-$(ECO2): $(ECO2_DIR)/8_final.def $(ECO2_DIR)/8_final.gds $(ECO1_DIR)/8_final.def $(ECO1_DIR)/src/applied \
-    $(VIEWS_MODES) eco2-equiv handoff
-	@$(call signoff_run,$(ECO2))
-
-signoff-$(ECO3): $(ECO3_DIR)/8_final.def $(ECO3_DIR)/8_final.gds $(ECO2_DIR)/8_final.def $(ECO3_DIR)/src/applied \
-    $(ECO3_DIR)/1_synth.v $(VIEWS_MODES) eco3-equiv eco3-layers handoff
-	@$(call signoff_run,$(ECO3))
 
 signoff:
 	@failed=""; \
-	for step in signoff-training signoff-$(ECO3) xprop checks; do \
+	for step in signoff-training signoff-iloilo xprop checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -2,9 +2,7 @@
 # checks.mk : the project's own checks of the finished die
 # ============================================================================
 
-# The checks judge the die of release 1.4, the top of ECO 3 with the
-# partition. TOP_LEVEL=iloilo-eco2, iloilo-eco1 or iloilo judges the top of
-# release 1.3, 1.2 or 1.1 instead.
+# The checks judge the die, the top with the partition.
 
 # Run on its own (make -f checks.mk), the file takes the shell, tool
 # commands and simulation models from the Makefile, which includes it.
@@ -17,7 +15,7 @@ endif
 
 B           ?= build
 CHECKS      := $(B)/checks
-TOP_LEVEL   ?= iloilo-eco3
+TOP_LEVEL   ?= iloilo
 TOP_FINAL   := $(B)/$(TOP_LEVEL)/8_final
 PART_FINAL  := $(B)/training/8_final
 PART_DIR    := $(B)/training
@@ -48,8 +46,8 @@ checks:
 # Setup at the slow corner with maximum RC and hold at the fast one with
 # minimum RC, each in its own session, on SPEF files extracted as sign-off
 # extracts them. FLAT_RC=nominal reads the final SPEF files of both levels
-# instead, as release 1.1 was checked, and FLAT_MODE=shift takes the shift
-# constraints. TOP_DIR names another routed top, such as an ECO's.
+# instead, and FLAT_MODE=shift takes the shift constraints. TOP_DIR names
+# another routed top.
 TOP_DIR   ?= $(B)/$(TOP_LEVEL)
 FLAT_RC   ?= corner
 FLAT_MODE ?= func
@@ -78,11 +76,11 @@ flat-timing: $(FLAT_SPEFS)
 
 # The top as its sign-off times it, with the partition as a Liberty model,
 # at slow for setup and fast for hold in both modes. BOUNDARY_RC=corner
-# reads the views and the top's SPEF at each corner's RC, nominal the views
-# and SPEF of release 1.1. BOUNDARY_VIEWS names the folder of the corner-RC
-# views: views_modes of release 1.3, which also carry the shift arcs of the
-# scan pins, or views_rc of release 1.2. In shift mode the slack at scan_en, scan_in and
-# scan_out is given pin by pin, and a pin without a path fails. A record for
+# reads the views and the top's SPEF at each corner's RC, nominal the
+# nominal views and SPEF. BOUNDARY_VIEWS names the folder of the corner-RC
+# views, views_modes, which also carry the shift arcs of the scan pins. In
+# shift mode the slack at scan_en, scan_in and scan_out is given pin by pin,
+# and a pin without a path fails. A record for
 # comparison with the flat timing, not a check of its own.
 BOUNDARY_RC    ?= corner
 BOUNDARY_VIEWS ?= views_modes
@@ -132,16 +130,14 @@ clock-tree:
 
 # The chains are traced through the final netlists of both levels, and the
 # shift simulation takes its lengths from that trace. A register may stay
-# off the chains only under a pattern in the level's exception list.
-# Releases 1.1 and 1.2 have no list.
+# off the chains only under a pattern in SCAN_EXCEPTIONS, which is empty:
+# every register of the design is on a chain.
 SCAN_DIR        := $(CHECKS)/scan
 SCAN_LIBERTY    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_LENGTHS     = $(SCAN_DIR)/$(TOP_LEVEL)_lengths.txt
 SCAN_FILES       = $(PART_FINAL).v $(TOP_FINAL).v tests/scan/scan_shift_tb.sv
 
-scan_exceptions_iloilo-eco2 := flow/eco2/off_chain.tsv
-scan_exceptions_iloilo-eco3 := flow/eco2/off_chain.tsv
-SCAN_EXCEPTIONS ?= $(scan_exceptions_$(TOP_LEVEL))
+SCAN_EXCEPTIONS ?=
 
 # trace of the chains: $(call scan_trace,TOP_NETLIST,EXCEPTIONS,OPTIONS)
 scan_trace = python3 scripts/scan_chains.py --top $(1) --partition $(PART_FINAL).v --liberty $(SCAN_LIBERTY) \
@@ -239,8 +235,7 @@ bus-plan:
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The spare groups of ECO 2, those that ECO 3 uses, and their map. The top
-# of release 1.2 holds no spares, so the check fails there.
+# The spare groups that the flow places at the top, and their map
 spare-cells:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/spare_cells.py $(TOP_FINAL).def --map $(CHECKS)/spare_map.tsv

@@ -10,6 +10,12 @@ synth = "build/iloilo/1_synth.v"
 def = "build/iloilo/$stage.def"
 gds = "build/iloilo/$stage.gds"
 
+# Workload power of the full-mask power revision, 15% below the 46.46 mW of
+# the previous release at the same corner, workload and activity source
+[[goal]]
+figure = "power_mw"
+max = 39.5
+
 # The kit's extra rules run on one core each and took 90 of the 92 minutes of
 # the top's DRC in run 007, where they found nothing. They are left out as at
 # a release, which leaves them out for any design of over 10,000 cells.
@@ -67,7 +73,7 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x
 name = "training"
 lef = "build/training/training.lef"
 gds = "build/training/$stage.gds"
-lib = { slow = "build/training/training_slow.lib", typical = "build/training/training_typ.lib", fast = "build/training/training_fast.lib" }
+lib = { slow = "build/training/views_modes/training_slow.lib", typical = "build/training/views_modes/training_typ.lib", fast = "build/training/views_modes/training_fast.lib" }
 report = "build/signoff-training/report.json"
 
 # Port budgets that the specification leaves free: the tester's timing in
