@@ -11,8 +11,8 @@ build=$(realpath build)
 work=${EQUIV_WORK:+$(realpath -m "$EQUIV_WORK")}
 work=${work:-$build/equiv-$design}
 
-# An ECO's final netlist is compared with its patched RTL, from the hints
-# of the synthesis that the ECO started from.
+# Another netlist, RTL folder or synthesis hints can be named, for example
+# the final netlist of a level.
 netlist=$(realpath "${EQUIV_NETLIST:-$build/$design/4_scan.v}")
 rtl_dir=$(realpath "${EQUIV_RTL:-$root/rtl}")
 hints=$(realpath "${EQUIV_HINTS:-$build/$design/stages}")

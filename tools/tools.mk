@@ -28,18 +28,12 @@ pnr_run     = $(PNR) -log $(1) -exit $(2) > /dev/null
 # equivalence of a placed netlist: $(call equiv_run,DESIGN)
 equiv_run   = tools/equiv.sh $(1)
 
-# registers that differ between two netlists: $(call eco_registers_run,RELEASE,PATCHED,REPORT)
-eco_registers_run = tools/eco_registers.sh $(1) $(2) $(3)
-
 # four-state simulation without cell delays: $(call sim_run,TOP,MODELS,FILES)
 sim_run     = $(SIM) --top $(1) -nospecify $(addprefix -v ,$(2)) $(3)
 
 # Layout settings that only laypnr has, which the stage scripts from the
 # clock tree on source where this variable names them.
 export PNR_SETTINGS := tools/pnr_settings.tcl
-
-# Routing options of the metal-only ECO, which the ECO's edit sources
-export METAL_ONLY_SETTINGS := tools/metal_only.tcl
 
 # ----------------------------------------------------------------------------
 # Messages
