@@ -2,6 +2,7 @@
   "top": "training",
   "files": [
     "rtl/iloilo_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_512x64.sv",
     "rtl/training.sv",

@@ -73,6 +73,7 @@ module feedback
     end
   end
 
+  logic                   symbol_enable;
   logic                   step;
   logic                   clear;
   logic                   first_symbol;
@@ -82,40 +83,66 @@ module feedback
   logic [WINDOWS-1:0]     switch_now;
   logic [WINDOWS-1:0]     load_pending;
   logic [WINDOWS-1:0]     save_pending;
+  logic                   strobe_clk;
+  logic                   symbol_clk;
+
+  assign symbol_enable = strobe_slot && pair_strobe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step          <= 1'b0;
+      step <= 1'b0;
+    end else begin
+      step <= symbol_enable;
+    end
+  end
+
+  clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (strobe_slot),
+    .test_enable (test_enable),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge strobe_clk or negedge rst_n) begin
+    if (!rst_n) begin
       clear         <= 1'b0;
       first_symbol  <= 1'b0;
       update_enable <= 1'b0;
-      symbol        <= '0;
-      head_symbol   <= DELAY_WIDTH'(1);
-      depth         <= '0;
-      start_request <= '0;
       begin_now     <= '0;
       switch_now    <= '0;
       load_pending  <= '0;
       save_pending  <= '0;
     end else begin
-      step <= strobe_slot && pair_strobe;
-      if (strobe_slot) begin
-        clear         <= pair_strobe && pair_first;
-        first_symbol  <= pair_strobe && pair_first;
-        // Symbols 0 to LMS_DELAY of an alignment need no gate of their own,
-        // because every decision that their updates would take is invalid.
-        update_enable <= pair_strobe && lms_enable;
-        begin_now     <= pair_strobe ? shadow_begin : '0;
-        switch_now    <= pair_strobe ? load_pending : '0;
-        load_pending  <= pair_strobe ? lowest(window_load) : '0;
-        save_pending  <= pair_strobe ? lowest(save_window) : '0;
-        if (pair_strobe) begin
-          symbol        <= symbol_next;
-          head_symbol   <= symbol_next + 1'b1;
-          depth         <= depth_next;
-          start_request <= new_start;
-        end
-      end
+      clear         <= pair_strobe && pair_first;
+      first_symbol  <= pair_strobe && pair_first;
+      // Symbols 0 to LMS_DELAY of an alignment need no gate of their own,
+      // because every decision that their updates would take is invalid.
+      update_enable <= pair_strobe && lms_enable;
+      begin_now     <= pair_strobe ? shadow_begin : '0;
+      switch_now    <= pair_strobe ? load_pending : '0;
+      load_pending  <= pair_strobe ? lowest(window_load) : '0;
+      save_pending  <= pair_strobe ? lowest(save_window) : '0;
+    end
+  end
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_enable),
+    .test_enable (test_enable),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol        <= '0;
+      head_symbol   <= DELAY_WIDTH'(1);
+      depth         <= '0;
+      start_request <= '0;
+    end else begin
+      symbol        <= symbol_next;
+      head_symbol   <= symbol_next + 1'b1;
+      depth         <= depth_next;
+      start_request <= new_start;
     end
   end
 
@@ -150,19 +177,29 @@ module feedback
   // passes, because the last slot of a pass can follow the next strobe.
   logic [3:0]              mu;
   logic [4*STEP_WIDTH-1:0] lms_steps;
+  logic                    step_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
-      mu        <= '0;
+      mu <= '0;
+    end else begin
+      mu <= (mu_fb > 4'd8) ? 4'd8 : mu_fb;
+    end
+  end
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (test_enable),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lms_steps <= '0;
     end else begin
-      if (strobe_slot && pair_strobe) begin
-        mu <= (mu_fb > 4'd8) ? 4'd8 : mu_fb;
-      end
-      if (step) begin
-        for (int m = 0; m < 4; m++) begin
-          lms_steps[m*STEP_WIDTH +: STEP_WIDTH] <= STEP_WIDTH'(2 * m + 1) << mu;
-        end
+      for (int m = 0; m < 4; m++) begin
+        lms_steps[m*STEP_WIDTH +: STEP_WIDTH] <= STEP_WIDTH'(2 * m + 1) << mu;
       end
     end
   end
@@ -181,10 +218,10 @@ module feedback
   end
 
   // The pass after strobe n makes the update of symbol n, with g(n-2).
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_error <= 1'b0;
-    end else if (step) begin
+    end else begin
       update_error <= broadcast_error;
     end
   end
@@ -194,15 +231,12 @@ module feedback
   // ==========================================================================
 
   logic [WORD_WIDTH-1:0] image_station;
+  logic                  station_clk;
   logic [WINDOWS-1:0]    image_load;
   logic [WINDOWS-1:0]    image_next;
   logic [3:0]            slot_next;
   logic [WINDOWS-1:0]    image_read_window;
   logic [2:0]            image_read_word;
-
-  always_ff @(posedge clk) begin
-    image_station <= image_word;
-  end
 
   assign slot_next  = (slot == 4'(SLOTS - 1)) ? '0 : slot + 1'b1;
   assign image_next = (slot == 4'(SLOTS - 1)) ? load_pending : image_load;
@@ -231,6 +265,7 @@ module feedback
   // pair a word with another lane.
   logic [WINDOWS-1:0] return_window [3];
   logic [2:0]         return_word   [3];
+  logic               station_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,6 +281,22 @@ module feedback
         return_word[stage]   <= return_word[stage - 1];
       end
     end
+  end
+
+  // The station loads only for the cycle in which a window writes the word.
+  // The windows read image_word under pass_image alone, so the station may
+  // keep an old word in every other cycle.
+  assign station_enable = |return_window[2];
+
+  clock_gate u_station_gate (
+    .clk         (clk),
+    .enable      (station_enable),
+    .test_enable (test_enable),
+    .gated_clk   (station_clk)
+  );
+
+  always_ff @(posedge station_clk) begin
+    image_station <= image_word;
   end
 
   // ==========================================================================
@@ -340,6 +391,7 @@ module feedback
   slicer u_slicer (
     .clk                   (clk),
     .rst_n                 (rst_n),
+    .test_enable           (test_enable),
     .first_pair            (strobe_slot && pair_strobe && pair_first),
     .first_symbol          (first_symbol),
     .window_sums           (sum_station),
@@ -360,10 +412,10 @@ module feedback
 
   logic [WINDOWS-1:0] save_pass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       save_pass <= '0;
-    end else if (step) begin
+    end else begin
       save_pass <= save_pending;
     end
   end
@@ -459,34 +511,62 @@ module feedback
   end
 
   sram_512x16 u_delay_line (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .request    (memory_request),
-    .write      (write_now),
-    .address    (memory_address),
-    .write_data ({1'b1, 4'b0, decision_code, 1'b1, 4'b0, even_code}),
-    .read_data  (read_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .request     (memory_request),
+    .write       (write_now),
+    .address     (memory_address),
+    .write_data  ({1'b1, 4'b0, decision_code, 1'b1, 4'b0, even_code}),
+    .read_data   (read_data)
   );
+
+  logic address_clk;
+  logic port_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_pending  <= 1'b0;
-      port_address  <= '0;
-      port_flight   <= '0;
-      mem_done      <= 1'b0;
-      mem_read_data <= '0;
+      port_pending <= 1'b0;
+      port_flight  <= '0;
+      mem_done     <= 1'b0;
     end else begin
       if (mem_request) begin
         port_pending <= 1'b1;
-        port_address <= mem_address;
       end else if (port_now) begin
         port_pending <= 1'b0;
       end
       port_flight <= {port_flight[1:0], port_now};
       mem_done    <= port_flight[2];
-      if (port_flight[2]) begin
-        mem_read_data <= read_data;
-      end
+    end
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (mem_request),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_address <= '0;
+    end else begin
+      port_address <= mem_address;
+    end
+  end
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_flight[2]),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_read_data <= '0;
+    end else begin
+      mem_read_data <= read_data;
     end
   end
 

@@ -109,26 +109,41 @@ module feedforward
 
   logic signed [SAMPLE_WIDTH-1:0] history [FF_HISTORY];
   logic signed [SAMPLE_WIDTH-1:0] update_tail [FF_LANES];
+  logic                           history_clk;
+  logic                           tail_enable;
+  logic                           tail_clk;
   logic                           flush;
 
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (pair_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (history_clk)
+  );
+
   // Entry 0 holds the newest sample x(2n+1) from the strobe of pair n on.
-  always_ff @(posedge clk) begin
-    if (pair_strobe) begin
-      history[0] <= pair_x1;
-      history[1] <= pair_x0;
-      for (int i = 2; i < FF_HISTORY; i++) begin
-        history[i] <= pair_first ? '0 : history[i - 2];
-      end
+  always_ff @(posedge history_clk) begin
+    history[0] <= pair_x1;
+    history[1] <= pair_x0;
+    for (int i = 2; i < FF_HISTORY; i++) begin
+      history[i] <= pair_first ? '0 : history[i - 2];
     end
   end
 
   // Word 0 is updated after the strobe, which may have cleared the history
   // for a new alignment, so its update samples are kept from slot 2.
-  always_ff @(posedge clk) begin
-    if (slot == 4'd2 && !slot_repeated) begin
-      for (int lane = 0; lane < FF_LANES; lane++) begin
-        update_tail[lane] <= history[lane + 2 * LMS_DELAY];
-      end
+  assign tail_enable = slot == 4'd2 && !slot_repeated;
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_enable),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    for (int lane = 0; lane < FF_LANES; lane++) begin
+      update_tail[lane] <= history[lane + 2 * LMS_DELAY];
     end
   end
 
@@ -152,6 +167,7 @@ module feedforward
   logic       load_window;
   logic       save_pending;
   logic       save_active;
+  logic       window_clk;
 
   assign pair_received = pairs_seen != 3'd0;
 
@@ -162,21 +178,12 @@ module feedforward
   // still lets its update through.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pairs_seen    <= 3'd0;
-      sign_latest   <= 1'b0;
-      sign_older    <= 1'b0;
-      strobe_enable <= 1'b0;
-      strobe_shift  <= 4'd0;
-      update_sign   <= 1'b0;
-      update_shift  <= 4'd0;
-      update_active <= 1'b0;
-      load_window   <= 1'b0;
-      save_pending  <= 1'b0;
-      save_active   <= 1'b0;
+      pairs_seen   <= 3'd0;
+      sign_latest  <= 1'b0;
+      sign_older   <= 1'b0;
+      save_pending <= 1'b0;
     end else begin
       if (pair_strobe) begin
-        strobe_enable <= lms_enable;
-        strobe_shift  <= mu_ff;
         if (pair_first) begin
           pairs_seen <= 3'd1;
         end else if (pairs_seen != 3'd4) begin
@@ -192,15 +199,44 @@ module feedforward
       end
 
       if (window_start) begin
-        update_sign   <= sign_older;
-        update_shift  <= strobe_shift;
-        update_active <= strobe_enable && pairs_seen == 3'd4;
-        load_window   <= image_read_request;
-        save_active   <= save_pending;
-        save_pending  <= 1'b0;
+        save_pending <= 1'b0;
       end else if (pair_strobe && save) begin
         save_pending <= 1'b1;
       end
+    end
+  end
+
+  // taken with the strobe, on the history's gated clock
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_enable <= 1'b0;
+      strobe_shift  <= 4'd0;
+    end else begin
+      strobe_enable <= lms_enable;
+      strobe_shift  <= mu_ff;
+    end
+  end
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_start),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_sign   <= 1'b0;
+      update_shift  <= 4'd0;
+      update_active <= 1'b0;
+      load_window   <= 1'b0;
+      save_active   <= 1'b0;
+    end else begin
+      update_sign   <= sign_older;
+      update_shift  <= strobe_shift;
+      update_active <= strobe_enable && pairs_seen == 3'd4;
+      load_window   <= image_read_request;
+      save_active   <= save_pending;
     end
   end
 
@@ -416,19 +452,31 @@ module feedforward
   // ==========================================================================
 
   logic signed [TOTAL_BITS-1:0] total;
+  logic                         sum_clk;
 
   assign total = TOTAL_BITS'(lane_sum[0]) + TOTAL_BITS'(lane_sum[1]) +
                  TOTAL_BITS'(lane_sum[2]) + TOTAL_BITS'(lane_sum[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ff_sum       <= '0;
       ff_sum_valid <= 1'b0;
     end else begin
       ff_sum_valid <= sum_cycle && !slot_repeated && pair_received;
-      if (sum_cycle) begin
-        ff_sum <= FF_SUM_WIDTH'(total >>> FF_SHIFT);
-      end
+    end
+  end
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_cycle),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ff_sum <= '0;
+    end else begin
+      ff_sum <= FF_SUM_WIDTH'(total >>> FF_SHIFT);
     end
   end
 

@@ -5,6 +5,7 @@
 module path_tracker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pair_strobe,
   input  logic        pair_seg_start,
   input  logic [8:0]  segment_index,
@@ -66,17 +67,26 @@ module path_tracker (
   logic [8:0]  weight_difference;
   logic [7:0]  weight_next;
   logic        weight_request;
+  logic        report_clk;
+  logic        weight_clk;
 
   // The weight follows every report. Only the swap request needs
   // tracker_enable.
   assign report_taken = report_strobe & ~report_unfinished & locked;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_taken),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
     if (!rst_n) begin
       report_seen <= 1'b0;
       early_lag   <= '0;
       late_lag    <= '0;
-    end else if (report_taken) begin
+    end else begin
       report_seen <= 1'b1;
       early_lag   <= report[51:42];
       late_lag    <= report[25:16];
@@ -86,6 +96,7 @@ module path_tracker (
   path_tracker_divider u_divider (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .start           (report_taken),
     .early_magnitude (report[41:26]),
     .late_magnitude  (report[15:0]),
@@ -96,10 +107,17 @@ module path_tracker (
   assign weight_difference = {1'b0, share} - {1'b0, weight};
   assign weight_next       = weight + 8'($signed(weight_difference) >>> weight_rate);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (share_done),
+    .test_enable (test_enable),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight <= '0;
-    end else if (share_done) begin
+    end else begin
       weight <= weight_next;
     end
   end
@@ -184,11 +202,22 @@ module path_tracker (
   logic [1:0]  shadow_window;
   logic [9:0]  saved_lag;
   logic [63:0] load_header;
+  logic        sequence_enable;
+  logic        sequence_clk;
 
   assign step = sequence_busy & pair_strobe;
 
+  assign sequence_enable = start | step;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (test_enable),
+    .gated_clk   (sequence_clk)
+  );
+
   // The reference path changes at S, as STATUS shows during the sequence.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_busy  <= 1'b0;
       symbol         <= '0;
@@ -209,7 +238,7 @@ module path_tracker (
       end else begin
         saved_lag <= reference_path ? late_lag : early_lag;
       end
-    end else if (step) begin
+    end else begin
       symbol <= symbol + 8'd1;
       if (symbol == 8'(SEQUENCE_LAST)) begin
         sequence_busy <= 1'b0;

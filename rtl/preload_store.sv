@@ -7,6 +7,7 @@ module preload_store
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        sequence_busy,
   input  logic        load_image,
   input  logic        save_image,
@@ -110,6 +111,8 @@ module preload_store
     logic        header_valid;
     logic [9:0]  header_lag;
     logic [39:0] header_starts;
+    logic        header_enable;
+    logic        header_clk;
 
     assign read_here     = read_any & (load_image == 1'(i));
     assign save_here     = save_any & (save_image == 1'(i));
@@ -144,13 +147,14 @@ module preload_store
     end
 
     sram_64x64 u_image (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .request    (request),
-      .write      (write),
-      .address    (address),
-      .write_data (write_data),
-      .read_data  (image_data[i])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (test_enable),
+      .request     (request),
+      .write       (write),
+      .address     (address),
+      .write_data  (write_data),
+      .read_data   (image_data[i])
     );
 
     // The header cache keeps the defined fields only. It is written a cycle
@@ -166,7 +170,16 @@ module preload_store
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign header_enable = reload_flight[2] | header_update;
+
+    clock_gate u_header_gate (
+      .clk         (clk),
+      .enable      (header_enable),
+      .test_enable (test_enable),
+      .gated_clk   (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge rst_n) begin
       if (!rst_n) begin
         header_valid  <= 1'b0;
         header_lag    <= '0;
@@ -175,7 +188,7 @@ module preload_store
         header_valid  <= image_data[i][63];
         header_lag    <= image_data[i][57:48];
         header_starts <= image_data[i][39:0];
-      end else if (header_update) begin
+      end else begin
         header_valid  <= header_from_save ? header_word[63]    : mem_write_data[63];
         header_lag    <= header_from_save ? header_word[57:48] : mem_write_data[57:48];
         header_starts <= header_from_save ? header_word[39:0]  : mem_write_data[39:0];
@@ -212,10 +225,17 @@ module preload_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_flight[2]) begin
-      mem_read_data <= mem_select ? image_data[1] : image_data[0];
-    end
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_flight[2]),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    mem_read_data <= mem_select ? image_data[1] : image_data[0];
   end
 
 endmodule

@@ -6,6 +6,7 @@ module register_file (
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        datapath_rst_n,
+  input  logic        test_enable,
   input  logic        frame_strobe,
   input  logic        frame_write,
   input  logic [6:0]  frame_address,
@@ -112,12 +113,20 @@ module register_file (
   logic       memory_busy;
   logic [3:0] mu_fb_field;
   logic [8:0] field_length_field;
+  logic       config_clk;
 
   // The fields read back as written, and act within their ranges.
   assign mu_fb        = (mu_fb_field > 4'd8) ? 4'd8 : mu_fb_field;
   assign field_length = (field_length_field < 9'd6) ? 9'd6 : field_length_field;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (write_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lms_ff_enable      <= 1'b1;
       lms_fb_enable      <= 1'b1;
@@ -136,7 +145,7 @@ module register_file (
       threshold_high     <= 8'd160;
       lag_tolerance      <= 10'd4;
       swap_segment       <= 9'd6;
-    end else if (write_strobe) begin
+    end else begin
       case (frame_address)
         ADDRESS_CONTROL: begin
           lms_ff_enable  <= frame_data[0];
@@ -192,17 +201,25 @@ module register_file (
   logic [15:0] early_magnitude;
   logic [9:0]  late_lag;
   logic [15:0] late_magnitude;
+  logic        report_clk;
 
   assign report_taken = report_strobe & ~report_unfinished;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_taken),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       report_valid    <= 1'b0;
       early_lag       <= '0;
       early_magnitude <= '0;
       late_lag        <= '0;
       late_magnitude  <= '0;
-    end else if (report_taken) begin
+    end else begin
       report_valid    <= 1'b1;
       early_lag       <= report[51:42];
       early_magnitude <= report[41:26];
@@ -233,6 +250,8 @@ module register_file (
   logic       access_pending;
   logic       access_issue;
   logic       config_write;
+  logic       address_enable;
+  logic       address_clk;
 
   // datapath_rst_n falls asynchronously to clk
   synchronizer u_datapath_sync (
@@ -315,7 +334,18 @@ module register_file (
   // so the request sees the same address and data until its done pulse.
   assign config_write = write_strobe & ~memory_busy;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  assign address_enable = (memory_busy && memory_done) || memory_skip ||
+                          (config_write && frame_address == ADDRESS_MEM_SELECT) ||
+                          (config_write && frame_address == ADDRESS_MEM_ADDRESS);
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (test_enable),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       memory_select  <= '0;
       memory_address <= '0;
@@ -330,6 +360,9 @@ module register_file (
 
   for (genvar i = 0; i < 4; i++) begin : g_memory_data
     logic [15:0] read_word;
+    logic        word_read;
+    logic        word_enable;
+    logic        word_clk;
 
     always_comb begin
       case (memory_select)
@@ -339,12 +372,22 @@ module register_file (
       endcase
     end
 
-    always_ff @(posedge clk or negedge core_rst_n) begin
+    assign word_read   = memory_busy && memory_done && !access_write;
+    assign word_enable = word_read || (config_write && frame_address == ADDRESS_MEM_DATA0 + 7'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_enable),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         memory_data[i] <= '0;
-      end else if (memory_busy && memory_done && !access_write) begin
+      end else if (word_read) begin
         memory_data[i] <= read_word;
-      end else if (config_write && frame_address == ADDRESS_MEM_DATA0 + 7'(i)) begin
+      end else begin
         memory_data[i] <= frame_data;
       end
     end
@@ -380,6 +423,7 @@ module register_file (
   // ==========================================================================
 
   logic [15:0] read_value;
+  logic        read_clk;
 
   always_comb begin
     case (frame_address)
@@ -413,10 +457,17 @@ module register_file (
     endcase
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_data <= '0;
-    end else if (read_strobe) begin
+    end else begin
       read_data <= read_value;
     end
   end

@@ -13,6 +13,7 @@ module sample_port
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        datapath_rst_n,
+  input  logic        test_enable,
   input  logic        field_strobe,
   input  logic [8:0]  field_length,
   output logic [3:0]  slot,
@@ -264,18 +265,45 @@ module sample_port
 
   logic [9:0] first_entry;
   logic [9:0] second_entry;
+  logic       first_enable;
+  logic       first_clk;
+  logic       second_clk;
+  logic       strobe_clk;
 
-  always_ff @(posedge clk) begin
-    if (arrival && (start || !phase)) begin
-      first_entry <= held_data;
-    end
-    if (second_arrival) begin
-      second_entry <= held_data;
-    end
-    if (strobe_now) begin
-      pair_x0 <= first_entry;
-      pair_x1 <= pair_complete ? second_entry : held_data;
-    end
+  assign first_enable = arrival && (start || !phase);
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_enable),
+    .test_enable (test_enable),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_arrival),
+    .test_enable (test_enable),
+    .gated_clk   (second_clk)
+  );
+
+  clock_gate u_strobe_gate (
+    .clk         (clk),
+    .enable      (strobe_now),
+    .test_enable (test_enable),
+    .gated_clk   (strobe_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_entry <= held_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_entry <= held_data;
+  end
+
+  always_ff @(posedge strobe_clk) begin
+    pair_x0 <= first_entry;
+    pair_x1 <= pair_complete ? second_entry : held_data;
   end
 
   // ==========================================================================
@@ -317,31 +345,37 @@ module sample_port
 
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
-      pair_strobe       <= 1'b0;
+      pair_strobe  <= 1'b0;
+      zero_pending <= 1'b0;
+      field_loaded <= 1'b0;
+    end else begin
+      pair_strobe <= strobe_now;
+
+      if (strobe_now) begin
+        zero_pending <= 1'b0;
+        field_loaded <= loaded_next;
+      end else if (field_strobe && running) begin
+        zero_pending <= 1'b1;
+        field_loaded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge strobe_clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
       pair_first        <= 1'b0;
       pair_seg_start    <= 1'b0;
       pair_field_start  <= 1'b0;
       pair_last_segment <= 1'b0;
       pair_index        <= 10'd0;
       segment_index     <= 9'd0;
-      zero_pending      <= 1'b0;
-      field_loaded      <= 1'b0;
     end else begin
-      pair_strobe <= strobe_now;
-
-      if (strobe_now) begin
-        pair_first        <= aligning;
-        pair_index        <= next_index;
-        pair_seg_start    <= next_index == 10'd0;
-        segment_index     <= next_segment;
-        pair_field_start  <= loaded_next && next_index == 10'd0 && next_segment == 9'd0;
-        pair_last_segment <= loaded_next && next_segment_step >= {1'b0, field_length};
-        zero_pending      <= 1'b0;
-        field_loaded      <= loaded_next;
-      end else if (field_strobe && running) begin
-        zero_pending <= 1'b1;
-        field_loaded <= 1'b1;
-      end
+      pair_first        <= aligning;
+      pair_index        <= next_index;
+      pair_seg_start    <= next_index == 10'd0;
+      segment_index     <= next_segment;
+      pair_field_start  <= loaded_next && next_index == 10'd0 && next_segment == 9'd0;
+      pair_last_segment <= loaded_next && next_segment_step >= {1'b0, field_length};
     end
   end
 

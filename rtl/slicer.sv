@@ -7,6 +7,7 @@ module slicer
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    test_enable,
   input  logic                                    first_pair,
   input  logic                                    first_symbol,
   input  logic [WINDOWS*WINDOW_SUM_WIDTH-1:0]     window_sums,
@@ -52,19 +53,44 @@ module slicer
   logic signed [PRODUCT_WIDTH-1:0] times_five;
   logic signed [PRODUCT_WIDTH-1:0] times_seven;
   logic signed [PRODUCT_WIDTH-1:0] delay_one_product;
+  logic                            capture_clk;
+  logic                            multiple_enable;
+  logic                            multiple_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (delay_one_capture),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_one_active <= 1'b0;
-    end else if (delay_one_capture) begin
+    end else begin
       delay_one_active <= delay_one_enable;
     end
   end
 
+  always_ff @(posedge capture_clk) begin
+    delay_one <= delay_one_coefficient;
+  end
+
+  // The multiples follow delay_one one cycle after its capture and would
+  // reload the same values in every other cycle. multiple_enable has no
+  // reset, so a reset in that cycle cannot leave them stale.
   always_ff @(posedge clk) begin
-    if (delay_one_capture) begin
-      delay_one <= delay_one_coefficient;
-    end
+    multiple_enable <= delay_one_capture;
+  end
+
+  clock_gate u_multiple_gate (
+    .clk         (clk),
+    .enable      (multiple_enable),
+    .test_enable (test_enable),
+    .gated_clk   (multiple_clk)
+  );
+
+  always_ff @(posedge multiple_clk) begin
     times_three <= PRODUCT_WIDTH'(delay_one) + (PRODUCT_WIDTH'(delay_one) <<< 1);
     times_five  <= PRODUCT_WIDTH'(delay_one) + (PRODUCT_WIDTH'(delay_one) <<< 2);
     times_seven <= (PRODUCT_WIDTH'(delay_one) <<< 3) - PRODUCT_WIDTH'(delay_one);
@@ -85,19 +111,27 @@ module slicer
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic product_enable;
+  logic product_clk;
+
+  assign product_enable = first_pair || decision_valid;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_one_product <= '0;
-    end else if (first_pair) begin
+    end else if (first_pair || !delay_one_active) begin
       delay_one_product <= '0;
-    end else if (decision_valid) begin
-      if (!delay_one_active) begin
-        delay_one_product <= '0;
-      end else if (decision_code[2]) begin
-        delay_one_product <= magnitude;
-      end else begin
-        delay_one_product <= -magnitude;
-      end
+    end else if (decision_code[2]) begin
+      delay_one_product <= magnitude;
+    end else begin
+      delay_one_product <= -magnitude;
     end
   end
 
@@ -153,19 +187,32 @@ module slicer
     end
   end
 
+  logic decision_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decision_valid <= 1'b0;
-      decision_code  <= '0;
-      soft_value     <= '0;
-      error_sign     <= 1'b0;
     end else begin
       decision_valid <= y_valid;
-      if (y_valid) begin
-        decision_code <= code_next;
-        soft_value    <= soft_next;
-        error_sign    <= error[Y_WIDTH];
-      end
+    end
+  end
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (y_valid),
+    .test_enable (test_enable),
+    .gated_clk   (decision_clk)
+  );
+
+  always_ff @(posedge decision_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_code <= '0;
+      soft_value    <= '0;
+      error_sign    <= 1'b0;
+    end else begin
+      decision_code <= code_next;
+      soft_value    <= soft_next;
+      error_sign    <= error[Y_WIDTH];
     end
   end
 

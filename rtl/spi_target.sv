@@ -10,6 +10,7 @@ module spi_target (
   output logic        spi_miso,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_enable,
   output logic        frame_strobe,
   output logic        frame_write,
   output logic [6:0]  frame_address,
@@ -96,6 +97,8 @@ module spi_target (
   logic toggle_seen;
   logic frame_open;
   logic word_pending;
+  logic frame_enable;
+  logic frame_clk;
 
   synchronizer u_toggle_sync (
     .clk      (clk),
@@ -131,12 +134,21 @@ module spi_target (
   end
 
   // word_held and word_long are stable here, so they cross as qualified data
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  assign frame_enable = word_pending && !frame_open && !word_long;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_write   <= 1'b0;
       frame_address <= '0;
       frame_data    <= '0;
-    end else if (word_pending && !frame_open && !word_long) begin
+    end else begin
       frame_write   <= word_held[23];
       frame_address <= word_held[22:16];
       frame_data    <= word_held[15:0];

@@ -2,12 +2,14 @@
 // sram_512x32.sv : single-port 512x32 SRAM with registered ports
 // ============================================================================
 
-// Inputs are registered beside the macro and read data is registered on
-// every cycle, so a read request made in cycle t is on read_data in cycle
-// t + 3 and stays there until the next read.
+// Inputs are registered beside the macro in a cycle with a request, and
+// read data in the cycle after the macro reads, so a read request made in
+// cycle t is on read_data in cycle t + 3 and stays there until the next
+// read. Both register sets sit behind clock gates.
 module sram_512x32 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              request,
   input  logic              write,
   input  logic [8:0]        address,
@@ -17,6 +19,9 @@ module sram_512x32 (
 
   logic              request_q;
   logic              write_q;
+  logic              read_q;
+  logic              input_clk;
+  logic              output_clk;
   logic [8:0]        address_q;
   logic [31:0]       write_data_q;
   logic [31:0]       macro_data;
@@ -32,7 +37,14 @@ module sram_512x32 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (request),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     address_q    <= address;
     write_data_q <= write_data;
   end
@@ -59,7 +71,20 @@ module sram_512x32 (
   );
 
   // output register
+  // read_q has no reset, so a reset asserted between the macro read and
+  // the load of read_data cannot drop a word that the macro has read.
   always_ff @(posedge clk) begin
+    read_q <= request_q & ~write_q;
+  end
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     read_data <= macro_data;
   end
 

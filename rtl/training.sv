@@ -5,8 +5,8 @@
 module training (
   input  logic        clk,
   input  logic        rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic        test_mode,
   input  logic        scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -48,6 +48,7 @@ module training (
   training_search u_search (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (scan_en),
     .pair_strobe      (pair_strobe),
     .pair_sign        (pair_x0[9]),
     .pair_seg_start   (pair_seg_start),
@@ -79,6 +80,7 @@ module training (
   training_capture u_capture (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (scan_en),
     .pair_valid        (pair_valid),
     .pair_index        (pair_index),
     .segment_zero      (segment_zero),
@@ -121,6 +123,7 @@ module training (
   training_correlator u_correlator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .start         (capture_done),
     .abort         (correlator_drop),
     .running       (correlator_running),
@@ -146,6 +149,7 @@ module training (
   training_peaks u_peaks (
     .clk            (clk),
     .rst_n          (rst_n),
+    .test_enable    (scan_en),
     .start          (correlator_done),
     .min_separation (min_separation),
     .searching      (searching),
@@ -166,6 +170,7 @@ module training (
   training_access u_access (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .mem_request   (mem_request),
     .mem_address   (mem_address),
     .estimate_free (!correlator_running && !searching),
@@ -204,6 +209,7 @@ module training (
   sram_512x32 u_capture_a (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (scan_en),
     .request    (capture_request_a || (correlator_read && !correlator_word[9])),
     .write      (capture_request_a),
     .address    (capture_port_address),
@@ -214,6 +220,7 @@ module training (
   sram_512x32 u_capture_b (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (scan_en),
     .request    (capture_request_b || (correlator_read && correlator_word[9])),
     .write      (capture_request_b),
     .address    (capture_port_address),
@@ -234,6 +241,7 @@ module training (
   sram_512x64 u_estimate (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_enable (scan_en),
     .request    (correlator_write || peaks_read || access_read),
     .write      (correlator_write),
     .address    (estimate_address),

@@ -5,6 +5,7 @@
 module training_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        pair_valid,
   input  logic [9:0]  pair_index,
   input  logic        segment_zero,
@@ -34,23 +35,41 @@ module training_capture (
   // A lead of up to 4 pairs starts in segment 0 itself, a longer one in the
   // last segment of the field before. A lead above 836 pairs acts as 836,
   // which starts at pair 0 of that last segment.
+  logic       lead_short;
+  logic [9:0] lead_index;
   logic       lead_in_segment_zero;
   logic [9:0] start_index;
   logic       start_segment;
+  logic       lead_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lead_short = capture_lead <= 10'(PN_FIRST);
+
+  always_comb begin
+    if (lead_short) begin
+      lead_index = 10'(PN_FIRST) - capture_lead;
+    end else if (capture_lead >= 10'(LEAD_LIMIT)) begin
+      lead_index = '0;
+    end else begin
+      lead_index = 10'(LEAD_LIMIT) - capture_lead;
+    end
+  end
+
+  // The lead is a register setting, so the start pair is clocked only in a
+  // cycle in which the lead gives a different one.
+  clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (lead_short != lead_in_segment_zero || lead_index != start_index),
+    .test_enable (test_enable),
+    .gated_clk   (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_in_segment_zero <= 1'b0;
       start_index          <= '0;
     end else begin
-      lead_in_segment_zero <= (capture_lead <= 10'(PN_FIRST));
-      if (capture_lead <= 10'(PN_FIRST)) begin
-        start_index <= 10'(PN_FIRST) - capture_lead;
-      end else if (capture_lead >= 10'(LEAD_LIMIT)) begin
-        start_index <= '0;
-      end else begin
-        start_index <= 10'(LEAD_LIMIT) - capture_lead;
-      end
+      lead_in_segment_zero <= lead_short;
+      start_index          <= lead_index;
     end
   end
 
@@ -64,19 +83,27 @@ module training_capture (
 
   logic       write;
   logic [9:0] count;
+  logic       count_clk;
 
   assign write = pair_valid && (capturing || start);
   assign abort = capturing && !locked;
   assign done  = write && locked && count == 10'd1023;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (abort || write),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       capturing <= 1'b0;
       count     <= '0;
     end else if (abort) begin
       capturing <= 1'b0;
       count     <= '0;
-    end else if (write) begin
+    end else begin
       capturing <= !done;
       count     <= count + 10'd1;
     end

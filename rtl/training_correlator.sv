@@ -5,6 +5,7 @@
 module training_correlator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic        abort,
   output logic        running,
@@ -38,6 +39,7 @@ module training_correlator (
   logic       issue_step;
   logic       issue_first;
   logic       issue_last;
+  logic       offset_clk;
   logic       chip;
 
   assign read_request = issuing;
@@ -50,30 +52,42 @@ module training_correlator (
     if (!rst_n) begin
       issuing <= 1'b0;
       pass    <= '0;
-      offset  <= '0;
     end else if (abort) begin
       issuing <= 1'b0;
     end else if (start) begin
       issuing <= 1'b1;
       pass    <= '0;
-      offset  <= '0;
-    end else if (issuing) begin
-      if (issue_last) begin
-        issuing <= pass != 6'(LAST_PASS);
-        pass    <= pass + 6'd1;
-        offset  <= '0;
-      end else begin
-        offset <= offset + 10'd1;
-      end
+    end else if (issue_last) begin
+      issuing <= pass != 6'(LAST_PASS);
+      pass    <= pass + 6'd1;
+    end
+  end
+
+  // read offset in the pass
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (!abort && (start || issuing)),
+    .test_enable (test_enable),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+    end else if (start || issue_last) begin
+      offset <= '0;
+    end else begin
+      offset <= offset + 10'd1;
     end
   end
 
   training_pn u_pn (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .restart (issuing && offset == '0),
-    .advance (issue_step),
-    .chip    (chip)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .restart     (issuing && offset == '0),
+    .advance     (issue_step),
+    .chip        (chip)
   );
 
   // ==========================================================================
@@ -82,13 +96,25 @@ module training_correlator (
 
   // Tags follow each read through the memory, so that stage READ_DELAY meets
   // its data on the read port and stage READ_DELAY + 1 meets it in the window.
+  // The tags and the window are clocked only while the correlator runs. The
+  // step, first and last tags are all 0 whenever it stops. The bank and chip
+  // tags and the window can keep stale values after an abort, but they are
+  // read only in a step, and the 8 reads that a step uses all follow a start.
+  logic                  window_clk;
   logic [READ_DELAY:1]   bank_tag;
   logic [READ_DELAY+1:1] step_tag;
   logic [READ_DELAY+1:1] first_tag;
   logic [READ_DELAY+1:1] last_tag;
   logic [READ_DELAY+1:1] chip_tag;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (running),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_tag  <= '0;
       step_tag  <= '0;
@@ -112,14 +138,14 @@ module training_correlator (
   // Sample window
   // ==========================================================================
 
-  // The window shifts every cycle without an enable. Within a correlation
-  // the words arrive back to back, and its contents are unused otherwise.
+  // Within a correlation the words arrive back to back, so the window shifts
+  // in every cycle of the run without an enable.
   logic [19:0]            read_pair;
   logic [9:0]             window [LANES];
 
   assign read_pair = bank_tag[READ_DELAY] ? read_pair_b : read_pair_a;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     for (int lane = 0; lane < LANES - 2; lane++) begin
       window[lane] <= window[lane + 2];
     end
@@ -135,6 +161,7 @@ module training_correlator (
   logic                        first;
   logic                        subtract;
   logic                        draining;
+  logic                        sum_clk;
   logic signed [SUM_WIDTH-1:0] sum [LANES];
 
   assign step     = step_tag[READ_DELAY+1];
@@ -144,12 +171,20 @@ module training_correlator (
   // A chip 0 adds the inverted sample, which is 1 short of its negative.
   // PN511 has exactly 255 zero chips, so every sum starts at 255 instead of
   // taking a carry-in at each step.
-  always_ff @(posedge clk) begin
+  // Lanes 14 and 15 hold in a drain, so they keep their step enable.
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (step || draining),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (step) begin
         sum[lane] <= (first ? SUM_WIDTH'(255) : sum[lane])
                    + ({{(SUM_WIDTH - 10){window[lane][9]}}, window[lane]} ^ {SUM_WIDTH{subtract}});
-      end else if (draining && lane < LANES - 2) begin
+      end else if (lane < LANES - 2) begin
         sum[lane] <= sum[lane + 2];
       end
     end
@@ -163,11 +198,11 @@ module training_correlator (
   // 0 and 1 while the others shift down. The eighth write meets the first
   // step of the next pass, which overwrites every lane.
   logic [8:0] word;
+  logic       word_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       draining <= 1'b0;
-      word     <= '0;
       done     <= 1'b0;
       running  <= 1'b0;
     end else if (abort) begin
@@ -176,7 +211,6 @@ module training_correlator (
       running  <= 1'b0;
     end else if (start) begin
       draining <= 1'b0;
-      word     <= '0;
       running  <= 1'b1;
     end else begin
       if (last_tag[READ_DELAY+1]) begin
@@ -184,13 +218,28 @@ module training_correlator (
       end else if (draining && word[2:0] == 3'd7) begin
         draining <= 1'b0;
       end
-      if (draining) begin
-        word <= word + 9'd1;
-      end
       done <= draining && word == 9'd511;
       if (done) begin
         running <= 1'b0;
       end
+    end
+  end
+
+  // write address
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (!abort && (start || draining)),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else if (start) begin
+      word <= '0;
+    end else begin
+      word <= word + 9'd1;
     end
   end
 

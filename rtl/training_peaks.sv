@@ -5,6 +5,7 @@
 module training_peaks (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic [9:0]  min_separation,
   output logic        searching,
@@ -26,6 +27,7 @@ module training_peaks (
   logic       scanning;
   logic       second;
   logic [9:0] issue_lag;
+  logic       issue_clk;
   logic       pass_end;
 
   assign read_request = scanning && !issue_lag[0];
@@ -36,24 +38,36 @@ module training_peaks (
       searching <= 1'b0;
       scanning  <= 1'b0;
       second    <= 1'b0;
-      issue_lag <= '0;
     end else if (start) begin
       searching <= 1'b1;
       scanning  <= 1'b1;
       second    <= 1'b0;
-      issue_lag <= '0;
     end else begin
-      if (scanning) begin
-        issue_lag <= issue_lag + 10'd1;
-        if (issue_lag == 10'd1023) begin
-          scanning <= 1'b0;
-        end
+      if (scanning && issue_lag == 10'd1023) begin
+        scanning <= 1'b0;
       end
       if (pass_end) begin
         searching <= !second;
         scanning  <= !second;
         second    <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (start || scanning),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_lag <= '0;
+    end else if (start) begin
+      issue_lag <= '0;
+    end else begin
+      issue_lag <= issue_lag + 10'd1;
     end
   end
 
@@ -72,18 +86,33 @@ module training_peaks (
   logic [9:0]          lag;
   logic [17:0]         magnitude;
   logic                qualified;
+  logic                data_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_tag <= '0;
-      data_lag  <= '0;
       valid     <= 1'b0;
     end else begin
       valid_tag <= {valid_tag[READ_DELAY-1:1], scanning};
       valid     <= valid_tag[READ_DELAY];
-      if (valid_tag[READ_DELAY]) begin
-        data_lag <= data_lag + 10'd1;
-      end
+    end
+  end
+
+  // The stage is clocked only when a lag is on the read port, so its lag,
+  // magnitude and qualifier hold between lags. The compare stage reads them
+  // only with valid.
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (valid_tag[READ_DELAY]),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_lag <= '0;
+    end else begin
+      data_lag <= data_lag + 10'd1;
     end
   end
 
@@ -98,7 +127,7 @@ module training_peaks (
   assign lower_reach = {1'b0, data_lag} + {1'b0, min_separation};
   assign separated   = {1'b0, data_lag} >= upper_bound || lower_reach <= {1'b0, path_a_lag};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     lag       <= data_lag;
     magnitude <= value[18] ? negated : value[17:0];
     qualified <= !second || separated;
@@ -115,24 +144,38 @@ module training_peaks (
   logic [9:0]  best_lag;
   logic [17:0] best_magnitude;
   logic        better;
+  logic        best_clk;
 
   assign better = qualified && (!found || magnitude > best_magnitude);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      found          <= 1'b0;
-      best_lag       <= '0;
-      best_magnitude <= '0;
-      pass_end       <= 1'b0;
+      found    <= 1'b0;
+      pass_end <= 1'b0;
     end else begin
       pass_end <= valid && lag == 10'd1023;
       if (start || pass_end) begin
         found <= 1'b0;
       end else if (valid && better) begin
-        found          <= 1'b1;
-        best_lag       <= lag;
-        best_magnitude <= magnitude;
+        found <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (!start && !pass_end && valid && better),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_lag       <= '0;
+      best_magnitude <= '0;
+    end else begin
+      best_lag       <= lag;
+      best_magnitude <= magnitude;
     end
   end
 
@@ -141,28 +184,52 @@ module training_peaks (
   // ==========================================================================
 
   logic a_first;
+  logic path_a_clk;
+  logic report_clk;
 
   assign a_first = path_a_lag <= best_lag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      path_a_lag       <= '0;
-      path_a_magnitude <= '0;
-      report_strobe    <= 1'b0;
-      report           <= '0;
+      report_strobe <= 1'b0;
     end else begin
       report_strobe <= pass_end && second;
-      if (pass_end && !second) begin
-        path_a_lag       <= best_lag;
-        path_a_magnitude <= best_magnitude[17:2];
-      end
-      if (pass_end && second) begin
-        if (a_first) begin
-          report <= {path_a_lag, path_a_magnitude, best_lag, best_magnitude[17:2]};
-        end else begin
-          report <= {best_lag, best_magnitude[17:2], path_a_lag, path_a_magnitude};
-        end
-      end
+    end
+  end
+
+  // path A, at the end of the first pass
+  clock_gate u_path_a_gate (
+    .clk         (clk),
+    .enable      (pass_end && !second),
+    .test_enable (test_enable),
+    .gated_clk   (path_a_clk)
+  );
+
+  always_ff @(posedge path_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      path_a_lag       <= '0;
+      path_a_magnitude <= '0;
+    end else begin
+      path_a_lag       <= best_lag;
+      path_a_magnitude <= best_magnitude[17:2];
+    end
+  end
+
+  // both paths, at the end of the second pass
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (pass_end && second),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report <= '0;
+    end else if (a_first) begin
+      report <= {path_a_lag, path_a_magnitude, best_lag, best_magnitude[17:2]};
+    end else begin
+      report <= {best_lag, best_magnitude[17:2], path_a_lag, path_a_magnitude};
     end
   end
 

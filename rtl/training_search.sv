@@ -5,6 +5,7 @@
 module training_search (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       pair_strobe,
   input  logic       pair_sign,
   input  logic       pair_seg_start,
@@ -28,23 +29,36 @@ module training_search (
   // The pair flags and samples are held until the next strobe, so they are
   // used in the cycle after it together with the pair's index. A segment
   // start anywhere but after pair 831 marks a new alignment.
+  logic index_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_valid   <= 1'b0;
-      pair_index   <= '0;
       segment_zero <= 1'b0;
       realigned    <= 1'b0;
     end else begin
       pair_valid <= pair_strobe;
       realigned  <= pair_strobe && pair_seg_start && pair_index != 10'(LAST);
-      if (pair_strobe) begin
-        if (pair_seg_start) begin
-          pair_index   <= '0;
-          segment_zero <= pair_field_start;
-        end else begin
-          pair_index <= pair_index + 10'd1;
-        end
+      if (pair_strobe && pair_seg_start) begin
+        segment_zero <= pair_field_start;
       end
+    end
+  end
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (pair_strobe),
+    .test_enable (test_enable),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_index <= '0;
+    end else if (pair_seg_start) begin
+      pair_index <= '0;
+    end else begin
+      pair_index <= pair_index + 10'd1;
     end
   end
 
@@ -57,16 +71,18 @@ module training_search (
   logic       match;
   logic [8:0] agreements;
   logic [9:0] total;
+  logic       agreement_clk;
   logic       found;
 
   assign in_window = pair_valid && pair_index >= 10'(PN_FIRST) && pair_index <= 10'(PN_LAST);
 
   training_pn u_pn (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .restart (pair_valid && pair_index == '0),
-    .advance (in_window),
-    .chip    (chip)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .restart     (pair_valid && pair_index == '0),
+    .advance     (in_window),
+    .chip        (chip)
   );
 
   // chip 1 agrees with a sample >= 0
@@ -74,10 +90,17 @@ module training_search (
 
   assign total = (pair_index == 10'(PN_FIRST)) ? {9'd0, match} : {1'b0, agreements} + {9'd0, match};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_agreement_gate (
+    .clk         (clk),
+    .enable      (in_window),
+    .test_enable (test_enable),
+    .gated_clk   (agreement_clk)
+  );
+
+  always_ff @(posedge agreement_clk or negedge rst_n) begin
     if (!rst_n) begin
       agreements <= '0;
-    end else if (in_window) begin
+    end else begin
       agreements <= total[8:0];
     end
   end
