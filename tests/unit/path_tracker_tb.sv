@@ -11,7 +11,7 @@ module path_tracker_tb;
   localparam int SWAP_SEGMENT = 2;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
 
   always #4.646 clk = ~clk;
 
@@ -52,6 +52,7 @@ module path_tracker_tb;
   path_tracker dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_enable       (1'b0),
     .pair_strobe       (pair_strobe),
     .pair_seg_start    (pair_seg_start),
     .segment_index     (segment_index),
@@ -255,6 +256,8 @@ module path_tracker_tb;
   int s;
 
   initial begin
+    // a falling edge, which the flops on gated clocks need to take their reset
+    #1 rst_n = 1'b0;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     clear_log();

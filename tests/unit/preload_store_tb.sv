@@ -63,6 +63,7 @@ module preload_store_tb;
   preload_store u_preload_store (
     .clk             (clk),
     .rst_n           (datapath_rst_n),
+    .test_enable     (1'b0),
     .sequence_busy   (sequence_busy),
     .load_image      (load_image),
     .save_image      (save_image),
@@ -94,6 +95,7 @@ module preload_store_tb;
     .clk                    (clk),
     .core_rst_n             (core_rst_n),
     .datapath_rst_n         (datapath_rst_n),
+    .test_enable            (1'b0),
     .frame_strobe           (frame_strobe),
     .frame_write            (frame_write),
     .frame_address          (frame_address),

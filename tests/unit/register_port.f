@@ -2,6 +2,8 @@
 // register_port.f : sources of the register port unit test
 // ============================================================================
 
+tb/cell_models.sv
+rtl/clock_gate.sv
 rtl/synchronizer.sv
 rtl/spi_target.sv
 rtl/register_file.sv

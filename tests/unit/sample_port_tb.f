@@ -1,4 +1,5 @@
 rtl/iloilo_pkg.sv
+rtl/clock_gate.sv
 rtl/clock_buffer.sv
 rtl/clock_mux.sv
 rtl/synchronizer.sv

@@ -139,6 +139,7 @@ module sample_port_tb;
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .datapath_rst_n    (datapath_rst_n),
+    .test_enable       (1'b0),
     .field_strobe      (field_strobe),
     .field_length      (field_length),
     .slot              (slot),
