@@ -429,3 +429,26 @@ share of the IR drop is 1% (12 mV).
 ==========
 
 .. include:: pads.rst
+
+9 Metal-only changes
+====================
+
+A metal-only change reroutes the nets that it touches and holds every other
+net under dont_touch. That does not keep the clock wires in place. When the
+router's detailed routing repairs the changed nets, it rips up and reroutes
+the wires of neighbouring nets to make room, and neither dont_touch nor
+FIXED wiring stops it. In the change of run 015 it moved 23 such
+neighbours, one of them the clock leaf net ``clknet_leaf_101__1046_``. The
+leaf's cells and sinks stayed as they were, and the slow-corner ``clk``
+latency stayed at 2.64 ns (``runs/015-eco3.rst``, section 2), but a moved
+clock wire changes the skew at its sinks.
+
+A later metal-only change on release 2.0 should therefore route with the
+clock nets fixed, as follows. In a scratch session read from the start DEF,
+the clock nets are made special nets, with their routed shapes as special
+wires, so that the router treats them as fixed obstructions. The changed
+nets are routed in that session, and only their wiring is spliced back into
+the patched DEF. The ``clock_tree`` item of the change's sign-off
+configuration (``[frozen]`` table) then holds the tree's cells, places and
+sinks to the start, and the clock wires are unchanged because the router
+could not move them.

@@ -104,7 +104,7 @@ only.
 =====  ================  ====  ==================================================
 Addr   Name              Type  Fields (reset value)
 =====  ================  ====  ==================================================
-0x00   ID                RO    0x1E0B (0x1E0A up to release 1.3)
+0x00   ID                RO    0x1E0B
 0x01   CONTROL           RW    0 lms_ff_enable (1), 1 lms_fb_enable (1),
                                2 tracker_enable (0), 3 datapath_reset (0),
                                4 sample_reset (0), 5 irq_enable (0)
@@ -166,8 +166,8 @@ The fields act as follows.
   ``lock lost`` is set by a loss of lock (specification, section 7.5), not by
   a relock. ``training unfinished`` is set when a field is dropped after its
   capture began. ``memory refused`` is set by a memory command made while
-  ``datapath_reset`` is 1, by a MEM_COMMAND write while ``memory busy`` is 1
-  (from release 1.4), and by an access that a datapath reset cuts off.
+  ``datapath_reset`` is 1, by a MEM_COMMAND write while ``memory busy`` is 1,
+  and by an access that a datapath reset cuts off.
 * A report is taken when the estimator reports a finished field. It loads
   the four report registers and sets ``report valid``. The report registers
   hold the last report since ``rst_n`` and are 0 before it. WEIGHT and the
@@ -212,9 +212,8 @@ the cycle of the memory's done pulse (specification, section 10.1), and a
 MEM_COMMAND that takes effect in the next cycle is accepted. While the bit is
 1, a write to MEM_SELECT, MEM_ADDRESS or a MEM_DATA register is ignored
 without an interrupt. A MEM_COMMAND written then is ignored as well. It makes
-no access and leaves the MEM registers as they are, and from release 1.4 it
-sets ``memory refused``, so that a host which did not wait sees the lost
-command. Release 1.3 and earlier ignored it without an interrupt.
+no access, leaves the MEM registers as they are and sets ``memory refused``,
+so that a host which did not wait sees the lost command.
 
 5 Requests that meet
 ====================
@@ -298,7 +297,7 @@ and the pending requests of the tracker.
 11b  MEM_COMMAND write while ``memory busy`` is 1                 It is ignored. No access is made, the MEM registers keep
                                                                   their values and ``memory refused`` is set, so
                                                                   ``sts_irq`` rises one cycle later while ``irq_enable``
-                                                                  is 1. Release 1.3 and earlier set no IRQ bit.
+                                                                  is 1.
 11c  case 11b and a write of 1 to ``memory refused``              They are two frames, whose writes take effect more than
                                                                   250 core cycles apart, so they never meet in one cycle.
                                                                   The later one decides: a refusal after the clear leaves
@@ -415,20 +414,16 @@ as given in this table.
 
 Each case above is checked by the testbench run given in this table
 (``+test=NAME``, described in ``tb/README.rst``). Case runs compare every
-valid output symbol with the model. Cases 30 to 34 are checked by the
-bench of release 1.2, the frozen bench with the test patches of ECO 1
-(``eco/``), which the ECO's sign-off runs. The RTL of release 1.1 fails
-them.
+valid output symbol with the model. Cases 11a to 11d are also checked by the
+unit test of the register port (``tests/unit/register_port_tb.sv``, "unit
+test" below), in which a frame can be placed on a given cycle. The checks of
+these four cases name their case when they fail ("case 11b: ...").
 
-Cases 11a to 11d are checked by the bench of release 1.4, which adds the
-test patch of ECO 3 to that of release 1.2, and by the unit test of the
-register port (``tests/unit/register_port_tb.sv``, "unit test" below), in
-which a frame can be placed on a given cycle. The same patch moves every ID
-check of both benches to 0x1E0B and adds one of its own to ``spi_frames``
-("ID of release 1.4"). The checks added for these cases name their case
-when they fail ("case 11b: ..."). The RTL of release 1.3 fails the checks
-of cases 11b and 11c, the unit test's command in the cycle of the done
-pulse (case 11d) and the ID checks.
+The checks of cases 30 to 34 fail on filters that accumulate, count or
+load by slot in the repeated cycles of a held slot (specification, section
+10.5). Those of cases 11b and 11c, and the unit test's command in the cycle
+of the done pulse (case 11d), fail on a register port that drops a
+MEM_COMMAND made while busy without setting ``memory refused``.
 
 ===  ==========================  =================================================================================
 #    Run                         Check

@@ -32,10 +32,10 @@ unit but one, and the hardened partition ``training``, which holds the
 training estimator and its three SRAMs. The partition runs once a field and
 has no path in the decision loop, so its boundary carries no tight budget.
 
-The RTL is frozen at commit 85c712a, which set the feedback filter to 96 taps
-with 6 fraction bits. The outline of section 11.1 is derived from that RTL.
-Any later change to ``rtl/`` carries its reason, from a report, a review or
-a failing test, in its commit message.
+The outline of section 11.1 was derived from the RTL at commit 85c712a,
+which set the feedback filter to 96 taps with 6 fraction bits. Any later
+change to ``rtl/`` carries its reason, from a report, a review or a failing
+test, in its commit message.
 
 2 Clocks and modes
 ==================
@@ -760,13 +760,12 @@ The answer comes 4 cycles after the access is issued to the memory.
 The register port takes one memory command at a time. STATUS ``memory busy``
 is 1 from the cycle after a memory command that makes an access takes
 effect to the cycle of that access's ``*_mem_done``, and the MEM registers
-ignore host writes meanwhile. A MEM_COMMAND write in that span makes no access. In release 1.3
-and earlier it was dropped without an interrupt, so a host that wrote
-commands without polling ``memory busy`` lost them unseen. ECO 3 (release
-1.4) makes it set the ``memory refused`` bit of IRQ, which drives
-``sts_irq`` when ``irq_enable`` is 1, and changes the ID register to 0x1E0B.
-The interface specification gives the registers in section 3 and the cases
-of a busy port in section 5.4 (cases 11a to 11d).
+ignore host writes meanwhile. A MEM_COMMAND write in that span makes no
+access and sets the ``memory refused`` bit of IRQ, which drives ``sts_irq``
+when ``irq_enable`` is 1, so that a host which writes commands without
+polling ``memory busy`` sees the lost command. The interface specification
+gives the registers in section 3 and the cases of a busy port in section
+5.4 (cases 11a to 11d).
 
 10.2 Decision loop
 ------------------
@@ -872,8 +871,8 @@ A held slot acts once, in its first cycle. In the cycles that repeat it, no
 unit writes or saves a coefficient word, takes update samples, clears its
 count of received pairs or raises a valid flag, and no product read in them
 is accumulated. Work that runs for a fixed number of cycles is tied to the
-event that started it and not to the slot. The units that act by slot behave as given in this
-table.
+event that started it and not to the slot. The units that act by slot
+behave as given in this table.
 
 =======================  ==========================================  ===========================================
 Unit                     Work                                        In a held slot
@@ -903,12 +902,6 @@ show the held slots after a strobe. The symbol of such a pair is the
 specification's sum, and its updates are made. The relocks of its section
 5.7 (cases 33 and 34) hold slot 0 during an image load, and every loaded
 word reaches its own place.
-
-Release 1.1 did not meet this section. Its feedforward lanes accumulated
-by slot, a held slot 2 cleared the count of received pairs, both image
-loads paired words with slots by a fixed count of cycles, and the LMS
-enables were gated with ``locked`` as the strobe was taken. ECO 1
-(release 1.2) changes these, as given in the table above.
 
 11 Floorplan
 ============

@@ -8,8 +8,8 @@ from feedback import Feedback
 from feedforward import Feedforward
 from formats import LMS_DELAY
 from path_tracker import PathTracker
-from registers import (IRQ_LOCK_LOST, IRQ_REPORT, IRQ_TRAINING_UNFINISHED,
-                       Registers)
+from registers import (IMAGES, IRQ_LOCK_LOST, IRQ_REPORT, IRQ_TRAINING_UNFINISHED,
+                       MEMORY_ESTIMATE, Registers)
 from sample_port import SamplePort
 from slicer import slice_symbol
 from training import AmbiguousTiming, Training
@@ -38,6 +38,7 @@ class Equalizer:
         self.registers = Registers()
         self.registers.command_hook = self.command
         self.registers.control_hook = self.control
+        self.registers.memory_held = self.memory_held
         self.sample_port = SamplePort(self.registers)
         self.outputs = []
         self.lock_losses = 0
@@ -60,6 +61,13 @@ class Equalizer:
             if self.sample_port.aligned:
                 self.lock_lost()
             self.sample_port.lose_lock()
+
+    def memory_held(self, select):
+        if select in IMAGES:
+            return self.tracker.busy
+        if select == MEMORY_ESTIMATE:
+            return self.training.busy
+        return False
 
     def in_reset(self):
         return self.registers.datapath_reset or self.registers.sample_reset
@@ -91,6 +99,7 @@ class Equalizer:
         self.training.discard()
         if self.training.unfinished != unfinished:
             self.registers.raise_irq(IRQ_TRAINING_UNFINISHED)
+        self.registers.serve_access()
 
     def run(self, stimulus, actions=()):
         actions = sorted(actions)
@@ -163,6 +172,9 @@ class Equalizer:
         if report is not None:
             registers.raise_irq(IRQ_REPORT)
             tracker.take_report(report)
+
+        # a waiting memory access runs once the sequence or the field ends
+        registers.serve_access()
 
         # decision n carries the flags of pair n-1
         previous = self.previous_pair

@@ -6,6 +6,7 @@
 import sys
 
 sys.dont_write_bytecode = True
+import argparse
 import time
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -178,7 +179,7 @@ def hex_file(path, width, lines, end):
     path.write_text('\n'.join(text) + '\n')
 
 
-def build(case):
+def build(case, cases_folder=CASES):
     started = time.time()
     stimulus = case.stream.words()
     equalizer = Equalizer()
@@ -198,7 +199,7 @@ def build(case):
     for symbol, _, _ in timed_lines:
         assert outputs[symbol].pair == symbol + 1, symbol
 
-    folder = CASES / case.name
+    folder = cases_folder / case.name
     folder.mkdir(parents=True, exist_ok=True)
     hex_file(folder / 'stimulus.hex', 4, stimulus, 'ffff')
     hex_file(folder / 'setup.hex', 6, [1 << 23 | a << 16 | d for a, d in case.setup], 'ffffff')
@@ -797,12 +798,16 @@ BUILDERS = {
 
 
 def main():
-    names = sys.argv[1:] or list(BUILDERS)
+    parser = argparse.ArgumentParser()
+    parser.add_argument('names', nargs='*')
+    parser.add_argument('--output', type=Path, default=CASES)
+    arguments = parser.parse_args()
+
     total_pairs = 0
     started = time.time()
-    for name in names:
+    for name in arguments.names or list(BUILDERS):
         case = BUILDERS[name]()
-        figures = build(case)
+        figures = build(case, arguments.output)
         total_pairs += figures['pairs']
         print(f"{name:13s} pairs {figures['pairs']:6d}  outputs {figures['outputs']:6d}  "
               f"errors {figures['errors']:5d} of {figures['checked']:6d}  "

@@ -4,7 +4,7 @@
 
 from formats import FIELD_LENGTH_MIN, IMAGE_WORDS
 
-ID_VALUE = 0x1E0A
+ID_VALUE = 0x1E0B
 
 ADDRESS = {
     'ID': 0x00,
@@ -65,6 +65,11 @@ MEMORY_IMAGE_A = 0
 MEMORY_IMAGE_B = 1
 MEMORY_DELAY_LINE = 2
 MEMORY_ESTIMATE = 3
+IMAGES = (MEMORY_IMAGE_A, MEMORY_IMAGE_B)
+
+NAMES = {value: key for key, value in ADDRESS.items()}
+MEMORY_REGISTERS = ('MEM_SELECT', 'MEM_ADDRESS', 'MEM_DATA0', 'MEM_DATA1', 'MEM_DATA2', 'MEM_DATA3')
+READ_ELSEWHERE = ('STATUS', 'WEIGHT', 'EARLY_LAG', 'EARLY_MAGNITUDE', 'LATE_LAG', 'LATE_MAGNITUDE')
 
 
 class Registers:
@@ -75,6 +80,8 @@ class Registers:
         self.images = [[0] * IMAGE_WORDS, [0] * IMAGE_WORDS]
         self.command_hook = None
         self.control_hook = None
+        self.memory_held = None
+        self.access = None
 
     # fields
     @property
@@ -141,17 +148,37 @@ class Registers:
     def swap_segment(self):
         return self.values['SWAP_SEGMENT']
 
+    @property
+    def memory_busy(self):
+        return self.access is not None
+
     def raise_irq(self, bit):
         self.irq |= 1 << bit
 
+    # STATUS, WEIGHT and the report registers belong to the datapath units
+    def read(self, address):
+        name = NAMES.get(address)
+        if name == 'ID':
+            return ID_VALUE
+        if name in WRITABLE:
+            return self.values[name]
+        if name == 'IRQ':
+            return self.irq
+        if name in READ_ELSEWHERE:
+            raise ValueError(f'{name} is not kept by the register model')
+        return 0
+
     # register writes
     def write(self, address, data):
-        names = {value: key for key, value in ADDRESS.items()}
-        name = names.get(address)
+        name = NAMES.get(address)
+        if name in MEMORY_REGISTERS and self.memory_busy:
+            return
         if name in WRITABLE:
             mask, _ = WRITABLE[name]
             self.values[name] = data & mask
             if name == 'CONTROL':
+                if self.datapath_reset:
+                    self.abort_access()
                 self.control_hook()
         elif name == 'IRQ':
             self.irq &= ~data
@@ -160,16 +187,52 @@ class Registers:
         elif name == 'MEM_COMMAND':
             self.memory_command(data & 1)
 
-    # every memory sits behind logic on the datapath reset
+    # ========================================================================
+    # Memory access
+    # ========================================================================
+
+    # Every memory sits behind logic on the datapath reset. A command made
+    # while an access is under way is lost, and the interrupt tells the host
+    # that it did not wait for memory busy to clear.
     def memory_command(self, write):
-        select = self.values['MEM_SELECT']
-        address = self.values['MEM_ADDRESS']
-        if self.datapath_reset:
+        if self.memory_busy or self.datapath_reset:
             self.raise_irq(IRQ_MEMORY_REFUSED)
             return
-        if write and select in (MEMORY_IMAGE_A, MEMORY_IMAGE_B):
-            word = 0
-            for part in range(4):
-                word |= self.values[f'MEM_DATA{part}'] << (16 * part)
-            self.images[select][address & (IMAGE_WORDS - 1)] = word
-        self.values['MEM_ADDRESS'] = (address + 1) & 0x1FF
+        if write and self.values['MEM_SELECT'] not in IMAGES:
+            self.next_address()
+            return
+        self.access = 'write' if write else 'read'
+        self.serve_access()
+
+    # An access waits while a save and load sequence owns the images or the
+    # training estimator owns the channel estimate. Any other access ends
+    # within one symbol, long before the next frame can arrive, so the model
+    # ends it at once. Reads of the delay line and the channel estimate leave
+    # MEM_DATA alone, because the model keeps neither memory's words.
+    def serve_access(self):
+        if self.access is None:
+            return
+        select = self.values['MEM_SELECT']
+        if self.memory_held is not None and self.memory_held(select):
+            return
+        if select in IMAGES:
+            image = self.images[select]
+            address = self.values['MEM_ADDRESS'] & (IMAGE_WORDS - 1)
+            if self.access == 'write':
+                word = 0
+                for part in range(4):
+                    word |= self.values[f'MEM_DATA{part}'] << (16 * part)
+                image[address] = word
+            else:
+                for part in range(4):
+                    self.values[f'MEM_DATA{part}'] = image[address] >> (16 * part) & 0xFFFF
+        self.access = None
+        self.next_address()
+
+    def next_address(self):
+        self.values['MEM_ADDRESS'] = (self.values['MEM_ADDRESS'] + 1) & 0x1FF
+
+    def abort_access(self):
+        if self.access is not None:
+            self.access = None
+            self.raise_irq(IRQ_MEMORY_REFUSED)

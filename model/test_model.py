@@ -16,7 +16,7 @@ from equalizer import Equalizer
 from formats import IMAGE_FB_BASE, IMAGE_HEADER, SEGMENT_PAIRS
 from path_tracker import header_word
 from pn511 import pn511_chips
-from registers import ADDRESS
+from registers import ADDRESS, IRQ_MEMORY_REFUSED, Registers
 
 
 def check_pn511_period(chips):
@@ -89,6 +89,92 @@ def check_echo_image(symbols, gain_word):
     assert errors == 0, errors
 
 
+def memory_registers(registers):
+    names = ['MEM_SELECT', 'MEM_ADDRESS'] + [f'MEM_DATA{part}' for part in range(4)]
+    return [registers.read(ADDRESS[name]) for name in names]
+
+
+# An image write is held as if a sequence owned the image. While it waits,
+# the MEM registers ignore writes and a MEM_COMMAND is refused with IRQ bit 4.
+def check_memory_refused():
+    registers = Registers()
+    registers.control_hook = lambda: None
+    assert registers.read(ADDRESS['ID']) == 0x1E0B
+    held = {'image': True}
+    registers.memory_held = lambda select: held['image']
+
+    # write held by the image's owner
+    for name, data in (('MEM_SELECT', 1), ('MEM_ADDRESS', 5), ('MEM_DATA0', 0x1234), ('MEM_COMMAND', 1)):
+        registers.write(ADDRESS[name], data)
+    assert registers.memory_busy
+    assert registers.irq == 0
+    waiting = memory_registers(registers)
+
+    # writes and commands while busy
+    registers.write(ADDRESS['MEM_ADDRESS'], 9)
+    registers.write(ADDRESS['MEM_DATA0'], 0x5678)
+    assert registers.irq == 0
+    registers.write(ADDRESS['MEM_COMMAND'], 0)
+    assert registers.irq == 1 << IRQ_MEMORY_REFUSED
+    registers.write(ADDRESS['MEM_COMMAND'], 1)
+    assert memory_registers(registers) == waiting
+    assert registers.memory_busy
+
+    # the waiting write runs once released, and the bit stays set
+    held['image'] = False
+    registers.serve_access()
+    assert not registers.memory_busy
+    assert registers.images[1][5] == 0x1234
+    assert registers.read(ADDRESS['MEM_ADDRESS']) == 6
+    assert registers.irq == 1 << IRQ_MEMORY_REFUSED
+
+    # a command once not busy is taken without an interrupt
+    registers.write(ADDRESS['IRQ'], 1 << IRQ_MEMORY_REFUSED)
+    registers.write(ADDRESS['MEM_ADDRESS'], 5)
+    registers.write(ADDRESS['MEM_COMMAND'], 0)
+    assert registers.irq == 0
+    assert registers.read(ADDRESS['MEM_DATA0']) == 0x1234
+    assert registers.read(ADDRESS['MEM_ADDRESS']) == 6
+
+    # a datapath reset abandons a waiting access
+    held['image'] = True
+    registers.write(ADDRESS['MEM_COMMAND'], 1)
+    registers.write(ADDRESS['CONTROL'], 0x0008)
+    assert not registers.memory_busy
+    assert registers.read(ADDRESS['MEM_ADDRESS']) == 6
+    assert registers.irq == 1 << IRQ_MEMORY_REFUSED
+
+
+# A read of image A made 20 pairs into a load waits for the load's last
+# symbol (S + 165), and a second command made meanwhile is refused.
+class BusyRecorder(Equalizer):
+
+    def __init__(self):
+        self.busy = []
+        super().__init__()
+
+    def symbol(self, pair):
+        super().symbol(pair)
+        self.busy.append(self.registers.memory_busy)
+
+
+def check_held_read(symbols):
+    samples = through_channel(np.random.default_rng(5), symbols[:SEGMENT_PAIRS], Channel())
+    equalizer = BusyRecorder()
+    setup = image_setup(echo_image(20, -2048)) + [(ADDRESS['SWAP_SEGMENT'], 0), (ADDRESS['COMMAND'], 1)]
+    for address, data in setup:
+        equalizer.write(address, data)
+    actions = [(40, ADDRESS['MEM_ADDRESS'], 0), (40, ADDRESS['MEM_COMMAND'], 0),
+               (42, ADDRESS['MEM_COMMAND'], 1), (44, ADDRESS['MEM_ADDRESS'], 7)]
+    equalizer.run(stimulus_words(samples, {0}), actions)
+
+    busy_pairs = [pair for pair, busy in enumerate(equalizer.busy) if busy]
+    assert busy_pairs == list(range(20, 165)), (busy_pairs[:1], busy_pairs[-1:])
+    assert equalizer.registers.irq == 1 << IRQ_MEMORY_REFUSED
+    assert equalizer.registers.read(ADDRESS['MEM_ADDRESS']) == 1
+    assert equalizer.registers.read(ADDRESS['MEM_DATA2']) == 0x2000
+
+
 def main():
     symbols = np.random.default_rng(1).choice([-7, -5, -3, -1, 1, 3, 5, 7], 3 * SEGMENT_PAIRS)
     symbols[0:4] = (5, -5, -5, 5)
@@ -96,6 +182,8 @@ def main():
     symbols[2 * SEGMENT_PAIRS:2 * SEGMENT_PAIRS + 4] = (5, -5, -5, 5)
 
     check_pn511_period(pn511_chips(1022))
+    check_memory_refused()
+    check_held_read(symbols)
     check_clean_channel(symbols)
     check_echo_image(symbols, -2048)
     print('model self-test passed')

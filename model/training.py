@@ -77,6 +77,11 @@ class Training:
         self.capture_end = None
         self.pending = None
 
+    # capture, correlation and search own the channel estimate
+    @property
+    def busy(self):
+        return self.capture is not None or self.pending is not None
+
     # loss of lock or a new alignment discards the running field
     def discard(self):
         if self.capture is not None or self.pending is not None:
