@@ -31,6 +31,9 @@ equiv_run   = tools/equiv.sh $(1)
 # four-state simulation without cell delays: $(call sim_run,TOP,MODELS,FILES)
 sim_run     = $(SIM) --top $(1) -nospecify $(addprefix -v ,$(2)) $(3)
 
+# unit bench from its file list, on one thread: $(call unit_run,TOP,LIST)
+unit_run    = $(SIM) --threads 1 --top $(1) -f $(2)
+
 # Layout settings that only laypnr has, which the stage scripts from the
 # clock tree on source where this variable names them.
 export PNR_SETTINGS := tools/pnr_settings.tcl
