@@ -25,13 +25,13 @@ stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
         cts route final gds picture handoff scan-description spare-map signoff-training signoff-iloilo signoff release \
-        gate-seeds mutant-proofs views-modes
+        gate-seeds mutant-proofs views-modes unit unit-faults
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 all: place
 
-ci: bench mutant-proofs xprop ci-flow equiv early floorplan-check
+ci: unit bench mutant-proofs xprop ci-flow equiv early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -197,6 +197,64 @@ xprop:
 	@mkdir -p $(B)/xprop
 	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
 	@tail -1 $(B)/xprop/xprop.log
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+UNIT_BENCHES := feedback feedforward path_tracker preload_store register_port sample_port training
+UNIT_DIR     := $(B)/unit
+UNIT_TIMEOUT := 300
+
+# one bench on the sources under ROOT: $(call unit_bench,ROOT,BENCH,LOG)
+unit_bench = (cd $(1) && timeout $(UNIT_TIMEOUT) $(call unit_run,$(2)_tb,tests/unit/$(2)_tb.f)) > $(3) 2>&1; \
+             scripts/unit_verdict.sh $(2) $(3) $$?
+
+# Every bench runs even when an earlier one fails.
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@passed=0; missed=0; failed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  if $(call unit_bench,.,$${bench},$(UNIT_DIR)/$${bench}.log) | tee $(UNIT_DIR)/$${bench}.verdict; then \
+	    if grep -q '^MISS' $(UNIT_DIR)/$${bench}.verdict; then missed=$$((missed + 1)); else passed=$$((passed + 1)); fi; \
+	  else \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "unit: $$passed passed, $$missed passed but for listed misses, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each patch unit-BENCH-NAME.patch puts one fault into a copy of rtl/, and
+# BENCH must fail on that copy. The copy links tests/ and tb/ back here,
+# since the file lists name their sources from the repository's root.
+UNIT_FAULT_DIR := $(B)/unit-faults
+
+unit-faults:
+	@rm -rf $(UNIT_FAULT_DIR)
+	@mkdir -p $(UNIT_FAULT_DIR)
+	@caught=0; missed=0; \
+	for bench in $(UNIT_BENCHES); do \
+	  for patch in tests/cases/faults/unit-$${bench}-*.patch; do \
+	    test -f $$patch || continue; \
+	    name=$$(basename $$patch .patch); \
+	    root=$(UNIT_FAULT_DIR)/$$name; \
+	    mkdir -p $$root; \
+	    cp -r rtl $$root/; \
+	    ln -s $(CURDIR)/tests $(CURDIR)/tb $$root/; \
+	    if ! patch -s -p1 -d $$root < $$patch > $$root/patch.log 2>&1; then \
+	      echo "FAIL fault $$name: the patch does not apply"; \
+	      missed=$$((missed + 1)); \
+	    elif $(call unit_bench,$$root,$${bench},$$root/$${bench}.log) > $$root/verdict; then \
+	      echo "FAIL fault $$name: the $$bench bench passes"; \
+	      missed=$$((missed + 1)); \
+	    else \
+	      echo "PASS fault $$name: $$(cat $$root/verdict)"; \
+	      caught=$$((caught + 1)); \
+	    fi; \
+	  done; \
+	done; \
+	echo "unit-faults: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 -a $$caught -gt 0
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -1,3 +1,7 @@
+// ============================================================================
+// feedback_tb.f : sources of the feedback filter unit test
+// ============================================================================
+
 rtl/iloilo_pkg.sv
 rtl/clock_gate.sv
 rtl/sram_512x16.sv

@@ -11,6 +11,11 @@ module feedback_tb;
   parameter  int RUN      = 3000;
   parameter  int GAP      = 2200;
   parameter  int RESTART  = 2230;
+  parameter  int EPISODE  = 100;
+  localparam int HOLDS    = 14;
+  localparam int HELD     = 6 + RUN;
+  localparam int LAST     = HELD + (HOLDS + 1) * EPISODE;
+  localparam int TOTAL    = RUN + (HOLDS + 1) * EPISODE;
   localparam int HISTORY  = WINDOW_TAPS + LMS_DELAY;
   localparam int FAR_EDGE = SPAN - WINDOW_TAPS + 1;
   localparam int FRACTION = 6;
@@ -122,7 +127,7 @@ module feedback_tb;
     end
   endtask
 
-  int transmitted [RUN + 64];
+  int transmitted [TOTAL + 64];
   int echo_delay [4] = '{1, 45, 260, 700};
   int echo_gain  [4] = '{400, -700, 300, 250};
 
@@ -138,10 +143,10 @@ module feedback_tb;
   endfunction
 
   // events by symbol of the run: shadow begin, load, save
-  int begin_start [RUN][WINDOWS];
-  bit load_at     [RUN][WINDOWS];
-  bit save_at     [RUN][WINDOWS];
-  int lms_mu      [RUN];
+  int begin_start [TOTAL][WINDOWS];
+  bit load_at     [TOTAL][WINDOWS];
+  bit save_at     [TOTAL][WINDOWS];
+  int lms_mu      [TOTAL];
 
   task automatic fill_image(input int w, input int start, input int spread, input bit at_limits);
     for (int k = 0; k < WINDOW_SLOTS; k++) begin
@@ -277,19 +282,70 @@ module feedback_tb;
   int run = -1;
   int symbol = -1;
   bit strobed = 1'b0;
+  bit fresh = 1'b0;
+  bit sum_next = 1'b0;
+  logic [3:0] last_slot = 4'hf;
+  int hold_episode;
   bit checking_port = 1'b0;
   int port_wait = 0;
   int port_expect = -1;
   int port_even = 0;
 
+  int hold_cycles = 0;
+
   always @(posedge clk) begin
     if (rst_n) begin
-      slot <= (slot == 4'd9) ? 4'd0 : slot + 1'b1;
+      if (hold_cycles > 0) begin
+        hold_cycles <= hold_cycles - 1;
+      end else begin
+        slot <= (slot == 4'd9) ? 4'd0 : slot + 1'b1;
+      end
     end
   end
 
+  // ==========================================================================
+  // Held slots
+  // ==========================================================================
+
+  // After the main run, each episode of EPISODE periods is an alignment
+  // whose last strobed pair n is followed by one hold, as the sample port
+  // makes it. A sync hold of slots 6 to 9 comes in the period of n, one of
+  // slots 0 and 1 in the next, and pair 0 follows at the next slot 2. A
+  // search hold of slot 2, 3, 7 or 8 comes in the period of n (slot 2 in the
+  // strobe's own cycle) or in the next, and the episode leaves 3 periods
+  // without a strobe.
+  int  held_slot   [HOLDS] = '{6, 7, 8, 9, 0, 1, 2, 2, 3, 3, 7, 7, 8, 8};
+  int  held_cycles [HOLDS] = '{1, 2, 3, 4, 5, 6, 2, 2, 3, 3, 2, 2, 3, 3};
+  bit  held_search [HOLDS] = '{0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1};
+  bit  held_later  [HOLDS] = '{0, 0, 0, 0, 1, 1, 0, 1, 0, 1, 0, 1, 0, 1};
+  int  holds_made = 0;
+  string scenario = "";
+
+  function automatic int episode_strobes(input int e);
+    return (e < HOLDS && held_search[e]) ? EPISODE - 3 : EPISODE;
+  endfunction
+
   function automatic bit aligned_period(input int p);
+    if (p >= HELD && p < LAST) begin
+      return (p - HELD) % EPISODE < episode_strobes((p - HELD) / EPISODE);
+    end
     return (p >= 6 && p < 6 + GAP) || (p >= 6 + RESTART && p < 6 + RUN);
+  endfunction
+
+  function automatic bit alignment_start(input int p);
+    return p == 6 || p == 6 + RESTART || (p >= HELD && p < LAST && (p - HELD) % EPISODE == 0);
+  endfunction
+
+  // period and slot of the hold of episode e, which can fall in the first
+  // period of the next episode
+  function automatic bit hold_here(input int p, input logic [3:0] s, output int e);
+    for (e = (p - HELD) / EPISODE; e >= 0 && e >= (p - HELD) / EPISODE - 1; e--) begin
+      if (p >= HELD && e < HOLDS && s == 4'(held_slot[e]) &&
+          p == HELD + e * EPISODE + episode_strobes(e) - 1 + ((held_later[e] || held_slot[e] < 2) ? 1 : 0)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   always @(negedge clk) begin
@@ -301,18 +357,27 @@ module feedback_tb;
     save_window  = '0;
     mem_request  = 1'b0;
 
-    if (rst_n && slot == 4'd2) begin
+    // A held slot acts in its first cycle alone.
+    fresh     = rst_n && slot != last_slot;
+    last_slot = rst_n ? slot : 4'hf;
+
+    if (fresh && slot == 4'd2) begin
       strobed = aligned_period(period);
       if (strobed) begin
+        check(expect_y.size() == 0 && expect_code.size() == 0,
+              $sformatf("symbol %0d: no decision before the next strobe%s", symbol, scenario));
         run++;
-        symbol = (period == 6 || period == 6 + RESTART) ? 0 : symbol + 1;
+        symbol = alignment_start(period) ? 0 : symbol + 1;
         if (symbol == 0) begin
           made = 0;
+        end
+        if (symbol == 2) begin
+          scenario = "";
         end
         pair_strobe = 1'b1;
         pair_first  = (symbol == 0);
         for (int w = 0; w < WINDOWS; w++) begin
-          if (run + 2 < RUN && begin_start[run + 2][w] != 0) begin
+          if (run + 2 < TOTAL && begin_start[run + 2][w] != 0) begin
             fill_image(w, begin_start[run + 2][w], 200, run > 790 && run < 900);
           end
         end
@@ -331,32 +396,46 @@ module feedback_tb;
       end
     end
 
-    if (rst_n && slot == 4'd7 && strobed) begin
+    if (fresh && hold_here(period, slot, hold_episode)) begin
+      hold_cycles = held_cycles[hold_episode];
+      holds_made++;
+      scenario = $sformatf(" after slot %0d held %0d cycles (%s hold)", held_slot[hold_episode],
+                           held_cycles[hold_episode], held_search[hold_episode] ? "search" : "sync");
+    end
+
+    // The feedforward sum is valid in the cycle after the first cycle of
+    // slot 6, which a held slot 6 moves ahead of slot 7.
+    if (sum_next) begin
       ff_sum       = 24'(channel(run));
       ff_sum_valid = 1'b1;
     end
+    sum_next = fresh && slot == 4'd6 && strobed;
 
-    if (rst_n && slot == 4'd8 && strobed) begin
-      if (expect_y[0] != channel(run)) begin
-        feedback_active++;
+    if (rst_n && dut.u_slicer.y_valid) begin
+      check(expect_y.size() > 0, $sformatf("y registered without a symbol%s", scenario));
+      if (expect_y.size() > 0) begin
+        if (expect_y[0] != channel(run)) begin
+          feedback_active++;
+        end
+        check(dut.u_slicer.y == 27'(expect_y[0]),
+              $sformatf("y(%0d) %0d, expected %0d%s", symbol, $signed(dut.u_slicer.y), expect_y[0], scenario));
+        void'(expect_y.pop_front());
       end
-      check(dut.u_slicer.y == 27'(expect_y[0]), $sformatf("y(%0d) %0d, expected %0d", symbol, $signed(dut.u_slicer.y), expect_y[0]));
-      void'(expect_y.pop_front());
     end
 
-    if (rst_n && slot == 4'd9) begin
-      check(decision_valid == strobed, $sformatf("decision_valid %b in run %0d", decision_valid, run));
-      if (strobed) begin
+    if (rst_n && decision_valid) begin
+      check(expect_code.size() > 0, $sformatf("decision_valid without a symbol in run %0d%s", run, scenario));
+      if (expect_code.size() > 0) begin
         check(decision_code == 3'(expect_code[0]) && soft_value == 8'(expect_soft[0]) && error_sign == expect_negative[0],
-              $sformatf("decision %0d: %0d %0d %b, expected %0d %0d %b", symbol, decision_code, $signed(soft_value),
-                        error_sign, expect_code[0], expect_soft[0], expect_negative[0]));
+              $sformatf("decision %0d: %0d %0d %b, expected %0d %0d %b%s", symbol, decision_code, $signed(soft_value),
+                        error_sign, expect_code[0], expect_soft[0], expect_negative[0], scenario));
         void'(expect_code.pop_front());
         void'(expect_soft.pop_front());
         void'(expect_negative.pop_front());
       end
     end
 
-    if (rst_n && slot == 4'd5 && strobed) begin
+    if (fresh && slot == 4'd5 && strobed) begin
       for (int w = 0; w < WINDOWS; w++) begin
         check(window_starts[10*w +: 10] == 10'(start_now[w]),
               $sformatf("start of window %0d in run %0d: %0d, expected %0d", w, run, window_starts[10*w +: 10], start_now[w]));
@@ -388,7 +467,7 @@ module feedback_tb;
           check(mem_read_data == 16'(port_expect),
                 $sformatf("delay line word %0d: %h, expected %h (symbol %0d, pair from %0d)", mem_address, mem_read_data, 16'(port_expect), symbol, port_even));
         end
-        check(port_wait <= 2 * SLOTS, $sformatf("register port read took %0d cycles", port_wait));
+        check(port_wait <= 2 * SLOTS + 6, $sformatf("register port read took %0d cycles", port_wait));
         checking_port = 1'b0;
       end else if (port_wait > 20 * SLOTS) begin
         check(1'b0, "register port read never answered");
@@ -396,7 +475,7 @@ module feedback_tb;
       end
     end
 
-    if (rst_n && slot == 4'd9) begin
+    if (fresh && slot == 4'd9) begin
       period++;
     end
   end
@@ -406,8 +485,8 @@ module feedback_tb;
     if (save_request) begin
       saves_checked++;
       check(expect_save_word.size() > 0 && save_word == expect_save_word[0] && save_address == 6'(expect_save_address[0]),
-            $sformatf("save word %0d: %h, expected %h", save_address, save_word,
-                      expect_save_word.size() > 0 ? expect_save_word[0] : 64'h0));
+            $sformatf("save word %0d: %h, expected %h%s", save_address, save_word,
+                      expect_save_word.size() > 0 ? expect_save_word[0] : 64'h0, scenario));
       if (expect_save_word.size() > 0) begin
         void'(expect_save_word.pop_front());
         void'(expect_save_address.pop_front());
@@ -422,11 +501,11 @@ module feedback_tb;
   initial begin
     int starts [WINDOWS];
 
-    for (int i = 0; i < RUN + 64; i++) begin
+    for (int i = 0; i < TOTAL + 64; i++) begin
       transmitted[i] = 2 * int'($urandom_range(7)) - 7;
     end
-    for (int i = 0; i < RUN; i++) begin
-      lms_mu[i] = (i < 150) ? -1 : (i < 900) ? 4 : (i < 1000) ? 15 : (i < 1100) ? -1 : 0;
+    for (int i = 0; i < TOTAL; i++) begin
+      lms_mu[i] = (i < 150) ? -1 : (i < 900) ? 4 : (i < 1000) ? 15 : (i < 1100) ? -1 : (i < RUN) ? 0 : 4;
       for (int w = 0; w < WINDOWS; w++) begin
         begin_start[i][w] = 0;
         load_at[i][w]     = 1'b0;
@@ -456,16 +535,40 @@ module feedback_tb;
     starts = '{1, 33, 65, 97};
     sequence_at(RESTART + 60, starts, 40);
 
+    // Each episode loads window w at pair n - 1, so that its words arrive
+    // around the hold, and saves the next window at pair n. A sync episode
+    // also loads window w + 2 at pair n, which the next alignment's pair 0
+    // completes.
+    run = GAP + RUN - RESTART;
+    for (int e = 0; e < HOLDS; e++) begin
+      int last;
+      int w;
+      int v;
+      last = run + episode_strobes(e) - 1;
+      w    = e % WINDOWS;
+      v    = (w + 2) % WINDOWS;
+      begin_start[last - 33][w]       = (w == 0) ? 1 + e % 4 : 5 + (7 * e + 11 * w) % 30;
+      load_at[last - 1][w]            = 1'b1;
+      save_at[last][(w + 1) % WINDOWS] = 1'b1;
+      if (!held_search[e]) begin
+        begin_start[last - 32][v] = (v == 0) ? 1 + e % 4 : 5 + (5 * e + 13 * v) % 30;
+        load_at[last][v]          = 1'b1;
+      end
+      run = last + 1;
+    end
+    run = -1;
+
     $display("scenario set");
     #1 rst_n = 1'b0;
     repeat (20) @(posedge clk);
     rst_n = 1'b1;
-    wait (period == 6 + RUN);
+    wait (period == LAST);
     repeat (30) @(posedge clk);
     check(expect_save_word.size() == 0, "saved words missing");
+    check(holds_made == HOLDS, $sformatf("%0d of %0d holds made", holds_made, HOLDS));
     check(saturated > 0, "no update reached the accumulator limits");
-    $display("feedback active in %0d symbols, %0d saved words, %0d delay-line words read back, %0d saturated updates",
-             feedback_active, saves_checked, port_checked, saturated);
+    $display("feedback active in %0d symbols, %0d saved words, %0d delay-line words read back, %0d saturated updates, %0d held slots",
+             feedback_active, saves_checked, port_checked, saturated, holds_made);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("feedback unit test failed");

@@ -1,3 +1,7 @@
+// ============================================================================
+// feedforward_tb.f : sources of the feedforward filter unit test
+// ============================================================================
+
 rtl/iloilo_pkg.sv
 tb/cell_models.sv
 rtl/clock_gate.sv

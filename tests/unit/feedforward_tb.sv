@@ -238,13 +238,29 @@ module feedforward_tb;
   // Checks
   // ==========================================================================
 
+  // The sum is valid in the cycle after the first cycle of slot 6, which is
+  // slot 7 unless slot 6 is held.
+  logic [3:0] slot_before = 4'd0;
+  logic [3:0] slot_before_that = 4'd0;
+  bit         sum_due = 1'b0;
+  string      scenario = "";
+
   always @(posedge clk) begin
+    if (pair_strobe) begin
+      check(!sum_due, $sformatf("symbol %0d: no ff_sum_valid before the next strobe", symbol));
+      sum_due = 1'b1;
+    end
     if (ff_sum_valid) begin
       sums_checked++;
-      check(slot == 4'd7, $sformatf("ff_sum_valid in slot %0d", slot));
+      check(slot_before == 4'd6 && slot_before_that != 4'd6,
+            $sformatf("ff_sum_valid in slot %0d, after slots %0d and %0d", slot, slot_before_that, slot_before));
+      check(sum_due, $sformatf("symbol %0d: second ff_sum_valid", symbol));
       check($signed(ff_sum) == expected_sum,
-            $sformatf("symbol %0d: ff_sum %0d, expected %0d", symbol, $signed(ff_sum), expected_sum));
+            $sformatf("symbol %0d: ff_sum %0d, expected %0d%s", symbol, $signed(ff_sum), expected_sum, scenario));
+      sum_due = 1'b0;
     end
+    slot_before_that = slot_before;
+    slot_before      = slot;
     if (save_request) begin
       check(save_expected, "save_request without a save");
       check(save_address == 6'(IMAGE_FF_BASE + FF_SLOTS - 1 - save_count),
@@ -268,6 +284,47 @@ module feedforward_tb;
   task automatic wait_symbols(input int count);
     repeat (count) @(posedge pair_strobe);
   endtask
+
+  // One hold after the last strobed pair n of an alignment, as the sample
+  // port makes it, then pair 0 of a new alignment. A sync hold comes in
+  // the period of n or at slot 0 or 1 after it, and pair 0 follows at the
+  // next slot 2. A search hold comes in the period of n (slot 2 in the
+  // strobe's own cycle) or in the one after, and pair 0 follows two periods
+  // without a strobe. Pair n carries a load or a save in two of the modes.
+  localparam int MODE_UPDATE = 0;
+  localparam int MODE_LOAD   = 1;
+  localparam int MODE_SAVE   = 2;
+
+  int    held_cases = 0;
+  string mode_names [3] = '{"no load or save", "load at pair n", "save at pair n"};
+
+  task automatic held_slot_case(input int hold_slot, input int cycles, input bit search, input bit next_period,
+                                input int mode);
+    first_pending = 1'b1;
+    wait_symbols(8);
+
+    load_request    = (mode == MODE_LOAD);
+    save_request_tb = (mode == MODE_SAVE);
+    wait_symbols(1);
+    first_pending = 1'b1;
+    strobe_gap    = search ? 2 : 0;
+    if (next_period || hold_slot < 2) begin
+      wait (slot == 4'd0);
+    end
+    if (!(hold_slot == 2 && !next_period)) begin
+      wait (slot == 4'(hold_slot));
+    end
+    hold_cycles = cycles;
+    scenario = $sformatf(" after slot %0d held %0d cycles (%s hold, %s)", hold_slot, cycles, search ? "search" : "sync",
+                         mode_names[mode]);
+
+    wait_symbols(12);
+    scenario = "";
+    held_cases++;
+  endtask
+
+  int search_slots [4]  = '{2, 3, 7, 8};
+  int search_cycles [4] = '{2, 3, 2, 3};
 
   initial begin
     for (int k = 0; k < FF_TAPS; k++) begin
@@ -323,8 +380,22 @@ module feedforward_tb;
     save_request_tb = 1'b1;
     wait_symbols(100);
 
-    $display("feedforward_tb: %0d checks, %0d sums, %0d updates, %0d saturated taps", checks, sums_checked,
-             updates_made, saturations);
+    // held slots: sync holds of slots 6 to 1, search holds of slots 2, 3, 7
+    // and 8 in the strobe's period and in the next
+    mu_ff = 4'd2;
+    for (int mode = MODE_UPDATE; mode <= MODE_SAVE; mode++) begin
+      for (int hold_slot = 6; hold_slot < 12; hold_slot++) begin
+        held_slot_case(hold_slot % 10, hold_slot - 5, 1'b0, 1'b0, mode);
+      end
+      foreach (search_slots[i]) begin
+        held_slot_case(search_slots[i], search_cycles[i], 1'b1, 1'b0, mode);
+        held_slot_case(search_slots[i], search_cycles[i], 1'b1, 1'b1, mode);
+      end
+    end
+    check(!save_expected, "held slots: a save did not write 8 words");
+
+    $display("feedforward_tb: %0d checks, %0d sums, %0d updates, %0d saturated taps, %0d held-slot cases", checks,
+             sums_checked, updates_made, saturations, held_cases);
     if (failures == 0 && sums_checked > 400) begin
       $display("PASS feedforward_tb");
     end else begin

@@ -1,3 +1,7 @@
+// ============================================================================
+// sample_port_tb.f : sources of the sample port unit test
+// ============================================================================
+
 rtl/iloilo_pkg.sv
 rtl/clock_gate.sv
 rtl/clock_buffer.sv

@@ -290,6 +290,17 @@ module sample_port_tb;
     end
   end
 
+  // core cycles from the last sample's arrival to the watchdog's loss of lock
+  int idle_count = 0;
+  int watchdog_delay = -1;
+
+  always @(posedge clk) begin
+    if (lock_lost && !smp_running) begin
+      watchdog_delay = idle_count;
+    end
+    idle_count = u_sample_port.arrival ? 0 : idle_count + 1;
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -342,6 +353,8 @@ module sample_port_tb;
     lost_at = losses;
     #(30 * CLK_PERIOD);
     check(losses == lost_at + 1, "watchdog did not report a stopped smp_clk");
+    check(watchdog_delay == 7, $sformatf("watchdog lost lock %0d core cycles after the last sample, not 7",
+                                         watchdog_delay));
     check(!locked, "locked while smp_clk is stopped");
     #(3.7 * CLK_PERIOD);
     sample_number = SEGMENT_SAMPLES - 40;

@@ -1,5 +1,5 @@
 // ============================================================================
-// path_tracker.f : sources of the path tracker unit test
+// path_tracker_tb.f : sources of the path tracker unit test
 // ============================================================================
 
 tb/cell_models.sv

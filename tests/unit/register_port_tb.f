@@ -1,5 +1,5 @@
 // ============================================================================
-// register_port.f : sources of the register port unit test
+// register_port_tb.f : sources of the register port unit test
 // ============================================================================
 
 tb/cell_models.sv

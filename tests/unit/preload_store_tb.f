@@ -1,5 +1,5 @@
 // ============================================================================
-// preload_store.f : sources of the preload store unit test
+// preload_store_tb.f : sources of the preload store unit test
 // ============================================================================
 
 -DFUNCTIONAL

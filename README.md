@@ -58,7 +58,12 @@ The items below are open. No sign-off bar holds them.
   `memory refused`, cannot occur, since each write is a frame of its own.
   The bench drives both orders in back-to-back frames instead. The
   first-cycle acceptance of case 11d is checked to the cycle only in the
-  register port's unit test, which no make target runs.
+  register port's unit test, which `make unit` runs.
+* `make unit` fails on two held-slot checks of the filter unit benches: F(0)
+  after a sync hold that follows a feedforward load with LMS on, and y(n) of
+  the feedback filter after slot 2 or 3 is held right after a strobe
+  (interface cases 29 and 31) with feedback taps other than 0
+  (`tests/unit/README.rst`, section 4).
 * The gate-level seed sweeps are not part of CI. `make eco3-gate-seeds`
   passed 64 of 64 reset runs of ECO 3's bench on the ECO 3 top's final
   netlist (run 015), `make eco2-gate-seeds` passed 64 of 64 on the ECO 2 top
@@ -196,7 +201,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage
+It runs the seven unit benches (`make unit`, `tests/unit/README.rst`), the
+sign-off command's lock, design, bench, mutant and coverage
 checks at both levels and on the patched copy of ECO 1, the lock, design
 and bench checks of ECO 3's configuration on its patched copy, the formal
 proofs of the surviving mutants that no test can kill, on the release RTL
@@ -225,6 +231,9 @@ sign-off command on those tops. `make release` runs the same under the
 sign-off command's release bars, where nothing may be open at either level
 and the main figures must lie within 2% of `runs/signoff.csv`, so it
 follows a run of `make signoff SIGNOFF_FLAGS=--record` on the same layout.
+`make unit-faults` applies each deliberate fault of
+`tests/cases/faults/unit-*.patch` to a copy of the RTL and requires its unit
+bench to fail.
 `make gate-seeds` runs the reset runs of the bench on the gate netlists of
 both levels from 32 random start states (about 26 minutes), and `make
 eco1-gate-seeds` and `make eco3-gate-seeds` the same with the benches of
