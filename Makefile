@@ -65,7 +65,7 @@ $(B)/%/3_pdn.sha: $(B)/%/2_floorplan.odb flow/scripts/pdn.tcl $(DESIGN_SCRIPTS)/
 $(B)/%/4_scan.sha: $(B)/%/3_pdn.odb flow/scripts/scan.tcl flow/scripts/scan_common.tcl FORCE
 	@$(stamp) $(SETTINGS)
 
-$(B)/%/5_place.sha: $(B)/%/4_scan.odb flow/scripts/place.tcl FORCE
+$(B)/%/5_place.sha: $(B)/%/4_scan.odb flow/scripts/place.tcl flow/scripts/spares.tcl FORCE
 	@$(stamp) $(SETTINGS)
 
 # The top reads the partition's abstract, and its chain length from the

@@ -137,7 +137,7 @@ SCAN_LIBERTY    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 SCAN_LENGTHS     = $(SCAN_DIR)/$(TOP_LEVEL)_lengths.txt
 SCAN_FILES       = $(PART_FINAL).v $(TOP_FINAL).v tests/scan/scan_shift_tb.sv
 
-SCAN_EXCEPTIONS ?=
+SCAN_EXCEPTIONS ?= flow/iloilo/off_chain.tsv
 
 # trace of the chains: $(call scan_trace,TOP_NETLIST,EXCEPTIONS,OPTIONS)
 scan_trace = python3 scripts/scan_chains.py --top $(1) --partition $(PART_FINAL).v --liberty $(SCAN_LIBERTY) \

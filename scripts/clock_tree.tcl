@@ -35,7 +35,7 @@ read_db $checkpoint
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_platform_rc
 
 if {$stage eq "8_final"} {
   set spef [file rootname $checkpoint].spef

@@ -23,8 +23,8 @@ SRAM = re.compile(r"^RM_IHPSG13_1P_(\d+x\d+)_")
 PAD_RING = re.compile(r"^sg13g2_(IOPad|Corner|Filler\d)")
 SIGNAL_PAD = re.compile(r"^sg13g2_IOPad(In|Out)")
 SUPPLY_PAD = re.compile(r"^sg13g2_IOPad(IO)?V(dd|ss)$")
-SPARE = re.compile(r"^eco2_spare_(\d+)_")
-SPARE_TIE = re.compile(r"^eco2_spare_.*_tie_")
+SPARE = re.compile(r"^spare_(\d+)_")
+SPARE_TIE = re.compile(r"^spare_\d+_tie_")
 TIE_CELLS = {"sg13g2_tielo", "sg13g2_tiehi"}
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.M)
@@ -60,7 +60,7 @@ def read_def(path):
         components.append((name.replace("\\", ""), master, db.Box(int(x), int(y), int(x) + width, int(y) + height)))
     nets = {}
     for statement in section(text, "NETS").split(";"):
-        if "eco2_spare_" in statement:
+        if "spare_" in statement:
             net, _, rest = statement.strip()[1:].strip().partition(" ")
             for instance, pin in CONNECTION.findall(rest.split(" + ")[0]):
                 nets[(instance, pin)] = net

@@ -15,7 +15,7 @@ SHARE_BAND = (0.5, 3.0)
 SHARE_AIM = (1.0, 2.0)
 TIE_FANOUT = 8
 
-SPARE_NAME = re.compile(r"^eco2_spare_(\d+)_(\w+)$")
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+)$")
 FILLER_PREFIX = "sg13g2_fill_"
 TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
 FLOP_KIND = "flop"
@@ -143,7 +143,7 @@ def read_def(path, masters):
     nets = {}
     for name in ("SPECIALNETS", "NETS"):
         for statement in statements(section(text, name)):
-            if "eco2_spare_" not in statement:
+            if "spare_" not in statement:
                 continue
             net, _, rest = statement.partition(" ")
             head = re.split(r"\s\+\s", " " + rest + " ", maxsplit=1)[0]

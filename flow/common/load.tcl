@@ -47,7 +47,7 @@ if {[file extension $checkpoint] eq ".v"} {
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_sdc constraints/${design}_$mode.sdc
-source $platform/setRC.tcl
+set_platform_rc
 set_dont_use $dont_use_cells
 
 # Routing layers need the tracks, which the floorplan makes.

@@ -65,6 +65,32 @@ set max_signal_layer  Metal5
 set supply_layers     {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
+# Wire and via RC
+# ----------------------------------------------------------------------------
+
+# The platform's setRC.tcl sets every via to a tenth of its resistance per
+# cut in the technology LEF, and sign-off extracts with the LEF's value. The
+# cut layers of the database are therefore read before the file is sourced
+# and set back after it, so that the stage writes them unchanged.
+proc set_platform_rc {} {
+  global platform
+  set tech [ord::get_db_tech]
+  set cut_ohms {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      dict set cut_ohms [$layer getName] [$layer getResistance]
+    }
+  }
+
+  source $platform/setRC.tcl
+
+  dict for {name ohms} $cut_ohms {
+    set_layer_rc -via $name -resistance [sta::resistance_sta_ui $ohms]
+    puts [format "via resistance  %-8s %6.2f ohm per cut" $name $ohms]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
 

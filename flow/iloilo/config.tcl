@@ -21,6 +21,31 @@ set place_density       0.60
 set place_seed          1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Kinds of one group, in the order in which the group is laid out. The two
+# tie cells hold the 15 inputs of the others low.
+set spare_mix {
+  flop     sg13g2_sdfrbpq_1
+  mux2     sg13g2_mux2_1
+  xor2     sg13g2_xor2_1
+  nand2    sg13g2_nand2_1
+  nor2     sg13g2_nor2_1
+  inv      sg13g2_inv_1
+  tielo_0  sg13g2_tielo
+  tielo_1  sg13g2_tielo
+}
+set spare_tie_fanout    8
+
+# Groups cover the rows, sampled every 5 um, so that cells added after
+# placement are within reach too. Sites are planned 8 um inside the 100 um
+# bound, which leaves room for legalisation and the group's own extent.
+set spare_reach         100.0
+set spare_site_reach    92.0
+set spare_sample_step   5.0
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -45,12 +70,16 @@ set small_clock_buffer   sg13g2_buf_4
 
 # The FEC divider register is delayed towards the other registers' mean
 # arrival at the slow corner, and stops short of it by up to the gap, since
-# every ns it stands later adds to the divided clock's latency. The gap
-# keeps 0.3 ns inside the shift port skew limit of 1.2 ns, and one delay
-# cell adds about 0.25 ns.
+# every ns it stands later adds to the divided clock's latency. One delay
+# cell adds about 0.25 ns. With the kit's via resistance the tree is about
+# 0.5 ns later than it was, and a gap of 0.9 ns put the divided clock at
+# 4.07 ns against the 4 ns target. The gap of 1.1 ns stands 0.1 ns inside
+# the shift port skew limit of 1.2 ns at the placement estimate, and
+# routing brings the register about 0.25 ns nearer the mean (0.64 ns at
+# sign-off for a gap of 0.9 ns in run 010).
 set balanced_clock_pins  {u_clock_reset.fec_div*/CLK}
 set balance_delay_cell   sg13g2_dlygate4sd1_1
-set balance_gap          0.9
+set balance_gap          1.1
 set divider_data_buffer  sg13g2_buf_1
 
 # ----------------------------------------------------------------------------

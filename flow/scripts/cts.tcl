@@ -41,9 +41,11 @@ clock_tree_synthesis {*}$tree_options
 
 # A clock of a few registers can be left without a cell of its own, which
 # sign-off reads as a missing tree. Each net that still feeds register clock
-# pins straight from a port, pad, mux or gate gets one buffer.
+# pins straight from a port, pad, mux or gate gets one buffer. Registers
+# without a clock are left out, because the spare flops' clock pins sit on
+# their group's dont_touch tie nets.
 set bare_nets {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
   set net [[[sta::sta_to_db_pin $pin] getNet] getName]
   if {$net in $bare_nets} continue
   set driver [[$block findNet $net] getFirstOutput]

@@ -13,21 +13,13 @@ set block [ord::get_db_block]
 # Via resistance
 # ----------------------------------------------------------------------------
 
-# The stage scripts source the platform's setRC.tcl, which leaves every via
-# at a tenth of its resistance in the technology LEF. Sign-off extracts with
-# the LEF's value per cut, so those values are set back here.
-set cut_ohms {
-  Cont     22.0
-  Via1     20.0
-  Via2     20.0
-  Via3     20.0
-  Via4     20.0
-  TopVia1   4.0
-  TopVia2   2.2
-}
+# The stage scripts keep each via at the resistance per cut of the
+# technology LEF, as sign-off extracts it, and the database carries it here.
 set tech [ord::get_db_tech]
-dict for {layer ohms} $cut_ohms {
-  [$tech findLayer $layer] setResistance $ohms
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    puts [format "via resistance  %-8s %6.2f ohm per cut" [$layer getName] [$layer getResistance]]
+  }
 }
 
 # ----------------------------------------------------------------------------

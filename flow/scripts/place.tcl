@@ -20,6 +20,15 @@ estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The groups go in after repair and are legalised with the design.
+if {[info exists spare_mix]} {
+  source flow/scripts/spares.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Legalisation
 # ----------------------------------------------------------------------------
 
@@ -63,6 +72,13 @@ puts $summary [format "cell_area_um2          %8.0f" $cell_area]
 puts $summary [format "macro_area_um2         %8.0f" $macro_area]
 puts $summary [format "row_area_um2           %8.0f" $row_area]
 puts $summary [format "row_utilization_pct    %8.1f" [expr {100.0 * $cell_area / $row_area}]]
+if {[info exists spare_mix]} {
+  puts $summary [format "spare_groups           %8d" $spare_groups]
+  puts $summary [format "spare_area_um2         %8.0f" $spare_area_um2]
+  puts $summary [format "spare_area_pct         %8.2f" $spare_area_pct]
+  puts $summary [format "spare_reach_um         %8.1f" $spare_reach_um]
+  puts $summary [format "spare_row_reach_um     %8.1f" $row_reach_um]
+}
 puts $summary [format "routable               %8d" [check_routability -allow_congestion -report_file $build_dir/reports/5_place_congestion.rpt]]
 close $summary
 

@@ -152,8 +152,8 @@ expect_failure_on scan_count_first_stage_end 'chain 0 ends on the synchronizer s
 expect_failure_on scan_count_exception_chained 'matches 1 register on chains' \
   scan_count --top "$top_v" --exceptions $cases/scan_chained.tsv
 
-expect_failure_on scan_count_exception_unmatched 'eco2_spare_\*_flop: matches no register' \
-  scan_count --top "$top_v" --exceptions flow/eco2/off_chain.tsv
+expect_failure_on scan_count_exception_unmatched 'spare_\*_flop: matches no register' \
+  scan_count --top "$top_v" --exceptions flow/iloilo/off_chain.tsv
 
 # ----------------------------------------------------------------------------
 # Bus plan: the top's placed database, which has no wires
@@ -257,12 +257,12 @@ spare_use_case() {
   rm -f "$work/$name.def"
 }
 
-spare_use_case spare_flop_used       'eco2_spare_0_flop is a used flop'                --fault flop_used
-spare_use_case spare_tie_used        'eco2_spare_0_tielo_0 drives logic'               --fault tie_used
-spare_use_case spare_output_unloaded 'eco2_spare_0_nand2_0/Y drives .*no load'         --fault output_unloaded
-spare_use_case spare_half_used       'eco2_spare_0_nand2_0 is half used'               --fault half_used
-spare_use_case spare_used_input_open 'eco2_spare_0_nand2_0/A of a used spare is open'  --fault used_input_open
-spare_use_case spare_output_shared   'eco2_spare_0_nand2_0/Y shares net'               --fault output_shared
+spare_use_case spare_flop_used       'spare_0_flop is a used flop'                --fault flop_used
+spare_use_case spare_tie_used        'spare_0_tielo_0 drives logic'               --fault tie_used
+spare_use_case spare_output_unloaded 'spare_0_nand2_0/Y drives .*no load'         --fault output_unloaded
+spare_use_case spare_half_used       'spare_0_nand2_0 is half used'               --fault half_used
+spare_use_case spare_used_input_open 'spare_0_nand2_0/A of a used spare is open'  --fault used_input_open
+spare_use_case spare_output_shared   'spare_0_nand2_0/Y shares net'               --fault output_shared
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

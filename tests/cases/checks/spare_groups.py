@@ -47,12 +47,12 @@ FAULTS = ["none", "open_input", "signal_input", "tie_overload", "output_connecte
 # signal net ("load") or with none ("none"), or the second signal net itself
 # ("shared"). A tie cell instead gets the load on its own tie net.
 USED = {
-    "flop_used": ("eco2_spare_0_flop", ["D"], [], ("Q", "load")),
-    "tie_used": ("eco2_spare_0_tielo_0", [], [], None),
-    "output_unloaded": ("eco2_spare_0_nand2_0", ["A", "B"], [], ("Y", "none")),
-    "half_used": ("eco2_spare_0_nand2_0", [], [], ("Y", "load")),
-    "used_input_open": ("eco2_spare_0_nand2_0", ["B"], ["A"], ("Y", "load")),
-    "output_shared": ("eco2_spare_0_nand2_0", ["A", "B"], [], ("Y", "shared")),
+    "flop_used": ("spare_0_flop", ["D"], [], ("Q", "load")),
+    "tie_used": ("spare_0_tielo_0", [], [], None),
+    "output_unloaded": ("spare_0_nand2_0", ["A", "B"], [], ("Y", "none")),
+    "half_used": ("spare_0_nand2_0", [], [], ("Y", "load")),
+    "used_input_open": ("spare_0_nand2_0", ["B"], ["A"], ("Y", "load")),
+    "output_shared": ("spare_0_nand2_0", ["A", "B"], [], ("Y", "shared")),
 }
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
@@ -160,7 +160,7 @@ def place_group(placer, masters, number, target):
         x, y, orient = placer.place(target, width, SEARCH_ROWS if cells else None)
         if not cells:
             target = (x + width / 2, y)
-        cells.append({"name": "eco2_spare_%d_%s" % (number, kind), "kind": kind, "master": master,
+        cells.append({"name": "spare_%d_%s" % (number, kind), "kind": kind, "master": master,
                       "x": x, "y": y, "orient": orient, "width": width})
     left = min(cell["x"] for cell in cells)
     right = max(cell["x"] + cell["width"] for cell in cells)
@@ -176,14 +176,14 @@ def tie_nets(group, masters):
             continue
         pins = masters[cell["master"]]["pins"]
         inputs += [(cell["name"], pin) for pin in sorted(pins) if pins[pin] == "INPUT"]
-    ties = ["eco2_spare_%d_tielo_%d" % (group["number"], index) for index in range(4)]
+    ties = ["spare_%d_tielo_%d" % (group["number"], index) for index in range(4)]
     if len(inputs) > TIE_LOADS * len(ties):
         raise SystemExit("spare_groups: %d inputs for %d tie cells" % (len(inputs), len(ties)))
     nets = []
     for index, tie in enumerate(ties):
         loads = inputs[index * TIE_LOADS:(index + 1) * TIE_LOADS]
         if loads:
-            nets.append(["eco2_spare_%d_tie_%d" % (group["number"], index), [(tie, "L_LO")] + loads])
+            nets.append(["spare_%d_tie_%d" % (group["number"], index), [(tie, "L_LO")] + loads])
     return nets
 
 
@@ -248,18 +248,18 @@ def main():
     nets = [net for group in groups for net in tie_nets(group, masters)]
     if arguments.fault == "missing_group":
         groups = groups[1:]
-        nets = [net for net in nets if not net[0].startswith("eco2_spare_0_")]
+        nets = [net for net in nets if not net[0].startswith("spare_0_")]
     if arguments.fault in ("open_input", "signal_input"):
         for net in nets:
-            net[1] = [pin for pin in net[1] if pin != ("eco2_spare_0_nand2_0", "A")]
+            net[1] = [pin for pin in net[1] if pin != ("spare_0_nand2_0", "A")]
     if arguments.fault == "tie_overload":
         nets[2][1] += nets[3][1][1:]
         del nets[3]
     if arguments.fault == "mix":
         groups[0]["cells"] = [cell for cell in groups[0]["cells"] if cell["kind"] != "xor2"]
         for net in nets:
-            net[1] = [pin for pin in net[1] if pin[0] != "eco2_spare_0_xor2"]
-    stray = {"signal_input": "( eco2_spare_0_nand2_0 A )", "output_connected": "( eco2_spare_0_inv_0 Y )"}
+            net[1] = [pin for pin in net[1] if pin[0] != "spare_0_xor2"]
+    stray = {"signal_input": "( spare_0_nand2_0 A )", "output_connected": "( spare_0_inv_0 Y )"}
     rewired = USED.get(arguments.fault)
     if rewired:
         spare, logic, opened, output = rewired
@@ -272,7 +272,7 @@ def main():
     components = []
     for group in groups:
         for cell in group["cells"]:
-            loose = arguments.fault == "placed" and cell["name"] == "eco2_spare_0_flop"
+            loose = arguments.fault == "placed" and cell["name"] == "spare_0_flop"
             status = "PLACED" if loose else "FIXED"
             components.append("    - %s %s + %s ( %d %d ) %s ;"
                               % (cell["name"], cell["master"], status, cell["x"], cell["y"], cell["orient"]))
@@ -287,7 +287,7 @@ def main():
             return []
         spare, _, _, output = rewired
         if output is None:
-            next(net for net in nets if net[0] == "eco2_spare_0_tie_0")[1].append(load)
+            next(net for net in nets if net[0] == "spare_0_tie_0")[1].append(load)
             return []
         if output[1] == "shared":
             return []
