@@ -489,4 +489,30 @@ signoff:
 release:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) --release"
 
+# ----------------------------------------------------------------------------
+# Power at placement
+# ----------------------------------------------------------------------------
+
+# The workload's activity of a placed netlist comes from the sign-off
+# command's gate-level run. Its power check then stops on the unrouted nets,
+# so its exit status is ignored and only the activity file is kept.
+PLACE_CLOCK_SLEW := 0.05
+
+.PHONY: place-power
+
+place-power: $(foreach level,$(LEVELS),$(B)/power-place/$(level)/power.rpt)
+
+$(B)/signoff-iloilo-place/activity/activity.tcl: $(B)/$(PARTITION)/$(PARTITION)_typ.lib
+
+$(B)/signoff-%-place/activity/activity.tcl: $(B)/%/5_place.odb
+	-$(SIGNOFF) run -j $(THREADS) signoff/$*.toml -D stage=5_place --only power \
+	  --out $(B)/signoff-$*-place > $(B)/signoff-$*-place.log 2>&1
+	@test -s $@ || { echo "FAIL no workload activity of the placed $*, see $(B)/signoff-$*-place.log"; exit 1; }
+
+$(B)/power-place/%/power.rpt: $(B)/%/5_place.odb $(B)/signoff-%-place/activity/activity.tcl flow/scripts/power.tcl
+	@mkdir -p $(@D)
+	DESIGN=$* POWER_DB=$< POWER_DIR=$(@D) POWER_ACTIVITY=$(word 2,$^) POWER_CLOCK_SLEW=$(PLACE_CLOCK_SLEW) \
+	  $(call pnr_run,$(@D)/power.log,flow/scripts/power.tcl)
+	@cat $@
+
 include checks.mk
