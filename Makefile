@@ -19,8 +19,10 @@ blackbox_iloilo   := $(PARTITION)
 
 COMMON    := $(wildcard flow/common/*.tcl)
 SETTINGS   = $(COMMON) flow/$*/config.tcl constraints/$*_func.sdc
-ABSTRACT  := $(B)/$(PARTITION)/$(PARTITION).lef $(addprefix $(B)/$(PARTITION)/$(PARTITION)_,slow.lib fast.lib)
-VIEWS     := $(ABSTRACT) $(B)/$(PARTITION)/$(PARTITION)_typ.lib
+VIEWS_MODES_DIR := $(B)/$(PARTITION)/views_modes
+VIEWS_MODES     := $(addprefix $(VIEWS_MODES_DIR)/$(PARTITION)_,slow.lib typ.lib fast.lib)
+ABSTRACT  := $(B)/$(PARTITION)/$(PARTITION).lef $(addprefix $(VIEWS_MODES_DIR)/$(PARTITION)_,slow.lib fast.lib)
+VIEWS     := $(ABSTRACT) $(VIEWS_MODES_DIR)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
@@ -144,10 +146,7 @@ $(B)/%/rc/min.spef: $(B)/%/rc/max.spef ;
 
 # The same views at each corner's RC with the scan pins free, so that the
 # top's shift mode times scan_en and scan_in into the partition. The top's
-# sign-off reads these, and its layout stages the nominal views above.
-VIEWS_MODES_DIR := $(B)/$(PARTITION)/views_modes
-VIEWS_MODES     := $(addprefix $(VIEWS_MODES_DIR)/$(PARTITION)_,slow.lib typ.lib fast.lib)
-
+# layout stages and its sign-off read these.
 .PHONY: views-modes
 
 $(VIEWS_MODES_DIR)/views.sha: $(B)/$(PARTITION)/8_final.odb $(addprefix $(B)/$(PARTITION)/rc/,max.spef nom.spef min.spef) \
@@ -502,7 +501,7 @@ PLACE_CLOCK_SLEW := 0.05
 
 place-power: $(foreach level,$(LEVELS),$(B)/power-place/$(level)/power.rpt)
 
-$(B)/signoff-iloilo-place/activity/activity.tcl: $(B)/$(PARTITION)/$(PARTITION)_typ.lib
+$(B)/signoff-iloilo-place/activity/activity.tcl: $(VIEWS_MODES)
 
 $(B)/signoff-%-place/activity/activity.tcl: $(B)/%/5_place.odb
 	-$(SIGNOFF) run -j $(THREADS) signoff/$*.toml -D stage=5_place --only power \

@@ -29,7 +29,7 @@ foreach file [corner_liberty $corner] {
   read_liberty $file
 }
 if {$design ne $partition} {
-  read_liberty $partition_dir/${partition}_$corner.lib
+  read_liberty $partition_views/${partition}_$corner.lib
 }
 read_db $checkpoint
 set ::clock_tree_built 1

@@ -19,7 +19,7 @@ foreach corner $corners {
     read_liberty -corner $corner $file
   }
   if {$design ne $partition} {
-    read_liberty -corner $corner $partition_dir/${partition}_$corner.lib
+    read_liberty -corner $corner $partition_views/${partition}_$corner.lib
   }
 }
 

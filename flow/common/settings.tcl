@@ -53,8 +53,12 @@ proc corner_liberty {corner} {
 # Partition abstract
 # ----------------------------------------------------------------------------
 
-set partition     training
-set partition_dir build/$partition
+set partition       training
+set partition_dir   build/$partition
+
+# The partition's Liberty at each corner's RC, with the arcs of both modes,
+# so that the top's shift mode times scan_en and scan_in into it
+set partition_views $partition_dir/views_modes
 
 # ----------------------------------------------------------------------------
 # Layers

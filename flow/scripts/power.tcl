@@ -18,7 +18,7 @@ foreach file [corner_liberty typ] {
 
 # The partition's Liberty carries no power of its own, so the top reports
 # without the partition, which only loads the top's nets here.
-set partition_lib $partition_dir/${partition}_typ.lib
+set partition_lib $partition_views/${partition}_typ.lib
 if {$design ne $partition && [file exists $partition_lib]} {
   read_liberty $partition_lib
 }
