@@ -7,30 +7,18 @@ set -u
 cd "$(dirname "$0")/../../.."
 build=${BUILD:-build}
 cases=tests/cases/checks
+
+# Inputs of an earlier run are removed, so that a case whose input could
+# not be made fails rather than reading an old one.
 work=$build/checks/cases
+rm -rf "$work"
 mkdir -p "$work"
 
-# Each case passes when its check exits non-zero and prints a FAIL line.
+# Each case passes when its check exits non-zero with a FAIL line that
+# matches the given pattern, so that the check fails for the reason of
+# the case.
 passed=0
 failed=0
-expect_failure() {
-  local name=$1 log=$work/$1.log
-  shift
-  "$@" > "$log" 2>&1
-  local status=$?
-  local line
-  line=$(grep -m1 '^FAIL' "$log")
-  if [ $status -ne 0 ] && [ -n "$line" ]; then
-    echo "PASS $name: $line"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name: the check did not fail (exit $status), see $log"
-    failed=$((failed + 1))
-  fi
-}
-
-# As expect_failure, where the log must also hold a FAIL line that matches
-# the given pattern, so that the check fails for the reason of the case.
 expect_failure_on() {
   local name=$1 pattern=$2 log=$work/$1.log
   shift 2
@@ -56,7 +44,7 @@ cp "$build/training/8_final.v" "$work/partition_cut/8_final.v"
 awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' "$build/training/8_final.spef" \
   > "$work/partition_cut/8_final.spef"
 for corner in slow fast; do
-  expect_failure "flat_timing_${corner}_partition_cut" \
+  expect_failure_on "flat_timing_${corner}_partition_cut" "parasitics $corner: .*lack parasitics" \
     env CORNER=$corner PARTITION_DIR="$work/partition_cut" REPORT_DIR="$work" \
     $PNR -exit scripts/flat_timing.tcl
 done
@@ -66,14 +54,14 @@ done
 # partition's minimum-RC SPEF cut after its first 1000 nets
 # ----------------------------------------------------------------------------
 
-expect_failure flat_timing_slow_top_max_missing \
+expect_failure_on flat_timing_slow_top_max_missing 'no_rc/max\.spef is missing' \
   env CORNER=slow RC=max TOP_SPEF="$work/no_rc/max.spef" PARTITION_SPEF="$build/training/rc/max.spef" \
   REPORT_DIR="$work" $PNR -exit scripts/flat_timing.tcl
 
 mkdir -p "$work/partition_min_cut"
 awk '/^\*D_NET/ { nets++ } nets > 1000 { exit } { print }' "$build/training/rc/min.spef" \
   > "$work/partition_min_cut/min.spef"
-expect_failure flat_timing_fast_partition_min_cut \
+expect_failure_on flat_timing_fast_partition_min_cut 'parasitics fast: .*lack parasitics' \
   env CORNER=fast RC=min TOP_SPEF="$build/iloilo/rc/min.spef" PARTITION_SPEF="$work/partition_min_cut/min.spef" \
   REPORT_DIR="$work" $PNR -exit scripts/flat_timing.tcl
 
@@ -81,31 +69,74 @@ expect_failure flat_timing_fast_partition_min_cut \
 # Boundary slack: no partition view, and a library without the partition
 # ----------------------------------------------------------------------------
 
-expect_failure boundary_slack_view_missing \
+expect_failure_on boundary_slack_view_missing 'training_slow\.lib is missing' \
   env CORNER=slow MODE=func RC=max LAYOUT="$build/iloilo/8_final.odb" TOP_SPEF="$build/iloilo/rc/max.spef" \
   PARTITION_LIB="$work/no_rc/training_slow.lib" REPORT_DIR="$work" $PNR -exit scripts/boundary_slack.tcl
 
-expect_failure boundary_slack_wrong_library \
+expect_failure_on boundary_slack_wrong_library 'no Liberty cell training was read' \
   env CORNER=fast MODE=func RC=min LAYOUT="$build/iloilo/8_final.odb" TOP_SPEF="$build/iloilo/rc/min.spef" \
   PARTITION_LIB="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib" \
   REPORT_DIR="$work" $PNR -exit scripts/boundary_slack.tcl
 
 # ----------------------------------------------------------------------------
-# Shift timing at the scan pins: the functional views, which hold scan_en
-# and scan_in, and a shift SDC that holds scan_en at the top
+# Shift timing at the scan pins: the nominal views, which time scan_en and
+# scan_in in functional mode alone, and a shift SDC that holds scan_en at
+# the top
 # ----------------------------------------------------------------------------
 
-expect_failure boundary_slack_shift_functional_view \
-  env CORNER=slow MODE=shift RC=max LAYOUT="$build/iloilo/8_final.odb" TOP_SPEF="$build/iloilo/rc/max.spef" \
-  PARTITION_LIB="$build/training/views_rc/training_slow.lib" VIEWS=views_rc REPORT_DIR="$work" \
+expect_failure_on boundary_slack_shift_functional_view 'u_training/scan_en .*no constrained path' \
+  env CORNER=slow MODE=shift RC=nominal LAYOUT="$build/iloilo/8_final.odb" TOP_SPEF="$build/iloilo/8_final.spef" \
+  PARTITION_LIB="$build/training/training_slow.lib" VIEWS=views REPORT_DIR="$work" \
   $PNR -exit scripts/boundary_slack.tcl
 
 mkdir -p "$work/scan_en_held"
 { cat constraints/iloilo_shift.sdc; echo 'set_case_analysis 0 [get_ports scan_en]'; } \
   > "$work/scan_en_held/iloilo_shift.sdc"
-expect_failure flat_timing_shift_scan_en_held \
+expect_failure_on flat_timing_shift_scan_en_held 'u_training/scan_en .*no constrained path' \
   env CORNER=slow SDC="$work/scan_en_held/iloilo_shift.sdc" REPORT_DIR="$work" \
   $PNR -exit scripts/flat_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Scan chains of the top as built
+# ----------------------------------------------------------------------------
+
+top_v=$build/iloilo/8_final.v
+scan_dir=$work/scan
+mkdir -p "$scan_dir"
+scan_count() {
+  python3 scripts/scan_chains.py --partition "$build/training/8_final.v" "$@"
+}
+
+# Text as an extended regular expression that matches only itself
+literal() {
+  printf '%s' "$1" | sed 's/[][\.*^$()+?{}|]/\\&/g'
+}
+
+# The top as built must pass, and its trace gives the registers that the
+# cases below rewire.
+scan_count --top "$top_v" --exceptions flow/iloilo/off_chain.tsv --description "$scan_dir/chains.tsv" \
+  > "$work/scan_count_top.log" 2>&1
+if [ $? -eq 0 ] && [ -s "$scan_dir/chains.tsv" ]; then
+  echo "PASS scan_count_top: the top as built passes, and its trace is in $scan_dir/chains.tsv"
+  passed=$((passed + 1))
+else
+  echo "FAIL scan_count_top: the top as built does not pass, see $work/scan_count_top.log"
+  failed=$((failed + 1))
+fi
+
+# The tenth register of the first chain whose first ten registers all sit
+# in the top, with the chain's first register and the one before it
+read -r chain first before register < <(awk -F'\t' '
+  $1 == "chain" && $2 == "position" { body = 1; next }
+  !body || $2 !~ /^[0-9]+$/ { next }
+  $2 == 1 { first[$1] = $3; inside[$1] = 0 }
+  index($3, "/") { inside[$1] = 1 }
+  $2 == 9 { before[$1] = $3 }
+  $2 == 10 && !inside[$1] { print $1, first[$1], before[$1], $3; exit }' "$scan_dir/chains.tsv")
+last=$(awk -F'\t' -v chain="${chain:-none}" '
+  $1 == "chain" && $2 == "position" { body = 1; next }
+  body && $1 == chain && $2 ~ /^[0-9]+$/ { last = $3 }
+  END { print last }' "$scan_dir/chains.tsv")
 
 # ----------------------------------------------------------------------------
 # Scan shift: a chain one flop longer than the netlist's
@@ -113,47 +144,62 @@ expect_failure flat_timing_shift_scan_en_held \
 
 awk '$1 == "chain" && $2 == 2 { $3 = $3 + 1 } { print }' "$build/iloilo/reports/scan_chains.rpt" \
   > "$work/scan_chain2_long.rpt"
+long=$(awk '$1 == "chain" && $2 == 2 { print $3 }' "$work/scan_chain2_long.rpt")
 lengths=$(scripts/scan_lengths.sh "$work/scan_chain2_long.rpt")
-expect_failure scan_shift_chain2_long $SIM_RUN $lengths
+expect_failure_on scan_shift_chain2_long "chain 2: .*expected after exactly ${long:-none}\$" $SIM_RUN $lengths
 
 # ----------------------------------------------------------------------------
-# Scan chain count on the release 1.1 top: a cut chain, a fork, a chain that
-# ends on a synchronizer's first stage, and exceptions that match a chained
-# register or nothing
+# Scan chain count: a cut chain, a fork, a chain that ends on a
+# synchronizer's first stage, no exception for the spare flops, and
+# exceptions that match a chained register or nothing
 # ----------------------------------------------------------------------------
 
 # Points the SCD pin of one register at another net.
 rewire_scd() {
   awk -v instance="$1" -v net="$2" '
-    $2 == "\\" instance { inside = 1 }
+    instance != "" && ($2 == "\\" instance || $2 == instance) { inside = 1 }
     inside && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(" net ")") }
     inside && /;$/ { inside = 0 }
     { print }' "$3" > "$4"
 }
 
-top_v=$build/iloilo/8_final.v
-scan_count() {
-  python3 scripts/scan_chains.py --partition "$build/training/8_final.v" "$@"
+# The net on one pin of an instance
+pin_net() {
+  awk -v instance="$1" -v pin="$2" '
+    instance != "" && ($2 == "\\" instance || $2 == instance) { inside = 1 }
+    inside && match($0, "\\." pin "\\([^)]*\\)") { print substr($0, RSTART + length(pin) + 2, RLENGTH - length(pin) - 3); exit }
+    inside && /;$/ { inside = 0 }' "$3"
 }
 
-rewire_scd 'u_clock_reset.armed$_DFFE_PN0P_' _1629_ "$top_v" "$work/scan_cut.v"
-expect_failure_on scan_count_cut 'chain 3: stops after u_clock_reset\.cs_high_cycles\[0\]' \
+rewire_scd "$register" "1'b0" "$top_v" "$work/scan_cut.v"
+expect_failure_on scan_count_cut "chain $chain: stops after $(literal "$before")" \
   scan_count --top "$work/scan_cut.v"
 
-rewire_scd 'u_clock_reset.armed$_DFFE_PN0P_' _0068_ "$top_v" "$work/scan_fork.v"
-expect_failure_on scan_count_fork 'chain 0: forks after u_preload_store\.g_image\[1\]\.u_image\.read_data\[63\]' \
+rewire_scd "$register" "$(pin_net "$first" Q "$top_v")" "$top_v" "$work/scan_fork.v"
+expect_failure_on scan_count_fork "chain $chain: forks after $(literal "$first")" \
   scan_count --top "$work/scan_fork.v"
 
-sed 's/^\( *sg13g2_sdfrbpq_[12] \\u_feedback\.g_window\[0\]\.u_window\.g_word\[3\]\.\)word\[58\]/\1first_stage_word[58]/' \
+# The last register's own name with first_stage_ put before its last part
+renamed="${last%.*}.first_stage_${last##*.}"
+awk -v name="$last" -v renamed="$renamed" '$2 == "\\" name { $2 = "\\" renamed } { print }' \
   "$top_v" > "$work/scan_first_stage.v"
-expect_failure_on scan_count_first_stage_end 'chain 0 ends on the synchronizer stage' \
+expect_failure_on scan_count_first_stage_end "chain $chain ends on the synchronizer stage $(literal "$renamed")" \
   scan_count --top "$work/scan_first_stage.v"
 
-expect_failure_on scan_count_exception_chained 'matches 1 register on chains' \
-  scan_count --top "$top_v" --exceptions $cases/scan_chained.tsv
+spare_flops=$(grep -c -E '^ *sg13g2_[a-z0-9_]+ spare_[0-9]+_flop ' "$top_v")
+expect_failure_on scan_count_no_exceptions "registers iloilo: .*, $spare_flops on no chain" \
+  scan_count --top "$top_v"
 
-expect_failure_on scan_count_exception_unmatched 'spare_\*_flop: matches no register' \
-  scan_count --top "$top_v" --exceptions flow/iloilo/off_chain.tsv
+printf 'pattern\treason\n%s\ta register on chain %s, listed as off the chains\n' "$register" "$chain" \
+  > "$work/scan_chained.tsv"
+expect_failure_on scan_count_exception_chained "exception $(literal "$register"): matches 1 register on chains" \
+  scan_count --top "$top_v" --exceptions "$work/scan_chained.tsv"
+
+# The top's own exceptions on its netlist with every spare cell taken out
+awk '$2 ~ /^spare_[0-9]+_/ { skip = 1 } !skip { print } skip && /;$/ { skip = 0 }' "$top_v" > "$work/scan_no_spares.v"
+pattern=$(awk -F'\t' 'NR > 1 && NF >= 2 { print $1; exit }' flow/iloilo/off_chain.tsv)
+expect_failure_on scan_count_exception_unmatched "exception $(literal "$pattern"): matches no register" \
+  scan_count --top "$work/scan_no_spares.v" --exceptions flow/iloilo/off_chain.tsv
 
 # ----------------------------------------------------------------------------
 # Bus plan: the top's placed database, which has no wires
@@ -161,7 +207,7 @@ expect_failure_on scan_count_exception_unmatched 'spare_\*_flop: matches no regi
 
 mkdir -p "$work/bus_plan_unrouted"
 cp "$build/iloilo/5_place.odb" "$work/bus_plan_unrouted/5_place.odb"
-expect_failure bus_plan_unrouted \
+expect_failure_on bus_plan_unrouted 'no signal net .* is routed' \
   env DATABASE="$work/bus_plan_unrouted/5_place.odb" OUT_DIR="$work/bus_plan_unrouted" \
   $PNR -exit scripts/bus_plan.tcl
 
@@ -170,7 +216,7 @@ expect_failure bus_plan_unrouted \
 # ----------------------------------------------------------------------------
 
 BAD_LAYOUT=late_clock WORK_DIR="$work" $PNR -exit $cases/bad_layouts.tcl > "$work/late_clock.log" 2>&1
-expect_failure clock_tree_late \
+expect_failure_on clock_tree_late 'clock latency: .*limit' \
   env DESIGN=iloilo CLOCK_STAGE=late CLOCK_CORNER=slow CLOCK_CHECKPOINT="$work/late_clock.odb" \
   $PNR -exit scripts/clock_tree.tcl
 
@@ -179,40 +225,42 @@ expect_failure clock_tree_late \
 # ----------------------------------------------------------------------------
 
 BAD_LAYOUT=stray_register WORK_DIR="$work" $PNR -exit $cases/bad_layouts.tcl > "$work/stray_register.log" 2>&1
-expect_failure floorplan_stray_register \
+expect_failure_on floorplan_stray_register 'sram registers' \
   scripts/check_floorplan.sh --top "$work/stray_register.def"
 
 # ----------------------------------------------------------------------------
 # IR drop: levels that add to more than 3% on VDD
 # ----------------------------------------------------------------------------
 
-expect_failure ir_total_over python3 scripts/ir_total.py \
+expect_failure_on ir_total_over 'VDD +3\.150 % of 3\.0 %' python3 scripts/ir_total.py \
   --top $cases/ir_over/iloilo --partition $cases/ir_over/training
 
-expect_failure ir_total_no_report python3 scripts/ir_total.py \
+expect_failure_on ir_total_no_report 'no sign-off report' python3 scripts/ir_total.py \
   --top "$work/no_report" --partition $cases/ir_over/training
 
 # ----------------------------------------------------------------------------
 # DC current: 180 mA in a 10 um TopMetal1 strap
 # ----------------------------------------------------------------------------
 
-expect_failure dc_current_over python3 scripts/dc_current.py \
+expect_failure_on dc_current_over 'strap 180\.00 mA of +150\.0 mA' python3 scripts/dc_current.py \
   --straps $cases/dc_over/straps.tsv --currents $cases/dc_over
 
 # ----------------------------------------------------------------------------
-# Spare cells: the top of release 1.2, which has none, and test layouts of
+# Spare cells: the top with its spare groups removed, and test layouts of
 # that top with groups added and one fault in them
 # ----------------------------------------------------------------------------
 
-eco1_top=$build/iloilo-eco1/8_final.def
-expect_failure spare_cells_release_1_2 python3 scripts/spare_cells.py "$eco1_top"
+bare_top=$work/spare_bare_top.def
+python3 $cases/spare_groups.py "$build/iloilo/8_final.def" "$bare_top" --without-groups \
+  > "$work/spare_bare_top.log" 2>&1
+expect_failure_on spare_cells_no_groups 'spare groups: +0 groups' python3 scripts/spare_cells.py "$bare_top"
 
 # Each layout must fail, and on the check that its fault breaks. The
 # layouts are as large as the top, so each is removed after its run.
 spare_case() {
   local name=$1 check=$2 log=$work/$1.log
   shift 2
-  python3 $cases/spare_groups.py "$eco1_top" "$work/$name.def" "$@" > "$log" 2>&1 \
+  python3 $cases/spare_groups.py "$bare_top" "$work/$name.def" "$@" > "$log" 2>&1 \
     && python3 scripts/spare_cells.py "$work/$name.def" >> "$log" 2>&1
   local status=$?
   local line
@@ -242,7 +290,7 @@ spare_case spare_area_over        area      --pitch 90
 spare_use_case() {
   local name=$1 pattern=$2 log=$work/$1.log
   shift 2
-  python3 $cases/spare_groups.py "$eco1_top" "$work/$name.def" "$@" > "$log" 2>&1 \
+  python3 $cases/spare_groups.py "$bare_top" "$work/$name.def" "$@" > "$log" 2>&1 \
     && python3 scripts/spare_cells.py "$work/$name.def" >> "$log" 2>&1
   local status=$?
   local line
@@ -263,6 +311,8 @@ spare_use_case spare_output_unloaded 'spare_0_nand2_0/Y drives .*no load'       
 spare_use_case spare_half_used       'spare_0_nand2_0 is half used'               --fault half_used
 spare_use_case spare_used_input_open 'spare_0_nand2_0/A of a used spare is open'  --fault used_input_open
 spare_use_case spare_output_shared   'spare_0_nand2_0/Y shares net'               --fault output_shared
+
+rm -f "$bare_top"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -57,6 +57,87 @@ USED = {
 
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+) (?:\+ SOURCE \S+ )?\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
 CONNECTION = re.compile(r"\( (\S+) (\S+) \) ?")
+SPARE_CONNECTION = re.compile(r"\( spare_\d+_\w+ \S+ \) ?")
+
+
+# ----------------------------------------------------------------------------
+# Top without spares
+# ----------------------------------------------------------------------------
+
+# The widest fillers that cover the sites from left to right, as (x, width, master)
+def filler_pieces(left, right):
+    pieces = []
+    x = left
+    while x < right:
+        sites, master = next((sites, master) for sites, master in FILLERS if x + sites * SITE <= right)
+        pieces.append((x, sites * SITE, master))
+        x += sites * SITE
+    return pieces
+
+
+# Removes every spare cell of the layout and puts fillers on its sites.
+# Nets that join spares alone go with them, and a spare pin on a net that
+# also holds logic is taken off that net. The section counts are rewritten.
+def strip_groups(lines, masters):
+    out = []
+    section = None
+    count_at = None
+    statement = []
+    removed = {"cells": 0, "nets": 0, "pins": 0}
+
+    def spare_pin(pin):
+        return bool(spare_cells.SPARE_NAME.match(pin[0]))
+
+    # Returns 1 when the net stays
+    def flush_net():
+        head = re.split(r"\s\+\s", " ".join(statement) + " ", maxsplit=1)[0]
+        pins = CONNECTION.findall(head)
+        if pins and all(spare_pin(pin) for pin in pins):
+            removed["nets"] += 1
+            return 0
+        for line in statement:
+            trimmed = SPARE_CONNECTION.sub("", line)
+            removed["pins"] += len(SPARE_CONNECTION.findall(line))
+            out.append(trimmed)
+        return 1
+
+    for line in lines:
+        words = line.split()
+        if words[:1] in (["COMPONENTS"], ["NETS"]):
+            section = words[0]
+            count_at = len(out)
+            kept = 0
+            out.append(line)
+            continue
+        if section == "NETS" and statement:
+            statement.append(line)
+            if line.rstrip().endswith(";"):
+                kept += flush_net()
+                statement = []
+            continue
+        if section and words[:2] == ["END", section]:
+            out[count_at] = "%s %d ;" % (section, kept)
+            section = None
+        elif section == "COMPONENTS" and words[:1] == ["-"]:
+            match = COMPONENT.match(line)
+            if match and spare_cells.SPARE_NAME.match(match.group(1)):
+                removed["cells"] += 1
+                x, y = int(match.group(4)), int(match.group(5))
+                width = round(masters[match.group(2)]["size"][0] * 1000)
+                for left, _, master in filler_pieces(x, x + width):
+                    out.append("    - FILLER_spare_strip_%d_%d %s + PLACED ( %d %d ) %s ;"
+                               % (removed["cells"], left, master, left, y, match.group(6)))
+                    kept += 1
+                continue
+            kept += 1
+        elif section == "NETS" and words[:1] == ["-"]:
+            statement = [line]
+            if line.rstrip().endswith(";"):
+                kept += flush_net()
+                statement = []
+            continue
+        out.append(line)
+    return out, removed
 
 
 # ----------------------------------------------------------------------------
@@ -136,13 +217,10 @@ class Placer:
 
     def fill(self, left, right, y, orient):
         made = []
-        x = left
-        while x < right:
-            sites, master = next((sites, master) for sites, master in FILLERS if x + sites * SITE <= right)
+        for x, width, master in filler_pieces(left, right):
             name = "FILLER_spare_test_%d" % len(self.added)
             self.added[name] = "    - %s %s + PLACED ( %d %d ) %s ;" % (name, master, x, y, orient)
-            made.append((x, x + sites * SITE, name))
-            x += sites * SITE
+            made.append((x, x + width, name))
         return made
 
 
@@ -192,17 +270,29 @@ def tie_nets(group, masters):
 # ----------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description="Add spare-cell groups to a final DEF for testing.")
+    parser = argparse.ArgumentParser(description="Replace the spare-cell groups of a final DEF for testing.")
     parser.add_argument("def_in")
     parser.add_argument("def_out")
     parser.add_argument("--pitch", type=float, default=155.0, help="distance between group targets, um")
     parser.add_argument("--reach", type=float, default=95.0, help="cover every cell within this, um")
     parser.add_argument("--fault", choices=FAULTS, default="none")
+    parser.add_argument("--without-groups", action="store_true",
+                        help="only remove the layout's own spare groups")
     arguments = parser.parse_args()
 
     masters = spare_cells.read_lef(spare_cells.KIT_LEF)
     with open(arguments.def_in) as def_file:
         lines = def_file.read().split("\n")
+
+    # The layout's own groups go first, so that the test groups are the only ones.
+    lines, removed = strip_groups(lines, masters)
+    print("spare_groups: %d spare cells, %d nets and %d pins of other nets removed from %s"
+          % (removed["cells"], removed["nets"], removed["pins"], arguments.def_in))
+    if arguments.without_groups:
+        with open(arguments.def_out, "w") as def_file:
+            def_file.write("\n".join(lines))
+        print("spare_groups: top without spares written to %s" % arguments.def_out)
+        return
 
     cells = []
     cell_masters = {}
@@ -244,11 +334,22 @@ def main():
         nearest = [min(distance, math.hypot(x - group["centre"][0], y - group["centre"][1]))
                    for (x, y), distance in zip(cells, nearest)]
 
-    # Faults, all in group 0
+    # Faults, all in group 0 but the missing group. That is the group whose
+    # absence leaves a cell farthest from the others, since a group near the
+    # edge of the core can be left out with every cell still in reach.
     nets = [net for group in groups for net in tie_nets(group, masters)]
     if arguments.fault == "missing_group":
-        groups = groups[1:]
-        nets = [net for net in nets if not net[0].startswith("spare_0_")]
+        worst = [0.0] * len(groups)
+        for x, y in cells:
+            distances = sorted((math.hypot(x - group["centre"][0], y - group["centre"][1]), index)
+                               for index, group in enumerate(groups))
+            nearest = distances[0][1]
+            worst[nearest] = max(worst[nearest], distances[1][0])
+        missing = max(range(len(groups)), key=lambda index: worst[index])
+        print("spare_groups: group %d left out, which leaves a cell %.1f um from the nearest group"
+              % (missing, worst[missing] / 1000))
+        groups = groups[:missing] + groups[missing + 1:]
+        nets = [net for net in nets if not net[0].startswith("spare_%d_" % missing)]
     if arguments.fault in ("open_input", "signal_input"):
         for net in nets:
             net[1] = [pin for pin in net[1] if pin != ("spare_0_nand2_0", "A")]
@@ -291,7 +392,7 @@ def main():
             return []
         if output[1] == "shared":
             return []
-        return [["eco3_test_%s" % arguments.fault, [(spare, output[0])] + ([load] if load else [])]]
+        return [["spare_test_%s" % arguments.fault, [(spare, output[0])] + ([load] if load else [])]]
 
     shared = rewired and rewired[3] and rewired[3][1] == "shared"
     wants_load = rewired and (rewired[3] is None or rewired[3][1] == "load")
