@@ -78,6 +78,8 @@ set small_clock_buffer   sg13g2_buf_4
 # routing brings the register about 0.25 ns nearer the mean (0.64 ns at
 # sign-off for a gap of 0.9 ns in run 010).
 set balanced_clock_pins  {u_clock_reset.fec_div*/CLK}
+set divider_cells       {u_clock_reset.fec_div$* u_clock_reset.u_fec_div_buffer.u_cell}
+set divider_loads       {u_fec_port.*}
 set balance_delay_cell   sg13g2_dlygate4sd1_1
 set balance_gap          1.1
 set divider_data_buffer  sg13g2_buf_1
@@ -92,6 +94,14 @@ set divider_data_buffer  sg13g2_buf_1
 # and sign-off +0.031 ns (run 008), most of it on the SRAMs' inputs.
 set setup_margin  0.3
 set hold_margin   0.15
+
+# A scan input reaches the first register of its chain over a pad net that
+# routing lengthened: scan_in[1] into the east edge lost 0.33 ns of shift
+# hold between the estimate after the tree and sign-off. Delay cells go on
+# those pins until the estimate leaves this margin, from the 15 ns of shift
+# setup slack.
+set scan_input_hold_margin 0.5
+set scan_input_delay_cell  sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -13,6 +13,45 @@ global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
+# Divided clock source
+# ----------------------------------------------------------------------------
+
+# The placer puts the divider register wherever its counter logic is, and
+# its clock then crosses the die to the registers that it clocks. It goes
+# to the middle of those registers, with its clock buffer, and the
+# legaliser finds its site.
+if {[info exists divider_cells]} {
+  set block [ord::get_db_block]
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match $divider_loads [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "no instance matches $divider_loads"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach pattern $divider_cells {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setLocation $x $y
+        incr moved
+      }
+    }
+    if {$moved != 1} {
+      error "$pattern matches $moved instances, not one"
+    }
+  }
+  puts [format "place: divider cells at (%.1f, %.1f) um" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

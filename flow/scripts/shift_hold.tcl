@@ -18,6 +18,34 @@ estimate_parasitics -placement
 set shift_hold_before [sta::worst_slack -min -corner slow]
 repair_timing -hold -hold_margin $hold_margin
 
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+
+# The first register of each chain behind a scan input pad gets delay cells
+# on its scan data pin until its shift hold estimate leaves the margin.
+if {[info exists scan_input_hold_margin]} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set pad [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    foreach iterm [[[$pad findITerm p2c] getNet] getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isCore]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set before [get_property $pin slack_min]
+      set count 0
+      while {[get_property $pin slack_min] < $scan_input_hold_margin} {
+        set_dont_touch [insert_buffer -buffer_cell $scan_input_delay_cell -load_pins $pin \
+          -buffer_name scan_input_delay -net_name scan_input_delay_net]
+        estimate_parasitics -placement
+        incr count
+      }
+      puts [format "shift_hold: %s from %.3f to %.3f ns with %d delay cells" [get_full_name $pin] \
+        $before [get_property $pin slack_min] $count]
+    }
+  }
+}
+
 detailed_placement
 check_placement -verbose
 
