@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
-# mutant_equiv.sh : eqcheck on top mutant 16, sourced by prove_mutants.sh
+# mutant_equiv.sh : eqcheck on clock_reset mutants, for prove_mutants.sh
 # ============================================================================
 
 for tool in gatesyn eqcheck; do
   command -v "$tool" >/dev/null || { echo "mutant_equiv.sh: $tool is missing" >&2; exit 2; }
 done
 
-# equiv_clock_reset WORK DIR: the team's checker on top mutant 16, the
-# one whose equivalence it decides: the original clock_reset as reference
+# equiv_clock_reset WORK DIR: the team's checker on a clock_reset mutant
+# (top 14, and top 94 as a check): the original clock_reset as reference
 # (gatesyn ref) against a gatesyn netlist of the mutated copy, free
 # registers, from a reset on rst_n_in. It refuses paths through links and
 # inputs in its own folder, so it runs in the real folder, inputs below.
