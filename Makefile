@@ -278,8 +278,8 @@ early: $(foreach level,$(LEVELS),$(B)/$(level)/5_place.def) $(VIEWS)
 	  $(SIGNOFF) run -j $(THREADS) signoff/$$level.toml --early $(B)/$$level/5_place.def --out $(B)/signoff-$$level-early || exit 1; \
 	done
 
-# Formal proofs that the five surviving mutants which no test can kill
-# change no output of their enclosing module (formal/README.rst).
+# Formal verdicts on the mutants that the benches leave alive, and on
+# mutants that differ, which no proof may pass (formal/README.rst).
 mutant-proofs:
 	scripts/prove_mutants.sh
 

@@ -13,12 +13,13 @@
 //       low: the interface's minimum of 92.9 ns with clk running, cut to
 //       one cycle.
 //   T0  test_mode is static (interface: 0 in func, 1 in shift).
-// With FUNC defined, T1 (test_mode is 0) replaces T0 and R1 is dropped:
-// in func the datapath reset passes a synchronizer, which makes R1.
+//   scan_en, the test enable of the clock gates, is free.
+// With FUNC defined, T1 (test_mode and scan_en are 0) replaces T0 and R1 is
+// dropped: in func the datapath reset passes a synchronizer, which makes R1.
 // Checked: every output of sample_port is equal in both copies in every step.
 module miter (
   input clk, input smp_clk_in, input spi_sclk_in, input rst_n_in, input spi_cs_n,
-  input test_mode, input datapath_reset, input sample_reset,
+  input test_mode, input scan_en, input datapath_reset, input sample_reset,
   input [9:0] smp_data, input smp_sync, input smp_valid,
   input field_strobe, input [8:0] field_length
 );
@@ -35,7 +36,7 @@ module miter (
 
   gold gold (.smp_clk(smp_clk), .sample_rst_n(sample_rst_n), .smp_data(smp_data),
     .smp_sync(smp_sync), .smp_valid(smp_valid), .clk(clk), .core_rst_n(core_rst_n),
-    .datapath_rst_n(datapath_rst_n), .field_strobe(field_strobe), .field_length(field_length),
+    .datapath_rst_n(datapath_rst_n), .test_enable(scan_en), .field_strobe(field_strobe), .field_length(field_length),
     .slot(out_gold[3:0]), .pair_strobe(out_gold[4]), .pair_x0(out_gold[14:5]),
     .pair_x1(out_gold[24:15]), .pair_first(out_gold[25]), .pair_seg_start(out_gold[26]),
     .pair_field_start(out_gold[27]), .pair_last_segment(out_gold[28]),
@@ -45,7 +46,7 @@ module miter (
 
   gate gate (.smp_clk(smp_clk), .sample_rst_n(sample_rst_n), .smp_data(smp_data),
     .smp_sync(smp_sync), .smp_valid(smp_valid), .clk(clk), .core_rst_n(core_rst_n),
-    .datapath_rst_n(datapath_rst_n), .field_strobe(field_strobe), .field_length(field_length),
+    .datapath_rst_n(datapath_rst_n), .test_enable(scan_en), .field_strobe(field_strobe), .field_length(field_length),
     .slot(out_gate[3:0]), .pair_strobe(out_gate[4]), .pair_x0(out_gate[14:5]),
     .pair_x1(out_gate[24:15]), .pair_first(out_gate[25]), .pair_seg_start(out_gate[26]),
     .pair_field_start(out_gate[27]), .pair_last_segment(out_gate[28]),
@@ -74,11 +75,11 @@ module miter (
     if ($initstate) begin
       assume (!rst_n_in);
 `ifdef FUNC
-      assume (!test_mode);
+      assume (!test_mode && !scan_en);
 `endif
     end else begin
 `ifdef FUNC
-      assume (!test_mode);
+      assume (!test_mode && !scan_en);
 `else
       assume (test_mode == test_past);
       if (rst_n_in && !rst_past) assume (clk_edge_low);

@@ -4,45 +4,49 @@
 
 // Both copies take the same inputs, all free (a superset of what the chip
 // gives the partition). The three RAM macros are cut out of both copies
-// (expose -evert): each macro's read data is one free input that both
-// copies read, and what each copy asks of its macro is compared instead.
+// (expose -evert), and each copy reads its own free read data from each
+// macro. memory_check below keeps the two copies' macros in step.
 //
 // Assumptions:
 //   R0  rst_n is low in the first step (the partition's reset, driven by
 //       the chip's datapath reset, which rst_n asserts at power-on).
-//   C1  clk changes in every step: one solver step is one phase of clk
-//       (the partition has no other clock, and its reset, the synchronized
-//       datapath reset, is low across a rising edge of clk each time).
-//   M1  a macro's read data depends only on its contents at power-up and
-//       on the cycles in which A_MEN is 1, with their A_WEN, A_REN, A_ADDR,
-//       A_DIN and A_BM (BIST port tied off). formal/sram_model_miter.v
-//       proves this of the kit's model, RM_IHPSG13_1P_core_behavioral_bm_bist.
-// Given M1, equal requests in every cycle make equal read data, so one free
-// read data for both copies loses no behaviour of either.
+//   C1  clk changes in every step: one solver step is one phase of clk.
+//   S0  scan_en is 0. It is the test enable of every clock gate, and in
+//       shift the scan chains, which are stitched after placement, replace
+//       the loads that the RTL describes.
+//   M2  a macro's read register (A_DOUT) loads only at a rising edge of
+//       A_CLK with A_MEN and A_REN set, from the array at A_ADDR or, with
+//       A_WEN set as well, from the word written. The array changes only
+//       with A_MEN and A_WEN set. This is the code of the kit's model,
+//       RM_IHPSG13_1P_core_behavioral_bm_bist, with A_BIST_EN at 0.
+// Given M2, two macros that power up alike, take the same writes and last
+// loaded their read registers by the same access hold equal read data, so
+// the read data of the two copies are assumed equal exactly then.
 // Checked in every step: every output of the partition is equal in both
-// copies, and so is each macro's request: A_MEN, and while it is 1,
-// A_WEN, A_REN, A_ADDR, and A_DIN and A_BM while A_WEN is 1; the clock,
-// delay and BIST pins always.
-// Helper invariants, proved with the rest (the registers not named here
-// are asserted equal by share_init.py --equal): pass and offset are equal
-// while a pass is issued; the bank tags and sample window pairs are equal
-// once the pass has issued long enough to fill them (G), and wherever a
-// step tag will meet them (S).
+// copies, and so is every write to each macro (A_MEN and A_WEN, and while
+// both are set A_ADDR, A_DIN and A_BM). A_CLK is clk, A_BIST_EN is 0, and
+// the delay and BIST pins are equal. Reads may differ.
+`ifndef SAME_CAPTURE_A
+`define SAME_CAPTURE_A 0
+`endif
+`ifndef SAME_CAPTURE_B
+`define SAME_CAPTURE_B 0
+`endif
+`ifndef SAME_ESTIMATE
+`define SAME_ESTIMATE 0
+`endif
+
 module miter (
   input clk, input rst_n, input scan_en, input test_mode, input scan_in,
   input pair_strobe, input [9:0] pair_x0, input [9:0] pair_x1,
   input pair_seg_start, input pair_field_start, input pair_last_segment, input locked,
   input [9:0] search_threshold, input [9:0] capture_lead, input [9:0] min_separation,
   input mem_request, input [8:0] mem_address,
-  input [31:0] dout_a, input [31:0] dout_b, input [63:0] dout_e
+  input [31:0] gold_capture_a_dout, input [31:0] gate_capture_a_dout,
+  input [31:0] gold_capture_b_dout, input [31:0] gate_capture_b_dout,
+  input [63:0] gold_estimate_dout, input [63:0] gate_estimate_dout
 );
-  wire [255:0] out_gold, out_gate;
-  wire         issuing;
-  wire [4:1]   step_tag;
-  wire [5:0]   pass_gold, pass_gate;
-  wire [9:0]   offset_gold, offset_gate;
-  wire [3:1]   bank_gold, bank_gate;
-  wire [159:0] window_gold, window_gate;   // lane 0 in the top bits
+  wire [127:0] out_gold, out_gate;
 
   reg clk_past = 1'b0;
   always @($global_clock) clk_past <= clk;
@@ -80,23 +84,21 @@ module miter (
     .report_strobe(out_gold[2]), .report(out_gold[54:3]), .report_unfinished(out_gold[55]),
     .busy(out_gold[56]), .mem_request(mem_request), .mem_address(mem_address),
     .mem_done(out_gold[57]), .mem_read_data(out_gold[121:58]),
-    .\u_capture_a.u_macro.A_DOUT (dout_a), .\u_capture_b.u_macro.A_DOUT (dout_b),
-    .\u_estimate.u_macro.A_DOUT (dout_e),
-    .\u_correlator.issuing (issuing), .\u_correlator.step_tag (step_tag),
-    .\u_correlator.pass (pass_gold), .\u_correlator.offset (offset_gold),
-    .\u_correlator.bank_tag (bank_gold), .\u_correlator.window (window_gold),
-    .\u_capture_a.u_macro.A_CLK (gold_capture_a_clk), .\u_capture_a.u_macro.A_MEN (gold_capture_a_men), .\u_capture_a.u_macro.A_WEN (gold_capture_a_wen), .\u_capture_a.u_macro.A_REN (gold_capture_a_ren),
-    .\u_capture_a.u_macro.A_ADDR (gold_capture_a_addr), .\u_capture_a.u_macro.A_DIN (gold_capture_a_din), .\u_capture_a.u_macro.A_DLY (gold_capture_a_dly), .\u_capture_a.u_macro.A_BM (gold_capture_a_bm),
+    .\u_capture_a.u_macro.A_DOUT (gold_capture_a_dout), .\u_capture_a.u_macro.A_CLK (gold_capture_a_clk), .\u_capture_a.u_macro.A_MEN (gold_capture_a_men),
+    .\u_capture_a.u_macro.A_WEN (gold_capture_a_wen), .\u_capture_a.u_macro.A_REN (gold_capture_a_ren), .\u_capture_a.u_macro.A_ADDR (gold_capture_a_addr),
+    .\u_capture_a.u_macro.A_DIN (gold_capture_a_din), .\u_capture_a.u_macro.A_BM (gold_capture_a_bm), .\u_capture_a.u_macro.A_DLY (gold_capture_a_dly),
     .\u_capture_a.u_macro.A_BIST_CLK (gold_capture_a_bist[0]), .\u_capture_a.u_macro.A_BIST_EN (gold_capture_a_bist[1]), .\u_capture_a.u_macro.A_BIST_MEN (gold_capture_a_bist[2]),
     .\u_capture_a.u_macro.A_BIST_WEN (gold_capture_a_bist[3]), .\u_capture_a.u_macro.A_BIST_REN (gold_capture_a_bist[4]), .\u_capture_a.u_macro.A_BIST_ADDR (gold_capture_a_bist[13:5]),
     .\u_capture_a.u_macro.A_BIST_DIN (gold_capture_a_bist[45:14]), .\u_capture_a.u_macro.A_BIST_BM (gold_capture_a_bist[77:46]),
-    .\u_capture_b.u_macro.A_CLK (gold_capture_b_clk), .\u_capture_b.u_macro.A_MEN (gold_capture_b_men), .\u_capture_b.u_macro.A_WEN (gold_capture_b_wen), .\u_capture_b.u_macro.A_REN (gold_capture_b_ren),
-    .\u_capture_b.u_macro.A_ADDR (gold_capture_b_addr), .\u_capture_b.u_macro.A_DIN (gold_capture_b_din), .\u_capture_b.u_macro.A_DLY (gold_capture_b_dly), .\u_capture_b.u_macro.A_BM (gold_capture_b_bm),
+    .\u_capture_b.u_macro.A_DOUT (gold_capture_b_dout), .\u_capture_b.u_macro.A_CLK (gold_capture_b_clk), .\u_capture_b.u_macro.A_MEN (gold_capture_b_men),
+    .\u_capture_b.u_macro.A_WEN (gold_capture_b_wen), .\u_capture_b.u_macro.A_REN (gold_capture_b_ren), .\u_capture_b.u_macro.A_ADDR (gold_capture_b_addr),
+    .\u_capture_b.u_macro.A_DIN (gold_capture_b_din), .\u_capture_b.u_macro.A_BM (gold_capture_b_bm), .\u_capture_b.u_macro.A_DLY (gold_capture_b_dly),
     .\u_capture_b.u_macro.A_BIST_CLK (gold_capture_b_bist[0]), .\u_capture_b.u_macro.A_BIST_EN (gold_capture_b_bist[1]), .\u_capture_b.u_macro.A_BIST_MEN (gold_capture_b_bist[2]),
     .\u_capture_b.u_macro.A_BIST_WEN (gold_capture_b_bist[3]), .\u_capture_b.u_macro.A_BIST_REN (gold_capture_b_bist[4]), .\u_capture_b.u_macro.A_BIST_ADDR (gold_capture_b_bist[13:5]),
     .\u_capture_b.u_macro.A_BIST_DIN (gold_capture_b_bist[45:14]), .\u_capture_b.u_macro.A_BIST_BM (gold_capture_b_bist[77:46]),
-    .\u_estimate.u_macro.A_CLK (gold_estimate_clk), .\u_estimate.u_macro.A_MEN (gold_estimate_men), .\u_estimate.u_macro.A_WEN (gold_estimate_wen), .\u_estimate.u_macro.A_REN (gold_estimate_ren),
-    .\u_estimate.u_macro.A_ADDR (gold_estimate_addr), .\u_estimate.u_macro.A_DIN (gold_estimate_din), .\u_estimate.u_macro.A_DLY (gold_estimate_dly), .\u_estimate.u_macro.A_BM (gold_estimate_bm),
+    .\u_estimate.u_macro.A_DOUT (gold_estimate_dout), .\u_estimate.u_macro.A_CLK (gold_estimate_clk), .\u_estimate.u_macro.A_MEN (gold_estimate_men),
+    .\u_estimate.u_macro.A_WEN (gold_estimate_wen), .\u_estimate.u_macro.A_REN (gold_estimate_ren), .\u_estimate.u_macro.A_ADDR (gold_estimate_addr),
+    .\u_estimate.u_macro.A_DIN (gold_estimate_din), .\u_estimate.u_macro.A_BM (gold_estimate_bm), .\u_estimate.u_macro.A_DLY (gold_estimate_dly),
     .\u_estimate.u_macro.A_BIST_CLK (gold_estimate_bist[0]), .\u_estimate.u_macro.A_BIST_EN (gold_estimate_bist[1]), .\u_estimate.u_macro.A_BIST_MEN (gold_estimate_bist[2]),
     .\u_estimate.u_macro.A_BIST_WEN (gold_estimate_bist[3]), .\u_estimate.u_macro.A_BIST_REN (gold_estimate_bist[4]), .\u_estimate.u_macro.A_BIST_ADDR (gold_estimate_bist[13:5]),
     .\u_estimate.u_macro.A_BIST_DIN (gold_estimate_bist[77:14]), .\u_estimate.u_macro.A_BIST_BM (gold_estimate_bist[141:78]));
@@ -109,75 +111,98 @@ module miter (
     .report_strobe(out_gate[2]), .report(out_gate[54:3]), .report_unfinished(out_gate[55]),
     .busy(out_gate[56]), .mem_request(mem_request), .mem_address(mem_address),
     .mem_done(out_gate[57]), .mem_read_data(out_gate[121:58]),
-    .\u_capture_a.u_macro.A_DOUT (dout_a), .\u_capture_b.u_macro.A_DOUT (dout_b),
-    .\u_estimate.u_macro.A_DOUT (dout_e),
-    .\u_correlator.issuing (), .\u_correlator.step_tag (),
-    .\u_correlator.pass (pass_gate), .\u_correlator.offset (offset_gate),
-    .\u_correlator.bank_tag (bank_gate), .\u_correlator.window (window_gate),
-    .\u_capture_a.u_macro.A_CLK (gate_capture_a_clk), .\u_capture_a.u_macro.A_MEN (gate_capture_a_men), .\u_capture_a.u_macro.A_WEN (gate_capture_a_wen), .\u_capture_a.u_macro.A_REN (gate_capture_a_ren),
-    .\u_capture_a.u_macro.A_ADDR (gate_capture_a_addr), .\u_capture_a.u_macro.A_DIN (gate_capture_a_din), .\u_capture_a.u_macro.A_DLY (gate_capture_a_dly), .\u_capture_a.u_macro.A_BM (gate_capture_a_bm),
+    .\u_capture_a.u_macro.A_DOUT (gate_capture_a_dout), .\u_capture_a.u_macro.A_CLK (gate_capture_a_clk), .\u_capture_a.u_macro.A_MEN (gate_capture_a_men),
+    .\u_capture_a.u_macro.A_WEN (gate_capture_a_wen), .\u_capture_a.u_macro.A_REN (gate_capture_a_ren), .\u_capture_a.u_macro.A_ADDR (gate_capture_a_addr),
+    .\u_capture_a.u_macro.A_DIN (gate_capture_a_din), .\u_capture_a.u_macro.A_BM (gate_capture_a_bm), .\u_capture_a.u_macro.A_DLY (gate_capture_a_dly),
     .\u_capture_a.u_macro.A_BIST_CLK (gate_capture_a_bist[0]), .\u_capture_a.u_macro.A_BIST_EN (gate_capture_a_bist[1]), .\u_capture_a.u_macro.A_BIST_MEN (gate_capture_a_bist[2]),
     .\u_capture_a.u_macro.A_BIST_WEN (gate_capture_a_bist[3]), .\u_capture_a.u_macro.A_BIST_REN (gate_capture_a_bist[4]), .\u_capture_a.u_macro.A_BIST_ADDR (gate_capture_a_bist[13:5]),
     .\u_capture_a.u_macro.A_BIST_DIN (gate_capture_a_bist[45:14]), .\u_capture_a.u_macro.A_BIST_BM (gate_capture_a_bist[77:46]),
-    .\u_capture_b.u_macro.A_CLK (gate_capture_b_clk), .\u_capture_b.u_macro.A_MEN (gate_capture_b_men), .\u_capture_b.u_macro.A_WEN (gate_capture_b_wen), .\u_capture_b.u_macro.A_REN (gate_capture_b_ren),
-    .\u_capture_b.u_macro.A_ADDR (gate_capture_b_addr), .\u_capture_b.u_macro.A_DIN (gate_capture_b_din), .\u_capture_b.u_macro.A_DLY (gate_capture_b_dly), .\u_capture_b.u_macro.A_BM (gate_capture_b_bm),
+    .\u_capture_b.u_macro.A_DOUT (gate_capture_b_dout), .\u_capture_b.u_macro.A_CLK (gate_capture_b_clk), .\u_capture_b.u_macro.A_MEN (gate_capture_b_men),
+    .\u_capture_b.u_macro.A_WEN (gate_capture_b_wen), .\u_capture_b.u_macro.A_REN (gate_capture_b_ren), .\u_capture_b.u_macro.A_ADDR (gate_capture_b_addr),
+    .\u_capture_b.u_macro.A_DIN (gate_capture_b_din), .\u_capture_b.u_macro.A_BM (gate_capture_b_bm), .\u_capture_b.u_macro.A_DLY (gate_capture_b_dly),
     .\u_capture_b.u_macro.A_BIST_CLK (gate_capture_b_bist[0]), .\u_capture_b.u_macro.A_BIST_EN (gate_capture_b_bist[1]), .\u_capture_b.u_macro.A_BIST_MEN (gate_capture_b_bist[2]),
     .\u_capture_b.u_macro.A_BIST_WEN (gate_capture_b_bist[3]), .\u_capture_b.u_macro.A_BIST_REN (gate_capture_b_bist[4]), .\u_capture_b.u_macro.A_BIST_ADDR (gate_capture_b_bist[13:5]),
     .\u_capture_b.u_macro.A_BIST_DIN (gate_capture_b_bist[45:14]), .\u_capture_b.u_macro.A_BIST_BM (gate_capture_b_bist[77:46]),
-    .\u_estimate.u_macro.A_CLK (gate_estimate_clk), .\u_estimate.u_macro.A_MEN (gate_estimate_men), .\u_estimate.u_macro.A_WEN (gate_estimate_wen), .\u_estimate.u_macro.A_REN (gate_estimate_ren),
-    .\u_estimate.u_macro.A_ADDR (gate_estimate_addr), .\u_estimate.u_macro.A_DIN (gate_estimate_din), .\u_estimate.u_macro.A_DLY (gate_estimate_dly), .\u_estimate.u_macro.A_BM (gate_estimate_bm),
+    .\u_estimate.u_macro.A_DOUT (gate_estimate_dout), .\u_estimate.u_macro.A_CLK (gate_estimate_clk), .\u_estimate.u_macro.A_MEN (gate_estimate_men),
+    .\u_estimate.u_macro.A_WEN (gate_estimate_wen), .\u_estimate.u_macro.A_REN (gate_estimate_ren), .\u_estimate.u_macro.A_ADDR (gate_estimate_addr),
+    .\u_estimate.u_macro.A_DIN (gate_estimate_din), .\u_estimate.u_macro.A_BM (gate_estimate_bm), .\u_estimate.u_macro.A_DLY (gate_estimate_dly),
     .\u_estimate.u_macro.A_BIST_CLK (gate_estimate_bist[0]), .\u_estimate.u_macro.A_BIST_EN (gate_estimate_bist[1]), .\u_estimate.u_macro.A_BIST_MEN (gate_estimate_bist[2]),
     .\u_estimate.u_macro.A_BIST_WEN (gate_estimate_bist[3]), .\u_estimate.u_macro.A_BIST_REN (gate_estimate_bist[4]), .\u_estimate.u_macro.A_BIST_ADDR (gate_estimate_bist[13:5]),
     .\u_estimate.u_macro.A_BIST_DIN (gate_estimate_bist[77:14]), .\u_estimate.u_macro.A_BIST_BM (gate_estimate_bist[141:78]));
 
-  assign out_gold[255:122] = '0;
-  assign out_gate[255:122] = '0;
+  assign out_gold[127:122] = '0;
+  assign out_gate[127:122] = '0;
 
-  // lanes 2m and 2m + 1 of the window
-  function automatic pair_equal(input integer m);
-    pair_equal = window_gold[(14 - 2 * m) * 10 +: 20] == window_gate[(14 - 2 * m) * 10 +: 20];
-  endfunction
+  memory_check #(.DW(32), .SAME(`SAME_CAPTURE_A)) check_capture_a (.clk(clk),
+    .clk_gold(gold_capture_a_clk), .men_gold(gold_capture_a_men), .wen_gold(gold_capture_a_wen), .ren_gold(gold_capture_a_ren),
+    .addr_gold(gold_capture_a_addr), .din_gold(gold_capture_a_din), .bm_gold(gold_capture_a_bm), .dly_gold(gold_capture_a_dly),
+    .bist_gold(gold_capture_a_bist), .dout_gold(gold_capture_a_dout),
+    .clk_gate(gate_capture_a_clk), .men_gate(gate_capture_a_men), .wen_gate(gate_capture_a_wen), .ren_gate(gate_capture_a_ren),
+    .addr_gate(gate_capture_a_addr), .din_gate(gate_capture_a_din), .bm_gate(gate_capture_a_bm), .dly_gate(gate_capture_a_dly),
+    .bist_gate(gate_capture_a_bist), .dout_gate(gate_capture_a_dout), .same());
 
-  integer i, k, m;
+  memory_check #(.DW(32), .SAME(`SAME_CAPTURE_B)) check_capture_b (.clk(clk),
+    .clk_gold(gold_capture_b_clk), .men_gold(gold_capture_b_men), .wen_gold(gold_capture_b_wen), .ren_gold(gold_capture_b_ren),
+    .addr_gold(gold_capture_b_addr), .din_gold(gold_capture_b_din), .bm_gold(gold_capture_b_bm), .dly_gold(gold_capture_b_dly),
+    .bist_gold(gold_capture_b_bist), .dout_gold(gold_capture_b_dout),
+    .clk_gate(gate_capture_b_clk), .men_gate(gate_capture_b_men), .wen_gate(gate_capture_b_wen), .ren_gate(gate_capture_b_ren),
+    .addr_gate(gate_capture_b_addr), .din_gate(gate_capture_b_din), .bm_gate(gate_capture_b_bm), .dly_gate(gate_capture_b_dly),
+    .bist_gate(gate_capture_b_bist), .dout_gate(gate_capture_b_dout), .same());
+
+  memory_check #(.DW(64), .SAME(`SAME_ESTIMATE)) check_estimate (.clk(clk),
+    .clk_gold(gold_estimate_clk), .men_gold(gold_estimate_men), .wen_gold(gold_estimate_wen), .ren_gold(gold_estimate_ren),
+    .addr_gold(gold_estimate_addr), .din_gold(gold_estimate_din), .bm_gold(gold_estimate_bm), .dly_gold(gold_estimate_dly),
+    .bist_gold(gold_estimate_bist), .dout_gold(gold_estimate_dout),
+    .clk_gate(gate_estimate_clk), .men_gate(gate_estimate_men), .wen_gate(gate_estimate_wen), .ren_gate(gate_estimate_ren),
+    .addr_gate(gate_estimate_addr), .din_gate(gate_estimate_din), .bm_gate(gate_estimate_bm), .dly_gate(gate_estimate_dly),
+    .bist_gate(gate_estimate_bist), .dout_gate(gate_estimate_dout), .same());
+
   always @* begin
-    i = 0;
-    k = 0;
-    m = 0;
     if ($initstate) assume (!rst_n);
     else assume (clk != clk_past);
+    assume (!scan_en);
     assert (out_gold == out_gate);
-    assert (gold_capture_a_men == gate_capture_a_men);
-    assert (gold_capture_a_clk == gate_capture_a_clk && gold_capture_a_dly == gate_capture_a_dly && gold_capture_a_bist == gate_capture_a_bist);
-    if (gold_capture_a_men) begin
-      assert (gold_capture_a_wen == gate_capture_a_wen && gold_capture_a_ren == gate_capture_a_ren && gold_capture_a_addr == gate_capture_a_addr);
-      if (gold_capture_a_wen) assert (gold_capture_a_din == gate_capture_a_din && gold_capture_a_bm == gate_capture_a_bm);
-    end
-    assert (gold_capture_b_men == gate_capture_b_men);
-    assert (gold_capture_b_clk == gate_capture_b_clk && gold_capture_b_dly == gate_capture_b_dly && gold_capture_b_bist == gate_capture_b_bist);
-    if (gold_capture_b_men) begin
-      assert (gold_capture_b_wen == gate_capture_b_wen && gold_capture_b_ren == gate_capture_b_ren && gold_capture_b_addr == gate_capture_b_addr);
-      if (gold_capture_b_wen) assert (gold_capture_b_din == gate_capture_b_din && gold_capture_b_bm == gate_capture_b_bm);
-    end
-    assert (gold_estimate_men == gate_estimate_men);
-    assert (gold_estimate_clk == gate_estimate_clk && gold_estimate_dly == gate_estimate_dly && gold_estimate_bist == gate_estimate_bist);
-    if (gold_estimate_men) begin
-      assert (gold_estimate_wen == gate_estimate_wen && gold_estimate_ren == gate_estimate_ren && gold_estimate_addr == gate_estimate_addr);
-      if (gold_estimate_wen) assert (gold_estimate_din == gate_estimate_din && gold_estimate_bm == gate_estimate_bm);
-    end
+  end
 
-    if (issuing) assert (pass_gold == pass_gate && offset_gold == offset_gate);
-    for (k = 1; k <= 11; k = k + 1) begin
-      if (issuing && (pass_gold != 6'd0 || offset_gold >= k)) begin
-        for (i = 1; i <= 3; i = i + 1) if (i <= k) assert (bank_gold[i] == bank_gate[i]);
-        for (m = 0; m < 8; m = m + 1) if (m >= 11 - k) assert (pair_equal(m));
-      end
-    end
-    for (k = 1; k <= 4; k = k + 1) begin
-      if (step_tag[k]) begin
-        for (i = 1; i <= 3; i = i + 1) if (i >= k) assert (bank_gold[i] == bank_gate[i]);
-        for (m = 0; m < 8; m = m + 1) if (m >= 4 - k) assert (pair_equal(m));
-      end
-    end
+endmodule
+
+// One macro of both copies. same is 1 while both read registers hold the
+// result of one access, and starts at 1 because both copies power up alike.
+// With SAME set, same is also asserted in every step: a helper for mutants
+// that leave the macro's reads alone.
+module memory_check #(
+  parameter DW = 32,
+  parameter SAME = 0
+) (
+  input clk,
+  input clk_gold, input men_gold, input wen_gold, input ren_gold, input [8:0] addr_gold,
+  input [DW-1:0] din_gold, input [DW-1:0] bm_gold, input dly_gold, input [13+2*DW:0] bist_gold,
+  input [DW-1:0] dout_gold,
+  input clk_gate, input men_gate, input wen_gate, input ren_gate, input [8:0] addr_gate,
+  input [DW-1:0] din_gate, input [DW-1:0] bm_gate, input dly_gate, input [13+2*DW:0] bist_gate,
+  input [DW-1:0] dout_gate,
+  output reg same
+);
+  wire write_gold = men_gold && wen_gold;
+  wire write_gate = men_gate && wen_gate;
+  wire load_gold  = men_gold && ren_gold;
+  wire load_gate  = men_gate && ren_gate;
+  wire load_same  = load_gold && load_gate && wen_gold == wen_gate && addr_gold == addr_gate
+                    && (!wen_gold || (din_gold == din_gate && bm_gold == bm_gate));
+
+  initial same = 1'b1;
+  always @(posedge clk) begin
+    if (load_gold || load_gate) same <= load_same;
+  end
+
+  always @* begin
+    if (same) assume (dout_gold == dout_gate);
+    if (SAME) assert (same);
+    assert (clk_gold == clk && clk_gate == clk);
+    assert (!bist_gold[1] && !bist_gate[1]);
+    assert (dly_gold == dly_gate && bist_gold == bist_gate);
+    assert (write_gold == write_gate);
+    if (write_gold) assert (addr_gold == addr_gate && din_gold == din_gate && bm_gold == bm_gate);
   end
 
 endmodule

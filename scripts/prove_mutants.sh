@@ -1,23 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
-# prove_mutants.sh : formal proofs for the mutants that the benches leave
+# prove_mutants.sh : formal verdicts on the mutants that the benches leave
 # ============================================================================
-#
-# Usage, from the repository's root:
-#   scripts/prove_mutants.sh                 the five equivalent survivors
-#   scripts/prove_mutants.sh top16 part4     some of them
-#   scripts/prove_mutants.sh top95 part20    mutants that the benches catch:
-#                                            neither may come out PROVED
-#   scripts/prove_mutants.sh top7            the mutant that is not
-#                                            equivalent, caught by
-#                                            reset_alone: FAILED, with the pins
-#   scripts/prove_mutants.sh --eco1 [NAME..] the survivors of ECO 1 (top7,
-#                                            top16, top28) on its patched
-#                                            copy, build/iloilo-eco1/src;
-#                                            top7held must not pass
-# Environment: THREADS (4) proofs at once, each on one thread; TIMEOUT (240)
-# seconds a proof; FORMAL_BUILD (build/formal, build/formal-eco1 with
-# --eco1) the work folder.
 
 set -uo pipefail
 
@@ -27,63 +11,58 @@ if [[ ! -d $root/rtl || ! -f $root/formal/share_init.py ]]; then
   exit 2
 fi
 
-# sources: the release's, or with --eco1 the patched copy of make eco1-sources
-eco=0
 rtl_dir=$root/rtl
 tb_dir=$root/tb
 build=${FORMAL_BUILD:-$(realpath -m build)/formal}
-if [[ ${1:-} == --eco1 ]]; then
-  shift
-  eco=1
-  rtl_dir=$(realpath -m build)/iloilo-eco1/src/rtl
-  tb_dir=$(realpath -m build)/iloilo-eco1/src/tb
-  build=${FORMAL_BUILD:-$(realpath -m build)/formal-eco1}
-  if [[ ! -f $rtl_dir/../applied ]]; then
-    echo "prove_mutants.sh: no patched copy in $rtl_dir, run make eco1-sources first" >&2
-    exit 2
-  fi
-fi
-threads=${THREADS:-4}
+threads=${THREADS:-3}
 timeout_s=${TIMEOUT:-240}
 PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 kit_sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
-for tool in yosys sby yosys-abc yosys-smtbmc yices-smt2 python3 perl iverilog; do
+for tool in yosys sby yosys-abc yosys-smtbmc yices-smt2 python3 perl iverilog vvp; do
   command -v "$tool" >/dev/null || { echo "prove_mutants.sh: $tool is missing" >&2; exit 2; }
 done
 
 # ----------------------------------------------------------------------------
-# Mutants: the change text of signoff's mutants.csv, made again as an edit
+# Mutants
 # ----------------------------------------------------------------------------
 
-# The line that names each mutant.
-declare -A title_of
-title_of[top7]="top 7: feedforward.sv:112 slot[0] inverted in 'slot == 4'd2' (update_tail), not equivalent"
-title_of[top16]="top 16: clock_reset.sv:158 bit 1 of 'cs_high_cycles + 2'd1' inverted"
-title_of[top28]="top 28: synchronizer.sv:16 u_sample_port.u_toggle_sync.data_out never reset"
-title_of[part4]="partition 4: training_pn.sv:21 u_correlator.u_pn.state never reset"
-title_of[part96]="partition 96: training_correlator.sv:61 offset[4] stuck at 0 while idle"
-title_of[part107]="partition 107: training_correlator.sv:61 pass[3] stuck at 1 while idle"
-# caught by the benches: their proofs must fail on them
-title_of[part20]="partition 20 (caught, check of the script): training_correlator.sv:120 bank_tag[3] inverted as the condition of the read_pair mux"
-title_of[part4seed]="partition 4 with seed bit 0 set as well (check of the script, no signoff mutant): training_pn.sv:21"
-title_of[top95]="top 95 (caught, check of the script): clock_reset.sv:86 fec_clk_out not inverted"
+declare -A title_of expect_of
+title_of[top4]="top 4: training_capture.sv:45 lead_short compares capture_lead with 6 instead of 4"
+title_of[top14]="top 14: clock_reset.sv:158 bit 1 of 'cs_high_cycles + 2'd1' inverted"
+title_of[top17]="top 17: sram_512x64.sv:30 u_training.u_estimate.request_q never reset"
+title_of[top29]="top 29: synchronizer.sv:16 u_sample_port.u_toggle_sync.data_out never reset"
+title_of[part3]="partition 3: training_search.sv:34 u_search.realigned never reset"
+title_of[part29]="partition 29: training_capture.sv:61 lead_in_segment_zero inverted in the lead gate's enable"
+title_of[part93]="partition 93: training_peaks.sv:111 data_lag[2] inverted at the register's output"
+title_of[part105]="partition 105: training_correlator.sv:57 start stuck at 1 in the logic of issuing"
 
-# The mutants proved equivalent. Top mutant 7 is not: its check shows the
-# difference at the pins (scripts/prove_mutants.sh top7 says FAILED), and
-# the last check of the bench run reset_alone catches it.
-survivors=(top16 top28 part4 part96 part107)
+# Mutants that the benches catch, and variants that differ at the ports.
+# Each must come out FAILED or UNDECIDED, never PROVED.
+title_of[top94]="top 94 (caught): clock_reset.sv:86 fec_clk_out not inverted"
+title_of[top29primed]="top 29 with crossing_primed never reset as well (no sign-off mutant)"
+title_of[top17write]="top 17 with write_q never reset as well (no sign-off mutant)"
+title_of[part29lead]="partition 29 on the whole partition (no new mutant)"
 
-# ECO 1 moves the line of top mutant 7 and removes the repeated word-0
-# accumulations that made it visible, so on the patched copy it is proved
-# equivalent to the patched feedforward. Top 16 and 28 lie in files that
-# the ECO leaves as they are, and their proofs run again on its copy.
-if (( eco )); then
-  title_of[top7]="top 7 (ECO 1): feedforward.sv:128 slot[0] inverted in 'slot == 4'd2' (update_tail)"
-  title_of[top7held]="top7held (ECO 1, check of the script, no signoff mutant): feedforward.sv:128 update_tail also taken in a held slot 2"
-  survivors=(top7 top16 top28)
-fi
+# PROVED: equal at every output of the miter's level. DIFFERS: not
+# equivalent, and the check must show the pins. FAILS: a check of the
+# script, which must not come out PROVED.
+expect_of[top4]=DIFFERS
+expect_of[top14]=PROVED
+expect_of[top17]=PROVED
+expect_of[top29]=PROVED
+expect_of[part3]=PROVED
+expect_of[part29]=DIFFERS
+expect_of[part93]=DIFFERS
+expect_of[part105]=PROVED
+expect_of[top94]=FAILS
+expect_of[top29primed]=FAILS
+expect_of[top17write]=FAILS
+expect_of[part29lead]=FAILS
+
+survivors=(top4 top14 top29 part3 part29 part93)
+checks=(top94 top29primed top17write part29lead)
 
 # edit FILE OLD NEW: replaces OLD, a fixed text found exactly once, by NEW
 edit() {
@@ -97,59 +76,59 @@ edit() {
   OLD=$old NEW=$new perl -0pi -e 's/\Q$ENV{OLD}\E/$ENV{NEW}/' "$file"
 }
 
+# unreset FILE REGISTER: REGISTER leaves the reset branch of its block and
+# takes its next value in a register of its own, clocked in reset as well
+unreset() {
+  local file=$1 register=$2
+  local loads
+  mapfile -t loads < <(grep -E "^ +$register +<= " "$file")
+  [[ ${#loads[@]} == 2 ]] || { echo "$register has ${#loads[@]} loads in $(basename "$file")"; return 1; }
+  edit "$file" "${loads[0]}"$'\n' "" &&
+  edit "$file" "${loads[1]}"$'\n' "" &&
+  edit "$file" "endmodule" \
+    "  always_ff @(posedge clk) begin"$'\n'"${loads[1]#  }"$'\n'"  end"$'\n\n'"endmodule"
+}
+
 # make_mutant NAME DIR: DIR is a copy of rtl/, changed in place
 make_mutant() {
   local name=$1 dir=$2
   case $name in
-    top7)
-      if (( eco )); then
-        # the patched pairs_seen clear has the same condition
-        edit "$dir/feedforward.sv" "    if (slot == 4'd2 && !slot_repeated) begin"$'\n'"      for (int lane" \
-          "    if ({slot[3:1], ~slot[0]} == 4'd2 && !slot_repeated) begin"$'\n'"      for (int lane"
-      else
-        edit "$dir/feedforward.sv" "if (slot == 4'd2 && !slot_repeated) begin" \
-          "if ({slot[3:1], ~slot[0]} == 4'd2 && !slot_repeated) begin"
-      fi ;;
-    top7held)
-      edit "$dir/feedforward.sv" "    if (slot == 4'd2 && !slot_repeated) begin"$'\n'"      for (int lane" \
-        "    if (slot == 4'd2) begin"$'\n'"      for (int lane" ;;
-    top16)
+    top4)
+      edit "$dir/training_capture.sv" "assign lead_short = capture_lead <= 10'(PN_FIRST);" \
+        "assign lead_short = capture_lead <= 10'd6;" ;;
+    top14)
       edit "$dir/clock_reset.sv" "cs_high_cycles <= cs_high_cycles + 2'd1;" \
         "cs_high_cycles <= (cs_high_cycles + 2'd1) ^ 2'b10;" ;;
-    top28)
+    top17|top17write)
+      unreset "$dir/sram_512x64.sv" request_q || return 1
+      [[ $name == top17 ]] || unreset "$dir/sram_512x64.sv" write_q ;;
+    top29|top29primed)
       # only the instance in the sample port: a copy of the module for it
       sed -e 's/^module synchronizer /module synchronizer_unreset_out /' \
         "$dir/synchronizer.sv" > "$dir/synchronizer_unreset_out.sv" &&
-      edit "$dir/synchronizer_unreset_out.sv" "      data_out    <= RESET_VALUE;"$'\n' "" &&
-      edit "$dir/synchronizer_unreset_out.sv" "      data_out    <= first_stage;"$'\n' "" &&
-      edit "$dir/synchronizer_unreset_out.sv" "endmodule" \
-        "  always_ff @(posedge clk) begin"$'\n'"    data_out <= first_stage;"$'\n'"  end"$'\n\n'"endmodule" &&
-      edit "$dir/sample_port.sv" "synchronizer u_toggle_sync (" "synchronizer_unreset_out u_toggle_sync (" ;;
-    part4)
-      # only the correlator's generator: a copy of the module for it
-      sed -e 's/^module training_pn /module training_pn_unreset /' \
-        "$dir/training_pn.sv" > "$dir/training_pn_unreset.sv" &&
-      edit "$dir/training_pn_unreset.sv" "always_ff @(posedge clk or negedge rst_n) begin" \
-        "always_ff @(posedge clk) begin" &&
-      edit "$dir/training_pn_unreset.sv" "    if (!rst_n) begin"$'\n'"      state <= SEED;"$'\n'"    end else if (restart) begin" \
-        "    if (restart) begin" &&
-      edit "$dir/training_correlator.sv" "training_pn u_pn (" "training_pn_unreset u_pn (" ;;
-    part4seed)
-      make_mutant part4 "$dir" &&
-      edit "$dir/training_pn_unreset.sv" "localparam logic [8:0] SEED = 9'b010000000;" \
-        "localparam logic [8:0] SEED = 9'b010000001;" ;;
-    part96|part107)
-      local held="offset[4] <= 1'b0;"
-      [[ $name == part107 ]] && held="pass[3] <= 1'b1;"
-      # the hold branch of the pass and offset registers, taken while no
-      # pass is issued and neither abort nor start is set
+      unreset "$dir/synchronizer_unreset_out.sv" data_out &&
+      edit "$dir/sample_port.sv" "synchronizer u_toggle_sync (" "synchronizer_unreset_out u_toggle_sync (" ||
+        return 1
+      [[ $name == top29 ]] || unreset "$dir/sample_port.sv" crossing_primed ;;
+    part3)
+      unreset "$dir/training_search.sv" realigned ;;
+    part29|part29lead)
+      edit "$dir/training_capture.sv" "(lead_short != lead_in_segment_zero || lead_index != start_index)" \
+        "(lead_short == lead_in_segment_zero || lead_index != start_index)" ;;
+    part93)
+      # every reader, the increment included, sees bit 2 inverted
+      edit "$dir/training_peaks.sv" "  logic [9:0]          data_lag;"$'\n' \
+        "  logic [9:0]          data_lag;"$'\n'"  logic [9:0]          data_lag_stored;"$'\n' &&
+      edit "$dir/training_peaks.sv" "      data_lag <= '0;"$'\n'"    end else begin"$'\n'"      data_lag <= data_lag + 10'd1;" \
+        "      data_lag_stored <= '0;"$'\n'"    end else begin"$'\n'"      data_lag_stored <= data_lag + 10'd1;" &&
+      edit "$dir/training_peaks.sv" "  assign value   = data_lag[0]" \
+        "  assign data_lag = data_lag_stored ^ 10'd4;"$'\n'"  assign value   = data_lag[0]" ;;
+    part105)
+      # issuing takes 1 wherever start is not needed: in every cycle without abort
       edit "$dir/training_correlator.sv" \
-        "        offset <= offset + 10'd1;"$'\n'"      end"$'\n'"    end"$'\n'"  end" \
-        "        offset <= offset + 10'd1;"$'\n'"      end"$'\n'"    end else begin"$'\n'"      $held"$'\n'"    end"$'\n'"  end" ;;
-    part20)
-      edit "$dir/training_correlator.sv" "assign read_pair = bank_tag[READ_DELAY] ? read_pair_b : read_pair_a;" \
-        "assign read_pair = !bank_tag[READ_DELAY] ? read_pair_b : read_pair_a;" ;;
-    top95)
+        "      issuing <= pass != 6'(LAST_PASS);"$'\n'"      pass    <= pass + 6'd1;"$'\n'"    end" \
+        "      issuing <= 1'b1;"$'\n'"      pass    <= pass + 6'd1;"$'\n'"    end else begin"$'\n'"      issuing <= 1'b1;"$'\n'"    end" ;;
+    top94)
       edit "$dir/clock_reset.sv" "assign fec_div_inverted = ~fec_clk_out;" \
         "assign fec_div_inverted = fec_clk_out;" ;;
     *)
@@ -173,71 +152,55 @@ miter_of[sample_port]=formal/sample_port_miter.v
 units_of[sample_port_func]=${units_of[sample_port]}
 miter_of[sample_port_func]=formal/sample_port_miter.v
 defines_of[sample_port_func]=-DFUNC
+units_of[sample_port_outputs]=${units_of[sample_port]}
+miter_of[sample_port_outputs]=formal/sample_port_miter.v
+defines_of[sample_port_outputs]=-DFUNC
+units_of[capture]="gold:training_capture:gold gate:training_capture:gate"
+miter_of[capture]=formal/capture_miter.v
 units_of[training]="gold:training:gold gate:training:gate"
 miter_of[training]=formal/training_miter.v
-units_of[sram_model]="gold:SRAM_1P_behavioral_bm_bist:kit gate:SRAM_1P_behavioral_bm_bist:kit"
-miter_of[sram_model]=formal/sram_model_miter.v
-units_of[correlator]="gold:training_correlator:gold gate:training_correlator:gate"
-miter_of[correlator]=formal/correlator_miter.v
-units_of[feedforward]="env:clock_reset:gold port:sample_port:gold gold:feedforward:gold gate:feedforward:gate"
-miter_of[feedforward]=formal/feedforward_miter.v
+units_of[training_bmc]=${units_of[training]}
+miter_of[training_bmc]=formal/training_miter.v
 
 # The proofs of each mutant, and the registers that may differ between the
 # copies: every other register is asserted equal as well (share_init.py).
 declare -A proofs_of except_of
-proofs_of[top7]=witness; except_of[top7]=""
-proofs_of[top16]="clock_reset equiv_clock_reset"; except_of[top16]="cs_high_cycles"
-proofs_of[top28]="sample_port sample_port_func"; except_of[top28]="u_toggle_sync\.data_out"
-proofs_of[part4]=correlator; except_of[part4]="u_pn\.state chip_tag"
-proofs_of[part96]="training sram_model"; except_of[part96]="u_correlator\.(offset|pass|bank_tag|window) u_capture_[ab]\.address_q"
-proofs_of[part107]="training sram_model"; except_of[part107]="u_correlator\.(offset|pass|bank_tag|window) u_capture_[ab]\.address_q"
-proofs_of[top95]="clock_reset equiv_clock_reset"; except_of[top95]=""
-proofs_of[part4seed]=correlator; except_of[part4seed]=${except_of[part4]}
-proofs_of[part20]=training; except_of[part20]=${except_of[part96]}
-if (( eco )); then
-  proofs_of[top7]=feedforward; except_of[top7]=update_tail
-  proofs_of[top7held]=feedforward; except_of[top7held]=update_tail
-fi
+proofs_of[top4]=capture;                  except_of[top4]=""
+proofs_of[top14]="clock_reset equiv_clock_reset"; except_of[top14]="cs_high_cycles"
+proofs_of[top17]=training;                except_of[top17]="u_estimate\.(request_q|read_q|read_data|u_output_gate)"
+proofs_of[top29]="sample_port sample_port_func"; except_of[top29]="u_toggle_sync\.data_out u_first_gate"
+proofs_of[part3]=training;                except_of[part3]="u_search\.realigned"
+proofs_of[part29]=capture;                except_of[part29]=""
+proofs_of[part93]=peaks_witness;          except_of[part93]=""
+proofs_of[part105]=training;              except_of[part105]="u_correlator\.(issuing|offset|pass|u_pn|u_offset_gate|u_sum_gate|step_tag|first_tag|chip_tag|window|sum) u_capture_[ab]\."
+proofs_of[top94]="clock_reset equiv_clock_reset"; except_of[top94]=""
+proofs_of[top29primed]=sample_port_outputs; except_of[top29primed]=""
+proofs_of[top17write]=training;           except_of[top17write]="u_estimate\.(request_q|write_q|read_q|read_data)"
+proofs_of[part29lead]=training_bmc;       except_of[part29lead]=""
 
-# The engine of each proof: abc pdr (IC3) by default, or k-induction with
-# yices at the depth given, where helper invariants make the property
-# inductive and the wide adders slow IC3 down.
-declare -A engine_of depth_of
-engine_of[correlator]="smtbmc yices"; depth_of[correlator]=3
-engine_of[training]="smtbmc yices";   depth_of[training]=4
-engine_of[feedforward]="smtbmc yices"; depth_of[feedforward]=4
+# Macros that a mutant reads exactly as the original does: memory_check
+# (training_miter.v) asserts that their read registers agree in every step.
+declare -A same_reads_of
+same_reads_of[part3]="-DSAME_CAPTURE_A=1 -DSAME_CAPTURE_B=1 -DSAME_ESTIMATE=1"
+same_reads_of[top17]="-DSAME_CAPTURE_A=1 -DSAME_CAPTURE_B=1"
+same_reads_of[part105]="-DSAME_ESTIMATE=1"
 
-# Inner nets of the two copies that a miter names in helper invariants:
-# they become outputs of gold and gate (nothing else changes). A key
-# PROOF:MODULE names those of another module of the miter.
-declare -A expose_of
-expose_of[correlator]="issuing offset u_pn.state step_tag chip_tag"
-expose_of[training]="u_correlator.issuing u_correlator.step_tag u_correlator.pass u_correlator.offset u_correlator.bank_tag u_correlator.window"
-expose_of[feedforward]="next_word select_cycle slot_repeated update_tail history previous_slot pairs_seen update_active"
-expose_of[feedforward:env]="u_core_reset.first_stage u_core_reset.second_stage u_datapath_reset.first_stage u_datapath_reset.second_stage"
+# The engine of each proof: abc pdr (IC3) by default, k-induction with
+# yices at the depth given, or a bounded search, which can only fail.
+declare -A engine_of depth_of mode_of
+engine_of[training]="smtbmc yices"; depth_of[training]=${TRAINING_DEPTH:-4}
+engine_of[training_bmc]="abc bmc3"; depth_of[training_bmc]=16; mode_of[training_bmc]=bmc
 
-# elaborate SRC_DIR TOP NAME OUT.il LOG [NETS]: one flat module NAME from
-# SRC_DIR, with the RAM macros turned into ports of it and NETS made outputs;
-# SRC_DIR 'kit' is the kit's RAM model at 8 words of 4 bits
+# Proofs that only look for a difference take no register equalities.
+declare -A helpers_of
+helpers_of[capture]=no
+helpers_of[sample_port_outputs]=no
+helpers_of[training_bmc]=no
+
+# elaborate SRC_DIR TOP NAME OUT.il LOG: one flat module NAME from SRC_DIR,
+# with the RAM macros turned into ports of it
 elaborate() {
-  local src=$1 top=$2 name=$3 out=$4 log=$5 nets=${6:-}
-  if [[ $src == */kit ]]; then
-    yosys -q -l "$log" -p "read_verilog $kit_sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-      chparam -set P_DATA_WIDTH 4 -set P_ADDR_WIDTH 3 $top
-      hierarchy -top $top
-      proc
-      flatten
-      memory
-      opt_clean
-      rename $top $name
-      write_rtlil $out" >/dev/null 2>"$log.stderr"
-    return
-  fi
-  local expose_nets=""
-  local net
-  for net in $nets; do
-    expose_nets+="expose w:$net; "
-  done
+  local src=$1 top=$2 name=$3 out=$4 log=$5
   local files=("$src/iloilo_pkg.sv")
   local file
   for file in "$src"/*.sv; do
@@ -256,30 +219,26 @@ elaborate() {
     memory
     opt_clean
     expose -evert t:RM_IHPSG13_*
-    $expose_nets
     opt_clean
     rename $top $name
     write_rtlil $out" >/dev/null 2>"$log.stderr"
 }
 
-# witness WORK DIR: top mutant 7 is not equivalent, and formal/top7_witness.sv
-# shows it at the pins: it is simulated on both copies and the pins compared
-witness() {
+# peaks_witness WORK DIR: partition mutant 93 is not equivalent, and
+# formal/peaks_witness.sv shows it at the report of training_peaks, which
+# is the partition's report port: it is simulated on both copies and the
+# pins compared
+peaks_witness() {
   local work=$1 dir=$2
   local start=$SECONDS
-  local kit=$PDK_ROOT/ihp-sg13g2/libs.ref
   mkdir -p "$dir"
   local side
   for side in gold gate; do
     mkdir -p "$dir/$side"
-    if ! iverilog -g2012 -DFUNCTIONAL -o "$dir/$side/sim.vvp" -I "$work/$side" \
-        "$kit/sg13g2_io/verilog/sg13g2_io.v" \
-        "$kit"/sg13g2_sram/verilog/RM_IHPSG13_1P_{64x64,512x16,512x32,512x64}_c2_bm_bist.v \
-        "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-        "$tb_dir/cell_models.sv" "$work/$side/iloilo_pkg.sv" \
-        $(ls "$work/$side"/*.sv | grep -v iloilo_pkg) "$root/formal/top7_witness.sv" \
+    if ! iverilog -g2012 -o "$dir/$side/sim.vvp" "$tb_dir/cell_models.sv" \
+        "$work/$side/clock_gate.sv" "$work/$side/training_peaks.sv" "$root/formal/peaks_witness.sv" \
         > "$dir/$side/build.log" 2>&1 ||
-       ! (cd "$dir/$side" && vvp -n sim.vvp > run.log 2>&1); then
+       ! (cd "$dir/$side" && timeout "$timeout_s" vvp -n sim.vvp > run.log 2>&1); then
       echo "ERROR $((SECONDS - start)) the witness does not run, see $dir/$side" > "$dir.verdict"
       return
     fi
@@ -290,15 +249,23 @@ witness() {
     local cycle=${first%% *}
     local other
     other=$(grep -m1 "^$cycle " "$dir/gate/pins.txt")
-    echo "FAIL $((SECONDS - start)) iverilog witness: the pins differ from clk edge $cycle on: original '${first#* }', mutant '${other#* }'" > "$dir.verdict"
+    echo "FAIL $((SECONDS - start)) iverilog witness: the pins differ from clk edge $cycle on (searching read_request report_strobe report): original '${first#* }', mutant '${other#* }'" > "$dir.verdict"
   else
     echo "UNKNOWN $((SECONDS - start)) iverilog witness: the pins do not differ" > "$dir.verdict"
   fi
 }
 
-# equiv_clock_reset WORK DIR: the team's equivalence checker on top
-# mutant 16, kept with the tools' commands in tools/mutant_equiv.sh.
+# equiv_clock_reset WORK DIR: the team's equivalence checker on clock_reset,
+# kept with the tools' commands in tools/mutant_equiv.sh
 source tools/mutant_equiv.sh
+
+# failed_pin MITER WHERE: the pin of a miter line 'assert (PIN_gold == PIN_gate);'
+failed_pin() {
+  local miter=$1 where=$2
+  local line=${where##*:}
+  line=${line%%.*}
+  sed -n "${line}p" "$root/$miter" | sed -n 's/.*assert (\([a-z_0-9]*\)_gold == .*/\1/p'
+}
 
 # prove MUTANT PROOF WORK: runs one proof in WORK (which holds gold/ and
 # gate/) and writes its verdict and seconds to WORK/PROOF.verdict
@@ -306,7 +273,7 @@ prove() {
   local name=$1 proof=$2 work=$3
   local dir=$work/$proof
   local start=$SECONDS
-  if [[ $proof == witness || $proof == equiv_clock_reset ]]; then
+  if [[ $proof == peaks_witness || $proof == equiv_clock_reset ]]; then
     $proof "$work" "$dir"
     return
   fi
@@ -314,10 +281,7 @@ prove() {
   local reads=() unit module top side
   for unit in ${units_of[$proof]}; do
     IFS=: read -r module top side <<< "$unit"
-    local nets=""
-    [[ $module == gold || $module == gate ]] && nets=${expose_of[$proof]:-}
-    nets+=" ${expose_of[$proof:$module]:-}"
-    if ! elaborate "$work/$side" "$top" "$module" "$dir/$module.il" "$dir/$module.log" "$nets"; then
+    if ! elaborate "$work/$side" "$top" "$module" "$dir/$module.il" "$dir/$module.log"; then
       echo "ERROR $((SECONDS - start)) $module does not elaborate, see $dir/$module.log" > "$dir.verdict"
       return
     fi
@@ -325,8 +289,10 @@ prove() {
   done
   local except=()
   read -r -a except <<< "${except_of[$name]}"
+  local equal=(--equal "${except[@]}")
+  [[ ${helpers_of[$proof]:-yes} == no ]] && equal=()
   if ! yosys -q -l "$dir/miter.log" -p "${reads[*]}
-      read_verilog -formal ${defines_of[$proof]:-} $root/${miter_of[$proof]}
+      read_verilog -formal ${defines_of[$proof]:-} ${same_reads_of[$name]:-} $root/${miter_of[$proof]}
       hierarchy -top miter
       proc
       flatten
@@ -335,7 +301,7 @@ prove() {
       opt_clean
       write_json $dir/miter_pre.json" >/dev/null 2>"$dir/miter.stderr" ||
      ! python3 "$root/formal/share_init.py" "$dir/miter_pre.json" "$dir/miter.json" miter \
-       --equal "${except[@]}" > "$dir/share_init.log"; then
+       "${equal[@]}" > "$dir/share_init.log"; then
     echo "ERROR $((SECONDS - start)) the miter is not built, see $dir" > "$dir.verdict"
     return
   fi
@@ -345,7 +311,7 @@ prove() {
   [[ -n ${depth_of[$proof]:-} ]] && depth="depth ${depth_of[$proof]}"
   cat > "$dir/proof.sby" <<SBY
 [options]
-mode prove
+mode ${mode_of[$proof]:-prove}
 timeout $timeout_s
 $depth
 
@@ -360,14 +326,22 @@ prep -top miter
 $dir/miter.json
 SBY
   (cd "$dir" && sby -f proof.sby > sby.log 2>&1)
-  local status where
+  local status where pin=""
   status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$dir/sby.log" | tail -1)
   where=$(sed -n 's/.*failed assertion .* at \(.*\)/\1/p' "$dir/sby.log" | head -1)
   case $status in
-    PASS) echo "PASS $((SECONDS - start)) $engine" ;;
+    PASS)
+      if [[ ${mode_of[$proof]:-prove} == bmc ]]; then
+        echo "UNKNOWN $((SECONDS - start)) $engine: no difference within ${depth_of[$proof]} steps"
+      else
+        echo "PASS $((SECONDS - start)) $engine"
+      fi ;;
     FAIL)
+      [[ $where == *.v:* ]] && pin=$(failed_pin "${miter_of[$proof]}" "$where")
       if [[ $where == helper_equal* ]]; then
         echo "HELPER $((SECONDS - start)) $engine: register ${where#helper_equal } differs between the copies in a reachable state, the ports not yet (no proof), trace $dir/proof/engine_0/trace.vcd"
+      elif [[ -n $pin && $pin != out ]]; then
+        echo "FAIL $((SECONDS - start)) $engine: $pin differs, trace $dir/proof/engine_0/trace.vcd"
       elif [[ $where == *":$(grep -n -m1 "^    assert (out_gold == out_gate);" "$root/${miter_of[$proof]}" | cut -d: -f1)."* ]]; then
         echo "FAIL $((SECONDS - start)) $engine: outputs differ ($where), trace $dir/proof/engine_0/trace.vcd"
       else
@@ -391,27 +365,35 @@ make_work() {
   [[ -s $work/mutant.diff ]] || { echo "the copy is unchanged"; return 1; }
 }
 
-# report MUTANT: one line from the verdicts of its proofs
+# report MUTANT: one line from the verdicts of its proofs, and whether the
+# verdict is the one expected
 report() {
   local name=$1 work=$build/$1
   local proof verdict kind seconds rest line=() worst=PROVED
   if [[ -f $work/not_made ]]; then
-    printf '%-9s %-9s %s: mutant not made: %s\n' "$name" FAILED "${title_of[$name]}" "$(cat "$work/not_made")"
+    printf '%-10s %-9s %-4s %s: mutant not made: %s\n' "$name" FAILED MISS "${title_of[$name]}" "$(cat "$work/not_made")"
     return 1
   fi
   for proof in ${proofs_of[$name]}; do
-    verdict=$(cat "$work/$proof.verdict" 2>/dev/null || echo "UNKNOWN 0 no verdict")
+    verdict=$(cat "$work/$proof.verdict" 2>/dev/null || echo "ERROR 0 no verdict")
     read -r kind seconds rest <<< "$verdict"
     case $kind in
       PASS) line+=("$proof proved by $rest in $seconds s") ;;
       FAIL) worst=FAILED; line+=("$proof: $rest, $seconds s") ;;
-      *)    [[ $worst == FAILED ]] || worst=UNDECIDED; line+=("$proof: $rest, $seconds s") ;;
+      ERROR) worst=ERROR; line+=("$proof: $rest, $seconds s") ;;
+      *)    [[ $worst == FAILED || $worst == ERROR ]] || worst=UNDECIDED; line+=("$proof: $rest, $seconds s") ;;
     esac
   done
+  local met=MISS
+  case ${expect_of[$name]} in
+    PROVED)  [[ $worst == PROVED ]] && met=ok ;;
+    DIFFERS) [[ $worst == FAILED ]] && met=ok ;;
+    FAILS)   [[ $worst == FAILED || $worst == UNDECIDED ]] && met=ok ;;
+  esac
   local joined
   joined=$(printf '%s; ' "${line[@]}")
-  printf '%-9s %-9s %s [%s]\n' "$name" "$worst" "${title_of[$name]}" "${joined%; }"
-  [[ $worst == PROVED ]]
+  printf '%-10s %-9s %-4s %s [%s]\n' "$name" "$worst" "$met" "${title_of[$name]}" "${joined%; }"
+  [[ $met == ok ]]
 }
 
 # ----------------------------------------------------------------------------
@@ -419,7 +401,7 @@ report() {
 # ----------------------------------------------------------------------------
 
 names=("$@")
-[[ ${#names[@]} -gt 0 ]] || names=("${survivors[@]}")
+[[ ${#names[@]} -gt 0 ]] || names=("${survivors[@]}" "${checks[@]}")
 for name in "${names[@]}"; do
   [[ -n ${proofs_of[$name]:-} ]] || { echo "prove_mutants.sh: no such mutant: $name" >&2; exit 2; }
 done
@@ -445,9 +427,9 @@ for job in "${jobs_list[@]}"; do
 done
 wait
 
-failed=0
+missed=0
 for name in "${names[@]}"; do
-  report "$name" || failed=$((failed + 1))
+  report "$name" || missed=$((missed + 1))
 done
-echo "prove_mutants: ${#names[@]} mutants, $(( ${#names[@]} - failed )) proved, $failed not, $((SECONDS - start)) s"
-(( failed == 0 ))
+echo "prove_mutants: ${#names[@]} mutants, $(( ${#names[@]} - missed )) as expected, $missed not, $((SECONDS - start)) s"
+(( missed == 0 ))

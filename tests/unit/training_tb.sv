@@ -252,6 +252,119 @@ module training_tb;
   end
 
   // ==========================================================================
+  // Capture start pair against capture_lead
+  // ==========================================================================
+
+  // A second capture unit sees a last segment and a segment 0 for every
+  // lead, one pair a cycle. The lead is already 4 as the unit leaves reset:
+  // its start index 0 is the reset value, so only the segment flag has to
+  // change. The unit has a reset of its own with a falling edge, which its
+  // gated registers need.
+  localparam int LEADS = 12;
+  localparam int LEAD_VALUES [LEADS] = '{4, 3, 5, 6, 7, 0, 835, 836, 837, 4, 1023, 5};
+
+  logic       lead_rst_n = 1'b1;
+  logic       lead_valid = 1'b0;
+  logic [9:0] lead_index = '0;
+  logic       lead_segment_zero = 1'b0;
+  logic       lead_last_segment = 1'b0;
+  logic       lead_locked = 1'b1;
+  logic [9:0] lead_value = 10'd4;
+  logic       lead_start;
+  logic       lead_capturing;
+  bit         lead_checks_done = 0;
+
+  training_capture u_lead_capture (
+    .clk               (clk),
+    .rst_n             (lead_rst_n),
+    .test_enable       (1'b0),
+    .pair_valid        (lead_valid),
+    .pair_index        (lead_index),
+    .segment_zero      (lead_segment_zero),
+    .pair_last_segment (lead_last_segment),
+    .pair_x0           ('0),
+    .pair_x1           ('0),
+    .locked            (lead_locked),
+    .capture_lead      (lead_value),
+    .start             (lead_start),
+    .capturing         (lead_capturing),
+    .done              (),
+    .abort             (),
+    .request_a         (),
+    .request_b         (),
+    .address           (),
+    .write_data        ()
+  );
+
+  function automatic string segment_name(int segment);
+    return segment == 0 ? "segment 0" : "the last segment";
+  endfunction
+
+  initial begin
+    int expected_segment;
+    int expected_pair;
+    int start_segment;
+    int start_pair;
+
+    #1 lead_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    lead_rst_n <= 1'b1;
+    foreach (LEAD_VALUES[l]) begin
+      if (LEAD_VALUES[l] <= 4) begin
+        expected_segment = 0;
+        expected_pair    = 4 - LEAD_VALUES[l];
+      end else begin
+        expected_segment = -1;
+        expected_pair    = LEAD_VALUES[l] >= 836 ? 0 : 836 - LEAD_VALUES[l];
+      end
+
+      @(posedge clk);
+      lead_value <= 10'(LEAD_VALUES[l]);
+      repeat (2) @(posedge clk);
+
+      start_segment = -2;
+      start_pair    = -1;
+      for (int segment = -1; segment <= 0; segment++) begin
+        for (int pair = 0; pair < SEGMENT; pair++) begin
+          lead_valid        <= 1'b1;
+          lead_index        <= 10'(pair);
+          lead_segment_zero <= segment == 0;
+          lead_last_segment <= segment == -1;
+          @(negedge clk);
+          if (lead_start && start_pair < 0) begin
+            start_segment = segment;
+            start_pair    = pair;
+          end
+          @(posedge clk);
+        end
+      end
+      lead_valid <= 1'b0;
+
+      if (start_pair < 0) begin
+        $error("capture_lead %0d gives no start", LEAD_VALUES[l]);
+        errors++;
+      end else if (start_segment != expected_segment || start_pair != expected_pair) begin
+        $error("capture_lead %0d starts at pair %0d of %s, expected pair %0d of %s",
+               LEAD_VALUES[l], start_pair, segment_name(start_segment),
+               expected_pair, segment_name(expected_segment));
+        errors++;
+      end
+
+      // a loss of lock ends the capture before the next lead
+      lead_locked <= 1'b0;
+      @(posedge clk);
+      lead_locked <= 1'b1;
+      @(negedge clk);
+      if (lead_capturing) begin
+        $error("capture with lead %0d does not abort", LEAD_VALUES[l]);
+        errors++;
+      end
+    end
+    $display("capture start pair checked for %0d leads", LEADS);
+    lead_checks_done = 1;
+  end
+
+  // ==========================================================================
   // Checks
   // ==========================================================================
 
@@ -383,6 +496,10 @@ module training_tb;
     check_report("fourth");
 
     wait (stream_pair == PAIRS - 1);
+    if (!lead_checks_done) begin
+      $error("the capture start pair checks did not finish");
+      errors++;
+    end
     if (reports != 3 || unfinished != 1) begin
       $error("%0d reports and %0d unfinished, expected 3 and 1", reports, unfinished);
       errors++;
