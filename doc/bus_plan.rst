@@ -14,21 +14,16 @@ core of 1,670 um, from the sample pads on the west to the slicer and the FEC
 pads on the east, with the preload images along the south edge. Many buses
 between the units therefore run over 600 um. This plan gives each of them
 with its width, routed length, layers, stations and worst setup slack, as
-measured on the routed and extracted top of release 1.2, the layout of ECO
-1, in run 013. Section 5 gives what ECO 1 changed against release 1.1.
-ECO 2 of release 1.3 changed no bus. On its top in run 014 the check found
-the same 65 buses, 43 single nets and 122 fanouts over 600 um, with a worst
-slack of 0.705 ns on ``u_feedforward.lane_sum``, 9 ps less than in run 013
-because neighbouring wires were rerouted.
+measured on the routed and extracted top of release 2.0 in run 018.
 
 ``make bus-plan`` produces the plan from the routed top
-(``build/iloilo-eco1/8_final.odb`` and the flow's SPEF of it), with the
+(``build/iloilo/8_final.odb`` and the flow's SPEF of it), with the
 functional constraints, the clock tree as built, the slow corner (1.08 V,
 125 C) and the timing view of ``training`` written at that corner's RC
-(``build/training/views_rc/training_slow.lib``). ``TOP_LEVEL=iloilo``
-gives the plan of the release 1.1 top. It writes the tables of sections 3 and 4 and a TSV to
-``build/checks/bus_plan/``. The target fails on a missing input, a database
-without wires, a report line that it cannot read or a negative slack.
+(``build/training/views_modes/training_slow.lib``). It writes the tables of
+sections 3 and 4 and a TSV to ``build/checks/bus_plan/``. The target fails
+on a missing input, a database without wires, a report line that it cannot
+read or a negative slack.
 
 2 Measurement
 =============
@@ -90,85 +85,80 @@ constant in the functional mode (``scan_in``).
 3 Buses over 600 um
 ===================
 
-The buses of run 013 with a bit over 600 um are listed in this table, with
+The buses of run 018 with a bit over 600 um are listed in this table, with
 the planned bus that each one belongs to. Names are those of the flat
-netlist, and the nets that ECO 1 added are named ``eco1_net_*`` by the ECO
-stage.
+netlist.
 
-================================================================  =====  ============  =========  ====  ====  ====  ====  ====  ============================  =======  ==========  ===========================
+================================================================  =====  ============  =========  ====  ====  ====  ====  ====  ============================  =======  ==========  ============================
 Bus                                                               Width  Longest (um)  Mean (um)  M1 %  M2 %  M3 %  M4 %  M5 %  Stations                      Buffers  Slack (ns)  Planned bus
-================================================================  =====  ============  =========  ====  ====  ====  ====  ====  ============================  =======  ==========  ===========================
-``u_feedback.image_station``                                         64          1910       1493   0.0   5.1  11.6  37.5  45.8                             1       67       2.616  Preload reload
-``u_preload_store.g_image[0].u_image.read_data``                     64          1193        794   0.0   6.6  10.3  54.3  28.7  1 (windows), 0 (feedforward)       29       5.031  Preload reload
-``u_preload_store.g_image[1].u_image.read_data``                     64          1500       1068   0.0   4.6  12.5  41.7  41.2  1 (windows), 0 (feedforward)       36       4.904  Preload reload
-``to u_preload_store.g_image[0].u_image.write_data_q``               64          1018        608   0.0   4.9  10.3  53.8  31.0                             1       42       3.134  Preload save
-``to u_preload_store.g_image[1].u_image.write_data_q``               64          1173        762   0.0   4.6  11.8  42.4  41.2                             1       53       2.884  Preload save
-``u_feedback.g_window[0].u_window.g_lane[0].u_lane.coefficient``     16           941        787   0.0  18.5  10.0  63.0   8.5                             1       19       1.719  Preload save
-``u_feedback.g_window[2].u_window.g_lane[1].u_lane.coefficient``     16           741        409   0.0   8.2  18.9  38.8  34.2                             1       11       1.963  Preload save
-``u_feedback.g_window[2].u_window.g_lane[2].u_lane.coefficient``     16           632        412   0.0   6.7  25.1  44.0  24.3                             1        9       1.860  Preload save
-``u_feedback.g_window[2].u_window.g_lane[3].u_lane.coefficient``     16           664        452   0.0   7.3  16.9  50.7  25.2                             1       14       1.646  Preload save
-``u_feedback.read_station``                                           6          1113       1099   0.0  11.5  12.5  30.9  45.0                             1        6       5.423  Delay-line read
-``u_sample_port.symbol_field_sync``                                   1           665        665   0.0   2.5   9.7   0.4  87.4                             0        2       7.576  Sync flags with each symbol
-``u_sample_port.symbol_seg_sync``                                     1           744        744   0.0   2.6   2.2  11.5  83.8                             0        2       7.700  Sync flags with each symbol
-``u_training/field_strobe``                                           1           820        820   0.0   0.0   0.5  34.8  64.7                             0        0       2.156  Field sync strobe
-``u_feedforward.ff_sum``                                             24           920        586   0.0   2.4  18.8   2.1  76.7                             0        8       2.142  Feedforward sum
-``eco1_net_551``                                                      1           797        797   0.0  36.8  44.5  15.5   3.1                             0       11       5.044  Sample stream
-``eco1_net_562``                                                      1           625        625   0.0  26.0  43.6  14.4  16.1                             0        7       5.858  Sample stream
-``eco1_net_564``                                                      1          1920       1920   0.0  32.1  48.0  17.0   2.9                             0       30       5.044  Sample stream
-``u_sample_port.pair_field_start``                                    1          1273       1273   0.0   0.4  12.0  23.8  63.8                             0        1       6.503  Sample stream
-``u_sample_port.pair_last_segment``                                   1           864        864   0.0   1.3  21.8  31.2  45.8                             0        0       4.485  Sample stream
-``u_sample_port.pair_seg_start``                                      1          1312       1312   0.0   0.7   3.5  24.5  71.3                             0        1       5.127  Sample stream
-``u_sample_port.pair_strobe``                                         1         10536      10536   0.0  29.6  42.4  21.0   7.0                             0      131       3.300  Sample stream
-``u_sample_port.pair_x0``                                            10           690        554   0.0  20.1  10.8  63.6   5.4                             0        0       4.740  Sample stream
-``u_sample_port.pair_x1``                                            10           798        565   0.0   9.0   8.1  75.4   7.6                             0        0       6.494  Sample stream
-``u_training/report``                                                52           694        402   0.0  12.9  18.4  53.4  15.2                             0        1       3.564  Path reports
-``scan_in``                                                           4          2066       1495   0.0   0.6  43.4  41.5  14.5                             0        6  untimed
-``smp_data``                                                         10           774        345   0.0   5.9  20.8  65.3   7.9                             0       30      23.623
-``to u_preload_store.g_image[0].u_image.address_q``                   6           680        639   0.0   5.5  12.2  63.9  18.4                             0        6       4.551
-``to u_preload_store.g_image[1].u_image.address_q``                   6           955        923   0.0   0.7   8.3  48.1  42.9                             0        6       3.866
-``u_fec_port.fec_soft``                                               8           810        319   0.0  16.9  26.5  33.8  22.8                             0        4       4.541
-``u_feedback.g_window[0].u_window.g_lane[0].u_lane.entry``            4           747        295   0.0  13.1  14.8  62.8   9.3                             0        7       1.495
-``u_feedback.g_window[0].u_window.g_lane[1].u_lane.entry``            4           739        322   0.0  12.2  19.7  65.9   2.2                             0        7       1.548
-``u_feedback.g_window[0].u_window.g_lane[2].u_lane.entry``            4          1297        461   0.0   7.4  13.9  70.0   8.7                             0        8       1.608
-``u_feedback.g_window[0].u_window.g_lane[3].u_lane.entry``            4           604        330   0.0   9.0  17.0  16.0  58.0                             0        7       1.615
-``u_feedback.g_window[0].u_window.g_word[3].word``                   88           615         47   0.0  23.0  43.8  25.1   8.1                             0        7       3.098
-``u_feedback.g_window[1].u_window.g_lane[1].u_lane.entry``            4           835        515   0.0   8.9  13.7  17.1  60.2                             0       10       1.705
-``u_feedback.g_window[2].u_window.g_bank[0].u_history.code``         81          1291        121   0.0  16.9  31.7  28.2  23.1                             0        2       1.863
-``u_feedback.g_window[2].u_window.g_bank[1].u_history.code``         81          1648        132   0.0  15.7  27.6  37.5  19.2                             0        2       1.773
-``u_feedback.g_window[2].u_window.g_word[3].word``                   88           833         47   0.0  26.3  45.4  11.3  17.1                             0        9       3.331
-``u_feedback.g_window[2].u_window.g_word[4].word``                   88          1372         57   0.0  21.1  41.6  23.7  13.6                             0       25       3.004
-``u_feedback.g_window[2].u_window.g_word[5].word``                   88           705         50   0.0  28.1  48.1  17.6   6.2                             0       10       3.328
-``u_feedback.g_window[3].u_window.g_lane[2].u_lane.entry``            4           600        364   0.0   6.1  13.1  17.0  63.9                             0        8       1.576
-``u_feedback.head_symbol``                                           10           776        439   0.0  19.1  53.0  12.6  15.3                             0       43       4.539
-``u_feedback.lms_steps``                                             44          2861       1965   0.0   7.0  25.0  27.8  40.2                             0      177       1.961
-``u_feedback.mu``                                                     4           843        764   0.0   6.8  15.0  35.2  43.0                             0        5       6.050
-``u_feedback.save_pass``                                              4           928        301   0.0  22.1  47.6  14.1  16.2                             0       16       3.330
-``u_feedback.symbol``                                                10           841        178   0.0  18.8  45.0  19.4  16.8                             0        7       4.621
-``u_feedback.u_slicer.decision_code``                                 3          1031        994   0.0   4.5  19.5  33.9  42.1                             0       11       2.434
-``u_feedback.u_slicer.soft_value``                                    8          1131        765   0.0   3.4   9.0  64.2  23.5                             0       23       7.235
-``u_feedback.u_slicer.y``                                            19           871        306   0.0   9.1  18.1  39.4  33.4                             0        3       5.393
-``u_feedforward.lane_sum``                                          116           693        176   0.0  16.2  37.0  22.0  24.8                             0       94       0.714
-``u_feedforward.update_shift``                                        4          1199       1080   0.0  20.5  41.4  17.3  20.8                             0       48       2.414
-``u_path_tracker.early_lag``                                         10           683        384   0.0   7.4  11.1  56.3  25.3                             0        0       2.772
-``u_path_tracker.u_divider.quotient``                                 9           790        145   0.0  13.4  27.3  22.9  36.4                             0        9       2.106
-``u_preload_store.port_flight``                                       3          1491        514   0.0  52.7  45.0   2.3   0.0                             0       24       5.846
-``u_preload_store.reload_flight``                                     3          1259        439   0.0  40.3  45.4  14.4   0.0                             0       22       3.668
-``u_register_file.capture_lead``                                     10           693        526   0.0  27.6  25.0  35.0  12.5                             0        1       5.178
-``u_register_file.memory_address``                                    9          1425       1083   0.0  21.9  19.9  43.8  14.4                             0       10       3.905
-``u_register_file.memory_data``                                      64           731        528   0.0  13.1  16.9  63.9   6.2                             0       51       4.984
-``u_register_file.memory_select``                                     2          2279       1232   0.0  28.4  32.0  27.9  11.7                             0       29       3.742
-``u_register_file.search_threshold``                                 10           641        466   0.0  23.7  23.8  37.9  14.6                             0        2       5.899
-``u_sample_port.held_data``                                          10          1499        396   0.0   5.9  12.6  42.6  38.9                             0        1       7.068
-``u_sample_port.slot``                                                4          1440        642   0.0  24.0  40.9   6.3  28.8                             0       32       1.498
-``u_spi_target.frame_data``                                          16           752        506   0.0  15.9  40.1  24.1  19.8                             0       41       5.851
-``u_spi_target.word_held``                                           24           957         98   0.0  15.6  35.5  14.0  34.9                             0        0       7.442
-``u_training/mem_read_data``                                         64          1134        852   0.0   6.0  10.7  56.9  26.3                             0        0       6.427
-================================================================  =====  ============  =========  ====  ====  ====  ====  ====  ============================  =======  ==========  ===========================
+================================================================  =====  ============  =========  ====  ====  ====  ====  ====  ============================  =======  ==========  ============================
+``u_feedback.image_station``                                         64          1916       1441   0.0   6.4  11.7  40.9  41.1                             1       64       2.320  Preload reload
+``u_preload_store.g_image[0].u_image.read_data``                     64          1253        892   0.0   4.6  11.3  56.1  28.1  1 (windows), 0 (feedforward)       29       5.173  Preload reload
+``u_preload_store.g_image[1].u_image.read_data``                     64          1452       1054   0.0   3.4  12.6  48.5  35.6  1 (windows), 0 (feedforward)       34       5.225  Preload reload
+``to u_preload_store.g_image[0].u_image.write_data_q``               64          1079        731   0.0   2.8   8.3  56.4  32.5                             1       46       2.723  Preload save
+``to u_preload_store.g_image[1].u_image.write_data_q``               64          1145        785   0.0   5.6   9.4  49.7  35.3                             1       54       2.756  Preload save
+``u_feedback.g_window[0].u_window.g_lane[0].u_lane.coefficient``     16           637        558   0.0   5.3  25.2  14.2  55.3                             1       16       1.701  Preload save
+``u_feedback.g_window[0].u_window.g_lane[1].u_lane.coefficient``     16           736        517   0.0   6.8  22.5  30.8  39.9                             1       13       1.737  Preload save
+``u_feedback.g_window[1].u_window.g_lane[1].u_lane.coefficient``     16           937        557   0.0   4.4  17.3  46.4  31.9                             1       20       1.761  Preload save
+``u_feedback.g_window[1].u_window.g_lane[3].u_lane.coefficient``     16           616        377   0.0   7.9  24.6  31.9  35.5                             1       15       1.517  Preload save
+``u_feedback.g_window[3].u_window.g_lane[0].u_lane.coefficient``     16           657        479   0.0   5.8  13.0  52.5  28.8                             1       14       1.855  Preload save
+``u_feedback.g_window[3].u_window.g_lane[1].u_lane.coefficient``     16           859        346   0.0  10.3  18.8  37.1  33.9                             1       13       1.823  Preload save
+``u_feedback.read_station``                                           6          1119       1092   0.0   7.2  19.3  25.3  48.2                             1        6       4.924  Delay-line read
+``u_feedback.u_slicer.decision_valid``                                1           991        991   0.0   1.8   7.9  48.1  42.1                             0        1       6.558  Decision and error broadcast
+``u_feedback.g_window[1].u_window.window_sum``                       24           835        183   0.0  10.7  35.2  21.2  32.8                             1        3       2.059  Window sums
+``u_feedback.sum_station``                                           96           998        166   0.0  10.6  29.3  26.8  33.3                             1        0       1.501  Window sums
+``u_sample_port.symbol_field_sync``                                   1          1198       1198   0.0   1.2   4.2   4.4  90.1                             0        1       7.590  Sync flags with each symbol
+``u_sample_port.symbol_seg_sync``                                     1          1227       1227   0.0   1.5   5.4   4.0  89.1                             0        2       7.546  Sync flags with each symbol
+``u_training/field_strobe``                                           1           751        751   0.0   0.5   0.8  35.8  62.9                             0        0       2.202  Field sync strobe
+``u_sample_port.pair_field_start``                                    1           823        823   0.0   5.0   5.3  33.0  56.8                             0        1       6.497  Sample stream
+``u_sample_port.pair_last_segment``                                   1           717        717   0.0   0.1  64.2  35.7   0.0                             0        0       5.015  Sample stream
+``u_sample_port.pair_seg_start``                                      1           979        979   0.0   4.0  11.3  29.3  55.4                             0        1       5.158  Sample stream
+``u_sample_port.pair_strobe``                                         1          2482       2482   0.0   7.9  11.8  41.2  39.1                             0        7       3.071  Sample stream
+``u_training/report``                                                52           874        426   0.0  10.5  20.6  48.1  20.8                             0       30       3.601  Path reports
+``scan_in``                                                           4          2096       1918   0.0   0.2  34.6  36.5  28.8                             0        3  untimed
+``smp_data``                                                         10           864        494   0.0   1.4  13.4  64.5  20.7                             0       18      24.600
+``to u_feedback.g_window[2].u_window.g_lane[3].u_lane.entry``         3           658        473   0.0   5.0   1.6  79.0  14.4                             0        2       1.578
+``to u_preload_store.g_image[0].u_image.address_q``                   6           708        674   0.0   3.4   6.8  66.1  23.7                             0        6       3.954
+``to u_preload_store.g_image[1].u_image.address_q``                   6           979        924   0.0   2.4  10.1  48.7  38.8                             0        6       3.722
+``u_feedback.g_window[1].u_window.g_lane[0].u_lane.entry``            4          1028        382   0.0   8.2  14.1   6.7  71.0                             0        5       1.495
+``u_feedback.g_window[1].u_window.g_lane[1].u_lane.entry``            4          1123        486   0.0   9.1  26.2  11.5  53.3                             0       10       1.592
+``u_feedback.g_window[1].u_window.g_lane[2].u_lane.entry``            4          1038        394   0.0   7.7  25.7   7.9  58.7                             0        7       1.421
+``u_feedback.g_window[1].u_window.g_lane[3].u_lane.entry``            4           868        275   0.0  12.9  38.9   1.3  46.9                             0        6       1.484
+``u_feedback.g_window[2].u_window.g_lane[0].u_lane.entry``            4           866        387   0.0  13.4  15.9  66.8   3.9                             0       10       1.501
+``u_feedback.g_window[2].u_window.g_lane[1].u_lane.entry``            4          1576        583   0.0  12.1  19.4  52.7  15.9                             0        8       1.634
+``u_feedback.g_window[2].u_window.g_lane[2].u_lane.entry``            4           739        342   0.0  28.1  11.9  54.2   5.9                             0        8       1.529
+``u_feedback.g_window[2].u_window.g_lane[3].u_lane.entry``            4          1168        355   0.0   8.4  17.8  57.1  16.7                             0        5       1.621
+``u_feedback.g_window[2].u_window.g_word[3].word``                   88          1400         50   0.0  21.5  46.8   3.3  28.3                             0        8       3.075
+``u_feedback.g_window[2].u_window.g_word[4].word``                   88          1236         60   0.0  22.9  40.1  19.9  17.0                             0       41       2.959
+``u_feedback.g_window[3].u_window.g_lane[1].u_lane.entry``            4           637        401   0.0   8.7  18.1  28.1  45.1                             0        5       1.454
+``u_feedback.g_window[3].u_window.g_lane[2].u_lane.entry``            4           649        433   0.0   7.1  12.2  32.2  48.5                             0        6       1.388
+``u_feedback.g_window[3].u_window.g_lane[3].u_lane.entry``            4          1060        334   0.0  12.4  25.4  29.2  33.0                             0        7       1.532
+``u_feedback.head_symbol``                                           10           829        602   0.0  12.8  47.7  22.8  16.6                             0       44       3.445
+``u_feedback.lms_steps``                                             44          2068       1830   0.0  10.1  21.2  38.1  30.6                             0      159       2.002
+``u_feedback.mu``                                                     4           859        836   0.0   6.8  10.5  55.2  27.5                             0        7       6.251
+``u_feedback.return_window``                                         12           745        236   0.0  14.1   9.0  28.1  48.8                             0        1       6.915
+``u_feedback.return_word``                                            9          1823        621   0.0   3.8  14.0  49.1  33.1                             0        6       6.844
+``u_feedback.save_pass``                                              4          1289        403   0.0  25.5  34.3  15.4  24.7                             0       16       2.999
+``u_feedback.symbol``                                                10          1040        184   0.0  25.1  24.4  26.9  23.6                             0        6       3.612
+``u_feedback.u_slicer.decision_code``                                 3          2092       1947   0.0   1.3   6.9  31.3  60.4                             0        7       2.255
+``u_feedback.u_slicer.soft_value``                                    8          1243       1156   0.0   1.7   6.0   6.8  85.5                             0       13       7.547
+``u_feedforward.pairs_seen``                                          3          1519        534   0.0   3.5  10.2  28.7  57.6                             0        2       6.681
+``u_feedforward.update_shift``                                        4          1055        882   0.0  36.6  29.6  28.3   5.5                             0       40       1.945
+``u_path_tracker.u_divider.divisor``                                 17          1925        170   0.0  10.1  17.1  49.4  23.4                             0        7       1.667
+``u_preload_store.reload_flight``                                     3           953        332   0.0  38.1  54.9   7.0   0.0                             0       18       6.166
+``u_register_file.memory_address``                                    9          1361       1021   0.0  14.0  15.6  51.4  19.0                             0       15       3.899
+``u_register_file.memory_data``                                      64          1416        498   0.0  13.1  14.8  60.2  12.0                             0        7       2.766
+``u_register_file.memory_select``                                     2          2162       1371   0.0  32.2  35.1  29.3   3.4                             0       33       2.242
+``u_sample_port.held_data``                                          10          1121        323   0.0  15.5  22.9  21.0  40.7                             0        1       7.133
+``u_sample_port.slot``                                                4          1044        390   0.0  19.3  34.3  10.3  36.1                             0       16       1.728
+``u_spi_target.frame_data``                                          16          1090        694   0.0  12.9  23.6  28.4  35.2                             0       23       6.036
+``u_training/mem_read_data``                                         64           983        781   0.0   8.3  13.1  54.6  24.0                             0        0       6.492
+================================================================  =====  ============  =========  ====  ====  ====  ====  ====  ============================  =======  ==========  ============================
 
-Besides these buses, 43 single nets and 122 fanouts of select, enable and
+Besides these buses, 45 single nets and 113 fanouts of select, enable and
 reset logic run over 600 um. They are listed in ``bus_plan.tsv``. The
-longest of the single nets are ``scan_en`` (130,366 um), ``pair_first``
-(7,101 um) and the ``step`` strobe of the feedback filter (5,257 um).
+longest of the single nets are ``scan_en`` (133,930 um), ``pair_first``
+(6,854 um) and the ``step`` strobe of the feedback filter (3,854 um).
 
 4 Planned buses
 ===============
@@ -181,21 +171,21 @@ section 3.
 ============================  =====  =======  ===================================  ============  ===========  ==========
 Planned bus                   Width  Planned  Measured                             Longest (um)  Over 600 um  Slack (ns)
 ============================  =====  =======  ===================================  ============  ===========  ==========
-Preload reload                   64        1  1 (windows), 0 (feedforward)                 1910  yes               2.616
-Preload save                     64        1                                    1          1173  yes               1.646
-Delay-line read                  16        1                                    1          1113  yes               5.423
-Decision and error broadcast      5        1  2 (windows 1 to 3), 0 (feedforward)           473  no                6.421
-Window sums                      96        1                                    1           419  no                1.711
-Sync flags with each symbol       2        1                                    0           744  yes               7.576
-Field sync strobe                 1        0                                    0           820  yes               2.156
-Feedforward sum                  24        1                                    0           920  yes               2.142
-Sample stream                    24        0                                    0         10536  yes               3.300
-Path reports                     52        0                                    0           694  yes               3.564
+Preload reload                   64        1  1 (windows), 0 (feedforward)                 1916  yes               2.320
+Preload save                     64        1                                    1          1145  yes               1.517
+Delay-line read                  16        1                                    1          1119  yes               4.924
+Decision and error broadcast      5        1  2 (windows 1 to 3), 0 (feedforward)           991  yes               6.380
+Window sums                      96        1                                    1           998  yes               1.501
+Sync flags with each symbol       2        1                                    0          1227  yes               7.546
+Field sync strobe                 1        0                                    0           751  yes               2.202
+Feedforward sum                  24        1                                    0           505  no                2.399
+Sample stream                    24        0                                    0          2482  yes               3.071
+Path reports                     52        0                                    0           874  yes               3.601
 ============================  =====  =======  ===================================  ============  ===========  ==========
 
 Four buses have other stations than planned, for reasons that the RTL gives.
 The preload reload has its planned station (``image_station``) on the way to
-the windows, and the station's 64 bits reach the four windows through 67
+the windows, and the station's 64 bits reach the four windows through 64
 buffers. It has none on the way to the feedforward filter. The filter
 requests each image word three cycles before the slot that reads it, and the
 preload store returns the word after exactly three cycles, so the word goes
@@ -209,97 +199,63 @@ pass that follows, and it reaches the feedforward filter's own
 ``sign_latest`` register directly. The sync flags are registered in the
 sample port with the strobe of their pair and held for the whole symbol, so
 the FEC output registers take them directly at the fall of ``fec_div``, with
-7.58 ns of slack. The schedule of the specification (section 10.1) registers
+7.55 ns of slack. The schedule of the specification (section 10.1) registers
 F(n) as ``ff_sum`` at the end of slot 6 and y(n) one cycle later, so the lane
-reduction and the station to the slicer are the same register. Its 920 um
-still leave 2.14 ns of slack.
+reduction and the station to the slicer are the same register.
 
-The decision and error broadcast (473 um) and the window sums (419 um)
-stay under 600 um on this layout.
+The feedforward sum (505 um, 2.40 ns of slack) stays under 600 um on this
+layout.
 
-5 Changes
-=========
+5 Comparison with release 1.4
+=============================
 
-5.1 Release 1.2
----------------
+Release 2.0 is synthesized, placed and routed anew from its RTL, so every
+bus has moved. The plan of release 1.4 (run 015) found 65 buses, 43 single
+nets and 122 fanouts over 600 um, with a worst slack of 0.711 ns on the
+feedforward lane sums. Release 2.0 has 61 buses, 45 single nets and 113
+fanouts, with a worst slack of 1.388 ns on the lane entries of window 3. The
+buses that changed most are given in this table, with the longest bit of
+each planned bus.
 
-ECO 1 copied the changed cones of the feedforward lane sums, the pair
-count, the image loads and the window enables into the routed top of
-release 1.1 (run 012, the layout of run 010) and removed the old ones. No
-start cell moved. The buses that changed are given in this table, from the
-tables of run 012 and run 013. Every other listed bus kept its stations and
-buffers and its longest bit within 1 um, and its slack moved by 0.12 ns at
-most (0.113 ns on the coefficients of window 0's lane 0), because the
-partition's view is now written at the slow corner's RC. Some fanouts of
-select and enable logic in the feedforward filter became shorter, because
-their old loads went with the removed cones.
+======================================  ======================  ======================
+Bus or net                              Release 1.4 (run 015)   Release 2.0 (run 018)
+======================================  ======================  ======================
+``u_feedforward.lane_sum``              693 um, 94 buffers,     under 600 um
+                                        0.711 ns
+``u_sample_port.pair_strobe``           10,537 um, 131          2,482 um, 7 buffers,
+                                        buffers, 3.295 ns       3.071 ns
+``u_feedforward.ff_sum``                920 um, 2.139 ns        505 um, 2.399 ns
+window sums                             419 um, 1.708 ns        998 um, 1.501 ns
+decision and error broadcast            473 um, 6.419 ns        991 um, 6.380 ns
+``u_feedback.image_station``            1,910 um, 67 buffers,   1,916 um, 64 buffers,
+                                        2.611 ns                2.320 ns
+``eco1_net_551``, ``562``, ``564``      up to 1,926 um,         none
+                                        5.038 ns
+======================================  ======================  ======================
 
-======================================  ===================  ===================  ========================
-Bus or net                              Run 012 (1.1)        Run 013 (1.2)        Cause
-======================================  ===================  ===================  ========================
-``u_feedforward.lane_sum``              657 um, 70 buffers,  693 um, 94 buffers,  new adder cones at
-                                        1.495 ns             0.714 ns             synthesis sizes
-``u_sample_port.slot``                  1,226 um, 23         1,440 um, 32         new loads of the tags
-                                        buffers, 1.627 ns    buffers, 1.498 ns    and enables
-``u_sample_port.pair_strobe``           10,034 um, 127       10,536 um, 131       new loads of the pair
-                                        buffers, 3.345 ns    buffers, 3.300 ns    count
-``eco1_net_551``, ``562``, ``564``      none                 797, 625 and         restart and flush
-                                                             1,920 um, 5.04 ns    select of the 116 lane
-                                                                                  sum registers
-``u_feedforward.product_valid``         none                 626 um, 8 buffers,   new register
-                                                             5.386 ns
-======================================  ===================  ===================  ========================
-
-Three fanouts of the old cones (``u_feedback._2588_``,
-``u_feedforward._11552_`` and one of window 0) went with the gates that
-the ECO removed. The routed length of all signal nets rose from 2,700,180
-um to 2,746,490 um (1.7%), by sign-off's measure. The lane sums are the
-lowest slack of a listed bus, on the flow's own SPEF, which carries the
-platform's reduced via resistance. Sign-off gives 0.626 ns on the same
-paths at maximum RC.
-
-5.2 Run 008 to run 010
-----------------------
-
-
-Three changes moved the buses. Every SRAM's input and read registers are
-now fenced beside the macro, the top's clock tree is shallower (2.56 ns mean
-latency at the slow corner, against 3.61 ns), and the router is kept out of
-the notch. The buses that changed are these.
-
-* The preload buses now leave and reach their registers at the images.
-  Image B's macro output (``u_macro/A_DOUT``, 1,316 um) and its input
-  registers' own wires (``write_data_q``, 1,269 um) are gone from the list.
-  The read registers of image A and B now drive 1,193 and 1,500 um to the
-  reload station and the feedforward filter, and the save bus reaches the
-  input registers over 1,018 and 1,173 um (``to ... write_data_q``).
-* The delay line's read register now stands under the notch at its macro,
-  so the delay-line read station is 1,113 um long, against 612 um.
-* The window sums (``sum_station``, 677 um before) and the feedforward
-  coefficient operands (765 um) now stay under 600 um, and the path reports
-  from ``training`` (694 um) and the address bus into image A (680 um) went
-  over it.
-* The worst slack on a listed bus is 1.495 ns (the feedforward lane sums),
-  against 1.583 ns on the lane entries of window 1 in run 008.
+The three ``eco1_net`` nets were the select nets that ECO 1 added to the
+routed top. In release 2.0 that logic is part of the RTL and is synthesized
+with the rest of the feedforward filter.
 
 6 Known risks
 =============
 
 Three long buses were named as risks in the plan. Their figures on the
-layout of run 013 are these.
+layout of run 018 are these.
 
 * Delay-line reads into the windows: the read station carries each word to
-  the four windows' history registers over 1,113 um at most, with one
-  station and 5.42 ns of slack, so it is far from binding.
+  the four windows' history registers over 1,119 um at most, with one
+  station and 4.92 ns of slack, so it is far from binding.
 * The 64-bit preload bus to the coefficient registers: the reload station
-  (``image_station``) runs up to 1,910 um (mean 1,493 um) through 67
-  repeaters with 2.62 ns of slack, and the read registers feed the
-  feedforward filter's coefficient multiplexer directly, 1,500 um at most,
-  with 4.90 ns. The save bus back to the images keeps 1.65 ns.
-* The lane sums bound for the slicer: the feedforward lane sums
-  (``lane_sum``, 116 bits, 693 um at most) have 0.71 ns of slack, the
-  lowest of any listed bus, the window sums (419 um) 1.71 ns and the
-  feedforward sum (``ff_sum``, 920 um) 2.14 ns.
+  (``image_station``) runs up to 1,916 um (mean 1,441 um) through 64
+  repeaters with 2.32 ns of slack, and the read registers feed the
+  feedforward filter's coefficient multiplexer directly, 1,452 um at most,
+  with 5.17 ns. The save bus back to the images keeps 1.52 ns.
+* The lane sums bound for the slicer: the feedforward lane sums stay under
+  600 um, the window sums (``sum_station``, 96 bits, 998 um at most) have
+  1.50 ns of slack and the feedforward sum (``ff_sum``, 505 um) 2.40 ns.
+  The lowest slack of a listed bus, 1.388 ns, is on the lane entries of
+  window 3.
 
 7 Notes
 =======

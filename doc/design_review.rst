@@ -101,6 +101,59 @@ S4    A datapath reset written in slot 2 resets the     moderate  The slot count
       FEC decoder.                                                ``fec_div`` fall.
 ====  ================================================  ========  ================================================  ====================================
 
+The clock gates and SRAM wrapper enables of release 2.0 (specification,
+section 18) were reviewed the same way, by a reviewer who had no part in
+them and had only the requirements and the power section. Findings P1 to
+P10 are listed in the next table. None of them called for a change of the
+design, and the power section was corrected where a fix is given.
+
+===  ==============================================  ========  ==============================================  ===================================
+#    Failing case                                    Severity  Fix, or reason for none                         Covered by
+===  ==============================================  ========  ==============================================  ===================================
+P1   The sample entries' gate opens 1.130 times a    serious   None in the design. The figures were of two     all 12 bench runs; port traces of
+     symbol, below the 1.728 samples of 0.864                  registers in one row and of a count after the   release 1.4 and 2.0 RTL identical
+     pairs, and the image wrappers' gates open                 datapath reset: the first entry loads on the    (run 017)
+     fewer times than the image accesses in the                first sample of a pair or an alignment
+     run.                                                      (1.130), the second on the second sample
+                                                               (0.864). Section 18.4 gives them apart.
+P2   The correlator's window stops with ``running``  moderate  None. ``running`` stays high through the last   lock_loss, short_fields,
+     before the last words of a pass arrive, and               drain until ``done``, and an abort clears the   ``tests/unit/training_tb.sv``; port
+     its tags freeze on an abort and are still set             step, first and last tags in its own cycle,     traces (run 017)
+     at the next start.                                        while the gate is still open. The bank and
+                                                               chip tags are read only in a step after a
+                                                               start.
+P3   The delay-1 product loads at the first pair     moderate  None. The product selects zero at the first     reset_alone, reset_together, ``make
+     after reset, before any capture of b_1, from              pair and while b_1 is not active, so the        xprop``
+     stale or unknown multiples.                               multiples are not read before their first
+                                                               load. Section 18.4 says so.
+P4   A synchronous reset behind a closed gate never  moderate  Every gated register with a reset keeps its     reset_alone, reset_together, ``make
+     acts, so a gated state machine such as the                asynchronous reset, which acts with the gate    gate-seeds``
+     path tracker's sequence survives a reset.                 closed. Section 18.4 says so.
+P5   The workload opens several gates rarely or      moderate  The other 11 bench runs open them. Every        all 12 bench runs, coverage and
+     never (estimate reads, peak search, swap,                 output port of the RTL of release 1.4 and 2.0   mutants in sign-off; port traces
+     divider), and nothing checks that the gated               was compared in every cycle of all 12 runs and  (run 017)
+     registers hold release 1.4's values.                      found identical. The comparison is not part of
+                                                               the repository.
+P6   No budget is given for the enable paths, which  moderate  None in the plan. Sign-off times every gate's   sign-off slack and clocks (run 018)
+     end at a gate clocked earlier than its                    enable as a clock-gating check at both corners
+     registers, or for skew between gated and free             in both modes, and hold in shift mode across
+     branches in shift hold.                                   gated and free leaves.
+P7   The register counts and powers of section 18.1  minor     Section 18.1 gives the 102 registers of the     ``scripts/power_breakdown.py`` on
+     do not add up, the figure per free register               other clocks and the 100 spare registers, and   runs 015 and 018
+     contradicts the clock-pin total, and the                  3.8 uW for the clock pin of a free register.
+     baseline of the savings is not stated.                    Section 18.3 states the baseline trial.
+P8   The gate list leaves out the 41 gates of        minor     Section 18.4 names the kept gates and states    run 018 netlist (gate count in the
+     release 1.4, and the rule of rare loads does              the rule.                                       run record)
+     not describe gates that open once a symbol.
+P9   The text names five groups that differ from     minor     Section 18.4 rewritten: the read data           port traces (run 017)
+     release 1.4 but announces four, and its reason            registers differ in no cycle, because the
+     for the read data registers contradicts                   macro's output changes only in a read.
+     itself.
+P10  The column per full field scales once-per-      minor     Section 18.2 gives the partition's accesses in  none needed
+     field training work by 52, and 39.5 mW is                 the run. The target is stated only as at most
+     14.99% below release 1.4, not 15%.                        39.5 mW.
+===  ==============================================  ========  ==============================================  ===================================
+
 2 Tests and runs
 ================
 

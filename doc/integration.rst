@@ -20,18 +20,38 @@ die in its package, to drive it and to test it.
 
 The die has two levels, the chip top ``iloilo`` and the hardened partition
 ``training`` (862.08 x 623.70 um), which is placed inside the top and is
-delivered as part of its GDS. Release 1.4 is the partition of release 1.1
-with timing views of both modes written at each corner's RC, and the top of
-ECO 3, a metal-only change of release 1.3 in which a MEM_COMMAND written
-while ``memory busy`` is 1 sets ``memory refused`` and the ID reads 0x1E0B.
-Release 1.3 was the top of ECO 2, which puts ECO 1's registers on the scan
-chains and adds spare-cell groups to the routed top of release 1.2 without
-changing its function.
-Release 1.2 was the top of ECO 1, which corrects what a held slot did in the
-feedforward and feedback filters (specification, section 10.5) in the
-routed top of release 1.1. The figures in these notes come from run 015, a
-``make signoff`` from a clean checkout of commit 3068ae4 in the build folder
-of a ``make signoff`` on commit 53eaa27, unless another run is named.
+delivered as part of its GDS. Release 2.0 builds both levels from the RTL
+on the die, outline, pad ring and package of release 1.4, with exactly its
+function. Its RTL holds the fixes of ECO 1 and ECO 3 and gates the clocks
+of register groups that load rarely, to lower the workload power. The
+releases are listed in this table, with the commit and the run that built
+each one.
+
+=======  =======  ====  =========================================================
+Release  Commit   Run   Change
+=======  =======  ====  =========================================================
+1.0      5c8a8d1  010   first release of both levels
+1.1      b23252a  012   layout of release 1.0, with a bench check that catches
+                        top mutant 7
+1.2      2a6083a  013   ECO 1 on the routed top: what a held slot does in the
+                        feedforward and feedback filters (specification,
+                        section 10.5)
+1.3      856187a  014   ECO 2 on the routed top: ECO 1's registers on the scan
+                        chains, 100 spare-cell groups, partition views of both
+                        modes
+1.4      85a6f3f  015   ECO 3, metal only: a MEM_COMMAND written while
+                        ``memory busy`` is 1 sets ``memory refused``, and the
+                        ID reads 0x1E0B
+1.4      7827ea9  016   release 1.4 rebuilt on that commit by the make targets
+                        ``build/iloilo-eco3/8_final.def`` and
+                        ``build/iloilo-eco3/8_final.gds``
+2.0      1696368  018   full-mask power revision: both levels built from the
+                        RTL with clock gates, and the main flow places the
+                        spare groups and puts every register on a chain
+=======  =======  ====  =========================================================
+
+The figures in these notes come from run 018, a ``make signoff`` from a
+clean checkout of commit 1696368, unless another run is named.
 
 2 Hand-off views
 ================
@@ -39,54 +59,45 @@ of a ``make signoff`` on commit 53eaa27, unless another run is named.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of release 1.4 and collects them in
-``build/handoff/iloilo/`` and ``build/handoff/training/``. The text views
-lose the tool's stamp on their first line there. The views, the release of
-the layout that each comes from, and the step that makes each one are
+``make handoff`` builds the views of release 2.0 and collects them in
+``build/handoff/iloilo/`` and ``build/handoff/training/``. The top's views
+come from ``build/iloilo/`` and the partition's Liberty views from
+``build/training/views_modes/``. The text views lose the tool's stamp on
+their first line there. The views and the step that makes each one are
 listed in this table.
 
-===========  =================================  ===========  ==================================  ====================
-View         File in the level's folder         Release      Made by                             Corner
-===========  =================================  ===========  ==================================  ====================
-GDS          ``iloilo.gds``                     1.4 (ECO 3)  ``make eco3-gds``, as below,        none
-                                                             with the fill of release 1.3 on
-                                                             every unchanged layer
-             ``training.gds``                   1.1          ``make gds``: ``scripts/            none
-                                                             gds_stream.py`` from the final
-                                                             DEF, the kit's ``sealring.py``
-                                                             (top only), ``scripts/
-                                                             gds_fill.py``
-abstract     ``iloilo.lef``                     1.4 (ECO 3)  ``flow/eco/abstract.tcl``           none
-             ``training.lef``                   1.1          ``flow/scripts/views.tcl``,         none
-                                                             slow session
-Liberty      ``training_slow.lib``              1.3          ``flow/scripts/views_modes.tcl``,   1.08 V, 125 C, max RC
-             ``training_typ.lib``                            one session to a corner, on the     1.20 V, 25 C, nominal
-             ``training_fast.lib``                           partition of release 1.1, arcs      1.32 V, -40 C, min RC
-                                                             of both modes                       (SRAMs -55 C)
-netlist      ``iloilo.v``                       1.4 (ECO 3)  ``flow/eco/finish.tcl``             none
-             ``training.v``                     1.1          ``flow/scripts/finish.tcl``         none
-parasitics   ``LEVEL_rcmax.spef``,              as the       ``flow/scripts/extract_rc.tcl``     max, nominal and min
-             ``LEVEL_rcnom.spef``,              netlist      on the final layout, as sign-off    RC
-             ``LEVEL_rcmin.spef``                            extracts it
-constraints  ``LEVEL_func.sdc``,                1.1, both    copied from ``constraints/``        all
-             ``LEVEL_shift.sdc``                levels
-scan chains  ``iloilo_scan_chains.tsv``         1.4 (ECO 3)  ``make scan-description``:          none
-                                                             ``scripts/scan_chains.py`` on
-                                                             the final netlists
-spare map    ``iloilo_spare_map.tsv``           1.4 (ECO 3)  ``make spare-map``:                 none
-                                                             ``scripts/spare_cells.py`` on
-                                                             the final DEF
-===========  =================================  ===========  ==================================  ====================
+===========  =================================  ==================================  ====================
+View         File in the level's folder         Made by                             Corner
+===========  =================================  ==================================  ====================
+GDS          ``iloilo.gds``,                    ``make gds``: ``scripts/            none
+             ``training.gds``                   gds_stream.py`` from the final
+                                                DEF, the kit's ``sealring.py``
+                                                (top only), ``scripts/
+                                                gds_fill.py``
+abstract     ``iloilo.lef``,                    ``flow/scripts/views.tcl``,         none
+             ``training.lef``                   slow session
+Liberty      ``training_slow.lib``              ``flow/scripts/views_modes.tcl``,   1.08 V, 125 C, max RC
+             ``training_typ.lib``               one session to a corner, arcs of    1.20 V, 25 C, nominal
+             ``training_fast.lib``              both modes                          1.32 V, -40 C, min RC
+                                                                                    (SRAMs -55 C)
+netlist      ``iloilo.v``, ``training.v``       ``flow/scripts/finish.tcl``         none
+parasitics   ``LEVEL_rcmax.spef``,              ``flow/scripts/extract_rc.tcl``     max, nominal and min
+             ``LEVEL_rcnom.spef``,              on the final layout, as sign-off    RC
+             ``LEVEL_rcmin.spef``               extracts it
+constraints  ``LEVEL_func.sdc``,                copied from ``constraints/``        all
+             ``LEVEL_shift.sdc``
+scan chains  ``iloilo_scan_chains.tsv``         ``make scan-description``:          none
+                                                ``scripts/scan_chains.py`` on
+                                                the final netlists
+spare map    ``iloilo_spare_map.tsv``           ``make spare-map``:                 none
+                                                ``scripts/spare_cells.py`` on
+                                                the final DEF
+===========  =================================  ==================================  ====================
 
-The layout of ``training`` and every constraint are those of release 1.1.
-The partition's Liberty views of release 1.3 carry the arcs of both modes:
-the functional arcs, within 0.4 ps of those of release 1.2, and the setup
-and hold arcs of ``scan_en`` and ``scan_in``, which the views of release 1.2
-left out because the functional constraints hold those pins at 0. The top's
-sign-off therefore times the scan pins into the partition in shift mode.
-The tops of releases 1.1 and 1.2 keep their own views, which ``make
-handoff`` no longer collects, so that ``make`` rebuilds their databases,
-the starts of the two ECOs, exactly.
+The partition's Liberty views carry the arcs of both modes: the functional
+arcs, and the setup and hold arcs of ``scan_en`` and ``scan_in``, which the
+functional constraints hold at 0. The top's layout stages and its sign-off
+read these views, so shift mode times the scan pins into the partition.
 
 The die's GDS holds the pads, the partition with its own metal fill, the seal
 ring and the top's density fill. Each Liberty view carries the built clock
@@ -104,40 +115,32 @@ positions is given in section 8.
 2.2 Checks on the views
 -----------------------
 
-Every view was judged in run 014 by the sign-off command or by one of the
-project's own checks (``make checks``). What checked each view, and what was
-left unchecked, is given in this table.
+Each view is judged by the sign-off command or by one of the project's own
+checks (``make checks``). What checks each view, and what is left
+unchecked, is given in this table.
 
 =================  =============================================  =============================================
 View               Checked by                                     Not checked
 =================  =============================================  =============================================
 GDS, both levels   sign-off DRC and LVS with the kit's decks,     the insides of the SRAMs, pad supply
                    and that the GDS is the database's             cells, corner and filler cells (black boxes
-                                                                  in DRC and LVS), the kit's extra DRC rules
-                                                                  at the top in the run (they passed apart
-                                                                  from it), and density inside
-                                                                  ``training``
+                                                                  in DRC and LVS), the kit's extra DRC rules,
+                                                                  and density inside ``training``
 LEF, ``training``  the top's flow, DRC and LVS of the merged      nothing left out
                    GDS, the sign-off macro check (LEF, Liberty
                    and netlist agree on pins) and the rebuild
                    check against ``views/``
 LEF, ``iloilo``    nothing, since no level above reads it         the whole view
-Liberty,           the ECO top's sign-off timing in both modes,   nothing left out
-``training``       which reads it, flat timing of both
-                   netlists at the RC of each corner (section
-                   2.3), and the rebuild check, which holds
+Liberty,           the top's layout stages and its sign-off       nothing left out
+``training``       timing in both modes, which read it, flat
+                   timing of both netlists at the RC of each
+                   corner, and the rebuild check, which holds
                    ``views/`` to it within 1%
 netlist            sign-off equivalence with the synthesized      paths with ``scan_en`` = 1 and the scan
-                   netlist and with the RTL, ``make eco3-equiv``  outputs, which only the scan shift check
-                   against the patched RTL, the bench on the      covers, and 145 of the top's 20,944
-                   final netlist, LVS, and the scan shift check
-                                                                  compare points against the RTL, which rest
-                                                                  on 20,000 random cycles, not on a proof
-SPEF               sign-off parasitics check, and every timing    an independent extraction. The flow's
-                   figure of the levels                           extraction gives 4.6% (partition) and 2.1%
-                                                                  (top) more total capacitance than sign-off's
-                                                                  on the same layout, so its figures are
-                                                                  slightly pessimistic.
+                   netlist and with the RTL, the bench on the     outputs, which only the scan shift check
+                   final netlist, LVS, and the scan shift check   covers
+SPEF               sign-off parasitics check, and every timing    an independent extraction
+                   figure of the levels
 SDC                sign-off SDC, constrained, crossings and       the two crossings that sign-off accepts on
                    exceptions checks against the                  their written reason (``rst_n`` into the SPI
                    specification's limits                         logic, and the read data register)
@@ -148,54 +151,37 @@ scan chains        the scan shift check, which traces the         capture patter
 spare map          the spare-cell check, which writes it          nothing left out
 =================  =============================================  =============================================
 
-2.3 Figures of run 015
+2.3 Figures of run 018
 ----------------------
 
-Run 015 gave ``SIGNOFF PASS`` at both levels, and the four-state check and
-every check of ``checks.mk`` passed. The main figures of the delivered views
-are given in this table. Setup is taken at the slow corner with maximum RC,
-hold at the fast corner with minimum RC unless noted, both with 5% derate.
+The project's checks of the finished die (``checks.mk``) gave the figures in
+this table on the layout of run 018.
 
-===========================================  =========================  =========================
-Figure                                       ``iloilo`` (ECO 3)         ``training``
-===========================================  =========================  =========================
-setup slack, func / shift                    +0.620 / +14.444 ns        +1.970 / +15.195 ns
-hold slack, func / shift                     +0.103 / +0.130 ns         +0.094 / +0.094 ns
-worst hold slack of any corner and mode      +0.0997 ns (shift, slow)   +0.094 ns (fast)
-power at the workload, typical corner        46.46 mW, die with pads    8.56 mW
-static IR drop of the level, VDD / VSS       0.798% / 0.800%            0.026% / 0.026%
-===========================================  =========================  =========================
+============================  ================================================
+Figure                        Run 018
+============================  ================================================
+clock latency at slow, max    ``clk`` 2.079 ns, ``fec_div`` 2.816 ns, against
+                              the 4 ns target
+clock latency at fast, max    ``clk`` 0.947 ns, ``fec_div`` 1.265 ns
+scan chains                   1,957, 1,957, 1,957 and 1,956 registers, every
+                              register on a chain but the 111 spare flops
+spare groups                  111 whole groups, 1.92% of the top's
+                              standard-cell area, every cell within 92.9 um
+                              of a group's centre
+fill of the L                 53.8% (1,330,407 um^2 of cells and SRAMs)
+notch                         no row, cell, grid shape or signal wire
+bus plan                      61 buses over 600 um, worst slack 1.388 ns
+pad list                      64 pads, as in section 8
+============================  ================================================
 
-The figures that span both levels are given in the next table. The slack
-at the partition's pins was measured in run 014 on the layout of release
-1.3 (``runs/014-eco2.rst``, section 4). ECO 3 touched no net at those pins.
-
-===========================================  ==============================================
-Figure                                       Run 015, or run 014 where named
-===========================================  ==============================================
-flat timing of both netlists, setup / hold   +0.482 ns (slow, max RC) / +0.097 ns (fast,
-                                             min RC), hold at slow +0.195 ns
-slack at the partition's pins, flat, func,   setup into +3.143 ns, out of it +1.985 ns;
-run 014                                      hold into +0.361 ns, out of it +0.168 ns
-slack at the partition's scan pins, shift,   ``scan_in`` hold +0.219 ns (slow) and +0.671 ns
-through the views, run 014                   (fast), ``scan_en`` setup +15.877 ns
-static IR drop of both levels, VDD / VSS     0.798% / 0.800%, within the 3% limit
-worst pad or strap DC current                14.94 mA of 160 mA (strap of
-                                             ``g_pad_vdd[4]``, TopMetal2, 10 um)
-===========================================  ==============================================
-
-Release 1.2 gave +0.626 ns of setup at the top. ECO 2 changed no cell on
-the worst path, but neighbouring wires were rerouted and it lost 35 ps.
-ECO 3 routed four of those wires again at double spacing and won back
-29 ps (``runs/015-eco3.rst``, section 4). The
-views of release 1.2, which had no arcs at the partition's scan pins, hid a
-hold miss of -0.457 ns from ``scan_in[3]`` into the partition at the slow
-corner, which ECO 2 repaired.
+The sign-off figures of release 2.0 (slack in every mode and corner, the
+power at the workload, the static IR drop and the pad and strap DC
+currents) are those of run 018's sign-off report and its record in
+``runs/``.
 
 The power and IR drop figures are estimates. Power is computed at the
 typical corner only, on a workload run without cell delays. The SRAMs' share
-comes from the kit's Liberty, and the die's figure counts ``training`` with
-the 8.56 mW of its own run. The static drop of each level is solved with
+comes from the kit's Liberty. The static drop of each level is solved with
 ideal supplies at its own pins, without the pads' own current, and the drops
 of the two levels are added per rail. The kit's fast SRAM views are
 characterised at -55 C, not at the -40 C of the other cells, so the hold
@@ -223,12 +209,10 @@ signal pad needs a route across it.
 
 The notch carries the die's density fill on every layer from Activ to
 TopMetal2, which the next revision must remove with the block. Routing
-obstructions on Metal1 to Metal5 cover the notch, and the floorplan check
-fails on any routed signal segment inside it. Run 009, made before the
-obstructions, had routed two signal nets across the notch: the chain 3 scan
-link from ``training`` to ``u_fec_port.fec_seg_sync`` (530 um on Metal3) and
-a net of window 0 along its south-west corner. In run 010 and in run 013
-the check found no routed signal net in the notch.
+obstructions on Metal1 to Metal5 cover the notch, because without them the
+router took two signal nets across it (run 009). The floorplan check fails
+on any routed signal segment inside the notch, and in run 018 it found
+none.
 
 Signals may use Metal1 to Metal5 and the supply grid TopMetal1 and
 TopMetal2. The layers of the top are used as given in this table.
@@ -362,41 +346,40 @@ The die has four scan chains, which shift on ``clk`` at 25 MHz with the
 constraints of the ``shift`` mode. ``test_mode`` = 1 puts every register on
 ``clk`` through the test clock muxes and gives every reset pin to ``rst_n``,
 which is held at 1. ``scan_en`` = 1 selects the shift path of every scan
-flop and enables every clock gate. The chains of run 014 are given in this
+flop and enables every clock gate. The chains of run 018 are given in this
 table, as traced through the final netlists.
 
 =====  ===============  ================  ======  =========================================
 Chain  Input            Output            Length  Content
 =====  ===============  ================  ======  =========================================
-0      ``scan_in[0]``   ``scan_out[0]``   1,947   top registers
-1      ``scan_in[1]``   ``scan_out[1]``   1,964   top registers
-2      ``scan_in[2]``   ``scan_out[2]``   1,964   top registers
-3      ``scan_in[3]``   ``scan_out[3]``   1,945   1,084 registers of ``training``, then
-                                                  861 top registers
+0      ``scan_in[0]``   ``scan_out[0]``   1,957   top registers
+1      ``scan_in[1]``   ``scan_out[1]``   1,957   top registers
+2      ``scan_in[2]``   ``scan_out[2]``   1,957   top registers
+3      ``scan_in[3]``   ``scan_out[3]``   1,956   1,087 registers of ``training``, then
+                                                  869 top registers
 =====  ===============  ================  ======  =========================================
 
 The scan pads are on the south side, with ``scan_en``, ``test_mode`` and
 ``scan_in[3:0]`` west of ``clk`` and ``scan_out[3:0]`` east of it. A load or
-unload takes 1,964 shift cycles (78.6 us at 25 MHz). In run 014 the scan
+unload takes 1,957 shift cycles (78.3 us at 25 MHz). In run 018 the scan
 shift check passed a pattern through every chain of the final netlists of
 both levels and got it back after exactly the chain's length. Every
-register of the die is on a chain but the 100 spare flops, whose inputs are
-tied low. No capture pattern has been generated for the die, and sign-off's
-equivalence checks hold ``scan_en`` at 0.
+register of the die is on a chain but the 111 spare flops, whose inputs and
+clock are tied low. No capture pattern has been generated for the die, and
+sign-off's equivalence checks hold ``scan_en`` at 0.
 
 ``make scan-description`` writes the chains in full into the hand-off folder
 as ``iloilo_scan_chains.tsv``, traced through the final netlists of both
-levels. The file gives each chain's pads and length, and every register in order
-from scan-in to scan-out by its full instance name (those of the partition
-under ``u_training/``), with the buffers, delay cells and inverters between
-them and the polarity at each register. The spare map
+levels. The file gives each chain's pads and length, and every register in
+order from scan-in to scan-out by its full instance name (those of the
+partition under ``u_training/``), with the buffers, delay cells and
+inverters between them and the polarity at each register. The spare map
 (``iloilo_spare_map.tsv``, ``make spare-map``) gives the centre, outline and
-cells of each of the 100 spare groups (specification, section 17), with the
-cells that an ECO has wired into logic and the spares left of each kind. The
-scan shift check traces the
-chains in the same way, takes the lengths for its simulation from that
-trace, and fails while a register is on no chain and matches no exception
-of the level (``flow/eco2/off_chain.tsv`` for ECO 2).
+cells of each of the 111 spare groups (specification, section 17), with the
+cells that a later change has wired into logic and the spares left of each
+kind. The scan shift check traces the chains in the same way, takes the
+lengths for its simulation from that trace, and fails while a register is
+on no chain and matches no pattern of ``flow/iloilo/off_chain.tsv``.
 
 7 Partition budgets
 ===================

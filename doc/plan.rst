@@ -951,9 +951,10 @@ bond pads and seal ring                        70 and 70 outside the pad ring
 die                                            2,431 x 2,429, 5,904,899 um^2
 =============================================  ==========================================
 
-In run 010 the placed design fills 51.8% of the L (1,281,320 um^2 of
-cells and SRAMs of both levels). After the clock trees, hold repair and
-antenna diodes, the routed design fills 53.6% (1,326,765 um^2).
+In run 018 the placed design fills 51.6% of the L (1,276,606 um^2 of
+cells and SRAMs of both levels, spare cells included). After the clock
+trees, hold repair and antenna diodes, the routed design fills 53.8%
+(1,330,407 um^2).
 
 The preload images need 2 x 784.48 = 1,569 um side by side. With 15 um from
 each core edge and 15 um between them, they take 1,614 um, which fits the
@@ -1011,8 +1012,8 @@ least 4 rows (15.12 um). For the delay line, 2,731 um^2 of registers over
 (26.5 um). The floorplan check requires every port register to lie within
 60 um of its macro.
 
-The fences of run 010 are given in this table, with the worst distance from
-each macro to its registers in the final layout.
+The fences are given in this table, with the worst distance from each
+macro to its registers in the final layout of run 018.
 
 ====================  ========  =========  =========  ==================  ==============
 SRAM                  Level     Registers  Pin edge   Strip (um)          Worst distance
@@ -1087,152 +1088,155 @@ tree is grown from the pad's core pin, with no root buffer and no bound on
 the distance between its cells. Leaf clusters hold 8 sinks at most, the
 kit's fanout limit, and the tree builder aims at a skew of 0.3 ns. The
 coefficient registers are clock-gated one 64-bit word (four coefficients)
-per gate, because each word is written once a symbol. ``smp_clk`` drives
-only the capture registers beside the west pads. ``fec_div`` drives the
-``fec_clk`` pad and, through ``fec_capture_clk``, the FEC output registers
-beside the east pads.
+per gate, because each word is written once a symbol. Register groups that
+load rarely and the port registers of the SRAM wrappers have gates of their
+own, enabled by the group's load condition. The final netlists hold 80
+clock gates at the top and 23 in ``training``. ``smp_clk`` drives only the
+capture registers beside the west pads. ``fec_div`` drives the ``fec_clk``
+pad and, through ``fec_capture_clk``, the FEC output registers beside the
+east pads.
 
 Every tree cell is marked dont-touch before timing repair. Hold repair
 otherwise resizes tree cells into delay cells, and once put 0.9 ns on the
 root of the divided clock, which all of its registers then carried. Hold is
 repaired on the data paths instead, to a margin of 0.15 ns at the fast
-corner at the top and 0.1 ns in the partition. With 0.1 ns at the top, run
-008 had signed off at +0.031 ns, most of the loss on the SRAMs' inputs. Run
-010 gives +0.098 ns at the fast corner, which is also the worst of every
-corner and mode.
+corner at the top and 0.1 ns in the partition. A margin of 0.1 ns at the
+top had left only +0.031 ns at sign-off (run 008), most of the loss on the
+SRAMs' inputs.
 
-The register that makes ``fec_div`` is clocked early in the tree, because
-the tree builder balances the divided clock's own leaves and not its
-source. In shift mode it is a scan register like the rest and must meet the
-sign-off limit of 1.2 ns on the skew of port registers. After the tree,
-sg13g2_dlygate4sd1_1 delay cells are therefore added on its clock pin, one
-at a time, until its arrival at the slow corner lies within 0.9 ns of the
-mean arrival of the other ``clk`` registers. The register stops short of
-the mean because every ns that it stands later adds to the divided clock's
-latency, and the 0.9 ns gap keeps 0.3 ns inside the limit. In run 010 six
-cells, about 0.2 ns each, moved it from 0.847 to 2.048 ns, against a mean
-of 2.800 ns on the placement estimate. The register also continues a scan
-chain. Its scan data load gets a buffer of its own, and the divided clock's
-nets are kept, so that hold repair never pads the divided clock itself.
+The register that makes ``fec_div`` and its clock buffer are placed at the
+mean position of the FEC port's registers, after global placement and before
+the legaliser (``flow/scripts/place.tcl``). In run 018 that position is
+(1963.3, 787.6) um, below the notch and next to the east FEC pads, so the
+divided clock does not cross the die. The tree builder still clocks the
+divider register early, because it balances the divided clock's own leaves
+and not its source. In shift mode the register is a scan register like the
+rest and must meet the sign-off limit of 1.2 ns on the skew of port
+registers. After the tree, ``flow/scripts/cts.tcl`` adds
+sg13g2_dlygate4sd1_1 delay cells on its clock pin only while its arrival at
+the slow corner lies more than 1.1 ns (``balance_gap``) before the mean
+arrival of the other ``clk`` registers. In run 018 it stood 0.80 ns before
+the mean on the placement estimate (1.336 against 2.137 ns), so no delay
+cell was added. On the final SPEF it arrives at 1.223 ns, 0.78 ns before the
+mean. The divided clock's nets are kept dont-touch, so that hold repair
+never pads the divided clock itself.
 
 13.2 Clock tree as built
 ------------------------
 
-The tree of ``clk`` at the top in run 010 is described in this table, at the
-slow and fast corners on the final SPEF (``make clock-tree``, report
-``build/iloilo/reports/clock_tree_8_final_slow.rpt``). Latencies count from
-the ``clk`` edge at the port, for the registers of ``fec_div`` too. The
+The tree of ``clk`` at the top in run 018 is described in this table, at the
+slow and fast corners on the final SPEF (``make clock-tree``, reports
+``build/iloilo/8_final_clock_tree_slow.rpt`` and
+``build/iloilo/8_final_clock_tree_fast.rpt``). Latencies count from the
+``clk`` edge at the port, for the 16 registers of ``fec_div`` too. The 86
+clock pins that ``clk`` reaches only in the test modes are left out. The
 project's target for the latency is 4 ns at the slow corner.
 
 ==================================  ==================  ==================
 Figure                              Slow corner         Fast corner
 ==================================  ==================  ==================
-register clock pins                 6,583               6,583
-latency, minimum / mean / maximum   2.008 / 2.563 /     0.826 / 1.073 /
-                                    2.639 ns            1.103 ns
-skew, maximum minus minimum         0.631 ns            0.277 ns
-spread, 1% to 99% of the sinks      0.130 ns            0.047 ns
-depth, pad included                 9 to 14 cells       9 to 14 cells
-``fec_div`` registers, latency      3.463 to 3.474 ns   1.467 to 1.478 ns
+register clock pins                 6,642               6,642
+latency, minimum / mean / maximum   0.878 / 2.007 /     0.404 / 0.917 /
+                                    2.079 ns            0.947 ns
+skew, maximum minus minimum         1.201 ns            0.544 ns
+spread, 1% to 99% of the sinks      0.131 ns            0.046 ns
+depth, pad included                 5 to 14 cells       5 to 14 cells
+``fec_div`` registers, latency      2.774 to 2.816 ns   1.230 to 1.265 ns
 ==================================  ==================  ==================
 
-The mean latency is split by the class of each stage on the clock path in
-the next table. A class's share is its delay summed over every sink's path
-and divided by the number of sinks.
+The mean latency at the slow corner is split by the class of each stage on
+the clock path in the next table. A class's share is its delay summed over
+every sink's path and divided by the number of sinks.
 
 ============================================  ==========  ============
 Stage class                                   Mean (ns)   Cells a sink
 ============================================  ==========  ============
-pad (``u_pad_clk``)                           0.475       1.00
-tree                                          1.513       8.27
-leaf                                          0.470       3.21
-clock gate                                    0.103       0.57
+pad (``u_pad_clk``)                           0.480       1.00
+tree                                          0.973       8.15
+leaf                                          0.393       2.73
+clock gate                                    0.158       0.81
 root, trunk, test mux, divider, delay cell    0.000       0.00
-other                                         0.001       0.00
-total                                         2.563       13.05
+other                                         0.002       0.00
+total                                         2.007       12.69
 ============================================  ==========  ============
 
 No root or trunk buffer stands between the pad and the tree, and the test
 clock muxes lie on the other clocks' paths, not on that of ``clk``. The pad
-takes 19% of the mean latency, and the tree cells above the leaves take 59%
-over about eight levels. On the latest path two of those cells are
-sg13g2_buf_1 at about 0.24 ns each. The leaf level takes 18%, and the
-clock gates, which 57% of the sinks sit behind, take 4%. The
-1% to 99% spread of 0.130 ns shows that nearly every sink is balanced. The
-skew between the earliest and latest sink is larger, because the FEC
-divider register is held early on purpose (section 13.1). The sign-off
-clock check puts it 0.640 ns before the mean at the slow corner in shift
-mode, within the 1.2 ns limit. The latest ``clk`` register (2.639 ns) and
-the ``fec_div`` registers (3.474 ns) both meet the 4 ns target.
+takes 24% of the mean latency and the tree cells above the leaves take 48%
+over about eight levels. The leaf level takes 20%, and the clock gates,
+0.81 of them on an average sink's path, take 8%. The latest sink
+(``u_register_file.search_threshold[8]``, 2.079 ns) sits behind the
+register file's configuration gate, which has a small tree of its own below
+it.
+
+The 1% to 99% spread of 0.131 ns shows that nearly every sink is balanced.
+The minimum latency and hence the skew belong to the clock pin of
+``training`` (``u_training/clk``, 0.878 ns), which the tree builder reaches
+early because the partition's own tree adds about 1 ns inside it (the clock
+tree path of its Liberty view). The earliest top register is
+``u_sample_port.held_data[8]`` at 1.081 ns. The latest ``clk`` register
+(2.079 ns) and the ``fec_div`` registers (2.816 ns) both meet the 4 ns
+target.
 
 14 Scan
 =======
 
-There are four scan chains, balanced to within 2% in length, on the ports
+There are four scan chains, balanced to within 1% in length, on the ports
 ``scan_in[3:0]`` and ``scan_out[3:0]``, with ``scan_en`` and ``test_mode``.
 Flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after a first global placement. Chain 3 passes through
 ``training``, whose scan ports stand in its RTL, and is completed with
 top-level registers to the common length. Shift runs at 25 MHz on ``clk``
-with the constraints of the ``shift`` mode. The chains of run 010 are given
-in this table.
+with the constraints of the ``shift`` mode. The chains of run 018, as the
+scan shift check traces them through the final netlists of both levels,
+are given in this table.
 
 =====  ============================================  ========
 Chain  Content                                       Length
 =====  ============================================  ========
-0      top registers                                 1,941
-1      top registers                                 1,941
-2      top registers                                 1,941
-3      1,084 registers of ``training``, then 858     1,942
+0      top registers                                 1,957
+1      top registers                                 1,957
+2      top registers                                 1,957
+3      1,087 registers of ``training``, then 869     1,956
        top registers
 =====  ============================================  ========
 
-The spread between the chains is 0.1%, and the top holds 6,681 of the
-7,765 scan registers. In run 010 the scan shift check passed a pattern
-through every chain of the final netlists. Stitching by location joined the
-partition's scan output to ``u_fec_port.fec_seg_sync`` in the south-east.
-In run 009 the router took that link straight across the notch. Routing
-obstructions over the notch now keep it and every other signal wire out
-(integration notes, section 3.1), and in run 010 no signal net was routed in
-it.
+The spread between the chains is 0.05%, and the top holds 6,740 of the
+7,827 scan registers. Every register of the design is on a chain except
+the 111 spare registers of section 17, whose inputs and clock are tied low.
+They are listed with their reason in ``flow/iloilo/off_chain.tsv``, and the
+scan shift check fails on any other register that is on no chain. In run
+018 the check counted every register of both levels and passed a pattern
+through every chain.
 
-14.1 Scan of ECO 1's registers
-------------------------------
+Stitching by location joins the partition's scan output to
+``u_spi_target.shift_out[11]`` in the north strip. Routing obstructions
+over the notch keep that link and every other signal wire out of it
+(integration notes, section 3.1), and in run 018 no signal net was routed
+in the notch.
 
-ECO 1 added 55 plain registers (``sg13g2_dfrbpq_1``) that were on no chain.
-ECO 2 swaps each of them in place for ``sg13g2_sdfrbpq_1``, which keeps its
-name, clock leaf and reset, and stitches it into the chain of the nearest
-register B of ``clk`` whose predecessor in the chain is also a ``clk``
-register and not a synchronizer's first stage. The new register goes in
-ahead of B, so that no chain changes its ends and first and second stages
-stay neighbours. A chain takes a new register only while its length stays
-within 1% of the shortest chain, so a few registers go to a farther chain.
-The scan enable is taken from the ``scan_en`` net of the nearest chained
-register with room below the fanout limit of 8. The chains of release 1.3
-(run 014) are given in this table.
+Chains 0 to 2 start at FEC port registers in the south-east, so their scan
+input nets run up to 2,096 um from the pads west of ``clk`` (bus plan,
+section 3). Routing lengthens such a net after the last hold repair, and
+once took 0.33 ns of shift hold from ``scan_in[1]`` between the estimate
+after the tree and sign-off. After the shift-mode hold repair,
+``flow/scripts/shift_hold.tcl`` therefore adds sg13g2_dlygate4sd3_1 delay
+cells ahead of the scan data pin of each top register behind a scan input
+pad, until the pin's shift hold slack estimate is 0.5 ns
+(``scan_input_hold_margin`` in ``flow/iloilo/config.tcl``). The cells come
+out of about 15 ns of shift setup slack. The first registers of run 018 are
+given in this table.
 
-=====  ============================================  ========  ========
-Chain  Content                                       Release   Release
-                                                     1.2       1.3
-=====  ============================================  ========  ========
-0      top registers                                 1,941     1,947
-1      top registers                                 1,941     1,964
-2      top registers                                 1,941     1,964
-3      1,084 registers of ``training``, then top     1,942     1,945
-       registers
-=====  ============================================  ========  ========
-
-The spread is 0.98%. Every register of the die is on a chain except the
-spare registers of section 17, which are listed with their reason in
-``flow/eco2/off_chain.tsv``. The scan shift check counts this from the
-final netlists of both levels.
-
-Shift paths are repaired for hold in the ECO's own session, which times
-shift mode at both corners through the partition's views of both modes.
-Those views also time ``scan_in`` into the partition, which the views of
-release 1.2 did not: its hold there was -0.48 ns at the slow corner, where
-the partition's clock arrives late, and the repair added delay cells on that
-net.
+=====  ==============================================  ===================================
+Chain  First register                                  Shift hold estimate
+=====  ==============================================  ===================================
+0      ``u_fec_port.fec_soft[1]``                      0.603 ns behind a hold repair cell,
+                                                       no cell added
+1      ``u_fec_port.fec_decision[0]``                  0.362 to 0.963 ns, one cell
+2      ``u_fec_port.fec_decision[1]``                  0.419 to 1.020 ns, one cell
+3      ``u_training/u_capture_b.write_data_q[29]``     inside the partition, timed through
+                                                       its views of both modes
+=====  ==============================================  ===================================
 
 15 Long buses
 =============
@@ -1305,13 +1309,12 @@ at 96 taps), which these counts do not hold.
 ==============
 
 Spare cells let a later functional fix change metal and vias only. They
-stand in 100 groups in free sites of the L, placed after the release's
-cells were locked, so that no cell of release 1.2 moved. Each group holds
-the cells in the table below. ECO 1's cones were made mostly of AOI, OAI,
-NAND, NOR, XOR and XNOR gates and inverters around registers with reset,
-and a NAND, a NOR and an inverter build any two-level function of that kind,
-while the multiplexer, the XOR and the scan register with reset cover a
-changed select, parity and a new state bit.
+stand in 111 groups, which the placement stage adds after global placement
+and repair, so that the legaliser places them with the rest of the design
+(``flow/scripts/spares.tcl``). Each group holds the cells in the table
+below. A NAND, a NOR and an inverter build any two-level function, while the
+multiplexer, the XOR and the scan register with reset cover a changed
+select, parity and a new state bit.
 
 ==========  ====================  =====  ================================
 Kind        Cell                  Count  Use
@@ -1325,71 +1328,312 @@ inv         ``sg13g2_inv_1``      1      logic, polarity
 tielo_0, 1  ``sg13g2_tielo``      2      ties of the group's 15 inputs
 ==========  ====================  =====  ================================
 
-A group covers 130.6 um2, so the 100 groups take 13,064 um2, 1.70% of the
-top's standard-cell area. The sites lie on a triangular lattice whose
-covering radius is 92 um, moved onto the standard-cell area where a point
-falls over a macro or outside the L, with sites added at the farthest
-cell until every cell is within 92 um. The 8 um left to the 100 um bound
-absorbs legalisation. In run 014 no cell of the top lies farther than
-98.9 um from the centre of a group.
+Every cell must lie within 100 um of the centre of a group. The groups must
+also reach the cells that the clock tree, repair and antenna fixes add
+later, so the sites cover the rows, sampled every 5 um along their centre
+lines, rather than the cells placed so far. The sites start on a triangular
+lattice whose covering radius is 92 um, each lattice point moves to the
+nearest row point, and sites are added at the farthest row point until
+every point is within 92 um. The 8 um left to the bound absorbs
+legalisation and the extent of a group, whose largest bounding box in run
+018 is 53.28 x 26.46 um.
 
 Every input of a spare is tied low through one of its group's two tie
 cells, at most 8 inputs to a tie cell. Outputs are left open. The spare
 register's clock is tied too, so it is off the clock tree and off the
 chains. Spares are fixed and marked dont_touch, so that no repair sizes or
 moves them. The spare map, with the location and contents of each group,
-is part of the hand-off.
+is part of the hand-off. The spare check's figures for run 018 are given in
+this table.
+
+==========================  ============================================
+Figure                      Run 018
+==========================  ============================================
+groups                      111, 888 cells, all the same 8 cells
+area                        14,500.7 um^2, 1.92% of the top's 757,201.7
+                            um^2 of standard cells (spares in, fillers
+                            out), within the check's band of 0.5 to 3%
+reach                       92.9 um at most, from
+                            ``u_feedback.g_window[0].u_window._5041_``
+                            to group 26
+tied inputs                 1,665, at most 8 on a tie cell
+connected outputs           none of 666
+placement                   all 888 spares FIXED
+==========================  ============================================
+
+17.1 Spares used
+----------------
+
+Release 2.0 uses no spare cell, and all 111 groups are whole.
 
 
-17.1 Spares used by ECO 3
--------------------------
+18 Power
+========
 
-Release 1.4 changes metal and vias only. Its fix raises IRQ bit 4 for a
-MEM_COMMAND write while memory busy and reads 0x1E0B from the ID register.
-Both terms decode a frame at the register port and are ORed into the data
-input of the register that they set (``irq_status[4]`` and
-``read_data[0]``). They are built from 16 combinational spares of 7 groups,
-listed in the table below. A multiplexer whose A0 or A1 stays on its tie
-net gives an AND with one input inverted or not, and a multiplexer whose A1
-and S share one net gives the OR of A0 and that net.
+The workload power is specified at the typical corner (1.20 V, 25 C) on
+the bench's sustained workload run, with the activity of a simulation of
+the final netlist and extracted parasitics, as sign-off measures it. Glitch
+power is not counted. The partition's figure is its own run's, on the same
+workload and bench, and enters the top's as one macro figure. Release 2.0
+must draw at most 39.5 mW, about 15% below the 46.46 mW of release 1.4
+(46.46 x 0.85 = 39.49).
 
-================  =====  ==========================================  =====
-Net               Kind   Function                                    Group
-================  =====  ==========================================  =====
-addr_high_zero    nor2   address bits 6 and 5 low                    66
-frame_lsb_zero    mux2   frame strobe and address bit 0 low          66
-frame_common_n    nand2  not (both above)                            66
-addr_12_n         nand2  not (address bits 1 and 2)                  77
-addr_34_n         nand2  not (address bits 3 and 4)                  67
-addr_1234         nor2   address bits 1 to 4 high                    77
-write_busy_n      nand2  not (frame write and memory busy)           78
-write_busy        nor2   write, busy and the common terms            67
-busy_command      mux2   MEM_COMMAND (1E) written while busy         77
-irq_refused       mux2   data input of ``irq_status[4]``             78
-addr_12_zero      nor2   address bits 1 and 2 low                    76
-addr_34_zero      nor2   address bits 3 and 4 low                    55
-addr_1234_any     nand2  any of address bits 1 to 4 high             65
-read_low_zero     nor2   read frame, address bits 1 to 4 low         65
-id_read           mux2   ID (00) read                                65
-id_bit            mux2   data input of ``read_data[0]``              67
-================  =====  ==========================================  =====
+18.1 Release 1.4 at the workload
+--------------------------------
 
-Each gate takes the free spare of its kind nearest to the mean place of
-the pins that it joins (``flow/eco3/plan.tcl``). The spares left after
-ECO 3 are given in the next table. 93 of the 100 groups are still whole,
-and every inverter, XOR, register and tie cell is unused.
+The 46.46 mW of release 1.4 (run 015) are broken down in the next table by
+``scripts/power_breakdown.py`` from sign-off's power of each instance.
 
-==========  ====  ====
-Kind        Used  Left
-==========  ====  ====
-flop        0     100
-mux2        5     95
-xor2        0     100
-nand2       5     95
-nor2        6     94
-inv         0     100
-tielo       0     200
-==========  ====  ====
+======================================  =======  ==========  =========
+Group                                   Cells    Power (mW)  Share (%)
+======================================  =======  ==========  =========
+Top registers on free-running ``clk``   2,898    14.569      31.4
+Top registers behind clock gates        3,736    4.583       9.9
+Top ``clk`` tree buffers and inverters  1,206    6.322       13.6
+Top clock gates                         41       0.098       0.2
+Other clocks, trees and registers       146      0.062       0.1
+Pads, data outputs into 10 pF           21       3.348       7.2
+Pad, forwarded ``fec_clk`` into 10 pF   1        1.331       2.9
+Pads, inputs                            24       0.018       0.0
+Combinational, ``u_feedback``           19,324   4.381       9.4
+Combinational, ``u_feedforward``        8,409    2.459       5.3
+Combinational, other units              5,647    0.139       0.3
+SRAM, delay line (512x16)               1        0.529       1.1
+SRAMs, preload images (64x64)           2        0.057       0.1
+Partition ``training``                  13,814   8.560       18.4
+Leakage, top                            131,838  0.010       0.0
+Total                                            46.465      100.0
+======================================  =======  ==========  =========
 
-The spare check counts used and whole groups, and the spare map of the
-hand-off lists each group's used cells.
+The other clocks are ``smp_clk``, ``spi_sclk`` and ``fec_div``. The top
+holds 6,836 registers: 2,898 on the free-running ``clk``, 3,736 behind its
+41 clock gates, 102 on the other clocks and 100 spare registers with no
+clock. Their clock pins take most of their power. With the data pins'
+activity set to zero, the top's registers draw 12.61 mW of their 19.19 mW,
+so a register on the free-running ``clk`` costs about 3.8 uW for its clock
+pin and about 5 uW in all, whether or not its value changes. A register
+behind a gate that stays closed costs about 0.4 uW. Inside the partition,
+whose registers all ran on a free clock, its 1,084 registers take 5.05 mW,
+its tree 2.30 mW, its three SRAMs 0.99 mW and its logic 0.22 mW.
+
+18.2 Activity
+-------------
+
+The workload lasts 115,574 core cycles, with fields of 6 segments (49,920
+cycles). The memories are accessed as given in this table, per symbol of
+10 cycles and in the whole run. The delay line's rate holds for a field of
+any length. The partition's memories are used once a field sync, and the
+run holds one capture of 512 words in each capture memory and the first
+352 words of one correlation.
+
+=============================  ======  ==========  ==========
+SRAM                           Access  Per symbol  In the run
+=============================  ======  ==========  ==========
+Delay line (512x16)            read    2.011       23,242
+                               write   0.432       4,992
+Preload image 0 (64x64)        read    0.003       35
+                               write   0.003       33
+Preload image 1 (64x64)        read    0.000       3
+Capture A (512x32, partition)  read    1.308       15,120
+                               write   0.044       512
+Capture B (512x32, partition)  read    0.696       8,045
+                               write   0.044       512
+Channel estimate (512x64)      write   0.031       352
+=============================  ======  ==========  ==========
+
+The register groups of release 1.4 load as given in the next table. For a
+group without a gate, the count of cycles in which any bit changes is a
+lower bound on its loads. Most of the free-running registers hold their
+value for many symbols.
+
+=========================================  =====  ==========  ================
+Register group                             Flops  Power (mW)  Loads per symbol
+=========================================  =====  ==========  ================
+Feedback coefficient words (gated)         2,112  3.200       0.864
+Feedforward sample history                 360    1.426       0.441
+Feedforward coefficient words (gated)      512    0.942       0.864
+Preload image read data and write data     256    1.174       0.001
+Preload header cache and memory read data  164    0.757       0.000
+Feedback image station and LMS steps       108    0.498       0.001
+Register file memory data                  64     0.290       0.001
+Feedforward update tail and output sum     64     0.259       0.441
+Correlator sums (partition)                304    1.428       1.412
+Correlator window (partition)              160    0.804       1.070
+Estimate and access read data (partition)  128    0.598       0.000
+Peaks report and magnitudes (partition)    104    0.484       0.000
+=========================================  =====  ==========  ================
+
+Lane operands, products, lane sums and the sums on their way to the slicer
+load new data in most cycles and are not candidates for a clock gate.
+
+18.3 Changes
+------------
+
+The changes of release 2.0 follow from the tables above. The registers of
+every group that loads rarely are placed behind a clock gate (the
+``clock_gate`` wrapper, sg13g2_slgcp_1 with the scan enable as test
+enable), enabled by exactly the condition under which the group loaded
+before. The SRAM wrappers load their address and write data registers only
+in a cycle with a request, and their read data register only in the cycle
+after a read. The memories themselves were already enabled only in cycles
+with an access. The gates and their enables are listed in section 18.4.
+
+The savings expected from each change are given in this table. They are
+measured with sign-off's power check on routed trial layouts of both
+levels, made by the flow of release 2.0 from the RTL of release 1.4 and
+from the changed RTL (run 017). The baseline trial draws 38.09 mW in the
+top and 8.56 mW in the partition, 46.65 mW in all.
+
+==================================================  ========  =======
+Change                                              Level     Saving
+==================================================  ========  =======
+Gates on the top's rarely loaded groups and on the  top       8.21 mW
+delay-line and image SRAM wrappers
+Gates on the partition's groups and on its SRAM     training  5.83 mW
+wrappers
+==================================================  ========  =======
+
+About 6.5 mW of the top's saving is register power and 2.0 mW clock tree
+power, and the partition saves 4.0 mW in its registers and 1.7 mW in its
+tree. A clock tree with fewer levels, the downsizing of cells off the
+critical paths and weaker output pads were also considered. They are not
+needed for the target and are left out, because each changes timing
+margins that the release keeps. A trial tree built only of sg13g2_buf_4,
+buf_8 and buf_16 was 0.19 ns later than the stock one (run 017).
+
+18.4 Clock gates
+----------------
+
+The 41 gates of release 1.4 stay as they were: one for each 64-bit word of
+the feedback and feedforward coefficients, one for each bank of decision
+codes and one for the feedforward save word. The gates added in release
+2.0 are listed in the next two tables, with the registers behind each and
+its enable. A group is gated when it loads new data in at most about one
+of the ten cycles of a symbol, which takes in the slot-timed groups that
+load once a symbol. Each enable is the condition under which the group
+loaded in release 1.4. Every gated register with a reset keeps it as an
+asynchronous reset, which acts with the gate closed. In shift mode the test
+enable (``scan_en``) opens every gate. The openings are counted on the
+workload run after the datapath reset (115,548 cycles), per symbol of 10
+cycles, or in cycles of the run where they are rare.
+
+The gates of the top are the following.
+
+====================  ==============================  =======  ==================================  =========
+Unit                  Registers                       Flops    Enable                              Openings
+====================  ==============================  =======  ==================================  =========
+Delay line wrapper    address and write data          25       request                             2.44
+Delay line wrapper    read data                       16       read presented in the previous      2.01
+                                                               cycle
+Image A wrapper       address and write data          70       request                             67 cycles
+Image A wrapper       read data                       64       read presented in the previous      34 cycles
+                                                               cycle
+Image B wrapper       address and write data, read    134      as image A                          2 cycles
+                      data
+Feedforward           sample history and strobe       365      pair strobe                         0.864
+                      state
+Feedforward           update tail                     40       slot 2, slot not repeated           1.000
+Feedforward           update window state             8        window start                        1.000
+Feedforward           output sum ``ff_sum``           24       slot 6                              1.000
+Preload store (2)     header cache                    51 each  reload in flight or header update   3 cycles
+Preload store         memory read data                64       register-port read returning        33 cycles
+Feedback              strobe-slot state               19       slot 2                              1.000
+Feedback              symbol, depth, start request,   44       slot 2 with a pair strobe           0.864
+                      step size
+Feedback              LMS steps, error, save pass     49       LMS step                            0.864
+Feedback              image station                   64       a window writes an image word next  24 cycles
+Feedback              port address, memory read data  25       register-port request, read         0
+                                                               returning
+Slicer                delay-1 decision                17       delay-1 capture                     0.864
+Slicer                multiples 3, 5 and 7 of b_1     57       delay-1 capture, one cycle later    0.864
+Slicer                delay-1 product                 19       first pair or decision valid        0.864
+Slicer                decision, soft value, error     12       y valid                             0.864
+                      sign
+Register file         configuration registers         91       register write                      54 cycles
+Register file         report, memory select and       80       report taken, memory step, read     36 cycles
+                      address, read data
+Register file (4)     memory data words               16 each  memory read done or host write      12 cycles
+Path tracker          report, weight, sequence state  52       report taken, share done, sequence  0.014
+                                                               step
+Path tracker divider  divisor, remainder, quotient,   48       start or steps left                 0
+                      steps
+Sample port           first sample entry              10       first sample of a pair, or          1.130
+                                                               alignment
+Sample port           second sample entry             10       second sample of a pair             0.864
+Sample port           pair registers and segment      43       pair strobe                         0.864
+                      index
+SPI target            frame write, address and data   24       word complete, frame not open       54 cycles
+====================  ==============================  =======  ==================================  =========
+
+The gates of the partition are the following.
+
+====================  ============================  =======  ==================================  ==============
+Unit                  Registers                     Flops    Enable                              Openings
+====================  ============================  =======  ==================================  ==============
+Capture wrappers (2)  address and write data        41 each  request                             1.35, 0.74
+Capture wrappers (2)  read data                     20 each  read presented in the previous      1.31, 0.70
+                                                             cycle
+Estimate wrapper      address and write data        73       request                             0.030
+Estimate wrapper      read data                     64       read presented in the previous      0
+                                                             cycle
+Correlator            lane sums                     304      step or drain                       10 in a run
+Correlator            sample window and read tags   179      correlator running, through the     10 in a run
+                                                             last drain
+Correlator            lag offset, write word        19       start, issue or drain, no abort     10 in a run
+Correlator, search    PN states (2)                 9 each   restart or advance                  1 to 10
+Search                pair index, agreements        19       pair strobe, pair in the PN window  1.000
+Capture               count, start pair             22       captured pair or abort, new lead    0.1
+Peaks                 issue lag, read-port lag and  49       start or scanning, lag on the port  10 in a search
+                      magnitude
+Peaks                 best, path A, report          106      larger lag, end of the first or     rare
+                                                             second pass
+Access port           read address, read data       73       register-port request, read         0
+                                                             returning
+====================  ============================  =======  ==================================  ==============
+
+Four groups differ from release 1.4 in cycles where nothing reads them. The
+slicer's multiples of b_1 load one cycle after b_1 is captured, and equal
+release 1.4's value from the first capture on. The delay-1 product selects
+zero until then, at the first pair and while b_1 is not active. The
+feedback image station loads only in the cycle before a window writes an
+image word, its only reader. The correlator's sample window and bank tags,
+and the peak search's read-port registers, are stopped while their unit is
+idle and hold stale values there, which no step reads. The read data
+registers of the SRAM wrappers differ from release 1.4 in no cycle,
+because the macro's output changes only in a read (its read enable is the
+inverse of its write enable). The enables of the wrappers' read data and
+of the slicer's multiples are registered without a reset, so that a reset
+in the cycle after a read cannot drop the word.
+
+18.5 Release 2.0 at the workload
+--------------------------------
+
+The 32.35 mW of release 2.0 (run 018) are broken down in the next table by
+the same script, against release 1.4.
+
+======================================  ================  ================
+Group                                   Release 1.4 (mW)  Release 2.0 (mW)
+======================================  ================  ================
+Top registers on free-running ``clk``   14.569 (2,898)    7.368 (1,262)
+Top registers behind clock gates        4.583 (3,736)     5.207 (5,376)
+Top ``clk`` tree buffers and inverters  6.322             4.370
+Top clock gates                         0.098 (41)        0.178 (80)
+Other clocks, trees and registers       0.062             0.063
+Pads, data outputs into 10 pF           3.348             3.823
+Pad, forwarded ``fec_clk`` into 10 pF   1.331             1.331
+Pads, inputs                            0.018             0.020
+Combinational, ``u_feedback``           4.381             4.383
+Combinational, ``u_feedforward``        2.459             2.208
+Combinational, other units              0.139             0.079
+SRAMs of the top                        0.586             0.585
+Partition ``training``                  8.560             2.733
+Leakage, top                            0.010             0.010
+Total                                   46.465            32.354
+======================================  ================  ================
+
+Release 2.0 draws 14.11 mW (30.4%) less than release 1.4 and 7.15 mW less
+than the target. The partition draws 2.73 mW: its registers 1.02 mW, its
+tree 0.58 mW and its SRAMs 0.94 mW. The data output pads draw 0.48 mW more,
+because the chains of the new layout end on registers that toggle in
+functional mode, and ``scan_out[0]`` switches its 10 pF with them. The
+figures of each run are in ``runs/signoff.csv``.

@@ -43,4 +43,9 @@ Run    Subject                      Stage         WNS (ns)  TNS (ns)  Hold      
 014    iloilo, ECO 2, release 1.3   SIGNOFF PASS  +0.591    0         +0.100    0         0      767,219
 015    training, release 1.4        SIGNOFF PASS  +1.970    0         +0.094    0         0      122,234
 015    iloilo, ECO 3, release 1.4   SIGNOFF PASS  +0.620    0         +0.0997   0         0      767,219
+016    iloilo, release 1.4 rebuilt  GDS           +0.620    0         +0.0997   0         0      767,219
+017    training, gated trial        GDS           +1.949    0         +0.107    0         n/a    n/a
+017    iloilo, gated trial          GDS           +1.293    0         +0.127    0         n/a    n/a
+018    training, release 2.0        SIGNOFF PASS  +2.005    0         +0.105    0         0      117,375
+018    iloilo, release 2.0          OPEN          +1.325    0         +0.136    0         0      757,202
 =====  ===========================  ============  ========  ========  ========  ========  =====  ==============
