@@ -1056,26 +1056,26 @@ two share one via array cut with the ring via's rules, because two arrays
 cut side by side break the TopVia2 spacing.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
-because their drops add. The budget and the drops of run 010 are given in
+because their drops add. The budget and the drops of run 018 are given in
 this table.
 
 ============  ========  ==========  ==========================
-Level         Share     At 1.20 V   Run 010, VDD / VSS
+Level         Share     At 1.20 V   Run 018, VDD / VSS
 ============  ========  ==========  ==========================
-``iloilo``    2%        24 mV       0.781% / 0.783%
-``training``  1%        12 mV       0.026% / 0.026%
-total         3%        36 mV       0.781% / 0.783%
+``iloilo``    2%        24 mV       0.563% / 0.564%
+``training``  1%        12 mV       0.013% / 0.013%
+total         3%        36 mV       0.563% / 0.564%
 ============  ========  ==========  ==========================
 
 The total is the larger of the top's own worst drop and the sum of both
-levels under the partition, where the top drops 0.472% (VDD) and 0.470%
+levels under the partition, where the top drops 0.239% (VDD) and 0.304%
 (VSS). The drops are estimates. They are solved with ideal supplies at the
 pads (the top) or at the supply pins (the partition), at the typical corner
 with the power of the workload run, in which the SRAMs' power comes from the
 kit's Liberty. The DC current in each pad and strap is checked by the
 project's own script against the technology LEF's limits at the same power.
-In run 010 the worst is 14.65 mA of 160 mA, in the TopMetal2 strap of the
-VDD pad ``g_pad_vdd[4]`` on the west side.
+In run 018 the worst is 9.52 mA of 160 mA, in the TopMetal2 strap of the
+VDD pad ``g_pad_vdd[4]``.
 
 13 Clock tree
 =============

@@ -121,9 +121,24 @@ proved). The training unit bench catches top 4 (``make unit-faults``),
 but only the bench counts at sign-off, and the locked bench cannot take a
 new test. The bar stays open on ``signoff/pending``.
 
-5 Not run or open
+5 Checks apart from the run
+===========================
+
+The kit's extra DRC rules (a copy of ``signoff/iloilo.toml`` outside the
+repository with ``[decks] extra_rules = true``, ``--only drc``, four
+threads) passed on this run's top GDS in 37 minutes, with the partition as
+a black box, since its own report passed::
+
+    PASS  drc          3 of 3 items passed, 2202 s
+
+The stricter antenna deck of ``signoff help closing`` found no violation
+in any of its 31 rule categories (17 minutes, one thread). ``make
+gate-seeds`` ran the reset runs of the bench on the synthesized and final
+netlists of both levels from 32 random start states: 256 of 256 passed in
+15 minutes.
+
+6 Not run or open
 =================
 
-``make release`` was not run to a pass, since the release bars allow
-nothing open. The checks apart from the run are given in the README's
-release 2.0 section.
+``make release`` cannot pass while the mutant bar is open, because the
+release bars allow nothing open.

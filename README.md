@@ -77,7 +77,10 @@ stage takes the via resistance of the technology LEF, the top's stages
 read the partition's views of both modes, and the FEC divider register
 stands amid the registers that it clocks, which made the whole clock tree
 shallower. Power fell from 46.46 to 32.35 mW, 8.56 to 2.73 mW of it in the
-partition, and functional setup rose from +0.620 to +1.325 ns.
+partition, and functional setup rose from +0.620 to +1.325 ns. Apart from
+the run, on its GDS and netlists, the kit's extra DRC rules passed, the
+stricter antenna deck found no violation, and `make gate-seeds` passed 256
+of 256 reset runs (`runs/018-release-2.0.rst`, section 5).
 
 Release 1.4 is the die of run 015: release 1.3 with the metal-only ECO 3.
 Releases 1.2 and 1.3 added ECO 1 (held slots) and ECO 2 (scan of ECO 1's
@@ -114,7 +117,7 @@ measured on release 2.0 in run 018 (records in `runs/`), made from commit
 | Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout |
 | Pad and strap DC current | technology LEF limits | worst 9.52 mA of 160 mA (VDD pad strap) |
 | Static IR drop per rail, both levels | 3% | VDD 0.563%, VSS 0.564% |
-| DRC and LVS, both levels | kit decks, no marker | pass |
+| DRC and LVS, both levels | kit decks, no marker | pass; the top's extra rules and the stricter antenna deck pass apart from the run |
 | Line / branch coverage | 90% | top 99.6% / 99.0%, partition 100% / 100% |
 | Mutants caught, all / control | 85% / 70% | top 83.3% / 100% (open), partition 93.3% / 90% |
 | Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.08 ns max, fec_div 2.82 ns |
