@@ -82,6 +82,7 @@ Partition setup / hold                      +1.970 / +0.094 ns   +2.005 / +0.105
 Flat timing, setup slow / hold fast         +0.482 / +0.097 ns   +1.208 / +0.105 ns
 ``clk`` latency at slow, max                2.639 ns             2.079 ns
 Tree depth, pad included                    9 to 14 cells        5 to 14 cells
+Top ``clk`` tree buffers and inverters      1,206                1,371
 ``fec_div`` latency at slow                 3.474 ns             2.816 ns
 IR drop, VDD / VSS                          0.798% / 0.800%      0.563% / 0.564%
 Worst pad strap current                     14.94 mA             9.52 mA
@@ -137,8 +138,18 @@ gate-seeds`` ran the reset runs of the bench on the synthesized and final
 netlists of both levels from 32 random start states: 256 of 256 passed in
 15 minutes.
 
-6 Not run or open
-=================
+6 Release bars
+==============
 
-``make release`` cannot pass while the mutant bar is open, because the
-release bars allow nothing open.
+``make release`` on a second clean checkout (commit 6eee716, which adds the
+recorded figures and documents) with this build folder redid no layout
+stage (42 minutes). The partition passed, and the top failed on the mutant
+bar alone, which the release bars do not allow open::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS training: 30 passed; not applicable: frozen, levels, goals, faults
+    FAIL  mutants      1 of 2 items passed, 716 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL iloilo (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+    XPROP PASS 301 samples
+    checks: all passed

@@ -32,8 +32,10 @@ build folder gave `SIGNOFF PASS` for the partition `training` and `SIGNOFF
 OPEN` for the top, whose only miss is the mutant bar (83.3% against 85%),
 listed in `signoff/pending`. The four-state check and every check of
 `checks.mk` passed, and the top meets the power goal of 39.5 mW
-(`runs/018-release-2.0.rst`). `make release` cannot pass while an item is
-open.
+(`runs/018-release-2.0.rst`). `make release` on a second clean checkout
+with that build folder passed the partition and failed the top on the
+mutant bar alone, with every figure of both levels held to
+`runs/signoff.csv`.
 
 The items below are open.
 
