@@ -94,8 +94,11 @@ stages are no longer on main. Release 1.4 is built from commit 7827ea9:
 
 In run 016 this gave the ECO 3 top's DEF and GDS of run 015 again (MD5
 529b7c85... and c55e7fd9...), and `make signoff` at that commit runs the
-sign-off of release 1.4. The releases are listed with their commits and
-runs in `doc/integration.rst`, section 1.
+sign-off of release 1.4. Its recorded figures stand in `runs/signoff.csv`
+at that commit under `iloilo-eco3` (releases 1.2 and 1.3 under
+`iloilo-eco1` and `iloilo-eco2`), and main's copy holds only the two
+configurations that main signs off. The releases are listed with their
+commits and runs in `doc/integration.rst`, section 1.
 
 ## 3 Targets
 
