@@ -514,4 +514,24 @@ $(B)/power-place/%/power.rpt: $(B)/%/5_place.odb $(B)/signoff-%-place/activity/a
 	  $(call pnr_run,$(@D)/power.log,flow/scripts/power.tcl)
 	@cat $@
 
+# ----------------------------------------------------------------------------
+# Pad power and clock tree levels
+# ----------------------------------------------------------------------------
+
+# The power of each pad and the clock trees level by level, from sign-off's
+# workload power run of each level. POWER_FIGURES_RUNS can name the sign-off
+# folders of another build, for example those of an earlier release.
+POWER_FIGURES_RUNS ?= $(B)/signoff-iloilo $(B)/signoff-$(PARTITION)
+POWER_FIGURES_DIR  := $(B)/power-figures
+
+.PHONY: power-figures
+
+power-figures:
+	@mkdir -p $(POWER_FIGURES_DIR)
+	@for run in $(POWER_FIGURES_RUNS); do \
+	  name=$$(basename $$run); \
+	  python3 scripts/power_figures.py $$run --out $(POWER_FIGURES_DIR)/$$name > $(POWER_FIGURES_DIR)/$$name.txt || exit 1; \
+	  echo "power-figures: $$run in $(POWER_FIGURES_DIR)/$$name.txt and $(POWER_FIGURES_DIR)/$$name/"; \
+	done
+
 include checks.mk

@@ -1637,3 +1637,189 @@ tree 0.58 mW and its SRAMs 0.94 mW. The data output pads draw 0.48 mW more,
 because the chains of the new layout end on registers that toggle in
 functional mode, and ``scan_out[0]`` switches its 10 pF with them. The
 figures of each run are in ``runs/signoff.csv``.
+
+18.6 Pads and clock tree, release 1.4 against release 2.0
+---------------------------------------------------------
+
+The pads of the top draw 4.70 mW in release 1.4 and 5.17 mW in release
+2.0, and its ``clk`` tree grew from 1,206 to 1,371 buffers and inverters.
+Both are broken down here by ``scripts/power_figures.py`` (``make
+power-figures``). It takes the power of each pad from sign-off's power of
+each instance, and traces every clock from its pad through the final
+netlist, with the workload's activity selecting the input of each test
+clock mux. Release 1.4 is measured on the sign-off of run 016, which
+rebuilt the ECO 3 top of run 015 with the same DEF, and release 2.0 on the
+sign-off of run 018. Both runs simulate the same workload, and every port
+toggles at the same rate in both, except ``scan_out[0]`` to ``scan_out[2]``.
+
+18.6.1 Pads
+~~~~~~~~~~~
+
+The power of each pad group is given in the next table, with the toggle
+rate of the port in transitions per microsecond. The rows are rounded to
+0.1 uW, and the totals equal sign-off's pad figure of each run.
+
+============================  ===========  ===========  ===========  ===========
+Pads                          Run 016      Run 018      Run 016      Run 018
+                              (uW)         (uW)         (per us)     (per us)
+============================  ===========  ===========  ===========  ===========
+``scan_out[0]``               13.0         731.0        0.210        11.821
+``scan_out[1]``               3.6          6.3          0.058        0.102
+``scan_out[2]``               246.4        0.0          3.986        0
+``scan_out[3]``               0.0          0.0          0            0
+``fec_clk``                   1,330.9      1,330.5      21.519       21.519
+17 other outputs              3,085.2      3,085.3      unchanged    unchanged
+``clk``                       11.6         12.4         215.239      215.239
+23 other inputs               6.0          7.1          unchanged    unchanged
+18 supply pads                0.0          0.0
+Total                         4,696.9      5,172.7
+============================  ===========  ===========  ===========  ===========
+
+Every output pad drives the 10 pF board load of the port constraints in
+both runs, and takes 61.8 to 62.3 pJ per transition of its port (for
+example 0.7310 mW at 11.821 transitions per us on ``scan_out[0]`` in run
+018, and 0.2464 mW at 3.986 per us on ``scan_out[2]`` in run 016). Of that,
+54.45 pJ is the switching of 10 pF at 3.3 V. The power of an output pad therefore
+changes only with the toggle rate of its port, and the rise of 0.476 mW
+comes from the three scan outputs whose rates changed (+0.474 mW).
+
+In functional mode a scan output follows the last register of its chain,
+because the RTL ties the port low and the scan stage connects the chain's
+end to it. The scan stage orders each chain along a serpentine of bands
+across the placement, so the last register is the one that the placement
+puts at the end of the chain. The last register of each chain is given in the next table, traced
+back from the pad through buffers.
+
+===============  ===================================================  ===================================================
+Port             Run 016                                              Run 018
+===============  ===================================================  ===================================================
+``scan_out[0]``  ``u_feedback.g_window[0].u_window.g_word[3]``        ``u_feedback.sum_station[35]``, free-running
+                 ``.word[58]``, behind its word's gate
+``scan_out[1]``  ``u_feedback.g_window[2].u_window.g_word[4]``        ``u_feedback.g_window[2].u_window.g_word[4]``
+                 ``.word[39]``, behind its word's gate                ``.word[30]``, behind its word's gate
+``scan_out[2]``  ``u_feedback.g_window[2].u_window.g_bank[1]``        ``u_register_file.memory_data[0][8]``, behind
+                 ``.u_history.code[17][1]``, behind its bank's gate   its word's gate
+``scan_out[3]``  ``u_register_file.estimate_mem_request``,            ``u_path_tracker.u_divider.divisor[11]``, behind
+                 free-running                                         the divider's gate
+===============  ===================================================  ===================================================
+
+Chain 0 of run 018 ends on a free-running register of the feedback sum,
+which toggles 1.1 times per symbol. ``scan_out[0]`` therefore toggles 56
+times as often as on the coefficient bit of run 016 and draws 0.718 mW
+more. Chain 2 of run 016
+ended on a decision history bit, and that of run 018 ends on a register
+file word that the workload never changes, which saves 0.246 mW. The scan
+outputs draw 0.737 mW in run 018, all of it in functional mode.
+
+The input pads draw 2 uW more at the same toggle rates. The power of each
+input pad rises or falls with the capacitance of the core net that it
+drives in the new layout
+(``clk`` 0.039 pF in run 016 and 0.044 pF in run 018, +0.8 uW), as
+extracted by sign-off. The other outputs, ``fec_clk`` included, differ by
+at most 0.4 uW each, and the cause of that is not established.
+
+18.6.2 Clock tree
+~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree of the top is given level by level in the next table.
+The pad is level 1, and a sink's depth is the level of the cell that
+drives its clock pin, as ``make clock-tree`` counts it. The main tree is
+the part of the tree ahead of the clock gates, and the cells behind a
+gate are those between the gate and its registers. The sinks are the
+clock pins of registers, SRAMs and the partition.
+
+=====  ==========  ==========  =========  =========  ==========  ==========  =========  =========
+Level  Main tree   Behind      Gates      Sinks      Main tree   Behind      Gates      Sinks
+       run 016     gates       run 016    run 016    run 018     gates       run 018    run 018
+                   run 016                                       run 018
+=====  ==========  ==========  =========  =========  ==========  ==========  =========  =========
+2      1                                             1
+3      1                                             1
+4      2                                             1
+5      2                                             2                                  1
+6      2                                             3
+7      3                                             8                                  1
+8      8                                             17                      4
+9      12                      4          2          9           4           57
+10     10          4           37                    26          62          19         3
+11     61          43                     59         158         116                    1,285
+12     363         88                     2,841                  221                    497
+13                 187                    524                    580                    3,811
+14                 419                    3,212                  162                    1,044
+Total  465         741         41         6,638      226         1,145       80         6,642
+=====  ==========  ==========  =========  =========  ==========  ==========  =========  =========
+
+The 165 added cells are split by part of the tree in the next table, with
+their area and power (buffers and inverters only).
+
+===================================  =======  =======  ===========  ===========  =========  =========
+Part of the ``clk`` tree             Cells    Cells    Area (um2)   Area (um2)   Power      Power
+                                     run 016  run 018  run 016      run 018      run 016    run 018
+                                                                                 (mW)       (mW)
+===================================  =======  =======  ===========  ===========  =========  =========
+Main tree                            465      226      8,295        5,298        5.749      3.612
+Behind the 41 gates of release 1.4   741      794      11,166       13,312       0.573      0.636
+Behind the 39 gates of release 2.0            351                   4,616                   0.122
+Total                                1,206    1,371    19,461       23,226       6.322      4.370
+===================================  =======  =======  ===========  ===========  =========  =========
+
+The cells behind the gates are given by unit in the next table.
+
+=====================  =======  =======  =======  =======  =========  =========
+Unit                   Gates    Gates    Cells    Cells    Sinks      Sinks
+                       run 016  run 018  run 016  run 018  run 016    run 018
+=====================  =======  =======  =======  =======  =========  =========
+``u_feedback``         32       44       621      753      3,160      3,507
+``u_feedforward``      9        13       120      220      576        1,013
+``u_preload_store``             7                 82                  434
+``u_register_file``             8                 47                  235
+``u_path_tracker``              4                 24                  100
+``u_sample_port``               3                 15                  63
+``u_spi_target``                1                 4                   24
+Total                  41       80       741      1,145    3,736      5,376
+=====================  =======  =======  =======  =======  =========  =========
+
+The 39 gates of release 2.0 take 1,640 registers off the main tree, which
+then drives 1,266 sinks and 80 gates instead of 2,902 sinks and 41 gates.
+Its last level of run 016 (level 12, 363 buffers in front of 2,841
+registers) is gone, and the free-running registers sit one level higher,
+at level 11. The main tree has 239 cells fewer.
+
+The tree builder gives each gate a subtree of its own, so the 39 new gates
+carry 351 cells for their 1,640 registers, from 2 cells for the 8
+registers of ``u_feedforward.u_window_gate`` to 64 cells for the 365 of
+``u_feedforward.u_history_gate``. That is 4.7 registers per cell, against
+7.8 for a leaf buffer of the main tree in run 016. The new subtrees reach
+2 to 5 levels below their gates, which sit at levels 8 to 10. The gate is
+a level of its own, so of the 1,640 registers (matched by name between
+the runs) 1,072 sit one level deeper than in run 016 and 51 two levels
+deeper, 493 stay at their depth and 24 move one level higher. Almost every
+cell behind a gate is an inverter (741 of 741 in run 016, 1,088 of 1,145
+in run 018), and the main tree is built of buffers (463 of 465 and 221 of
+226), so the rise from 743 to 1,093 inverters is the growth of the gated
+subtrees.
+
+The 41 gates of release 1.4 carry 53 more cells in run 018 for the same
+3,736 registers. Each had exactly 4 levels below it in run 016, while in
+run 018 33 have 4, 5 have 5 and 3 have 6. The cause is not established.
+
+The deepest sinks are at level 14 in both runs. The shallowest were at
+level 9 in run 016, the partition's clock pin and the divider register of
+``fec_div`` behind six ``clock_balance`` delay cells, which are counted
+with the buffers. In run 018 the divider register sits at level 7 without
+delay cells, placed with its buffer amid the FEC registers (run 018), and
+the partition's clock pin at level 5, which sets the depth range of 5 to
+14. Why the partition's pin moved up is not established.
+
+The tree power fell from 6.32 to 4.37 mW although the tree grew, because
+the main tree, which switches in every cycle, draws 3.61 mW instead of
+5.75 mW, while the 1,145 cells behind gates draw 0.76 mW in run 018.
+
+The other clocks of the top changed little. ``fec_div`` has 15 cells
+instead of 8 for its 16 registers and the ``fec_clk`` pad (depth 9
+instead of 8, counted from the divider's buffer), ``smp_clk`` 7 instead of
+11 and ``spi_sclk`` 22 instead of 21. The partition's own tree has 223
+cells in run 018, 194 of them behind its 23 gates, against 167 in run 016,
+and its buffers and inverters draw 0.54 mW instead of 2.30 mW. The causes
+of the changes in ``fec_div``, ``smp_clk`` and ``spi_sclk`` are not
+established.

@@ -181,6 +181,8 @@ gate netlists of both levels from 32 random start states. `make
 place-power` gives the flow's power report of both placed levels on the
 workload's activity, and `scripts/power_breakdown.py` breaks a sign-off
 run's power down by group, clock, unit, SRAM and partition. `make
+power-figures` gives the power of each pad and the clock trees level by
+level from the sign-off runs (specification, section 18.6). `make
 boundary-slack` records the slack at the partition's pins through its
 views.
 
