@@ -280,6 +280,11 @@ and the register port.
                                                                  CAPTURE_LEAD and a field of 6 segments or more they never
                                                                  meet (specification, section 8.2), so only a CAPTURE_LEAD
                                                                  write made during a correlation can cause it.
+9a  CAPTURE_LEAD write during a correlation, with the next       The field is reported, and the next capture starts at
+    capture starting after that report                           the new lead's pair. A write that moves the start
+                                                                 between segment 0 and the last segment of the field
+                                                                 before at the same pair index (a lead of 4 and one of
+                                                                 836 or more, either way) moves it as well.
 10  field sync strobe during a capture                           The field counter is reloaded and the capture goes on.
 ==  ===========================================================  ========================================================
 
@@ -423,7 +428,10 @@ The checks of cases 30 to 34 fail on filters that accumulate, count or
 load by slot in the repeated cycles of a held slot (specification, section
 10.5). Those of cases 11b and 11c, and the unit test's command in the cycle
 of the done pulse (case 11d), fail on a register port that drops a
-MEM_COMMAND made while busy without setting ``memory refused``.
+MEM_COMMAND made while busy without setting ``memory refused``. That of case
+9a fails on a capture that takes a lead of 5 or 6 as a short one, and on
+start registers that keep the old segment when a lead changes the segment
+alone.
 
 ===  ==========================  =================================================================================
 #    Run                         Check
@@ -442,6 +450,10 @@ MEM_COMMAND made while busy without setting ``memory refused``.
 8    collisions                  lags 0 to 15 of a correlation cut by a datapath reset
 9    collisions                  CAPTURE_LEAD 836 written during the third correlation, ``training unfinished`` and
                                  no report
+9a   two_path                    ``capture_lead``: CAPTURE_LEAD 4 and then 837 in the setup, and 836, 4, 6 and 5
+                                 written during the correlations of four fields. Each of the five reports comes in
+                                 its window, with IRQ 0x0002, and its report registers and WEIGHT read as the model
+                                 gives them.
 10   short_fields, collisions    captures across the strobe (leads 500 and 16), report registers, estimate word 500
 11a  collisions, unit test       MEM_SELECT, MEM_ADDRESS and the four MEM_DATA registers written while an
                                  estimate read waits for the report: all six read back unchanged, IRQ 0 and

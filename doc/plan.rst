@@ -560,9 +560,9 @@ outside the lags.
 The capture takes 10,240 core cycles, the correlation 33,152 (64 passes of
 518) and the two-path search about 2,060, so the report strobe comes 45,453
 core cycles after the capture starts, 3,522 pairs after the last captured
-pair. The model makes the report at 3,400 pairs, so a test case must not
-place a swap point or the next capture between 3,270 and 3,530 pairs after
-the last captured pair.
+pair. The model makes the report at 3,600 pairs and stops on a capture
+that starts between 3,450 and 3,600 pairs, so a test case must not place a
+swap point or the next capture in that span after the last captured pair.
 
 8.3 Two-path search and report
 ------------------------------

@@ -42,6 +42,7 @@ class Equalizer:
         self.sample_port = SamplePort(self.registers)
         self.outputs = []
         self.lock_losses = 0
+        self.report_log = []
         self.reset_datapath()
 
     # the register file and the images keep their contents
@@ -172,6 +173,7 @@ class Equalizer:
         if report is not None:
             registers.raise_irq(IRQ_REPORT)
             tracker.take_report(report)
+            self.report_log.append((n, self.training.capture_end, report, tracker.weight))
 
         # a waiting memory access runs once the sequence or the field ends
         registers.serve_access()
