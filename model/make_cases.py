@@ -579,6 +579,36 @@ against both limits and saturate. Feedforward LMS off.""",
     )
 
 
+# With MIN_SEPARATION 1 path B is the stronger of the two first samples
+# beside path A, so its lag is even. Every other case reports odd lags only.
+def adjacent_lag():
+    channel = Channel(paths=[(0, 1.0)], noise=1.5)
+    stream = Stream(25, channel, field_length=6, first_segment=0, segments=12, lead_samples=10)
+    lead = 16
+    main_lag = 2 * lead + 1
+    setup = [
+        write('CONTROL', 0x0000),
+        write('FIELD_LENGTH', 6),
+        write('SEARCH_THRESHOLD', 128),
+        write('MIN_SEPARATION', 1),
+    ]
+    return Case(
+        name='adjacent_lag',
+        description=f"""\
+Path B beside path A. Channel: main path only, noise 1.5 LSB, FIELD_LENGTH
+6, the stream starting at a field sync segment, CAPTURE_LEAD {lead} (the
+reset value), MIN_SEPARATION 1, LMS off. The first field's sync segment
+loads the field counter, and the second field is captured and reported.
+Path A is the main path at lag {main_lag}. With a separation of 1, path B is
+the larger of lags {main_lag - 1} and {main_lag + 1}, the first samples of the pairs on
+either side, which lie halfway between two symbols and carry half the PN511
+correlation. The report therefore holds an even lag.""",
+        stream=stream,
+        setup=setup,
+        converged_symbol=0,
+        notes=report_notes,
+    )
+
 def step_timing():
     channel = Channel(paths=[(0, 1.0), (2, 0.1)], noise=1.5)
     stream = Stream(18, channel, field_length=6, first_segment=1, segments=2, lead_samples=20)
@@ -900,6 +930,7 @@ BUILDERS = {
     'short_fields': short_fields,
     'two_path': two_path,
     'limits': limits,
+    'adjacent_lag': adjacent_lag,
     'step_timing': step_timing,
     'feedback_save': feedback_save,
     'relock_ff_load': relock_ff_load,
