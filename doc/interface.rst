@@ -414,7 +414,32 @@ as given in this table.
                                                                  alignment, which is T_w of the sequence.
 ==  ===========================================================  ========================================================
 
-5.8 Checks
+5.8 Resets during SRAM reads
+----------------------------
+
+Each SRAM wrapper registers a request in the cycle after it is made, and
+the macro reads at the next edge. A reset that the reader takes can
+therefore meet a read in flight. The windows read the delay line in slots
+4 and 5 and load the data in slots 8 and 9, while the slot counter runs on
+``rst_n`` alone, so a datapath reset can end between a window read and its
+load.
+
+==  ===========================================================  ========================================================
+#   Requests                                                     Outcome
+==  ===========================================================  ========================================================
+35  ``rst_n`` or ``datapath_reset`` while a read of the delay    The read may be made or dropped (free), and its data
+    line is in flight, also a datapath reset that covers the     reach no output. A window loads only the data of reads
+    window reads of slots 4 and 5 and ends before slot 7         made after the reset, and its history entries count as
+                                                                 0 until the symbols of the next alignment fill them.
+                                                                 A register port read is cut as in cases 13 and 27.
+36  ``rst_n`` or ``datapath_reset`` while the search or the      The read may be made or dropped (free), and its data
+    register port reads the channel estimate                     reach no output. The next report comes from the next
+                                                                 captured field, and the estimate keeps its words, so a
+                                                                 register port read after the reset returns the word of
+                                                                 the last correlation.
+==  ===========================================================  ========================================================
+
+5.9 Checks
 ----------
 
 Each case above is checked by the testbench run given in this table
@@ -506,4 +531,11 @@ alone.
                                  saved by a later swap and read back
 34   relock                      ``relock_window_load``: as case 33 with the relock on the second sample of pair
                                  45, and image B words 8 to 13 read back
+35   reset_alone                 a datapath reset released in slot 6 after the window reads of slots 4 and 5, and
+                                 ``rst_n`` falling as slot 5 begins, each followed by 200 symbols and four delay
+                                 line words against the stream
+36   reset_alone                 ``rst_n`` in two searches one cycle apart, then the next field's path report
+                                 against the correlation of its captured samples, and ``rst_n`` in each of the 8
+                                 cycles after an estimate read command, each followed by that word against the
+                                 correlation
 ===  ==========================  =================================================================================

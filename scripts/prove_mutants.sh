@@ -32,6 +32,7 @@ declare -A title_of expect_of
 title_of[top4]="top 4: training_capture.sv:45 lead_short compares capture_lead with 6 instead of 4"
 title_of[top14]="top 14: clock_reset.sv:158 bit 1 of 'cs_high_cycles + 2'd1' inverted"
 title_of[top17]="top 17: sram_512x64.sv:30 u_training.u_estimate.request_q never reset"
+title_of[top23]="top 23: sram_512x16.sv:30 u_feedback.u_delay_line.request_q never reset"
 title_of[top29]="top 29: synchronizer.sv:16 u_sample_port.u_toggle_sync.data_out never reset"
 title_of[part3]="partition 3: training_search.sv:34 u_search.realigned never reset"
 title_of[part29]="partition 29: training_capture.sv:61 lead_in_segment_zero inverted in the lead gate's enable"
@@ -51,6 +52,7 @@ title_of[part29lead]="partition 29 on the whole partition (no new mutant)"
 expect_of[top4]=DIFFERS
 expect_of[top14]=PROVED
 expect_of[top17]=PROVED
+expect_of[top23]=PROVED
 expect_of[top29]=PROVED
 expect_of[part3]=PROVED
 expect_of[part29]=DIFFERS
@@ -102,6 +104,8 @@ make_mutant() {
     top17|top17write)
       unreset "$dir/sram_512x64.sv" request_q || return 1
       [[ $name == top17 ]] || unreset "$dir/sram_512x64.sv" write_q ;;
+    top23)
+      unreset "$dir/sram_512x16.sv" request_q ;;
     top29|top29primed)
       # only the instance in the sample port: a copy of the module for it
       sed -e 's/^module synchronizer /module synchronizer_unreset_out /' \
@@ -161,6 +165,10 @@ units_of[training]="gold:training:gold gate:training:gate"
 miter_of[training]=formal/training_miter.v
 units_of[training_bmc]=${units_of[training]}
 miter_of[training_bmc]=formal/training_miter.v
+units_of[feedback]="clocks:clock_reset:gold port:sample_port:gold gold:feedback:gold gate:feedback:gate"
+miter_of[feedback]=formal/feedback_miter.v
+units_of[feedback_induction]=${units_of[feedback]}
+miter_of[feedback_induction]=formal/feedback_miter.v
 
 # The proofs of each mutant, and the registers that may differ between the
 # copies: every other register is asserted equal as well (share_init.py).
@@ -168,6 +176,8 @@ declare -A proofs_of except_of
 proofs_of[top4]=capture;                  except_of[top4]=""
 proofs_of[top14]="clock_reset equiv_clock_reset"; except_of[top14]="cs_high_cycles"
 proofs_of[top17]=training;                except_of[top17]="u_estimate\.(request_q|read_q|read_data|u_output_gate)"
+proofs_of[top23]="feedback feedback_induction"
+except_of[top23]="u_delay_line\.(request_q|read_q|read_data|u_output_gate) read_station held_pair odd_code"
 proofs_of[top29]="sample_port sample_port_func"; except_of[top29]="u_toggle_sync\.data_out u_first_gate"
 proofs_of[part3]=training;                except_of[part3]="u_search\.realigned"
 proofs_of[part29]=capture;                except_of[part29]=""
@@ -189,7 +199,15 @@ same_reads_of[part105]="-DSAME_ESTIMATE=1"
 # yices at the depth given, or a bounded search, which can only fail.
 declare -A engine_of depth_of mode_of
 engine_of[training]="smtbmc yices"; depth_of[training]=${TRAINING_DEPTH:-4}
+engine_of[feedback_induction]="smtbmc yices"; depth_of[feedback_induction]=4
 engine_of[training_bmc]="abc bmc3"; depth_of[training_bmc]=16; mode_of[training_bmc]=bmc
+
+# The feedback filter's variable part-selects and case defaults leave x
+# bits, which the AIGER writer refuses, so they are lowered and tied to 0
+# in both copies alike before the power-up state is shared.
+declare -A lower_of
+lower_of[feedback]="techmap t:\$shiftx t:\$bmux t:\$demux t:\$pmux; setundef -zero"
+lower_of[feedback_induction]=${lower_of[feedback]}
 
 # Proofs that only look for a difference take no register equalities.
 declare -A helpers_of
@@ -298,6 +316,7 @@ prove() {
       flatten
       opt_clean
       clk2fflogic
+      ${lower_of[$proof]:-}
       opt_clean
       write_json $dir/miter_pre.json" >/dev/null 2>"$dir/miter.stderr" ||
      ! python3 "$root/formal/share_init.py" "$dir/miter_pre.json" "$dir/miter.json" miter \
