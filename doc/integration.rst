@@ -48,10 +48,14 @@ Release  Commit   Run   Change
 2.0      1696368  018   full-mask power revision: both levels built from the
                         RTL with clock gates, and the main flow places the
                         spare groups and puts every register on a chain
+2.0      d5a3394  019   layout of run 018, signed off with bench checks that
+                        catch top mutant 4 and partition mutants 29 and 93
 =======  =======  ====  =========================================================
 
 The figures in these notes come from run 018, a ``make signoff`` from a
-clean checkout of commit 1696368, unless another run is named.
+clean checkout of commit 1696368, unless another run is named. Run 019
+built the same layout, byte for byte, from commit d5a3394 and signed off
+both levels.
 
 2 Hand-off views
 ================

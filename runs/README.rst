@@ -48,4 +48,6 @@ Run    Subject                      Stage         WNS (ns)  TNS (ns)  Hold      
 017    iloilo, gated trial          GDS           +1.293    0         +0.127    0         n/a    n/a
 018    training, release 2.0        SIGNOFF PASS  +2.005    0         +0.105    0         0      117,375
 018    iloilo, release 2.0          OPEN          +1.325    0         +0.136    0         0      757,202
+019    training, release 2.0        SIGNOFF PASS  +2.005    0         +0.105    0         0      117,375
+019    iloilo, release 2.0          SIGNOFF PASS  +1.325    0         +0.136    0         0      757,202
 =====  ===========================  ============  ========  ========  ========  ========  =====  ==============

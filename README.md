@@ -9,7 +9,7 @@ clock. It is built in IHP SG13G2 with six SRAMs in an L-shaped core inside a
 64-pad ring, on two levels: the chip top `iloilo` and the hardened partition
 `training`, which holds the channel estimator.
 
-![Floorplan of the die, drawn by make picture from the final GDS and DEF of run 018: the six SRAMs and the partition training as labelled outlines, the placed standard cells as a faint fill, the spare-cell groups as dots, the empty notch of the L-shaped core and the pad ring with its signal and supply pads. The power grid is not drawn.](doc/layout.png)
+![Floorplan of the die, drawn by make picture from the final GDS and DEF of runs 018 and 019, which are equal: the six SRAMs and the partition training as labelled outlines, the placed standard cells as a faint fill, the spare-cell groups as dots, the empty notch of the L-shaped core and the pad ring with its signal and supply pads. The power grid is not drawn.](doc/layout.png)
 
 ## 1 Status
 
@@ -18,7 +18,8 @@ die, outline, pad ring, pad order and package, with release 1.4's function
 (ID 0x1E0B) and a workload power of 32.35 mW against 46.46 mW. Its RTL is
 `rtl/`, with the held-slot fix and the refused memory command of releases
 1.2 and 1.4 folded in and the clock gates of the specification, section
-18. The bench `tb/` is the locked bench of release 1.4.
+18. The bench `tb/` is the bench of release 1.4 with checks added and
+none changed (`runs/019-release-2.0-signoff.rst`, section 1).
 
 The die measures 2,431 x 2,429 um (5,904,899 um2). The core's bounding box
 runs from (380.16, 381.78) to (2050.56, 2048.76) um, with its north-east
@@ -26,25 +27,31 @@ notch of 556.80 x 555.66 um left empty, and the 64 pads stand 60 um outside
 the core on every side. The outline is derived in `doc/plan.rst`, section
 11.1.
 
-Release 2.0 is not signed off. In run 018, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 1696368 in an empty
-build folder gave `SIGNOFF PASS` for the partition `training` and `SIGNOFF
-OPEN` for the top, whose only miss is the mutant bar (83.3% against 85%),
-listed in `signoff/pending`. The four-state check and every check of
-`checks.mk` passed, and the top meets the power goal of 39.5 mW
-(`runs/018-release-2.0.rst`). `make release` on a second clean checkout
-with that build folder passed the partition and failed the top on the
-mutant bar alone, with every figure of both levels held to
-`runs/signoff.csv`.
+Release 2.0 is signed off at commit d5a3394. In run 019, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of that commit in an empty
+build folder gave `SIGNOFF PASS` for the partition `training` and for the
+top `iloilo`, with the top's power goal of 39.5 mW met (32.35 mW). The
+four-state check and every check of `checks.mk` passed. The layout is
+that of run 018, byte for byte in the final DEF and GDS of both levels.
+`make release` on a second clean checkout with that build folder passed
+both levels under the release bars, with every recorded figure held to
+`runs/signoff.csv`. The bench now catches 26 of the top's 30 mutants, where the
+bar of 85% asks for 26, with new checks in three of its twelve runs
+(`runs/019-release-2.0-signoff.rst`).
 
 The items below are open.
 
-* Mutants of the top: the clock gates changed sign-off's draw, and five
-  mutants survive the locked bench (top 4, 14, 17, 23 and 29). 14 and 29
-  are proved equivalent (`make mutant-proofs`, `formal/README.rst`), the
-  training unit bench catches 4, which needs a lead of 5 or 6 that the
-  bench never writes, and 17 and 23 (`request_q` without its reset in two
-  SRAM wrappers) are not proved. The locked bench cannot take a new test.
+* Mutants that survive and are counted so by sign-off: top 14 and 29 and
+  partition 3, which `make mutant-proofs` proves equivalent (sign-off's
+  own analysis does not, and `patience = 10` did not change that), and
+  top 17, top 23 and partition 105, which are neither caught nor proved.
+  Top 17 and 23 (`request_q` without its reset in the estimate and
+  delay-line SRAM wrappers) change only a read made during reset, and no
+  output pin differed in side-by-side runs of resets during those reads;
+  the bench's new reset checks pass on both, and the proofs of both ran
+  out of time (`formal/README.rst`, section 5). Partition 105 makes
+  extra capture reads while the correlator is stopped, and no output
+  differed in the twelve runs or in side-by-side runs of two partitions.
 * Two misses of the released function, found by the held-slot checks of
   the unit benches and kept, since release 2.0 keeps release 1.4's
   function (`tests/unit/misses.tsv`, `tests/unit/README.rst`, section 4):
@@ -56,7 +63,8 @@ The items below are open.
   specification drops the load, the model makes it at the next strobe, and
   the RTL writes the taps but keeps the old start.
 * The `scan_out` pads follow the last register of each chain in functional
-  mode and switch their 10 pF (0.73 mW on `scan_out[0]`).
+  mode and switch their 10 pF (0.73 mW on `scan_out[0]`, specification,
+  section 18.6).
 * No capture pattern exists for the scan chains, and sign-off compares the
   netlists with `scan_en` at 0 only. The scan shift check covers the shift
   path of every chain.
@@ -66,7 +74,7 @@ The bus plan is `doc/bus_plan.rst`, the pad list with positions
 
 ## 2 Releases
 
-Release 2.0 is the die of run 018. The analysis of run 016 showed that
+Release 2.0 is the die of runs 018 and 019. The analysis of run 016 showed that
 most of release 1.4's power was the clock-pin energy of registers that
 rarely load. Release 2.0 puts 62 new clock gates (39 in the top, 23 in the
 partition) on those groups, each enabled by the group's own load
@@ -103,10 +111,11 @@ commits and runs in `doc/integration.rst`, section 1.
 ## 3 Targets
 
 The table gives each target of the specification against the figure
-measured on release 2.0 in run 018 (records in `runs/`), made from commit
-1696368.
+measured on release 2.0 in run 019 (records in `runs/`), made from commit
+d5a3394. Run 019 built run 018's layout byte for byte, so every layout,
+timing and power figure of the table is also run 018's.
 
-| Target | Limit | Measured (run 018) |
+| Target | Limit | Measured (run 019) |
 |---|---|---|
 | Throughput | 10 cycles a symbol | 10, workload run of the bench |
 | Decision loop | exactly 10 cycles | 10 |
@@ -123,12 +132,12 @@ measured on release 2.0 in run 018 (records in `runs/`), made from commit
 | Pad and strap DC current | technology LEF limits | worst 9.52 mA of 160 mA (VDD pad strap) |
 | Static IR drop per rail, both levels | 3% | VDD 0.563%, VSS 0.564% |
 | DRC and LVS, both levels | kit decks, no marker | pass; the top's extra rules and the stricter antenna deck pass apart from the run |
-| Line / branch coverage | 90% | top 99.6% / 99.0%, partition 100% / 100% |
-| Mutants caught, all / control | 85% / 70% | top 83.3% / 100% (open), partition 93.3% / 90% |
+| Line / branch coverage | 90% | top 99.7% / 99.2%, partition 100% / 100% |
+| Mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% |
 | Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.08 ns max, fec_div 2.82 ns |
 | Scan chains, four on dedicated pads | every register but listed ones | 7,827 of 7,938 registers on chains, 111 spare flops listed; lengths 1,957 / 1,957 / 1,957 / 1,956 |
 | Spare cells | about 1 to 2% of cell area, every cell within 100 um | 111 groups, 1.92%, farthest cell 92.9 um, none in use |
-| Verdict | SIGNOFF PASS | partition PASS, top OPEN (mutants) |
+| Verdict | SIGNOFF PASS | partition PASS, top PASS |
 
 ## 4 Layout of the repository
 
@@ -137,12 +146,12 @@ The folders of the repository are listed in this table.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/`, `tests/` | locked top-level testbench, unit benches, test cases, check cases, faults |
+| `tb/`, `tests/` | top-level testbench, unit benches, test cases, check cases, faults |
 | `model/` | bit-exact reference model and the case generator |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the layout flow, one script per stage, and settings by level |
 | `formal/` | formal proofs of the surviving mutants |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and the locked limits |
 | `views/` | the partition's committed LEF and Liberty views |
 | `doc/` | specification (`plan.rst`), interface, review table, integration notes, pad list, bus plan |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -159,8 +168,7 @@ design, bench, mutant and coverage checks at both levels, the formal proofs
 of the surviving mutants (`make mutant-proofs`), the four-state reset
 check, the flow of both levels through placement with its constraint,
 macro and supply checks, equivalence of the placed netlists with the RTL,
-the early sign-off of both levels and the floorplan check. The top's mutant
-check is open on `signoff/pending` and does not fail CI.
+the early sign-off of both levels and the floorplan check.
 
 `make signoff` rebuilds both levels from synthesis to a sealed, filled GDS,
 runs the sign-off command on `training` and then on `iloilo`, and then the
