@@ -534,4 +534,5 @@ power-figures:
 	  echo "power-figures: $$run in $(POWER_FIGURES_DIR)/$$name.txt and $(POWER_FIGURES_DIR)/$$name/"; \
 	done
 
+include eco4.mk
 include checks.mk

@@ -49,7 +49,8 @@ Port                  Dir  Width  Clock         Timing                          
 ``sts_irq``           out  1      ``clk``       registered, read asynchronously  interrupt, ``irq_enable`` and any IRQ
                                                                                  bit set
 ``scan_in``           in   4      ``clk``       shift mode, input delay 16 ns    scan chain inputs
-``scan_out``          out  4      ``clk``       shift mode, output delay 16 ns   scan chain outputs
+``scan_out``          out  4      ``clk``       shift mode, output delay 16 ns   scan chain outputs, 0 while
+                                                                                 ``scan_en`` is 0 (release 2.1)
 ``scan_en``           in   1      ``clk``       shift mode, input delay 16 ns    scan shift enable
 ``test_mode``         in   1      none          static                           test clock and reset control
 ====================  ===  =====  ============  ===============================  ==========================================
@@ -104,7 +105,7 @@ only.
 =====  ================  ====  ==================================================
 Addr   Name              Type  Fields (reset value)
 =====  ================  ====  ==================================================
-0x00   ID                RO    0x1E0B
+0x00   ID                RO    0x1E0C (release 2.1, 0x1E0B in release 2.0)
 0x01   CONTROL           RW    0 lms_ff_enable (1), 1 lms_fb_enable (1),
                                2 tracker_enable (0), 3 datapath_reset (0),
                                4 sample_reset (0), 5 irq_enable (0)
@@ -338,6 +339,9 @@ and the pending requests of the tracker.
                                                                   far, and its old header unless S+4 has passed.
 23   loss of lock during a sequence                               The sequence continues with the pairs of the next
                                                                   alignment.
+37   window load at pair n and no strobe of pair n + 1, because   The load is made at the strobe slot of pair n + 1:
+     lock is lost or a relock drops the half pair                 window w takes the image's taps and the new start, and
+                                                                  the next alignment keeps them (release 2.1).
 ===  ===========================================================  ========================================================
 
 5.5 Register port and rst_n
@@ -365,7 +369,8 @@ The SPI frames and ``rst_n`` meet as follows.
 A sample reset that takes effect while a late second sample crosses into
 ``clk`` meets that pair as given in this table. The second sample of pair n
 is late when the crossing resolves a cycle late, so that it arrives in
-slot 1.
+slot 1. The outcomes hold with LMS on and with feedback taps other than 0
+(release 2.1).
 
 ==  ===========================================================  ========================================================
 #   Requests                                                     Outcome

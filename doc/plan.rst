@@ -722,8 +722,14 @@ y(n)                     registered at the end of slot 7 (cycle 9)
 The path tracker drives the save and load sequence with pulses that come
 together with ``pair_strobe`` of pair n. At most one bit of
 ``fb_window_load`` and one of ``fb_save_window`` is 1 at a strobe, and the
-filter takes the lowest window if there are more. A window load is dropped
-if the next strobe does not come.
+filter takes the lowest window if there are more. A window load is made at
+the next strobe slot even when no pair is strobed there, because lock was
+lost or a relock dropped the half pair (release 2.1). Window w then takes
+the image's taps and the new start, and the alignment that follows keeps
+them. The image's words are read before that slot, and the path tracker does
+not repeat a load (interface specification, case 23), so a dropped load
+would leave the window on a start and taps that the tracker no longer
+follows. Release 2.0 dropped the new start but wrote the taps.
 
 =========================  ===========================================================
 Pulse at pair n            Meaning
@@ -781,8 +787,10 @@ Cycle  Edge    Step
 =====  ======  ==============================================================
 0      slot 8  d(n-1) registered at the slicer
 1      slot 9  delay-1 product b_1 a(n-1) selected from the multiples of b_1
-2 - 7  0 - 5   lane sums of ``P(n)`` from d(n-2) and older (below)
-8      slot 6  ``P(n)`` and ``F(n)`` registered at the slicer
+2 - 6  0 - 4   lane sums of ``P(n)`` from d(n-2) and older (below)
+7      slot 5  ``P(n)`` taken at the slicer on its capture clock, three cycles
+               after the strobe of n (release 2.1)
+8      slot 6  ``F(n)`` registered at the slicer (and ``P(n)`` in release 2.0)
 9      slot 7  y(n) = F(n) + P(n) + b_1 a(n-1) registered
 10     slot 8  d(n), soft value and error sign registered
 =====  ======  ==============================================================
@@ -889,6 +897,8 @@ feedback load            each read of slots 0 to 5 carries its       every word 
                          window writes it
 feedback passes          lanes count from the step, which follows    not affected
                          the strobe by one cycle
+``P(n)`` at the slicer   taken on the capture clock three cycles     not affected, so a hold of slot 2 or 3
+                         after the strobe (release 2.1)              cannot change it before y(n)
 delay line               reads load the holding registers, and the   a repeated access reads or writes the same
                          write of slot 0 writes the last pair        word again, and the next alignment counts
                                                                      the contents as 0
@@ -899,7 +909,11 @@ LMS enables              taken with the strobe, which comes only     a pair whos
 
 The late pairs of the interface specification (section 5.6, cases 29 to 32)
 show the held slots after a strobe. The symbol of such a pair is the
-specification's sum, and its updates are made. The relocks of its section
+specification's sum, and its updates are made. The rule holds with LMS on
+and with feedback taps other than 0 (release 2.1). Release 2.0 missed it in
+two cases: F(0) after a sync hold that follows a feedforward load with LMS
+on, and y(n) after slot 2 or 3 is held right after the strobe of n with
+feedback taps other than 0. The relocks of its section
 5.7 (cases 33 and 34) hold slot 0 during an image load, and every loaded
 word reaches its own place.
 
@@ -1200,6 +1214,15 @@ Chain  Content                                       Length
 3      1,087 registers of ``training``, then 869     1,956
        top registers
 =====  ============================================  ========
+
+Each chain's last register reaches its scan output pad through a gate with
+``scan_en`` (release 2.1), so the scan outputs read 0 in functional mode and
+follow the chain ends in shift. The gate is a NAND and an inverter from the
+spare cells of section 17, and it adds a path from ``scan_en`` to each scan
+output, which the shift mode times against the 16 ns budgets of both pads.
+Release 2.0 drove the pads from the chain ends, which switched 10 pF on
+``scan_out[0]`` at 11.8 transitions per us in functional mode (section
+18.6).
 
 The spread between the chains is 0.05%, and the top holds 6,740 of the
 7,827 scan registers. Every register of the design is on a chain except

@@ -28,7 +28,7 @@ if [[ $status -eq 124 ]]; then
 fi
 # Failures listed in tests/unit/misses.tsv are known misses of the design,
 # which stay in the bench. Each listed pattern must still match a failure.
-misses=$(dirname "$0")/../tests/unit/misses.tsv
+misses=${MISSES:-$(dirname "$0")/../tests/unit/misses.tsv}
 patterns=$(awk -F '\t' -v bench="$bench" 'NR > 1 && $1 == bench { print $2 }' "$misses")
 failures=$(grep '^FAIL' "$log")
 unlisted=$failures
