@@ -15,7 +15,7 @@ ECO4_PATCHES      := $(ECO4_RTL_PATCHES) $(ECO4_TEST_PATCHES)
 ECO4_RTL           = $(patsubst rtl/%,$(ECO4_DIR)/src/rtl/%,$(RTL))
 ECO4_START        := $(B)/iloilo/8_final.odb
 
-.PHONY: eco4-sources eco4-synth eco4-unit
+.PHONY: eco4-sources eco4-synth eco4-unit eco4-estimate
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -67,3 +67,25 @@ eco4-unit: $(ECO4_DIR)/src/applied
 	done; \
 	echo "eco4-unit: $$passed passed, $$missed passed but for listed misses, $$failed failed"; \
 	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Metal-only edit
+# ----------------------------------------------------------------------------
+
+# The edit connects spare cells of release 2.0 in place and reroutes only
+# the nets that it touches. Fillers and base layers stay as they are, and
+# the GDS keeps release 2.0's fill on every layer whose shapes are unchanged.
+ECO4_SCRIPTS := flow/eco4/plan.tcl $(COMMON) flow/iloilo/config.tcl constraints/iloilo_func.sdc $(VIEWS_MODES)
+eco4_env      = DESIGN=iloilo ECO_DIR=$(ECO4_DIR) ECO_START=$(ECO4_START) ECO_PREFIX=eco4
+
+$(ECO4_DIR)/estimate.sha: $(ECO4_START) $(ECO4_SCRIPTS) flow/eco4/estimate.tcl FORCE
+	@$(stamp)
+
+$(ECO4_DIR)/reports/eco_estimate.rpt: $(ECO4_DIR)/estimate.sha
+	@mkdir -p $(ECO4_DIR)/logs $(@D)
+	$(eco4_env) $(call pnr_run,$(ECO4_DIR)/logs/eco_estimate.log,flow/eco4/estimate.tcl)
+	@cat $@
+
+$(ECO4_DIR)/reports/eco_plan.txt: $(ECO4_DIR)/reports/eco_estimate.rpt ;
+
+eco4-estimate: $(ECO4_DIR)/reports/eco_estimate.rpt

@@ -1387,7 +1387,83 @@ placement                   all 888 spares FIXED
 17.1 Spares used
 ----------------
 
-Release 2.0 uses no spare cell, and all 111 groups are whole.
+Release 2.0 uses no spare cell, and all 111 groups are whole. Release 2.1
+uses 29 spare cells in 17 groups for ECO 4 (section 17.2). No flop is used,
+and 106 to 111 spares of each kind are left.
+
+17.2 ECO 4 plan (release 2.1)
+-----------------------------
+
+ECO 4 makes release 2.1 from the routed top of release 2.0 in metal only.
+It mends the three misses of release 2.0 (sections 10.1 and 10.5), holds
+the scan outputs at 0 in functional mode (section 14) and sets the ID to
+0x1E0C. The partition is not touched. The gates of each change were derived
+by hand from the RTL change and the release 2.0 netlist, and the edited
+netlist is proved equal to the ECO's RTL (``make eco4-equiv``).
+``flow/eco4/plan.tcl`` lists the gates and the pins that move, and finds
+every net by query on the release 2.0 database. Each gate takes the free
+spare of its kind nearest to the mean place of the cells that it joins,
+and the distance below is the one to that place. The changes are given in
+this table.
+
+=====================  ==================================  ======================  ==========  ====================================
+Change                 Gates                               Spares (group)          Distance    Pins moved
+=====================  ==================================  ======================  ==========  ====================================
+F(0) after a sync      ``update_active`` and not           mux2 (58)               87 um       the 4 loads of ``update_active``
+hold that follows a    ``load_window`` as the select of                                        (scan input kept) to the mux
+feedforward load       the LMS update
+y(n) after a held      4 inverting clock drivers from the  inv (48), inv, nand2,   47 to       26 clock pins of ``partial_sum``
+slot 2 or 3            capture clock's root net, so that   nor2 (37)               99 um       from 9 leaf nets of ``clk`` to the
+                       ``P(n)`` is taken three cycles                                          drivers, 7 at most on each
+                       after the strobe
+                       hold delays on the scan inputs of   xor2 (36, 37, 38, 48,   40 to       5 scan inputs of ``partial_sum``
+                       5 of those registers                49), mux2 (37, 48)      203 um      to the delays
+window load and loss   none: ``switch_now`` loads          none                    none        4 data pins of ``switch_now`` from
+of lock                ``load_pending`` at every strobe                                        the AND with the strobe to
+                       slot                                                                    ``load_pending``
+ID 0x1E0C              frame address 0 decoded from the    nor2 (70, 80, 81, 82),  19 to       data pins of ``read_data[0]`` to
+                       7 address registers, bits 0 and 1   nand2 (81), mux2 (70,   202 um      ``[2]`` to the three muxes
+                       cleared and bit 2 set by a mux on   80, 81, 82)
+                       each read data input
+scan outputs at 0 in   NAND of the chain end with          nand2 (3, 4, 14, 15),   124 to      the 4 pad inputs to the
+functional mode        ``scan_en`` and an inverter, for    inv (4, 5, 6, 16)       397 um      inverters
+                       each chain
+=====================  ==================================  ======================  ==========  ====================================
+
+A register per bit of ``P(n)`` with an enable was the other way to take
+``P(n)`` three cycles after the strobe. It needs 26 mux2 spares, one from
+each of 26 groups, with data and feedback wires of up to about 250 um in
+the decision loop, so it waits for a full mask if it is ever wanted. A
+lane step moved to slot 4, which is never held, was tried in the unit
+bench and fails at the first symbol that uses a loaded window
+(``y(77) 13493, expected 14556``), because the image words reach the lanes
+by slot. The clock drivers and the 26 registers are listed in the frozen
+check's exceptions with that reason, since they change the clock tree's
+sinks and cells.
+
+The moved clock pins put the capture clock about 0.3 ns behind the leaf
+clocks at the fast corner. The scan data inputs of ``partial_sum[3]``,
+``[4]``, ``[9]``, ``[14]`` and ``[19]`` come straight from registers on the
+leaf clocks, and a trial route of the edit without the delays left 0.018
+ns of hold slack at the fast corner on ``partial_sum[9]``. One buffer each,
+and two for bits 9 and 19, bring all five above 0.13 ns in the same trial.
+
+The edit's estimate (``build/iloilo-eco4/reports/eco_estimate.rpt``) is
+given in this table. Its sum of nets is the target for the nets that the
+router may reroute.
+
+==========================================  ========
+Figure                                      Estimate
+==========================================  ========
+spares used                                 29
+groups used                                 17
+pins moved                                  46
+new nets, one for each gate                 29
+nets that gain or lose pins                 63
+neighbours moved by the router, at most     23
+nets rerouted, target                       115
+cells added, removed and moved              0
+==========================================  ========
 
 
 18 Power
