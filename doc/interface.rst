@@ -339,9 +339,9 @@ and the pending requests of the tracker.
                                                                   far, and its old header unless S+4 has passed.
 23   loss of lock during a sequence                               The sequence continues with the pairs of the next
                                                                   alignment.
-37   window load at pair n and no strobe of pair n + 1, because   The load is made at the strobe slot of pair n + 1:
-     lock is lost or a relock drops the half pair                 window w takes the image's taps and the new start, and
-                                                                  the next alignment keeps them (release 2.1).
+37   window load at pair n and no strobe of pair n + 1, because   The load stays pending and is made at the next strobe,
+     lock is lost or a relock drops the half pair                 pair 0 of the next alignment: window w takes the
+                                                                  image's taps and the new start (release 2.1).
 ===  ===========================================================  ========================================================
 
 5.5 Register port and rst_n
@@ -527,13 +527,17 @@ alone.
 30   reset_alone                 the late pair of 29 with x1 = -512 on pair 25 and x1 = -96 on pair 29, symbols of
                                  pairs 1 to 30 against the model and ``fec_clk`` low for 8 cycles
 31   reset_alone                 the stream of 30 with the sample reset one cycle earlier, symbols of pairs 1 to 30
-                                 against the model and ``fec_clk`` low for 7 cycles
+                                 against the model and ``fec_clk`` low for 7 cycles. In release 2.1 the streams of
+                                 30 and 31 are also sent with both LMS loops on at mu_ff = 0 and mu_fb = 8, so
+                                 that the feedback taps are not 0 at the late pair, against the model
 32   lock_loss                   late pair 30 with mu_ff = 0 and mu_fb = 8, feedback LMS turned on by the write
                                  that sets ``sample_reset``, then 32 decisions of the next alignment with LMS off
                                  against c_1 = -512 and b = 4 at delays 1 to 28
 33   relock                      ``relock_ff_load``: load of image B at pair 0 after a first relock, relock on the
                                  second sample of pair 6, symbols against the model, and image B words 0 to 7
-                                 saved by a later swap and read back
+                                 saved by a later swap and read back. In release 2.1 also ``ff_load_sync_hold``,
+                                 the same with feedforward LMS on, b_1 = -512 and c_0 = c_1 = 0, so that a wrong
+                                 F(0) changes decision 0 and the soft value after it
 34   relock                      ``relock_window_load``: as case 33 with the relock on the second sample of pair
                                  45, and image B words 8 to 13 read back
 35   reset_alone                 a datapath reset released in slot 6 after the window reads of slots 4 and 5, and
@@ -543,4 +547,8 @@ alone.
                                  against the correlation of its captured samples, and ``rst_n`` in each of the 8
                                  cycles after an estimate read command, each followed by that word against the
                                  correlation
+37   lock_loss                   release 2.1: ``window_load_lock_loss``, windows 0 and 1 of image B moved to new
+                                 starts by loads whose next strobe is lost, once with ``smp_valid`` low and once
+                                 with ``smp_clk`` stopped, symbols of the next alignments against the model, and
+                                 the windows' words and starts (header) saved by a later swap and read back
 ===  ==========================  =================================================================================

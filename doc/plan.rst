@@ -722,14 +722,17 @@ y(n)                     registered at the end of slot 7 (cycle 9)
 The path tracker drives the save and load sequence with pulses that come
 together with ``pair_strobe`` of pair n. At most one bit of
 ``fb_window_load`` and one of ``fb_save_window`` is 1 at a strobe, and the
-filter takes the lowest window if there are more. A window load is made at
-the next strobe slot even when no pair is strobed there, because lock was
-lost or a relock dropped the half pair (release 2.1). Window w then takes
-the image's taps and the new start, and the alignment that follows keeps
-them. The image's words are read before that slot, and the path tracker does
-not repeat a load (interface specification, case 23), so a dropped load
-would leave the window on a start and taps that the tracker no longer
-follows. Release 2.0 dropped the new start but wrote the taps.
+filter takes the lowest window if there are more. A window load whose next
+strobe does not come, because lock was lost or a relock dropped the half
+pair, stays pending and is made at the next strobe, which is pair 0 of the
+next alignment (release 2.1). Window w then takes the image's taps and the
+new start, which the alignment keeps. The path tracker does not repeat a
+load (interface specification, case 23), so a dropped load would leave the
+window on a start and taps that the tracker no longer follows. The image's
+words are read again in every symbol while the load is pending. Pair 0
+makes no feedback sum and no update, so its outputs are those of a load
+made at the missing strobe. Release 2.0 dropped the new start but wrote the
+taps.
 
 =========================  ===========================================================
 Pulse at pair n            Meaning
@@ -788,8 +791,8 @@ Cycle  Edge    Step
 0      slot 8  d(n-1) registered at the slicer
 1      slot 9  delay-1 product b_1 a(n-1) selected from the multiples of b_1
 2 - 6  0 - 4   lane sums of ``P(n)`` from d(n-2) and older (below)
-7      slot 5  ``P(n)`` taken at the slicer on its capture clock, three cycles
-               after the strobe of n (release 2.1)
+7      slot 5  ``P(n)`` loaded at the slicer with the delay-1 coefficient, three
+               cycles after the strobe of n (release 2.1)
 8      slot 6  ``F(n)`` registered at the slicer (and ``P(n)`` in release 2.0)
 9      slot 7  y(n) = F(n) + P(n) + b_1 a(n-1) registered
 10     slot 8  d(n), soft value and error sign registered
@@ -897,8 +900,8 @@ feedback load            each read of slots 0 to 5 carries its       every word 
                          window writes it
 feedback passes          lanes count from the step, which follows    not affected
                          the strobe by one cycle
-``P(n)`` at the slicer   taken on the capture clock three cycles     not affected, so a hold of slot 2 or 3
-                         after the strobe (release 2.1)              cannot change it before y(n)
+``P(n)`` at the slicer   loaded three cycles after the strobe with   not affected, so a hold of slot 2 or 3
+                         the delay-1 coefficient (release 2.1)       cannot change it before y(n)
 delay line               reads load the holding registers, and the   a repeated access reads or writes the same
                          write of slot 0 writes the last pair        word again, and the next alignment counts
                                                                      the contents as 0
@@ -1388,8 +1391,9 @@ placement                   all 888 spares FIXED
 ----------------
 
 Release 2.0 uses no spare cell, and all 111 groups are whole. Release 2.1
-uses 29 spare cells in 17 groups for ECO 4 (section 17.2). No flop is used,
-and 106 to 111 spares of each kind are left.
+uses 51 spare cells in 37 groups for ECO 4 (section 17.2): 35 mux2, 5
+nand2, 4 nor2, 4 inv and 3 xor2. No flop is used, and 76 to 111 spares of
+each kind are left.
 
 17.2 ECO 4 plan (release 2.1)
 -----------------------------
@@ -1412,41 +1416,43 @@ Change                 Gates                               Spares (group)       
 F(0) after a sync      ``update_active`` and not           mux2 (58)               87 um       the 4 loads of ``update_active``
 hold that follows a    ``load_window`` as the select of                                        (scan input kept) to the mux
 feedforward load       the LMS update
-y(n) after a held      4 inverting clock drivers from the  inv (48), inv, nand2,   47 to       26 clock pins of ``partial_sum``
-slot 2 or 3            capture clock's root net, so that   nor2 (37)               99 um       from 9 leaf nets of ``clk`` to the
-                       ``P(n)`` is taken three cycles                                          drivers, 7 at most on each
-                       after the strobe
-                       hold delays on the scan inputs of   xor2 (36, 37, 38, 48,   40 to       5 scan inputs of ``partial_sum``
-                       5 of those registers                49), mux2 (37, 48)      203 um      to the delays
-window load and loss   none: ``switch_now`` loads          none                    none        4 data pins of ``switch_now`` from
-of lock                ``load_pending`` at every strobe                                        the AND with the strobe to
-                       slot                                                                    ``load_pending``
+y(n) after a held      a mux on the data input of each     26 mux2 (groups 4 to    100 to      the data pins of the 26 registers
+slot 2 or 3            register of ``P(n)``, which loads   72), 3 xor2 (27, 37,    591 um      to the muxes
+                       with the capture enable and else    48)
+                       keeps the register's output, and
+                       three buffers of the enable
+window load and loss   a mux on the data input of each     mux2 (59, 69, 70, 71)   27 to       data pins of ``load_pending[0]``
+of lock                bit of ``load_pending``, which                              209 um      to ``[3]`` to the muxes
+                       keeps it when no pair is strobed
 ID 0x1E0C              frame address 0 decoded from the    nor2 (70, 80, 81, 82),  19 to       data pins of ``read_data[0]`` to
-                       7 address registers, bits 0 and 1   nand2 (81), mux2 (70,   202 um      ``[2]`` to the three muxes
-                       cleared and bit 2 set by a mux on   80, 81, 82)
+                       7 address registers, bits 0 and 1   nand2 (81), mux2 (80,   316 um      ``[2]`` to the three muxes
+                       cleared and bit 2 set by a mux on   81, 82, 83)
                        each read data input
 scan outputs at 0 in   NAND of the chain end with          nand2 (3, 4, 14, 15),   124 to      the 4 pad inputs to the
 functional mode        ``scan_en`` and an inverter, for    inv (4, 5, 6, 16)       397 um      inverters
                        each chain
 =====================  ==================================  ======================  ==========  ====================================
 
-A register per bit of ``P(n)`` with an enable was the other way to take
-``P(n)`` three cycles after the strobe. It needs 26 mux2 spares, one from
-each of 26 groups, with data and feedback wires of up to about 250 um in
-the decision loop, so it waits for a full mask if it is ever wanted. A
-lane step moved to slot 4, which is never held, was tried in the unit
-bench and fails at the first symbol that uses a loaded window
-(``y(77) 13493, expected 14556``), because the image words reach the lanes
-by slot. The clock drivers and the 26 registers are listed in the frozen
-check's exceptions with that reason, since they change the clock tree's
-sinks and cells.
+The hold of ``P(n)`` needs one mux for each of its 26 bits, and each group
+has one, so only 3 of the muxes lie within 150 um of the registers and 14
+lie 370 to 591 um away. The muxes are taken from the most
+significant bit down, because the carries reach the upper bits last, and
+the lower bits take the far ones. In trial routes of the edit, functional
+setup fell from +1.326 to +0.102 ns with the muxes taken from bit 0 up,
+and to +1.024 ns from bit 25 down. The enable is the capture gate's own
+(``stage_index`` 0, three cycles after the strobe), so the function is
+that of the clock gate of the delay-1 coefficient.
 
-The moved clock pins put the capture clock about 0.3 ns behind the leaf
-clocks at the fast corner. The scan data inputs of ``partial_sum[3]``,
-``[4]``, ``[9]``, ``[14]`` and ``[19]`` come straight from registers on the
-leaf clocks, and a trial route of the edit without the delays left 0.018
-ns of hold slack at the fast corner on ``partial_sum[9]``. One buffer each,
-and two for bits 9 and 19, bring all five above 0.13 ns in the same trial.
+Two other ways were tried and dropped. Moving the 26 registers onto the
+capture gate's clock needs no mux, but the tree's leaves may drive 8 pins
+each, so new leaf drivers must come from spare inverters and NANDs. With
+four of them, the clock pins' slew at the typical corner was 298 ps in a
+sign-off trial against the limit of 150 ps, and the spares in reach are too
+weak and too far to meet it, since the clock wires of 50 to 200 um dominate
+their load. A lane step moved to slot 4, which is never held, fails in the
+unit bench at the first symbol that uses a loaded window
+(``y(77) 13493, expected 14556``), because the image words reach the lanes
+by slot.
 
 The edit's estimate (``build/iloilo-eco4/reports/eco_estimate.rpt``) is
 given in this table. Its sum of nets is the target for the nets that the
@@ -1455,13 +1461,13 @@ router may reroute.
 ==========================================  ========
 Figure                                      Estimate
 ==========================================  ========
-spares used                                 29
-groups used                                 17
-pins moved                                  46
-new nets, one for each gate                 29
-nets that gain or lose pins                 63
-neighbours moved by the router, at most     23
-nets rerouted, target                       115
+spares used                                 51
+groups used                                 37
+pins moved                                  41
+new nets, one for each gate                 51
+nets that gain or lose pins                 128
+neighbours moved by the router, at most     45
+nets rerouted, target                       224
 cells added, removed and moved              0
 ==========================================  ========
 

@@ -12,23 +12,17 @@
 # and S on one net it gives the OR of A0 and that net. With every other
 # input low, xor2 and mux2 (on A0) are buffers and nor2 is an inverter, as
 # is nand2 with both inputs on one net. The groups below are the
-# feedforward fix, P(n) on the capture clock with hold delays on its scan
-# inputs, the ID and the scan outputs held at 0 in functional mode.
+# feedforward fix, the window load kept to the next strobe, the ID, the scan outputs held at 0 in functional mode,
+# and the hold of P(n): a mux on each register's data input, which loads
+# with the capture enable, fed by three buffers. The muxes take spares from
+# the most significant bit down, since the upper bits of the sum come last.
 set eco4_gates {
   ff_update      mux2  {A0 update_active A1 low S load_window}
 
-  sum_clock_a    inv   {A capture_root}
-  sum_clock_b    inv   {A capture_root}
-  sum_clock_c    nand2 {A capture_root B capture_root}
-  sum_clock_d    nor2  {A capture_root}
-
-  sum_scan_9a    xor2  {A scan_data_9}
-  sum_scan_9b    mux2  {A0 sum_scan_9a}
-  sum_scan_19a   xor2  {A scan_data_19}
-  sum_scan_19b   mux2  {A0 sum_scan_19a}
-  sum_scan_3     xor2  {A scan_data_3}
-  sum_scan_4     xor2  {A scan_data_4}
-  sum_scan_14    xor2  {A scan_data_14}
+  window_hold_0  mux2  {A0 load_pending_0 A1 window_next_0 S pair_strobe}
+  window_hold_1  mux2  {A0 load_pending_1 A1 window_next_1 S pair_strobe}
+  window_hold_2  mux2  {A0 load_pending_2 A1 window_next_2 S pair_strobe}
+  window_hold_3  mux2  {A0 load_pending_3 A1 window_next_3 S pair_strobe}
 
   addr_12_zero   nor2  {A a1 B a2}
   addr_34_zero   nor2  {A a3 B a4}
@@ -48,24 +42,104 @@ set eco4_gates {
   scan_out_2     inv   {A scan_out_n_2}
   scan_out_n_3   nand2 {A chain_end_3 B scan_en}
   scan_out_3     inv   {A scan_out_n_3}
+
+  sum_hold_25    mux2  {A0 sum_q_25 A1 sum_next_25 S sum_enable_a}
+  sum_hold_24    mux2  {A0 sum_q_24 A1 sum_next_24 S sum_enable_a}
+  sum_hold_23    mux2  {A0 sum_q_23 A1 sum_next_23 S sum_enable_a}
+  sum_hold_22    mux2  {A0 sum_q_22 A1 sum_next_22 S sum_enable_a}
+  sum_hold_21    mux2  {A0 sum_q_21 A1 sum_next_21 S sum_enable_a}
+  sum_hold_20    mux2  {A0 sum_q_20 A1 sum_next_20 S sum_enable_a}
+  sum_hold_19    mux2  {A0 sum_q_19 A1 sum_next_19 S sum_enable_a}
+  sum_hold_18    mux2  {A0 sum_q_18 A1 sum_next_18 S sum_enable_a}
+  sum_hold_17    mux2  {A0 sum_q_17 A1 sum_next_17 S sum_enable_a}
+  sum_hold_16    mux2  {A0 sum_q_16 A1 sum_next_16 S sum_enable_b}
+  sum_hold_15    mux2  {A0 sum_q_15 A1 sum_next_15 S sum_enable_b}
+  sum_hold_14    mux2  {A0 sum_q_14 A1 sum_next_14 S sum_enable_b}
+  sum_hold_13    mux2  {A0 sum_q_13 A1 sum_next_13 S sum_enable_b}
+  sum_hold_12    mux2  {A0 sum_q_12 A1 sum_next_12 S sum_enable_b}
+  sum_hold_11    mux2  {A0 sum_q_11 A1 sum_next_11 S sum_enable_b}
+  sum_hold_10    mux2  {A0 sum_q_10 A1 sum_next_10 S sum_enable_b}
+  sum_hold_9     mux2  {A0 sum_q_9 A1 sum_next_9 S sum_enable_b}
+  sum_hold_8     mux2  {A0 sum_q_8 A1 sum_next_8 S sum_enable_b}
+  sum_hold_7     mux2  {A0 sum_q_7 A1 sum_next_7 S sum_enable_c}
+  sum_hold_6     mux2  {A0 sum_q_6 A1 sum_next_6 S sum_enable_c}
+  sum_hold_5     mux2  {A0 sum_q_5 A1 sum_next_5 S sum_enable_c}
+  sum_hold_4     mux2  {A0 sum_q_4 A1 sum_next_4 S sum_enable_c}
+  sum_hold_3     mux2  {A0 sum_q_3 A1 sum_next_3 S sum_enable_c}
+  sum_hold_2     mux2  {A0 sum_q_2 A1 sum_next_2 S sum_enable_c}
+  sum_hold_1     mux2  {A0 sum_q_1 A1 sum_next_1 S sum_enable_c}
+  sum_hold_0     mux2  {A0 sum_q_0 A1 sum_next_0 S sum_enable_c}
+  sum_enable_a   xor2  {A capture_enable}
+  sum_enable_b   xor2  {A capture_enable}
+  sum_enable_c   xor2  {A capture_enable}
 }
 
-# Signals: the net on a pin of an instance, found by name pattern. A pin
-# name ending in > takes the net after the pin's only load, as for the
-# capture clock's root net behind its gate's first inverter.
+# Signals: the net on a pin of an instance, found by name pattern
 set eco4_sources {
-  capture_root    u_feedback.u_slicer.u_capture_gate.u_cell  GCLK>
-  scan_data_3     u_feedback.u_slicer.partial_sum[3]$*   SCD
-  scan_data_4     u_feedback.u_slicer.partial_sum[4]$*   SCD
-  scan_data_9     u_feedback.u_slicer.partial_sum[9]$*   SCD
-  scan_data_14    u_feedback.u_slicer.partial_sum[14]$*  SCD
-  scan_data_19    u_feedback.u_slicer.partial_sum[19]$*  SCD
+  capture_enable  u_feedback.u_slicer.u_capture_gate.u_cell  GATE
+  sum_q_0         u_feedback.u_slicer.partial_sum[0]$*  Q
+  sum_next_0      u_feedback.u_slicer.partial_sum[0]$*  D
+  sum_q_1         u_feedback.u_slicer.partial_sum[1]$*  Q
+  sum_next_1      u_feedback.u_slicer.partial_sum[1]$*  D
+  sum_q_2         u_feedback.u_slicer.partial_sum[2]$*  Q
+  sum_next_2      u_feedback.u_slicer.partial_sum[2]$*  D
+  sum_q_3         u_feedback.u_slicer.partial_sum[3]$*  Q
+  sum_next_3      u_feedback.u_slicer.partial_sum[3]$*  D
+  sum_q_4         u_feedback.u_slicer.partial_sum[4]$*  Q
+  sum_next_4      u_feedback.u_slicer.partial_sum[4]$*  D
+  sum_q_5         u_feedback.u_slicer.partial_sum[5]$*  Q
+  sum_next_5      u_feedback.u_slicer.partial_sum[5]$*  D
+  sum_q_6         u_feedback.u_slicer.partial_sum[6]$*  Q
+  sum_next_6      u_feedback.u_slicer.partial_sum[6]$*  D
+  sum_q_7         u_feedback.u_slicer.partial_sum[7]$*  Q
+  sum_next_7      u_feedback.u_slicer.partial_sum[7]$*  D
+  sum_q_8         u_feedback.u_slicer.partial_sum[8]$*  Q
+  sum_next_8      u_feedback.u_slicer.partial_sum[8]$*  D
+  sum_q_9         u_feedback.u_slicer.partial_sum[9]$*  Q
+  sum_next_9      u_feedback.u_slicer.partial_sum[9]$*  D
+  sum_q_10        u_feedback.u_slicer.partial_sum[10]$*  Q
+  sum_next_10     u_feedback.u_slicer.partial_sum[10]$*  D
+  sum_q_11        u_feedback.u_slicer.partial_sum[11]$*  Q
+  sum_next_11     u_feedback.u_slicer.partial_sum[11]$*  D
+  sum_q_12        u_feedback.u_slicer.partial_sum[12]$*  Q
+  sum_next_12     u_feedback.u_slicer.partial_sum[12]$*  D
+  sum_q_13        u_feedback.u_slicer.partial_sum[13]$*  Q
+  sum_next_13     u_feedback.u_slicer.partial_sum[13]$*  D
+  sum_q_14        u_feedback.u_slicer.partial_sum[14]$*  Q
+  sum_next_14     u_feedback.u_slicer.partial_sum[14]$*  D
+  sum_q_15        u_feedback.u_slicer.partial_sum[15]$*  Q
+  sum_next_15     u_feedback.u_slicer.partial_sum[15]$*  D
+  sum_q_16        u_feedback.u_slicer.partial_sum[16]$*  Q
+  sum_next_16     u_feedback.u_slicer.partial_sum[16]$*  D
+  sum_q_17        u_feedback.u_slicer.partial_sum[17]$*  Q
+  sum_next_17     u_feedback.u_slicer.partial_sum[17]$*  D
+  sum_q_18        u_feedback.u_slicer.partial_sum[18]$*  Q
+  sum_next_18     u_feedback.u_slicer.partial_sum[18]$*  D
+  sum_q_19        u_feedback.u_slicer.partial_sum[19]$*  Q
+  sum_next_19     u_feedback.u_slicer.partial_sum[19]$*  D
+  sum_q_20        u_feedback.u_slicer.partial_sum[20]$*  Q
+  sum_next_20     u_feedback.u_slicer.partial_sum[20]$*  D
+  sum_q_21        u_feedback.u_slicer.partial_sum[21]$*  Q
+  sum_next_21     u_feedback.u_slicer.partial_sum[21]$*  D
+  sum_q_22        u_feedback.u_slicer.partial_sum[22]$*  Q
+  sum_next_22     u_feedback.u_slicer.partial_sum[22]$*  D
+  sum_q_23        u_feedback.u_slicer.partial_sum[23]$*  Q
+  sum_next_23     u_feedback.u_slicer.partial_sum[23]$*  D
+  sum_q_24        u_feedback.u_slicer.partial_sum[24]$*  Q
+  sum_next_24     u_feedback.u_slicer.partial_sum[24]$*  D
+  sum_q_25        u_feedback.u_slicer.partial_sum[25]$*  Q
+  sum_next_25     u_feedback.u_slicer.partial_sum[25]$*  D
   update_active   u_feedforward.update_active$*     Q
   load_window     u_feedforward.load_window$*       Q
   load_pending_0  u_feedback.load_pending[0]$*      Q
   load_pending_1  u_feedback.load_pending[1]$*      Q
   load_pending_2  u_feedback.load_pending[2]$*      Q
   load_pending_3  u_feedback.load_pending[3]$*      Q
+  window_next_0   u_feedback.load_pending[0]$*      D
+  window_next_1   u_feedback.load_pending[1]$*      D
+  window_next_2   u_feedback.load_pending[2]$*      D
+  window_next_3   u_feedback.load_pending[3]$*      D
+  pair_strobe     u_sample_port.pair_strobe$*       Q
   a0              u_spi_target.frame_address[0]$*   Q
   a1              u_spi_target.frame_address[1]$*   Q
   a2              u_spi_target.frame_address[2]$*   Q
@@ -83,17 +157,9 @@ set eco4_sources {
   scan_en         u_pad_scan_en                     p2c
 }
 
-# Signals that do not pull a gate towards their driver: the capture clock's
-# drivers go beside the registers that they clock.
-set eco4_unplaced {capture_root}
-
-# The registers of P(n) by clock driver, in groups of nearby bits
-set eco4_sum_bits {
-  sum_clock_a {19 20 21 22 23 24 25}
-  sum_clock_b {0 1 14 15 16 17 18}
-  sum_clock_c {3 4 5 6 8 12 13}
-  sum_clock_d {2 7 9 10 11}
-}
+# Signals that do not pull a gate towards their driver: the enable's
+# buffers go beside the muxes that they drive.
+set eco4_unplaced {capture_enable}
 
 # Pins that leave their net for a gate's output or another signal:
 #   pin    INSTANCE PIN NEW     that one pin
@@ -104,24 +170,17 @@ set eco4_moves {
   pin    u_register_file.read_data[1]$*  D    id_bit_1
   pin    u_register_file.read_data[2]$*  D    id_bit_2
   loads  update_active                   -    ff_update
-  pin    u_feedback.switch_now[0]$*      D    load_pending_0
-  pin    u_feedback.switch_now[1]$*      D    load_pending_1
-  pin    u_feedback.switch_now[2]$*      D    load_pending_2
-  pin    u_feedback.switch_now[3]$*      D    load_pending_3
+  pin    u_feedback.load_pending[0]$*    D    window_hold_0
+  pin    u_feedback.load_pending[1]$*    D    window_hold_1
+  pin    u_feedback.load_pending[2]$*    D    window_hold_2
+  pin    u_feedback.load_pending[3]$*    D    window_hold_3
   pin    g_pad_scan_out[0].u_pad         c2p  scan_out_0
   pin    g_pad_scan_out[1].u_pad         c2p  scan_out_1
   pin    g_pad_scan_out[2].u_pad         c2p  scan_out_2
   pin    g_pad_scan_out[3].u_pad         c2p  scan_out_3
-  pin    u_feedback.u_slicer.partial_sum[3]$*   SCD  sum_scan_3
-  pin    u_feedback.u_slicer.partial_sum[4]$*   SCD  sum_scan_4
-  pin    u_feedback.u_slicer.partial_sum[9]$*   SCD  sum_scan_9b
-  pin    u_feedback.u_slicer.partial_sum[14]$*  SCD  sum_scan_14
-  pin    u_feedback.u_slicer.partial_sum[19]$*  SCD  sum_scan_19b
 }
-foreach {gate bits} $eco4_sum_bits {
-  foreach bit $bits {
-    lappend eco4_moves pin "u_feedback.u_slicer.partial_sum\[$bit\]\$*" CLK $gate
-  }
+for {set bit 0} {$bit < 26} {incr bit} {
+  lappend eco4_moves pin "u_feedback.u_slicer.partial_sum\[$bit\]\$*" D sum_hold_$bit
 }
 
 set eco4_spare_masters {
@@ -176,33 +235,10 @@ proc eco4_signals {block} {
   global eco4_sources
   set signals [dict create]
   foreach {signal pattern pin} $eco4_sources {
-    set follow [string match *> $pin]
-    set iterm [eco4_pin $block $pattern [string trimright $pin >]]
+    set iterm [eco4_pin $block $pattern $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       error "eco4: $pattern/$pin is on no net"
-    }
-    if {$follow} {
-      set loads {}
-      foreach load [$net getITerms] {
-        if {[[$load getMTerm] getIoType] eq "INPUT"} {
-          lappend loads $load
-        }
-      }
-      if {[llength $loads] != 1} {
-        error "eco4: $pattern/$pin has [llength $loads] loads, not one"
-      }
-      set after [lindex $loads 0]
-      set net "NULL"
-      foreach iterm [[$after getInst] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-      if {$net eq "NULL"} {
-        error "eco4: the load of $pattern/$pin drives no net"
-      }
-      set iterm $after
     }
     dict set signals $signal [list net $net inst [$iterm getInst]]
   }
