@@ -25,6 +25,10 @@ ABSTRACT  := $(B)/$(PARTITION)/$(PARTITION).lef $(addprefix $(VIEWS_MODES_DIR)/$
 VIEWS     := $(ABSTRACT) $(VIEWS_MODES_DIR)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
+# The released top is release 2.1, ECO 4 on release 2.0's routed top
+# (eco4.mk). The hand-off, the picture and the scan description take it.
+RELEASE_TOP := $(B)/iloilo-eco4
+
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
         cts route final gds picture handoff scan-description spare-map signoff-training signoff-iloilo signoff release \
         gate-seeds mutant-proofs views-modes unit unit-faults
@@ -33,7 +37,7 @@ stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
 all: place
 
-ci: unit bench mutant-proofs xprop ci-flow equiv early floorplan-check
+ci: unit bench mutant-proofs xprop ci-flow equiv early floorplan-check ci-iloilo-eco4
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -386,7 +390,7 @@ gds: $(foreach level,$(LEVELS),$(B)/$(level)/8_final.gds)
 
 # The die's floorplan from the top's final GDS and DEF and the partition's
 # DEF. Spare groups whose inputs have left their tie nets are drawn as in use.
-PICTURE_TOP ?= $(B)/iloilo
+PICTURE_TOP ?= $(RELEASE_TOP)
 
 picture: $(PICTURE_TOP)/8_final.gds $(PICTURE_TOP)/8_final.def $(B)/$(PARTITION)/8_final.def
 	@mkdir -p $(B)/pictures
@@ -405,7 +409,7 @@ HANDOFF    := $(B)/handoff
 RC_CORNERS := max nom min
 unstamped   = sed '1{/generated-by:/d}' $(1) > $(2)
 
-# views of one level: $(call handoff_rules,NAME,BUILD_FOLDER,LIBERTY)
+# views of one level: $(call handoff_rules,NAME,BUILD_FOLDER,LIBERTY[,FUNCTIONAL_SDC])
 define handoff_rules
 handoff-$(1): $(2)/8_final.gds $(2)/$(1).lef $(2)/8_final.v $(foreach rc,$(RC_CORNERS),$(2)/rc/$(rc).spef) $(3)
 	@rm -rf $(HANDOFF)/$(1)
@@ -419,12 +423,13 @@ handoff-$(1): $(2)/8_final.gds $(2)/$(1).lef $(2)/8_final.v $(foreach rc,$(RC_CO
 	  $$(call unstamped,$$$$view,$(HANDOFF)/$(1)/$$$$(basename $$$$view)); \
 	done
 	@cp $(2)/8_final.gds $(HANDOFF)/$(1)/$(1).gds
-	@cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	@cp $(or $(4),constraints/$(1)_func.sdc) $(HANDOFF)/$(1)/$(1)_func.sdc
+	@cp constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 	@ls $(HANDOFF)/$(1)
 endef
 
 $(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_MODES)))
-$(eval $(call handoff_rules,iloilo,$(B)/iloilo,))
+$(eval $(call handoff_rules,iloilo,$(RELEASE_TOP),,constraints/iloilo-eco4_func.sdc))
 
 handoff: handoff-$(PARTITION) handoff-iloilo
 	@$(MAKE) --no-print-directory scan-description spare-map
@@ -437,14 +442,14 @@ SCAN_DESCRIPTION := $(HANDOFF)/iloilo/iloilo_scan_chains.tsv
 
 scan-description:
 	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
-	@python3 scripts/scan_chains.py --top $(B)/iloilo/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
+	@python3 scripts/scan_chains.py --top $(RELEASE_TOP)/8_final.v --partition $(B)/$(PARTITION)/8_final.v \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --description $(SCAN_DESCRIPTION) \
 	  > $(B)/checks/logs/scan_description.log 2>&1; \
 	grep -E '^(PASS|FAIL) trace|^INFO description' $(B)/checks/logs/scan_description.log; \
 	test -s $(SCAN_DESCRIPTION) || { echo "FAIL scan description: see $(B)/checks/logs/scan_description.log"; exit 1; }
 
 # Location and contents of each spare group, written by the spare check
-spare-map: $(B)/iloilo/8_final.def
+spare-map: $(RELEASE_TOP)/8_final.def
 	@mkdir -p $(HANDOFF)/iloilo $(B)/checks/logs
 	@python3 scripts/spare_cells.py $< --map $(HANDOFF)/iloilo/iloilo_spare_map.tsv > $(B)/checks/logs/spare_map.log 2>&1 \
 	  || { cat $(B)/checks/logs/spare_map.log; exit 1; }
@@ -455,7 +460,9 @@ spare-map: $(B)/iloilo/8_final.def
 # ----------------------------------------------------------------------------
 
 # The die is the partition and the top. The partition is judged whole
-# before the top, which reads its report. The checks run on eight threads,
+# before the top, which reads its report. Release 2.0's top is signed off
+# first, and then release 2.1 (ECO 4), whose checks of the die run on the
+# ECO's layout. The checks run on eight threads,
 # as the bench does in CI. Every step runs even when an earlier one fails,
 # and the target fails when any of them did.
 SIGNOFF_THREADS := 8
@@ -470,12 +477,12 @@ signoff_run = $(SIGNOFF) run -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) signoff/$(1)
 signoff-training: $(B)/$(PARTITION)/8_final.def handoff-$(PARTITION)
 	@$(call signoff_run,$(PARTITION))
 
-signoff-iloilo: $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds $(B)/iloilo/1_synth.v $(VIEWS_MODES) handoff
+signoff-iloilo: $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds $(B)/iloilo/1_synth.v $(VIEWS_MODES) handoff-$(PARTITION)
 	@$(call signoff_run,iloilo)
 
 signoff:
 	@failed=""; \
-	for step in signoff-training signoff-iloilo xprop checks; do \
+	for step in signoff-training signoff-iloilo xprop signoff-iloilo-eco4 xprop-iloilo-eco4 checks-iloilo-eco4; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -78,6 +78,19 @@ def bare_function(function):
     return function.replace(" ", "").replace("(", "").replace(")", "")
 
 
+# Value of a Liberty function for 0/1 inputs
+def evaluate(function, values):
+    expression = function.strip('"')
+    for old, new in (("!", " not "), ("*", " and "), ("&", " and "), ("+", " or "), ("|", " or "),
+                     ("^", " != ")):
+        expression = expression.replace(old, new)
+    names = {name: bool(value) for name, value in values.items()}
+    try:
+        return bool(eval(expression, {"__builtins__": {}}, names))
+    except Exception as error:
+        raise TraceError(f"cannot evaluate the function {function}: {error}")
+
+
 def read_liberty(path):
     with open(path) as liberty:
         root = liberty_groups(liberty.read())
@@ -87,7 +100,7 @@ def read_liberty(path):
             if group["type"] != "cell":
                 continue
             cell = {"inputs": [], "outputs": {}, "state": None, "gate": False,
-                    "scan_in": None, "inverted_outputs": set(), "pass": None}
+                    "scan_in": None, "inverted_outputs": set(), "pass": None, "functions": {}}
             cell["gate"] = "clock_gating_integrated_cell" in group["attrs"]
             for member in group["groups"]:
                 if member["type"] in ("ff", "latch"):
@@ -99,6 +112,7 @@ def read_liberty(path):
                             cell["inputs"].append(pin)
                         elif direction == "output":
                             cell["outputs"][pin] = bare_function(member["attrs"].get("function", ""))
+                            cell["functions"][pin] = member["attrs"].get("function", "")
                 elif member["type"] == "test_cell":
                     for pin_group in member["groups"]:
                         signal = pin_group["attrs"].get("signal_type", "")
@@ -304,6 +318,63 @@ class Tracer:
                 self.pads_out[pad] = chain
         self.chain_of = {}
         self.partition_used = None
+        self.shift_values = self.scan_enable_nets()
+
+    # Nets of the top that are fixed in shift: tie cells' outputs, and
+    # scan_en through buffers and inverters from its pad. A gate whose other
+    # inputs are all fixed passes the chain, as the scan outputs' gates and
+    # the hold delays of release 2.1 do.
+    def scan_enable_nets(self):
+        top = self.top
+        values = {}
+        for instance, cell in top.cells.items():
+            view = self.liberty.get(cell)
+            if view is None or view["inputs"] or len(view["outputs"]) != 1:
+                continue
+            output, function = next(iter(view["outputs"].items()))
+            net = top.net(instance, output)
+            if function in ("0", "1") and net is not None:
+                values[net] = function == "1"
+        pad = top.pad_on_port("scan_en")
+        if pad is None:
+            return values
+        pending = [(top.net(pad, "p2c"), True)]
+        while pending:
+            net, value = pending.pop()
+            if net is None or net in values:
+                continue
+            values[net] = value
+            for instance, pin in top.loads.get(net, []):
+                view = self.liberty.get(top.cells[instance])
+                if view is not None and view["pass"] is not None and pin == view["pass"][0]:
+                    pending.append((top.net(instance, view["pass"][1]), value ^ view["pass"][2]))
+        return values
+
+    # (output pin, inverting) of a gate that the shift values of its other
+    # inputs open for the chain, or None
+    def held_pass(self, level, instance, pin):
+        if level is not self.top:
+            return None
+        view = self.liberty.get(level.cells[instance])
+        if view is None or view["state"] is not None or len(view["inputs"]) < 2 or len(view["outputs"]) != 1:
+            return None
+        if pin not in view["inputs"]:
+            return None
+        fixed = {}
+        for other in view["inputs"]:
+            if other == pin:
+                continue
+            other_net = level.net(instance, other)
+            if other_net not in self.shift_values:
+                return None
+            fixed[other] = self.shift_values[other_net]
+        output = next(iter(view["outputs"]))
+        function = view["functions"][output]
+        low = evaluate(function, {**fixed, pin: 0})
+        high = evaluate(function, {**fixed, pin: 1})
+        if low == high:
+            return None
+        return output, low
 
     # Scan inputs, port and pad pins reached from a net through buffers,
     # delay cells and inverters, each with the cells passed on the way.
@@ -332,6 +403,15 @@ class Tracer:
                     if output is not None:
                         step = {"instance": level.full(instance), "cell": cell, "inverting": view["pass"][2]}
                         pending.append((output, path + [step], inverted ^ view["pass"][2]))
+                elif self.held_pass(level, instance, pin) is not None:
+                    if instance in seen:
+                        raise TraceError(f"loop of gates through {level.full(instance)}")
+                    seen.add(instance)
+                    output_pin, inverting = self.held_pass(level, instance, pin)
+                    output = level.net(instance, output_pin)
+                    if output is not None:
+                        step = {"instance": level.full(instance), "cell": cell, "inverting": inverting}
+                        pending.append((output, path + [step], inverted ^ inverting))
         return ends
 
     def describe(self, end, level):

@@ -202,6 +202,29 @@ expect_failure_on scan_count_exception_unmatched "exception $(literal "$pattern"
   scan_count --top "$work/scan_no_spares.v" --exceptions flow/iloilo/off_chain.tsv
 
 # ----------------------------------------------------------------------------
+# Scan chain count through the gates of release 2.1: the NAND that ends
+# chain 0 reads a net of chain 1 in place of scan_en
+# ----------------------------------------------------------------------------
+
+release_v=$build/iloilo-eco4/8_final.v
+awk '
+  /^ *sg13g2_/ { block = ""; inside = 1 }
+  inside { block = block $0 "\n" }
+  !inside { print }
+  inside && /;$/ {
+    if (block ~ /\.Y\(eco4_scan_out_n_0\)/) sub(/\.B\([^)]*\)/, ".B(eco4_scan_out_n_1)", block)
+    printf "%s", block
+    inside = 0
+  }' "$release_v" > "$work/scan_gate_free.v"
+if cmp -s "$release_v" "$work/scan_gate_free.v"; then
+  echo "FAIL scan_count_gate_free: no gate on eco4_scan_out_n_0 in $release_v"
+  failed=$((failed + 1))
+else
+  expect_failure_on scan_count_gate_free "chain 0: stops after" \
+    scan_count --top "$work/scan_gate_free.v" --exceptions flow/iloilo/off_chain.tsv
+fi
+
+# ----------------------------------------------------------------------------
 # Bus plan: the top's placed database, which has no wires
 # ----------------------------------------------------------------------------
 
