@@ -20,6 +20,11 @@ LATE_PAIR = 30
 CHOSEN_X1 = {LATE_PAIR - 5: -512, LATE_PAIR - 1: -96}
 SETUP = [(ADDRESS['STEP'], 0x0600), (ADDRESS['CONTROL'], 0x0001)]
 
+# Release 2.1: check_held_slot_feedback sends the same stream with feedback
+# LMS on as well, at mu_fb = 8 and mu_ff = 0, so that the feedback taps are
+# not 0 at the late pair (python3 model/held_slot_words.py --feedback)
+SETUP_FEEDBACK = [(ADDRESS['STEP'], 0x0800), (ADDRESS['CONTROL'], 0x0003)]
+
 
 def stimulus():
     words = []
@@ -31,8 +36,9 @@ def stimulus():
 
 
 def main():
+    setup = SETUP_FEEDBACK if '--feedback' in sys.argv[1:] else SETUP
     equalizer = Equalizer()
-    for address, data in SETUP:
+    for address, data in setup:
         equalizer.write(address, data)
     outputs = equalizer.run(stimulus())
     assert len(outputs) == LATE_PAIR

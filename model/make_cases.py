@@ -717,8 +717,8 @@ def relock_at(stream, index):
     return index + 1
 
 
-def relock_load_case(stream, pair):
-    aligned = relock_at(stream, stream.segment_sample(0, PHASE_PAIRS))
+def relock_load_case(stream, pair, phase_pairs=PHASE_PAIRS):
+    aligned = relock_at(stream, stream.segment_sample(0, phase_pairs))
     held = relock_at(stream, aligned + 2 * pair)
     last = held + 2 * RELOCK_PAIRS
     stream.mark_sync(last)
@@ -809,6 +809,128 @@ stream (images.hex).""",
         converged_symbol=130,
         notes=swap_notes,
         images={1: list(range(IMAGE_FB_BASE, IMAGE_FB_BASE + WINDOW_SLOTS))},
+    )
+
+
+# ============================================================================
+# Release 2.1
+# ============================================================================
+
+# Image A cancels the delay-1 echo and is loaded at pair 0, so b_1 is in use
+# when image B's feedforward load meets the relock. Image B has c_0 = c_1 =
+# 0, which puts y(0) of the new alignment on the boundary between codes 3
+# and 4. A wrong F(0) then changes decision 0, which b_1 carries into y(1).
+FF_HOLD_PHASE_PAIRS = 200
+
+
+def ff_load_sync_hold():
+    channel = Channel(paths=[(0, 1.0), (1, 0.25)], noise=1.0)
+    stream = Stream(37, channel, field_length=6, first_segment=1, segments=1, lead_samples=10)
+    actions, held = relock_load_case(stream, 6, FF_HOLD_PHASE_PAIRS)
+    image_a = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192}, fb_taps=echo_taps(channel))
+    image_b = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192, **small_taps(3, 8, 16)},
+                          fb_taps=echo_taps(channel))
+    setup = relock_load_setup(image_a, image_b) + [write('CONTROL', CONTROL_FF_LMS), write('COMMAND', 1 << 0)]
+    return Case(
+        name='ff_load_sync_hold',
+        description=f"""\
+Feedforward image load met by a sync hold with feedforward LMS on (release
+2.1). Channel: main path and an echo at 1 symbol (gain 0.25), noise 1 LSB,
+the stream starting at segment 1 of a field, SEARCH_THRESHOLD 1023,
+SWAP_SEGMENT 0, feedforward LMS on (mu_ff 6), feedback LMS off. Image A
+holds the reset feedforward taps and cancels the echo (b_1 = -512), and a
+COMMAND in the setup loads it at pair 0. Image B has the same b_1, c_0 =
+c_1 = 0, c_2 = 8192 and one small tap in every feedforward word (c_3 = 16,
+c_7 = -32, up to c_31 = -128). A COMMAND at pair 2 requests the load
+of image B and a swap, which wait for the first sequence. At pair
+{FF_HOLD_PHASE_PAIRS} the demodulator repeats a first sample and marks a
+sync on the sample after it, which sets the phase in which second samples
+arrive in slot 0, and the load of image B runs from pair 0 of that
+alignment, with its ff_load pulse at pair 5. The same relock at pair 6
+(sync on sample {held}) then holds slot 0 for 5 cycles after the pair with
+the ff_load pulse, while symbol 5 makes its LMS update. With c_0 = c_1 = 0
+the sum y(0) of the third alignment is 0 (code 4), so an F(0) taken with
+that update applied changes decision 0, and b_1 carries it into the soft
+value of decision 1. A sync on the first sample of pair {RELOCK_PAIRS} of
+that alignment relocks without a hold, after the sequence, and the pending
+swap saves the taps in use into image B and loads image A. The bench reads
+image B's words 0 to 7 back after the stream (images.hex).""",
+        stream=stream,
+        setup=setup,
+        actions=actions,
+        converged_symbol=45,
+        notes=swap_notes,
+        images={1: list(range(IMAGE_FB_BASE))},
+    )
+
+
+# Window 0's load pulse comes with pair 44 of the first alignment, and
+# smp_valid falls on the first sample of pair 45. Window 1's pulse comes
+# with pair 39 of the second alignment (step 84 of the sequence), and
+# smp_clk stops after it, so the watchdog loses lock. A sync on the first
+# sample after each loss starts the next alignment. Image B moves both
+# windows, each to a start where its tap cancels an echo, so a window that
+# keeps its old start puts that tap at the wrong delay.
+WINDOW_0_PULSE_PAIR = 44
+WINDOW_1_PULSE_PAIR = 84 - (WINDOW_0_PULSE_PAIR + 1)
+LOCK_LOSS_SAMPLES = 40
+CLOCK_STOP_PERIODS = 40
+MOVED_STARTS = (5, 40, 70, 100)
+KEPT_STARTS = (1, 33, 65, 97)
+
+
+def window_load_lock_loss():
+    channel = Channel(paths=[(0, 1.0), (12, 0.4), (50, 0.25)], noise=1.0)
+    stream = Stream(26, channel, field_length=6, first_segment=1, segments=1, lead_samples=10)
+    lost = stream.segment_sample(0, WINDOW_0_PULSE_PAIR + 1)
+    stream.drop_valid(lost, LOCK_LOSS_SAMPLES)
+    second = lost + LOCK_LOSS_SAMPLES
+    stream.mark_sync(second)
+    stopped = second + 2 * (WINDOW_1_PULSE_PAIR + 1)
+    stream.stop_clock(stopped, CLOCK_STOP_PERIODS)
+    stream.mark_sync(stopped)
+    last = stopped + 2 * RELOCK_PAIRS
+    stream.mark_sync(last)
+    stream.end_at(last + 2 * RELOCK_PAIRS)
+    image_a = image_words(lag=0, starts=KEPT_STARTS, ff_taps={2: 8192}, fb_taps=echo_taps(channel))
+    image_b = image_words(lag=0, starts=MOVED_STARTS, ff_taps={2: 8192},
+                          fb_taps={**small_taps(MOVED_STARTS[0] + 1, 6, 8), **echo_taps(channel)})
+    setup = relock_load_setup(image_a, image_b) + [write('COMMAND', 1 << 1)]
+    actions = [(stream.segment_sample(0, 2), write('COMMAND', 1 << 2))]
+    return Case(
+        name='window_load_lock_loss',
+        description=f"""\
+Feedback window loads followed at once by a loss of lock (release 2.1).
+Channel: main path and echoes at 12 symbols (gain 0.4) and 50 symbols
+(0.25), noise 1 LSB, the stream starting at segment 1 of a field,
+SEARCH_THRESHOLD 1023, SWAP_SEGMENT 0, LMS off. Image A cancels both
+echoes with the starts {', '.join(str(start) for start in KEPT_STARTS)}. Image B moves windows 0 and 1
+from their reset starts {RESET_STARTS[0]} and {RESET_STARTS[1]} to {MOVED_STARTS[0]} and {MOVED_STARTS[1]}, where window 0
+cancels the first echo (b_12 = -819) and window 1 the second (b_50 =
+-512). It has one small tap in every word of window 0 (b_6 = 8, b_10 =
+-16, up to b_26 = -48), and its other starts are {MOVED_STARTS[2]} and {MOVED_STARTS[3]}.
+A COMMAND in the setup loads image B at pair 0, and a COMMAND at pair 2
+requests a swap, which waits for the sequence. Window 0's load pulse
+comes with pair {WINDOW_0_PULSE_PAIR}, and smp_valid is low for {LOCK_LOSS_SAMPLES} samples from the
+first sample of pair {WINDOW_0_PULSE_PAIR + 1} (sample {lost}), so that strobe does not come and
+lock is lost. A sync on sample {second} starts the second alignment, whose
+pair {WINDOW_1_PULSE_PAIR} brings window 1's load pulse. smp_clk then stops for {CLOCK_STOP_PERIODS} sample
+periods before sample {stopped}, so the watchdog loses lock before the next
+strobe, and a sync on that sample starts the third alignment. Each load
+is made at the slot of the missing strobe, and the next alignment must
+use the window's new start and image B's taps from its pair 0. Windows 2
+and 3 are loaded in the third alignment. A sync on the first sample of
+pair {RELOCK_PAIRS} of that alignment relocks after the sequence, and the pending
+swap saves the taps and starts in use into image B and loads image A. The
+bench reads image B's words 8 to 19 and its header back after the stream
+(images.hex). The symbol errors follow the four alignments, before the
+windows have the decisions that cancel the echoes.""",
+        stream=stream,
+        setup=setup,
+        actions=actions,
+        converged_symbol=0,
+        notes=swap_notes,
+        images={1: list(range(IMAGE_FB_BASE, IMAGE_FB_BASE + 2 * WINDOW_SLOTS)) + [IMAGE_HEADER]},
     )
 
 
@@ -936,6 +1058,8 @@ BUILDERS = {
     'relock_ff_load': relock_ff_load,
     'relock_window_load': relock_window_load,
     'capture_lead': capture_lead,
+    'ff_load_sync_hold': ff_load_sync_hold,
+    'window_load_lock_loss': window_load_lock_loss,
 }
 
 

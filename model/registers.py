@@ -4,7 +4,7 @@
 
 from formats import FIELD_LENGTH_MIN, IMAGE_WORDS
 
-ID_VALUE = 0x1E0B
+ID_VALUE = 0x1E0C
 
 ADDRESS = {
     'ID': 0x00,

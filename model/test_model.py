@@ -13,8 +13,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from channel import Channel, stimulus_words, through_channel
 from equalizer import Equalizer
-from formats import IMAGE_FB_BASE, IMAGE_HEADER, SEGMENT_PAIRS
-from path_tracker import header_word
+from feedforward import words_to_taps
+from formats import IMAGE_FB_BASE, IMAGE_HEADER, SEGMENT_PAIRS, WINDOW_SLOTS
+from path_tracker import header_word, window_load_step
 from pn511 import pn511_chips
 from registers import ADDRESS, IRQ_MEMORY_REFUSED, Registers
 
@@ -99,7 +100,7 @@ def memory_registers(registers):
 def check_memory_refused():
     registers = Registers()
     registers.control_hook = lambda: None
-    assert registers.read(ADDRESS['ID']) == 0x1E0B
+    assert registers.read(ADDRESS['ID']) == 0x1E0C
     held = {'image': True}
     registers.memory_held = lambda select: held['image']
 
@@ -175,6 +176,33 @@ def check_held_read(symbols):
     assert equalizer.registers.read(ADDRESS['MEM_DATA2']) == 0x2000
 
 
+# Release 2.1: window 0's load pulse comes with pair 44, the last pair
+# before smp_valid falls. The load stays pending while lock is lost, with
+# the window's old start, and is made at the next strobe, pair 0 of the
+# next alignment.
+def check_window_load_lock_loss(symbols):
+    samples = through_channel(np.random.default_rng(5), symbols[:SEGMENT_PAIRS], Channel())
+    valid = np.ones(len(samples), dtype=int)
+    valid[2 * window_load_step(0):] = 0
+    words = echo_image(20, -2048)
+    words[IMAGE_HEADER] = header_word(0, (5, 33, 65, 97))
+    equalizer = Equalizer()
+    setup = image_setup(words) + [(ADDRESS['SWAP_SEGMENT'], 0), (ADDRESS['COMMAND'], 1)]
+    for address, data in setup:
+        equalizer.write(address, data)
+    equalizer.run(stimulus_words(samples, {0}, valid))
+
+    feedback = equalizer.feedback
+    assert equalizer.lock_losses == 1
+    assert equalizer.tracker.sequence['step'] == window_load_step(0)
+    assert feedback.starts[0] == 1
+
+    equalizer.run(stimulus_words(samples[:16], {0}, np.ones(16, dtype=int)))
+    window_words = words[IMAGE_FB_BASE:IMAGE_FB_BASE + WINDOW_SLOTS]
+    assert feedback.starts[0] == 5
+    assert np.array_equal(feedback.taps[0], words_to_taps(window_words))
+
+
 def main():
     symbols = np.random.default_rng(1).choice([-7, -5, -3, -1, 1, 3, 5, 7], 3 * SEGMENT_PAIRS)
     symbols[0:4] = (5, -5, -5, 5)
@@ -186,6 +214,7 @@ def main():
     check_held_read(symbols)
     check_clean_channel(symbols)
     check_echo_image(symbols, -2048)
+    check_window_load_lock_loss(symbols)
     print('model self-test passed')
 
 
