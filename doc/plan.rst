@@ -1391,8 +1391,8 @@ placement                   all 888 spares FIXED
 ----------------
 
 Release 2.0 uses no spare cell, and all 111 groups are whole. Release 2.1
-uses 51 spare cells in 37 groups for ECO 4 (section 17.2): 35 mux2, 5
-nand2, 4 nor2, 4 inv and 3 xor2. No flop is used, and 76 to 111 spares of
+uses 56 spare cells in 37 groups for ECO 4 (section 17.2): 35 mux2, 8
+xor2, 5 nand2, 4 nor2 and 4 inv. No flop is used, and 76 to 111 spares of
 each kind are left.
 
 17.2 ECO 4 plan (release 2.1)
@@ -1417,16 +1417,17 @@ F(0) after a sync      ``update_active`` and not           mux2 (58)            
 hold that follows a    ``load_window`` as the select of                                        (scan input kept) to the mux
 feedforward load       the LMS update
 y(n) after a held      a mux on the data input of each     26 mux2 (groups 4 to    100 to      the data pins of the 26 registers
-slot 2 or 3            register of ``P(n)``, which loads   72), 3 xor2 (27, 37,    591 um      to the muxes
-                       with the capture enable and else    48)
-                       keeps the register's output, and
-                       three buffers of the enable
-window load and loss   a mux on the data input of each     mux2 (59, 69, 70, 71)   27 to       data pins of ``load_pending[0]``
-of lock                bit of ``load_pending``, which                              209 um      to ``[3]`` to the muxes
-                       keeps it when no pair is strobed
-ID 0x1E0C              frame address 0 decoded from the    nor2 (70, 80, 81, 82),  19 to       data pins of ``read_data[0]`` to
-                       7 address registers, bits 0 and 1   nand2 (81), mux2 (80,   316 um      ``[2]`` to the three muxes
-                       cleared and bit 2 set by a mux on   81, 82, 83)
+slot 2 or 3            register of ``P(n)``, which loads   72), 7 xor2 (15, 25,    591 um      to the muxes
+                       with the capture enable and else    36, 38, 46, 50, 51)
+                       keeps the register's output, and a
+                       tree of 7 buffers of the enable
+window load and loss   a mux on the data input of each     mux2 (59, 70, 71, 81),  64 to       data pins of ``load_pending[0]``
+of lock                bit of ``load_pending``, which      xor2 (70)               216 um      to ``[3]`` to the muxes
+                       keeps it when no pair is strobed,
+                       and a buffer of the strobe
+ID 0x1E0C              frame address 0 decoded from the    nor2 (70, 80, 81, 82),  72 to       data pins of ``read_data[0]`` to
+                       7 address registers, bits 0 and 1   nand2 (81), mux2 (69,   304 um      ``[2]`` to the three muxes
+                       cleared and bit 2 set by a mux on   79, 80, 82)
                        each read data input
 scan outputs at 0 in   NAND of the chain end with          nand2 (3, 4, 14, 15),   124 to      the 4 pad inputs to the
 functional mode        ``scan_en`` and an inverter, for    inv (4, 5, 6, 16)       397 um      inverters
@@ -1441,7 +1442,15 @@ the lower bits take the far ones. In trial routes of the edit, functional
 setup fell from +1.326 to +0.102 ns with the muxes taken from bit 0 up,
 and to +1.024 ns from bit 25 down. The enable is the capture gate's own
 (``stage_index`` 0, three cycles after the strobe), so the function is
-that of the clock gate of the delay-1 coefficient.
+that of the clock gate of the delay-1 coefficient. With three buffers of
+the enable, each for 8 or 9 muxes spread over up to 900 um, a sign-off
+trial found a slew of 4.6 ns at the muxes' select pins against the limit
+of 2.5 ns and 361 fF on one buffer against 300 fF. Two buffers beside the
+capture gate therefore drive five more, each beside the 5 or 6 muxes of
+one area (west, centre, south, east, far east), and the next trial met
+every slew, load and fanout limit. The strobe's register, which drove 6
+pins, gets its own buffer for the 4 muxes of the window load, so that it
+stays within the fanout limit of 8.
 
 Two other ways were tried and dropped. Moving the 26 registers onto the
 capture gate's clock needs no mux, but the tree's leaves may drive 8 pins
@@ -1461,13 +1470,13 @@ router may reroute.
 ==========================================  ========
 Figure                                      Estimate
 ==========================================  ========
-spares used                                 51
+spares used                                 56
 groups used                                 37
 pins moved                                  41
-new nets, one for each gate                 51
-nets that gain or lose pins                 128
-neighbours moved by the router, at most     45
-nets rerouted, target                       224
+new nets, one for each gate                 56
+nets that gain or lose pins                 131
+neighbours moved by the router, at most     47
+nets rerouted, target                       234
 cells added, removed and moved              0
 ==========================================  ========
 

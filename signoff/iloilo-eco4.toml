@@ -32,7 +32,7 @@ figure = "cells_moved"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 224
+max = 234
 [[goal]]
 figure = "power_mw"
 max = 32.35

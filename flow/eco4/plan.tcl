@@ -14,15 +14,20 @@
 # is nand2 with both inputs on one net. The groups below are the
 # feedforward fix, the window load kept to the next strobe, the ID, the scan outputs held at 0 in functional mode,
 # and the hold of P(n): a mux on each register's data input, which loads
-# with the capture enable, fed by three buffers. The muxes take spares from
-# the most significant bit down, since the upper bits of the sum come last.
+# with the capture enable. The muxes take spares from the most significant
+# bit down, since the upper bits of the sum come last, and the enable
+# reaches them through a tree of buffers, two from the capture gate's enable
+# and five beside the muxes of one area each, which keeps every net within
+# the fanout, load and slew limits. The strobe has a buffer of its own for
+# the window load's muxes.
 set eco4_gates {
   ff_update      mux2  {A0 update_active A1 low S load_window}
 
-  window_hold_0  mux2  {A0 load_pending_0 A1 window_next_0 S pair_strobe}
-  window_hold_1  mux2  {A0 load_pending_1 A1 window_next_1 S pair_strobe}
-  window_hold_2  mux2  {A0 load_pending_2 A1 window_next_2 S pair_strobe}
-  window_hold_3  mux2  {A0 load_pending_3 A1 window_next_3 S pair_strobe}
+  window_hold_0  mux2  {A0 load_pending_0 A1 window_next_0 S window_strobe}
+  window_hold_1  mux2  {A0 load_pending_1 A1 window_next_1 S window_strobe}
+  window_hold_2  mux2  {A0 load_pending_2 A1 window_next_2 S window_strobe}
+  window_hold_3  mux2  {A0 load_pending_3 A1 window_next_3 S window_strobe}
+  window_strobe  xor2  {A pair_strobe}
 
   addr_12_zero   nor2  {A a1 B a2}
   addr_34_zero   nor2  {A a3 B a4}
@@ -43,35 +48,39 @@ set eco4_gates {
   scan_out_n_3   nand2 {A chain_end_3 B scan_en}
   scan_out_3     inv   {A scan_out_n_3}
 
-  sum_hold_25    mux2  {A0 sum_q_25 A1 sum_next_25 S sum_enable_a}
-  sum_hold_24    mux2  {A0 sum_q_24 A1 sum_next_24 S sum_enable_a}
-  sum_hold_23    mux2  {A0 sum_q_23 A1 sum_next_23 S sum_enable_a}
-  sum_hold_22    mux2  {A0 sum_q_22 A1 sum_next_22 S sum_enable_a}
-  sum_hold_21    mux2  {A0 sum_q_21 A1 sum_next_21 S sum_enable_a}
-  sum_hold_20    mux2  {A0 sum_q_20 A1 sum_next_20 S sum_enable_a}
-  sum_hold_19    mux2  {A0 sum_q_19 A1 sum_next_19 S sum_enable_a}
-  sum_hold_18    mux2  {A0 sum_q_18 A1 sum_next_18 S sum_enable_a}
-  sum_hold_17    mux2  {A0 sum_q_17 A1 sum_next_17 S sum_enable_a}
-  sum_hold_16    mux2  {A0 sum_q_16 A1 sum_next_16 S sum_enable_b}
-  sum_hold_15    mux2  {A0 sum_q_15 A1 sum_next_15 S sum_enable_b}
-  sum_hold_14    mux2  {A0 sum_q_14 A1 sum_next_14 S sum_enable_b}
-  sum_hold_13    mux2  {A0 sum_q_13 A1 sum_next_13 S sum_enable_b}
-  sum_hold_12    mux2  {A0 sum_q_12 A1 sum_next_12 S sum_enable_b}
-  sum_hold_11    mux2  {A0 sum_q_11 A1 sum_next_11 S sum_enable_b}
-  sum_hold_10    mux2  {A0 sum_q_10 A1 sum_next_10 S sum_enable_b}
-  sum_hold_9     mux2  {A0 sum_q_9 A1 sum_next_9 S sum_enable_b}
-  sum_hold_8     mux2  {A0 sum_q_8 A1 sum_next_8 S sum_enable_b}
-  sum_hold_7     mux2  {A0 sum_q_7 A1 sum_next_7 S sum_enable_c}
-  sum_hold_6     mux2  {A0 sum_q_6 A1 sum_next_6 S sum_enable_c}
-  sum_hold_5     mux2  {A0 sum_q_5 A1 sum_next_5 S sum_enable_c}
-  sum_hold_4     mux2  {A0 sum_q_4 A1 sum_next_4 S sum_enable_c}
-  sum_hold_3     mux2  {A0 sum_q_3 A1 sum_next_3 S sum_enable_c}
-  sum_hold_2     mux2  {A0 sum_q_2 A1 sum_next_2 S sum_enable_c}
-  sum_hold_1     mux2  {A0 sum_q_1 A1 sum_next_1 S sum_enable_c}
-  sum_hold_0     mux2  {A0 sum_q_0 A1 sum_next_0 S sum_enable_c}
-  sum_enable_a   xor2  {A capture_enable}
-  sum_enable_b   xor2  {A capture_enable}
-  sum_enable_c   xor2  {A capture_enable}
+  sum_hold_25      mux2  {A0 sum_q_25 A1 sum_next_25 S enable_centre}
+  sum_hold_24      mux2  {A0 sum_q_24 A1 sum_next_24 S enable_centre}
+  sum_hold_23      mux2  {A0 sum_q_23 A1 sum_next_23 S enable_centre}
+  sum_hold_22      mux2  {A0 sum_q_22 A1 sum_next_22 S enable_centre}
+  sum_hold_21      mux2  {A0 sum_q_21 A1 sum_next_21 S enable_east}
+  sum_hold_20      mux2  {A0 sum_q_20 A1 sum_next_20 S enable_west}
+  sum_hold_19      mux2  {A0 sum_q_19 A1 sum_next_19 S enable_east}
+  sum_hold_18      mux2  {A0 sum_q_18 A1 sum_next_18 S enable_east}
+  sum_hold_17      mux2  {A0 sum_q_17 A1 sum_next_17 S enable_east}
+  sum_hold_16      mux2  {A0 sum_q_16 A1 sum_next_16 S enable_west}
+  sum_hold_15      mux2  {A0 sum_q_15 A1 sum_next_15 S enable_south}
+  sum_hold_14      mux2  {A0 sum_q_14 A1 sum_next_14 S enable_far_east}
+  sum_hold_13      mux2  {A0 sum_q_13 A1 sum_next_13 S enable_east}
+  sum_hold_12      mux2  {A0 sum_q_12 A1 sum_next_12 S enable_far_east}
+  sum_hold_11      mux2  {A0 sum_q_11 A1 sum_next_11 S enable_south}
+  sum_hold_10      mux2  {A0 sum_q_10 A1 sum_next_10 S enable_south}
+  sum_hold_9       mux2  {A0 sum_q_9 A1 sum_next_9 S enable_far_east}
+  sum_hold_8       mux2  {A0 sum_q_8 A1 sum_next_8 S enable_south}
+  sum_hold_7       mux2  {A0 sum_q_7 A1 sum_next_7 S enable_centre}
+  sum_hold_6       mux2  {A0 sum_q_6 A1 sum_next_6 S enable_west}
+  sum_hold_5       mux2  {A0 sum_q_5 A1 sum_next_5 S enable_far_east}
+  sum_hold_4       mux2  {A0 sum_q_4 A1 sum_next_4 S enable_south}
+  sum_hold_3       mux2  {A0 sum_q_3 A1 sum_next_3 S enable_west}
+  sum_hold_2       mux2  {A0 sum_q_2 A1 sum_next_2 S enable_far_east}
+  sum_hold_1       mux2  {A0 sum_q_1 A1 sum_next_1 S enable_west}
+  sum_hold_0       mux2  {A0 sum_q_0 A1 sum_next_0 S enable_far_east}
+  enable_west      xor2  {A enable_left}
+  enable_centre    xor2  {A enable_left}
+  enable_south     xor2  {A enable_left}
+  enable_east      xor2  {A enable_right}
+  enable_far_east  xor2  {A enable_right}
+  enable_left      xor2  {A capture_enable}
+  enable_right     xor2  {A capture_enable}
 }
 
 # Signals: the net on a pin of an instance, found by name pattern
