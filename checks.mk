@@ -245,7 +245,7 @@ spare-cells:
 # ----------------------------------------------------------------------------
 
 # Each check is run once on a bad input and must fail on it.
-checks-cases: $(B)/iloilo/rc/max.spef $(PART_DIR)/rc/max.spef $(RELEASE_TOP)/8_final.v
+checks-cases: $(B)/iloilo/rc/max.spef $(PART_DIR)/rc/max.spef $(RELEASE_TOP)/8_final.v $(RELEASE_TOP)/8_final.def
 	@PNR="$(PNR)" SIM_RUN='$(SCAN_CORES) $(call sim_run,scan_shift_tb,$(KIT_MODELS),$(SCAN_FILES))' \
 	  BUILD=$(B) tests/cases/checks/run.sh
 

@@ -508,7 +508,68 @@ def check_sram_registers(level, block):
 # Scan chains
 # ----------------------------------------------------------------------------
 
-def next_element(net, partition_name, partition_length):
+# Nets that hold a value in shift: tie cells' outputs, and scan_en through
+# buffers and inverters from its pad
+def shift_values(block):
+    values = {}
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if re.match(r"sg13g2_tie(lo|hi)$", name):
+            for term in inst.getITerms():
+                if term.isOutputSignal() and term.getNet() is not None:
+                    values[term.getNet().getName()] = name.endswith("hi")
+    bterm = block.findBTerm("scan_en")
+    pending = []
+    if bterm is not None and bterm.getNet() is not None:
+        for iterm in bterm.getNet().getITerms():
+            if iterm.getMTerm().getName() == "pad":
+                term = iterm.getInst().findITerm("p2c")
+                pending.append((term.getNet() if term else None, True))
+    while pending:
+        net, value = pending.pop()
+        if net is None or net.getName() in values:
+            continue
+        values[net.getName()] = value
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster().getName()
+            match = re.match(r"sg13g2_(buf|inv)_\d+$", master)
+            if match:
+                output = [term for term in iterm.getInst().getITerms() if term.isOutputSignal()]
+                if output:
+                    pending.append((output[0].getNet(), value ^ (match.group(1) == "inv")))
+    return values
+
+
+# Whether a two-input gate, or a mux, passes the chain from one input when
+# its other inputs hold their shift values, as release 2.1's gates at the
+# scan outputs and buffers made of spare cells do
+def held_pass(inst, pin, held):
+    kind = re.match(r"sg13g2_([a-z]+\d?)_\d+$", inst.getMaster().getName())
+    if kind is None:
+        return False
+    others = {}
+    for term in inst.getITerms():
+        if not term.isInputSignal() or term.getMTerm().getName() == pin:
+            continue
+        net = term.getNet()
+        if net is None or net.getName() not in held:
+            return False
+        others[term.getMTerm().getName()] = held[net.getName()]
+    kind = kind.group(1)
+    if kind in ("nand2", "and2"):
+        return all(others.values())
+    if kind in ("nor2", "or2"):
+        return not any(others.values())
+    if kind in ("xor2", "xnor2"):
+        return True
+    if kind == "mux2":
+        return others.get("S") == (pin == "A1") and len(others) == 2
+    return False
+
+
+def next_element(net, partition_name, partition_length, held=None):
     # Searches forward from a chain net, through buffers, inverters, latches
     # and output pads, for the next scan flop or the partition. Failing
     # that, it returns the output ports that the net reaches.
@@ -542,20 +603,22 @@ def next_element(net, partition_name, partition_length):
                     outputs = [term for term in signals if term.isOutputSignal()]
                     if len(signals) == 2 and len(outputs) == 1:
                         following.append(outputs[0].getNet())
+                    elif len(outputs) == 1 and held is not None and held_pass(inst, pin, held):
+                        following.append(outputs[0].getNet())
         if found:
             return found[0], []
         frontier = following
     return None, ports
 
 
-def trace_chain(start_net, partition_name, partition_length):
+def trace_chain(start_net, partition_name, partition_length, held=None):
     # Counts the scan flops of one chain, and the partition's chain where
     # it passes through, up to the scan output it ends on.
     length = 0
     through_partition = False
     net = start_net
     for _ in range(MAX_CHAIN):
-        step, ports = next_element(net, partition_name, partition_length)
+        step, ports = next_element(net, partition_name, partition_length, held)
         if step is None:
             ends = [port for port in ports if port.startswith("scan_out")] or ports
             return length, through_partition, ends[0] if ends else None
@@ -576,6 +639,7 @@ def check_scan(top, partition, partition_name):
                 partition_length = 0
 
     chains = []
+    held = shift_values(top)
     for index in range(SCAN_CHAINS):
         bterm = top.findBTerm("scan_in[%d]" % index)
         start = None
@@ -587,7 +651,7 @@ def check_scan(top, partition, partition_name):
         if start is None:
             chains.append((index, 0, False, None))
             continue
-        length, through, end = trace_chain(start, partition_name, partition_length)
+        length, through, end = trace_chain(start, partition_name, partition_length, held)
         chains.append((index, length, through, end))
 
     lengths = [length for _, length, _, _ in chains]

@@ -251,6 +251,32 @@ BAD_LAYOUT=stray_register WORK_DIR="$work" $PNR -exit $cases/bad_layouts.tcl > "
 expect_failure_on floorplan_stray_register 'sram registers' \
   scripts/check_floorplan.sh --top "$work/stray_register.def"
 
+# Release 2.1's top with the NAND at the end of chain 0 reading a net of
+# chain 1 in place of scan_en, as in scan_count_gate_free
+python3 - "$build/iloilo-eco4/8_final.def" "$work/scan_gate_free.def" <<'EOF_DEF' > "$work/scan_gate_free_def.log" 2>&1
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+start = text.index("\nNETS ")
+end = text.index("\nEND NETS", start)
+nets = text[start:end].split(";")
+driver = None
+for net in nets:
+    if re.search(r"^\s*- eco4_scan_out_n_0\s", net, re.M):
+        driver = re.search(r"\( (\S+) Y \)", net).group(1)
+pin = "( %s B )" % driver
+for index, net in enumerate(nets):
+    if pin in net:
+        nets[index] = net.replace(pin, "")
+for index, net in enumerate(nets):
+    if re.search(r"^\s*- eco4_scan_out_n_1\s", net, re.M):
+        nets[index] = re.sub(r"(- eco4_scan_out_n_1)", r"\1 " + pin, net, count=1)
+open(sys.argv[2], "w").write(text[:start] + ";".join(nets) + text[end:])
+EOF_DEF
+expect_failure_on floorplan_scan_gate_free 'scan chains .*0: [0-9]+ \(open\)' \
+  scripts/check_floorplan.sh --top "$work/scan_gate_free.def"
+
 # ----------------------------------------------------------------------------
 # IR drop: levels that add to more than 3% on VDD
 # ----------------------------------------------------------------------------
