@@ -22,7 +22,8 @@ The die has two levels, the chip top ``iloilo`` and the hardened partition
 ``training`` (862.08 x 623.70 um), which is placed inside the top and is
 delivered as part of its GDS. Release 2.0 builds both levels from the RTL
 on the die, outline, pad ring and package of release 1.4, with exactly its
-function. Its RTL holds the fixes of ECO 1 and ECO 3 and gates the clocks
+function. Release 2.1 is release 2.0 with the metal-only ECO 4 on its top
+(specification, section 17.2), and its views are those handed off. Its RTL holds the fixes of ECO 1 and ECO 3 and gates the clocks
 of register groups that load rarely, to lower the workload power. The
 releases are listed in this table, with the commit and the run that built
 each one.
@@ -50,12 +51,19 @@ Release  Commit   Run   Change
                         spare groups and puts every register on a chain
 2.0      d5a3394  019   layout of run 018, signed off with bench checks that
                         catch top mutant 4 and partition mutants 29 and 93
+2.1      68452a8  020   ECO 4 on the routed top of release 2.0, metal only:
+                        the three misses of release 2.0 mended, the scan
+                        outputs at 0 in functional mode, and the ID reads
+                        0x1E0C
 =======  =======  ====  =========================================================
 
 The figures in these notes come from run 018, a ``make signoff`` from a
 clean checkout of commit 1696368, unless another run is named. Run 019
 built the same layout, byte for byte, from commit d5a3394 and signed off
-both levels.
+both levels. Run 020 rebuilt it byte for byte once more and made release
+2.1 on it, whose figures are given in ``runs/020-release-2.1-eco4.rst``.
+Release 2.1 changes only the top's metal, so every figure of the partition
+and of the top's cells, clock tree, pad ring and grid below holds for it.
 
 2 Hand-off views
 ================
@@ -301,8 +309,10 @@ logic reset                                from the port with its 22 ns input de
                                            hold check
 ``sts_lock``, ``sts_irq``           func   asynchronous, 9.0 ns from the registers, no
                                            hold check
-``scan_out``                        func   unread, 9.0 ns from the registers, no hold
-                                           check
+``scan_out``                        func   0 while ``scan_en`` is 0, unconstrained
+                                           (release 2.1, ``iloilo-eco4_func.sdc``),
+                                           release 2.0: unread, 9.0 ns from the
+                                           registers, no hold check
 ``scan_in``, ``scan_en``            func   held at 0
 ``scan_in``, ``scan_en`` and the    shift  ``clk`` rising, input delay 1 to 16 ns
 functional inputs

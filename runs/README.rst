@@ -50,4 +50,7 @@ Run    Subject                      Stage         WNS (ns)  TNS (ns)  Hold      
 018    iloilo, release 2.0          OPEN          +1.325    0         +0.136    0         0      757,202
 019    training, release 2.0        SIGNOFF PASS  +2.005    0         +0.105    0         0      117,375
 019    iloilo, release 2.0          SIGNOFF PASS  +1.325    0         +0.136    0         0      757,202
+020    training, release 2.1        SIGNOFF PASS  +2.005    0         +0.105    0         0      117,375
+020    iloilo, release 2.0          SIGNOFF PASS  +1.325    0         +0.136    0         0      757,202
+020    iloilo, ECO 4, release 2.1   SIGNOFF PASS  +0.915    0         +0.136    0         0      757,202
 =====  ===========================  ============  ========  ========  ========  ========  =====  ==============
