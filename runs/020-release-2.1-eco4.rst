@@ -50,6 +50,21 @@ The release 2.0 DEF and GDS of both levels have run 019's MD5 sums
 (f8d25357656e52ee21aa417fe7d089b5) and netlist equal those that the same
 stages gave in a second build folder.
 
+``make release`` on a second clean checkout (commit 1c3e055, which adds the
+recorded figures and documents) with this build folder redid no layout
+stage. Only the ECO top's abstract LEF was written again, because its rule
+follows file dates, and the ECO's equivalence run was repeated (44
+minutes)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS training: 30 passed; not applicable: frozen, levels, goals, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iloilo: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS iloilo-eco4: 33 passed; not applicable: rebuilt
+    XPROP PASS 301 samples
+    checks: all passed
+
 1 The ECO's sign-off
 ====================
 

@@ -49,7 +49,10 @@ nets rerouted against the estimate of 234, 31.63 mW against release 2.0's
 32.35 mW) and its faults. Both four-state checks passed. The project's
 floorplan check then stopped at the chains' new gates; with its fix,
 every check of `checks.mk` passed on the ECO's layout in the same build
-folder (`runs/020-release-2.1-eco4.rst`).
+folder. `make release` on a second clean checkout with that build folder
+passed all three configurations under the release bars, with every
+recorded figure held to `runs/signoff.csv`
+(`runs/020-release-2.1-eco4.rst`).
 
 The items below are open.
 
