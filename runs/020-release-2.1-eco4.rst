@@ -206,7 +206,15 @@ The stricter antenna deck of ``signoff help closing`` found nothing in its
 31 rule categories on the same GDS (15 minutes, one thread). ``make
 eco4-gate-seeds`` ran the reset runs of ECO 4's bench on its final
 netlist (the same MD5 as this build's) from 32 random start states: 64 of
-64 passed in 6 minutes.
+64 passed in 6 minutes. ``make checks-cases`` passed 39 of 39 cases, with
+the two new ones of the scan trace and the floorplan check::
+
+    PASS scan_count_gate_free: FAIL trace of chain 0: stops after u_feedback.sum_station[35]$_DFF_P_: no scan input follows
+    PASS floorplan_scan_gate_free: FAIL scan chains      lengths 0: 1957 (open), 1: 1957, 2: 1957, 3: 1956; spread 0.1% (limit 2%); 1 through training
+
+CI (``.ci/run`` on a fresh clone of commit 284ac70 with an empty home
+folder) passed in 10 minutes 27 seconds, with the ECO's unit benches and
+its lock, design and bench checks.
 
 5 Not run
 =========
