@@ -96,8 +96,15 @@ refills only Metal2 to Metal5 of the sealed GDS. The hold of P(n) needed a
 mux on each of its 26 bits, so 26 of the 111 groups lend their mux, the
 farthest 591 um from its register; moving those registers onto the
 capture clock instead failed the clock slew limit with spare drivers
-(specification, section 17.2). Apart from the run, on its GDS and
-netlist, the kit's extra DRC rules passed, the stricter antenna deck found
+(specification, section 17.2). Against release 2.0, functional setup
+fell from +1.325 to +0.936 ns on `u_feedback.sum_station[24]` to
+`u_slicer.partial_sum[25]`, whose sum now passes the new mux 100 um away;
+shift setup fell from +15.261 to +0.915 ns on the new path from `scan_en`
+through the NAND and inverter of chain 3 to `scan_out[3]`, timed against
+the 16 ns budgets of both pads; flat setup fell from +1.208 to +0.840 ns
+on the same path as functional setup. Hold moved by 0.004 ns at most, and
+the workload power fell from 32.35 to 31.63 mW as the scan outputs stopped
+switching. Apart from the run, on its GDS and netlist, the kit's extra DRC rules passed, the stricter antenna deck found
 no violation, and `make eco4-gate-seeds` passed 64 of 64 reset runs
 (`runs/020-release-2.1-eco4.rst`, section 4).
 
