@@ -92,7 +92,7 @@ module register_file (
   localparam logic [6:0] ADDRESS_MEM_DATA3        = 7'h1D;
   localparam logic [6:0] ADDRESS_MEM_COMMAND      = 7'h1E;
 
-  localparam logic [15:0] CHIP_ID = 16'h1E0B;
+  localparam logic [15:0] CHIP_ID = 16'h1E0D;
 
   localparam logic [1:0] SELECT_IMAGE_A  = 2'd0;
   localparam logic [1:0] SELECT_IMAGE_B  = 2'd1;
