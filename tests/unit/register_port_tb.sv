@@ -333,7 +333,7 @@ module register_port_tb;
     foreach (reset_values[i]) begin
       reset_values[i] = 16'h0000;
     end
-    reset_values[7'h00] = 16'h1E0B;
+    reset_values[7'h00] = 16'h1E0D;
     reset_values[7'h01] = 16'h0003;
     reset_values[7'h02] = 16'h0041;
     reset_values[7'h04] = 16'h0006;
@@ -363,7 +363,7 @@ module register_port_tb;
     for (int address = 0; address < 32; address++) begin
       check_register(7'(address), reset_values[address]);
     end
-    check_register(7'h00, 16'h1E0B, "ID of release 1.4, ");
+    check_register(7'h00, 16'h1E0D, "ID of release 3.0, ");
 
     // frames with 23, 25 and 48 bits
     strobes_before = strobes;
