@@ -25,9 +25,9 @@ ABSTRACT  := $(B)/$(PARTITION)/$(PARTITION).lef $(addprefix $(VIEWS_MODES_DIR)/$
 VIEWS     := $(ABSTRACT) $(VIEWS_MODES_DIR)/$(PARTITION)_typ.lib
 stamp      = scripts/stamp.sh $@ $(filter-out FORCE,$^)
 
-# The released top is release 2.1, ECO 4 on release 2.0's routed top
-# (eco4.mk). The hand-off, the picture and the scan description take it.
-RELEASE_TOP := $(B)/iloilo-eco4
+# The released top, which the hand-off, the picture and the scan
+# description take
+RELEASE_TOP := $(B)/iloilo
 
 .PHONY: all ci synth place ci-flow equiv early design bench xprop floorplan-check FORCE \
         cts route final gds picture handoff scan-description spare-map signoff-training signoff-iloilo signoff release \
@@ -37,7 +37,7 @@ RELEASE_TOP := $(B)/iloilo-eco4
 
 all: place
 
-ci: unit bench mutant-proofs xprop ci-flow equiv early floorplan-check ci-iloilo-eco4
+ci: unit bench mutant-proofs xprop ci-flow equiv early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -429,7 +429,7 @@ handoff-$(1): $(2)/8_final.gds $(2)/$(1).lef $(2)/8_final.v $(foreach rc,$(RC_CO
 endef
 
 $(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_MODES)))
-$(eval $(call handoff_rules,iloilo,$(RELEASE_TOP),,constraints/iloilo-eco4_func.sdc))
+$(eval $(call handoff_rules,iloilo,$(RELEASE_TOP),))
 
 handoff: handoff-$(PARTITION) handoff-iloilo
 	@$(MAKE) --no-print-directory scan-description spare-map
@@ -460,9 +460,7 @@ spare-map: $(RELEASE_TOP)/8_final.def
 # ----------------------------------------------------------------------------
 
 # The die is the partition and the top. The partition is judged whole
-# before the top, which reads its report. Release 2.0's top is signed off
-# first, and then release 2.1 (ECO 4), whose checks of the die run on the
-# ECO's layout. The checks run on eight threads,
+# before the top, which reads its report. The checks run on eight threads,
 # as the bench does in CI. Every step runs even when an earlier one fails,
 # and the target fails when any of them did.
 SIGNOFF_THREADS := 8
@@ -482,7 +480,7 @@ signoff-iloilo: $(B)/iloilo/8_final.def $(B)/iloilo/8_final.gds $(B)/iloilo/1_sy
 
 signoff:
 	@failed=""; \
-	for step in signoff-training signoff-iloilo xprop signoff-iloilo-eco4 xprop-iloilo-eco4 checks-iloilo-eco4; do \
+	for step in signoff-training signoff-iloilo xprop checks; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -541,5 +539,4 @@ power-figures:
 	  echo "power-figures: $$run in $(POWER_FIGURES_DIR)/$$name.txt and $(POWER_FIGURES_DIR)/$$name/"; \
 	done
 
-include eco4.mk
 include checks.mk

@@ -15,22 +15,6 @@ iloilo,setup_slack_ns,1.32486
 iloilo,synth_cells,31248
 iloilo,timed_endpoints,38442
 iloilo,wire_length_um,2.66244e+06
-iloilo-eco4,bench_cycles_per_symbol,10
-iloilo-eco4,bench_feedback_latency_cycles,10
-iloilo-eco4,bench_io_latency_cycles,22
-iloilo-eco4,cell_area_um2,757202
-iloilo-eco4,core_area_um2,2.78452e+06
-iloilo-eco4,die_area_um2,5.9049e+06
-iloilo-eco4,excepted_endpoints,390
-iloilo-eco4,exceptions,19
-iloilo-eco4,hold_slack_ns,0.136348
-iloilo-eco4,max_delays_ns,40
-iloilo-eco4,period_ns,9.292
-iloilo-eco4,power_mw,31.6304
-iloilo-eco4,setup_slack_ns,0.914907
-iloilo-eco4,synth_cells,31434
-iloilo-eco4,timed_endpoints,38438
-iloilo-eco4,wire_length_um,2.70332e+06
 training,bench_cycles_per_symbol,10
 training,bench_feedback_latency_cycles,10
 training,bench_io_latency_cycles,22
