@@ -122,13 +122,8 @@ set_false_path -hold -to $status_outputs
 # scan_en is low, so they are held at 0 in functional operation.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
-# The scan outputs follow the last flop of each chain, and nothing reads
-# them in functional operation, so like the status outputs only their delay
-# from the registers is bounded. Timed against clk at the pin they missed
-# by about 1 ns, the clock tree's latency plus the pad into 10 pF.
-set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay $max_delay_bound -ignore_clock_latency -to $scan_outputs
-set_false_path -hold -to $scan_outputs
+# The scan outputs reach their pads through an AND gate with scan_en beside
+# each pad (from release 2.1), so they are constant here and need no bound.
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -13,6 +13,10 @@ set scan_out_ports      {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_band           40
 set partition_instance  u_training
 
+# Each chain ends on this gate with scan_en, beside its scan output pad.
+set scan_out_gate       sg13g2_and2_1
+set scan_enable_port    scan_en
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------

@@ -152,6 +152,62 @@ set target [expr {round(double($total) / $scan_chains)}]
 # Stitch
 # ----------------------------------------------------------------------------
 
+# The scan output gates stand on the core row nearest their pad, on the
+# first free sites from the point closest to the pad's core pin, and stay
+# there through placement.
+proc place_beside_pad {block gate pad} {
+  lassign [[$pad findITerm c2p] getAvgXY] found pin_x pin_y
+  set width [[$gate getMaster] getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set row_x [$box xMin]
+    set x [expr {min(max($pin_x - $width / 2, [$box xMin]), [$box xMax] - $width)}]
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    lappend best [list $distance $row $x]
+  }
+  foreach candidate [lsort -integer -index 0 $best] {
+    lassign $candidate distance row x
+    set box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    for {set step 0} {$step < 200} {incr step} {
+      foreach try [list [expr {$x + $step * $site_width}] [expr {$x - $step * $site_width}]] {
+        if {$try < [$box xMin] || $try + $width > [$box xMax]} continue
+        if {![site_taken $block $try [$box yMin] [expr {$try + $width}] [$box yMax]]} {
+          $gate setOrient [$row getOrient]
+          $gate setLocation $try [$box yMin]
+          $gate setPlacementStatus FIRM
+          return
+        }
+      }
+    }
+  }
+  error "scan: no free site for [$gate getName] beside [$pad getName]"
+}
+
+proc site_taken {block x0 y0 x1 y1} {
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+if {[info exists scan_out_gate]} {
+  lassign [scan_port_net $block $scan_enable_port] scan_enable_term scan_enable_net
+}
+
 set report [open $build_dir/reports/scan_chains.rpt w]
 puts $report "# chain length first last"
 
@@ -226,6 +282,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$buffer findITerm A] connect $chain_net
     set chain_net [odb::dbNet_create $block scan_out_net_$chain]
     [$buffer findITerm X] connect $chain_net
+  }
+  # At the top each chain ends on an AND gate with scan_en beside its scan
+  # output pad, so that the pad stays at 0 in functional mode and does not
+  # switch its board load.
+  if {$out_kind eq "pad" && [info exists scan_out_gate]} {
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $scan_enable_net
+    set chain_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm X] connect $chain_net
+    place_beside_pad $block $gate [$out_term getInst]
   }
   $out_term connect $chain_net
 
