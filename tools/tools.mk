@@ -38,9 +38,6 @@ unit_run    = $(SIM) --threads 1 --top $(1) -f $(2)
 # clock tree on source where this variable names them.
 export PNR_SETTINGS := tools/pnr_settings.tcl
 
-# Routing options of the metal-only ECO, which the ECO's edit sources
-export METAL_ONLY_SETTINGS := tools/metal_only.tcl
-
 # ----------------------------------------------------------------------------
 # Messages
 # ----------------------------------------------------------------------------
