@@ -431,8 +431,20 @@ endef
 $(eval $(call handoff_rules,$(PARTITION),$(B)/$(PARTITION),$(VIEWS_MODES)))
 $(eval $(call handoff_rules,iloilo,$(RELEASE_TOP),))
 
-handoff: handoff-$(PARTITION) handoff-iloilo
+handoff: handoff-$(PARTITION) handoff-iloilo handoff-notes
 	@$(MAKE) --no-print-directory scan-description spare-map
+
+# Integration notes with the pad list (release 3.0). The notes include
+# pads.rst from their own folder, so both are copied before rendering.
+INTEGRATION_NOTES := $(HANDOFF)/integration.html
+
+.PHONY: handoff-notes
+handoff-notes: doc/integration.rst doc/pads.rst
+	@mkdir -p $(HANDOFF)
+	@cp doc/integration.rst doc/pads.rst $(HANDOFF)/
+	@python3 -m docutils --writer=html5 --halt=warning $(HANDOFF)/integration.rst $(INTEGRATION_NOTES) \
+	  || { echo "FAIL integration notes: docutils could not render $(HANDOFF)/integration.rst"; exit 1; }
+	@echo "INFO integration notes: $(INTEGRATION_NOTES) with $$(grep -c 'u_pad' $(INTEGRATION_NOTES)) pad rows"
 
 # Scan chains of the handed-off die, traced through both final netlists,
 # for the test program. It runs after handoff-iloilo, which clears that

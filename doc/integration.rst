@@ -75,8 +75,11 @@ and of the top's cells, clock tree, pad ring and grid below holds for it.
 ``build/handoff/iloilo/`` and ``build/handoff/training/``. The top's views
 come from ``build/iloilo/`` and the partition's Liberty views from
 ``build/training/views_modes/``. The text views lose the tool's stamp on
-their first line there. The views and the step that makes each one are
-listed in this table.
+their first line there. From release 3.0 it also copies these notes and
+``doc/pads.rst`` to ``build/handoff/`` and renders them there as
+``integration.html``, with the pad list of section 8 (``make
+handoff-notes``). The views and the step that makes each one are listed in
+this table.
 
 ===========  =================================  ==================================  ====================
 View         File in the level's folder         Made by                             Corner

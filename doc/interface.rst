@@ -9,6 +9,10 @@ Iloilo-EQ interface
 1 Ports
 =======
 
+The ports and registers below are those of release 3.0, which has the
+function of release 2.1 in its RTL. Rules that came with release 2.1 are
+marked as such and hold for release 3.0.
+
 Every signal port of the die is listed in the table below. Input and output
 delays are given against the port's clock at the pins, and every output pad
 drives 10 pF. The reset behaviour of each port is given in the
@@ -50,7 +54,7 @@ Port                  Dir  Width  Clock         Timing                          
                                                                                  bit set
 ``scan_in``           in   4      ``clk``       shift mode, input delay 16 ns    scan chain inputs
 ``scan_out``          out  4      ``clk``       shift mode, output delay 16 ns   scan chain outputs, 0 while
-                                                                                 ``scan_en`` is 0 (release 2.1)
+                                                                                 ``scan_en`` is 0 (from release 2.1)
 ``scan_en``           in   1      ``clk``       shift mode, input delay 16 ns    scan shift enable
 ``test_mode``         in   1      none          static                           test clock and reset control
 ====================  ===  =====  ============  ===============================  ==========================================
@@ -105,7 +109,8 @@ only.
 =====  ================  ====  ==================================================
 Addr   Name              Type  Fields (reset value)
 =====  ================  ====  ==================================================
-0x00   ID                RO    0x1E0C (release 2.1, 0x1E0B in release 2.0)
+0x00   ID                RO    0x1E0D (release 3.0), 0x1E0C in release 2.1 and
+                               0x1E0B in release 2.0
 0x01   CONTROL           RW    0 lms_ff_enable (1), 1 lms_fb_enable (1),
                                2 tracker_enable (0), 3 datapath_reset (0),
                                4 sample_reset (0), 5 irq_enable (0)
@@ -341,7 +346,7 @@ and the pending requests of the tracker.
                                                                   alignment.
 37   window load at pair n and no strobe of pair n + 1, because   The load stays pending and is made at the next strobe,
      lock is lost or a relock drops the half pair                 pair 0 of the next alignment: window w takes the
-                                                                  image's taps and the new start (release 2.1).
+                                                                  image's taps and the new start (from release 2.1).
 ===  ===========================================================  ========================================================
 
 5.5 Register port and rst_n
@@ -370,7 +375,7 @@ A sample reset that takes effect while a late second sample crosses into
 ``clk`` meets that pair as given in this table. The second sample of pair n
 is late when the crossing resolves a cycle late, so that it arrives in
 slot 1. The outcomes hold with LMS on and with feedback taps other than 0
-(release 2.1).
+(from release 2.1).
 
 ==  ===========================================================  ========================================================
 #   Requests                                                     Outcome
@@ -527,7 +532,7 @@ alone.
 30   reset_alone                 the late pair of 29 with x1 = -512 on pair 25 and x1 = -96 on pair 29, symbols of
                                  pairs 1 to 30 against the model and ``fec_clk`` low for 8 cycles
 31   reset_alone                 the stream of 30 with the sample reset one cycle earlier, symbols of pairs 1 to 30
-                                 against the model and ``fec_clk`` low for 7 cycles. In release 2.1 the streams of
+                                 against the model and ``fec_clk`` low for 7 cycles. From release 2.1 the streams of
                                  30 and 31 are also sent with both LMS loops on at mu_ff = 0 and mu_fb = 8, so
                                  that the feedback taps are not 0 at the late pair, against the model
 32   lock_loss                   late pair 30 with mu_ff = 0 and mu_fb = 8, feedback LMS turned on by the write
@@ -535,7 +540,7 @@ alone.
                                  against c_1 = -512 and b = 4 at delays 1 to 28
 33   relock                      ``relock_ff_load``: load of image B at pair 0 after a first relock, relock on the
                                  second sample of pair 6, symbols against the model, and image B words 0 to 7
-                                 saved by a later swap and read back. In release 2.1 also ``ff_load_sync_hold``,
+                                 saved by a later swap and read back. From release 2.1 also ``ff_load_sync_hold``,
                                  the same with feedforward LMS on, b_1 = -512 and c_0 = c_1 = 0, so that a wrong
                                  F(0) changes decision 0 and the soft value after it
 34   relock                      ``relock_window_load``: as case 33 with the relock on the second sample of pair
@@ -547,7 +552,7 @@ alone.
                                  against the correlation of its captured samples, and ``rst_n`` in each of the 8
                                  cycles after an estimate read command, each followed by that word against the
                                  correlation
-37   lock_loss                   release 2.1: ``window_load_lock_loss``, windows 0 and 1 of image B moved to new
+37   lock_loss                   from release 2.1, ``window_load_lock_loss``: windows 0 and 1 of image B moved to new
                                  starts by loads whose next strobe is lost, once with ``smp_valid`` low and once
                                  with ``smp_clk`` stopped, symbols of the next alignments against the model, and
                                  the windows' words and starts (header) saved by a later swap and read back

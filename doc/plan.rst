@@ -37,6 +37,20 @@ which set the feedback filter to 96 taps with 6 fraction bits. Any later
 change to ``rtl/`` carries its reason, from a report, a review or a failing
 test, in its commit message.
 
+Release 3.0 is the next full mask of the die. Its RTL makes the function of
+release 2.1, which was release 2.0 with the metal-only ECO 4 (section 17.2).
+The rules that came with release 2.1 are named as such where they are given:
+the pending window load (section 10.1), the held slots with LMS on and with
+feedback taps other than 0 (sections 10.2 and 10.5) and the scan outputs at
+0 in functional mode (section 14). The ID reads 0x1E0D. Release 3.0 also
+holds the coefficient write bus of each feedback window still between loads,
+by operand isolation in ``rtl/feedback_window.sv`` (section 18.6). The top is
+synthesized and laid out anew on the die, outline, pad ring, pad order,
+package, SRAMs and floorplan of release 2.0, and its layout has no ECO. The
+partition ``training`` keeps the RTL and the layout of release 2.0
+unchanged. Figures that name run 018 were measured on the layout of release
+2.0, and those of release 3.0 come from run 021.
+
 2 Clocks and modes
 ==================
 
@@ -725,7 +739,8 @@ together with ``pair_strobe`` of pair n. At most one bit of
 filter takes the lowest window if there are more. A window load whose next
 strobe does not come, because lock was lost or a relock dropped the half
 pair, stays pending and is made at the next strobe, which is pair 0 of the
-next alignment (release 2.1). Window w then takes the image's taps and the
+next alignment. This rule came with release 2.1 and is made by the RTL from
+release 3.0 on. Window w then takes the image's taps and the
 new start, which the alignment keeps. The path tracker does not repeat a
 load (interface specification, case 23), so a dropped load would leave the
 window on a start and taps that the tracker no longer follows. The image's
@@ -792,7 +807,8 @@ Cycle  Edge    Step
 1      slot 9  delay-1 product b_1 a(n-1) selected from the multiples of b_1
 2 - 6  0 - 4   lane sums of ``P(n)`` from d(n-2) and older (below)
 7      slot 5  ``P(n)`` loaded at the slicer with the delay-1 coefficient, three
-               cycles after the strobe of n (release 2.1)
+               cycles after the strobe of n (from release 2.1, as an enable on
+               the registers of ``P(n)`` in release 3.0)
 8      slot 6  ``F(n)`` registered at the slicer (and ``P(n)`` in release 2.0)
 9      slot 7  y(n) = F(n) + P(n) + b_1 a(n-1) registered
 10     slot 8  d(n), soft value and error sign registered
@@ -901,7 +917,7 @@ feedback load            each read of slots 0 to 5 carries its       every word 
 feedback passes          lanes count from the step, which follows    not affected
                          the strobe by one cycle
 ``P(n)`` at the slicer   loaded three cycles after the strobe with   not affected, so a hold of slot 2 or 3
-                         the delay-1 coefficient (release 2.1)       cannot change it before y(n)
+                         the delay-1 coefficient (from release 2.1)  cannot change it before y(n)
 delay line               reads load the holding registers, and the   a repeated access reads or writes the same
                          write of slot 0 writes the last pair        word again, and the next alignment counts
                                                                      the contents as 0
@@ -913,10 +929,14 @@ LMS enables              taken with the strobe, which comes only     a pair whos
 The late pairs of the interface specification (section 5.6, cases 29 to 32)
 show the held slots after a strobe. The symbol of such a pair is the
 specification's sum, and its updates are made. The rule holds with LMS on
-and with feedback taps other than 0 (release 2.1). Release 2.0 missed it in
-two cases: F(0) after a sync hold that follows a feedforward load with LMS
-on, and y(n) after slot 2 or 3 is held right after the strobe of n with
-feedback taps other than 0. The relocks of its section
+and with feedback taps other than 0. That came with release 2.1, by ECO 4,
+and the RTL of release 3.0 makes it. Release 2.0 missed it in two cases:
+F(0) after a sync hold that follows a feedforward load with LMS on, and
+y(n) after slot 2 or 3 is held right after the strobe of n with feedback
+taps other than 0. In release 3.0 a feedforward word that comes back from
+its image before the slot that reads it takes no LMS update, also as the
+multiplier's operand, and ``P(n)`` loads only with the delay-1 coefficient.
+The relocks of its section
 5.7 (cases 33 and 34) hold slot 0 during an image load, and every loaded
 word reaches its own place.
 
@@ -1218,11 +1238,17 @@ Chain  Content                                       Length
        top registers
 =====  ============================================  ========
 
-Each chain's last register reaches its scan output pad through a gate with
-``scan_en`` (release 2.1), so the scan outputs read 0 in functional mode and
-follow the chain ends in shift. The gate is a NAND and an inverter from the
-spare cells of section 17, and it adds a path from ``scan_en`` to each scan
-output, which the shift mode times against the 16 ns budgets of both pads.
+The chains of release 3.0 in run 021 are XX, XX, XX and XX registers long.
+
+Each chain ends on an AND gate with ``scan_en``, which drives its scan output
+pad, so the scan outputs read 0 in functional mode and follow the chain ends
+in shift. The rule came with release 2.1 and holds for the RTL of release
+3.0. The layout adds the four gates after stitching and places each beside
+its scan output pad on the south side. The gate adds a path from
+``scan_en`` to each scan output, which the shift mode times against the
+16 ns budgets of both pads. Release 2.1 made the gate from a NAND
+and an inverter of the spare cells of section 17, far from the pads, and its
+shift setup from ``scan_en`` to ``scan_out[3]`` fell to +0.915 ns (run 020).
 Release 2.0 drove the pads from the chain ends, which switched 10 pF on
 ``scan_out[0]`` at 11.8 transitions per us in functional mode (section
 18.6).
@@ -1395,8 +1421,19 @@ uses 56 spare cells in 37 groups for ECO 4 (section 17.2): 35 mux2, 8
 xor2, 5 nand2, 4 nor2 and 4 inv. No flop is used, and 76 to 111 spares of
 each kind are left.
 
+Release 3.0 makes the function of ECO 4 in its RTL and has no ECO, so its
+layout uses no spare cell. Its groups are placed anew by the rule above, and
+run 021 places XX groups of XX cells.
+
 17.2 ECO 4 plan (release 2.1)
 -----------------------------
+
+This section is the record of release 2.1. Release 3.0 makes the same
+function in its RTL, with the ID 0x1E0D, and is synthesized and laid out
+anew, so none of the gates and moved pins below is in its layout. The
+ECO's files (``eco/``, ``eco4.mk``, ``flow/eco4/`` and
+``signoff/iloilo-eco4.toml``) and the make targets named below are those of
+commit 6cedd20.
 
 ECO 4 makes release 2.1 from the routed top of release 2.0 in metal only.
 It mends the three misses of release 2.0 (sections 10.1 and 10.5), holds

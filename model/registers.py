@@ -4,7 +4,8 @@
 
 from formats import FIELD_LENGTH_MIN, IMAGE_WORDS
 
-ID_VALUE = 0x1E0C
+# release 3.0 (release 2.1 read 0x1E0C, release 2.0 0x1E0B)
+ID_VALUE = 0x1E0D
 
 ADDRESS = {
     'ID': 0x00,

@@ -100,7 +100,7 @@ def memory_registers(registers):
 def check_memory_refused():
     registers = Registers()
     registers.control_hook = lambda: None
-    assert registers.read(ADDRESS['ID']) == 0x1E0C
+    assert registers.read(ADDRESS['ID']) == 0x1E0D
     held = {'image': True}
     registers.memory_held = lambda select: held['image']
 
