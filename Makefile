@@ -541,13 +541,22 @@ $(B)/power-place/%/power.rpt: $(B)/%/5_place.odb $(B)/signoff-%-place/activity/a
 POWER_FIGURES_RUNS ?= $(B)/signoff-iloilo $(B)/signoff-$(PARTITION)
 POWER_FIGURES_DIR  := $(B)/power-figures
 
+# The write bus toggles with and without a word load are counted on the
+# workload run of the RTL, since the activity holds only average rates
+# (release 3.0). The script checks the count against each run's activity.
+POWER_FIGURES_BENCH  := tb/sample_source.sv tb/spi_host.sv tb/fec_monitor.sv tb/iloilo_tb.sv
+POWER_FIGURES_COUNTS := $(POWER_FIGURES_DIR)/write_bus_count.log
+
 .PHONY: power-figures
 
 power-figures:
 	@mkdir -p $(POWER_FIGURES_DIR)
+	@taskset -c 0-3 $(call sim_run,iloilo_tb,$(KIT_MODELS),$(RTL) $(POWER_FIGURES_BENCH) tests/power/write_bus_count.sv) \
+	  +test=workload > $(POWER_FIGURES_COUNTS) 2>&1 || { tail -20 $(POWER_FIGURES_COUNTS); exit 1; }
 	@for run in $(POWER_FIGURES_RUNS); do \
 	  name=$$(basename $$run); \
-	  python3 scripts/power_figures.py $$run --out $(POWER_FIGURES_DIR)/$$name > $(POWER_FIGURES_DIR)/$$name.txt || exit 1; \
+	  python3 scripts/power_figures.py $$run --bus-counts $(POWER_FIGURES_COUNTS) --out $(POWER_FIGURES_DIR)/$$name \
+	    > $(POWER_FIGURES_DIR)/$$name.txt || exit 1; \
 	  echo "power-figures: $$run in $(POWER_FIGURES_DIR)/$$name.txt and $(POWER_FIGURES_DIR)/$$name/"; \
 	done
 

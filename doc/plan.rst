@@ -1974,3 +1974,103 @@ cells in run 018, 194 of them behind its 23 gates, against 167 in run 016,
 and its buffers and inverters draw 0.54 mW instead of 2.30 mW. The causes
 of the changes in ``fec_div``, ``smp_clk`` and ``spi_sclk`` are not
 established.
+
+18.6.3 Coefficient write bus, release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each feedback window holds six coefficient words of 88 bits (four lanes of
+22 bits), each behind its own gate, which makes the 2,112 gated registers of
+section 18.2. The six words load from one bus, ``write_word``, which is made
+of the lanes' ``updated`` outputs and also feeds each lane's free-running
+``coefficient`` register. The bus therefore changes with the slot index
+whether or not a word loads. Its power is measured by
+``scripts/power_figures.py`` (``make power-figures``) on the sign-off of run
+020, which is release 2.1 at 31.63 mW. The measurement is added in release
+3.0.
+
+The measured set is built from the final netlist. For every bit of a window,
+the script takes the nets on the D pins of the six word registers and
+follows them back through buffers to the lane's last gate. The bus of that
+bit is every net from that gate through its buffers to the D pins. Where the
+router's repair cloned the lane's last gate, as on bit 43 of window 3, the
+bit has two such nets and both are counted. Two parts are taken at the
+typical corner (1.20 V, 25 C):
+
+* The switching of each bus net, as sign-off counts it: half of the net's
+  capacitance times the square of 1.20 V times the toggle rate of its
+  driver pin in the workload's activity. The capacitance is the wire
+  capacitance of the typical SPEF plus the Liberty capacitance of every pin
+  on the net, the ``coefficient`` register's D pin included.
+* The internal power of the word registers at their D pins. The Liberty of
+  sg13g2_sdfrbpq_1 gives 0.0201 pJ per transition at D (the mean of rise and
+  fall at 0.1 ns input transition), which is multiplied by the toggle rate
+  of each D pin. The table changes by less than 2% up to 0.33 ns, and the
+  sign-off folder holds no slews.
+
+The figures of each window are given in the next table (run 020). The
+switching column agrees within 0.6% with sign-off's switching power of the
+same driving cells, which adds up to 0.328 mW.
+
+============  =====  =========  =========  ===========  ===========  ===========
+Window        Nets   Pins (pF)  Wire (pF)  Switching    D pins       Total
+                                           (mW)         (mW)         (mW)
+============  =====  =========  =========  ===========  ===========  ===========
+0             144    1.776      1.641      0.068        0.295        0.363
+1             147    1.784      2.084      0.076        0.292        0.367
+2             149    1.788      1.758      0.073        0.303        0.376
+3             157    1.803      3.176      0.109        0.319        0.428
+Total         597    7.151      8.659      0.326        1.208        1.534
+============  =====  =========  =========  ===========  ===========  ===========
+
+Of the 7.151 pF of pins, 5.851 pF are the word registers' D pins. The 243
+buffers on the bus draw 0.054 mW of internal power, which is not counted
+in the total.
+
+The activity gives only the average toggle rate of each pin over the run,
+so it cannot tell a toggle in a load cycle from one between loads. The
+words load in 51.8% of the cycles (the sum of the six ``word_enable``
+duties), but the toggles are not spread evenly over the cycles. The bus
+takes the value of slot k in the cycle in which word k loads, and returns to
+0 when the slot index stops after the last slot. The share is therefore
+counted on the RTL workload run (``tests/power/write_bus_count.sv``, bound
+into each window), which the make target runs before the script. The count
+adds up the bits that change in each cycle, against the enables of that
+cycle. The script stops if the count differs from the run's activity by
+more than 2% in toggle rate or by more than 0.005 in the share of load
+cycles. For run 020 the two agree to 0.1 toggles per microsecond in every
+window.
+
+The count is given in the next table, for the 115,574 cycles of the
+workload.
+
+======  ===========  =================  ==================  ==============
+Window  Load cycles  Toggles in a load  Toggles between     Share between
+                     cycle              loads               loads
+======  ===========  =================  ==================  ==============
+0       59,904       2,192,149          432,977             0.165
+1       59,904       2,229,001          369,225             0.142
+2       59,904       2,387,284          309,530             0.115
+3       59,904       2,417,441          419,325             0.148
+======  ===========  =================  ==================  ==============
+
+The share of each window is taken over all its bits. That is exact for the
+D pins, where every toggle costs the same energy, and close for the nets,
+whose capacitance differs from bit to bit. An even spread over the cycles
+would have given a share of 0.482 and 0.739 mW. The power of the bus's
+toggles between loads is given in this table.
+
+===========================================  ===============
+Figure (run 020, release 2.1)                Value
+===========================================  ===============
+Bus nets' switching                          0.326 mW
+Word registers' D pin internal power         1.208 mW
+Total                                        1.534 mW
+Share of toggles while no word loads         0.142
+Wasted power                                 0.218 mW
+===========================================  ===============
+
+Release 3.0 holds the bus into the words still between loads, so that the
+words read a new net ``write_bus`` that changes only in a cycle with a load,
+while ``write_word`` still feeds the lanes' ``coefficient`` registers. Its
+power goal is release 2.1's 31.63 mW less at least 80% of the wasted power
+(0.175 mW), which is 31.45 mW at the workload.

@@ -1063,15 +1063,52 @@ BUILDERS = {
 }
 
 
+# ============================================================================
+# Bad inputs of the power figures (release 3.0)
+# ============================================================================
+
+# A sign-off folder of the top cut down to one inverter, so that its netlist
+# holds no coefficient word register and no write bus.
+NO_BUS_NETS = {
+    'report.json': '{"top": "iloilo", "figures": {"power_mw": 0.0}}\n',
+    'power/power.tcl': 'set ::so::libs [list]\n',
+    'power/mode.sdc': 'create_clock -name clk -period 9.292 [get_ports {clk}]\n',
+    'power/ports.sdc': '',
+    'power/instances.tsv': 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n'
+                           'u_feedback.u_spare\tsg13g2_inv_1\t1e-07\t1e-07\t1e-12\t2.00000000001e-07\n',
+    'activity/activity.tcl': 'set "::so::activity(clk)" {2.15239e+08 0.5}\n'
+                             'set "::so::activity(u_feedback.u_spare.A)" {1e+06 0.5}\n'
+                             'set "::so::activity(u_feedback.u_spare.Y)" {1e+06 0.5}\n',
+    'layout/final.v': 'module iloilo (clk, spare_in, spare_out);\n'
+                      ' input clk;\n'
+                      ' input spare_in;\n'
+                      ' output spare_out;\n'
+                      '\n'
+                      ' sg13g2_inv_1 \\u_feedback.u_spare  (.A(spare_in),\n'
+                      '    .Y(spare_out));\n'
+                      'endmodule\n',
+}
+
+
+def write_power_cases(cases_folder):
+    for name, text in NO_BUS_NETS.items():
+        path = cases_folder / 'power_bus' / 'no_bus_nets' / name
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('names', nargs='*')
     parser.add_argument('--output', type=Path, default=CASES)
     arguments = parser.parse_args()
 
+    if not arguments.names or 'power_bus' in arguments.names:
+        write_power_cases(arguments.output)
+        print('power_bus     bad inputs of the power figures')
     total_pairs = 0
     started = time.time()
-    for name in arguments.names or list(BUILDERS):
+    for name in [name for name in arguments.names if name != 'power_bus'] if arguments.names else list(BUILDERS):
         case = BUILDERS[name]()
         figures = build(case, arguments.output)
         total_pairs += figures['pairs']

@@ -10,11 +10,13 @@ synth = "build/iloilo/1_synth.v"
 def = "build/iloilo/$stage.def"
 gds = "build/iloilo/$stage.gds"
 
-# Workload power of the full-mask power revision, 15% below the 46.46 mW of
-# the previous release at the same corner, workload and activity source
+# Workload power of release 3.0: release 2.1's 31.63 mW (run 020) less 80%
+# of the 0.218 mW that its coefficient write bus drew between loads (run
+# 020, make power-figures; specification 18.6.3), at the same corner,
+# workload and activity source
 [[goal]]
 figure = "power_mw"
-max = 39.5
+max = 31.45
 
 # The kit's extra rules run on one core each and took 90 of the 92 minutes of
 # the top's DRC in run 007, where they found nothing. They are left out as at
