@@ -13,9 +13,13 @@ set scan_out_ports      {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 set scan_band           40
 set partition_instance  u_training
 
-# Each chain ends on this gate with scan_en, beside its scan output pad.
-set scan_out_gate       sg13g2_and2_1
+# Each chain ends on a NAND with scan_en and an inverter, beside its scan
+# output pad, and two buffers beside the scan_en pad drive the NANDs and the
+# rest of the scan enable net.
+set scan_out_gate       sg13g2_nand2_2
+set scan_out_driver     sg13g2_inv_8
 set scan_enable_port    scan_en
+set scan_enable_buffer  sg13g2_buf_8
 
 # ----------------------------------------------------------------------------
 # Placement

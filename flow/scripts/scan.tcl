@@ -152,11 +152,11 @@ set target [expr {round(double($total) / $scan_chains)}]
 # Stitch
 # ----------------------------------------------------------------------------
 
-# The scan output gates stand on the core row nearest their pad, on the
-# first free sites from the point closest to the pad's core pin, and stay
-# there through placement.
-proc place_beside_pad {block gate pad} {
-  lassign [[$pad findITerm c2p] getAvgXY] found pin_x pin_y
+# The scan output gates and their enable buffer stand on the core row
+# nearest their pad, on the first free sites from the point closest to the
+# pad's core pin, and stay there through placement.
+proc place_beside_pad {block gate pad pin} {
+  lassign [[$pad findITerm $pin] getAvgXY] found pin_x pin_y
   set width [[$gate getMaster] getWidth]
   set best {}
   foreach row [$block getRows] {
@@ -204,8 +204,31 @@ proc site_taken {block x0 y0 x1 y1} {
   return 0
 }
 
+# The gates take scan_en from a buffer of their own beside the scan_en pad,
+# and every other load from a second buffer there. The pad's net is kept
+# from repair, so the gates do not end up deep in the scan enable tree,
+# where they missed the shift budget to the scan outputs by 2.9 ns.
 if {[info exists scan_out_gate]} {
-  lassign [scan_port_net $block $scan_enable_port] scan_enable_term scan_enable_net
+  lassign [scan_port_net $block $scan_enable_port] scan_enable_term pad_net
+  set enable_pad [$scan_enable_term getInst]
+  set tree_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] scan_en_tree_buffer]
+  set tree_net [odb::dbNet_create $block scan_en_tree]
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm getInst] eq $enable_pad} continue
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$tree_buffer findITerm A] connect $pad_net
+  [$tree_buffer findITerm X] connect $tree_net
+  place_beside_pad $block $tree_buffer $enable_pad p2c
+
+  set gate_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_buffer] scan_out_enable_buffer]
+  set scan_enable_net [odb::dbNet_create $block scan_out_enable]
+  [$gate_buffer findITerm A] connect $pad_net
+  [$gate_buffer findITerm X] connect $scan_enable_net
+  place_beside_pad $block $gate_buffer $enable_pad p2c
+
+  set untouched [list $pad_net $scan_enable_net $tree_buffer $gate_buffer]
 }
 
 set report [open $build_dir/reports/scan_chains.rpt w]
@@ -283,22 +306,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set chain_net [odb::dbNet_create $block scan_out_net_$chain]
     [$buffer findITerm X] connect $chain_net
   }
-  # At the top each chain ends on an AND gate with scan_en beside its scan
-  # output pad, so that the pad stays at 0 in functional mode and does not
-  # switch its board load.
+  # At the top each chain ends on a NAND with scan_en and an inverter beside
+  # its scan output pad, so that the pad stays at 0 in functional mode and
+  # does not switch its board load. The inverter is strong, since the pad's
+  # delay into 10 pF grows with the slew at its core pin.
   if {$out_kind eq "pad" && [info exists scan_out_gate]} {
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] scan_out_gate_$chain]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_driver] scan_out_driver_$chain]
+    set gated_net [odb::dbNet_create $block scan_out_gated_n_$chain]
     [$gate findITerm A] connect $chain_net
     [$gate findITerm B] connect $scan_enable_net
+    [$gate findITerm Y] connect $gated_net
+    [$driver findITerm A] connect $gated_net
     set chain_net [odb::dbNet_create $block scan_out_gated_$chain]
-    [$gate findITerm X] connect $chain_net
-    place_beside_pad $block $gate [$out_term getInst]
+    [$driver findITerm Y] connect $chain_net
+    place_beside_pad $block $gate [$out_term getInst] c2p
+    place_beside_pad $block $driver [$out_term getInst] c2p
+    lappend untouched $gate $driver $gated_net
   }
   $out_term connect $chain_net
 
   puts $report [format "chain %d %d %s %s" $chain $length $first $last]
 }
 close $report
+
+if {[info exists untouched]} {
+  foreach item $untouched {
+    $item setDoNotTouch 1
+  }
+}
 
 # The new buffers join the supply nets.
 global_connect
