@@ -579,9 +579,10 @@ module iloilo
   );
 
   // Scan chains 0 to 2 are stitched after placement, and chain 3 continues
-  // from the partition's scan output there. The layout ends each chain on an
-  // AND gate with scan_en placed beside the chain's scan output pad, so that
-  // the scan outputs read 0 in functional mode (from release 2.1).
+  // from the partition's scan output there. The layout ends each chain on a
+  // gate with scan_en (a NAND and an inverter) placed beside the chain's scan
+  // output pad, so that the scan outputs read 0 in functional mode (from
+  // release 2.1).
   assign scan_out_core[2:0] = 3'b000;
 
 endmodule

@@ -202,22 +202,20 @@ expect_failure_on scan_count_exception_unmatched "exception $(literal "$pattern"
   scan_count --top "$work/scan_no_spares.v" --exceptions flow/iloilo/off_chain.tsv
 
 # ----------------------------------------------------------------------------
-# Scan chain count through the gates of release 2.1: the NAND that ends
-# chain 0 reads a net of chain 1 in place of scan_en
+# Scan chain count through the gates at the scan outputs: the NAND that ends
+# chain 0 reads chain 1's last net in place of scan_en
 # ----------------------------------------------------------------------------
 
-release_v=$build/iloilo-eco4/8_final.v
 awk '
-  /^ *sg13g2_/ { block = ""; inside = 1 }
-  inside { block = block $0 "\n" }
-  !inside { print }
-  inside && /;$/ {
-    if (block ~ /\.Y\(eco4_scan_out_n_0\)/) sub(/\.B\([^)]*\)/, ".B(eco4_scan_out_n_1)", block)
-    printf "%s", block
-    inside = 0
-  }' "$release_v" > "$work/scan_gate_free.v"
-if cmp -s "$release_v" "$work/scan_gate_free.v"; then
-  echo "FAIL scan_count_gate_free: no gate on eco4_scan_out_n_0 in $release_v"
+  NR == FNR { if ($0 ~ /^ *sg13g2_[a-z0-9_]+ +scan_out_gate_1 /) grab = 1
+              if (grab && match($0, /\.A\([^)]*\)/)) { net = substr($0, RSTART + 3, RLENGTH - 4); grab = 0 }
+              next }
+  /^ *sg13g2_[a-z0-9_]+ +scan_out_gate_0 / { inside = 1 }
+  inside && net != "" { sub(/\.B\([^)]*\)/, ".B(" net ")") }
+  inside && /;$/ { inside = 0 }
+  { print }' "$top_v" "$top_v" > "$work/scan_gate_free.v"
+if cmp -s "$top_v" "$work/scan_gate_free.v"; then
+  echo "FAIL scan_count_gate_free: no gate scan_out_gate_0 in $top_v"
   failed=$((failed + 1))
 else
   expect_failure_on scan_count_gate_free "chain 0: stops after" \
@@ -251,27 +249,25 @@ BAD_LAYOUT=stray_register WORK_DIR="$work" $PNR -exit $cases/bad_layouts.tcl > "
 expect_failure_on floorplan_stray_register 'sram registers' \
   scripts/check_floorplan.sh --top "$work/stray_register.def"
 
-# Release 2.1's top with the NAND at the end of chain 0 reading a net of
-# chain 1 in place of scan_en, as in scan_count_gate_free
-python3 - "$build/iloilo-eco4/8_final.def" "$work/scan_gate_free.def" <<'EOF_DEF' > "$work/scan_gate_free_def.log" 2>&1
-import re
+# The top with the NAND at the end of chain 0 reading chain 1's last net in
+# place of scan_en, as in scan_count_gate_free
+python3 - "$build/iloilo/8_final.def" "$work/scan_gate_free.def" <<'EOF_DEF' > "$work/scan_gate_free_def.log" 2>&1
 import sys
 
 text = open(sys.argv[1]).read()
 start = text.index("\nNETS ")
 end = text.index("\nEND NETS", start)
 nets = text[start:end].split(";")
-driver = None
-for net in nets:
-    if re.search(r"^\s*- eco4_scan_out_n_0\s", net, re.M):
-        driver = re.search(r"\( (\S+) Y \)", net).group(1)
-pin = "( %s B )" % driver
+pin = "( scan_out_gate_0 B )"
+chain_one = "( scan_out_gate_1 A )"
+if not any(pin in net for net in nets) or not any(chain_one in net for net in nets):
+    sys.exit("no scan_out_gate_0 B or scan_out_gate_1 A in " + sys.argv[1])
 for index, net in enumerate(nets):
     if pin in net:
         nets[index] = net.replace(pin, "")
 for index, net in enumerate(nets):
-    if re.search(r"^\s*- eco4_scan_out_n_1\s", net, re.M):
-        nets[index] = re.sub(r"(- eco4_scan_out_n_1)", r"\1 " + pin, net, count=1)
+    if chain_one in net:
+        nets[index] = net.replace(chain_one, chain_one + " " + pin, 1)
 open(sys.argv[2], "w").write(text[:start] + ";".join(nets) + text[end:])
 EOF_DEF
 expect_failure_on floorplan_scan_gate_free 'scan chains .*0: [0-9]+ \(open\)' \
