@@ -179,6 +179,7 @@ module feedback_window
   // four 22-bit accumulators a word, fraction bits under the word's gate
   logic [ACCUMULATOR_WORD-1:0] stored [WINDOW_SLOTS];
   logic [ACCUMULATOR_WORD-1:0] write_word;
+  logic [ACCUMULATOR_WORD-1:0] write_bus;
   logic [WINDOW_SLOTS-1:0]     word_enable;
   logic [WINDOW_SLOTS-1:0]     word_clock;
 
@@ -199,12 +200,43 @@ module feedback_window
       if (!rst_n) begin
         word <= '0;
       end else begin
-        word <= write_word;
+        word <= write_bus;
       end
     end
 
     assign stored[k] = word;
   end
+
+  // Write bus held between loads
+  // The lanes' updated words change in every cycle of a pass, and drop to 0
+  // after the last slot, whether or not a word loads. The words' D pins
+  // instead keep the word loaded last until the next load, which is the
+  // value the bus carried then, so the bus only changes with a load (from
+  // release 3.0).
+  logic                        load_any;
+  logic [WINDOW_SLOTS-1:0]     last_loaded;
+  logic [WINDOW_SLOTS-1:0]     first_enable;
+  logic [ACCUMULATOR_WORD-1:0] held_word;
+
+  assign load_any     = |word_enable;
+  assign first_enable = word_enable & ~(word_enable - 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_loaded <= WINDOW_SLOTS'(1);
+    end else if (load_any) begin
+      last_loaded <= first_enable;
+    end
+  end
+
+  always_comb begin
+    held_word = '0;
+    for (int k = 0; k < WINDOW_SLOTS; k++) begin
+      held_word = held_word | (stored[k] & {ACCUMULATOR_WORD{last_loaded[k]}});
+    end
+  end
+
+  assign write_bus = load_any ? write_word : held_word;
 
   // slot selection
   logic                        lane_active;

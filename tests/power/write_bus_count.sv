@@ -41,6 +41,6 @@ endmodule
 
 bind feedback_window write_bus_count u_write_bus_count (
   .clk         (clk),
-  .write_word  (write_word),
+  .write_word  (write_bus),
   .word_enable (word_enable)
 );
