@@ -34,6 +34,10 @@ sim_run     = $(SIM) --top $(1) -nospecify $(addprefix -v ,$(2)) $(3)
 # unit bench from its file list, on one thread: $(call unit_run,TOP,LIST)
 unit_run    = $(SIM) --threads 1 --top $(1) -f $(2)
 
+# one bench run, sources and plusargs appended by the caller. Beside its
+# one simulating thread it keeps a second one busy: $(call compare_run,TOP,MODELS)
+compare_run = $(SIM) --threads 1 --build-threads 1 --top $(1) -nospecify $(addprefix -v ,$(2))
+
 # Layout settings that only laypnr has, which the stage scripts from the
 # clock tree on source where this variable names them.
 export PNR_SETTINGS := tools/pnr_settings.tcl
