@@ -561,3 +561,4 @@ power-figures:
 	done
 
 include checks.mk
+include compare.mk

@@ -61,12 +61,15 @@ The items below are open.
   own analysis does not, and `patience = 10` did not change that), and
   top 17, top 23 and partition 105, which are neither caught nor proved.
   Top 17 and 23 (`request_q` without its reset in the estimate and
-  delay-line SRAM wrappers) change only a read made during reset, and no
-  output pin differed in side-by-side runs of resets during those reads;
-  the bench's new reset checks pass on both, and the proofs of both ran
-  out of time (`formal/README.rst`, section 5). Partition 105 makes
-  extra capture reads while the correlator is stopped, and no output
-  differed in the twelve runs or in side-by-side runs of two partitions.
+  delay-line SRAM wrappers) change only a read made during reset. The
+  bench's reset checks pass on both, and the proofs of both ran out of
+  time (`formal/README.rst`, section 5). Partition 105 makes extra capture
+  reads while the correlator is stopped. `make compare` (release 3.0) runs
+  the bench's twelve runs on the design and on one mutant of a sign-off
+  run and compares every output pin of the level in every cycle. In run
+  021 it gave (to be filled) for top 17, (to be filled) for top 23 and (to
+  be filled) for partition 105, over (to be filled) cycles of `clk` each
+  (`formal/README.rst`, section 5.4).
 * Release 2.0 keeps its two listed misses (`tests/unit/misses.tsv`) and
   the window load that a loss of lock splits; release 2.1 mends all three,
   and its bench checks them against the model.
@@ -233,6 +236,11 @@ power-figures` gives the power of each pad and the clock trees level by
 level from the sign-off runs (specification, section 18.6). `make
 boundary-slack` records the slack at the partition's pins through its
 views.
+
+`make compare LEVEL=iloilo MUTANT=17` (release 3.0) runs the bench's runs
+on the design and on mutant 17 of the sign-off run in
+`build/signoff-iloilo/`, and fails when any output pin of the level differs
+in any cycle (`formal/README.rst`, section 5.4).
 
 `make handoff` collects the GDS, LEF, netlist, SPEF at maximum, nominal and
 minimum RC and SDC by mode of release 2.1's top and of the partition, with the
