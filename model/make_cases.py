@@ -934,6 +934,55 @@ windows have the decisions that cancel the echoes.""",
     )
 
 
+# ============================================================================
+# Release 3.0
+# ============================================================================
+
+# The relock of relock_window_load, with window 0 moved by the load. The
+# half pair that the relock drops is the one whose strobe would have made
+# the pending load, so the start only reaches the window if the load is
+# still pending at pair 0 of the next alignment.
+RELOCK_MOVED_STARTS = (5, 33, 65, 97)
+
+
+def relock_window_start():
+    channel = Channel(paths=[(0, 1.0), (12, 0.4)], noise=1.0)
+    stream = Stream(38, channel, field_length=6, first_segment=1, segments=1, lead_samples=10)
+    actions, held = relock_load_case(stream, WINDOW_0_PULSE_PAIR + 1)
+    image_a = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192}, fb_taps=echo_taps(channel))
+    image_b = image_words(lag=0, starts=RELOCK_MOVED_STARTS, ff_taps={2: 8192},
+                          fb_taps={**small_taps(RELOCK_MOVED_STARTS[0] + 1, 6, 8), **echo_taps(channel)})
+    return Case(
+        name='relock_window_start',
+        description=f"""\
+Feedback window load whose next strobe is dropped by a relock, with a new
+start (release 3.0). Channel: main path and an echo at 12 symbols (gain
+0.4), noise 1 LSB, the stream starting at segment 1 of a field,
+SEARCH_THRESHOLD 1023, SWAP_SEGMENT 0, LMS off. Image A cancels the echo
+with the reset starts. Image B moves window 0 from its reset start
+{RESET_STARTS[0]} to {RELOCK_MOVED_STARTS[0]}, cancels the echo there (b_12 = -819) and has one small tap in
+every word of window 0 (b_6 = 8, b_10 = -16, up to b_26 = -48). Its other
+starts are the reset ones. A COMMAND at pair 2 requests the load of image
+B and a swap. At pair {PHASE_PAIRS} the demodulator repeats a first sample and marks a
+sync on the sample after it, which sets the phase in which second samples
+arrive in slot 0, and the load runs from pair 0 of the second alignment,
+with window 0's load pulse at pair {WINDOW_0_PULSE_PAIR}. The same relock at pair {WINDOW_0_PULSE_PAIR + 1}
+(sync on sample {held}) drops the half pair whose strobe would make the
+load, so the load stays pending until pair 0 of the third alignment, which
+must use window 0 with image B's start and taps. A sync on the first sample
+of pair {RELOCK_PAIRS} of that alignment relocks without a hold, after the sequence,
+and the pending swap saves the taps and starts in use into image B and
+loads image A. The bench reads image B's words 8 to 13 and its header back
+after the stream (images.hex).""",
+        stream=stream,
+        setup=relock_load_setup(image_a, image_b),
+        actions=actions,
+        converged_symbol=130,
+        notes=swap_notes,
+        images={1: list(range(IMAGE_FB_BASE, IMAGE_FB_BASE + WINDOW_SLOTS)) + [IMAGE_HEADER]},
+    )
+
+
 def report_notes(equalizer):
     report = equalizer.tracker.report
     lines = ['Register values after the stream (read over SPI):', '']
@@ -1060,6 +1109,7 @@ BUILDERS = {
     'capture_lead': capture_lead,
     'ff_load_sync_hold': ff_load_sync_hold,
     'window_load_lock_loss': window_load_lock_loss,
+    'relock_window_start': relock_window_start,
 }
 
 

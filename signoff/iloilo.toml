@@ -151,3 +151,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after a first placement"
+
+# Faults of release 3.0, each leaving out one of its changes
+[[fault]]
+patch = "tests/cases/faults/without_ff_load_sync_hold.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/cases/faults/without_held_slot_sum.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/cases/faults/without_window_load_lock_loss.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/cases/faults/without_id.patch"
+fails = "bench"
+
+# The RTL has no scan chains, so this fault bypasses the layout's gates at
+# the scan outputs in the routed DEF, from which the final netlist is taken.
+[[fault]]
+name = "without_scan_out_hold"
+build = "python3 tests/cases/faults/without_scan_out_hold.py build/iloilo/8_final.def"
+fails = "gatesim:final/test=workload"
+[[fault]]
+patch = "tests/cases/faults/without_write_bus_hold.patch"
+command = "make unit UNIT_BENCHES=feedback"
+says = "write bus changed in"

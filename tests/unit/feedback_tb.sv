@@ -495,6 +495,48 @@ module feedback_tb;
   end
 
   // ==========================================================================
+  // Coefficient write bus (release 3.0)
+  // ==========================================================================
+
+  // Between two loads of its words, a window's write bus must hold still,
+  // so that the long bus to the coefficient registers does not switch for
+  // nothing. The cycle that follows a load may return the bus to its idle
+  // value and is not counted.
+  int bus_changes [WINDOWS];
+  int bus_cycles [WINDOWS];
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_bus
+    logic [$bits(dut.g_window[w].u_window.write_bus)-1:0] bus_before;
+    logic                                                 load_before;
+
+    initial begin
+      bus_changes[w] = 0;
+      bus_cycles[w]  = 0;
+    end
+
+    always @(negedge clk) begin
+      if (rst_n === 1'b1 && !$isunknown(bus_before)) begin
+        if (!load_before && dut.g_window[w].u_window.word_enable == '0) begin
+          bus_cycles[w]++;
+          if (dut.g_window[w].u_window.write_bus !== bus_before) begin
+            bus_changes[w]++;
+          end
+        end
+      end
+      bus_before  = dut.g_window[w].u_window.write_bus;
+      load_before = |dut.g_window[w].u_window.word_enable;
+    end
+  end
+
+  task automatic check_write_bus();
+    for (int w = 0; w < WINDOWS; w++) begin
+      check(bus_cycles[w] > 0, $sformatf("window %0d: no cycle between loads to check the write bus", w));
+      check(bus_changes[w] == 0, $sformatf("window %0d: write bus changed in %0d of %0d cycles between loads", w,
+                                           bus_changes[w], bus_cycles[w]));
+    end
+  endtask
+
+  // ==========================================================================
   // Scenario
   // ==========================================================================
 
@@ -567,6 +609,7 @@ module feedback_tb;
     check(expect_save_word.size() == 0, "saved words missing");
     check(holds_made == HOLDS, $sformatf("%0d of %0d holds made", holds_made, HOLDS));
     check(saturated > 0, "no update reached the accumulator limits");
+    check_write_bus();
     $display("feedback active in %0d symbols, %0d saved words, %0d delay-line words read back, %0d saturated updates, %0d held slots",
              feedback_active, saves_checked, port_checked, saturated, holds_made);
     $display("%0d passed, %0d failed", passed, failed);
