@@ -208,35 +208,25 @@ module feedback_window
   end
 
   // Write bus held between loads
-  // The lanes' updated words change in every cycle of a pass, and drop to 0
-  // after the last slot, whether or not a word loads. The words' D pins
-  // instead keep the word loaded last until the next load, which is the
-  // value the bus carried then, so the bus only changes with a load (from
-  // release 3.0).
-  logic                        load_any;
-  logic [WINDOW_SLOTS-1:0]     last_loaded;
-  logic [WINDOW_SLOTS-1:0]     first_enable;
-  logic [ACCUMULATOR_WORD-1:0] held_word;
-
-  assign load_any     = |word_enable;
-  assign first_enable = word_enable & ~(word_enable - 1'b1);
+  // After the last slot of a pass the lanes read the word loaded last, in
+  // place of 0, so the bus keeps the value that it carried at that load
+  // until the next pass (from release 3.0). In a pass without an LMS update
+  // the bus still follows the words that the lanes read.
+  logic [2:0] last_loaded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_loaded <= WINDOW_SLOTS'(1);
-    end else if (load_any) begin
-      last_loaded <= first_enable;
+      last_loaded <= '0;
+    end else begin
+      for (int k = 0; k < WINDOW_SLOTS; k++) begin
+        if (word_enable[k]) begin
+          last_loaded <= 3'(k);
+        end
+      end
     end
   end
 
-  always_comb begin
-    held_word = '0;
-    for (int k = 0; k < WINDOW_SLOTS; k++) begin
-      held_word = held_word | (stored[k] & {ACCUMULATOR_WORD{last_loaded[k]}});
-    end
-  end
-
-  assign write_bus = load_any ? write_word : held_word;
+  assign write_bus = write_word;
 
   // slot selection
   logic                        lane_active;
@@ -248,7 +238,7 @@ module feedback_window
   always_comb begin
     stored_word = '0;
     for (int k = 0; k < WINDOW_SLOTS; k++) begin
-      if (lane_index == 4'(k)) begin
+      if (lane_active ? lane_index == 4'(k) : last_loaded == 3'(k)) begin
         stored_word = stored[k];
       end
     end

@@ -500,14 +500,17 @@ module feedback_tb;
 
   // Between two loads of its words, a window's write bus must hold still,
   // so that the long bus to the coefficient registers does not switch for
-  // nothing. The cycle that follows a load may return the bus to its idle
-  // value and is not counted.
+  // nothing. Every cycle without a load counts, the one right after a load
+  // too, except inside a lane pass without an LMS update, where the lanes
+  // read the stored words one by one and the bus follows them, and in the
+  // cycle after such a pass.
   int bus_changes [WINDOWS];
   int bus_cycles [WINDOWS];
 
   for (genvar w = 0; w < WINDOWS; w++) begin : g_bus
     logic [$bits(dut.g_window[w].u_window.write_bus)-1:0] bus_before;
-    logic                                                 load_before;
+    logic                                                 stepping_before;
+    logic                                                 stepping;
 
     initial begin
       bus_changes[w] = 0;
@@ -515,16 +518,17 @@ module feedback_tb;
     end
 
     always @(negedge clk) begin
+      stepping = dut.g_window[w].u_window.lane_active && !dut.g_window[w].u_window.pass_update;
       if (rst_n === 1'b1 && !$isunknown(bus_before)) begin
-        if (!load_before && dut.g_window[w].u_window.word_enable == '0) begin
+        if (dut.g_window[w].u_window.word_enable == '0 && !stepping && !stepping_before) begin
           bus_cycles[w]++;
           if (dut.g_window[w].u_window.write_bus !== bus_before) begin
             bus_changes[w]++;
           end
         end
       end
-      bus_before  = dut.g_window[w].u_window.write_bus;
-      load_before = |dut.g_window[w].u_window.word_enable;
+      bus_before      = dut.g_window[w].u_window.write_bus;
+      stepping_before = stepping;
     end
   end
 
