@@ -43,8 +43,9 @@ The rules that came with release 2.1 are named as such where they are given:
 the pending window load (section 10.1), the held slots with LMS on and with
 feedback taps other than 0 (sections 10.2 and 10.5) and the scan outputs at
 0 in functional mode (section 14). The ID reads 0x1E0D. Release 3.0 also
-holds the coefficient write bus of each feedback window still between loads,
-by operand isolation in ``rtl/feedback_window.sv`` (section 18.6). The top is
+holds the coefficient write bus of each feedback window at the word loaded
+last between lane passes, by the lanes' word select in
+``rtl/feedback_window.sv`` (section 18.6.3). The top is
 synthesized and laid out anew on the die, outline, pad ring, pad order,
 package, SRAMs and floorplan of release 2.0, and its layout has no ECO. The
 partition ``training`` keeps the RTL and the layout of release 2.0
@@ -2069,8 +2070,20 @@ Share of toggles while no word loads         0.142
 Wasted power                                 0.218 mW
 ===========================================  ===============
 
-Release 3.0 holds the bus into the words still between loads, so that the
-words read a new net ``write_bus`` that changes only in a cycle with a load,
-while ``write_word`` still feeds the lanes' ``coefficient`` registers. Its
-power goal is release 2.1's 31.63 mW less at least 80% of the wasted power
-(0.175 mW), which is 31.45 mW at the workload.
+Release 3.0 holds the bus between passes. After the last slot of a pass the
+lanes read the word loaded last in place of 0, so the bus keeps the value
+of its last load (a 3-bit register in each window names that word) and the
+toggles between loads are gone from every pass with an LMS update, as in
+the workload. In a pass without an update (LMS off) the lanes read the
+stored words one by one and the bus still follows them. Holding it there too
+takes a mux of the six words before the D pins, whose inputs switch with
+every load. A trial layout of that form (``write_bus`` equal to the lanes'
+word in a load cycle and to the word loaded last in any other) added 3,783
+cells and drew 32.71 mW at the workload, 0.47 mW more in the windows'
+logic and 0.68 mW more in the clock tree than release 2.1, which is more
+than the bus wastes. On the RTL workload run the bus of release 3.0 changes
+in no cycle without a load, and the feedback unit bench holds every window
+to that outside the passes without an update (``tests/unit/README.rst``,
+section 4.1). The power goal of release 3.0 is release 2.1's 31.63 mW less
+at least 80% of the wasted power (0.175 mW), which is 31.45 mW at the
+workload.
