@@ -73,6 +73,13 @@ set repair_cap_margin   10
 set cts_cluster_size     8
 set cts_buffer_distance  {}
 set cts_max_skew         0.3
+
+# The leaves aim at a clock slew of about 110 ps in place of the libraries'
+# 84 ps. On release 3.0's placement the stock aim built a tree of buffers
+# that drew 0.35 mW more than release 2.0's at the tree estimate; this one
+# draws 0.76 mW less than the stock aim, with setup after the tree at
+# +1.22 ns and shift hold unchanged (trials of run 021).
+set cts_load_ratio       0.8
 set clock_pad            u_pad_clk
 set small_clock_buffer   sg13g2_buf_4
 

@@ -36,6 +36,9 @@ set tree_options [list -sink_clustering_size $cts_cluster_size -max_skew $cts_ma
 if {$cts_buffer_distance ne ""} {
   lappend tree_options -distance_between_buffers $cts_buffer_distance
 }
+if {[info exists cts_load_ratio]} {
+  lappend tree_options -load_ratio $cts_load_ratio
+}
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
 
