@@ -56,20 +56,22 @@ recorded figure held to `runs/signoff.csv`
 
 The items below are open.
 
-* Mutants that survive and are counted so by sign-off: top 14 and 29 and
-  partition 3, which `make mutant-proofs` proves equivalent (sign-off's
-  own analysis does not, and `patience = 10` did not change that), and
-  top 17, top 23 and partition 105, which are neither caught nor proved.
-  Top 17 and 23 (`request_q` without its reset in the estimate and
-  delay-line SRAM wrappers) change only a read made during reset. The
-  bench's reset checks pass on both, and the proofs of both ran out of
-  time (`formal/README.rst`, section 5). Partition 105 makes extra capture
-  reads while the correlator is stopped. `make compare` (release 3.0) runs
-  the bench's twelve runs on the design and on one mutant of a sign-off
-  run and compares every output pin of the level in every cycle. In run
-  021 it gave (to be filled) for top 17, (to be filled) for top 23 and (to
-  be filled) for partition 105, over (to be filled) cycles of `clk` each
-  (`formal/README.rst`, section 5.4).
+* Six mutants survive and are counted so by sign-off. Run 021 on release
+  3.0's RTL drew the mutants of run 020 under the same numbers and left
+  the same six alive. Top 14 and 29 and partition 3 are proved equivalent
+  by `make mutant-proofs` (sign-off's own analysis does not prove them,
+  and `patience = 10` did not change that). Top 17, top 23 and partition
+  105 are neither caught nor proved. Top 17 and 23 (`request_q`
+  without its reset in the estimate and delay-line SRAM wrappers) change
+  only a read made during reset. The bench's reset checks pass on both,
+  and their proofs came out UNDECIDED in run 021 (`formal/README.rst`,
+  section 5). Partition 105 makes extra capture reads while the
+  correlator is stopped. `make compare` (release 3.0) runs the bench's
+  twelve runs on the design and on one mutant of a sign-off run and
+  compares every output pin of the level in every cycle. In run 021 it
+  passed for top 17, top 23 and partition 105, with no difference over
+  2,608,898 cycles of `clk` each (`formal/README.rst`, section 5.4). This
+  shows no difference under the bench's stimulus only, and it is no proof.
 * Release 2.0 keeps its two listed misses (`tests/unit/misses.tsv`) and
   the window load that a loss of lock splits; release 2.1 mends all three,
   and its bench checks them against the model.
@@ -171,7 +173,7 @@ them.
 | Static IR drop per rail, both levels | 3% | VDD 0.563%, VSS 0.564% |
 | DRC and LVS, both levels | kit decks, no marker | pass; on release 2.1's top the extra rules and the stricter antenna deck pass apart from the run |
 | Line / branch coverage | 90% | top 99.7% / 99.2%, partition 100% / 100% |
-| Mutants caught, all / control | 85% / 70% | top 86.7% / 100% on ECO 4's RTL and on release 2.0's, partition 96.7% / 95% |
+| Mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% (release 3.0, run 021; the same on releases 2.0 and 2.1 in run 020) |
 | Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.08 ns max, fec_div 2.81 ns |
 | Scan chains, four on dedicated pads | every register but listed ones | 7,827 of 7,938 registers on chains, 111 spare flops listed; lengths 1,957 / 1,957 / 1,957 / 1,956 |
 | Spare cells | about 1 to 2% of cell area, every cell within 100 um | 111 groups, 1.92%, farthest cell 92.9 um; 56 spares in 37 groups used by ECO 4 |
