@@ -128,5 +128,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin    30
 set antenna_diode     sg13g2_antennanp
 
+# Sign-off's extraction of run 021 read this net as split between its
+# driver's via stack and its Metal3 wire, which the layout and LVS join,
+# and left the driver without parasitics to its loads.
+set reroute_nets {{u_feedback.g_window[3].u_window._1294_}}
+
 # Detailed routing of the top may take 8 threads, every other run 4.
 set route_threads     8

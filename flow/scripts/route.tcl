@@ -100,6 +100,36 @@ set_thread_count $route_threads
 detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 
+# ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction can read a routed net as split where the layout and
+# LVS join it. Such nets, named in the level's settings with the run that
+# found them, lose their wires and are routed again at twice the width,
+# since routed again as they were they came out the same.
+if {[info exists reroute_nets] && [llength $reroute_nets]} {
+  create_ndr -name reroute_wide -width {Metal2:Metal5 *2}
+  global_route -start_incremental
+  foreach name $reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "route: net $name, listed to be routed again, is not in the design"
+    }
+    assign_ndr -ndr reroute_wide -net [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set_thread_count $route_threads
+  detailed_route -output_drc $build_dir/reports/7_route_drc.rpt -verbose 1
+  set_thread_count $::env(THREADS)
+}
+
 write_db $build_dir/7_route.odb
 
 # ----------------------------------------------------------------------------
