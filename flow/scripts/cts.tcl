@@ -157,8 +157,14 @@ if {[info exists balanced_clock_pins]} {
         }
       }
     }
+    # The buffer stands beside the register, so that the wire to the data
+    # loads hangs on the buffer and not on the divided clock. Left where
+    # the tool put it, among its loads 550 um away, it made the clock net
+    # 0.21 pF and the divided clock 1.1 ns later (run 021).
     if {[llength $data_pins]} {
-      insert_buffer -buffer_cell $divider_data_buffer -load_pins $data_pins -buffer_name divider_data
+      set data_buffer [insert_buffer -buffer_cell $divider_data_buffer -load_pins $data_pins -buffer_name divider_data]
+      set data_buffer [$block findInst [get_full_name $data_buffer]]
+      $data_buffer setLocation {*}[$register getLocation]
     }
     foreach net $clock_nets {
       $net setDoNotTouch 1
