@@ -2,19 +2,19 @@ name,figure,value
 iloilo,bench_cycles_per_symbol,10
 iloilo,bench_feedback_latency_cycles,10
 iloilo,bench_io_latency_cycles,22
-iloilo,cell_area_um2,757202
+iloilo,cell_area_um2,759711
 iloilo,core_area_um2,2.78452e+06
 iloilo,die_area_um2,5.9049e+06
-iloilo,excepted_endpoints,398
-iloilo,exceptions,21
-iloilo,hold_slack_ns,0.136362
+iloilo,excepted_endpoints,344
+iloilo,exceptions,19
+iloilo,hold_slack_ns,0.087879
 iloilo,max_delays_ns,40
 iloilo,period_ns,9.292
-iloilo,power_mw,32.3538
-iloilo,setup_slack_ns,1.32486
-iloilo,synth_cells,31248
-iloilo,timed_endpoints,38442
-iloilo,wire_length_um,2.66244e+06
+iloilo,power_mw,30.7655
+iloilo,setup_slack_ns,1.31569
+iloilo,synth_cells,31596
+iloilo,timed_endpoints,38510
+iloilo,wire_length_um,2.73127e+06
 training,bench_cycles_per_symbol,10
 training,bench_feedback_latency_cycles,10
 training,bench_io_latency_cycles,22
