@@ -22,11 +22,15 @@ The die has two levels, the chip top ``iloilo`` and the hardened partition
 ``training`` (862.08 x 623.70 um), which is placed inside the top and is
 delivered as part of its GDS. Release 2.0 builds both levels from the RTL
 on the die, outline, pad ring and package of release 1.4, with exactly its
-function. Release 2.1 is release 2.0 with the metal-only ECO 4 on its top
-(specification, section 17.2), and its views are those handed off. Its RTL holds the fixes of ECO 1 and ECO 3 and gates the clocks
-of register groups that load rarely, to lower the workload power. The
-releases are listed in this table, with the commit and the run that built
-each one.
+function. Its RTL holds the fixes of ECO 1 and ECO 3 and gates the clocks
+of register groups that load rarely, to lower the workload power. Release
+2.1 is release 2.0 with the metal-only ECO 4 on its top (specification,
+section 17.2). Release 3.0 is the next full mask: its RTL makes release
+2.1's function, with ID 0x1E0D and the coefficient write bus held between
+passes, and its top is laid out anew on the same die, outline, pad ring,
+pad order, package, SRAMs and floorplan, with the partition of release
+2.0 unchanged. Its views are those handed off. The releases are listed in
+this table, with the commit and the run that built each one.
 
 =======  =======  ====  =========================================================
 Release  Commit   Run   Change
@@ -55,6 +59,11 @@ Release  Commit   Run   Change
                         the three misses of release 2.0 mended, the scan
                         outputs at 0 in functional mode, and the ID reads
                         0x1E0C
+2.0/2.1  6cedd20  021   releases 2.0 and 2.1 rebuilt on that commit by the
+                        make targets ``gds`` and ``eco4-gds``, byte for byte
+3.0      bae9e09  021   full mask with release 2.1's function in the RTL, the
+                        ID 0x1E0D, the write bus held between passes and the
+                        scan output gates beside their pads
 =======  =======  ====  =========================================================
 
 The figures in these notes come from run 018, a ``make signoff`` from a
@@ -64,6 +73,12 @@ both levels. Run 020 rebuilt it byte for byte once more and made release
 2.1 on it, whose figures are given in ``runs/020-release-2.1-eco4.rst``.
 Release 2.1 changes only the top's metal, so every figure of the partition
 and of the top's cells, clock tree, pad ring and grid below holds for it.
+Release 3.0 keeps the partition of release 2.0 byte for byte and the pad
+ring, pad positions, supplies and port constraints of the top, so those
+figures hold for it too. The figures of release 3.0's top (timing, power,
+clock tree, cells and IR drop) are given in
+``runs/021-release-3.0.rst``; where these notes give such a figure of the
+top from run 018, it is release 2.0's.
 
 2 Hand-off views
 ================
@@ -71,7 +86,7 @@ and of the top's cells, clock tree, pad ring and grid below holds for it.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of release 2.0 and collects them in
+``make handoff`` builds the views of release 3.0 and collects them in
 ``build/handoff/iloilo/`` and ``build/handoff/training/``. The top's views
 come from ``build/iloilo/`` and the partition's Liberty views from
 ``build/training/views_modes/``. The text views lose the tool's stamp on
@@ -313,9 +328,8 @@ logic reset                                from the port with its 22 ns input de
 ``sts_lock``, ``sts_irq``           func   asynchronous, 9.0 ns from the registers, no
                                            hold check
 ``scan_out``                        func   0 while ``scan_en`` is 0, unconstrained
-                                           (release 2.1, ``iloilo-eco4_func.sdc``),
-                                           release 2.0: unread, 9.0 ns from the
-                                           registers, no hold check
+                                           (from release 2.1); release 2.0: unread,
+                                           9.0 ns from the registers, no hold check
 ``scan_in``, ``scan_en``            func   held at 0
 ``scan_in``, ``scan_en`` and the    shift  ``clk`` rising, input delay 1 to 16 ns
 functional inputs

@@ -1134,6 +1134,14 @@ capture registers beside the west pads. ``fec_div`` drives the ``fec_clk``
 pad and, through ``fec_capture_clk``, the FEC output registers beside the
 east pads.
 
+Release 3.0 builds the tree of the top with its leaves aiming at a clock
+slew of about 110 ps (``-load_ratio 0.8``) in place of the libraries' 84
+ps. On release 3.0's placement the stock aim built a tree of buffers where
+release 2.0 had inverters, and that tree drew 0.40 mW more (4.80 against
+4.40 mW in a trial layout of run 021), which left the die above its power
+goal. At the tree estimate the aim of 110 ps took the tree from 3.72 to
+2.95 mW.
+
 Every tree cell is marked dont-touch before timing repair. Hold repair
 otherwise resizes tree cells into delay cells, and once put 0.9 ns on the
 root of the divided clock, which all of its registers then carried. Hold is
@@ -1157,7 +1165,11 @@ arrival of the other ``clk`` registers. In run 018 it stood 0.80 ns before
 the mean on the placement estimate (1.336 against 2.137 ns), so no delay
 cell was added. On the final SPEF it arrives at 1.223 ns, 0.78 ns before the
 mean. The divided clock's nets are kept dont-touch, so that hold repair
-never pads the divided clock itself.
+never pads the divided clock itself. Where the register also continues a
+scan chain, its scan data load is taken off the divided clock by a buffer
+that stands beside the register. Left among its loads 550 um away, that
+buffer made the divided clock 1.1 ns later in the first clean run of run
+021 (3.919 ns).
 
 13.2 Clock tree as built
 ------------------------
@@ -1239,17 +1251,25 @@ Chain  Content                                       Length
        top registers
 =====  ============================================  ========
 
-The chains of release 3.0 in run 021 are XX, XX, XX and XX registers long.
+The chains of release 3.0 in run 021 are 1,960, 1,960, 1,960 and 1,959
+registers long, 1,087 of chain 3 in ``training``.
 
-Each chain ends on an AND gate with ``scan_en``, which drives its scan output
-pad, so the scan outputs read 0 in functional mode and follow the chain ends
-in shift. The rule came with release 2.1 and holds for the RTL of release
-3.0. The layout adds the four gates after stitching and places each beside
-its scan output pad on the south side. The gate adds a path from
-``scan_en`` to each scan output, which the shift mode times against the
-16 ns budgets of both pads. Release 2.1 made the gate from a NAND
-and an inverter of the spare cells of section 17, far from the pads, and its
-shift setup from ``scan_en`` to ``scan_out[3]`` fell to +0.915 ns (run 020).
+Each chain ends on a NAND with ``scan_en`` and an inverter of drive 8,
+which drives its scan output pad, so the scan outputs read 0 in functional
+mode and follow the chain ends in shift. The rule came with release 2.1 and
+holds for the RTL of release 3.0. The layout adds the gates when it stitches
+the chains and places each pair on the core row nearest its scan output pad
+on the south side, fixed there before placement. The NANDs take
+``scan_en`` from a buffer of their own beside the ``scan_en`` pad, and a
+second buffer there drives every other load of ``scan_en``, so the gates do
+not hang deep in the scan enable tree. The gate adds a path from
+``scan_en`` to each scan output, which the shift mode times against the 16
+ns budgets of both pads. With an AND of drive 1 fed from the tree, that
+path missed its budget by 2.90 ns after the tree in a first trial of
+release 3.0. Release 2.1 made the gate from a NAND and an inverter of the
+spare cells of section 17, far from the pads, and its shift setup from
+``scan_en`` to ``scan_out[3]`` fell to +0.915 ns (run 020); release 3.0
+gives +1.685 ns (run 021).
 Release 2.0 drove the pads from the chain ends, which switched 10 pF on
 ``scan_out[0]`` at 11.8 transitions per us in functional mode (section
 18.6).
@@ -1424,7 +1444,8 @@ each kind are left.
 
 Release 3.0 makes the function of ECO 4 in its RTL and has no ECO, so its
 layout uses no spare cell. Its groups are placed anew by the rule above, and
-run 021 places XX groups of XX cells.
+run 021 places 111 groups of 8 cells, 1.91% of the standard-cell area, with
+every cell within 93.4 um of a group.
 
 17.2 ECO 4 plan (release 2.1)
 -----------------------------

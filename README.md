@@ -9,29 +9,23 @@ clock. It is built in IHP SG13G2 with six SRAMs in an L-shaped core inside a
 64-pad ring, on two levels: the chip top `iloilo` and the hardened partition
 `training`, which holds the channel estimator.
 
-![Floorplan of the die, drawn by make picture from the final GDS and DEF of release 2.1 in run 020: the six SRAMs and the partition training as labelled outlines, the placed standard cells as a faint fill, the spare-cell groups as dots (red where ECO 4 uses them), the empty notch of the L-shaped core and the pad ring with its signal and supply pads. The power grid is not drawn.](doc/layout.png)
+![Floorplan of the die, drawn by make picture from the final GDS and DEF of release 3.0 in run 021: the six SRAMs and the partition training as labelled outlines, the placed standard cells as a faint fill, the spare-cell groups as dots, the empty notch of the L-shaped core and the pad ring with its signal and supply pads. The power grid is not drawn.](doc/layout.png)
 
 ## 1 Status
 
-Release 2.1 is release 2.0 with the metal-only ECO 4 on its routed top.
-It mends the three misses of release 2.0's function (F(0) after a sync
-hold that follows a feedforward load with LMS on, y(n) after slot 2 or 3
-is held right after a strobe with feedback taps other than 0, and a window
-load whose next strobe does not come), holds the `scan_out` pads at 0
-while `scan_en` is 0, and reads ID 0x1E0C. It connects 56 spare cells and
-reroutes 200 nets, and every cell, filler and base-layer fill shape of
-release 2.0 stays. The partition `training` is not touched. The ECO's RTL,
-bench and unit benches are release 2.0's with the patches of `eco/`, which
-`make eco4-sources` applies to copies; `rtl/`, `tests/unit/` and
-`tb/iloilo_tb.sv` remain release 2.0's. The plan is the specification,
-section 17.2.
-
-Release 2.0 is the full-mask power revision of release 1.4, on the same
-die, outline, pad ring, pad order and package, with release 1.4's function
-(ID 0x1E0B) and a workload power of 32.35 mW against 46.46 mW. Its RTL is
-`rtl/`, with the held-slot fix and the refused memory command of releases
-1.2 and 1.4 folded in and the clock gates of the specification, section
-18.
+Release 3.0 is the next full mask of the die. Its RTL makes the function
+of release 2.1 (release 2.0 with the metal-only ECO 4): F(0) after a sync
+hold that follows a feedforward load with LMS on, the hold of P(n) as an
+enable on its own registers, a window load kept pending to the next strobe
+when the strobe after it does not come, and the `scan_out` pads at 0 while
+`scan_en` is 0. It reads ID 0x1E0D. The coefficient write bus of each
+feedback window keeps the word loaded last between lane passes instead of
+dropping to 0 (specification, section 18.6.3). The top is synthesized and
+laid out anew on release 2.0's die, outline, pad ring, pad order,
+package, SRAMs and floorplan, with 111 spare groups and every register on
+the four chains, and each chain ends on a NAND and an inverter with
+`scan_en` beside its scan output pad. The partition `training` is release
+2.0's, byte for byte.
 
 The die measures 2,431 x 2,429 um (5,904,899 um2). The core's bounding box
 runs from (380.16, 381.78) to (2050.56, 2048.76) um, with its north-east
@@ -39,20 +33,18 @@ notch of 556.80 x 555.66 um left empty, and the 64 pads stand 60 um outside
 the core on every side. The outline is derived in `doc/plan.rst`, section
 11.1.
 
-Release 2.1 is signed off at commit 68452a8 with the floorplan check of
-commit e988d3a. In run 020, `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of 68452a8 in an empty build folder built release 2.0 and
-gave `SIGNOFF PASS` for `training` and `iloilo` (release 2.0's layout
-byte for byte), made ECO 4 and gave `SIGNOFF PASS` for `iloilo-eco4`,
-with its frozen layout, its goals (0 cells added, removed or moved, 200
-nets rerouted against the estimate of 234, 31.63 mW against release 2.0's
-32.35 mW) and its faults. Both four-state checks passed. The project's
-floorplan check then stopped at the chains' new gates; with its fix,
-every check of `checks.mk` passed on the ECO's layout in the same build
-folder. `make release` on a second clean checkout with that build folder
-passed all three configurations under the release bars, with every
-recorded figure held to `runs/signoff.csv`
-(`runs/020-release-2.1-eco4.rst`).
+Release 3.0 is signed off at commit bae9e09 in run 021. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout in an empty build folder built
+both levels from synthesis to a sealed, filled GDS and gave `SIGNOFF PASS`
+for `training` (run 019's DEF and GDS, byte for byte) and for `iloilo`,
+with its power goal (30.77 mW against 31.45 mW) and its six faults. The
+four-state check and every check of `checks.mk` passed. `make release` on
+a second clean checkout with that build folder passed both levels under
+the release bars, with every recorded figure held to `runs/signoff.csv`.
+A first clean run of run 021 failed the top's crossings and parasitics
+checks and showed the divided clock 1.1 ns late, and a second was stopped
+for the last of those fixes; each cause is mended in the flow or the
+configuration (`runs/021-release-3.0.rst`).
 
 The items below are open.
 
@@ -72,17 +64,20 @@ The items below are open.
   passed for top 17, top 23 and partition 105, with no difference over
   2,608,898 cycles of `clk` each (`formal/README.rst`, section 5.4). This
   shows no difference under the bench's stimulus only, and it is no proof.
-* Release 2.0 keeps its two listed misses (`tests/unit/misses.tsv`) and
-  the window load that a loss of lock splits; release 2.1 mends all three,
-  and its bench checks them against the model.
-* ECO 4 costs functional setup 0.389 ns (+0.936 ns, on the sum into the
-  new muxes of P(n)) and shift setup 14.35 ns (+0.915 ns, on the new path
-  from `scan_en` to the scan outputs); both are met. Its layout stages read
-  release 2.0's functional SDC, whose two constraints on the scan outputs
-  match no path in release 2.1.
-* The scan outputs' gates have no fault row in sign-off, since no RTL
-  patch holds them; the scan output check is seen to fail on release
-  2.0's netlist in `tests/gate_seeds.sh` only.
+* The coefficient write bus holds the word loaded last between lane
+  passes, so it no longer changes in a cycle without a load in a pass with
+  an LMS update, as in the workload. In a pass without an update (LMS off)
+  the lanes still read the stored words one by one and the bus follows
+  them. Holding it there too takes a mux of the six words before the D
+  pins, whose inputs switch with every load; a trial layout of that form
+  drew 32.71 mW against the 31.45 mW goal (specification, section
+  18.6.3). The feedback unit bench's count of changes between loads
+  leaves those passes out.
+* Interface case 37's branch in which a relock drops the half pair has a
+  check of its own (case `relock_window_start`), but that check also
+  passes on release 2.0's RTL, since a relock there always lands the next
+  slot 2 on pair 0's strobe. It is seen to fail on a copy that never
+  makes a pending load at pair 0 (`tb/README.rst`, section 11.1).
 * No capture pattern exists for the scan chains, and sign-off compares the
   netlists with `scan_en` at 0 only. The scan shift check covers the shift
   path of every chain.
@@ -92,26 +87,80 @@ The bus plan is `doc/bus_plan.rst`, the pad list with positions
 
 ## 2 Releases
 
-Release 2.1 is the die of run 020: release 2.0 with the metal-only ECO 4
-(`make eco4`, `eco4.mk`). The ECO's plan lists each gate with its spare,
-group and distance, and `flow/eco4/plan.tcl` finds every net by query on
-release 2.0's database. The edit connects the spares, moves 41 pins,
-reroutes only the touched nets with antennas cured by metal bridges, and
-refills only Metal2 to Metal5 of the sealed GDS. The hold of P(n) needed a
-mux on each of its 26 bits, so 26 of the 111 groups lend their mux, the
-farthest 591 um from its register; moving those registers onto the
-capture clock instead failed the clock slew limit with spare drivers
-(specification, section 17.2). Against release 2.0, functional setup
-fell from +1.325 to +0.936 ns on `u_feedback.sum_station[24]` to
-`u_slicer.partial_sum[25]`, whose sum now passes the new mux 100 um away;
-shift setup fell from +15.261 to +0.915 ns on the new path from `scan_en`
-through the NAND and inverter of chain 3 to `scan_out[3]`, timed against
-the 16 ns budgets of both pads; flat setup fell from +1.208 to +0.840 ns
-on the same path as functional setup. Hold moved by 0.004 ns at most, and
-the workload power fell from 32.35 to 31.63 mW as the scan outputs stopped
-switching. Apart from the run, on its GDS and netlist, the kit's extra DRC rules passed, the stricter antenna deck found
-no violation, and `make eco4-gate-seeds` passed 64 of 64 reset runs
-(`runs/020-release-2.1-eco4.rst`, section 4).
+Release 3.0 is the die of run 021, made by the main flow from commit
+bae9e09. Against release 2.0 (run 019) and release 2.1 (run 020) its
+figures are the following, at the slow corner for setup and the fast
+corner for hold unless another corner is named.
+
+| Figure | Release 2.0 | Release 2.1 | Release 3.0 |
+|---|---|---|---|
+| Setup, func | +1.325 ns | +0.936 ns | +1.316 ns |
+| Setup, shift | +15.261 ns | +0.915 ns | +1.685 ns |
+| Hold, func | +0.136 ns | +0.136 ns | +0.118 ns |
+| Hold, shift, fast / slow corner | +0.136 / +0.194 ns | +0.136 / +0.198 ns | +0.088 / +0.134 ns |
+| Flat setup, max RC / hold, min RC | +1.208 / +0.105 ns | +0.840 / +0.105 ns | +1.207 / +0.105 ns |
+| Workload power | 32.35 mW | 31.63 mW | 30.77 mW |
+| `fec_div` latency, own measurement | 2.82 ns | 2.82 ns | 2.91 ns |
+
+Against release 2.1, functional setup gains 0.380 ns, since the hold of
+P(n) is an enable on its own registers and no longer passes spare muxes up
+to 591 um away, and shift setup gains 0.770 ns on the same path from
+`scan_en` to `scan_out[3]`, since the NAND and inverter now stand beside
+their pad and take `scan_en` from a buffer of their own beside the
+`scan_en` pad. Against release 2.0 each figure is lost as follows.
+
+* Functional setup loses 0.009 ns. In the new placement the worst path
+  runs from the lane entry
+  `u_feedback.g_window[1].u_window.g_lane[2].u_lane.entry[3]` through the
+  lane's product to `window_sum[23]`, where release 2.0's worst was the
+  sum from `sum_station[24]` into P(n) at the slicer.
+* Shift setup loses 13.58 ns, to the path from `scan_en` through the gate
+  of chain 3 to `scan_out[3]` (timed against the 16 ns budgets of both
+  pads, with 4.5 ns in the output pad into 10 pF), which release 2.0 did
+  not have because its scan outputs were not gated.
+* Functional hold loses 0.018 ns, on `write_data_q[61]` into the input
+  pins of image 1's SRAM, which hold repair padded to its 0.15 ns margin on
+  the estimate after the tree; the extracted wires take the rest.
+* Shift hold loses 0.048 ns at the fast corner, on the chain step from
+  `u_clock_reset.u_fec_reset.second_stage` to the delay line's
+  `write_data_q[10]`, and 0.060 ns at the slow corner, from `scan_in[3]`
+  into the partition's scan input; both are chain steps of the new
+  stitching, repaired to the same margin as in release 2.0.
+* Flat setup loses 0.001 ns, on the functional worst path above.
+* The latency of `fec_div` grows by 0.09 ns, with the clock tree's slew aim
+  of 110 ps in place of 84 ps (specification, section 13.1).
+
+The workload power falls by 1.59 mW from release 2.0 and by 0.87 mW from
+release 2.1. The coefficient write bus draws 1.345 mW against 1.534 mW in
+run 020 and 0 mW between loads (`make power-figures`); the top's `clk`
+tree draws 4.03 mW against 4.37 mW, with its slew aim of 110 ps; the
+registers behind clock gates draw 4.93 mW against 5.20 mW; and the
+scan outputs no longer switch in functional mode, as in release 2.1.
+Apart from the run, on its GDS and netlists, the kit's extra DRC rules
+EXTRA_DRC, the stricter antenna deck found no violation in its 31
+categories, and `make gate-seeds` passed 256 of 256 reset runs
+(`runs/021-release-3.0.rst`, section 8).
+
+Release 2.1 is the die of run 020: release 2.0 with the metal-only ECO 4,
+which connected 56 spare cells and rerouted 200 nets to mend release 2.0's
+three misses, hold the scan outputs at 0 in functional mode and read ID
+0x1E0C (specification, section 17.2). Releases 2.0 and 2.1 are no longer
+built on main. Both are built from commit 6cedd20:
+
+    git checkout 6cedd20
+    make gds eco4-gds
+
+The first target builds both levels of release 2.0 (`build/iloilo/` and
+`build/training/`), and the second makes ECO 4 on that top
+(`build/iloilo-eco4/`). In run 021 this gave, on a clean checkout in an
+empty build folder, release 2.0's top DEF and GDS of run 019 (MD5
+cf601406... and 4e4b3116...), its partition's (acccd3d9... and
+6400aa88...) and ECO 4's DEF and GDS of run 020 (c5e3a7a5... and
+f8d25357...). `make signoff` at that commit signs off all three
+configurations. Their recorded figures stand in `runs/signoff.csv` at that
+commit under `training`, `iloilo` (release 2.0) and `iloilo-eco4`
+(release 2.1), and in the records `runs/019-release-2.0-signoff.rst` and
+`runs/020-release-2.1-eco4.rst`.
 
 Release 2.0 is the die of runs 018 and 019. The analysis of run 016 showed that
 most of release 1.4's power was the clock-pin energy of registers that
@@ -143,41 +192,40 @@ In run 016 this gave the ECO 3 top's DEF and GDS of run 015 again (MD5
 529b7c85... and c55e7fd9...), and `make signoff` at that commit runs the
 sign-off of release 1.4. Its recorded figures stand in `runs/signoff.csv`
 at that commit under `iloilo-eco3` (releases 1.2 and 1.3 under
-`iloilo-eco1` and `iloilo-eco2`), and main's copy holds only the three
-configurations that main signs off: `training`, `iloilo` (release 2.0)
-and `iloilo-eco4` (release 2.1). The releases are listed with their
-commits and runs in `doc/integration.rst`, section 1.
+`iloilo-eco1` and `iloilo-eco2`). Main's copy holds only the two
+configurations that main signs off: `training` and `iloilo` (release
+3.0). The releases are listed with their commits and runs in
+`doc/integration.rst`, section 1.
 
 ## 3 Targets
 
 The table gives each target of the specification against the figure
-measured on release 2.1 in run 020 (records in `runs/`), made from commit
-68452a8. Figures of release 2.0 stand in brackets where ECO 4 changed
-them.
+measured on release 3.0 in run 021 (records in `runs/`), made from commit
+bae9e09. Figures of release 2.0 stand in brackets where they differ.
 
-| Target | Limit | Measured (run 020) |
+| Target | Limit | Measured (run 021) |
 |---|---|---|
 | Throughput | 10 cycles a symbol | 10, workload run of the bench |
 | Decision loop | exactly 10 cycles | 10 |
 | Input to output | 24 cycles or less | 22 |
-| Power at the workload, typical corner | 39.5 mW at most | 31.63 mW for the die with pads, 2.73 mW of it in the partition (release 2.0: 32.35 mW, release 1.4: 46.46 mW) |
-| Cells, both levels | 31,000 planned | 35,641 synthesized (31,248 top, 4,393 partition), plus 888 spare cells |
-| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +0.936 / +0.915 ns (+1.325 / +15.261), partition +2.005 / +16.158 ns |
-| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.136 / +0.136 ns (shift at 1.08 V +0.198, release 2.0 +0.194), partition +0.105 ns |
-| Flat timing across both levels, max / min RC | 0 ns or better | setup +0.840 ns (+1.208), hold +0.105 ns (+0.277 ns at slow) |
+| Power at the workload, typical corner | 31.45 mW, release 3.0's goal (39.5 mW for release 2.0) | 30.77 mW for the die with pads, 2.73 mW of it in the partition (release 2.1: 31.63 mW, release 2.0: 32.35 mW) |
+| Cells, both levels | 31,000 planned | 35,989 synthesized (31,596 top, 4,393 partition), plus 888 spare cells |
+| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.316 / +1.685 ns (+1.325 / +15.261), partition +2.005 / +16.158 ns |
+| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.118 / +0.088 ns (+0.136 / +0.136; shift at 1.08 V +0.134, release 2.0 +0.194), partition +0.105 ns |
+| Flat timing across both levels, max / min RC | 0 ns or better | setup +1.207 ns (+1.208), hold +0.105 ns (+0.277 ns at slow) |
 | Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) |
-| Utilization on the L | 52% | 53.8% routed, spares included (51.6% placed) |
+| Utilization on the L | 52% | 53.9% routed, spares included (53.8%) |
 | Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer, 0 signal nets in the notch |
 | Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout |
-| Pad and strap DC current | technology LEF limits | worst 9.53 mA of 160 mA (VDD pad strap) |
-| Static IR drop per rail, both levels | 3% | VDD 0.563%, VSS 0.564% |
-| DRC and LVS, both levels | kit decks, no marker | pass; on release 2.1's top the extra rules and the stricter antenna deck pass apart from the run |
+| Pad and strap DC current | technology LEF limits | worst 9.22 mA of 160 mA (VDD pad strap) |
+| Static IR drop per rail, both levels | 3% | VDD 0.544%, VSS 0.547% (0.563%, 0.564%) |
+| DRC and LVS, both levels | kit decks, no marker | pass; on the top the extra rules EXTRA_DRC_SHORT and the stricter antenna deck passes apart from the run |
 | Line / branch coverage | 90% | top 99.7% / 99.2%, partition 100% / 100% |
-| Mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% (release 3.0, run 021; the same on releases 2.0 and 2.1 in run 020) |
-| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.08 ns max, fec_div 2.81 ns |
-| Scan chains, four on dedicated pads | every register but listed ones | 7,827 of 7,938 registers on chains, 111 spare flops listed; lengths 1,957 / 1,957 / 1,957 / 1,956 |
-| Spare cells | about 1 to 2% of cell area, every cell within 100 um | 111 groups, 1.92%, farthest cell 92.9 um; 56 spares in 37 groups used by ECO 4 |
-| Verdict | SIGNOFF PASS | partition PASS, release 2.0 top PASS, release 2.1 top (`iloilo-eco4`) PASS |
+| Mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% |
+| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.22 ns max (2.08), fec_div 2.91 ns (2.82) |
+| Scan chains, four on dedicated pads | every register but listed ones | 7,839 of 7,950 registers on chains, 111 spare flops listed; lengths 1,960 / 1,960 / 1,960 / 1,959 |
+| Spare cells | about 1 to 2% of cell area, every cell within 100 um | 111 groups, 1.91%, farthest cell 93.4 um; none used |
+| Verdict | SIGNOFF PASS | partition PASS, top PASS (release 3.0) |
 
 ## 4 Layout of the repository
 
@@ -208,15 +256,11 @@ design, bench, mutant and coverage checks at both levels, the formal proofs
 of the surviving mutants (`make mutant-proofs`), the four-state reset
 check, the flow of both levels through placement with its constraint,
 macro and supply checks, equivalence of the placed netlists with the RTL,
-the early sign-off of both levels and the floorplan check. For release
-2.1 it then runs the unit benches on ECO 4's copy (`make eco4-unit`) and
-the sign-off command's lock, design and bench checks of `iloilo-eco4`.
+the early sign-off of both levels and the floorplan check.
 
-`make signoff` rebuilds both levels of release 2.0 from synthesis to a
-sealed, filled GDS, runs the sign-off command on `training` and then on
-`iloilo` and the four-state check, then makes ECO 4 (`make eco4`) and runs
-the sign-off command on `iloilo-eco4`, the four-state check on the ECO's
-RTL and the project's own checks of `checks.mk` on the ECO's layout: flat timing
+`make signoff` rebuilds both levels from synthesis to a sealed, filled
+GDS, runs the sign-off command on `training` and then on `iloilo`, the
+four-state check and the project's own checks of `checks.mk`: flat timing
 across the hierarchy, the latency and skew of the top's clock tree, the
 scan chains traced and counted with a shift through every chain, the IR
 drop of both levels added per rail, pad and strap DC current, the
@@ -229,8 +273,7 @@ and the main figures must lie within 2% of `runs/signoff.csv`.
 `tests/cases/faults/unit-*.patch` to a copy of the RTL and requires its
 unit bench to fail. `make checks-cases` runs each of the project's checks
 on a bad input. `make gate-seeds` runs the reset runs of the bench on the
-gate netlists of both levels from 32 random start states, and `make
-eco4-gate-seeds` those of ECO 4's bench on its final netlist. `make
+gate netlists of both levels from 32 random start states. `make
 place-power` gives the flow's power report of both placed levels on the
 workload's activity, and `scripts/power_breakdown.py` breaks a sign-off
 run's power down by group, clock, unit, SRAM and partition. `make
@@ -245,10 +288,12 @@ on the design and on mutant 17 of the sign-off run in
 in any cycle (`formal/README.rst`, section 5.4).
 
 `make handoff` collects the GDS, LEF, netlist, SPEF at maximum, nominal and
-minimum RC and SDC by mode of release 2.1's top and of the partition, with the
-partition's Liberty of both modes by corner, the scan chain description
-and the spare map, under `build/handoff/`. How each view is made and
-checked is given in `doc/integration.rst`.
+minimum RC and SDC by mode of release 3.0's top and of the partition, with the
+partition's Liberty of both modes by corner, the scan chain description,
+the spare map and the integration notes with the pad list
+(`integration.html`, rendered by Python's docutils), under
+`build/handoff/`. How each view is made and checked is given in
+`doc/integration.rst`.
 
 The flow needs the team tools named in `tools/README.rst`, the IHP SG13G2
 kit in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`, and the
