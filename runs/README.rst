@@ -55,5 +55,5 @@ Run    Subject                      Stage         WNS (ns)  TNS (ns)  Hold      
 020    iloilo, ECO 4, release 2.1   SIGNOFF PASS  +0.915    0         +0.136    0         0      757,202
 021    iloilo, release 3.0, first   FAIL          +1.278    0         +0.126    0         0      761,139
 021    training, release 3.0        SIGNOFF PASS  +2.005    0         +0.105    0         0      117,375
-021    iloilo, release 3.0          SIGNOFF PASS  +1.316   0         +0.088    0         0      759,711
+021    iloilo, release 3.0          SIGNOFF PASS  +1.316    0         +0.088    0         0      759,711
 =====  ===========================  ============  ========  ========  ========  ========  =====  ==============
