@@ -2108,3 +2108,38 @@ to that outside the passes without an update (``tests/unit/README.rst``,
 section 4.1). The power goal of release 3.0 is release 2.1's 31.63 mW less
 at least 80% of the wasted power (0.175 mW), which is 31.45 mW at the
 workload.
+
+18.7 Release 3.0 at the workload
+--------------------------------
+
+Release 3.0 draws 30.77 mW at the workload (run 021), 0.68 mW below its
+goal of 31.45 mW. Its power is broken down in the next table by
+``scripts/power_breakdown.py``, against releases 2.0 and 2.1, with cell
+counts in brackets for the register and tree lines.
+
+========================================  ==================  ==================  ==================
+Group                                     Release 2.0 (mW)    Release 2.1 (mW)    Release 3.0 (mW)
+========================================  ==================  ==================  ==================
+Pads, data outputs into 10 pF             3.823               3.085               3.085
+Pad, forwarded ``fec_clk``                1.331               1.331               1.331
+Pads, inputs                              0.020               0.020               0.017
+Top registers on free-running ``clk``     7.368 (1,262)       7.340 (1,262)       7.291 (1,274)
+Top registers behind clock gates          5.207 (5,376)       5.204 (5,376)       4.928 (5,376)
+Top ``clk`` tree buffers and inverters    4.370 (1,371)       4.377 (1,371)       4.030 (1,468)
+Top clock gates                           0.178 (80)          0.178 (80)          0.177 (80)
+Other clocks, trees and registers         0.063               0.063               0.062
+Combinational, ``u_feedback``             4.383               4.418               4.190
+Combinational, ``u_feedforward``          2.208               2.210               2.244
+Combinational, other units                0.079               0.079               0.082
+SRAMs of the top                          0.585               0.585               0.585
+Partition ``training``                    2.731               2.731               2.731
+Leakage, top                              0.010               0.010               0.010
+Total                                     32.356              31.631              30.763
+========================================  ==================  ==================  ==================
+
+The coefficient write bus draws 1.345 mW in release 3.0 against 1.534 mW
+in release 2.1, and none of it between loads (``make power-figures`` on
+the sign-off of run 021). The words' D pins take most of that saving,
+within the registers behind clock gates. The ``clk`` tree draws 0.35 mW
+less than in release 2.1 with the slew aim of section 13.1. The figures of
+each run are in ``runs/signoff.csv`` and ``runs/021-release-3.0.rst``.

@@ -100,7 +100,7 @@ corner for hold unless another corner is named.
 | Hold, shift, fast / slow corner | +0.136 / +0.194 ns | +0.136 / +0.198 ns | +0.088 / +0.134 ns |
 | Flat setup, max RC / hold, min RC | +1.208 / +0.105 ns | +0.840 / +0.105 ns | +1.207 / +0.105 ns |
 | Workload power | 32.35 mW | 31.63 mW | 30.77 mW |
-| `fec_div` latency, own measurement | 2.82 ns | 2.82 ns | 2.91 ns |
+| `fec_div` latency, own measurement | 2.82 ns | 2.81 ns | 2.91 ns |
 
 Against release 2.1, functional setup gains 0.380 ns, since the hold of
 P(n) is an enable on its own registers and no longer passes spare muxes up
@@ -137,7 +137,7 @@ tree draws 4.03 mW against 4.37 mW, with its slew aim of 110 ps; the
 registers behind clock gates draw 4.93 mW against 5.20 mW; and the
 scan outputs no longer switch in functional mode, as in release 2.1.
 Apart from the run, on its GDS and netlists, the kit's extra DRC rules
-EXTRA_DRC, the stricter antenna deck found no violation in its 31
+passed, the stricter antenna deck found no violation in its 31
 categories, and `make gate-seeds` passed 256 of 256 reset runs
 (`runs/021-release-3.0.rst`, section 8).
 
@@ -219,7 +219,7 @@ bae9e09. Figures of release 2.0 stand in brackets where they differ.
 | Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout |
 | Pad and strap DC current | technology LEF limits | worst 9.22 mA of 160 mA (VDD pad strap) |
 | Static IR drop per rail, both levels | 3% | VDD 0.544%, VSS 0.547% (0.563%, 0.564%) |
-| DRC and LVS, both levels | kit decks, no marker | pass; on the top the extra rules EXTRA_DRC_SHORT and the stricter antenna deck passes apart from the run |
+| DRC and LVS, both levels | kit decks, no marker | pass; on the top the extra rules and the stricter antenna deck pass apart from the run |
 | Line / branch coverage | 90% | top 99.7% / 99.2%, partition 100% / 100% |
 | Mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% |
 | Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.22 ns max (2.08), fec_div 2.91 ns (2.82) |
