@@ -195,6 +195,7 @@ module iloilo
     .clk               (clk_core),
     .core_rst_n        (core_rst_n),
     .datapath_rst_n    (datapath_rst_n),
+    .sample_reset      (sample_reset),
     .test_enable       (scan_en_core),
     .field_strobe      (field_strobe),
     .field_length      (field_length),

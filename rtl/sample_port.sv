@@ -13,6 +13,7 @@ module sample_port
   input  logic        clk,
   input  logic        core_rst_n,
   input  logic        datapath_rst_n,
+  input  logic        sample_reset,
   input  logic        test_enable,
   input  logic        field_strobe,
   input  logic [8:0]  field_length,
@@ -145,6 +146,23 @@ module sample_port
 
   assign searching = !aligning && !running;
 
+  // A second sample with smp_valid = 0 that arrives in the strobe slot, one
+  // cycle late, is not strobed. A sample reset clears the flag of a sample
+  // that is still crossing: one that arrives in the two cycles after the
+  // reset takes effect was taken before it and is strobed as valid.
+  logic [1:0] reset_age;
+  logic       reset_in_flight;
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      reset_age <= 2'b00;
+    end else begin
+      reset_age <= {reset_age[0], sample_reset};
+    end
+  end
+
+  assign reset_in_flight = sample_reset && !reset_age[1];
+
   // Cycles of hold that bring the current slot to 5, the slot in which the
   // first sample of a pair is taken. Its second sample then arrives in
   // slot 0, or in slot 1 when the crossing resolves a cycle late, and the
@@ -194,7 +212,7 @@ module sample_port
   assign second_arrival = arrival && phase && !start;
   assign pair_slot      = slot == 4'd1 && !hold;
   assign strobe_slot    = (aligning || running) && pair_slot;
-  assign strobe_now     = strobe_slot && (pair_complete || second_arrival);
+  assign strobe_now     = strobe_slot && (pair_complete || (second_arrival && (held_valid || reset_in_flight)));
   assign late           = strobe_slot && !pair_complete && !second_arrival && !start;
   assign overrun        = arrival && !phase && !searching && pair_complete && !strobe_now;
   assign loss           = (arrival && !held_valid) || watchdog_fire || late || overrun;
