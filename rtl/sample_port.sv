@@ -187,11 +187,28 @@ module sample_port
   assign start          = sync_arrival && !sync_expected && sync_reachable;
   assign start_hold     = (slot_offset == 4'd9) ? 3'd0 : 3'(slot_offset);
 
+  // A strobed pair's decision is launched by the fall of fec_div at the end
+  // of the first cycle of slot 9. From the strobe until then a hold would
+  // delay that decision, so a hold asked for in slots 2 to 8 is made in
+  // slot 9 instead, for the same number of cycles. The samples after it
+  // then fall in the same slots as with the hold made at once.
+  logic       launch_wait;
+  logic       hold_asked;
+  logic [2:0] hold_length;
+  logic       hold_deferred;
+  logic [2:0] deferred_length;
+  logic       deferred_now;
+
+  assign hold_asked    = start || (arrival && searching);
+  assign hold_length   = start ? start_hold : search_hold;
+  assign hold_deferred = launch_wait && slot >= 4'd2 && slot <= 4'd8;
+  assign deferred_now  = !hold_asked && slot == 4'd9 && deferred_length != 3'd0;
+
   always_comb begin
-    if (start) begin
-      hold = start_hold != 3'd0;
-    end else if (arrival && searching) begin
-      hold = search_hold != 3'd0;
+    if (hold_asked) begin
+      hold = !hold_deferred && hold_length != 3'd0;
+    end else if (deferred_now) begin
+      hold = 1'b1;
     end else begin
       hold = hold_count != 3'd0;
     end
@@ -199,11 +216,14 @@ module sample_port
 
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
-      hold_count <= 3'd0;
-    end else if (start) begin
-      hold_count <= (start_hold == 3'd0) ? 3'd0 : start_hold - 3'd1;
-    end else if (arrival && searching) begin
-      hold_count <= (search_hold == 3'd0) ? 3'd0 : search_hold - 3'd1;
+      hold_count      <= 3'd0;
+      deferred_length <= 3'd0;
+    end else if (hold_asked) begin
+      hold_count      <= (hold_deferred || hold_length == 3'd0) ? 3'd0 : hold_length - 3'd1;
+      deferred_length <= hold_deferred ? hold_length : 3'd0;
+    end else if (deferred_now) begin
+      hold_count      <= deferred_length - 3'd1;
+      deferred_length <= 3'd0;
     end else if (hold_count != 3'd0) begin
       hold_count <= hold_count - 3'd1;
     end
@@ -262,6 +282,16 @@ module sample_port
           aligned  <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge datapath_rst_n) begin
+    if (!datapath_rst_n) begin
+      launch_wait <= 1'b0;
+    end else if (strobe_now) begin
+      launch_wait <= 1'b1;
+    end else if (slot == 4'd9) begin
+      launch_wait <= 1'b0;
     end
   end
 
