@@ -226,7 +226,16 @@ module feedback_window
     end
   end
 
-  assign write_bus = write_word;
+  // An image word is written to its own place from the station, whatever
+  // word the lanes work on in that cycle.
+  logic [ACCUMULATOR_WORD-1:0] image_accumulator;
+
+  for (genvar l = 0; l < WINDOW_LANES; l++) begin : g_image
+    assign image_accumulator[l*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH] =
+      {image_word[l*COEF_WIDTH +: COEF_WIDTH], FRACTION_WIDTH'(0)};
+  end
+
+  assign write_bus = pass_image ? image_accumulator : write_word;
 
   // slot selection
   logic                        lane_active;
@@ -245,12 +254,13 @@ module feedback_window
   end
 
   // A loaded tap enters with its fraction bits cleared, and it replaces the
-  // update of that pass.
-  for (genvar l = 0; l < WINDOW_LANES; l++) begin : g_column
-    assign accumulator_word[l*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH] =
-      pass_image ? {image_word[l*COEF_WIDTH +: COEF_WIDTH], FRACTION_WIDTH'(0)}
-                 : stored_word[l*ACCUMULATOR_WIDTH +: ACCUMULATOR_WIDTH];
-  end
+  // update of that pass. The lanes take an arriving image word as their
+  // operand only when it is the word of their slot, since a hold of slot 0
+  // can bring words of another slot while they work.
+  logic image_operand;
+
+  assign image_operand    = pass_image && lane_active && image_index == lane_index[2:0];
+  assign accumulator_word = image_operand ? image_accumulator : stored_word;
 
   // ==========================================================================
   // Lanes
