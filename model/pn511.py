@@ -1,17 +1,17 @@
 # ============================================================================
-# pn511.py : field sync PN511 sequence
+# pn511.py : field sync PN511 sequence (ATSC A/53 Part 2, section 5.3.2.1)
 # ============================================================================
 
 from formats import PN_LENGTH
 
 
 def pn511_chips(count=PN_LENGTH):
-    register = 0b010000000
+    register = 0b000000010
     chips = []
     for _ in range(count):
         chips.append((register >> 8) & 1)
-        feedback = ((register >> 8) ^ (register >> 6) ^ (register >> 5)
-                    ^ (register >> 3) ^ (register >> 2) ^ register) & 1
+        feedback = ((register >> 8) ^ (register >> 7) ^ (register >> 5)
+                    ^ (register >> 4) ^ (register >> 2) ^ (register >> 1)) & 1
         register = ((register << 1) | feedback) & 0x1FF
     return chips
 
