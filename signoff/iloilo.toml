@@ -103,10 +103,10 @@ reason = "the output pads' own Liberty limit of about 2.1 pF lies below the 10 p
 # Resets
 [[crossing]]
 scheme = "other"
-# In functional mode rst_n reaches the SPI logic only through these two
-# registers: test_mode selects rst_n itself as the SPI reset in the test
-# modes alone.
-from = ["u_clock_reset.armed", "u_clock_reset.u_core_reset.second_stage"]
+# test_mode selects rst_n itself as the SPI reset in the test modes alone.
+# Whether the analysis traces rst_n through that mux in functional mode
+# follows the mux's synthesized gates; release 3.1's netlist shows it.
+from = ["rst_n", "u_clock_reset.armed", "u_clock_reset.u_core_reset.second_stage"]
 to = ["u_spi_target.*"]
 modes = ["func"]
 reason = "the SPI shift logic and its word registers take these resets while spi_sclk is stopped; after rst_n the port stays in reset until spi_cs_n has been seen high for 3 core cycles, and the shift logic is released only by spi_cs_n falling, 28 ns before the first rising edge"
