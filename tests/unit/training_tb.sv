@@ -97,10 +97,10 @@ module training_tb;
     logic [8:0] state;
     int unsigned seed;
 
-    state = 9'b010000000;
+    state = 9'b000000010;
     for (int i = 0; i < 511; i++) begin
       pn[i] = state[8] ? 1 : -1;
-      state = {state[7:0], state[8] ^ state[6] ^ state[5] ^ state[3] ^ state[2] ^ state[0]};
+      state = {state[7:0], state[8] ^ state[7] ^ state[5] ^ state[4] ^ state[2] ^ state[1]};
     end
 
     seed = 32'd12345;
