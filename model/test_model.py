@@ -20,6 +20,15 @@ from pn511 import pn511_chips
 from registers import ADDRESS, IRQ_MEMORY_REFUSED, Registers
 
 
+# first chips of the field sync PN511 of ATSC A/53 Part 2, section 5.3.2.1
+PN511_FIRST_CHIPS = '0000 0001 0111 1111 1100 1010 1010 1110'
+
+
+def check_pn511_start(chips):
+    expected = [int(chip) for chip in PN511_FIRST_CHIPS.replace(' ', '')]
+    assert chips[:len(expected)] == expected, ''.join(str(chip) for chip in chips[:len(expected)])
+
+
 def check_pn511_period(chips):
     assert len(chips) == 1022
     assert chips[:511] == chips[511:]
@@ -209,6 +218,7 @@ def main():
     symbols[SEGMENT_PAIRS:SEGMENT_PAIRS + 4] = (5, -5, -5, 5)
     symbols[2 * SEGMENT_PAIRS:2 * SEGMENT_PAIRS + 4] = (5, -5, -5, 5)
 
+    check_pn511_start(pn511_chips(32))
     check_pn511_period(pn511_chips(1022))
     check_memory_refused()
     check_held_read(symbols)
