@@ -169,6 +169,11 @@ fails = "bench"
 patch = "tests/cases/faults/without_id.patch"
 fails = "bench"
 
+# Field sync PN511 from the reciprocal register of release 3.0
+[[fault]]
+patch = "tests/cases/faults/without_a53_pn511.patch"
+fails = "bench"
+
 # The RTL has no scan chains, so this fault bypasses the layout's gates at
 # the scan outputs in the routed DEF, from which the final netlist is taken.
 [[fault]]
