@@ -498,9 +498,10 @@ that was waiting is dropped.
 
 On alignment the sample history, the window decision histories and the delay
 line's contents count as 0, the segment counter restarts unloaded, and the
-running training field is discarded. Coefficients, window starts, the
-tracker's weight, reference path and pending requests are kept. A save and
-load sequence that was running continues with the pairs of the new alignment.
+running training field is discarded unless the last strobed pair was pair 831
+(section 8.3). Coefficients, window starts, the tracker's weight, reference
+path and pending requests are kept. A save and load sequence that was running
+continues with the pairs of the new alignment.
 
 The symbol flags (``symbol_valid``, ``symbol_seg_sync``,
 ``symbol_field_sync``) are registered at every slot 1 edge that is not held,
