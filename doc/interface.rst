@@ -83,15 +83,17 @@ Bits     Meaning
 
 The target counts the rising edges of a frame up to 25 and holds the word
 made at the 24th. The word is taken in ``clk`` only after ``spi_cs_n`` rises,
-4 to 5 core cycles after the rise, so a frame of fewer or more than 24 bits is
-ignored. A write takes effect at the end of that cycle. A read frame loads
-the read data register with the addressed register one cycle later, and a
-write frame leaves it. The next frame, of either kind, shifts the read data
-register out on its bits 15:0: bit 15 is driven at the falling edge after
-the 8th rising edge, and each further bit at the following falling edges.
-``spi_miso`` is 0 outside the data bits and while ``spi_cs_n`` is 1. The read
-data register is 0 after ``rst_n``. A register that does not exist reads as 0
-and ignores writes.
+so a frame of fewer or more than 24 bits is ignored. The rise passes the two
+flops of a synchronizer, and the word is taken at the third rising edge of
+``clk`` after it. A write frame writes its register at the fourth edge, 3 to
+4 core cycles after the rise, and ``sts_irq`` follows one edge later. A read
+frame loads the read data register with the addressed register at the fourth
+edge, and a write frame leaves it. The next frame, of either kind, shifts
+the read data register out on its bits 15:0: bit 15 is driven at the falling
+edge after the 8th rising edge, and each further bit at the following
+falling edges. ``spi_miso`` is 0 outside the data bits and while
+``spi_cs_n`` is 1. The read data register is 0 after ``rst_n``. A register
+that does not exist reads as 0 and ignores writes.
 
 The held word and its handshake into ``clk`` are reset by ``rst_n`` only, not
 by ``spi_cs_n``. After ``rst_n`` rises, the host must wait 10 core cycles
