@@ -377,7 +377,9 @@ A sample reset that takes effect while a late second sample crosses into
 ``clk`` meets that pair as given in this table. The second sample of pair n
 is late when the crossing resolves a cycle late, so that it arrives in
 slot 1. The outcomes hold with LMS on and with feedback taps other than 0
-(from release 2.1).
+(from release 2.1). Any other second sample that has not reached ``clk``
+when ``sample_reset`` takes effect, an on-time one included, may be strobed
+or dropped (free).
 
 ==  ===========================================================  ========================================================
 #   Requests                                                     Outcome
