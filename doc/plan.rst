@@ -516,7 +516,7 @@ last strobed pair still leaves with ``fec_valid`` = 1.
 The sample port numbers pairs within the segment (0 to 831, from the pair
 marked by ``smp_sync``) and segments within the field, modulo the register
 ``field_length`` (6 to 313 in service, values below 6 act as 6). A segment
-number wraps to 0 when the number plus 1 reaches ``field_length``. The
+number wraps to 0 when the number plus 1 is ``field_length`` or more. The
 segment number starts at 0 with the first segment of an alignment, so
 ``swap_segment`` counts from there until the first strobe.
 
@@ -525,10 +525,11 @@ aligned. The running segment, the one holding the last strobed pair, is
 renumbered as segment 0 from the next pair strobe. The strobe also sets
 ``field_loaded``, which is cleared at pair 0 of an alignment and by a
 datapath reset. ``pair_field_start`` marks pair 0 of segment 0 and
-``pair_last_segment`` every pair of segment ``field_length - 1``, both only
-once the counter has been loaded. ``fec_seg_sync`` is 1 with the decision of
-the first symbol of every segment, ``fec_field_sync`` with the first symbol
-of segment 0 once the field counter has been loaded.
+``pair_last_segment`` every pair of the last segment, whose number plus 1 is
+``field_length`` or more, both only once the counter has been loaded.
+``fec_seg_sync`` is 1 with the decision of the first symbol of every
+segment, ``fec_field_sync`` with the first symbol of segment 0 once the
+field counter has been loaded.
 
 The strobe comes in slot 4 of symbol 514, after the search sum of pair 514,
 and takes effect from pair 515 of the same segment. The field sync segment in
@@ -560,8 +561,9 @@ a later strobe reloads it.
 Once the field counter is loaded, the estimator captures 1024 pairs (2048
 samples) in every field, starting ``capture_lead`` pairs before symbol 4 of
 segment 0. A lead of 0 to 4 starts at pair 4 - ``capture_lead`` of segment 0.
-A lead of 5 to 836 starts at pair 836 - ``capture_lead`` of segment
-``field_length - 1`` of the previous field, and a lead above 836 acts as 836.
+A lead of 5 to 836 starts at pair 836 - ``capture_lead`` of the last
+segment of the previous field (section 7.6), and a lead above 836 acts as
+836.
 Capture A holds pairs 0 to 511 and capture B pairs 512 to 1023, one pair a
 word: the even sample in bits 9:0, the odd one in bits 25:16, neither
 sign-extended, and the other bits 0.
