@@ -621,7 +621,11 @@ This is why a field has at least 6 segments.
 
 The tracker keeps the main-path weight w (8 bits, reset 0) and the reference
 path (0 for the earlier path, reset 0). It takes every report that comes
-while the stream is locked and that is not flagged unfinished. On each report
+while the stream is locked and that is not flagged unfinished, and a report
+taken in sections 9.3 and 9.4 is one of these. A report that comes while the
+stream is not locked still loads the report registers, ``report valid`` and
+the ``report`` interrupt, but the tracker ignores it for the weight, the
+lags of the check at S and the lag of the header save. On each report taken
 it computes ``share = min(255, floor(256 * m_late / (m_early + m_late)))``
 (0 when both are 0) and ``w = w + ((share - w) >> weight_rate)``. The new
 weight is registered 11 core cycles after the report strobe. While
