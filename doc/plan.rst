@@ -631,8 +631,10 @@ it computes ``share = min(255, floor(256 * m_late / (m_early + m_late)))``
 weight is registered 11 core cycles after the report strobe. While
 ``tracker_enable`` is 1, the tracker requests a swap when the reference is 0
 and ``w >= threshold_high``, or when the reference is 1 and
-``w <= threshold_low``. ``tracker_enable`` gates only these requests, not the
-weight.
+``w <= threshold_low``. The request is one pulse, in the cycle in which the
+new weight is registered, so enabling the tracker or moving a threshold
+requests nothing until the next report taken. ``tracker_enable`` gates only
+these requests, not the weight.
 
 A swap never changes the symbol numbering, which stays on the earlier path.
 It changes taps and window starts only.
