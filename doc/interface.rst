@@ -173,7 +173,8 @@ The fields act as follows.
   at a swap point. ``report`` is set when a report is taken.
   ``lock lost`` is set by a loss of lock (specification, section 7.5), not by
   a relock. ``training unfinished`` is set when a field is dropped after its
-  capture began. ``memory refused`` is set by a memory command made while
+  capture began. A datapath reset sets neither of these two bits.
+  ``memory refused`` is set by a memory command made while
   ``datapath_reset`` is 1, by a MEM_COMMAND write while ``memory busy`` is 1,
   and by an access that a datapath reset cuts off.
 * A report is taken when the estimator reports a finished field. It loads
