@@ -686,9 +686,12 @@ S                   the reference path changes and ``sequence busy`` rises,
                     and a swap saves the feedforward words used in symbol S
 S + 1 + w           a swap saves window w's words, those used in symbol
                     S + 2 + w
-S + 4               a swap writes the saved image's header: valid, the last
-                    reported lag of its path (the old header lag when there
-                    is no report), the window starts in use
+S + 4               a swap writes the saved image's header: valid, its
+                    path's lag in the last report taken (the old header lag
+                    when the tracker has taken no report since ``rst_n`` or
+                    the last datapath reset, as in the check of section
+                    9.3), each window start as held (a start of 0 stays 0),
+                    and bits 62:58 and 47:40 as 0
 S + 5               the feedforward words are loaded, and symbol S + 6 uses them
 T_w - 34            window w's shadow history starts to fill from its new
                     start
