@@ -294,6 +294,9 @@ and the register port.
                                                                  between segment 0 and the last segment of the field
                                                                  before at the same pair index (a lead of 4 and one of
                                                                  836 or more, either way) moves it as well.
+9b  CAPTURE_LEAD write during a capture                          The running capture goes on, and the new lead takes
+                                                                 effect from the next field's capture, also when its
+                                                                 start is a pair still to come in the running field.
 10  field sync strobe during a capture                           The field counter is reloaded and the capture goes on.
 ==  ===========================================================  ========================================================
 
@@ -494,6 +497,7 @@ alone.
                                  written during the correlations of four fields. Each of the five reports comes in
                                  its window, with IRQ 0x0002, and its report registers and WEIGHT read as the model
                                  gives them.
+9b   none                        not checked at the top level
 10   short_fields, collisions    captures across the strobe (leads 500 and 16), report registers, estimate word 500
 11a  collisions, unit test       MEM_SELECT, MEM_ADDRESS and the four MEM_DATA registers written while an
                                  estimate read waits for the report: all six read back unchanged, IRQ 0 and
