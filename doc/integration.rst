@@ -377,22 +377,24 @@ The die has four scan chains, which shift on ``clk`` at 25 MHz with the
 constraints of the ``shift`` mode. ``test_mode`` = 1 puts every register on
 ``clk`` through the test clock muxes and gives every reset pin to ``rst_n``,
 which is held at 1. ``scan_en`` = 1 selects the shift path of every scan
-flop and enables every clock gate. The chains of run 018 are given in this
-table, as traced through the final netlists.
+flop and enables every clock gate. The chains and their pads are given in
+this table.
 
-=====  ===============  ================  ======  =========================================
-Chain  Input            Output            Length  Content
-=====  ===============  ================  ======  =========================================
-0      ``scan_in[0]``   ``scan_out[0]``   1,957   top registers
-1      ``scan_in[1]``   ``scan_out[1]``   1,957   top registers
-2      ``scan_in[2]``   ``scan_out[2]``   1,957   top registers
-3      ``scan_in[3]``   ``scan_out[3]``   1,956   1,087 registers of ``training``, then
-                                                  869 top registers
-=====  ===============  ================  ======  =========================================
+=====  ===============  ================  =========================================
+Chain  Input            Output            Content
+=====  ===============  ================  =========================================
+0      ``scan_in[0]``   ``scan_out[0]``   top registers
+1      ``scan_in[1]``   ``scan_out[1]``   top registers
+2      ``scan_in[2]``   ``scan_out[2]``   top registers
+3      ``scan_in[3]``   ``scan_out[3]``   the registers of ``training``, then top
+                                          registers
+=====  ===============  ================  =========================================
 
-The scan pads are on the south side, with ``scan_en``, ``test_mode`` and
-``scan_in[3:0]`` west of ``clk`` and ``scan_out[3:0]`` east of it. A load or
-unload takes 1,957 shift cycles (78.3 us at 25 MHz). In run 018 the scan
+The chains of release 3.1 are CHAIN_A, CHAIN_B, CHAIN_C and CHAIN_D
+registers long, as traced through the final netlists, and a load or unload
+takes SHIFT_CYCLES shift cycles (SHIFT_US us at 25 MHz). The scan pads are
+on the south side, with ``scan_en``, ``test_mode`` and ``scan_in[3:0]`` west
+of ``clk`` and ``scan_out[3:0]`` east of it. In run 018 the scan
 shift check passed a pattern through every chain of the final netlists of
 both levels and got it back after exactly the chain's length. Every
 register of the die is on a chain but the 111 spare flops, whose inputs and
