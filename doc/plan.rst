@@ -542,10 +542,14 @@ and the flag appears from the next field on.
 8.1 PN511 and field sync search
 -------------------------------
 
-The PN511 chips come from a 9-bit register r, started at 0b010000000. Each
-step outputs chip r[8] and shifts in ``r[8]^r[6]^r[5]^r[3]^r[2]^r[0]`` at bit 0.
-Chip 1 is the level +5, chip 0 is -5. The field sync segment carries chips
-0 to 510 in the symbols 4 to 514 of the segment.
+The field sync segment carries the PN511 of ATSC A/53 Part 2, section
+5.3.2.1, whose generator is X^9 + X^7 + X^6 + X^4 + X^3 + X + 1 with the
+pre-load 010000000 in the standard's notation. Chips 0 to 510 lie in the
+symbols 4 to 514 of the segment, chip 1 as the level +5 and chip 0 as -5.
+The estimator makes the chips with a 9-bit register r, started at
+0b000000010. Each step outputs chip r[8] and shifts in
+``r[8]^r[7]^r[5]^r[4]^r[2]^r[1]`` at bit 0. The first 32 chips, as a check
+of the generator, are 0000 0001 0111 1111 1100 1010 1010 1110.
 
 For every segment the estimator forms ``S = sum over i of p(i) * sgn(x(2(4+i)))``,
 with p(i) = +1 or -1 and ``sgn(x) = +1`` for x >= 0. The segment is the field
