@@ -559,6 +559,12 @@ never changes the outcome, and a threshold above 511 never finds a field
 sync. The search runs in every segment, also once the counter is loaded, so
 a later strobe reloads it.
 
+The reset value of ``search_threshold`` is 200. On random data S has a
+standard deviation of about 22.6 (the square root of 511), so 200 lies about
+8.8 standard deviations above it. A second path of equal level (a 0 dB echo,
+20 to 480 symbols behind) leaves sums of 241 to 315 on the field sync
+segment, all above 200.
+
 8.2 Capture and correlation
 ---------------------------
 
