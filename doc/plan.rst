@@ -489,6 +489,12 @@ until one of the following, which lose lock:
 * a pair is not complete at its strobe slot,
 * the first sample of the next pair arrives before the strobe.
 
+A second sample with ``smp_valid`` = 0 that arrives in the strobe slot is
+not strobed, and lock is lost at that sample. One that arrives there in the
+two cycles after a sample reset takes effect had its flag cleared by the
+reset while it crossed. It is strobed as valid, and lock is lost in the
+cycle of its strobe (interface specification, cases 29 to 32).
+
 ``locked`` can be 1 while the port is not aligned. A loss of lock gives a
 one-cycle ``lock_lost`` pulse when the stream was locked. On loss of lock,
 ``fec_valid`` falls, LMS and the tracker freeze, the running training field
