@@ -392,21 +392,26 @@ or dropped (free).
     end of slot 0, when the late second sample of pair n         ``fec_valid`` = 1, its feedforward update is made and
     arrives in slot 1                                            lock is lost after it. The crossing toggle cleared by
                                                                  the reset arrives in slot 3 as a sample with
-                                                                 ``smp_valid`` = 0 while the port searches, and holds
-                                                                 slot 3 for 3 cycles, so ``fec_clk`` stays low for 8
-                                                                 core cycles. The held cycles add nothing to F(n), so
-                                                                 the decision is the specification's sum.
-30  case 29 with feedforward products of word 0 other than 0     Word 0 is written and accumulated once, in the first
-                                                                 cycle of slot 3. F(n) and the decision of pair n are
-                                                                 the specification's sum, and the update of symbol n is
-                                                                 made once.
+                                                                 ``smp_valid`` = 0 while the port searches, and asks for
+                                                                 a hold of 3 cycles. The hold is made in slot 9, after
+                                                                 the decision of pair n has left, so the ``fec_clk`` low
+                                                                 phase that holds the strobe keeps its 5 core cycles and
+                                                                 the next one lasts 8. F(n) and the decision of pair n
+                                                                 are the specification's sum.
+30  case 29 with feedforward products of word 0 other than 0     Slot 3 is not held, so word 0 is written and accumulated
+                                                                 once. F(n) and the decision of pair n are the
+                                                                 specification's sum, and the update of symbol n, whose
+                                                                 word 4 is written in the held slot 9, is made once.
 31  ``sample_reset`` set by a write that takes effect at the     Pair n is strobed. Its decision leaves with
     end of slot 9, when the late second sample of pair n         ``fec_valid`` = 1, its feedforward update is made and
     arrives in slot 1                                            lock is lost after it. The cleared crossing toggle
-                                                                 arrives in slot 2 while the port searches and holds
-                                                                 slot 2 for 2 cycles, so ``fec_clk`` stays low for 7
-                                                                 core cycles. Word 1 is accumulated once, so F(n) and
-                                                                 the decision of pair n are the specification's sum.
+                                                                 arrives in slot 2 while the port searches and asks for a
+                                                                 hold of 2 cycles, which is made in slot 9 after the
+                                                                 decision of pair n has left, so the ``fec_clk`` low
+                                                                 phase that holds the strobe keeps its 5 core cycles and
+                                                                 the next one lasts 7. Slot 2 is not held, so word 1 is
+                                                                 accumulated once, and F(n) and the decision of pair n
+                                                                 are the specification's sum.
 32  ``sample_reset`` set, and the LMS enable bits changed, by    Pair n is strobed, and both of its updates are made with
     one write that takes effect at the end of slot 0, when the   the enable bits and step sizes of that write, although
     late second sample of pair n arrives in slot 1               lock is lost in the cycle of its strobe. The next

@@ -864,8 +864,9 @@ total, against 18 available                     12
 A symbol's last input sample must leave the pads as its decision within 24
 core cycles. The path is counted from the ``smp_clk`` edge that captures the
 second sample of the symbol's pair to the ``clk`` edge at which the FEC
-outputs carrying its decision change. The testbench takes the pair of a
-segment sync and the output with ``fec_seg_sync`` = 1.
+outputs carrying its decision change. No held slot falls in this path
+(section 10.5). The testbench takes the pair of a segment sync and the
+output with ``fec_seg_sync`` = 1.
 
 ==========================================================  ========
 Step                                                        Cycles
@@ -915,13 +916,18 @@ shadow fills. A register port read is answered 4 cycles after it is served.
 ---------------
 
 The slot counter is held only while the sample port aligns (section 7.5). A
-search holds slot 2 or 7 for 2 cycles and slot 3 or 8 for 3 cycles, and a
-sync that starts an alignment holds slot 6, 7, 8, 9, 0 or 1 for 1 to 6
-cycles. Slots 4 and 5 are never held. Every hold is followed by pair 0 of a
-new alignment before any other strobe. A hold can therefore act only on the
-symbol of the last strobed pair, which still leaves with ``fec_valid`` = 1,
-and on the state that an alignment keeps: coefficients, window starts and
-image loads.
+search asks for a hold of 2 cycles in slot 2 or 7 and of 3 cycles in slot 3
+or 8, and a sync that starts an alignment asks for 1 to 6 cycles in slot 6,
+7, 8, 9, 0 or 1. The hold is made in the slot that asks for it, except
+between a strobe and the launch of its decision, the ``fec_div`` fall at the
+end of the first cycle of slot 9, where no hold is made. A hold asked for in
+slots 2 to 8 in that span is made in slot 9 instead, for the same number of
+cycles, so the samples after it fall in the same slots as after a hold made
+at once, and a later request replaces it. Slots 4 and 5 are never held.
+Every hold is followed by pair 0 of a new alignment before any other strobe.
+A hold can therefore act only on the updates of the last strobed pair, whose
+decision has already left, and on the state that an alignment keeps:
+coefficients, window starts and image loads.
 
 A held slot acts once, in its first cycle. In the cycles that repeat it, no
 unit writes or saves a coefficient word, takes update samples, clears its
@@ -945,8 +951,8 @@ feedback load            each read of slots 0 to 5 carries its       every word 
                          window writes it
 feedback passes          lanes count from the step, which follows    not affected
                          the strobe by one cycle
-``P(n)`` at the slicer   loaded three cycles after the strobe with   not affected, so a hold of slot 2 or 3
-                         the delay-1 coefficient (from release 2.1)  cannot change it before y(n)
+``P(n)`` at the slicer   loaded three cycles after the strobe with   not affected
+                         the delay-1 coefficient (from release 2.1)
 delay line               reads load the holding registers, and the   a repeated access reads or writes the same
                          write of slot 0 writes the last pair        word again, and the next alignment counts
                                                                      the contents as 0
@@ -956,18 +962,17 @@ LMS enables              taken with the strobe, which comes only     a pair whos
 =======================  ==========================================  ===========================================
 
 The late pairs of the interface specification (section 5.6, cases 29 to 32)
-show the held slots after a strobe. The symbol of such a pair is the
-specification's sum, and its updates are made. The rule holds with LMS on
-and with feedback taps other than 0. That came with release 2.1, by ECO 4,
-and the RTL of release 3.0 makes it. Release 2.0 missed it in two cases:
-F(0) after a sync hold that follows a feedforward load with LMS on, and
-y(n) after slot 2 or 3 is held right after the strobe of n with feedback
-taps other than 0. In release 3.0 a feedforward word that comes back from
-its image before the slot that reads it takes no LMS update, also as the
-multiplier's operand, and ``P(n)`` loads only with the delay-1 coefficient.
-The relocks of its section
-5.7 (cases 33 and 34) hold slot 0 during an image load, and every loaded
-word reaches its own place.
+show a hold asked for right after a strobe and made in slot 9. The symbol
+of such a pair is the specification's sum, and its updates are made. The
+rule holds with LMS on and with feedback taps other than 0. That came with
+release 2.1, by ECO 4, and the RTL of release 3.0 makes it. Release 2.0
+missed it in two cases: F(0) after a sync hold that follows a feedforward
+load with LMS on, and y(n) after slot 2 or 3 is held right after the strobe
+of n with feedback taps other than 0. In release 3.0 a feedforward word
+that comes back from its image before the slot that reads it takes no LMS
+update, also as the multiplier's operand, and ``P(n)`` loads only with the
+delay-1 coefficient. The relocks of its section 5.7 (cases 33 and 34) hold
+slot 0 during an image load, and every loaded word reaches its own place.
 
 11 Floorplan
 ============
