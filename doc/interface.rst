@@ -432,9 +432,11 @@ as given in this table.
     slot 0 while the image words of the load at S+5 return       image. Pair 0 of the new alignment is S+6 of the
                                                                  sequence, and it and every later symbol use the image's
                                                                  taps.
-34  relock sync on the second sample of pair T_w - 1, arriving   Each image word reaches its own lane. Window w uses the
-    in slot 0 while window w's image words are read              image's taps and new start from pair 1 of the new
-                                                                 alignment, which is T_w of the sequence.
+34  relock sync on the second sample of pair T_w - 1, arriving   Each image word is written to its own place and reaches
+    in slot 0 while window w's image words are read              the lanes as an operand only in its own word's slot.
+                                                                 Window w uses the image's taps and new start from pair
+                                                                 1 of the new alignment, which is T_w of the sequence,
+                                                                 and that symbol uses the image's delay-1 tap.
 ==  ===========================================================  ========================================================
 
 5.8 Resets during SRAM reads

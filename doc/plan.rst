@@ -946,9 +946,11 @@ feedforward load         the 8 image words are requested in the 8    every word 
                          cycles after the strobe, and each is
                          written three cycles after its request,
                          by its index
-feedback load            each read of slots 0 to 5 carries its       every word is written to its own place
-                         window and word to the station, where the
-                         window writes it
+feedback load            each read of slots 0 to 5 carries its       every word is written to its own place and
+                         window and word to the station, where the   taken by the lanes only in its own slot, so
+                         window writes it, and the lanes take it as  after a relock on the second sample of
+                         an operand only in its own word's slot      T_w - 1 the first symbol of the new
+                                                                     alignment uses the image's delay-1 tap
 feedback passes          lanes count from the step, which follows    not affected
                          the strobe by one cycle
 ``P(n)`` at the slicer   loaded three cycles after the strobe with   not affected
