@@ -9,9 +9,8 @@ Iloilo-EQ interface
 1 Ports
 =======
 
-The ports and registers below are those of release 3.0, which has the
-function of release 2.1 in its RTL. Rules that came with release 2.1 are
-marked as such and hold for release 3.0.
+The ports and registers below are those of release 3.1. Rules that came
+with release 2.1 are marked as such and hold for release 3.1.
 
 Every signal port of the die is listed in the table below. Input and output
 delays are given against the port's clock at the pins, and every output pad
