@@ -183,7 +183,8 @@ of 256 reset runs (`runs/018-release-2.0.rst`, section 5).
 Release 1.4 is the die of run 015: release 1.3 with the metal-only ECO 3.
 Releases 1.2 and 1.3 added ECO 1 (held slots) and ECO 2 (scan of ECO 1's
 registers and spare groups) to the routed top of release 1.1. Their ECO
-stages are no longer on main. Release 1.4 is built from commit 7827ea9:
+stages are no longer built on main (section 6). Release 1.4 is built from
+commit 7827ea9:
 
     git checkout 7827ea9
     make build/iloilo-eco3/8_final.def build/iloilo-eco3/8_final.gds
@@ -238,6 +239,7 @@ The folders of the repository are listed in this table.
 | `model/` | bit-exact reference model and the case generator |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the layout flow, one script per stage, and settings by level |
+| `eco/` | RTL and test patches of the ECOs of earlier releases (section 6) |
 | `formal/` | formal proofs of the surviving mutants |
 | `signoff/` | sign-off configuration and the locked limits |
 | `views/` | the partition's committed LEF and Liberty views |
@@ -299,3 +301,29 @@ The flow needs the team tools named in `tools/README.rst`, the IHP SG13G2
 kit in `$PDK_ROOT` with the flow scripts' platform in `$FLOW_HOME`, and the
 sign-off command `signoff`, which is the project's sign-off. Only
 `SIGNOFF PASS` from that command counts as signed off.
+
+## 6 ECOs of earlier releases
+
+The scripts and patches of the four ECOs that made releases 1.2 to 1.4 and
+2.1 stay in the tree, although the layout of release 3.0 needs none of
+them. Each file holds its content at the commit that rebuilds its release,
+and it runs only at that commit. Main's Makefile does not include
+`eco4.mk`, and no make target, CI step or sign-off run of main reads any
+of these files.
+
+The files of each ECO are listed in this table with the release that the
+ECO made and the commit and make command that rebuild it.
+
+| ECO | Release | Files | Commit | Make command at that commit |
+|---|---|---|---|---|
+| 1, held slots | 1.2 | `eco/held_slot_rtl.patch`, `eco/held_slot_tests.patch`, `eco/held_slot_loads_tests.patch`, `flow/eco/`, `flow/scripts/views_rc.tcl`, `scripts/eco_except.py`, `designs/iloilo-eco1.json`, `signoff/iloilo-eco1*.toml`, `tests/cases/faults/eco1_*.patch`, `tools/eco_registers.sh` | 7827ea9 | `make build/iloilo-eco3/8_final.def build/iloilo-eco3/8_final.gds` |
+| 2, scan of ECO 1's registers and spare groups | 1.3 | `flow/eco2/`, `signoff/iloilo-eco2*.toml` | 7827ea9 | as for ECO 1 |
+| 3, refused memory command | 1.4 | `eco/memory_refused_*.patch`, `flow/eco3/`, `designs/iloilo-eco3.json`, `signoff/iloilo-eco3.toml`, `tests/cases/faults/eco3_*.patch`, `tools/metal_only.tcl` | 7827ea9 | as for ECO 1 |
+| 4, release 2.0's three misses, scan outputs and ID | 2.1 | `eco/eco4_tests.patch` and the RTL patches `eco/ff_load_sync_hold_rtl.patch`, `eco/held_slot_sum_rtl.patch`, `eco/id_2_1_rtl.patch`, `eco/scan_out_hold_rtl.patch`, `eco/window_load_lock_loss_rtl.patch`, `eco4.mk`, `flow/eco4/`, `constraints/iloilo-eco4_func.sdc`, `designs/iloilo-eco4.json`, `signoff/iloilo-eco4.toml`, `tests/cases/faults/eco4_*.patch`, `tools/metal_only.tcl` | 6cedd20 | `make gds eco4-gds` |
+
+At commit 7827ea9 the one command makes ECOs 1, 2 and 3 in turn on the
+routed top of release 1.1. ECOs 2 and 3 also run the finish, timing and
+abstract scripts of `flow/eco/`, and ECO 3 the load script of
+`flow/eco2/`. At commit 6cedd20 `make gds` builds release 2.0, on whose
+routed top `make eco4-gds` makes ECO 4. The two tool files are described
+in `tools/README.rst`, section 4.
