@@ -37,7 +37,7 @@ RELEASE_TOP := $(B)/iloilo
 
 all: place
 
-ci: unit bench mutant-proofs xprop ci-flow equiv early floorplan-check
+ci: model-test unit bench mutant-proofs xprop ci-flow equiv early floorplan-check
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -200,6 +200,15 @@ xprop:
 	@mkdir -p $(B)/xprop
 	@$(call sim_run,xprop_tb,$(KIT_MODELS),$(RTL) tests/xprop/xprop_tb.sv) > $(B)/xprop/xprop.log 2>&1 || { tail -20 $(B)/xprop/xprop.log; exit 1; }
 	@tail -1 $(B)/xprop/xprop.log
+
+# ----------------------------------------------------------------------------
+# Model self-test
+# ----------------------------------------------------------------------------
+
+.PHONY: model-test
+
+model-test:
+	python3 model/test_model.py
 
 # ----------------------------------------------------------------------------
 # Unit benches
