@@ -20,7 +20,7 @@ from equalizer import Equalizer
 from formats import (CAPTURE_PAIRS, IMAGE_FB_BASE, IMAGE_HEADER, IMAGE_WORDS, PN_FIRST_SYMBOL, RESET_STARTS,
                      SEGMENT_PAIRS, WINDOW_SLOTS, WINDOW_TAPS, WINDOWS)
 from path_tracker import header_word
-from registers import ADDRESS
+from registers import ADDRESS, WRITABLE
 from training import CAPTURE_LEAD_MAX, REPORT_PAIRS_MAX, REPORT_PAIRS_MIN
 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
@@ -542,6 +542,61 @@ pair 10816, after checking its lag against the report. Feedforward LMS on
         converged_symbol=6500,
         notes=report_notes,
     )
+
+
+# A second path of equal level decides the sign of many first samples in the
+# PN511 window. Only FIELD_LENGTH is written, so the search runs at the reset
+# threshold, and the stream ends with the pair of the model's report.
+ECHO_DELAY = 240
+FAULT_THRESHOLD = 384
+
+
+def equal_echo():
+    field_length = 6
+    lead = WRITABLE['CAPTURE_LEAD'][1]
+    end_pair = capture_start(1, lead, field_length) + CAPTURE_PAIRS + REPORT_PAIRS_MAX
+    segments = -(-end_pair // SEGMENT_PAIRS)
+    channel = Channel(paths=[(0, 1.0), (ECHO_DELAY, 1.0)], noise=1.5)
+    stream = Stream(40, channel, field_length=field_length, first_segment=0, segments=segments,
+                    lead_samples=10)
+    stream.end_at(stream.segment_sample(0, end_pair))
+    early_lag = 2 * lead + 1
+    late_lag = early_lag + 2 * ECHO_DELAY
+    threshold = WRITABLE['SEARCH_THRESHOLD'][1]
+    separation = WRITABLE['MIN_SEPARATION'][1]
+    return Case(
+        name='equal_echo',
+        description=f"""\
+Field sync search under a 0 dB echo at the reset values. Channel: main path
+and a second path of equal gain {ECHO_DELAY} symbols later, noise 1.5 LSB.
+FIELD_LENGTH {field_length} is the only register written, so SEARCH_THRESHOLD ({threshold}),
+CAPTURE_LEAD ({lead}), MIN_SEPARATION ({separation}) and CONTROL (both LMS loops on,
+tracker off) keep their reset values. The stream starts 10 samples before a
+field sync segment. The echo decides the sign of many first samples in the
+PN511 window, so the search sums of the field sync segments lie just above
+the threshold, and the first one loads the field counter at its symbol 514.
+The capture starts in the last segment of that field, and the report gives
+the main path at lag {early_lag} and the echo at lag {late_lag}. The stream ends
+with pair {end_pair - 1}, where the model makes the report. The echo is not cancelled,
+so most decisions are wrong.""",
+        stream=stream,
+        setup=[write('FIELD_LENGTH', field_length)],
+        converged_symbol=0,
+        notes=search_notes,
+    )
+
+
+# Every field sync sum must reach the reset threshold and stay below 384,
+# the threshold of the fault without_threshold_200.
+def search_notes(equalizer):
+    field_length = equalizer.registers.field_length
+    sums = equalizer.training.search_sums
+    field_sums = sums[::field_length]
+    other_sums = [value for index, value in enumerate(sums) if index % field_length]
+    assert all(equalizer.registers.search_threshold <= value < FAULT_THRESHOLD for value in field_sums), field_sums
+    return ([f'Search sums of the field sync segments: {", ".join(str(value) for value in field_sums)}.',
+             f'Largest search sum of the other {len(other_sums)} segments: {max(other_sums)}.']
+            + field_counter_notes(equalizer) + [''] + report_notes(equalizer))
 
 
 def limits():
@@ -1100,6 +1155,7 @@ BUILDERS = {
     'span_ends': span_ends,
     'short_fields': short_fields,
     'two_path': two_path,
+    'equal_echo': equal_echo,
     'limits': limits,
     'adjacent_lag': adjacent_lag,
     'step_timing': step_timing,
