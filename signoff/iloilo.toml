@@ -184,3 +184,8 @@ fails = "gatesim:final/test=workload"
 patch = "tests/cases/faults/without_write_bus_hold.patch"
 command = "make unit UNIT_BENCHES=feedback"
 says = "write bus changed in"
+
+# Fault of release 3.1, the search threshold's reset value left out
+[[fault]]
+patch = "tests/cases/faults/without_threshold_200.patch"
+fails = "bench"
