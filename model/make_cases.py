@@ -1038,6 +1038,86 @@ after the stream (images.hex).""",
     )
 
 
+# ============================================================================
+# Release 3.1
+# ============================================================================
+
+# Interface case 34 with a delay-1 tap. The relock of relock_window_load
+# holds slot 0 while window 0's words are read, and copies of word 1 still
+# come back as pair 0's lane pass starts. The first symbol of the new
+# alignment is the one sum that takes b_1 a(0) with no older decision in the
+# windows, so a lane 0 that works on word 1 (b_5 = 0) drops b_1 from it alone.
+DELAY_ONE_TAPS = {2: 8, 3: -16}
+
+
+def relock_delay_one():
+    channel = Channel(paths=[(0, 1.0), (1, -0.5)], noise=1.0)
+    stream = Stream(39, channel, field_length=6, first_segment=1, segments=1, lead_samples=10)
+    _, held = relock_load_case(stream, WINDOW_0_PULSE_PAIR + 1)
+    actions = [(stream.segment_sample(0, 2), write('COMMAND', 1 << 0 | 1 << 2))]
+    image_a = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192},
+                          fb_taps={**echo_taps(channel), **DELAY_ONE_TAPS})
+    image_b = image_words(lag=0, starts=RESET_STARTS, ff_taps={2: 8192}, fb_taps=echo_taps(channel))
+    b_1 = echo_taps(channel)[1]
+    return Case(
+        name='relock_delay_one',
+        description=f"""\
+Feedback window load met by a relock, with a delay-1 tap (release 3.1).
+Channel: main path and an echo at 1 symbol (gain -0.5), noise 1 LSB, the
+stream starting at segment 1 of a field, SEARCH_THRESHOLD 1023,
+SWAP_SEGMENT 0, LMS off. Image A has the reset starts and feedforward taps,
+and window 0 cancels the echo at delay 1 (b_1 = {b_1}) with two small taps
+beside it (b_2 = {DELAY_ONE_TAPS[2]}, b_3 = {DELAY_ONE_TAPS[3]}). Every other feedback tap is 0, so
+word 1 of window 0 differs from word 0 in its first tap. Image B cancels
+the echo alone. A COMMAND at pair 2 requests the load of image A and a
+swap. At pair {PHASE_PAIRS} the demodulator repeats a first sample and marks a
+sync on the sample after it, which sets the phase in which second samples
+arrive in slot 0, and the load runs from pair 0 of the second alignment,
+with window 0's load pulse at pair {WINDOW_0_PULSE_PAIR}. The same relock at pair {WINDOW_0_PULSE_PAIR + 1}
+(sync on sample {held}) then holds slot 0 for 5 cycles while window 0's
+image words are read, and the third alignment must use window 0 of image A
+from its pair 1. Its first valid symbol is y(1) = F(1) + b_1 a(0), since
+decision 0 counts and no older decision does. A sync on the first sample
+of pair {RELOCK_PAIRS} of that alignment relocks without a hold, after the sequence,
+and the pending swap saves the taps in use into image A and loads image B.
+The bench reads image A's words 8 to 13 back after the stream
+(images.hex).""",
+        stream=stream,
+        setup=relock_load_setup(image_a, image_b),
+        actions=actions,
+        converged_symbol=130,
+        notes=lambda equalizer: delay_one_notes(equalizer, stream, held, b_1),
+        images={0: list(range(IMAGE_FB_BASE, IMAGE_FB_BASE + WINDOW_SLOTS))},
+    )
+
+
+# y(1) of the alignment whose first sample is `first`, worked out from the
+# specification with the reset feedforward taps, against the model's symbol
+def delay_one_notes(equalizer, stream, first, b_1):
+    x = [int(sample) for sample in stream.samples[first:first + 4]]
+
+    def ff_sum(n):
+        return sum(gain * x[2 * n + 1 - k] for k, gain in {2: 8192}.items() if 2 * n + 1 - k >= 0) >> 7
+
+    def slice_code(y):
+        return min(7, max(0, (y >> 12) + 4))
+
+    a_0 = 2 * slice_code(ff_sum(0)) - 7
+    y_1 = ff_sum(1) + b_1 * a_0
+    soft = max(-128, min(127, y_1 >> 8))
+    found = [(index, output) for index, output in enumerate(equalizer.outputs)
+             if output.sample_index == first and output.pair == 1]
+    assert len(found) == 1, found
+    index, output = found[0]
+    assert (output.code, output.soft) == (slice_code(y_1), soft), (output, y_1)
+    return [
+        f'First valid symbol of the third alignment (output symbol {index}, pair 1):',
+        f'  F(1) = {ff_sum(1)}, a(0) = {a_0}, y(1) = F(1) + b_1 a(0) = {y_1}',
+        f'  code {output.code}, soft {soft}, word {output.word():04x}, and soft {ff_sum(1) >> 8} without b_1 a(0)',
+        '',
+    ] + swap_notes(equalizer)
+
+
 def report_notes(equalizer):
     report = equalizer.tracker.report
     lines = ['Register values after the stream (read over SPI):', '']
@@ -1166,6 +1246,7 @@ BUILDERS = {
     'ff_load_sync_hold': ff_load_sync_hold,
     'window_load_lock_loss': window_load_lock_loss,
     'relock_window_start': relock_window_start,
+    'relock_delay_one': relock_delay_one,
 }
 
 
