@@ -541,6 +541,70 @@ module feedback_tb;
   endtask
 
   // ==========================================================================
+  // Image words met by another lane slot (release 3.1)
+  // ==========================================================================
+
+  // A hold before pair 0 or right after a strobe brings image words while
+  // the lanes work on another word of the window. Such a word must not be
+  // the lanes' operand, and the next cycle must find it in its own word and
+  // no other word written.
+  int stray_words [WINDOWS];
+  int stray_operands [WINDOWS];
+  int stray_writes [WINDOWS];
+
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_stray
+    bit                                                     written;
+    logic [2:0]                                             written_index;
+    logic [$bits(dut.g_window[w].u_window.stored_word)-1:0] written_word;
+
+    initial begin
+      stray_words[w]    = 0;
+      stray_operands[w] = 0;
+      stray_writes[w]   = 0;
+      written           = 1'b0;
+    end
+
+    always @(negedge clk) begin
+      if (rst_n === 1'b1) begin
+        if (written && dut.g_window[w].u_window.stored[written_index] !== written_word) begin
+          stray_writes[w]++;
+        end
+        written = 1'b0;
+        if (dut.g_window[w].u_window.pass_image && dut.g_window[w].u_window.lane_active &&
+            dut.g_window[w].u_window.image_index != dut.g_window[w].u_window.lane_index[2:0]) begin
+          stray_words[w]++;
+          if (dut.g_window[w].u_window.accumulator_word !== dut.g_window[w].u_window.stored_word) begin
+            stray_operands[w]++;
+          end
+          if (dut.g_window[w].u_window.word_enable != WINDOW_SLOTS'(1) << dut.g_window[w].u_window.image_index) begin
+            stray_writes[w]++;
+          end
+          written       = 1'b1;
+          written_index = dut.g_window[w].u_window.image_index;
+          for (int l = 0; l < WINDOW_LANES; l++) begin
+            written_word[l*(16 + FRACTION) +: 16 + FRACTION] =
+              {dut.g_window[w].u_window.image_word[16*l +: 16], FRACTION'(0)};
+          end
+        end
+      end
+    end
+  end
+
+  task automatic check_stray_words();
+    int total;
+
+    total = 0;
+    for (int w = 0; w < WINDOWS; w++) begin
+      total += stray_words[w];
+      check(stray_operands[w] == 0, $sformatf("window %0d: %0d of %0d image words of another lane slot taken as operand",
+                                              w, stray_operands[w], stray_words[w]));
+      check(stray_writes[w] == 0, $sformatf("window %0d: %0d of %0d image words of another lane slot not written to their own word alone",
+                                            w, stray_writes[w], stray_words[w]));
+    end
+    check(total > 0, "no image word arrived while the lanes worked on another word");
+  endtask
+
+  // ==========================================================================
   // Scenario
   // ==========================================================================
 
@@ -614,8 +678,11 @@ module feedback_tb;
     check(holds_made == HOLDS, $sformatf("%0d of %0d holds made", holds_made, HOLDS));
     check(saturated > 0, "no update reached the accumulator limits");
     check_write_bus();
+    check_stray_words();
     $display("feedback active in %0d symbols, %0d saved words, %0d delay-line words read back, %0d saturated updates, %0d held slots",
              feedback_active, saves_checked, port_checked, saturated, holds_made);
+    $display("image words of another lane slot by window: %0d %0d %0d %0d", stray_words[0], stray_words[1],
+             stray_words[2], stray_words[3]);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $error("feedback unit test failed");
