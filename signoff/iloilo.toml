@@ -173,6 +173,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/without_a53_pn511.patch"
 fails = "bench"
+# Fault of release 3.1, leaving out its feedback window change
+[[fault]]
+patch = "tests/cases/faults/without_image_word_index.patch"
+fails = "bench"
 
 # The RTL has no scan chains, so this fault bypasses the layout's gates at
 # the scan outputs in the routed DEF, from which the final netlist is taken.
