@@ -587,7 +587,7 @@ so most decisions are wrong.""",
 
 
 # Every field sync sum must reach the reset threshold and stay below 384,
-# the threshold of the fault without_threshold_200.
+# the threshold of the fault without_search_threshold_reset.
 def search_notes(equalizer):
     field_length = equalizer.registers.field_length
     sums = equalizer.training.search_sums

@@ -191,5 +191,5 @@ says = "write bus changed in"
 
 # Fault of release 3.1, the search threshold's reset value left out
 [[fault]]
-patch = "tests/cases/faults/without_threshold_200.patch"
+patch = "tests/cases/faults/without_search_threshold_reset.patch"
 fails = "bench"
