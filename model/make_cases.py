@@ -545,9 +545,11 @@ pair 10816, after checking its lag against the report. Feedforward LMS on
 
 
 # A second path of equal level decides the sign of many first samples in the
-# PN511 window. Only FIELD_LENGTH is written, so the search runs at the reset
-# threshold, and the stream ends with the pair of the model's report.
-ECHO_DELAY = 240
+# PN511 window. At 20 symbols and without noise the field sync sums stay
+# below 200 in every stream, the lowest of the corners on the whole. Only
+# FIELD_LENGTH is written, so the search runs at the reset threshold, and the
+# stream ends with the pair of the model's report.
+ECHO_DELAY = 20
 FAULT_THRESHOLD = 384
 
 
@@ -556,7 +558,7 @@ def equal_echo():
     lead = WRITABLE['CAPTURE_LEAD'][1]
     end_pair = capture_start(1, lead, field_length) + CAPTURE_PAIRS + REPORT_PAIRS_MAX
     segments = -(-end_pair // SEGMENT_PAIRS)
-    channel = Channel(paths=[(0, 1.0), (ECHO_DELAY, 1.0)], noise=1.5)
+    channel = Channel(paths=[(0, 1.0), (ECHO_DELAY, 1.0)])
     stream = Stream(40, channel, field_length=field_length, first_segment=0, segments=segments,
                     lead_samples=10)
     stream.end_at(stream.segment_sample(0, end_pair))
@@ -568,13 +570,14 @@ def equal_echo():
         name='equal_echo',
         description=f"""\
 Field sync search under a 0 dB echo at the reset values. Channel: main path
-and a second path of equal gain {ECHO_DELAY} symbols later, noise 1.5 LSB.
+and a second path of equal gain {ECHO_DELAY} symbols later, no noise.
 FIELD_LENGTH {field_length} is the only register written, so SEARCH_THRESHOLD ({threshold}),
 CAPTURE_LEAD ({lead}), MIN_SEPARATION ({separation}) and CONTROL (both LMS loops on,
 tracker off) keep their reset values. The stream starts 10 samples before a
 field sync segment. The echo decides the sign of many first samples in the
-PN511 window, so the search sums of the field sync segments lie just above
-the threshold, and the first one loads the field counter at its symbol 514.
+PN511 window, so the search sums of the field sync segments lie below 200
+but above the threshold, and the first one loads the field counter at its
+symbol 514.
 The capture starts in the last segment of that field, and the report gives
 the main path at lag {early_lag} and the echo at lag {late_lag}. The stream ends
 with pair {end_pair - 1}, where the model makes the report. The echo is not cancelled,
