@@ -123,7 +123,7 @@ Addr   Name              Type  Fields (reset value)
 0x04   STEP              RW    3:0 mu_ff (6), 11:8 mu_fb (0)
 0x05   FIELD_LENGTH      RW    8:0 segments (313)
 0x06   CAPTURE_LEAD      RW    9:0 pairs (16)
-0x07   SEARCH_THRESHOLD  RW    9:0 (140)
+0x07   SEARCH_THRESHOLD  RW    9:0 (150)
 0x08   MIN_SEPARATION    RW    9:0 lags (8)
 0x09   WEIGHT_RATE       RW    2:0 (2)
 0x0A   THRESHOLDS        RW    7:0 threshold_low (96), 15:8 threshold_high (160)

@@ -565,17 +565,19 @@ never changes the outcome, and a threshold above 511 never finds a field
 sync. The search runs in every segment, also once the counter is loaded, so
 a later strobe reloads it.
 
-The reset value of ``search_threshold`` is 140, derived from the model's
+The reset value of ``search_threshold`` is 150, derived from the model's
 streams. In those the even sample lies halfway between two symbols, so a
 clean field sync segment gives S of about 255, and a second path of equal
 level (a 0 dB echo) decides the sign of many even samples.
 ``scripts/search_sums.py`` runs the model's search over 340 streams with a
 0 dB echo 20 to 480 symbols behind and noise of 0 to 2 LSB. Their 1,020
 field sync segments give S of 147 to 261 (mean 204, 1st percentile 167),
-and their data segments a standard deviation of 22.4. The reset value is
-the largest multiple of 10 below 147. It lies 6.2 standard deviations above
-random data, which gives one false strobe in about 4 days at 12,935 segments
-per second if the sums of data segments are taken as Gaussian.
+and their data segments a standard deviation of 22.4. A threshold of 150
+finds 99.8% of those field syncs. A missed one delays only the first load
+by a field, since a loaded counter keeps running. It lies 6.7 standard
+deviations above random data, which gives one false strobe in about 76 days
+at 12,935 segments per second if the sums of data segments are taken as
+Gaussian. A false strobe renumbers the segments until the next field sync.
 
 8.2 Capture and correlation
 ---------------------------

@@ -138,7 +138,7 @@ module register_file (
       mu_fb_field        <= 4'd0;
       field_length_field <= 9'd313;
       capture_lead       <= 10'd16;
-      search_threshold   <= 10'd140;
+      search_threshold   <= 10'd150;
       min_separation     <= 10'd8;
       weight_rate        <= 3'd2;
       threshold_low      <= 8'd96;

@@ -339,7 +339,7 @@ module register_port_tb;
     reset_values[7'h04] = 16'h0006;
     reset_values[7'h05] = 16'd313;
     reset_values[7'h06] = 16'd16;
-    reset_values[7'h07] = 16'd140;
+    reset_values[7'h07] = 16'd150;
     reset_values[7'h08] = 16'd8;
     reset_values[7'h09] = 16'd2;
     reset_values[7'h0A] = 16'hA060;
