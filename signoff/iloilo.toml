@@ -193,3 +193,8 @@ says = "write bus changed in"
 [[fault]]
 patch = "tests/cases/faults/without_search_threshold_reset.patch"
 fails = "bench"
+# One more station between the decision and the delay-1 product: the
+# workload run counts a decision loop of 20 cycles and fails
+[[fault]]
+patch = "tests/cases/faults/extra_loop_station.patch"
+fails = "bench:run/test=workload"
