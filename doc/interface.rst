@@ -110,8 +110,8 @@ only.
 =====  ================  ====  ==================================================
 Addr   Name              Type  Fields (reset value)
 =====  ================  ====  ==================================================
-0x00   ID                RO    0x1E0D (release 3.0), 0x1E0C in release 2.1 and
-                               0x1E0B in release 2.0
+0x00   ID                RO    0x1E0D (releases 3.0 and 3.1), 0x1E0C in release
+                               2.1 and 0x1E0B in release 2.0
 0x01   CONTROL           RW    0 lms_ff_enable (1), 1 lms_fb_enable (1),
                                2 tracker_enable (0), 3 datapath_reset (0),
                                4 sample_reset (0), 5 irq_enable (0)

@@ -37,20 +37,22 @@ which set the feedback filter to 96 taps with 6 fraction bits. Any later
 change to ``rtl/`` carries its reason, from a report, a review or a failing
 test, in its commit message.
 
-Release 3.0 is the next full mask of the die. Its RTL makes the function of
-release 2.1, which was release 2.0 with the metal-only ECO 4 (section 17.2).
-The rules that came with release 2.1 are named as such where they are given:
-the pending window load (section 10.1), the held slots with LMS on and with
-feedback taps other than 0 (sections 10.2 and 10.5) and the scan outputs at
-0 in functional mode (section 14). The ID reads 0x1E0D. Release 3.0 also
-holds the coefficient write bus of each feedback window at the word loaded
-last between lane passes, by the lanes' word select in
-``rtl/feedback_window.sv`` (section 18.6.3). The top is
-synthesized and laid out anew on the die, outline, pad ring, pad order,
-package, SRAMs and floorplan of release 2.0, and its layout has no ECO. The
-partition ``training`` keeps the RTL and the layout of release 2.0
-unchanged. Figures that name run 018 were measured on the layout of release
-2.0, and those of release 3.0 come from run 021.
+Release 3.1 is the next full mask of the die. Its RTL is that of release
+3.0 with five mends: the PN511 of ATSC A/53 in the field sync search and a
+reset value of ``search_threshold`` that finds a field sync under a 0 dB
+echo (section 8.1), no strobe of a second sample that arrives with
+``smp_valid`` = 0 (section 7.5), no hold between a strobe and the launch of
+its decision (section 10.5), and each image word taken by the feedback
+lanes only in its own word's slot (section 10.5). The ID still reads
+0x1E0D. Release 3.0 had made the function of release 2.1, which was release
+2.0 with the metal-only ECO 4 (section 17.2), and held the coefficient
+write bus of each feedback window at the word loaded last between lane
+passes (section 18.6.3). The rules that came with release 2.1 are named as
+such where they are given. Both levels are synthesized and laid out anew on
+the die, outline, pad ring, pad order, package, SRAMs and floorplan of
+release 2.0, and neither layout has an ECO. Figures that name run 018 were
+measured on the layout of release 2.0, those of release 3.0 come from run
+021 and those of release 3.1 from run 022.
 
 2 Clocks and modes
 ==================
