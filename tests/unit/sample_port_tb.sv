@@ -23,6 +23,7 @@ module sample_port_tb;
   logic       smp_sync = 1'b0;
   logic       smp_valid = 1'b0;
   logic       field_strobe = 1'b0;
+  logic       sample_reset = 1'b0;
   logic [8:0] field_length = 9'd6;
 
   real        smp_phase;
@@ -35,12 +36,20 @@ module sample_port_tb;
 
   always #(CLK_PERIOD / 2.0) clk = ~clk;
 
-  // forwarded sample clock, frequency-locked, phase and edge jitter set per run
+  // Forwarded sample clock, frequency-locked, phase and edge jitter set per
+  // run. Set between a rising edge and the next fall, edge_delay moves the
+  // next rising edge later and keeps the phase, as a crossing that resolves
+  // a cycle late sees it, and stop_delay stops the clock low for longer and
+  // moves its phase.
   real jitter;
+  real edge_delay = 0.0;
+  real stop_delay = 0.0;
 
   initial begin
     real edge_time;
     real offset;
+    real late;
+    real stop;
     if (!$value$plusargs("phase=%f", smp_phase)) begin
       smp_phase = 3.1;
     end
@@ -49,12 +58,16 @@ module sample_port_tb;
     end
     #(smp_phase);
     forever begin
-      offset = jitter * ($urandom_range(0, 1000) / 500.0 - 1.0);
-      #(SMP_PERIOD / 2.0 + offset);
+      offset     = jitter * ($urandom_range(0, 1000) / 500.0 - 1.0);
+      late       = edge_delay;
+      stop       = stop_delay;
+      edge_delay = 0.0;
+      stop_delay = 0.0;
+      #(SMP_PERIOD / 2.0 + offset + late + stop);
       if (smp_running) begin
         smp_clk_pad = 1'b1;
       end
-      #(SMP_PERIOD / 2.0 - offset);
+      #(SMP_PERIOD / 2.0 - offset - late);
       smp_clk_pad = 1'b0;
     end
   end
@@ -117,7 +130,7 @@ module sample_port_tb;
     .test_mode      (1'b0),
     .slot           (slot),
     .datapath_reset (1'b0),
-    .sample_reset   (1'b0),
+    .sample_reset   (sample_reset),
     .smp_clk        (smp_clk),
     .spi_clk        (spi_clk),
     .spi_miso_clk   (spi_miso_clk),
@@ -139,6 +152,7 @@ module sample_port_tb;
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .datapath_rst_n    (datapath_rst_n),
+    .sample_reset      (sample_reset),
     .test_enable       (1'b0),
     .field_strobe      (field_strobe),
     .field_length      (field_length),
@@ -217,12 +231,9 @@ module sample_port_tb;
     previous_fec  <= fec_clk_out;
   end
 
-  // pair contents, order and counters
+  // Pair contents, order and counters. A strobe in the cycle of lock_lost
+  // is the last pair of the alignment that the loss ends.
   always @(posedge clk) begin
-    if (lock_lost) begin
-      losses++;
-      expect_first = 1'b1;
-    end
     if (pair_strobe) begin
       strobes++;
       check(slot == 4'd2, $sformatf("strobe in slot %0d", slot));
@@ -260,6 +271,10 @@ module sample_port_tb;
     end
     if (field_strobe) begin
       expect_field_zero = 1'b1;
+    end
+    if (lock_lost) begin
+      losses++;
+      expect_first = 1'b1;
     end
   end
 
@@ -301,16 +316,143 @@ module sample_port_tb;
     idle_count = u_sample_port.arrival ? 0 : idle_count + 1;
   end
 
+  // From a strobe (pair_strobe in slot 2) to the first cycle of the next
+  // slot 9, at whose end fec_div falls and launches the strobed pair's
+  // decision, no slot is held.
+  int strobe_age = -1;
+
+  always @(posedge clk) begin
+    if (pair_strobe) begin
+      strobe_age = 0;
+    end else if (strobe_age >= 0) begin
+      strobe_age++;
+    end
+    if (strobe_age >= 0 && slot == 4'd9) begin
+      check(strobe_age == 7, $sformatf("slot held before the launch: slot 9 came %0d cycles after the strobe, 7 expected",
+                                       strobe_age));
+      strobe_age = -1;
+    end
+  end
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
+
+  int lost_at;
+  int strobes_before;
+  int aligned_before;
 
   task automatic wait_pairs(input int count);
     repeat (count) @(posedge pair_strobe);
   endtask
 
-  int lost_at;
-  int strobes_before;
+  // next sample arrival in clk within 20 cycles, seen at a falling edge
+  task automatic wait_arrival(input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!u_sample_port.arrival && waited < 20);
+    check(u_sample_port.arrival, $sformatf("no %s within 20 cycles", what));
+  endtask
+
+  // A sync a few samples ahead realigns the port after a loss of lock. The
+  // jump keeps the parity of the sample numbers.
+  task automatic realign();
+    int count;
+    count = alignments;
+    #(10 * CLK_PERIOD);
+    sample_number = SEGMENT_SAMPLES - 20 + sample_number % 2;
+    wait (alignments == count + 1);
+    wait_pairs(20);
+  endtask
+
+  // After a sample reset released between two smp_clk edges, the crossing
+  // toggle is reset for two more edges and then toggles from 1. Released
+  // while sample_number is odd, it is 1 after every first sample of a pair.
+  task automatic align_toggle_to_pairs();
+    @(posedge clk);
+    sample_reset <= 1'b1;
+    #(20 * CLK_PERIOD);
+    @(posedge smp_clk_pad);
+    #1;
+    if (sample_number % 2 == 0) begin
+      @(posedge smp_clk_pad);
+      #1;
+    end
+    @(posedge clk);
+    sample_reset <= 1'b0;
+    realign();
+  endtask
+
+  // Pair n - 1 has just been strobed. Pair n's second sample crosses a cycle
+  // late, arrives in slot 1 and carries smp_valid = 0.
+  task automatic late_invalid_sample();
+    invalid_left = 1;
+    @(posedge smp_clk_pad);
+    #1;
+    edge_delay = CLK_PERIOD;
+    do begin
+      wait_arrival("second sample");
+    end while (!u_sample_port.second_arrival && u_sample_port.arrival);
+    check(slot == 4'd1 && !u_sample_port.held_valid,
+          $sformatf("late second sample arrived in slot %0d with flag %b, slot 1 and 0 expected", slot,
+                    u_sample_port.held_valid));
+    check(u_sample_port.loss, "lock not lost at a late second sample with smp_valid 0");
+    strobes_before = strobes;
+    #(40 * CLK_PERIOD);
+    check(strobes == strobes_before, "pair strobed with a late second sample of smp_valid 0");
+  endtask
+
+  // Pair n - 1 has just been strobed. smp_clk stops after the edge of pair
+  // n's second sample and restarts 8 core cycles after it. The watchdog
+  // loses lock in slot 7, and the first sample of the restarted clock, a
+  // sync or not, arrives in slot 8 while the port searches and asks for a
+  // hold of 3 cycles.
+  task automatic stop_after_second_sample(input bit sync);
+    @(posedge smp_clk_pad);
+    #1;
+    if (sync) begin
+      sample_number = 2 * SEGMENT_SAMPLES;
+    end
+    @(posedge smp_clk_pad);
+    #1;
+    stop_delay = 3.0 * CLK_PERIOD;
+    do begin
+      @(negedge clk);
+    end while (!u_sample_port.watchdog_fire);
+    check(slot == 4'd7, $sformatf("watchdog lost lock in slot %0d, 7 expected", slot));
+    wait_arrival("sample after the stop");
+    check(slot == 4'd8 && u_sample_port.searching && u_sample_port.start == sync,
+          $sformatf("first sample after the stop arrived in slot %0d (searching %b, sync start %b), slot 8 expected",
+                    slot, u_sample_port.searching, u_sample_port.start));
+    check((sync ? u_sample_port.start_hold : u_sample_port.search_hold) == 3'd3,
+          "first sample after the stop does not ask for a hold of 3 cycles");
+  endtask
+
+  // Pair n has just been strobed. A sample reset takes effect at the end of
+  // slot 4, so the first sample of pair n + 1 arrives in slot 5 without its
+  // flag, and the cleared toggle arrives in slot 7 while the port searches
+  // and asks for a hold of 2 cycles.
+  task automatic sample_reset_after_strobe();
+    do begin
+      @(posedge clk);
+    end while (slot != 4'd4);
+    check(u_sample_port.held_toggle, "crossing toggle is 0 after a first sample, 1 expected");
+    sample_reset <= 1'b1;
+    wait_arrival("first sample after the sample reset");
+    check(slot == 4'd5 && !u_sample_port.held_valid && u_sample_port.loss,
+          $sformatf("first sample after the sample reset arrived in slot %0d with flag %b, slot 5 and 0 expected",
+                    slot, u_sample_port.held_valid));
+    wait_arrival("cleared toggle");
+    check(slot == 4'd7 && u_sample_port.searching && u_sample_port.search_hold == 3'd2,
+          $sformatf("cleared toggle arrived in slot %0d (searching %b, hold %0d), slot 7 and a hold of 2 expected",
+                    slot, u_sample_port.searching, u_sample_port.search_hold));
+    #(30 * CLK_PERIOD);
+    @(posedge clk);
+    sample_reset <= 1'b0;
+  endtask
 
   initial begin
     #(20 * CLK_PERIOD);
@@ -370,6 +512,25 @@ module sample_port_tb;
     check(losses == lost_at, "relock taken as a loss of lock");
     check(locked, "not locked after a relock");
     wait_pairs(200);
+
+    // late second sample with smp_valid = 0
+    wait_pairs(1);
+    late_invalid_sample();
+    realign();
+
+    // holds asked for between a strobe and the launch of its decision
+    wait_pairs(1);
+    stop_after_second_sample(1'b0);
+    realign();
+    aligned_before = alignments;
+    wait_pairs(1);
+    stop_after_second_sample(1'b1);
+    wait (alignments == aligned_before + 1);
+    wait_pairs(20);
+    align_toggle_to_pairs();
+    wait_pairs(1);
+    sample_reset_after_strobe();
+    realign();
 
     $display("sample_port_tb phase %0.2f ns: %0d checks, %0d strobes, %0d alignments, %0d losses, %0d held cycles, shortest fec_div phase %0d",
              smp_phase, checks, strobes, alignments, losses, held_cycles, shortest_phase);
