@@ -169,15 +169,6 @@ fails = "bench"
 patch = "tests/cases/faults/without_id.patch"
 fails = "bench"
 
-# Field sync PN511 from the reciprocal register of release 3.0
-[[fault]]
-patch = "tests/cases/faults/without_a53_pn511.patch"
-fails = "bench"
-# Fault of release 3.1, leaving out its feedback window change
-[[fault]]
-patch = "tests/cases/faults/without_image_word_index.patch"
-fails = "bench"
-
 # The RTL has no scan chains, so this fault bypasses the layout's gates at
 # the scan outputs in the routed DEF, from which the final netlist is taken.
 [[fault]]
@@ -189,10 +180,23 @@ patch = "tests/cases/faults/without_write_bus_hold.patch"
 command = "make unit UNIT_BENCHES=feedback"
 says = "write bus changed in"
 
-# Fault of release 3.1, the search threshold's reset value left out
+# Faults of release 3.1, each leaving out one of its mends
+[[fault]]
+patch = "tests/cases/faults/without_a53_pn511.patch"
+fails = "bench"
 [[fault]]
 patch = "tests/cases/faults/without_search_threshold_reset.patch"
 fails = "bench"
+[[fault]]
+patch = "tests/cases/faults/without_late_invalid_drop.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/cases/faults/without_launch_hold.patch"
+fails = "bench"
+[[fault]]
+patch = "tests/cases/faults/without_image_word_index.patch"
+fails = "bench"
+
 # One more station between the decision and the delay-1 product: the
 # workload run counts a decision loop of 20 cycles and fails
 [[fault]]
