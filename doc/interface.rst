@@ -399,8 +399,8 @@ or dropped (free).
                                                                  are the specification's sum.
 30  case 29 with feedforward products of word 0 other than 0     Slot 3 is not held, so word 0 is written and accumulated
                                                                  once. F(n) and the decision of pair n are the
-                                                                 specification's sum, and the update of symbol n, whose
-                                                                 word 4 is written in the held slot 9, is made once.
+                                                                 specification's sum, and the update of symbol n is made
+                                                                 once.
 31  ``sample_reset`` set by a write that takes effect at the     Pair n is strobed. Its decision leaves with
     end of slot 9, when the late second sample of pair n         ``fec_valid`` = 1, its feedforward update is made and
     arrives in slot 1                                            lock is lost after it. The cleared crossing toggle

@@ -473,6 +473,8 @@ counter for (slot - 5) mod 10 cycles, at most 6, and a sync at an offset of
 9 is one cycle early and needs no hold. A sync at an offset of 7 or 8 cannot
 reach slot 5 in time and is not used. It can only be the first sample after
 ``smp_clk`` starts. The pair of a used sync is pair 0 of a new alignment.
+While the decision of a strobed pair waits for its launch, a hold is made in
+slot 9 instead (section 10.5).
 
 While the stream runs, a sync is expected when no half pair waits and the
 last strobed pair was pair 831. Every other sync with ``smp_valid`` = 1
@@ -495,7 +497,9 @@ A second sample with ``smp_valid`` = 0 that arrives in the strobe slot is
 not strobed, and lock is lost at that sample. One that arrives there in the
 two cycles after a sample reset takes effect had its flag cleared by the
 reset while it crossed. It is strobed as valid, and lock is lost in the
-cycle of its strobe (interface specification, cases 29 to 32).
+cycle of its strobe (interface specification, cases 29 to 32). The port
+cannot tell such a sample from one that came with ``smp_valid`` = 0, so the
+latter is also strobed in those two cycles.
 
 ``locked`` can be 1 while the port is not aligned. A loss of lock gives a
 one-cycle ``lock_lost`` pulse when the stream was locked. On loss of lock,
