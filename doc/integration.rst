@@ -25,12 +25,14 @@ on the die, outline, pad ring and package of release 1.4, with exactly its
 function. Its RTL holds the fixes of ECO 1 and ECO 3 and gates the clocks
 of register groups that load rarely, to lower the workload power. Release
 2.1 is release 2.0 with the metal-only ECO 4 on its top (specification,
-section 17.2). Release 3.0 is the next full mask: its RTL makes release
-2.1's function, with ID 0x1E0D and the coefficient write bus held between
-passes, and its top is laid out anew on the same die, outline, pad ring,
-pad order, package, SRAMs and floorplan, with the partition of release
-2.0 unchanged. Its views are those handed off. The releases are listed in
-this table, with the commit and the run that built each one.
+section 17.2). Release 3.0 is a full mask whose RTL makes release 2.1's
+function, with ID 0x1E0D and the coefficient write bus held between
+passes, on the partition of release 2.0. Release 3.1 is the next full
+mask: release 3.0's RTL with five function faults mended (specification,
+section 1), and both levels laid out anew on the same die, outline, pad
+ring, pad order, package, SRAMs and floorplan. Its views are those handed
+off. The releases are listed in this table, with the commit and the run
+that built each one.
 
 =======  =======  ====  =========================================================
 Release  Commit   Run   Change
@@ -64,6 +66,10 @@ Release  Commit   Run   Change
 3.0      bae9e09  021   full mask with release 2.1's function in the RTL, the
                         ID 0x1E0D, the write bus held between passes and the
                         scan output gates beside their pads
+3.1      49402bc  022   full mask with the PN511 of ATSC A/53, SEARCH_THRESHOLD
+                        150, no strobe of a late second sample with
+                        ``smp_valid`` = 0, no hold before a decision's launch
+                        and image words taken only in their own lane slot
 =======  =======  ====  =========================================================
 
 The figures in these notes come from run 018, a ``make signoff`` from a
@@ -73,12 +79,11 @@ both levels. Run 020 rebuilt it byte for byte once more and made release
 2.1 on it, whose figures are given in ``runs/020-release-2.1-eco4.rst``.
 Release 2.1 changes only the top's metal, so every figure of the partition
 and of the top's cells, clock tree, pad ring and grid below holds for it.
-Release 3.0 keeps the partition of release 2.0 byte for byte and the pad
-ring, pad positions, supplies and port constraints of the top, so those
-figures hold for it too. The figures of release 3.0's top (timing, power,
-clock tree, cells and IR drop) are given in
-``runs/021-release-3.0.rst``; where these notes give such a figure of the
-top from run 018, it is release 2.0's.
+Releases 3.0 and 3.1 keep the pad ring, pad positions, supplies and port
+constraints of the top, so those figures hold for them too. The figures of
+release 3.1's two levels (timing, power, clock trees, cells and IR drop)
+are given in ``runs/022-release-3.1.rst``. Where these notes give such a
+figure from run 018, it is release 2.0's.
 
 2 Hand-off views
 ================
@@ -86,7 +91,7 @@ top from run 018, it is release 2.0's.
 2.1 Views
 ---------
 
-``make handoff`` builds the views of release 3.0 and collects them in
+``make handoff`` builds the views of release 3.1 and collects them in
 ``build/handoff/iloilo/`` and ``build/handoff/training/``. The top's views
 come from ``build/iloilo/`` and the partition's Liberty views from
 ``build/training/views_modes/``. The text views lose the tool's stamp on
@@ -390,11 +395,12 @@ Chain  Input            Output            Content
                                           registers
 =====  ===============  ================  =========================================
 
-The chains of release 3.1 are CHAIN_A, CHAIN_B, CHAIN_C and CHAIN_D
-registers long, as traced through the final netlists, and a load or unload
-takes SHIFT_CYCLES shift cycles (SHIFT_US us at 25 MHz). The scan pads are
+The chains of release 3.1 are 1,961, 1,961, 1,961 and 1,962 registers
+long, as traced through the final netlists (chain 3 holds the 1,087
+registers of ``training``), and a load or unload takes 1,962 shift cycles
+(78.5 us at 25 MHz). The scan pads are
 on the south side, with ``scan_en``, ``test_mode`` and ``scan_in[3:0]`` west
-of ``clk`` and ``scan_out[3:0]`` east of it. In run 018 the scan
+of ``clk`` and ``scan_out[3:0]`` east of it. In run 022 the scan
 shift check passed a pattern through every chain of the final netlists of
 both levels and got it back after exactly the chain's length. Every
 register of the die is on a chain but the 111 spare flops, whose inputs and

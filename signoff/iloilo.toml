@@ -160,9 +160,6 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 patch = "tests/cases/faults/without_ff_load_sync_hold.patch"
 fails = "bench"
 [[fault]]
-patch = "tests/cases/faults/without_held_slot_sum.patch"
-fails = "bench"
-[[fault]]
 patch = "tests/cases/faults/without_window_load_lock_loss.patch"
 fails = "bench"
 [[fault]]
@@ -179,6 +176,13 @@ fails = "gatesim:final/test=workload"
 patch = "tests/cases/faults/without_write_bus_hold.patch"
 command = "make unit UNIT_BENCHES=feedback"
 says = "write bus changed in"
+# From release 3.1 no slot is held between a strobe and the launch of its
+# decision, so the top cannot show a hold of slot 2 or 3 before y(n); the
+# feedback unit bench drives those holds itself.
+[[fault]]
+patch = "tests/cases/faults/without_held_slot_sum.patch"
+command = "make unit UNIT_BENCHES=feedback"
+says = "after slot 2 held"
 
 # Faults of release 3.1, each leaving out one of its mends
 [[fault]]
