@@ -37,7 +37,7 @@ module miter (
 
   port port (.smp_clk(smp_clk), .sample_rst_n(sample_rst_n), .smp_data(smp_data),
     .smp_sync(smp_sync), .smp_valid(smp_valid), .clk(clk), .core_rst_n(core_rst_n),
-    .datapath_rst_n(datapath_rst_n), .test_enable(1'b0), .field_strobe(field_strobe),
+    .datapath_rst_n(datapath_rst_n), .sample_reset(sample_reset), .test_enable(1'b0), .field_strobe(field_strobe),
     .field_length(field_length), .slot(slot), .pair_strobe(pair_strobe), .pair_x0(), .pair_x1(),
     .pair_first(pair_first), .pair_seg_start(), .pair_field_start(), .pair_last_segment(),
     .segment_index(), .locked(), .aligned(), .lock_lost(), .field_loaded(), .symbol_seg_sync(),

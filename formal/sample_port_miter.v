@@ -36,7 +36,8 @@ module miter (
 
   gold gold (.smp_clk(smp_clk), .sample_rst_n(sample_rst_n), .smp_data(smp_data),
     .smp_sync(smp_sync), .smp_valid(smp_valid), .clk(clk), .core_rst_n(core_rst_n),
-    .datapath_rst_n(datapath_rst_n), .test_enable(scan_en), .field_strobe(field_strobe), .field_length(field_length),
+    .datapath_rst_n(datapath_rst_n), .sample_reset(sample_reset), .test_enable(scan_en), .field_strobe(field_strobe),
+    .field_length(field_length),
     .slot(out_gold[3:0]), .pair_strobe(out_gold[4]), .pair_x0(out_gold[14:5]),
     .pair_x1(out_gold[24:15]), .pair_first(out_gold[25]), .pair_seg_start(out_gold[26]),
     .pair_field_start(out_gold[27]), .pair_last_segment(out_gold[28]),
@@ -46,7 +47,8 @@ module miter (
 
   gate gate (.smp_clk(smp_clk), .sample_rst_n(sample_rst_n), .smp_data(smp_data),
     .smp_sync(smp_sync), .smp_valid(smp_valid), .clk(clk), .core_rst_n(core_rst_n),
-    .datapath_rst_n(datapath_rst_n), .test_enable(scan_en), .field_strobe(field_strobe), .field_length(field_length),
+    .datapath_rst_n(datapath_rst_n), .sample_reset(sample_reset), .test_enable(scan_en), .field_strobe(field_strobe),
+    .field_length(field_length),
     .slot(out_gate[3:0]), .pair_strobe(out_gate[4]), .pair_x0(out_gate[14:5]),
     .pair_x1(out_gate[24:15]), .pair_first(out_gate[25]), .pair_seg_start(out_gate[26]),
     .pair_field_start(out_gate[27]), .pair_last_segment(out_gate[28]),
