@@ -66,7 +66,7 @@ Release  Commit   Run   Change
 3.0      bae9e09  021   full mask with release 2.1's function in the RTL, the
                         ID 0x1E0D, the write bus held between passes and the
                         scan output gates beside their pads
-3.1      49402bc  022   full mask with the PN511 of ATSC A/53, SEARCH_THRESHOLD
+3.1      fb8f35e  022   full mask with the PN511 of ATSC A/53, SEARCH_THRESHOLD
                         150, no strobe of a late second sample with
                         ``smp_valid`` = 0, no hold before a decision's launch
                         and image words taken only in their own lane slot
