@@ -2192,3 +2192,26 @@ the sign-off of run 021). The words' D pins take most of that saving,
 within the registers behind clock gates. The ``clk`` tree draws 0.35 mW
 less than in release 2.1 with the slew aim of section 13.1. The figures of
 each run are in ``runs/signoff.csv`` and ``runs/021-release-3.0.rst``.
+
+18.8 Release 3.1 at the workload
+--------------------------------
+
+Release 3.1 draws 31.24 mW at the workload (run 022), 0.21 mW below the
+goal of release 3.0, which it keeps. The rows of section 18.7 that moved
+are given in the next table.
+
+========================================  ==================  ==================
+Group                                     Release 3.0 (mW)    Release 3.1 (mW)
+========================================  ==================  ==================
+Top registers on free-running ``clk``     7.291 (1,274)       7.495 (1,280)
+Top registers behind clock gates          4.928 (5,376)       4.986 (5,376)
+Top ``clk`` tree buffers and inverters    4.030 (1,468)       4.044 (1,426)
+Combinational, ``u_feedback``             4.190               4.306
+Partition ``training``                    2.731               2.778
+Total                                     30.763              31.244
+========================================  ==================  ==================
+
+The feedback unit's logic carries the 2:1 mux that puts image words on
+each window's write bus (section 10.5). The workload case is generated
+anew with the PN511 of section 8.1, so its data differ from run 021's.
+The figures are in ``runs/022-release-3.1.rst``.
