@@ -9,23 +9,25 @@ clock. It is built in IHP SG13G2 with six SRAMs in an L-shaped core inside a
 64-pad ring, on two levels: the chip top `iloilo` and the hardened partition
 `training`, which holds the channel estimator.
 
-![Floorplan of the die, drawn by make picture from the final GDS and DEF of release 3.0 in run 021: the six SRAMs and the partition training as labelled outlines, the placed standard cells as a faint fill, the spare-cell groups as dots, the empty notch of the L-shaped core and the pad ring with its signal and supply pads. The power grid is not drawn.](doc/layout.png)
+![Floorplan of the die, drawn by make picture from the final GDS and DEF of release 3.1 in run 022: the six SRAMs and the partition training as labelled outlines, the placed standard cells as a faint fill, the spare-cell groups as dots, the empty notch of the L-shaped core and the pad ring with its signal and supply pads. The power grid is not drawn.](doc/layout.png)
 
 ## 1 Status
 
-Release 3.0 is the next full mask of the die. Its RTL makes the function
-of release 2.1 (release 2.0 with the metal-only ECO 4): F(0) after a sync
-hold that follows a feedforward load with LMS on, the hold of P(n) as an
-enable on its own registers, a window load kept pending to the next strobe
-when the strobe after it does not come, and the `scan_out` pads at 0 while
-`scan_en` is 0. It reads ID 0x1E0D. The coefficient write bus of each
-feedback window keeps the word loaded last between lane passes instead of
-dropping to 0 (specification, section 18.6.3). The top is synthesized and
-laid out anew on release 2.0's die, outline, pad ring, pad order,
-package, SRAMs and floorplan, with 111 spare groups and every register on
-the four chains, and each chain ends on a NAND and an inverter with
-`scan_en` beside its scan output pad. The partition `training` is release
-2.0's, byte for byte.
+Release 3.1 is the next full mask of the die. Its RTL is release 3.0's
+with five function faults mended. The field sync search and correlator
+run the PN511 of ATSC A/53 Part 2, section 5.3.2.1, where release 3.0's
+register ran the reciprocal polynomial and never found a real field sync.
+SEARCH_THRESHOLD resets to 150, so that a field sync under a 0 dB echo is
+found at the reset values. A second sample with `smp_valid` = 0 that
+arrives in the strobe slot is not strobed. No hold falls between a strobe
+and the launch of its decision, so every decision leaves within 24 cycles.
+The feedback lanes take an image word as their operand only in its own
+word's slot, so a relock on the second sample of T_w - 1 no longer gives
+the new alignment's first symbol the wrong delay-1 tap (specification,
+section 1). The ID still reads 0x1E0D. Both levels are synthesized and laid
+out anew by the main flow on release 2.0's die, outline, pad ring, pad
+order, package, SRAMs and floorplan, with 111 spare groups and every
+register on the four chains, and neither layout has an ECO.
 
 The die measures 2,431 x 2,429 um (5,904,899 um2). The core's bounding box
 runs from (380.16, 381.78) to (2050.56, 2048.76) um, with its north-east
@@ -33,37 +35,69 @@ notch of 556.80 x 555.66 um left empty, and the 64 pads stand 60 um outside
 the core on every side. The outline is derived in `doc/plan.rst`, section
 11.1.
 
-Release 3.0 is signed off at commit bae9e09 in run 021. `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout in an empty build folder built
-both levels from synthesis to a sealed, filled GDS and gave `SIGNOFF PASS`
-for `training` (run 019's DEF and GDS, byte for byte) and for `iloilo`,
-with its power goal (30.77 mW against 31.45 mW) and its six faults. The
-four-state check and every check of `checks.mk` passed. `make release` on
-a second clean checkout with that build folder passed both levels under
-the release bars, with every recorded figure held to `runs/signoff.csv`.
-A first clean run of run 021 failed the top's crossings and parasitics
-checks and showed the divided clock 1.1 ns late, and a second was stopped
-for the last of those fixes; each cause is mended in the flow or the
-configuration (`runs/021-release-3.0.rst`).
+Release 3.1 is signed off at commit fb8f35e in run 022. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 49402bc in an empty
+build folder built both levels from synthesis to a sealed, filled GDS and
+gave `SIGNOFF PASS` for `training`. The top passed every check but its
+faults, where the bench no longer failed on release 3.0's fault
+`without_held_slot_sum`, since no slot is now held between a strobe and
+its decision's launch. That fault is now judged by the feedback unit
+bench, which drives such holds itself. The same command at fb8f35e in the
+same folder, which redid no layout stage, gave `SIGNOFF PASS` for both
+levels, with the top's power goal (31.24 mW against 31.45 mW) and its 12
+faults. The four-state check and every check of `checks.mk` passed. `make
+release` on a second clean checkout with that build folder passed both
+levels under the release bars, with every recorded figure held to
+`runs/signoff.csv` (`runs/022-release-3.1.rst`).
 
 The items below are open.
 
-* Six mutants survive and are counted so by sign-off. Run 021 on release
-  3.0's RTL drew the mutants of run 020 under the same numbers and left
-  the same six alive. Top 14 and 29 and partition 3 are proved equivalent
-  by `make mutant-proofs` (sign-off's own analysis does not prove them,
-  and `patience = 10` did not change that). Top 17, top 23 and partition
-  105 are neither caught nor proved. Top 17 and 23 (`request_q`
-  without its reset in the estimate and delay-line SRAM wrappers) change
-  only a read made during reset. The bench's reset checks pass on both,
-  and their proofs came out UNDECIDED in run 021 (`formal/README.rst`,
-  section 5). Partition 105 makes extra capture reads while the
-  correlator is stopped. `make compare` (release 3.0) runs the bench's
-  twelve runs on the design and on one mutant of a sign-off run and
-  compares every output pin of the level in every cycle. In run 021 it
-  passed for top 17, top 23 and partition 105, with no difference over
-  2,608,898 cycles of `clk` each (`formal/README.rst`, section 5.4). This
-  shows no difference under the bench's stimulus only, and it is no proof.
+* Six mutants survive and are counted so by sign-off: top 14, 17, 24 and
+  29 and partition 3 and 105 in run 022. Top 24 is the mutant numbered 23
+  in run 021 (`request_q` of the delay-line SRAM wrapper never reset).
+  Top 14 and 29 and partition 3 are proved equivalent by `make
+  mutant-proofs` (sign-off's own analysis does not prove them). Top 17, top
+  24 and partition 105 are neither caught nor proved. Top 17 and 24
+  (`request_q` without its reset in the estimate and delay-line SRAM
+  wrappers) change only a read made during reset, and partition 105 makes
+  extra capture reads while the correlator is stopped. `make compare` runs
+  the bench's twelve runs on the design and on one mutant of a sign-off
+  run and compares every output pin of the level in every cycle
+  (`formal/README.rst`, section 5.4). In run 022 it passed for top 17, top
+  24 and partition 105, with no difference over 5,531,550 cycles of `clk`
+  each. That shows no difference under the bench's stimulus only, and it is
+  no proof.
+* SEARCH_THRESHOLD resets to 150, from `scripts/search_sums.py` on the
+  model's streams: it finds 99.8% of the 1,020 field syncs of that sweep
+  under a 0 dB echo 20 to 480 symbols behind (a missed one delays only the
+  first load by a field), and a Gaussian estimate on the data segments'
+  sums gives a false strobe about every 76 days. In the model's streams
+  the first sample of a pair, which the search takes, lies halfway between
+  two symbols, so a clean field sync segment sums to about 255 and not 511,
+  and a 0 dB echo leaves 147 to 261. A value of 200 would miss about 44%
+  of those field syncs.
+* A second sample with `smp_valid` = 0 that arrives in the strobe slot in
+  the two cycles after a sample reset takes effect is still strobed,
+  since the port cannot tell it from a valid sample whose flag the reset
+  cleared while it crossed (interface cases 29 to 32).
+* With no hold between a strobe and its decision's launch, no run of the
+  top bench holds slot 2 or 3 before y(n), so the held-slot rules of P(n)
+  and of the feedforward lanes in those slots are shown only by the unit
+  benches, which hold slot 9 for 4 cycles but not for the 1 to 3 cycles
+  that the port now makes there. The top bench's 24-cycle count places
+  sample edges 0.3 core periods after a `clk` edge, so a hold of 2 cycles
+  before the launch would still count 24; such holds fail the `fec_clk`
+  phase checks and the sample port unit bench instead (`tb/README.rst`,
+  section 12).
+* The decision loop's 10 cycles are counted at the pads: for each symbol
+  the workload run finds which earlier decision entered y(n) through b_1
+  from the soft value, with the range of b_1 typed in from the model, and
+  counts the cycles between the two decisions' outputs (`tb/README.rst`,
+  section 3.1). The fault with one more station in the loop counts 20 and
+  fails the workload run, but sign-off keeps no figure of a failing run,
+  so its goal then fails for want of a figure and the 20 stands only in
+  the run's log. The bench's failure branches for a symbol that two
+  decisions fit, or for no symbol to count, were never seen to fail.
 * The coefficient write bus holds the word loaded last between lane
   passes, so it no longer changes in a cycle without a load in a pass with
   an LMS update, as in the workload. In a pass without an update (LMS off)
@@ -87,8 +121,45 @@ The bus plan is `doc/bus_plan.rst`, the pad list with positions
 
 ## 2 Releases
 
+Release 3.1 is the die of run 022, made by the main flow from commit
+fb8f35e. Against release 3.0 (run 021) its figures are the following, at
+the slow corner with maximum RC for setup and the fast corner with minimum
+RC for hold unless another corner is named.
+
+| Figure | Release 3.0 | Release 3.1 |
+|---|---|---|
+| Setup, func, top / partition | +1.316 / +2.005 ns | +1.270 / +1.960 ns |
+| Setup, shift, top / partition | +1.685 / +16.158 ns | +1.714 / +15.252 ns |
+| Hold, func, top / partition | +0.118 / +0.105 ns | +0.131 / +0.095 ns |
+| Hold, shift, top, fast / slow corner | +0.088 / +0.134 ns | +0.131 / +0.164 ns |
+| Flat setup, max RC / hold, min RC | +1.207 / +0.105 ns | +1.123 / +0.097 ns |
+| Workload power, die / partition | 30.77 / 2.73 mW | 31.24 / 2.78 mW |
+| `clk` / `fec_div` latency, own measurement | 2.22 / 2.91 ns | 2.11 / 2.73 ns |
+| Synthesized cells, top / partition | 31,596 / 4,393 | 33,020 / 4,394 |
+
+The mends add 1,424 cells to the top's synthesis but only 1,341 um2 of
+cell area: a 2:1 mux on each window's write bus for the image words, and
+the sample port's hold deferral. Functional setup loses 0.046 ns at the
+top, whose worst path now runs inside the feedforward lanes'
+sum (`lane_sum[1][1]` to `lane_sum[1][28]`), whose RTL is unchanged, and
+0.045 ns in the partition, laid out anew with the A/53 register. Flat
+setup loses 0.084 ns on the same feedforward path.
+Functional hold at the partition loses 0.010 ns, on the capture SRAM's
+write data (`u_capture_b.write_data_q[25]`), repaired to the same margin.
+Every other timing figure gains. The workload power rises by 0.48 mW:
+0.20 mW in the registers on the free-running `clk`, 0.12 mW in the
+feedback unit's logic, with the write bus's mux, 0.06 mW in the registers
+behind clock gates and 0.05 mW in the partition. The workload case is
+generated anew with the A/53 field syncs, which changes its data. Apart from the run, on
+its GDS and netlists, the kit's extra DRC rules passed, the stricter
+antenna deck found no violation in its 31 categories, and `make
+gate-seeds` passed 256 of 256 reset runs (`runs/022-release-3.1.rst`,
+section 6).
+
 Release 3.0 is the die of run 021, made by the main flow from commit
-bae9e09. Against release 2.0 (run 019) and release 2.1 (run 020) its
+bae9e09. It is built with `git checkout e51d13b` and `make gds`, which in
+run 022 gave run 021's DEF and GDS of both levels again (top 45c618f5...
+and 580738eb..., partition acccd3d9... and 6400aa88...). Against release 2.0 (run 019) and release 2.1 (run 020) its
 figures are the following, at the slow corner for setup and the fast
 corner for hold unless another corner is named.
 
@@ -195,38 +266,39 @@ sign-off of release 1.4. Its recorded figures stand in `runs/signoff.csv`
 at that commit under `iloilo-eco3` (releases 1.2 and 1.3 under
 `iloilo-eco1` and `iloilo-eco2`). Main's copy holds only the two
 configurations that main signs off: `training` and `iloilo` (release
-3.0). The releases are listed with their commits and runs in
+3.1). The releases are listed with their commits and runs in
 `doc/integration.rst`, section 1.
 
 ## 3 Targets
 
 The table gives each target of the specification against the figure
-measured on release 3.0 in run 021 (records in `runs/`), made from commit
-bae9e09. Figures of release 2.0 stand in brackets where they differ.
+measured on release 3.1 in run 022 (records in `runs/`), made from commit
+fb8f35e. Figures of release 3.0 (run 021) stand in brackets where they
+differ.
 
-| Target | Limit | Measured (run 021) |
+| Target | Limit | Measured (run 022) |
 |---|---|---|
 | Throughput | 10 cycles a symbol | 10, workload run of the bench |
-| Decision loop | exactly 10 cycles | 10 |
-| Input to output | 24 cycles or less | 22 |
-| Power at the workload, typical corner | 31.45 mW, release 3.0's goal (39.5 mW for release 2.0) | 30.77 mW for the die with pads, 2.73 mW of it in the partition (release 2.1: 31.63 mW, release 2.0: 32.35 mW) |
-| Cells, both levels | 31,000 planned | 35,989 synthesized (31,596 top, 4,393 partition), plus 888 spare cells |
-| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.316 / +1.685 ns (+1.325 / +15.261), partition +2.005 / +16.158 ns |
-| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.118 / +0.088 ns (+0.136 / +0.136; shift at 1.08 V +0.134, release 2.0 +0.194), partition +0.105 ns |
-| Flat timing across both levels, max / min RC | 0 ns or better | setup +1.207 ns (+1.208), hold +0.105 ns (+0.277 ns at slow) |
+| Decision loop | exactly 10 cycles | 10, counted at the pads by the workload run over 5,578 symbols whose soft value shows that d(n-1) entered y(n) through b_1 (`tb/README.rst`, section 3.1); a copy with one more station in the loop counts 20 |
+| Input to output | 24 cycles or less | 22, and every symbol that the generated-stream runs compare, after holds too |
+| Power at the workload, typical corner | 31.45 mW, release 3.0's goal | 31.24 mW for the die with pads, 2.78 mW of it in the partition (30.77 mW, 2.73 mW) |
+| Cells, both levels | 31,000 planned | 37,414 synthesized (33,020 top, 4,394 partition), plus 888 spare cells (35,989) |
+| Setup at 1.08 V, 125 C, func / shift | 0 ns or better | top +1.270 / +1.714 ns (+1.316 / +1.685), partition +1.960 / +15.252 ns (+2.005 / +16.158) |
+| Hold at 1.32 V, -40 C, func / shift | 0 ns or better | top +0.131 / +0.131 ns (+0.118 / +0.088; shift at 1.08 V +0.164), partition +0.095 ns (+0.105) |
+| Flat timing across both levels, max / min RC | 0 ns or better | setup +1.123 ns (+1.207), hold +0.097 ns (+0.105; +0.230 ns at slow) |
 | Port budgets, clocks, slew, load | as specified | pass in sign-off (sdc, clocks, electrical, constrained) |
-| Utilization on the L | 52% | 53.9% routed, spares included (53.8%) |
+| Utilization on the L | 52% | 53.9% routed, spares included, by the floorplan check |
 | Signal and grid layers | Metal1 to Metal5, TopMetal1 and TopMetal2 | 0 nets above their layer, 0 signal nets in the notch |
 | Pads | 46 signal, 18 supply | 46 + 18, pad list matches the layout |
-| Pad and strap DC current | technology LEF limits | worst 9.22 mA of 160 mA (VDD pad strap) |
-| Static IR drop per rail, both levels | 3% | VDD 0.544%, VSS 0.547% (0.563%, 0.564%) |
+| Pad and strap DC current | technology LEF limits | worst 9.39 mA of 160 mA (VDD pad strap) |
+| Static IR drop per rail, both levels | 3% | VDD 0.549%, VSS 0.551% (0.544%, 0.547%) |
 | DRC and LVS, both levels | kit decks, no marker | pass; on the top the extra rules and the stricter antenna deck pass apart from the run |
 | Line / branch coverage | 90% | top 99.7% / 99.2%, partition 100% / 100% |
 | Mutants caught, all / control | 85% / 70% | top 86.7% / 100%, partition 96.7% / 95% |
-| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.22 ns max (2.08), fec_div 2.91 ns (2.82) |
-| Scan chains, four on dedicated pads | every register but listed ones | 7,839 of 7,950 registers on chains, 111 spare flops listed; lengths 1,960 / 1,960 / 1,960 / 1,959 |
-| Spare cells | about 1 to 2% of cell area, every cell within 100 um | 111 groups, 1.91%, farthest cell 93.4 um; none used |
-| Verdict | SIGNOFF PASS | partition PASS, top PASS (release 3.0) |
+| Clock latency at 1.08 V, own measurement | below 4 ns | clk 2.11 ns max (2.22), fec_div 2.73 ns (2.91) |
+| Scan chains, four on dedicated pads | every register but listed ones | 7,845 of 7,956 registers on chains, 111 spare flops listed; lengths 1,961 / 1,961 / 1,961 / 1,962 |
+| Spare cells | about 1 to 2% of cell area, every cell within 100 um | 111 groups, 1.91%, farthest cell 92.6 um; none used |
+| Verdict | SIGNOFF PASS | partition PASS, top PASS (release 3.1) |
 
 ## 4 Layout of the repository
 
@@ -253,7 +325,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the seven unit benches (`make unit`), the sign-off command's lock,
+It runs the model's self-test (`make model-test`, which also checks the
+first chips of the PN511 against the standard), the seven unit benches
+(`make unit`), the sign-off command's lock,
 design, bench, mutant and coverage checks at both levels, the formal proofs
 of the surviving mutants (`make mutant-proofs`), the four-state reset
 check, the flow of both levels through placement with its constraint,
@@ -284,13 +358,13 @@ level from the sign-off runs (specification, section 18.6). `make
 boundary-slack` records the slack at the partition's pins through its
 views.
 
-`make compare LEVEL=iloilo MUTANT=17` (release 3.0) runs the bench's runs
+`make compare LEVEL=iloilo MUTANT=17` runs the bench's runs
 on the design and on mutant 17 of the sign-off run in
 `build/signoff-iloilo/`, and fails when any output pin of the level differs
 in any cycle (`formal/README.rst`, section 5.4).
 
 `make handoff` collects the GDS, LEF, netlist, SPEF at maximum, nominal and
-minimum RC and SDC by mode of release 3.0's top and of the partition, with the
+minimum RC and SDC by mode of release 3.1's top and of the partition, with the
 partition's Liberty of both modes by corner, the scan chain description,
 the spare map and the integration notes with the pad list
 (`integration.html`, rendered by Python's docutils), under
@@ -305,7 +379,7 @@ sign-off command `signoff`, which is the project's sign-off. Only
 ## 6 ECOs of earlier releases
 
 The scripts and patches of the four ECOs that made releases 1.2 to 1.4 and
-2.1 stay in the tree, although the layout of release 3.0 needs none of
+2.1 stay in the tree, although the layout of release 3.1 needs none of
 them. Each file holds its content at the commit that rebuilds its release,
 and it runs only at that commit. Main's Makefile does not include
 `eco4.mk`, and no make target, CI step or sign-off run of main reads any
