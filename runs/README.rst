@@ -56,4 +56,7 @@ Run    Subject                      Stage         WNS (ns)  TNS (ns)  Hold      
 021    iloilo, release 3.0, first   FAIL          +1.278    0         +0.126    0         0      761,139
 021    training, release 3.0        SIGNOFF PASS  +2.005    0         +0.105    0         0      117,375
 021    iloilo, release 3.0          SIGNOFF PASS  +1.316    0         +0.088    0         0      759,711
+022    iloilo, release 3.1, first   FAIL          +1.270    0         +0.131    0         0      761,052
+022    training, release 3.1        SIGNOFF PASS  +1.960    0         +0.095    0         0      117,423
+022    iloilo, release 3.1          SIGNOFF PASS  +1.270    0         +0.131    0         0      761,052
 =====  ===========================  ============  ========  ========  ========  ========  =====  ==============
